@@ -1,0 +1,439 @@
+Melton-PYR interface
+====================
+
+This is what is seen at the ports and registers of ``pyr_top`` and of its
+partition ``pyr_engine``. The arithmetic and the output record are in the
+specification (``doc/plan.rst``). All buses are little-endian, and all
+signals are active high unless their name ends in ``_n`` or is
+``presetn``.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 943.4 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core and AXI interface reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 5.0 ns
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``m_axi_araddr``
+     - out
+     - 40
+     - clk
+     - read address, 16-byte aligned
+   * - ``m_axi_arlen``
+     - out
+     - 8
+     - clk
+     - beats minus one, 0 to 7
+   * - ``m_axi_arvalid``, ``m_axi_arready``
+     - out, in
+     - 1
+     - clk
+     - read address handshake
+   * - ``m_axi_rdata``
+     - in
+     - 128
+     - clk
+     - read data
+   * - ``m_axi_rresp``
+     - in
+     - 2
+     - clk
+     - read response; anything but OKAY (0) or EXOKAY (1) is an error
+   * - ``m_axi_rlast``
+     - in
+     - 1
+     - clk
+     - last beat of a burst
+   * - ``m_axi_rvalid``, ``m_axi_rready``
+     - in, out
+     - 1
+     - clk
+     - read data handshake
+   * - ``m_axi_awaddr``
+     - out
+     - 40
+     - clk
+     - write address, 64-byte aligned
+   * - ``m_axi_awlen``
+     - out
+     - 8
+     - clk
+     - 15, or 3 for the last burst of a record
+   * - ``m_axi_awvalid``, ``m_axi_awready``
+     - out, in
+     - 1
+     - clk
+     - write address handshake
+   * - ``m_axi_wdata``
+     - out
+     - 128
+     - clk
+     - write data
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     - clk
+     - last beat of a burst
+   * - ``m_axi_wvalid``, ``m_axi_wready``
+     - out, in
+     - 1
+     - clk
+     - write data handshake
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - clk
+     - write response
+   * - ``m_axi_bvalid``, ``m_axi_bready``
+     - in, out
+     - 1
+     - clk
+     - write response handshake
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - transfer done, and its error flag
+   * - ``irq_done``
+     - out
+     - 1
+     - clk
+     - done interrupt, a register output
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     - clk or pclk
+     - scan chains; chain 39 is in the ``pclk`` domain
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - scan shift enable and test mode; 0 in mode ``func``
+
+The AXI signals that the block does not drive take fixed values at
+integration: ARSIZE and AWSIZE 4 (16 bytes), ARBURST and AWBURST INCR, all
+IDs 0, WSTRB all ones, and ARCACHE, ARPROT, AWCACHE and AWPROT as the
+system needs. The block has no ports for them because they never change.
+
+Engine ports
+------------
+
+Every engine port is registered inside the engine beside its pin, so a
+port's value takes effect one cycle after the edge that samples it, and
+an output changes one cycle after the internal event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from a register of the top
+   * - ``tile_in_ready``
+     - out
+     - 1
+     - the engine takes load beats
+   * - ``tile_in_valid``
+     - in
+     - 1
+     - a load beat is on ``tile_in_data``
+   * - ``tile_in_data``
+     - in
+     - 128
+     - load beat: eight pixels of one tile row
+   * - ``band_out_valid``
+     - out
+     - 1
+     - a record beat is on ``band_out_data``
+   * - ``band_out_ready``
+     - in
+     - 1
+     - the top takes the beat
+   * - ``band_out_data``
+     - out
+     - 128
+     - record beat, as the specification packs it
+   * - ``band_out_last``
+     - out
+     - 1
+     - with beat 339 of a record
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - scan chains
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable and test mode
+
+Load. A beat transfers at each rising edge where ``tile_in_valid`` and
+``tile_in_ready`` are both 1. The 512 beats of a tile come in row-major
+order, eight a row; beat 8y+b holds tile pixels (y, 8b) to (y, 8b+7),
+pixel 8b+k in bits 16k+15 to 16k. ``tile_in_ready`` is 1 from reset until
+a tile's first beat, stays 1 through its 512 beats, falls after the
+512th, and rises again when band 0 of that tile has finished and the load
+banks are free. A beat may follow the previous one at once or after any
+gap. Because the ready is registered, the engine accepts beats in the
+cycle after ready falls only if they belong to the same tile: the top
+must count 512 beats and send no beat of the next tile until it sees
+ready again after the fall. ``tile_in_valid`` while ``tile_in_ready`` is 0
+is ignored.
+
+Record. A beat transfers at each rising edge where ``band_out_valid`` and
+``band_out_ready`` are both 1. Once valid, ``band_out_valid``,
+``band_out_data`` and ``band_out_last`` hold until the transfer. The
+engine sends one 340-beat record for each loaded tile, in load order;
+``band_out_ready`` may stay 0 for any number of cycles, and the engine
+then stops its passes without losing data. An engine that is not given a
+tile sends nothing.
+
+Registers
+---------
+
+Offsets are from the APB base. Every register is 32 bits; reserved bits
+read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 31:0
+     - 0x5059_5201
+     - block identifier
+   * - 0x04
+     - ``CTRL``
+     - RW
+     - 0 ``START`` (W1, reads 0), 1 ``IRQ_EN``
+     - 0
+     - writing 1 to START begins a frame; ignored while ``BUSY``
+   * - 0x08
+     - ``STATUS``
+     - RO, W1C
+     - 0 ``BUSY`` (RO), 1 ``DONE``, 2 ``RD_ERR``, 3 ``WR_ERR`` (W1C)
+     - 0
+     - frame state and sticky flags
+   * - 0x0C
+     - ``FRAME_W``
+     - RW
+     - 13:0
+     - 0
+     - frame width in pixels, a multiple of 32 from 32 to 8192
+   * - 0x10
+     - ``FRAME_H``
+     - RW
+     - 13:0
+     - 0
+     - frame height in pixels, a multiple of 32 from 32 to 8192
+   * - 0x14
+     - ``SRC_LO``
+     - RW
+     - 31:4 (3:0 read 0)
+     - 0
+     - source frame address, bits 31:4
+   * - 0x18
+     - ``SRC_HI``
+     - RW
+     - 7:0
+     - 0
+     - source frame address, bits 39:32
+   * - 0x1C
+     - ``SRC_STRIDE``
+     - RW
+     - 19:6 (5:0 read 0)
+     - 0
+     - bytes between frame rows, a multiple of 64
+   * - 0x20
+     - ``DST_LO``
+     - RW
+     - 31:8 (7:0 read 0)
+     - 0
+     - record area address, bits 31:8
+   * - 0x24
+     - ``DST_HI``
+     - RW
+     - 7:0
+     - 0
+     - record area address, bits 39:32
+   * - 0x28
+     - ``TILES_DONE``
+     - RO
+     - 17:0
+     - 0
+     - records of the current or last frame whose writes all have responses
+
+A frame's geometry and addresses are taken from the registers when START
+is written; writing them while ``BUSY`` affects the next frame only. A
+width or height of 0, or one that is not a multiple of 32, makes START
+set ``DONE`` at once and do nothing else. ``DONE`` sets when the last
+record's last write response has arrived; ``BUSY`` falls in the same
+cycle. ``irq_done`` is ``DONE`` and ``IRQ_EN``, from a register, so it
+follows them by one cycle. Writing 1 to ``DONE`` clears it and the
+interrupt.
+
+An access to an offset not in the table completes with PSLVERR at 1; a
+read of it returns 0 and a write has no effect. A write to an RO
+register completes without error and has no effect.
+
+APB transfers
+-------------
+
+The bridge completes every transfer with wait states: PREADY rises at
+the earliest on the fourth ``pclk`` edge after the setup phase and lasts
+one cycle. A transfer's effect in the core domain (a write, or the
+clearing of W1C bits) happens before its PREADY. The register block
+serves one APB access at a time, and an APB write meets core updates of
+the same register as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - APB writes 1 to ``DONE`` in the cycle the core sets it
+     - the set wins; ``DONE`` stays 1
+   * - APB writes 1 to ``RD_ERR`` or ``WR_ERR`` in the cycle an error response arrives
+     - the set wins
+   * - START while ``BUSY``
+     - ignored; no error
+   * - an APB read of ``STATUS`` or ``TILES_DONE`` while the core updates it
+     - returns the value before or after the update, never a mix, because the core side samples the register once into the bridge's data register
+
+Bus behaviour
+-------------
+
+Reads. The read master issues one burst for each tile row, of the row's
+in-frame beats (at most 8), and splits a burst that would cross a 4 KB
+boundary into two. It keeps at most 32 bursts outstanding on ID 0 and
+takes read data in order. Rows above or below the frame read frame row 0
+or H-1; beats left or right of the frame are not read. With 32
+outstanding bursts of 8 beats, the master sustains one beat a cycle up
+to 250 cycles of read latency, and the 0.68 beats a cycle that 3,000
+cycles a tile needs up to about 370 cycles. The design supports any
+latency; above 370 cycles the tile time grows past 3,000 cycles.
+
+Writes. The write master sends AW before or with the burst's first W
+beat, at most 4 bursts outstanding, and keeps W beats in AW order. It
+takes any number of wait states on every channel, and
+``m_axi_bready`` is 1 whenever it is out of reset.
+
+Error responses. A read beat with an error response is used as if its
+data were valid, and sets ``RD_ERR``. A write response with an error sets
+``WR_ERR``. The frame still completes, and ``DONE`` sets as usual.
+
+Order. Records are written to their own addresses, so their order on the
+bus is free. Within a record, bursts go in address order.
+
+Shared macros. A prefetch macro meets the AXI read-data writer and the
+spine reader, and a staging macro meets two engines' line writers and the
+AXI write reader. Each macro's arbiter grants one requester a cycle and
+then gives it the lowest priority, so every requester is served within
+as many cycles as the macro has requesters. The outcome never depends on
+the order: the spine reads a beat only after it has been written, and the
+write reader reads a line only after it has been written.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 32 ``clk`` cycles, with ``clk`` and ``pclk`` running
+     - stops the engines, the sequencer and both AXI masters at once; outstanding AXI transfers are abandoned, because ``rst_n`` is also the AXI interface's reset; all core registers, the register block included, are cleared; the APB side stays out of reset and completes every access during the core reset with PSLVERR at 1 and PRDATA at 0
+   * - ``presetn``
+     - 4 ``pclk`` cycles, with ``clk`` running
+     - clears the APB side of the bridge; an APB transfer in progress is abandoned with PREADY at 0; the core registers and any frame in progress are unaffected
+
+Why these lengths. The core synchronizer releases after two ``clk``
+edges, the register block enters reset 24 ``clk`` cycles after assertion
+so that the APB side has seen the reset first (three ``pclk`` edges, at
+most 16 ``clk`` cycles), and the engines' reset passes two more registers.
+32 cycles cover all of these with margin. The APB synchronizer releases
+after two ``pclk`` edges, and two more let a pending request and
+acknowledge return to idle.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- the AXI valid and ready outputs are gated by the core synchronizer's
+  output, so they fall in the cycle that ``rst_n`` is sampled low and stay
+  0 until two ``clk`` edges after ``rst_n`` rises;
+- the bridge answers APB accesses with an error while the core is in
+  reset, and holds PREADY at 0 while ``presetn`` is asserted;
+- an engine keeps ``tile_in_ready`` and ``band_out_valid`` at 0 while its
+  reset is asserted.
+
+After a reset ends, accesses are served as follows. An APB access whose
+setup phase is in the first ``pclk`` cycle after ``presetn`` rises
+completes normally once the APB synchronizer has released, two ``pclk``
+edges later. An APB access whose setup phase comes before the ``pclk``
+side has seen the release of ``rst_n`` (up to three ``pclk`` edges after
+``rst_n`` rises) completes with PSLVERR at 1 and no effect; the first
+access after that is served normally. An AXI handshake can complete from
+the third ``clk`` edge after ``rst_n`` rises. Resets of both domains together, in any order, give the same
+state as each alone.
+
+In mode ``shift`` (``test_mode`` at 1) both synchronizers pass their pin
+through unchanged.

@@ -1,0 +1,516 @@
+Melton-PYR specification
+========================
+
+Melton-PYR builds a Laplacian pyramid of three bands and a residual for
+every 64x64 tile of a 16-bit luma frame. Tiles overlap by a 16-pixel halo
+on each side, so each 32x32 core is computed from its own tile and no pixel
+is exchanged between tiles. Four identical tile engines (``pyr_engine``,
+instances ``u_engine0`` to ``u_engine3``) work on four tiles at once. The
+top level (``pyr_top``) fetches tiles over a 128-bit AXI4 read master,
+sends them to the engines over a shared 128-bit spine, stages their
+results and writes them back over a 128-bit AXI4 write master. Software
+controls the block through 32-bit APB3 registers and the ``irq_done``
+interrupt. The core clock ``clk`` runs at 1.06 GHz (943.4 ps) and the APB
+clock ``pclk`` at 200 MHz, asynchronous to ``clk``. The kit is ASAP7 and
+the design is closed hierarchically: the engine is hardened once and
+placed four times.
+
+The ports, registers and bus behaviour are in the interface
+specification (``doc/interface.rst``). This document gives the
+arithmetic, the memory organisation, the schedule, the floorplan and the
+clocking, and derives the main sizes and margins.
+
+Pyramid arithmetic
+------------------
+
+A tile is 64x64 pixels of 16 bits, unsigned. Tile (tx, ty) has its origin
+at frame pixel (32*tx - 16, 32*ty - 16). The frame width W and height H
+are multiples of 32 pixels from 32 to 8192, so the frame holds
+W/32 x H/32 tiles. Where a tile reaches past the frame, the top level
+replicates the nearest frame pixel into it while fetching: tile pixel
+(y, x) is frame pixel (clamp(y0 + y, 0, H-1), clamp(x0 + x, 0, W-1)).
+An engine therefore always receives a full tile.
+
+Let G0 be the 64x64 tile. The kernel is w = (1, 4, 6, 4, 1), indexed
+w[-2] to w[2].
+
+Decimation. For a level Gk of size S x S (S = 64, 32, 16), the next level
+has size S/2 x S/2 and
+
+.. code-block:: text
+
+   acc         = sum over m, n in -2..2 of w[m] * w[n] * Gk[c(2i+m)][c(2j+n)]
+   G(k+1)[i][j] = (acc + 128) >> 8
+
+where c(v) = clamp(v, 0, S-1) repeats the border sample of the level. The
+sum is exact (at most 65535 * 256, 24 bits) and is rounded once, half
+up. The result always fits in 16 bits. The separable form computes the
+horizontal sums first (20 bits each, at most 65535 * 16) and then the
+vertical sum of five of them, which gives the same bits.
+
+Expansion. For a coarse level G(k+1) of size T x T (T = S/2), the
+expanded level E(k) has size S x S and
+
+.. code-block:: text
+
+   even index 2i:   taps (1, 6, 1) on G(k+1)[i-1], G(k+1)[i], G(k+1)[i+1]
+   odd index 2i+1:  taps (4, 4) on G(k+1)[i], G(k+1)[i+1]
+   acc     = sum of vertical tap * horizontal tap * G(k+1)[row][column]
+   E(k)[y][x] = (acc + 32) >> 6
+
+with the same border repetition, c(v) = clamp(v, 0, T-1). The taps of
+every combination sum to 64, so E fits in 16 bits. Expansion is only
+evaluated over the cores, where no border sample is reached (see below).
+
+Band. L(k)[y][x] = Gk[y][x] - E(k)[y][x], a 17-bit two's-complement value
+from -65535 to 65535.
+
+Cores. The engine writes only the part of each level that belongs to the
+tile's 32x32 core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Size
+     - Rows and columns of its level
+     - Values
+   * - L0
+     - 32x32
+     - 16 to 47 of G0
+     - 1,024
+   * - L1
+     - 16x16
+     - 8 to 23 of G1
+     - 256
+   * - L2
+     - 8x8
+     - 4 to 11 of G2
+     - 64
+   * - Residual G3
+     - 4x4
+     - 2 to 5 of G3
+     - 16
+
+That is 1,360 values a tile. The expansion of the L0 core reads G1 rows
+and columns 7 to 24, the L1 core reads G2 rows 3 to 12, and the L2 core
+reads G3 rows 1 to 6, so the expansion never reaches a border.
+
+Border dependence. The decimation reaches the tile's border. Tile G1
+row 0 reads the repeated G0 rows -2 and -1, G2 rows 0 and 1 read G1 row
+0 or its repeats, and G3 rows 0 and 1 read those G2 rows. Because the
+decimation grid starts at tile pixel 0 and not at the core, the footprint
+of the L2 core extends about 69 pixels against the tile's 64: its
+expansion at G2 row 4 reads G3 row 1. So the first row and the first
+column of the L2 core depend on the border rule, and for a tile inside
+the frame these samples differ from a pyramid of the whole frame. The
+residual core (G3 rows 2 to 5) reads G2 rows 2 to 14 and does not depend
+on it. The model's tests compare tiles with a whole-frame pyramid and
+list exactly which samples differ, inside the frame and at its edges;
+the integration notes repeat the result.
+
+The reference model, ``model/pyr_model.py``, defines every bit of this
+arithmetic and of the output record.
+
+Output record
+-------------
+
+Each tile's result is one record of 340 beats of 128 bits (5,440 bytes),
+written at ``DST_BASE + tile_index * 5632``, where
+``tile_index = ty * (W/32) + tx``. The record stride of 5,632 bytes is
+22 blocks of 256 bytes, so every record is 256-byte aligned, and bytes
+5,440 to 5,631 of each stride are not written.
+
+A beat holds four values of one row in 32-bit lanes: lane j (bits
+32j+31 to 32j) holds column 4m+j of beat m of that row. A band value is
+sign-extended from 17 bits and a residual value is zero-extended from 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beats
+     - Content
+     - Order
+   * - 0 to 255
+     - L0 core
+     - row-major, 8 beats a row
+   * - 256 to 319
+     - L1 core
+     - row-major, 4 beats a row
+   * - 320 to 335
+     - L2 core
+     - row-major, 2 beats a row
+   * - 336 to 339
+     - residual G3 core
+     - one beat a row
+
+The 32-bit lanes cost 47% more write traffic than a dense 17-bit packing.
+They were chosen because the packer then needs no shifter, and the write
+channel still has room: four engines write 1,360 beats in the 3,000-cycle
+tile time, 45% of one beat a cycle.
+
+Tile engine
+-----------
+
+The engine has four units, in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - Tile bank memory and address generator
+     - ``pyr_bank_memory``, ``pyr_bank``, ``pyr_sram_*``
+     - six logical banks of 256 words of 64 bits (four pixels a word), a fixed three-cycle read
+   * - Decimate filter
+     - ``pyr_decimate``
+     - separable (1,4,6,4,1)/16 filter with 2:1 subsampling, four columns a cycle
+   * - Expand filter and band subtract
+     - ``pyr_expand``
+     - zero-insert upsampling with the same kernel, then L = G - E
+   * - Level controller and write-back packer
+     - ``pyr_level_control``, ``pyr_packer``
+     - walks the passes of a tile, crops the cores and sends the record on ``band_out_``
+
+``FILTER_COLUMNS`` is the number of pixel columns that the filters take in
+each cycle. It is 4, equal to the pixels in one bank word, so that each
+pass streams one word a cycle from one bank. The RTL is built for that
+value only; elaboration stops on any other.
+
+Level placement
+~~~~~~~~~~~~~~~
+
+Words hold four horizontally adjacent pixels; pixel x of a word's row
+sits in lane x mod 4 (bits 16*(x mod 4)+15 to 16*(x mod 4)).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Size
+     - Logical bank
+     - Word address of pixel (y, x)
+   * - G0
+     - 64x64, 1,024 words
+     - (x/4) mod 4, banks 0 to 3
+     - y*4 + x/16
+   * - G1
+     - 32x32, 256 words
+     - 4
+     - y*8 + x/4
+   * - G2
+     - 16x16, 64 words
+     - 5, lower half
+     - y*4 + x/4
+   * - G3
+     - 8x8, 16 words
+     - 5, upper half
+     - 128 + y*2 + x/4
+
+Level 0 is interleaved by word column, so the two words of one 128-bit
+load beat (word columns 2b and 2b+1) land in two different banks and are
+written in the same cycle.
+
+Bank-to-macro map
+~~~~~~~~~~~~~~~~~
+
+The withdrawn 256x64 macro is replaced. The bank wrapper ``pyr_bank``
+takes the parameter ``BANK_SHAPE``: ``"128x64"`` (the implemented shape)
+or ``"256x32"`` (an RTL option for the benches only; the floorplan holds
+the 128x64 shape alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shape
+     - Macros of logical bank b
+     - Words 0 to 127
+     - Words 128 to 255
+     - Enabled per access
+   * - 128x64
+     - ``fakeram7_128x64`` instances 2b and 2b+1
+     - macro 2b, address a[6:0]
+     - macro 2b+1, address a[6:0]
+     - one, chosen by a[7]
+   * - 256x32
+     - ``fakeram7_256x32`` instances 2b and 2b+1
+     - both: macro 2b holds bits 31:0, macro 2b+1 bits 63:32, address a[7:0]
+     - the same
+     - both
+
+Instance ``u_bank<b>.u_macro<n>`` is macro 2b+n. In the 128x64 shape
+each of the twelve macros can serve its own access in every cycle, so G2
+(macro 10) and G3 (macro 11) are read and written in the same cycle. In
+the 256x32 shape bank 5 serves one access a cycle, so the controller
+stalls the G2 stream for each G3 access of the last two passes (about 30
+cycles a tile).
+
+Read pipeline
+~~~~~~~~~~~~~
+
+A read takes three cycles for either shape, from the address register to
+the filter input register:
+
+1. The address register drives the macro pins (with the macro's 50 ps
+   setup).
+2. The macro's clock-to-output (218 ps) runs through the 2:1 bank mux,
+   selected by the registered a[7], into the read-data register. The
+   256x32 shape needs no mux.
+3. The read-data register feeds the filter input register.
+
+Read data of cycle 2 is registered at once, as the requirements ask.
+Cycle 2 uses about 300 ps of the 943.4 ps period. An assertion in
+``pyr_bank`` checks the three cycles, and one checks that no macro serves
+two accesses in a cycle.
+
+Passes and schedule
+~~~~~~~~~~~~~~~~~~~
+
+The level controller runs each tile as a sequence of passes. A pass
+streams one source level row by row, one word a cycle from one bank.
+The horizontal window is held in registers and the vertical window in
+line buffers of filtered rows. Output words are written whole, because
+the macros have no write mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Reads
+     - Writes or sends
+     - Cycles
+   * - Load
+     - 512 beats from ``tile_in_``
+     - G0, two words a beat
+     - 512
+   * - Decimate 0
+     - G0, 1,024 words
+     - G1, 256 words
+     - 1,024 + 24
+   * - Band 0
+     - G0 core, 256 words; G1 rows 7 to 24 in the same cycles
+     - L0, 256 beats
+     - 256 + 24
+   * - Decimate 1
+     - G1, 256 words
+     - G2, 64 words
+     - 256 + 16
+   * - Band 1
+     - G1 core, 64 words; G2 rows 3 to 12
+     - L1, 64 beats
+     - 64 + 16
+   * - Decimate 2
+     - G2, 64 words
+     - G3, 16 words
+     - 64 + 12
+   * - Band 2 and residual
+     - G2 core, 16 words; G3 rows 1 to 6
+     - L2, 16 beats, then G3 core, 4 beats
+     - 20 + 16
+   * - Total of the passes after the load
+     -
+     -
+     - about 1,830
+
+The additions are pipeline fill and the replayed border rows. Banks 0 to
+3 are free once band 0 is done, so the next tile's load overlaps
+decimate 1 to the residual. An engine therefore finishes a tile every
+1,830 + 512 - 420, about 1,920 cycles, when the spine keeps up; the
+requirements allow 3,000. The top level supplies the pace in practice:
+four engines need 2,048 beats in each round of tiles, and the AXI read
+master delivers at most one beat a cycle, so the block's steady state
+is about 2,048 cycles a tile per engine at zero memory stall and stays
+under 3,000 down to 0.68 beats a cycle. At 3,000 cycles a tile the block
+makes 4 * 1,024 / 3,000 = 1.36 core pixels a cycle.
+
+``band_out_`` may stall. The packer holds an output queue of 16 beats, and
+a band pass issues a source read only while the queue has room for every
+beat in flight, so back-pressure never loses data.
+
+Line buffers
+~~~~~~~~~~~~
+
+The decimate filter keeps four horizontally filtered rows of S/2 values of
+20 bits (32 x 20 x 4 = 2,560 flip-flops at level 0). The expand filter
+keeps four horizontally expanded rows of the coarse level over the core
+width (32 values of 19 bits at level 0). Both sit behind clock gates.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - Tile sequencer
+     - walks the tile grid in row-major order, issues the row reads of each tile into a prefetch slot, hands a full or filling slot to the lowest-numbered engine whose ``tile_in_ready`` is high, and keeps each engine's tile index for its record address
+   * - DMA prefetch queue
+     - two tile slots in four ``fakeram_256x128``; slot s uses macros 2s (even beats) and 2s+1 (odd beats)
+   * - Bank-conflict arbitration
+     - one round-robin arbiter per shared macro, granting and updating its priority in the same cycle
+   * - Spine
+     - one 128-bit bus from the prefetch read register to all four engines, with a valid per engine
+   * - Write-back staging
+     - two ``fakeram7_64x256``; two band beats of an engine form one 256-bit line
+   * - AXI4 masters
+     - 128-bit read and write, 40-bit addresses, INCR bursts, one ID
+   * - APB3 registers and interrupt
+     - registers in the core domain behind a request and acknowledge bridge from ``pclk``
+
+Prefetch and spine
+~~~~~~~~~~~~~~~~~~
+
+A tile row is one read of the row's in-frame beats (at most 8 beats of 16
+bytes), split in two where it would cross a 4 KB boundary. Rows above or
+below the frame read frame row 0 or H-1. Beats left or right of the
+frame are not read; the prefetch writer fills them with the row's first
+or last frame pixel, repeated in all eight lanes. Read data returns in
+order on the one ID, so a queue of the 32 outstanding bursts tells the
+writer where each beat goes.
+
+The spine may send beat n of a slot as soon as beat n has been written,
+so an engine can start before its slot is full. The AXI read-data writer
+and the spine reader then meet at one macro in some cycles. The macro's
+arbiter grants one of them; the other waits a cycle, and the writer holds
+``m_axi_rready`` low meanwhile. A slot is free again when its 512th beat
+has been sent.
+
+Write-back
+~~~~~~~~~~
+
+Engines 0 and 2 stage into macro 0 and engines 1 and 3 into macro 1. Each
+engine owns 32 lines of its macro as a ring of four chunks of eight lines
+(16 beats, one AXI burst). The requesters of a staging macro are its two
+engines' line writers and the AXI write reader; its arbiter grants one a
+cycle in round-robin order. The write master sends each full chunk as one
+16-beat burst, and the last chunk of a record as a 4-beat burst, to
+``DST_BASE + tile_index * 5632 + 256 * chunk_number``. A burst never
+crosses 4 KB, because records and chunks are 256-byte aligned.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 943.4 ps
+     - the engines, the top datapath, both AXI masters, the registers and ``irq_done``
+   * - ``pclk``
+     - 5.0 ns, asynchronous to ``clk``
+     - the APB side of the register bridge
+   * - both, in mode ``shift``
+     - 10 ns
+     - scan shift, with ``test_mode`` and ``scan_en`` at 1
+
+ASAP7's scan flip-flops have no asynchronous reset, so every register
+resets synchronously. Each reset pin passes through a synchronizer of its
+own domain (``pyr_reset_sync``) built from asynchronous-clear flip-flops:
+it asserts at once and releases after two clock edges. The synchronizers
+are kept out of the scan chains, and ``test_mode`` bypasses them so that
+the reset pins control reset during test. The core synchronizer's output
+also gates every AXI valid and ready output directly, so no AXI port
+completes a transfer in the cycles before the synchronous resets act.
+
+The top registers the core reset once more for each engine, beside the
+engine's pin, and the engine takes ``rst_n`` as a synchronous input and
+registers it once.
+
+APB accesses across a core reset. The register block and the core side of
+the bridge take a delayed reset: they enter reset 24 ``clk`` cycles after
+the core synchronizer asserts, and leave it with the rest of the core. A
+second synchronizer carries the core reset into the ``pclk`` domain.
+Within three ``pclk`` edges (15 ns, 16 ``clk`` cycles) of ``rst_n``
+falling, the APB side sees the core reset and completes any access,
+pending or new, with PSLVERR at 1 and PRDATA at 0, from ``pclk``
+registers. An acknowledge that crossed before then carries data that the
+register block still holds, because the block has not yet reset. This
+answers the case of an APB read meeting a core reset.
+
+Clock gates. The clock-gate wrapper ``pyr_clock_gate`` holds an ASAP7
+ICG cell. Its test enable is ``scan_en``, and it opens the gate while its
+domain's reset is asserted, so that registers behind a closed gate are
+reset too. An assertion checks it.
+
+Scan. Full scan. Chains stay in one clock domain and hold at most about
+1,000 flip-flops; they are stitched by placement. The engine has 8
+chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 40 chains:
+engine e's chains are top chains 8e to 8e+7, and chains 32 to 39 are the
+top's own (chain 39 is the ``pclk`` domain's).
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.6:1, about 360 um wide and 226 um
+high. A central strip about 94 um wide holds the top logic and its six
+macros. Two engines stand on either side of it, about 133 x 101 um each:
+``u_engine0`` south-west at R0, ``u_engine1`` north-west at MX,
+``u_engine2`` south-east at MY and ``u_engine3`` north-east at R180, so
+that every engine's pins face the strip. The channel between the two
+engines of a side is 10 um (the requirements allow 12). A top-level band
+about 8 um high runs along the south edge under the south-west engine and
+carries the clock trunk.
+
+Engine. Its outline follows from 52% starting utilization: the
+synthesized standard-cell area over the engine's core area less its
+macros. The twelve macros stand in three columns of four along the
+engine's outer edge. The first column is mirrored so that its pins face
+the second, and the channel between them holds the read registers, bank
+muxes and write-data fan-out of those eight macros. The third column
+faces the filter area. Gaps of about 4 um between stacked macros carry
+the buses towards the pins, because macros block M1 to M4 and M5, the
+engine's top layer, is vertical. The filters, the level controller and
+the packer sit between the macros and the strip-facing edge, where all
+engine pins are. The clock pin is at the middle of that edge.
+
+Top strip. Every AXI port is registered beside its pin in a slice along
+the north edge. The prefetch macros stand north of a centre zone and the
+write-back macros south of it, so that each engine's port group (about
+14 um at the inner end of its edge) faces logic. The centre zone holds
+the spine register, the arbiters, the sequencer and both AXI masters.
+Scan ports are on the south edge. APB, ``pclk``, ``presetn``, ``rst_n``
+and ``irq_done`` enter on the west edge in the channel between the west
+engines.
+
+Layers. Engines route on M1 to M5, with supply pins on M5 straps. The top
+routes on M1 to M7 and reaches engine supply pins from M6; M8 and M9
+carry only supply, fed at the chip's bumps on a 50 um pitch for each rail.
+
+Clock. ``clk`` enters at the south-west corner. A buffered trunk runs
+east along the south band and up the strip's centre line to a drive point
+at the die centre, and an H reaches the four engine clock pins and the
+top's own registers. SRAM clock pins hang on the register tree.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Period, uncertainty, derate
+     - 943.4 ps at SS 0.63 V 100 C; setup 28 ps, hold 8 ps; 5% OCV; 10% on the SRAMs, which have typical views only
+   * - Engine boundary
+     - every engine port registered beside its pin; the engine's constraints give 60% of the period (566 ps) to the top side
+   * - Port delays
+     - AXI 425 ps in and out, APB 2.0 ns in and out, ``irq_done`` 470 ps out
+   * - Clock insertion
+     - at most 600 ps through the hierarchy: trunk about 200, top H about 80, engine about 250
+   * - Clock skew
+     - at most 100 ps over all core registers and SRAM clock pins
+   * - IR drop
+     - 2% per rail in all: 0.5% inside the engine and 1.5% at the top; 3 mW for each tile-memory macro and 5 mW for each shared macro (estimates)
+   * - SLVT
+     - at most 32% of cells
+   * - Channels
+     - at most 12 um between partitions
+
+Spine timing. The spine is registered at the prefetch macros and again
+inside each engine beside its pins, so one cycle covers up to about
+170 um of wire, about 300 ps against the 566 ps that the top side has.
