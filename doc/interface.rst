@@ -218,26 +218,27 @@ an output changes one cycle after the internal event.
      - 1
      - scan shift enable and test mode
 
-Load. A beat transfers at each rising edge where ``tile_in_valid`` and
-``tile_in_ready`` are both 1. The 512 beats of a tile come in row-major
-order, eight a row; beat 8y+b holds tile pixels (y, 8b) to (y, 8b+7),
-pixel 8b+k in bits 16k+15 to 16k. ``tile_in_ready`` is 1 from reset until
-a tile's first beat, stays 1 through its 512 beats, falls after the
-512th, and rises again when band 0 of that tile has finished and the load
-banks are free. A beat may follow the previous one at once or after any
-gap. Because the ready is registered, the engine accepts beats in the
-cycle after ready falls only if they belong to the same tile: the top
-must count 512 beats and send no beat of the next tile until it sees
-ready again after the fall. ``tile_in_valid`` while ``tile_in_ready`` is 0
-is ignored.
+Load. Every cycle in which ``tile_in_valid`` is 1 transfers a beat; the
+engine has no per-beat back-pressure. The 512 beats of a tile come in
+row-major order, eight a row; beat 8y+b holds tile pixels (y, 8b) to
+(y, 8b+7), pixel 8b+k in bits 16k+15 to 16k. A beat may follow the
+previous one at once or after any gap. ``tile_in_ready`` is 1 while the
+engine can take a whole tile. It falls within two cycles after a tile's
+512th beat, stays 0 for at least 1,000 cycles, and rises again when band
+0 of that tile has finished and the load banks are free. The top starts a
+tile only while it sees ``tile_in_ready`` at 1 and has seen it at 0 since
+the previous tile's 512th beat. Beats sent against that rule are
+ignored.
 
-Record. A beat transfers at each rising edge where ``band_out_valid`` and
-``band_out_ready`` are both 1. Once valid, ``band_out_valid``,
-``band_out_data`` and ``band_out_last`` hold until the transfer. The
-engine sends one 340-beat record for each loaded tile, in load order;
-``band_out_ready`` may stay 0 for any number of cycles, and the engine
-then stops its passes without losing data. An engine that is not given a
-tile sends nothing.
+Record. Every cycle in which ``band_out_valid`` is 1 transfers a beat,
+with ``band_out_data`` and ``band_out_last``. Because both sides are
+registered at the pins, ready has a latency of two cycles: the engine
+sets ``band_out_valid`` in a cycle only if ``band_out_ready`` was 1 two
+cycles before, so the top must have room for two more beats whenever it
+drops ready. The engine sends one 340-beat record for each loaded tile,
+in load order. ``band_out_ready`` may stay 0 for any number of cycles,
+and the engine then stops its passes without losing data. An engine that
+is not given a tile sends nothing.
 
 Registers
 ---------
