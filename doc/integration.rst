@@ -54,12 +54,14 @@ Because the decimation grid of a tile starts at the tile's first pixel
 and not at its core, the first row and the first column of every L2 core
 are computed with repeated border samples inside the tile. For a tile
 inside the frame these samples differ from a pyramid computed over the
-whole frame; all other samples equal it. A tile at the frame's edge
-also sees the frame edge replicated into its halo. The model's test
-``test_tile_against_frame`` lists the samples that differ in each case.
-Software that blends tiles should take the L2 samples of the first row
-and column from the neighbouring tile's core where it needs the
-whole-frame values.
+whole frame, and all other samples equal it. A tile at a frame edge
+differs in more rows and columns, because the block repeats the frame's
+edge pixels into the tile at level 0, while a whole-frame pyramid would
+repeat the border of every level. The specification's section "Pyramid
+arithmetic" gives the exact rows and columns for each place of a tile.
+Software that blends tiles and needs whole-frame values takes the first
+L2 row and column of an inner tile from its neighbour's overlap, or
+recomputes them.
 
 Resets
 ------

@@ -101,13 +101,44 @@ row 0 reads the repeated G0 rows -2 and -1, G2 rows 0 and 1 read G1 row
 0 or its repeats, and G3 rows 0 and 1 read those G2 rows. Because the
 decimation grid starts at tile pixel 0 and not at the core, the footprint
 of the L2 core extends about 69 pixels against the tile's 64: its
-expansion at G2 row 4 reads G3 row 1. So the first row and the first
-column of the L2 core depend on the border rule, and for a tile inside
-the frame these samples differ from a pyramid of the whole frame. The
-residual core (G3 rows 2 to 5) reads G2 rows 2 to 14 and does not depend
-on it. The model's tests compare tiles with a whole-frame pyramid and
-list exactly which samples differ, inside the frame and at its edges;
-the integration notes repeat the result.
+expansion at G2 row 4 reads G3 row 1. For a tile inside the frame, only
+the first row and the first column of the L2 core therefore differ from
+a pyramid of the whole frame. A tile at a frame edge differs in more
+samples, because it repeats pixels only at level 0 while a whole-frame
+pyramid repeats the border of every level. A sample differs when its row
+is listed below for the tile's place in its column of tiles, or its
+column for the tile's place in its row of tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place of the tile
+     - L0 core
+     - L1 core
+     - L2 core
+     - Residual core
+   * - inside
+     - none
+     - none
+     - 0
+     - none
+   * - first of two or more
+     - 0
+     - 0 to 2
+     - 0 to 4
+     - 0 and 1
+   * - last of two or more
+     - 30 and 31
+     - 12 to 15
+     - 0, 4 to 7
+     - 3
+   * - only tile
+     - 0, 30 and 31
+     - 0 to 2, 12 to 15
+     - all
+     - 0, 1 and 3
+
+The model's test ``test_tile_against_frame`` asserts exactly this set.
 
 The reference model, ``model/pyr_model.py``, defines every bit of this
 arithmetic and of the output record.
