@@ -59,9 +59,8 @@ differs in more rows and columns, because the block repeats the frame's
 edge pixels into the tile at level 0, while a whole-frame pyramid would
 repeat the border of every level. The specification's section "Pyramid
 arithmetic" gives the exact rows and columns for each place of a tile.
-Software that blends tiles and needs whole-frame values takes the first
-L2 row and column of an inner tile from its neighbour's overlap, or
-recomputes them.
+Cores do not overlap, so software that needs whole-frame values at these
+samples must recompute them from the frame.
 
 Resets
 ------
