@@ -1,0 +1,26 @@
+{
+  "top": "pyr_engine",
+  "files": [
+    "rtl/common/pyr_clock_gate.sv",
+    "rtl/common/pyr_reset_sync.sv",
+    "rtl/common/pyr_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.9434, "target_ns": 0.9434}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "pyr_engine_tb",
+    "files": ["tb/pyr_engine_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/engine"],
+    "seconds": 30,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pyr_model.py",
+  "macros": ["fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/pyr_engine/config.mk", "sdc": ["constraints/pyr_engine/func.sdc"]},
+  "goal": {"figure": "bench_tile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

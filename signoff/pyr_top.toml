@@ -1,0 +1,86 @@
+# Top level with four hardened engines
+include = "signoff/pyr_top.limits.toml"
+design = "designs/pyr_top.json"
+
+[vars]
+# run-time copies of the kit's macro views, made by the flow
+kit = "build/kit"
+# the hardened engine's abstract and timing views
+engine_views = "build/pyr_engine/views"
+
+[files]
+synth = "build/pyr_top/synth/pyr_top.v"
+def = "build/pyr_top/final/pyr_top.def"
+gds = "build/pyr_top/final/pyr_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pyr_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pyr_top/shift.sdc"]
+
+# the bus budgets of mode func hold while shifting too
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "irq_done"
+modes = ["shift"]
+output_ns = [0.0, 0.47]
+
+# the tester takes a fifth of the chain clock's period
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 20]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 20]
+
+# the block's neighbours drive and load every port like one register beside the pin
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$kit/lef/fakeram_256x128.lef"
+lib = { typical = "$kit/lib/fakeram_256x128.lib" }
+model = ["tb/macros/fakeram_256x128.sv", "tb/macros/sram_behaviour.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$kit/lef/fakeram7_64x256.lef"
+lib = { typical = "$kit/lib/fakeram7_64x256.lib" }
+model = ["tb/macros/fakeram7_64x256.sv", "tb/macros/sram_behaviour.sv"]
+
+# inside each hardened engine
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$kit/lef/fakeram7_128x64.lef"
+lib = { typical = "$kit/lib/fakeram7_128x64.lib" }
+model = ["tb/macros/fakeram7_128x64.sv", "tb/macros/sram_behaviour.sv"]
+
+[[macro]]
+name = "pyr_engine"
+lef = "$engine_views/pyr_engine.lef"
+gds = "build/pyr_engine/final/pyr_engine.gds"
+lib = { slow = "$engine_views/pyr_engine_slow.lib", typical = "$engine_views/pyr_engine_typical.lib", fast = "$engine_views/pyr_engine_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement; the RTL ties scan_out low"
