@@ -34,17 +34,21 @@ module pyr_engine #(
     reset <= !rst_n;
   end
 
-  // Register the input pins
+  // Register the input pins. A beat counts only if tile_in_ready was 1 in the
+  // cycle the beat was on the pin, so load_open keeps the ready that it saw.
   logic         load_valid;
+  logic         load_open;
   logic [127:0] load_data;
   logic         record_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       load_valid   <= 1'b0;
+      load_open    <= 1'b0;
       record_ready <= 1'b0;
     end else begin
       load_valid   <= tile_in_valid;
+      load_open    <= tile_in_ready;
       record_ready <= band_out_ready;
     end
   end
@@ -85,7 +89,7 @@ module pyr_engine #(
     .clk(clk),
     .reset(reset),
     .load_valid(load_valid),
-    .tile_ready(tile_in_ready),
+    .tile_ready(load_open),
     .tile_ready_next(tile_ready_next),
     .load_write(load_write),
     .load_index(load_index),
@@ -257,7 +261,7 @@ module pyr_engine #(
 
   // Check that a load beat is written only while the engine takes a tile
   property load_only_while_taking;
-    @(posedge clk) disable iff (reset) load_write |-> load_valid && tile_in_ready;
+    @(posedge clk) disable iff (reset) load_write |-> load_valid && $past(tile_in_ready);
   endproperty
   assert property (load_only_while_taking);
 
