@@ -7,24 +7,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9434, "target_ns": 0.9434},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9434,
+      "target_ns": 0.9434
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "pyr_top_tb",
-    "files": ["tb/pyr_top_tb.sv"],
+    "files": [
+      "tb/top_apb_driver.sv",
+      "tb/top_axi_memory.sv",
+      "tb/pyr_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/top"],
+    "data": [
+      "tests/cases/top"
+    ],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=edges",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_min",
+      "+test=registers",
+      "+test=full"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pyr_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeram7_128x64", "pyr_engine"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "pyr_engine"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/pyr_top/config.mk", "sdc": ["constraints/pyr_top/func.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/pyr_top/floorplan.toml",
+    "sdc": [
+      "constraints/pyr_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
