@@ -24,7 +24,7 @@ module pyr_bank_memory #(
   input  logic         level_write,
   input  logic [63:0]  level_write_data,
   output logic         issued_valid,
-  output logic [4:0]   issued_tag,
+  output logic [2:0]   issued_tag,
   output logic         fine_valid,
   output logic [4:0]   fine_valid_tag,
   output logic [63:0]  fine_data,
@@ -301,7 +301,7 @@ module pyr_bank_memory #(
   end
 
   assign issued_valid = fine_valid_a;
-  assign issued_tag   = fine_tag_a;
+  assign issued_tag   = fine_tag_a[2:0];
 
   // Filter input registers
   logic fine_input_clk;

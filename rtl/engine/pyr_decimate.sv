@@ -126,24 +126,33 @@ module pyr_decimate (
     .gated_clk(line_clk)
   );
 
+  // A shorter row enters further along, so the tail is always the last stage
+  logic [39:0] line_head [4];
+  logic        enter_at_8;
+  logic        enter_at_12;
+
+  assign enter_at_8  = (pass_level == 2'd1);
+  assign enter_at_12 = (pass_level == 2'd2);
+
   always_comb begin
+    line_head[0] = {h3_sum[1], h3_sum[0]};
     for (int row = 0; row < 4; row++) begin
-      unique case (pass_level)
-        2'd1:    line_tail[row] = line[row][7];
-        2'd2:    line_tail[row] = line[row][3];
-        default: line_tail[row] = line[row][15];
-      endcase
+      line_tail[row] = line[row][15];
+    end
+    for (int row = 1; row < 4; row++) begin
+      line_head[row] = line_tail[row - 1];
     end
   end
 
   always_ff @(posedge line_clk) begin
-    line[0][0] <= {h3_sum[1], h3_sum[0]};
-    for (int row = 1; row < 4; row++) begin
-      line[row][0] <= line_tail[row - 1];
-    end
     for (int row = 0; row < 4; row++) begin
+      line[row][0] <= line_head[row];
       for (int stage = 1; stage < 16; stage++) begin
-        line[row][stage] <= line[row][stage - 1];
+        if ((stage == 8 && enter_at_8) || (stage == 12 && enter_at_12)) begin
+          line[row][stage] <= line_head[row];
+        end else begin
+          line[row][stage] <= line[row][stage - 1];
+        end
       end
     end
   end

@@ -117,7 +117,7 @@ module pyr_engine #(
 
   // Tile banks
   logic        issued_valid;
-  logic [4:0]  issued_tag;
+  logic [2:0]  issued_tag;
   logic        fine_valid;
   logic [4:0]  fine_valid_tag;
   logic [63:0] fine_data;
@@ -150,7 +150,7 @@ module pyr_engine #(
     .level_write(level_write),
     .level_write_data(level_write_data),
     .issued_valid(issued_valid),
-    .issued_tag(issued_tag[2:0]),
+    .issued_tag(issued_tag),
     .fine_valid(fine_valid),
     .fine_valid_tag(fine_valid_tag),
     .fine_data(fine_data),
@@ -186,7 +186,7 @@ module pyr_engine #(
     .pass_band(pass_band),
     .pass_level(pass_level),
     .issued_valid(issued_valid),
-    .issued_tag(issued_tag[2:0]),
+    .issued_tag(issued_tag),
     .fine_valid(fine_valid),
     .fine_data(fine_data),
     .coarse_valid(coarse_valid),

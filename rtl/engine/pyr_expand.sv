@@ -123,13 +123,20 @@ module pyr_expand (
     end
   end
 
+  // A row of fewer pairs enters further along, so the tail is always the last stage
+  logic [3:0] line_entry;
+
+  always_comb begin
+    unique case (pass_level)
+      2'd1:    line_entry = 4'b0100;
+      2'd2:    line_entry = 4'b1000;
+      default: line_entry = 4'b0001;
+    endcase
+  end
+
   always_comb begin
     for (int row = 0; row < 4; row++) begin
-      unique case (pass_level)
-        2'd1:    line_tail[row] = line[row][1];
-        2'd2:    line_tail[row] = line[row][0];
-        default: line_tail[row] = line[row][3];
-      endcase
+      line_tail[row]  = line[row][3];
       line_shift[row] = (fill_valid & (fill_row == 2'(row))) | (consume & consume_odd_word & (2'(row - top_row) != 2'd3));
     end
   end
@@ -144,11 +151,14 @@ module pyr_expand (
     );
 
     logic [151:0] stage [4];
+    logic [151:0] head;
+
+    assign head = (fill_valid & (fill_row == 2'(row))) ? fill_pair : line_tail[row];
 
     always_ff @(posedge line_clk[row]) begin
-      stage[0] <= (fill_valid & (fill_row == 2'(row))) ? fill_pair : line_tail[row];
+      stage[0] <= head;
       for (int position = 1; position < 4; position++) begin
-        stage[position] <= stage[position - 1];
+        stage[position] <= line_entry[position] ? head : stage[position - 1];
       end
     end
 

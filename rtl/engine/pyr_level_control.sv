@@ -122,15 +122,32 @@ module pyr_level_control #(
     end
   end
 
-  assign pass_decimate = (pass == DECIMATE0) | (pass == DECIMATE1) | (pass == DECIMATE2);
-  assign pass_band     = (pass == BAND0) | (pass == BAND1) | (pass == BAND2);
+  // Decode the next pass ahead, so that the filters see its kind and level from flops
+  logic       next_decimate;
+  logic       next_band;
+  logic [1:0] next_level;
+
+  assign next_decimate = (next_pass == DECIMATE0) | (next_pass == DECIMATE1) | (next_pass == DECIMATE2);
+  assign next_band     = (next_pass == BAND0) | (next_pass == BAND1) | (next_pass == BAND2);
 
   always_comb begin
-    unique case (pass)
-      BAND1, DECIMATE1: pass_level = 2'd1;
-      BAND2, DECIMATE2: pass_level = 2'd2;
-      default:          pass_level = 2'd0;
+    unique case (next_pass)
+      BAND1, DECIMATE1: next_level = 2'd1;
+      BAND2, DECIMATE2: next_level = 2'd2;
+      default:          next_level = 2'd0;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_decimate <= 1'b0;
+      pass_band     <= 1'b0;
+      pass_level    <= 2'd0;
+    end else if (pass_begin | pass_end) begin
+      pass_decimate <= next_decimate;
+      pass_band     <= next_band;
+      pass_level    <= next_level;
+    end
   end
 
   // Stream geometry of each level
@@ -293,7 +310,7 @@ module pyr_level_control #(
       coarse_row_count <= '0;
       coarse_word      <= '0;
     end else if (pass_begin) begin
-      coarse_active    <= (next_pass == BAND0) | (next_pass == BAND1) | (next_pass == BAND2);
+      coarse_active    <= next_band;
       residual_active  <= 1'b0;
       coarse_row_count <= '0;
       coarse_word      <= '0;
