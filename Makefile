@@ -1,0 +1,180 @@
+# Melton-PYR flow
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+PYTHON ?= python3
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+SDC_HELPER_DIR ?= /opt/signoff
+
+BUILD  := build
+KIT    := $(BUILD)/kit
+ENGINE ?= $(BUILD)/pyr_engine
+TOP    ?= $(BUILD)/pyr_top
+STAGE  := $(PYTHON) flow/common/stamp.py
+
+# Sources, packages first
+rtl_files = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+ENGINE_RTL ?= $(call rtl_files,$(COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv)))
+TOP_RTL    ?= $(call rtl_files,$(COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
+ENGINE_SDC ?= constraints/pyr_engine/func.sdc
+TOP_SDC    ?= constraints/pyr_top/func.sdc
+
+# Settings that every layout stage reads
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PNR_THREADS=$(PNR_THREADS) FLOW_DIR=flow
+FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl
+ENGINE_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(ENGINE) LEVEL_SETTINGS=flow/pyr_engine/floorplan.toml \
+	LEVEL_FLOW=flow/pyr_engine DESIGN=pyr_engine SDC=$(ENGINE_SDC) NETLIST=$(ENGINE)/synth/pyr_engine.v
+TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=flow/pyr_top/floorplan.toml \
+	LEVEL_FLOW=flow/pyr_top DESIGN=pyr_top SDC=$(TOP_SDC) NETLIST=$(TOP)/synth/pyr_top.v \
+	ENGINE_LEF=$(ENGINE)/views/pyr_engine.lef BLOCK_LEFS=$(ENGINE)/views/pyr_engine.lef \
+	BLOCK_LIBS=$(ENGINE)/views/pyr_engine_slow.lib
+
+.PHONY: all kit synth-engine synth-top floorplan-engine place-engine views-engine floorplan-top place-top \
+	engine top pictures eqcheck check-floorplan check-floorplan-fails check-withdrawn check-withdrawn-fails \
+	check-withdrawn-link early ci clean
+
+all: place-top pictures
+
+# Kit copy without the withdrawn macro
+kit:
+	@$(STAGE) --name kit --stamp $(KIT)/.stamp --inputs flow/common/kit.py --outputs $(KIT)/MANIFEST \
+		-- $(PYTHON) flow/common/kit.py --out $(KIT)
+
+# Synthesis of each level; the top keeps the engine as a black box
+synth-engine: kit
+	@$(STAGE) --name synth-engine --stamp $(ENGINE)/synth/.stamp --log $(ENGINE)/synth/synth.log \
+		--inputs $(SYNTH_SCRIPT) $(ENGINE_RTL) $(ENGINE_SDC) $(KIT)/MANIFEST --outputs $(ENGINE)/synth/pyr_engine.v \
+		-- $(call synthesize,pyr_engine,$(ENGINE)/synth,$(ENGINE_RTL),$(ENGINE_SDC),,rtl/common rtl/engine)
+
+synth-top: kit
+	@$(STAGE) --name synth-top --stamp $(TOP)/synth/.stamp --log $(TOP)/synth/synth.log \
+		--inputs $(SYNTH_SCRIPT) $(TOP_RTL) $(TOP_SDC) $(KIT)/MANIFEST --outputs $(TOP)/synth/pyr_top.v \
+		-- $(call synthesize,pyr_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),pyr_engine,rtl/common rtl/engine rtl/top)
+
+# Engine layout through placement, and its views
+floorplan-engine: synth-engine
+	@$(STAGE) --name floorplan-engine --stamp $(ENGINE)/.floorplan.stamp --log $(ENGINE)/logs/floorplan.log \
+		--inputs $(ENGINE)/synth/pyr_engine.v $(ENGINE_SDC) $(FLOW_COMMON) flow/common/floorplan.tcl \
+		flow/common/floorplan.py flow/common/scan_swap.tcl flow/pyr_engine/floorplan.toml flow/pyr_engine/pdn.tcl flow/common/rails.tcl \
+		--outputs $(ENGINE)/floorplan.odb $(ENGINE)/floorplan.def \
+		-- env $(ENGINE_ENV) $(call layout,flow/common/floorplan.tcl)
+
+place-engine: floorplan-engine
+	@$(STAGE) --name place-engine --stamp $(ENGINE)/.place.stamp --log $(ENGINE)/logs/place.log \
+		--inputs $(ENGINE)/floorplan.odb $(ENGINE_SDC) $(FLOW_COMMON) flow/common/place.tcl \
+		flow/common/scan_stitch.tcl flow/common/timing_report.tcl flow/pyr_engine/floorplan.toml \
+		--outputs $(ENGINE)/placed.odb $(ENGINE)/placed.def $(ENGINE)/scan_chains.tsv \
+		-- env $(ENGINE_ENV) $(call layout,flow/common/place.tcl)
+	@cat $(ENGINE)/reports/placed_timing.rpt | head -4
+
+ENGINE_VIEWS := $(foreach corner,slow typical fast,$(ENGINE)/views/pyr_engine_$(corner).lib)
+
+views-engine: place-engine
+	@mkdir -p $(ENGINE)/views
+	@$(PYTHON) flow/common/strip_sdc.py $(ENGINE_SDC) $(ENGINE)/views/func_views.sdc
+	@for corner in slow typical fast; do \
+		$(STAGE) --name views-engine-$$corner --stamp $(ENGINE)/views/.$$corner.stamp \
+			--log $(ENGINE)/logs/views_$$corner.log \
+			--inputs $(ENGINE)/placed.odb $(ENGINE)/views/func_views.sdc flow/common/setup.tcl flow/common/views.tcl \
+			--outputs $(ENGINE)/views/pyr_engine_$$corner.lib \
+			-- env $(ENGINE_ENV) FLOW_CORNER=$$corner VIEW_SDC=$(ENGINE)/views/func_views.sdc \
+			$(call layout,flow/common/views.tcl) || exit 1; \
+	done
+
+engine: views-engine
+
+# Top layout on the engine's views
+floorplan-top: synth-top views-engine
+	@$(STAGE) --name floorplan-top --stamp $(TOP)/.floorplan.stamp --log $(TOP)/logs/floorplan.log \
+		--inputs $(TOP)/synth/pyr_top.v $(TOP_SDC) $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/floorplan.py \
+		flow/common/scan_swap.tcl flow/pyr_top/floorplan.toml flow/pyr_top/pdn.tcl flow/common/rails.tcl \
+		$(ENGINE)/views/pyr_engine.lef $(ENGINE)/views/pyr_engine_slow.lib \
+		--outputs $(TOP)/floorplan.odb $(TOP)/floorplan.def \
+		-- env $(TOP_ENV) $(call layout,flow/common/floorplan.tcl)
+
+place-top: floorplan-top
+	@$(STAGE) --name place-top --stamp $(TOP)/.place.stamp --log $(TOP)/logs/place.log \
+		--inputs $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl \
+		flow/common/timing_report.tcl flow/pyr_top/floorplan.toml $(ENGINE)/views/pyr_engine_slow.lib \
+		--outputs $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/scan_chains.tsv \
+		-- env $(TOP_ENV) $(call layout,flow/common/place.tcl)
+	@cat $(TOP)/reports/placed_timing.rpt | head -4
+
+top: place-top
+
+# Pictures of the placed levels
+pictures: doc/images/pyr_engine_placed.png doc/images/pyr_top_placed.png
+
+doc/images/pyr_engine_placed.png: $(ENGINE)/placed.def flow/common/picture.tcl
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PICTURE_DEF=$< PICTURE=$@ \
+		openroad -no_init -exit flow/common/picture.tcl > $(ENGINE)/logs/picture.log 2>&1
+
+doc/images/pyr_top_placed.png: $(TOP)/placed.def flow/common/picture.tcl
+	@mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PICTURE_DEF=$< PICTURE=$@ \
+		BLOCK_LEFS=$(ENGINE)/views/pyr_engine.lef openroad -no_init -exit flow/common/picture.tcl \
+		> $(TOP)/logs/picture.log 2>&1
+
+# Equivalence of the placed, stitched engine with its RTL in functional mode
+eqcheck: place-engine
+	@$(STAGE) --name eqcheck --stamp $(ENGINE)/.eqcheck.stamp --log $(ENGINE)/logs/eqcheck.log \
+		--inputs $(ENGINE)/placed.v $(ENGINE_RTL) $(EQCHECK_SCRIPT) $(KIT)/MANIFEST \
+		-- $(equivalence) --top pyr_engine --netlist $(ENGINE)/placed.v --work $(ENGINE)/eqcheck \
+		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(ENGINE)/synth/stages --rtl $(ENGINE_RTL)
+
+# Floorplan and scan targets, and a broken copy that must fail them
+check-floorplan:
+	$(PYTHON) flow/check_floorplan.py --engine $(ENGINE) --top $(TOP)
+
+check-floorplan-fails:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) flow/common/break_floorplan.py $(ENGINE) $(TOP) $(BUILD)/checks/broken
+	@if $(PYTHON) flow/check_floorplan.py --engine $(BUILD)/checks/broken/pyr_engine --top $(BUILD)/checks/broken/pyr_top \
+		> $(BUILD)/checks/broken.log 2>&1; then \
+		echo "check-floorplan-fails: the broken copy passed"; exit 1; \
+	else \
+		grep MISS $(BUILD)/checks/broken.log; echo "check-floorplan-fails: the broken copy failed as it must"; \
+	fi
+
+# No netlist of the flow names the withdrawn macro, and the kit refuses to link it
+FLOW_NETLISTS = $(wildcard $(ENGINE)/synth/pyr_engine.v $(ENGINE)/placed.v $(ENGINE)/*.def \
+	$(TOP)/synth/pyr_top.v $(TOP)/placed.v $(TOP)/*.def)
+
+check-withdrawn:
+	$(PYTHON) flow/common/withdrawn.py scan $(FLOW_NETLISTS)
+
+check-withdrawn-fails:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) flow/common/withdrawn.py probe $(BUILD)/checks/withdrawn_probe.v
+	@if $(PYTHON) flow/common/withdrawn.py scan $(BUILD)/checks/withdrawn_probe.v; then \
+		echo "check-withdrawn-fails: the probe passed"; exit 1; \
+	else \
+		echo "check-withdrawn-fails: the probe failed as it must"; \
+	fi
+
+check-withdrawn-link: kit
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) flow/common/withdrawn.py probe $(BUILD)/checks/withdrawn_probe.v
+	@if env $(LAYOUT_ENV) PROBE=$(BUILD)/checks/withdrawn_probe.v $(call layout,flow/common/link_probe.tcl) \
+		> $(BUILD)/checks/link_probe.log 2>&1; then \
+		echo "check-withdrawn-link: the kit linked the withdrawn macro"; exit 1; \
+	elif grep -q "$(WITHDRAWN_LINK_MESSAGE)" $(BUILD)/checks/link_probe.log; then \
+		grep "$(WITHDRAWN_LINK_MESSAGE)" $(BUILD)/checks/link_probe.log; \
+		echo "check-withdrawn-link: the link failed as it must"; \
+	else \
+		tail -5 $(BUILD)/checks/link_probe.log; echo "check-withdrawn-link: the link failed for another reason"; exit 1; \
+	fi
+
+# Constraints and taps of both levels before routing
+early: place-engine synth-top
+	signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def
+	signoff run signoff/pyr_top.toml --early $(TOP)/synth/pyr_top.v
+
+ci:
+	bash .ci/checks.sh
+
+clean:
+	rm -rf $(KIT) $(ENGINE) $(TOP) $(BUILD)/checks

@@ -1,0 +1,89 @@
+# Floorplan, pins, grid and scan flops
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+set out $::env(LEVEL_BUILD)
+file mkdir $out/floorplan
+
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+read_constraints $::env(SDC)
+
+# Measure the standard cells and list macros and ports for the plan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+proc json_text {text} {
+    string map {\\ \\\\ \" \\\"} $text
+}
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    if {[$master isBlock]} {
+        lappend macros [format {{"name": "%s", "master": "%s", "width": %.3f, "height": %.3f}} \
+            [json_text [$inst getName]] [$master getName] $width $height]
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+set ports [lmap bterm [$block getBTerms] { format {"%s"} [json_text [$bterm getName]] }]
+set handle [open $out/floorplan/design.json w]
+puts $handle [format {{"cell_area": %.3f, "macros": [%s], "ports": [%s]}} \
+    $cell_area [join $macros ", "] [join $ports ", "]]
+close $handle
+
+# Compute outline, macro places and pin regions
+set plan_args [list --settings $::env(LEVEL_SETTINGS) --design $out/floorplan/design.json --out $out/floorplan/plan.tcl]
+if {[info exists ::env(ENGINE_LEF)]} {
+    lappend plan_args --engine-lef $::env(ENGINE_LEF)
+}
+exec python3 $::env(FLOW_DIR)/common/floorplan.py {*}$plan_args >@ stdout
+source $out/floorplan/plan.tcl
+
+initialize_floorplan -die_area $plan_die -core_area $plan_core -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $cfg(routing.min_layer)-$cfg(routing.max_layer)
+
+# Place the macros as planned and fix them
+foreach place $plan_places {
+    lassign $place name x y orient
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Keep cells off a halo round each macro
+set halo [expr {round($cfg(macros.halo) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Cut rows round the macros and place taps
+tapcell -distance $cfg(taps.distance) -tapcell_master $cfg(taps.master) -endcap_master $cfg(taps.master) \
+    -halo_width_x $cfg(macros.halo) -halo_width_y $cfg(macros.halo)
+
+source $::env(LEVEL_FLOW)/pdn.tcl
+
+# Fix the clock pin, then place the others in their regions
+foreach pin $plan_fixed_pins {
+    lassign $pin name layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+}
+foreach region $plan_regions {
+    lassign $region where names
+    set_io_pin_constraint -pin_names $names -region $where
+}
+place_pins -hor_layers $cfg(pins.layers) -ver_layers $cfg(pins.vertical_layers) -min_distance 2 -min_distance_in_tracks
+
+source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+check_macros $block
+check_supplies $block {VDD VSS} floorplan
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def
+puts "floorplan: wrote $out/floorplan.odb and $out/floorplan.def"

@@ -1,0 +1,36 @@
+# Placement with scan stitched
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+set out $::env(LEVEL_BUILD)
+read_db $out/floorplan.odb
+source $out/floorplan/plan.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $cfg(routing.min_layer)-$cfg(routing.max_layer)
+set_dont_use {DFFHQx4_ASAP7_75t_R DFFLQx4_ASAP7_75t_R DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Place once for the chain order
+global_placement -density $cfg(placement.density) -skip_io
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+
+# Place again by timing, then buffer and legalize
+global_placement -timing_driven -density $cfg(placement.density)
+estimate_parasitics -placement
+set_max_fanout $cfg(placement.max_fanout) [current_design]
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+check_macros $block
+check_supplies $block {VDD VSS} place
+check_endpoints
+
+write_db $out/placed.odb
+write_def $out/placed.def
+write_verilog $out/placed.v
+puts "place: wrote $out/placed.odb, $out/placed.def and $out/placed.v"
+
+source $::env(FLOW_DIR)/common/timing_report.tcl
