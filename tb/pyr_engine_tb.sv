@@ -59,7 +59,12 @@ module pyr_engine_tb;
   int   output_errors;
   int   record_errors;
 
+  // The sign-off runs keep the engine's own parameters; a define selects the other bank shape
+`ifdef ENGINE_BANK_SHAPE
+  pyr_engine #(.BANK_SHAPE(`ENGINE_BANK_SHAPE)) dut (
+`else
   pyr_engine dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .tile_in_ready(tile_in_ready),
@@ -329,31 +334,31 @@ module pyr_engine_tb;
   initial begin : ready_driver
     int pattern;
     int left;
+    bit stalled_ready;
     pattern = 0;
     left = 0;
+    stalled_ready = 1'b1;
     forever begin
       @(negedge clk);
-      if (!stall_enabled) begin
-        band_out_ready = ready_level;
-      end else begin
-        if (left == 0) begin
-          pattern = random_range(ready_random, 0, 9);
-          case (pattern)
-            0, 1, 2: left = random_range(ready_random, 1, 400);
-            3, 4:    left = random_range(ready_random, 1, 6);
-            5:       left = random_range(ready_random, 300, 2500);
-            6, 7:    left = random_range(ready_random, 10, 200);
-            default: left = random_range(ready_random, 20, 300);
-          endcase
-        end
+      // draw every cycle so that the pattern does not depend on when stalls are enabled
+      if (left == 0) begin
+        pattern = random_range(ready_random, 0, 9);
         case (pattern)
-          0, 1, 2: band_out_ready = 1'b1;
-          3, 4, 5: band_out_ready = 1'b0;
-          6, 7:    band_out_ready = !band_out_ready;
-          default: band_out_ready = random_range(ready_random, 0, 2) == 0;
+          0, 1, 2: left = random_range(ready_random, 1, 400);
+          3, 4:    left = random_range(ready_random, 1, 6);
+          5:       left = random_range(ready_random, 300, 2500);
+          6, 7:    left = random_range(ready_random, 10, 200);
+          default: left = random_range(ready_random, 20, 300);
         endcase
-        left--;
       end
+      case (pattern)
+        0, 1, 2: stalled_ready = 1'b1;
+        3, 4, 5: stalled_ready = 1'b0;
+        6, 7:    stalled_ready = !stalled_ready;
+        default: stalled_ready = random_range(ready_random, 0, 2) == 0;
+      endcase
+      left--;
+      band_out_ready = stall_enabled ? stalled_ready : ready_level;
     end
   end
 
@@ -474,6 +479,9 @@ module pyr_engine_tb;
     void'(next_random(ready_random));
     @(negedge clk);
     $display("run: test %s, seed %0d, period %0.4f ns", test_name, seed, period_ns);
+`ifdef ENGINE_BANK_SHAPE
+    $display("run: bank shape %s", `ENGINE_BANK_SHAPE);
+`endif
     read_cases();
     if (total_errors > 0) begin
       end_run();
