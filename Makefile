@@ -13,11 +13,10 @@ ENGINE ?= $(BUILD)/pyr_engine
 TOP    ?= $(BUILD)/pyr_top
 STAGE  := $(PYTHON) flow/common/stamp.py
 
-# Sources, packages first
-rtl_files = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
-COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
-ENGINE_RTL ?= $(call rtl_files,$(COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv)))
-TOP_RTL    ?= $(call rtl_files,$(COMMON_RTL) $(sort $(wildcard rtl/engine/*.sv)) $(sort $(wildcard rtl/top/*.sv)))
+# Sources as each level's design description lists them
+design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+ENGINE_RTL ?= $(call design_files,pyr_engine)
+TOP_RTL    ?= $(call design_files,pyr_top)
 ENGINE_SDC ?= constraints/pyr_engine/func.sdc
 TOP_SDC    ?= constraints/pyr_top/func.sdc
 
@@ -109,12 +108,12 @@ pictures: doc/images/pyr_engine_placed.png doc/images/pyr_top_placed.png
 
 doc/images/pyr_engine_placed.png: $(ENGINE)/placed.def flow/common/picture.tcl
 	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PICTURE_DEF=$< PICTURE=$@ \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 \
 		openroad -no_init -exit flow/common/picture.tcl > $(ENGINE)/logs/picture.log 2>&1
 
 doc/images/pyr_top_placed.png: $(TOP)/placed.def flow/common/picture.tcl
 	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PICTURE_DEF=$< PICTURE=$@ \
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 \
 		BLOCK_LEFS=$(ENGINE)/views/pyr_engine.lef openroad -no_init -exit flow/common/picture.tcl \
 		> $(TOP)/logs/picture.log 2>&1
 

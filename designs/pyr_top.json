@@ -3,7 +3,30 @@
   "files": [
     "rtl/common/pyr_clock_gate.sv",
     "rtl/common/pyr_reset_sync.sv",
-    "rtl/common/pyr_sync.sv"
+    "rtl/common/pyr_sync.sv",
+    "rtl/engine/pyr_bank.sv",
+    "rtl/engine/pyr_bank_memory.sv",
+    "rtl/engine/pyr_decimate.sv",
+    "rtl/engine/pyr_engine.sv",
+    "rtl/engine/pyr_expand.sv",
+    "rtl/engine/pyr_level_control.sv",
+    "rtl/engine/pyr_packer.sv",
+    "rtl/top/pyr_apb_bridge.sv",
+    "rtl/top/pyr_arbiter.sv",
+    "rtl/top/pyr_axi_read.sv",
+    "rtl/top/pyr_axi_write.sv",
+    "rtl/top/pyr_gated_register.sv",
+    "rtl/top/pyr_line_assembler.sv",
+    "rtl/top/pyr_prefetch.sv",
+    "rtl/top/pyr_prefetch_ram.sv",
+    "rtl/top/pyr_register_slice.sv",
+    "rtl/top/pyr_registers.sv",
+    "rtl/top/pyr_reset_delay.sv",
+    "rtl/top/pyr_spine.sv",
+    "rtl/top/pyr_staging.sv",
+    "rtl/top/pyr_staging_ram.sv",
+    "rtl/top/pyr_tile_sequencer.sv",
+    "rtl/top/pyr_top.sv"
   ],
   "inc": [],
   "clocks": [

@@ -227,8 +227,9 @@ engine can take a whole tile. It falls within two cycles after a tile's
 512th beat, stays 0 for at least 1,000 cycles, and rises again when band
 0 of that tile has finished and the load banks are free. The top starts a
 tile only while it sees ``tile_in_ready`` at 1 and has seen it at 0 since
-the previous tile's 512th beat. Beats sent against that rule are
-ignored.
+the previous tile's 512th beat. A beat counts only if ``tile_in_ready``
+was 1 in the cycle in which the beat was on ``tile_in_valid``, so beats
+sent against that rule are ignored.
 
 Record. Every cycle in which ``band_out_valid`` is 1 transfers a beat,
 with ``band_out_data`` and ``band_out_last``. Because both sides are
@@ -423,8 +424,10 @@ No port accepts a transfer while the logic behind it is in reset:
   0 until two ``clk`` edges after ``rst_n`` rises;
 - the bridge answers APB accesses with an error while the core is in
   reset, and holds PREADY at 0 while ``presetn`` is asserted;
-- an engine keeps ``tile_in_ready`` and ``band_out_valid`` at 0 while its
-  reset is asserted.
+- an engine sets ``tile_in_ready`` and ``band_out_valid`` to 0 from the
+  second cycle after its ``rst_n`` pin is sampled low until after it
+  rises, because the pin is registered once before it resets the
+  engine.
 
 After a reset ends, accesses are served as follows. An APB access whose
 setup phase is in the first ``pclk`` cycle after ``presetn`` rises

@@ -192,7 +192,7 @@ The engine has four units, in data-flow order.
      - Modules
      - Function
    * - Tile bank memory and address generator
-     - ``pyr_bank_memory``, ``pyr_bank``, ``pyr_sram_*``
+     - ``pyr_bank_memory``, ``pyr_bank``
      - six logical banks of 256 words of 64 bits (four pixels a word), a fixed three-cycle read
    * - Decimate filter
      - ``pyr_decimate``
@@ -270,12 +270,13 @@ the 128x64 shape alone).
      - the same
      - both
 
-Instance ``u_bank<b>.u_macro<n>`` is macro 2b+n. In the 128x64 shape
+Instance ``u_memory.u_bank<b>.shape_128x64.u_macro<n>`` of the engine is
+macro 2b+n (``shape_256x32`` in the other shape). In the 128x64 shape
 each of the twelve macros can serve its own access in every cycle, so G2
 (macro 10) and G3 (macro 11) are read and written in the same cycle. In
 the 256x32 shape bank 5 serves one access a cycle, so the controller
-stalls the G2 stream for each G3 access of the last two passes (about 30
-cycles a tile).
+stalls the G2 stream for each G3 access of the last two passes (15
+cycles a tile in the engine bench's workload run).
 
 Read pipeline
 ~~~~~~~~~~~~~
@@ -302,7 +303,9 @@ The level controller runs each tile as a sequence of passes. A pass
 streams one source level row by row, one word a cycle from one bank.
 The horizontal window is held in registers and the vertical window in
 line buffers of filtered rows. Output words are written whole, because
-the macros have no write mask.
+the macros have no write mask. The cycle counts below are those of the
+engine bench's workload run in the 128x64 shape, each with its pipeline
+drain.
 
 .. list-table::
    :header-rows: 1
@@ -318,42 +321,42 @@ the macros have no write mask.
    * - Decimate 0
      - G0, 1,024 words
      - G1, 256 words
-     - 1,024 + 24
+     - 1,057
    * - Band 0
-     - G0 core, 256 words; G1 rows 7 to 24 in the same cycles
+     - G0 core, 256 words, and G1 rows 7 to 24 in the same cycles
      - L0, 256 beats
-     - 256 + 24
+     - 290
    * - Decimate 1
      - G1, 256 words
      - G2, 64 words
-     - 256 + 16
+     - 281
    * - Band 1
-     - G1 core, 64 words; G2 rows 3 to 12
+     - G1 core, 64 words, and G2 rows 3 to 12
      - L1, 64 beats
-     - 64 + 16
+     - 98
    * - Decimate 2
      - G2, 64 words
      - G3, 16 words
-     - 64 + 12
+     - 85
    * - Band 2 and residual
-     - G2 core, 16 words; G3 rows 1 to 6
-     - L2, 16 beats, then G3 core, 4 beats
-     - 20 + 16
-   * - Total of the passes after the load
+     - G2 core, 16 words, and G3 rows 1 to 6, then G3 rows 2 to 5 again
+     - L2, 16 beats, then the residual, 4 beats
+     - 50
+   * - Passes after the load
      -
      -
-     - about 1,830
+     - 1,861
 
-The additions are pipeline fill and the replayed border rows. Banks 0 to
-3 are free once band 0 is done, so the next tile's load overlaps
-decimate 1 to the residual. An engine therefore finishes a tile every
-1,830 + 512 - 420, about 1,920 cycles, when the spine keeps up; the
-requirements allow 3,000. The top level supplies the pace in practice:
-four engines need 2,048 beats in each round of tiles, and the AXI read
-master delivers at most one beat a cycle, so the block's steady state
-is about 2,048 cycles a tile per engine at zero memory stall and stays
-under 3,000 down to 0.68 beats a cycle. At 3,000 cycles a tile the block
-makes 4 * 1,024 / 3,000 = 1.36 core pixels a cycle.
+Banks 0 to 3 are free once band 0 is done, so the next tile's load
+(512 cycles) runs during decimate 1 to the residual (514 cycles). In
+steady state an engine finishes a tile every 1,861 cycles when the spine
+keeps up (``FIGURE tile_cycles`` of the engine bench), against the 3,000
+that the requirements allow. The top level sets the pace in practice:
+four engines need 2,048 beats in each round of tiles and the AXI read
+master delivers at most one beat a cycle, so the block's steady state is
+at least 2,048 cycles a tile per engine, and stays under 3,000 while the
+memory delivers 0.68 beats a cycle or more. At 3,000 cycles a tile the
+block makes 4 * 1,024 / 3,000 = 1.36 core pixels a cycle.
 
 ``band_out_`` may stall. The packer holds an output queue of 16 beats, and
 a band pass issues a source read only while the queue has room for every

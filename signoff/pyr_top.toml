@@ -84,3 +84,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement; the RTL ties scan_out low"
+
+# reset pins into their synchronizers; in shift the synchronizers are bypassed (entry below)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_n", "u_core_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "the core reset pin clears both flops of the clk synchronizer at once; they release it two clk edges later"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1_n", "u_apb_reset_sync.stage2_n"]
+modes = ["func"]
+reason = "the APB reset pin clears both flops of the pclk synchronizer at once; they release it two pclk edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives every register's synchronous reset from the pins and holds them steady while shifting"
+
+# register bridge handshake and the core reset seen from pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_core_reset_sync.stage2_n"]
+reason = "request, acknowledge and the synchronized core reset are levels, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_write", "u_apb_bridge.held_index", "u_apb_bridge.held_wdata"]
+reason = "the APB side holds the transfer from before its request rises until the acknowledge returns; the core side takes it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.answer_data", "u_apb_bridge.answer_error"]
+reason = "the core side holds its answer from before the acknowledge rises until the request falls; the APB side takes it only on the synchronized acknowledge, and while the synchronized core reset is high"

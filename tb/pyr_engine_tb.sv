@@ -398,7 +398,7 @@ module pyr_engine_tb;
   task automatic run_stall();
     int tiles;
     if (!$value$plusargs("tiles=%d", tiles)) begin
-      tiles = 5;
+      tiles = 6;
     end
     cycle_limit = 12000 * tiles + 20000;
     stall_enabled = 1'b1;

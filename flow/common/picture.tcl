@@ -28,6 +28,7 @@ proc draw_picture {} {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Misc/Detailed view" visible true
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
     puts "picture: wrote $::env(PICTURE)"
 }

@@ -2,6 +2,7 @@
 module pyr_axi_read (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         bus_enable,
   input  logic         scan_en,
   // row reads
   input  logic         row_valid,
@@ -149,7 +150,7 @@ module pyr_axi_read (
   // Drive the address pins; valid falls with the core reset at once
   assign m_axi_araddr  = {slice_out[ADDRESS_BEATS+2:3], 4'd0};
   assign m_axi_arlen   = {5'd0, slice_out[2:0]};
-  assign m_axi_arvalid = address_valid && rst_n;
+  assign m_axi_arvalid = address_valid && bus_enable;
 
   // Take read data through a slice whose ready comes from a register
   pyr_register_slice #(
@@ -166,21 +167,21 @@ module pyr_axi_read (
     .out_data(main_beat)
   );
 
-  assign m_axi_rready = data_ready && rst_n;
+  assign m_axi_rready = data_ready && bus_enable;
   assign beat_data  = main_beat[127:0];
   assign beat_last  = main_beat[128];
   assign beat_error = main_beat[129];
 
   // check the address channel holds until it is taken
   property address_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !bus_enable)
       m_axi_arvalid && !m_axi_arready |=> m_axi_arvalid && $stable(m_axi_araddr) && $stable(m_axi_arlen);
   endproperty
   assert property (address_held);
 
   // check the read data channel from the other side follows the same rule
   property read_data_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !bus_enable)
       m_axi_rvalid && !m_axi_rready |=> m_axi_rvalid && $stable(m_axi_rdata) && $stable(m_axi_rresp)
                                        && $stable(m_axi_rlast);
   endproperty

@@ -2,6 +2,7 @@
 module pyr_axi_write (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              bus_enable,
   input  logic              scan_en,
   // chunks
   input  logic [3:0]        chunk_done,
@@ -169,7 +170,7 @@ module pyr_axi_write (
   // Drive the address pins; valid falls with the core reset at once
   assign m_axi_awaddr  = {address_out[37:6], 8'd0};
   assign m_axi_awlen   = {4'd0, address_out[5], address_out[5], 2'b11};
-  assign m_axi_awvalid = address_valid && rst_n;
+  assign m_axi_awvalid = address_valid && bus_enable;
 
   // Register each accepted address beside the pins
   always_ff @(posedge clk) begin
@@ -309,10 +310,10 @@ module pyr_axi_write (
   // Drive the data pins; valid falls with the core reset at once
   assign m_axi_wdata  = data_out[127:0];
   assign m_axi_wlast  = data_out[128];
-  assign m_axi_wvalid = data_valid && rst_n;
+  assign m_axi_wvalid = data_valid && bus_enable;
 
   // Take every response, in address order
-  assign m_axi_bready = response_ready && rst_n;
+  assign m_axi_bready = response_ready && bus_enable;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,27 +333,27 @@ module pyr_axi_write (
 
   // check the address and data channels hold until taken
   property address_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !bus_enable)
       m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr) && $stable(m_axi_awlen);
   endproperty
   assert property (address_held);
 
   property data_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !bus_enable)
       m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(m_axi_wdata) && $stable(m_axi_wlast);
   endproperty
   assert property (data_held);
 
   // check the response channel from the other side holds until taken
   property response_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !bus_enable)
       m_axi_bvalid && !m_axi_bready |=> m_axi_bvalid && $stable(m_axi_bresp);
   endproperty
   assert property (response_held);
 
   // check no more than four bursts are outstanding and none answers unasked
   property outstanding_bounded;
-    @(posedge clk) disable iff (!rst_n) outstanding <= 3'd4 && !(response_taken && outstanding == '0);
+    @(posedge clk) disable iff (!rst_n || !bus_enable) outstanding <= 3'd4 && !(response_taken && outstanding == '0);
   endproperty
   assert property (outstanding_bounded);
 

@@ -2,6 +2,7 @@
 module pyr_reset_delay (
   input  logic clk,
   input  logic core_rst_n,
+  input  logic logic_rst_n,
   input  logic test_mode,
   output logic delayed_rst_n
 );
@@ -20,7 +21,7 @@ module pyr_reset_delay (
     end
   end
 
-  // Release with the core; in test mode follow the core reset at once
-  assign delayed_rst_n = core_rst_n || (!elapsed && !test_mode);
+  // Release with the core logic; in test mode follow the core reset at once
+  assign delayed_rst_n = logic_rst_n || (!elapsed && !test_mode);
 
 endmodule

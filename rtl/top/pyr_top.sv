@@ -45,6 +45,7 @@ module pyr_top (
 
   // resets
   logic              core_rst_n;
+  logic              logic_rst_n;
   logic              apb_rst_n;
   logic              register_rst_n;
   logic [3:0]        engine_rst_n;
@@ -135,12 +136,14 @@ module pyr_top (
   pyr_reset_delay u_register_reset (
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .logic_rst_n(logic_rst_n),
     .test_mode(test_mode),
     .delayed_rst_n(register_rst_n)
   );
 
-  // Register the core reset once more beside each engine
+  // Register the core reset once for the top's logic and once beside each engine
   always_ff @(posedge clk) begin
+    logic_rst_n  <= core_rst_n;
     engine_rst_n <= {4{core_rst_n}};
   end
 
@@ -191,7 +194,7 @@ module pyr_top (
 
   pyr_tile_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .frame_start(frame_start),
     .frame_width(frame_width[13:5]),
@@ -221,7 +224,8 @@ module pyr_top (
 
   pyr_axi_read u_axi_read (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
+    .bus_enable(core_rst_n),
     .scan_en(scan_en),
     .row_valid(row_valid),
     .row_ready(row_ready),
@@ -258,7 +262,7 @@ module pyr_top (
 
   pyr_prefetch u_prefetch (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .burst_push(burst_push),
     .burst_slot(burst_slot),
     .burst_row(burst_row),
@@ -284,7 +288,7 @@ module pyr_top (
 
   pyr_spine u_spine (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .read_valid(read_valid),
     .read_engine(read_engine),
@@ -362,7 +366,7 @@ module pyr_top (
 
   pyr_staging u_staging (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
     .scan_en(scan_en),
     .band_valid(band_valid),
     .band_data(band_data),
@@ -378,7 +382,8 @@ module pyr_top (
 
   pyr_axi_write u_axi_write (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(logic_rst_n),
+    .bus_enable(core_rst_n),
     .scan_en(scan_en),
     .chunk_done(chunk_done),
     .chunk_free(chunk_free),
