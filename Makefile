@@ -32,7 +32,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=flow/pyr_top/floorplan
 
 .PHONY: all kit synth-engine synth-top floorplan-engine place-engine views-engine floorplan-top place-top \
 	engine top pictures eqcheck check-floorplan check-floorplan-fails check-withdrawn check-withdrawn-fails \
-	check-withdrawn-link early ci clean
+	check-withdrawn-link check-stages-fail eqcheck-fails early ci clean
 
 all: place-top pictures
 
@@ -124,6 +124,16 @@ eqcheck: place-engine
 		-- $(equivalence) --top pyr_engine --netlist $(ENGINE)/placed.v --work $(ENGINE)/eqcheck \
 		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(ENGINE)/synth/stages --rtl $(ENGINE_RTL)
 
+# A netlist with one wrong gate must fail the proof
+eqcheck-fails: place-engine
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) flow/common/break_netlist.py $(ENGINE)/placed.v $(BUILD)/checks/broken_engine.v
+	@$(equivalence) --top pyr_engine --netlist $(BUILD)/checks/broken_engine.v --work $(BUILD)/checks/eqcheck \
+		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(ENGINE)/synth/stages --rtl $(ENGINE_RTL) \
+		> $(BUILD)/checks/eqcheck.log 2>&1; status=$$?; tail -1 $(BUILD)/checks/eqcheck.log; \
+	if [ $$status -eq 1 ]; then echo "eqcheck-fails: the broken netlist failed as it must"; \
+	else echo "eqcheck-fails: MISS, exit $$status"; exit 1; fi
+
 # Floorplan and scan targets, and a broken copy that must fail them
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --engine $(ENGINE) --top $(TOP)
@@ -137,6 +147,14 @@ check-floorplan-fails:
 	else \
 		grep MISS $(BUILD)/checks/broken.log; echo "check-floorplan-fails: the broken copy failed as it must"; \
 	fi
+
+# The stage checks stop on a broken copy of the placed engine
+check-stages-fail: place-engine
+	@mkdir -p $(BUILD)/checks
+	env $(ENGINE_ENV) BROKEN_DIR=$(BUILD)/checks/stages UNTIMED_PORT=band_out_last \
+		$(call layout,flow/common/checks_fail.tcl) > $(BUILD)/checks/stages.log 2>&1 \
+		|| { tail -20 $(BUILD)/checks/stages.log; exit 1; }
+	@grep "^checks_fail" $(BUILD)/checks/stages.log
 
 # No netlist of the flow names the withdrawn macro, and the kit refuses to link it
 FLOW_NETLISTS = $(wildcard $(ENGINE)/synth/pyr_engine.v $(ENGINE)/placed.v $(ENGINE)/*.def \
@@ -168,12 +186,27 @@ check-withdrawn-link: kit
 	fi
 
 # Constraints and taps of both levels before routing
-early: place-engine synth-top
+early: place-engine place-top
 	signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def
-	signoff run signoff/pyr_top.toml --early $(TOP)/synth/pyr_top.v
+	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def
 
+# What CI runs, from an empty build folder
 ci:
-	bash .ci/checks.sh
+	@echo "ci: lock, design and bench of both levels"
+	signoff run signoff/pyr_engine.toml --only lock,design,bench
+	signoff run signoff/pyr_top.toml --only lock,design,bench
+	@echo "ci: kit copy and withdrawn macro"
+	$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails
+	@echo "ci: engine through placement, its checks and its proof"
+	$(MAKE) --no-print-directory place-engine check-stages-fail eqcheck eqcheck-fails
+	@echo "ci: top through placement"
+	$(MAKE) --no-print-directory place-top
+	@echo "ci: early sign-off of both levels"
+	$(MAKE) --no-print-directory early
+	@echo "ci: floorplan, scan and withdrawn-macro targets"
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails check-withdrawn
+	@echo "ci: model tests"
+	$(PYTHON) -m pytest model
 
 clean:
 	rm -rf $(KIT) $(ENGINE) $(TOP) $(BUILD)/checks

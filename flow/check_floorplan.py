@@ -335,7 +335,7 @@ def check_level(level, build, report, sizes, engine_build=None):
         length = lambda c: engine_lengths.get(c % scan.get("engine_chains", 1), 0) if c in through else len(members[c])
         long = {c: length(c) for c in members if length(c) > scan["max_length"]}
         lengths = sorted(length(c) for c in members)
-        report.check(not long, f"chains at most {scan['max_length']} flops long",
+        report.check(not long, f"chains at most about {scan['nominal_length']} flops long (limit {scan['max_length']})",
                      f"lengths {lengths[0]} to {lengths[-1]}" + (f"; {len(long)} over, such as chain {min(long)} at {long[min(long)]}" if long else "") if lengths else "none")
         mixed = [c for c, m in members.items() if len({d for _, d in m}) != 1]
         report.check(not mixed, "each chain in one clock domain", ", ".join(map(str, mixed[:3])))

@@ -22,6 +22,9 @@ global_placement -timing_driven -density $cfg(placement.density)
 estimate_parasitics -placement
 set_max_fanout $cfg(placement.max_fanout) [current_design]
 repair_design -case_ports
+if {$cfg(placement.repair_timing)} {
+    repair_timing -setup -setup_margin $cfg(placement.setup_margin)
+}
 detailed_placement
 check_placement -verbose
 check_macros $block
