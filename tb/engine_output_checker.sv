@@ -41,8 +41,8 @@ module engine_output_checker (
       released <= 1'b1;
     end
 
-    // Check the two-cycle ready latency
-    if (band_out_valid === 1'b1 && ready_history[1] !== 1'b1) begin
+    // Check the two-cycle ready latency, judging nothing before reset has acted
+    if ((reset_acted || reset_effective) && band_out_valid === 1'b1 && ready_history[1] !== 1'b1) begin
       fail("band_out_valid is 1 but band_out_ready was 0 two cycles before");
     end
 

@@ -50,7 +50,8 @@ module engine_record_checker #(
     segment = 0;
     since_loaded = 0;
     ready_risen = 1'b1;
-    rst_history = 2'b11;
+    // count the cycles before the first reset as reset, so that a random start state is not judged
+    rst_history = 2'b00;
   end
 
   task automatic fail(input string reason);
