@@ -54,6 +54,11 @@ module engine_output_checker (
       fail("band_out_valid is not 0 while reset is asserted");
     end
 
+    // Check that band_out_last marks only a transferred beat
+    if (released && band_out_valid === 1'b0 && band_out_last === 1'b1) begin
+      fail("band_out_last is 1 without band_out_valid");
+    end
+
     // Check for unknown values once reset has acted
     if (reset_acted && $isunknown(tile_in_ready)) begin
       fail("tile_in_ready is unknown");
