@@ -190,23 +190,32 @@ early: place-engine place-top
 	signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def
 	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def
 
-# What CI runs, from an empty build folder
+# What CI runs, from an empty build folder; every step runs, and any failure fails the whole
+CI_STEPS := \
+	"signoff run signoff/pyr_engine.toml --only lock,design,bench" \
+	"signoff run signoff/pyr_top.toml --only lock,design,bench" \
+	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
+	"$(MAKE) --no-print-directory place-engine" \
+	"$(MAKE) --no-print-directory check-stages-fail" \
+	"$(MAKE) --no-print-directory eqcheck" \
+	"$(MAKE) --no-print-directory eqcheck-fails" \
+	"$(MAKE) --no-print-directory place-top" \
+	"signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def" \
+	"signoff run signoff/pyr_top.toml --early $(TOP)/placed.def" \
+	"$(MAKE) --no-print-directory check-floorplan" \
+	"$(MAKE) --no-print-directory check-floorplan-fails" \
+	"$(MAKE) --no-print-directory check-withdrawn" \
+	"$(PYTHON) -m pytest -q model"
+
 ci:
-	@echo "ci: lock, design and bench of both levels"
-	signoff run signoff/pyr_engine.toml --only lock,design,bench
-	signoff run signoff/pyr_top.toml --only lock,design,bench
-	@echo "ci: kit copy and withdrawn macro"
-	$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails
-	@echo "ci: engine through placement, its checks and its proof"
-	$(MAKE) --no-print-directory place-engine check-stages-fail eqcheck eqcheck-fails
-	@echo "ci: top through placement"
-	$(MAKE) --no-print-directory place-top
-	@echo "ci: early sign-off of both levels"
-	$(MAKE) --no-print-directory early
-	@echo "ci: floorplan, scan and withdrawn-macro targets"
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails check-withdrawn
-	@echo "ci: model tests"
-	$(PYTHON) -m pytest model
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; start=$$(date +%s); \
+		if eval "$$step"; then passed=$$((passed + 1)); echo "ci: ok after $$(( $$(date +%s) - start )) s"; \
+		else failed=$$((failed + 1)); echo "ci: FAILED after $$(( $$(date +%s) - start )) s: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(KIT) $(ENGINE) $(TOP) $(BUILD)/checks
