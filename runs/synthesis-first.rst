@@ -11,8 +11,8 @@ constraints. You repeat a run with::
 Each level is synthesized alone. The top keeps ``pyr_engine`` as a black box,
 so its counts leave out the four engines. Registers are kept one to one with
 the RTL, the instantiated clock gates stay, and the scan flops are swapped in
-later, at the floorplan. The tool and its settings are described in
-``tools/README.rst``.
+later, at the floorplan. The tools folder describes the synthesis tool and
+its settings.
 
 .. list-table::
    :header-rows: 1
