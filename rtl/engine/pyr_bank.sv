@@ -212,6 +212,12 @@ module pyr_bank #(
   endproperty
   assert property (one_access_per_macro);
 
+  // Check that the shared write-data register serves one write a cycle
+  property one_write_per_bank;
+    @(posedge clk) disable iff (reset) !(a_enable & a_write & b_enable & b_write);
+  endproperty
+  assert property (one_write_per_bank);
+
   // Check that a read reaches the read-data register two cycles after the address register
   for (genvar macro = 0; macro < 2; macro++) begin : read_checks
     property read_data_two_cycles;
