@@ -179,11 +179,19 @@ module pyr_bank_tb #(
     end
     $display("run: sweep done at cycle %0d", cycle);
 
-    // write both halves in the same cycles where the shape allows it, then read them back
+    // write one half while reading the other in the same cycles where the shape allows it
     for (int i = 0; i < WORDS / 2; i++) begin
       drive_idle();
       enable[0] = 1'b1;
       write[0] = 1'b1;
+      address[0] = 8'(i);
+      enable[1] = BANK_SHAPE != "256x32";
+      address[1] = 8'(WORDS / 2 + i);
+      step();
+    end
+    for (int i = 0; i < WORDS / 2; i++) begin
+      drive_idle();
+      enable[0] = 1'b1;
       address[0] = 8'(i);
       enable[1] = BANK_SHAPE != "256x32";
       write[1] = 1'b1;
@@ -208,6 +216,10 @@ module pyr_bank_tb #(
           enable[p] = 1'b1;
           write[p] = next_random() % 3 == 0;
         end
+      end
+      // a bank takes one write a cycle
+      if (write[0] && write[1]) begin
+        write[next_random() % 2] = 1'b0;
       end
       if (enable[0] && enable[1] && collides(address[0], address[1])) begin
         if (BANK_SHAPE == "256x32") begin
