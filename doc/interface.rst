@@ -218,21 +218,24 @@ an output changes one cycle after the internal event.
      - 1
      - scan shift enable and test mode
 
-Load. Every cycle in which ``tile_in_valid`` is 1 transfers a beat; the
-engine has no per-beat back-pressure. The 512 beats of a tile come in
+Load. A beat is offered in every cycle in which ``tile_in_valid`` is 1,
+and the engine has no per-beat back-pressure. The 512 beats of a tile come in
 row-major order, eight a row; beat 8y+b holds tile pixels (y, 8b) to
 (y, 8b+7), pixel 8b+k in bits 16k+15 to 16k. A beat may follow the
 previous one at once or after any gap. ``tile_in_ready`` is 1 while the
-engine can take a whole tile. It falls within two cycles after a tile's
-512th beat, stays 0 for at least 1,000 cycles, and rises again when band
-0 of that tile has finished and the load banks are free. The top starts a
-tile only while it sees ``tile_in_ready`` at 1 and has seen it at 0 since
-the previous tile's 512th beat. A beat counts only if ``tile_in_ready``
-was 1 in the cycle in which the beat was on ``tile_in_valid``, so beats
-sent against that rule are ignored.
+engine can take a whole tile, and stays 1 through a tile's load. It falls
+within two cycles after the tile's 512th beat, stays 0 for at least 1,000
+cycles, and rises again when band 0 of that tile has finished and the
+load banks are free, before beat 256 of its record is sent. The top starts
+a tile only while it sees ``tile_in_ready`` at 1 and has seen it at 0
+since the previous tile's 512th beat or since reset. A beat counts only
+if it continues a tile in progress, or if ``tile_in_ready`` was 1 in its
+cycle and has been 0 since the previous tile's 512th beat (or since
+reset); other beats are ignored.
 
 Record. Every cycle in which ``band_out_valid`` is 1 transfers a beat,
-with ``band_out_data`` and ``band_out_last``. Because both sides are
+with ``band_out_data`` and ``band_out_last``. ``band_out_last`` is 1 only
+in the cycle that carries beat 339 of a record. Because both sides are
 registered at the pins, ready has a latency of two cycles: the engine
 sets ``band_out_valid`` in a cycle only if ``band_out_ready`` was 1 two
 cycles before, so the top must have room for two more beats whenever it

@@ -273,7 +273,10 @@ the 128x64 shape alone).
 Instance ``u_memory.u_bank<b>.shape_128x64.u_macro<n>`` of the engine is
 macro 2b+n (``shape_256x32`` in the other shape). In the 128x64 shape
 each of the twelve macros can serve its own access in every cycle, so G2
-(macro 10) and G3 (macro 11) are read and written in the same cycle. In
+(macro 10) and G3 (macro 11) are read and written in the same cycle. A
+bank takes at most one write a cycle, because its two macros share one
+write-data register; no pass needs two writes to one bank, and an
+assertion in ``pyr_bank`` checks it. In
 the 256x32 shape bank 5 serves one access a cycle, so the controller
 stalls the G2 stream for each G3 access of the last two passes (15
 cycles a tile in the engine bench's workload run).
