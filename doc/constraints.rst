@@ -93,11 +93,10 @@ Top. The budgets are those of the specification's section "Budgets":
      - 20% of the period
      - 20% of the period
 
-The bus budgets stay the same in mode ``shift``. The tester's fifth of
-the period on the scan ports leaves an engine's chains 20% of the period
-for the top's wire between the south edge and the engine pins (189 ps in
-``func``), since the engine itself takes the other 60%. Minimum delays
-are 0.
+The bus budgets stay the same in mode ``shift``. On an engine's chains
+the engine keeps 40% of the period and the tester takes 20%, which leaves
+the other 40% (377 ps in ``func``) for the top's wire between the south
+edge and the engine pins. Minimum delays are 0.
 
 Drivers and loads. Every input, clocks included, is driven by
 ``BUFx2_ASAP7_75t_R`` and every output carries 5 fF: at both levels the
