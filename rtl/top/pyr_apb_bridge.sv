@@ -23,6 +23,7 @@ module pyr_apb_bridge (
 
   // pclk side
   logic        held;
+  logic        refused;
   logic        requested;
   logic        request;
   logic [1:0]  elapsed;
@@ -51,10 +52,12 @@ module pyr_apb_bridge (
     .sync_out(core_running)
   );
 
-  // Hold a transfer, raise the request and answer no earlier than the fourth edge
+  // Hold a transfer, raise the request and answer no earlier than the fourth edge; a transfer
+  // that meets the core in reset at any point is refused and never reaches the core
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       held        <= 1'b0;
+      refused     <= 1'b0;
       requested   <= 1'b0;
       request     <= 1'b0;
       elapsed     <= '0;
@@ -70,6 +73,7 @@ module pyr_apb_bridge (
       if (!held) begin
         if (apb_psel && !apb_pready) begin
           held       <= 1'b1;
+          refused    <= !core_running;
           elapsed    <= 2'd1;
           held_write <= apb_pwrite;
           held_index <= apb_paddr[11:2];
@@ -79,17 +83,21 @@ module pyr_apb_bridge (
         if (elapsed != 2'd3) begin
           elapsed <= elapsed + 2'd1;
         end
-        if (!requested && !acknowledge_seen && core_running) begin
+        if (!core_running) begin
+          refused <= 1'b1;
+          request <= 1'b0;
+        end else if (!refused && !requested && !acknowledge_seen) begin
           request   <= 1'b1;
           requested <= 1'b1;
         end
-        if (elapsed == 2'd3 && (!core_running || (requested && acknowledge_seen))) begin
+        if (elapsed == 2'd3 && (refused || !core_running || (requested && acknowledge_seen))) begin
           held        <= 1'b0;
+          refused     <= 1'b0;
           requested   <= 1'b0;
           request     <= 1'b0;
           apb_pready  <= 1'b1;
-          apb_pslverr <= !core_running || answer_error;
-          apb_prdata  <= core_running ? answer_data : '0;
+          apb_pslverr <= refused || !core_running || answer_error;
+          apb_prdata  <= (refused || !core_running) ? '0 : answer_data;
         end
       end
     end

@@ -64,6 +64,9 @@ module pyr_axi_write (
   logic [1:0]        data_ring;
   logic              data_last;
 
+  // The response of a record's last burst completes the record
+  assign record_done = response_taken && burst[response_pointer[1:0]][0];
+
   // staging reads and lines
   logic [2:0]        read_line;
   logic              read_granted;
@@ -193,7 +196,6 @@ module pyr_axi_write (
     if (!rst_n) begin
       push_pointer     <= '0;
       response_pointer <= '0;
-      record_done      <= 1'b0;
       for (int entry = 0; entry < 4; entry++) begin
         burst[entry] <= '0;
       end
@@ -202,7 +204,6 @@ module pyr_axi_write (
         burst[push_pointer[1:0]] <= taken_burst;
         push_pointer             <= push_pointer + 3'd1;
       end
-      record_done <= response_taken && burst[response_pointer[1:0]][0];
       if (response_taken) begin
         response_pointer <= response_pointer + 3'd1;
       end
@@ -312,21 +313,24 @@ module pyr_axi_write (
   assign m_axi_wlast  = data_out[128];
   assign m_axi_wvalid = data_valid && bus_enable;
 
+  assign write_error_event = response_error;
+
   // Take every response, in address order
   assign m_axi_bready = response_ready && bus_enable;
 
+  // Raise BREADY on the first edge that sees the core out of reset
+  always_ff @(posedge clk) begin
+    response_ready <= bus_enable;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_ready    <= 1'b0;
       response_taken    <= 1'b0;
       response_error    <= 1'b0;
-      write_error_event <= 1'b0;
       outstanding       <= '0;
     end else begin
-      response_ready    <= 1'b1;
       response_taken    <= m_axi_bvalid && m_axi_bready;
       response_error    <= m_axi_bvalid && m_axi_bready && m_axi_bresp[1];
-      write_error_event <= response_error;
       outstanding       <= outstanding + {2'd0, issue} - {2'd0, response_taken};
     end
   end

@@ -42,6 +42,8 @@ module pyr_registers (
   logic        read_failed;
   logic        write_failed;
   logic [17:0] tiles_done;
+  logic [17:0] last_tile;
+  logic        walk_finished;
   logic        write_strobe;
   logic        start_request;
   logic        status_clear;
@@ -59,8 +61,8 @@ module pyr_registers (
   assign height_valid = (frame_height != '0) && (frame_height[4:0] == '0)
                      && !(frame_height[13] && (frame_height[12:0] != '0));
 
-  // The last record has its responses once every tile is issued and counted
-  assign frame_finished = busy && !frame_start && tiles_issued && (tiles_done == tile_count);
+  // The frame ends with the response that completes its last record
+  assign frame_finished = busy && walk_finished && record_done && (tiles_done == last_tile);
 
   // Write the configuration
   always_ff @(posedge clk) begin
@@ -96,7 +98,11 @@ module pyr_registers (
       tiles_done   <= '0;
       frame_start  <= 1'b0;
       irq_done     <= 1'b0;
+      last_tile     <= '0;
+      walk_finished <= 1'b0;
     end else begin
+      last_tile     <= tile_count - 18'd1;
+      walk_finished <= tiles_issued && !frame_start;
       frame_start  <= start_request && width_valid && height_valid;
       read_failed  <= read_error_event || (read_failed && !(status_clear && access_wdata[2]));
       write_failed <= write_error_event || (write_failed && !(status_clear && access_wdata[3]));

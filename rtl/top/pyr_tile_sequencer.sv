@@ -57,6 +57,7 @@ module pyr_tile_sequencer (
   walk_state_t     walk;
   logic [7:0]      tile_x;
   logic [7:0]      tile_y;
+  logic            top_grid_row;
   logic [39:4]     grid_row_address;
   logic [14:0]     grid_row_top;
   logic [9:0]      column_offset;
@@ -107,6 +108,7 @@ module pyr_tile_sequencer (
       walk             <= WALK_IDLE;
       tile_x           <= '0;
       tile_y           <= '0;
+      top_grid_row     <= 1'b0;
       grid_row_address <= '0;
       grid_row_top     <= '0;
       column_offset    <= '0;
@@ -135,6 +137,7 @@ module pyr_tile_sequencer (
             walk             <= WALK_SLOT;
             tile_x           <= '0;
             tile_y           <= '0;
+            top_grid_row     <= 1'b1;
             grid_row_address <= source_address;
             grid_row_top     <= -15'sd16;
             column_offset    <= '0;
@@ -184,8 +187,9 @@ module pyr_tile_sequencer (
               tiles_issued <= 1'b1;
             end else begin
               tile_y           <= tile_y + 8'd1;
+              top_grid_row     <= 1'b0;
               grid_row_top     <= grid_row_top + 15'd32;
-              grid_row_address <= grid_row_address + (tile_y == '0 ? stride << 4 : stride << 5);
+              grid_row_address <= grid_row_address + (top_grid_row ? stride << 4 : stride << 5);
             end
           end else begin
             tile_x        <= tile_x + 8'd1;
