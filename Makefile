@@ -32,7 +32,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=flow/pyr_top/floorplan
 
 .PHONY: all kit synth-engine synth-top floorplan-engine place-engine views-engine floorplan-top place-top \
 	engine top pictures eqcheck check-floorplan check-floorplan-fails check-withdrawn check-withdrawn-fails \
-	check-withdrawn-link check-stages-fail eqcheck-fails early ci clean
+	check-withdrawn-link check-stages-fail eqcheck-fails log-excerpts early ci clean
 
 all: place-top pictures
 
@@ -184,6 +184,10 @@ check-withdrawn-link: kit
 	else \
 		tail -5 $(BUILD)/checks/link_probe.log; echo "check-withdrawn-link: the link failed for another reason"; exit 1; \
 	fi
+
+# Short excerpts of the stage logs, kept beside the tools
+log-excerpts:
+	$(PYTHON) tools/excerpts.py $(BUILD) tools/logs
 
 # Constraints and taps of both levels before routing
 early: place-engine place-top
