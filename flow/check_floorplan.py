@@ -339,6 +339,28 @@ def check_level(level, build, report, sizes, engine_build=None):
                      f"lengths {lengths[0]} to {lengths[-1]}" + (f"; {len(long)} over, such as chain {min(long)} at {long[min(long)]}" if long else "") if lengths else "none")
         mixed = [c for c, m in members.items() if len({d for _, d in m}) != 1]
         report.check(not mixed, "each chain in one clock domain", ", ".join(map(str, mixed[:3])))
+        # the last flop of a chain takes no data from another domain's flop, through buffers and inverters at most
+        domain_of = {flop: domain for chain in members.values() for flop, domain in chain}
+        driver_of, net_of = {}, {}
+        for net, pins in design["nets"].items():
+            for component, pin in pins:
+                master = design["components"].get(component, ("",))[0]
+                if pin == "QN" and component in domain_of or pin == "Y" and master.startswith(("BUF", "INV", "HB")):
+                    driver_of[net] = component
+                net_of[(component, pin)] = net
+        first_stages = []
+        for chain, flops in members.items():
+            last, domain = flops[-1]
+            if chain in through:
+                continue
+            source = driver_of.get(net_of.get((last, "D")))
+            for _ in range(8):
+                if source is None or source in domain_of:
+                    break
+                source = driver_of.get(net_of.get((source, "A")))
+            if source in domain_of and domain_of[source] != domain:
+                first_stages.append(f"{chain}: {last}")
+        report.check(not first_stages, "no chain ends on a synchronizer's first stage", ", ".join(first_stages[:3]))
         traced = trace_chains(design, scan["inputs"], scan["outputs"])
         broken = [c for c in members if c not in traced or traced[c][1] != f"{scan['outputs']}[{c}]"
                   or len(traced[c][0]) != len(members[c])]

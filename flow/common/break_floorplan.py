@@ -37,6 +37,18 @@ chain_zero = [line for line in lines[1:] if line.startswith("0\t")]
 with open(path, "a") as handle:
     handle.writelines(chain_zero * 2)
 
+# End a top chain on a synchronizer's first stage, found by its name
+path = os.path.join(target, "pyr_top", "scan_chains.tsv")
+lines = open(path).readlines()
+stage = next((line for line in lines[1:] if re.search(r"sync.*stage1", line.split("\t")[2])), None)
+if stage:
+    chain = stage.split("\t")[0]
+    lines.remove(stage)
+    last = max(index for index, line in enumerate(lines) if line.split("\t")[0] == chain)
+    lines.insert(last + 1, stage)
+    open(path, "w").writelines(lines)
+    print(f"break_floorplan: chain {chain} now ends on {stage.split(chr(9))[2]}")
+
 print(f"break_floorplan: {pins} pin, {macros} macro and {engines} engine broken, chain 0 tripled, in {target}")
 if not (pins and macros and engines):
     sys.exit("break_floorplan: a fault could not be planted")

@@ -39,20 +39,54 @@ proc clock_root {iterm} {
     return ""
 }
 
-# A flop whose data comes straight from another domain's flop is a synchronizer's first stage
+# A flop whose data comes from another domain's flop, through buffers and inverters at most, is a synchronizer's first stage
 proc first_stage {inst domain domains} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [[$iterm getInst] getName]
-        if {[dict exists $domains $driver] && [dict get $domains $driver] ne $domain} {
-            return 1
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set name [$driver getName]
+            if {[dict exists $domains $name]} {
+                return [expr {[dict get $domains $name] ne $domain}]
+            }
+            if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+                set next [[$driver findITerm A] getNet]
+            }
         }
+        set net $next
     }
     return 0
+}
+
+# Remove the ties and buffers that drove a net which nothing reads any more
+proc remove_dead {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        if {![regexp {^(TIE|BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return
+        }
+        set pin [$inst findITerm A]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lappend inputs [$pin getNet]
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        remove_dead $input
+    }
 }
 
 # Drive an output port from a net, taking it off a tie or an older net
@@ -67,17 +101,7 @@ proc drive_port {block name net} {
     }
     if {$old ne "NULL"} {
         $port disconnect
-        if {[llength [$old getBTerms]] == 0} {
-            foreach iterm [$old getITerms] {
-                set tie [$iterm getInst]
-                if {[string match TIE* [[$tie getMaster] getName]] && [$iterm isOutputSignal]} {
-                    odb::dbInst_destroy $tie
-                }
-            }
-            if {[llength [$old getITerms]] == 0} {
-                odb::dbNet_destroy $old
-            }
-        }
+        remove_dead $old
     }
     $port connect $net
 }
