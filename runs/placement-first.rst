@@ -72,9 +72,9 @@ Fix
 ---
 
 The placement step now repairs setup after ``repair_design`` and before
-legalization. On the engine that resized 5,634 cells (3,411 of them to LVT),
-removed 562 buffers and added 498, for 0.4% more area, in 4.5 s. No RTL was
-changed.
+legalization, and may resize the scan flops. On the engine that resized
+6,627 cells (3,604 of them to LVT, 255 scan flops to a stronger drive),
+in about 5 s. No RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -88,22 +88,28 @@ changed.
    * - ``pyr_engine``
      - -140.5
      - -3,041.2
-     - +45.9
+     - +62.2
      - 0
-     - +9.0
+     - -3.0
    * - ``pyr_top``
      - +3.9
      - 0
-     - +68.4
+     - +77.6
      - 0
-     - +23.2
+     - +22.2
+
+The engine's hold miss is the input port ``tile_in_data[127]`` at 0 ps of
+input delay into its pin register; hold is not repaired at placement.
 
 The engine's worst paths after the repair are the same filter sums, now with
-46 to 54 ps to spare at 18 to 24 levels: ``u_expand.e1_center[2][2]`` to
-``u_expand.e2_triple[2][19]``, ``u_memory.fine_tag_a[1]`` to
-``u_expand.e1_sum[0][18]`` and ``u_decimate.v1_center[0][1]`` to
-``u_decimate.v2_outer[0][21]``. These are the first to pipeline if the tree or
-routing takes more than that.
+62 to 69 ps to spare at 20 to 23 levels: ``u_decimate.v1_center[1][0]`` to
+``u_decimate.v2_inner[1][19]``, ``u_decimate.v2_inner[1][0]`` to
+``u_decimate.v3_level[1][15]``, ``u_memory.fine_data[32]`` to
+``u_expand.beat_data[50]`` and ``u_control.pass_level[1]`` to
+``u_expand.fill_triple[2][17]``. These are the first to pipeline if the tree
+or routing takes more than that. The top's worst path, with 77.6 ps to spare
+at 23 levels, runs from ``u_sequencer.u_frame.stored[1]`` to
+``u_sequencer.grid_row_address[39]``.
 
 Unchecked
 ---------

@@ -11,7 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $cfg(routing.min_layer)-$cfg(routing.max_layer)
-set_dont_use {DFFHQx4_ASAP7_75t_R DFFLQx4_ASAP7_75t_R DHL* DLL* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# Scan flops may be resized; plain flops, latches and clock gates stay out
+set_dont_use {DFFHQ* DFFLQ* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Place once for the chain order
 global_placement -density $cfg(placement.density) -skip_io
