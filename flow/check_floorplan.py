@@ -45,7 +45,8 @@ def lef_sizes(paths):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "special_layers": set()}
-    text = open(path).read()
+    # names as the netlist and the scan table write them, without escapes
+    text = open(path).read().replace("\\", "")
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(v) for v in die.groups())
@@ -363,8 +364,8 @@ def check_level(level, build, report, sizes, engine_build=None):
         report.check(not first_stages, "no chain ends on a synchronizer's first stage", ", ".join(first_stages[:3]))
         traced = trace_chains(design, scan["inputs"], scan["outputs"])
         broken = [c for c in members if c not in traced or traced[c][1] != f"{scan['outputs']}[{c}]"
-                  or len(traced[c][0]) != len(members[c])]
-        report.check(not broken, "each chain traced in the DEF from its scan input to its own scan output, as tabled",
+                  or traced[c][0] != [flop for flop, _ in members[c]]]
+        report.check(not broken, "each chain traced in the DEF from its scan input to its own scan output, in the tabled order",
                      ", ".join(f"{c}: {len(traced.get(c, ([], None))[0])} of {len(members[c])} to {traced.get(c, (0, None))[1]}"
                                for c in broken[:3]))
 

@@ -12,10 +12,10 @@ read_constraints $::env(SDC)
 # Measure the standard cells and list macros and ports for the plan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
 proc json_text {text} {
     string map {\\ \\\\ \" \\\"} $text
 }
+set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -106,6 +106,11 @@ proc drive_port {block name net} {
     $port connect $net
 }
 
+# Instance names as the netlist writes them, without the database's escapes
+proc plain_name {inst} {
+    string map {\\ ""} [$inst getName]
+}
+
 proc bterm_net {block name} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -133,8 +138,11 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $root [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Each flop's stored bit is the scan input inverted once for each flop before it
 set table_file [open $out/scan_chains.tsv w]
 puts $table_file "chain\tposition\tflop\tdomain\tinverted"
+set summary_file [open $out/scan_chains_summary.tsv w]
+puts $summary_file "chain\tlength\tdomain\tfirst\tlast\toutput_inverted"
 set band [expr {round(3.0 * $dbu)}]
 foreach {domain chain_ids} $cfg(scan.domains) {
     set members [lsearch -all -inline -index 1 -exact $flops $domain]
@@ -183,11 +191,12 @@ foreach {domain chain_ids} $cfg(scan.domains) {
                 set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
                 $qn connect $previous
             }
-            puts $table_file "$chain\t$position\t[$inst getName]\t$domain\t[expr {$position % 2}]"
+            puts $table_file "$chain\t$position\t[plain_name $inst]\t$domain\t[expr {$position % 2}]"
             incr position
         }
 
         drive_port $block "$cfg(scan.outputs)\[$chain\]" $previous
+        puts $summary_file "$chain\t$position\t$domain\t[plain_name [lindex $order 0]]\t[plain_name [lindex $order end]]\t[expr {$position % 2}]"
         puts "scan: chain $chain has $position flops, ending on [[lindex $order end] getName]"
     }
 }
@@ -216,8 +225,10 @@ if {[info exists cfg(scan.engine_chains)]} {
             }
             drive_port $block "$cfg(scan.outputs)\[$chain\]" $out_net
             puts $table_file "$chain\t-\t$engine_name/$cfg(scan.inputs)\[$index\]\tclk\t-"
+            puts $summary_file "$chain\t-\tclk\t$engine_name/$cfg(scan.inputs)\[$index\]\t$engine_name/$cfg(scan.outputs)\[$index\]\t-"
         }
         puts "scan: chains $first to [expr {$first + $per_engine - 1}] run through $engine_name"
     }
 }
 close $table_file
+close $summary_file
