@@ -104,18 +104,19 @@ place-top: floorplan-top
 top: place-top
 
 # Pictures of the placed levels
-pictures: doc/images/pyr_engine_placed.png doc/images/pyr_top_placed.png
+PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT)
 
-doc/images/pyr_engine_placed.png: $(ENGINE)/placed.def flow/common/picture.tcl
+pictures: place-top
 	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=480 \
-		openroad -no_init -exit flow/common/picture.tcl > $(ENGINE)/logs/picture.log 2>&1
-
-doc/images/pyr_top_placed.png: $(TOP)/placed.def flow/common/picture.tcl
-	@mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=800 \
-		BLOCK_LEFS=$(ENGINE)/views/pyr_engine.lef openroad -no_init -exit flow/common/picture.tcl \
-		> $(TOP)/logs/picture.log 2>&1
+	@$(STAGE) --name picture-engine --stamp $(ENGINE)/.picture.stamp --log $(ENGINE)/logs/picture.log \
+		--inputs $(ENGINE)/placed.def flow/common/picture.tcl --outputs doc/images/pyr_engine_placed.png \
+		-- env $(PICTURE_ENV) PICTURE_DEF=$(ENGINE)/placed.def PICTURE=doc/images/pyr_engine_placed.png \
+		PICTURE_WIDTH=480 openroad -no_init -exit flow/common/picture.tcl
+	@$(STAGE) --name picture-top --stamp $(TOP)/.picture.stamp --log $(TOP)/logs/picture.log \
+		--inputs $(TOP)/placed.def $(ENGINE)/views/pyr_engine.lef flow/common/picture.tcl \
+		--outputs doc/images/pyr_top_placed.png \
+		-- env $(PICTURE_ENV) PICTURE_DEF=$(TOP)/placed.def PICTURE=doc/images/pyr_top_placed.png \
+		BLOCK_LEFS=$(ENGINE)/views/pyr_engine.lef PICTURE_WIDTH=800 openroad -no_init -exit flow/common/picture.tcl
 
 # Equivalence of the placed, stitched engine with its RTL in functional mode
 eqcheck: place-engine
