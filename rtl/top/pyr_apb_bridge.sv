@@ -13,6 +13,7 @@ module pyr_apb_bridge (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        access_valid,
   output logic        access_write,
   output logic [9:0]  access_index,
@@ -33,8 +34,13 @@ module pyr_apb_bridge (
   logic        acknowledge_seen;
   logic        core_running;
 
+  logic        take;
+  logic        turned;
+  logic        answered;
+
   // clk side
   logic        request_seen;
+  logic        serve;
   logic        acknowledge;
   logic        pending;
   logic [31:0] answer_data;
@@ -46,11 +52,15 @@ module pyr_apb_bridge (
     .sync_out(acknowledge_seen)
   );
 
-  pyr_sync u_core_reset_sync (
+  pyr_sync u_core_state_sync (
     .clk(pclk),
     .async_in(core_rst_n),
     .sync_out(core_running)
   );
+
+  assign take     = !held && apb_psel && !apb_pready;
+  assign turned   = refused || !core_running;
+  assign answered = held && elapsed == 2'd3 && (turned || (requested && acknowledge_seen));
 
   // Hold a transfer, raise the request and answer no earlier than the fourth edge; a transfer
   // that meets the core in reset at any point is refused and never reaches the core
@@ -61,25 +71,21 @@ module pyr_apb_bridge (
       requested   <= 1'b0;
       request     <= 1'b0;
       elapsed     <= '0;
-      held_write  <= 1'b0;
-      held_index  <= '0;
-      held_wdata  <= '0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
     end else begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      if (!held) begin
-        if (apb_psel && !apb_pready) begin
-          held       <= 1'b1;
-          refused    <= !core_running;
-          elapsed    <= 2'd1;
-          held_write <= apb_pwrite;
-          held_index <= apb_paddr[11:2];
-          held_wdata <= apb_pwdata;
-        end
-      end else begin
+      apb_pready  <= answered;
+      apb_pslverr <= answered && (turned || answer_error);
+      if (take) begin
+        held    <= 1'b1;
+        refused <= !core_running;
+        elapsed <= 2'd1;
+      end else if (answered) begin
+        held      <= 1'b0;
+        refused   <= 1'b0;
+        requested <= 1'b0;
+        request   <= 1'b0;
+      end else if (held) begin
         if (elapsed != 2'd3) begin
           elapsed <= elapsed + 2'd1;
         end
@@ -90,18 +96,32 @@ module pyr_apb_bridge (
           request   <= 1'b1;
           requested <= 1'b1;
         end
-        if (elapsed == 2'd3 && (refused || !core_running || (requested && acknowledge_seen))) begin
-          held        <= 1'b0;
-          refused     <= 1'b0;
-          requested   <= 1'b0;
-          request     <= 1'b0;
-          apb_pready  <= 1'b1;
-          apb_pslverr <= refused || !core_running || answer_error;
-          apb_prdata  <= (refused || !core_running) ? '0 : answer_data;
-        end
       end
     end
   end
+
+  pyr_gated_register #(
+    .WIDTH(43)
+  ) u_held (
+    .clk(pclk),
+    .rst_n(apb_rst_n),
+    .scan_en(scan_en),
+    .load(take),
+    .load_data({apb_pwrite, apb_paddr[11:2], apb_pwdata}),
+    .stored({held_write, held_index, held_wdata})
+  );
+
+  // Read data comes from a pclk register, zero for a refused transfer
+  pyr_gated_register #(
+    .WIDTH(32)
+  ) u_read_data (
+    .clk(pclk),
+    .rst_n(apb_rst_n),
+    .scan_en(scan_en),
+    .load(answered),
+    .load_data(turned ? 32'd0 : answer_data),
+    .stored(apb_prdata)
+  );
 
   pyr_sync u_request_sync (
     .clk(clk),
@@ -109,27 +129,18 @@ module pyr_apb_bridge (
     .sync_out(request_seen)
   );
 
+  assign serve = request_seen && !acknowledge && !pending;
+
   // Take the held transfer, serve it once and acknowledge until the request falls
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending      <= 1'b0;
       acknowledge  <= 1'b0;
-      access_write <= 1'b0;
-      access_index <= '0;
-      access_wdata <= '0;
-      answer_data  <= '0;
       answer_error <= 1'b0;
     end else begin
-      if (request_seen && !acknowledge && !pending) begin
-        pending      <= 1'b1;
-        access_write <= held_write;
-        access_index <= held_index;
-        access_wdata <= held_wdata;
-      end
+      pending <= serve;
       if (pending) begin
-        pending      <= 1'b0;
         acknowledge  <= 1'b1;
-        answer_data  <= read_data;
         answer_error <= read_error;
       end else if (acknowledge && !request_seen) begin
         acknowledge <= 1'b0;
@@ -137,11 +148,34 @@ module pyr_apb_bridge (
     end
   end
 
+  pyr_gated_register #(
+    .WIDTH(43)
+  ) u_access (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(serve),
+    .load_data({held_write, held_index, held_wdata}),
+    .stored({access_write, access_index, access_wdata})
+  );
+
+  // Sample the register once, so that a read never mixes two updates
+  pyr_gated_register #(
+    .WIDTH(32)
+  ) u_answer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .load(pending),
+    .load_data(read_data),
+    .stored(answer_data)
+  );
+
   assign access_valid = pending;
 
   // check PREADY lasts one cycle and PSLVERR only comes with it
   property ready_one_cycle;
-    @(posedge pclk) disable iff (!apb_rst_n) apb_pready |=> !apb_pready;
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1) apb_pready |=> !apb_pready;
   endproperty
   assert property (ready_one_cycle);
 
@@ -152,13 +186,13 @@ module pyr_apb_bridge (
 
   // check PREADY only ends an access phase
   property ready_in_access;
-    @(posedge pclk) disable iff (!apb_rst_n) apb_pready |-> apb_psel && apb_penable;
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1) apb_pready |-> apb_psel && apb_penable;
   endproperty
   assert property (ready_in_access);
 
   // check no transfer ends sooner than the fourth edge after its setup phase
   property ready_not_early;
-    @(posedge pclk) disable iff (!apb_rst_n)
+    @(posedge pclk) disable iff (apb_rst_n !== 1'b1)
       $rose(apb_pready) |-> $past(apb_psel && apb_penable, 1) && $past(apb_psel && apb_penable, 2)
                           && $past(apb_psel && apb_penable, 3);
   endproperty

@@ -30,7 +30,7 @@ module pyr_arbiter #(
 
   // check at most one grant, and only to a requester
   property grant_exclusive;
-    @(posedge clk) disable iff (!rst_n) $onehot0(grant) && ((grant & ~request) == '0);
+    @(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant) && ((grant & ~request) == '0);
   endproperty
   assert property (grant_exclusive);
 
@@ -38,7 +38,7 @@ module pyr_arbiter #(
   generate
     for (genvar index = 0; index < REQUESTERS; index++) begin : g_fair
       property grant_one_cycle;
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
           grant[index] && ((request & ~(REQUESTERS'(1) << index)) != '0) |=>
             !grant[index] || ((request & ~(REQUESTERS'(1) << index)) == '0);
       endproperty

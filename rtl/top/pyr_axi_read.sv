@@ -174,14 +174,14 @@ module pyr_axi_read (
 
   // check the address channel holds until it is taken
   property address_held;
-    @(posedge clk) disable iff (!rst_n || !bus_enable)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_enable !== 1'b1)
       m_axi_arvalid && !m_axi_arready |=> m_axi_arvalid && $stable(m_axi_araddr) && $stable(m_axi_arlen);
   endproperty
   assert property (address_held);
 
   // check the read data channel from the other side follows the same rule
   property read_data_held;
-    @(posedge clk) disable iff (!rst_n || !bus_enable)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_enable !== 1'b1)
       m_axi_rvalid && !m_axi_rready |=> m_axi_rvalid && $stable(m_axi_rdata) && $stable(m_axi_rresp)
                                        && $stable(m_axi_rlast);
   endproperty

@@ -337,27 +337,28 @@ module pyr_axi_write (
 
   // check the address and data channels hold until taken
   property address_held;
-    @(posedge clk) disable iff (!rst_n || !bus_enable)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_enable !== 1'b1)
       m_axi_awvalid && !m_axi_awready |=> m_axi_awvalid && $stable(m_axi_awaddr) && $stable(m_axi_awlen);
   endproperty
   assert property (address_held);
 
   property data_held;
-    @(posedge clk) disable iff (!rst_n || !bus_enable)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_enable !== 1'b1)
       m_axi_wvalid && !m_axi_wready |=> m_axi_wvalid && $stable(m_axi_wdata) && $stable(m_axi_wlast);
   endproperty
   assert property (data_held);
 
   // check the response channel from the other side holds until taken
   property response_held;
-    @(posedge clk) disable iff (!rst_n || !bus_enable)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_enable !== 1'b1)
       m_axi_bvalid && !m_axi_bready |=> m_axi_bvalid && $stable(m_axi_bresp);
   endproperty
   assert property (response_held);
 
   // check no more than four bursts are outstanding and none answers unasked
   property outstanding_bounded;
-    @(posedge clk) disable iff (!rst_n || !bus_enable) outstanding <= 3'd4 && !(response_taken && outstanding == '0);
+    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_enable !== 1'b1)
+      outstanding <= 3'd4 && !(response_taken && outstanding == '0);
   endproperty
   assert property (outstanding_bounded);
 

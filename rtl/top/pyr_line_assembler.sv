@@ -25,6 +25,8 @@ module pyr_line_assembler (
   logic [2:0]   held;
   logic [2:0]   held_next;
   logic         ready_before;
+  logic [3:0]   committed;
+  logic [3:0]   room;
   logic [1:0]   write_chunk;
   logic [2:0]   write_line;
   logic [2:0]   pending_chunks;
@@ -35,6 +37,13 @@ module pyr_line_assembler (
   assign line_address  = {write_chunk, write_line};
   assign chunk_closing = line_grant && (write_line == 3'd7 || line_last[drain_line]);
   assign held_next     = held + {2'd0, band_valid} - {line_grant, 1'b0};
+  assign committed     = {1'b0, held} + {3'd0, band_ready} + {3'd0, ready_before};
+
+  // Compare the beats already promised before the late arrival and grant select one result
+  assign room[0] = committed <= 4'd3;
+  assign room[1] = committed <= 4'd5;
+  assign room[2] = committed <= 4'd2;
+  assign room[3] = committed <= 4'd4;
 
   // Gate each beat register on its own arrival
   assign beat_load = band_valid ? (4'b0001 << {fill_line, fill_half}) : 4'b0000;
@@ -96,13 +105,13 @@ module pyr_line_assembler (
 
       // Leave room for the beats the engine may still send
       ready_before <= band_ready;
-      band_ready   <= ({1'b0, held_next} + {3'd0, band_ready} + {3'd0, ready_before}) <= 4'd3;
+      band_ready   <= room[{band_valid, line_grant}];
     end
   end
 
   // check no beat arrives without room
   property beat_has_room;
-    @(posedge clk) disable iff (!rst_n) held_next <= 3'd4;
+    @(posedge clk) disable iff (rst_n !== 1'b1) held_next <= 3'd4;
   endproperty
   assert property (beat_has_room);
 

@@ -267,13 +267,13 @@ module pyr_prefetch (
 
   // check the queue never takes more than its bursts
   property queue_bounded;
-    @(posedge clk) disable iff (!rst_n) burst_push |-> queue_space;
+    @(posedge clk) disable iff (rst_n !== 1'b1) burst_push |-> queue_space;
   endproperty
   assert property (queue_bounded);
 
   // check the last beat of a burst comes within its row
   property burst_within_row;
-    @(posedge clk) disable iff (!rst_n) beat_pop |-> ({1'b0, head_first} + {1'b0, offset}) <= 4'd7;
+    @(posedge clk) disable iff (rst_n !== 1'b1) beat_pop |-> ({1'b0, head_first} + {1'b0, offset}) <= 4'd7;
   endproperty
   assert property (burst_within_row);
 

@@ -21,25 +21,27 @@ module pyr_register_slice #(
   logic             main_load;
   logic             skid_load;
 
-  assign in_ready     = !skid_valid;
-  assign accept       = in_valid && !skid_valid;
+  assign accept       = in_valid && in_ready;
   assign drain        = !main_valid || out_ready;
-  assign main_load    = drain && (skid_valid || in_valid);
+  assign main_load    = drain && (skid_valid || accept);
   assign skid_load    = accept && !drain;
 
-  // Track the two stages
+  // Track the two stages; the input side is ready while the skid stage is empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
     end else begin
       if (drain) begin
-        main_valid <= skid_valid || in_valid;
+        main_valid <= skid_valid || accept;
       end
       if (skid_valid) begin
         skid_valid <= !drain;
+        in_ready   <= drain;
       end else begin
         skid_valid <= skid_load;
+        in_ready   <= !skid_load;
       end
     end
   end
@@ -72,7 +74,7 @@ module pyr_register_slice #(
 
   // check the output holds while it waits
   property output_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       out_valid && !out_ready |=> out_valid && $stable(out_data);
   endproperty
   assert property (output_held);

@@ -7,21 +7,20 @@ module pyr_reset_delay (
   output logic delayed_rst_n
 );
 
-  logic [4:0] count;
-  logic       elapsed;
+  localparam int DELAY = 24;
 
-  // Count the cycles since the core reset asserted
+  logic [DELAY-1:0] asserted;
+
+  // Shift in the core reset; a line rather than a counter settles from any start state
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
-      count   <= '0;
-      elapsed <= 1'b0;
-    end else if (!elapsed) begin
-      count   <= count + 5'd1;
-      elapsed <= (count == 5'd23);
+      asserted <= '0;
+    end else begin
+      asserted <= {asserted[DELAY-2:0], 1'b1};
     end
   end
 
   // Release with the core logic; in test mode follow the core reset at once
-  assign delayed_rst_n = logic_rst_n || (!elapsed && !test_mode);
+  assign delayed_rst_n = logic_rst_n || (!asserted[DELAY-1] && !test_mode);
 
 endmodule

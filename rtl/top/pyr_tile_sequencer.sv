@@ -274,7 +274,7 @@ module pyr_tile_sequencer (
 
       // check the engine never holds more than two records
       property record_queue_bounded;
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
           !(queue_write[engine] && !record_pop[engine] && queued == 2'd2)
           && !(record_pop[engine] && queued == 2'd0);
       endproperty

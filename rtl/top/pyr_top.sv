@@ -161,6 +161,7 @@ module pyr_top (
     .clk(clk),
     .rst_n(register_rst_n),
     .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_index(access_index),
