@@ -5,10 +5,10 @@ module pyr_arbiter #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic [REQUESTERS-1:0] request,
-  output logic [REQUESTERS-1:0] grant
+  output logic [REQUESTERS-1:0] grant,
+  output logic [REQUESTERS-1:0] eligible
 );
 
-  logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] masked;
   logic [REQUESTERS-1:0] masked_first;
   logic [REQUESTERS-1:0] request_first;

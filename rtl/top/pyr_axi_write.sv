@@ -105,7 +105,8 @@ module pyr_axi_write (
     .clk(clk),
     .rst_n(rst_n),
     .request(issue_request),
-    .grant(issue_grant)
+    .grant(issue_grant),
+    .eligible()
   );
 
   assign issue        = issue_grant != '0;

@@ -76,6 +76,8 @@ module pyr_prefetch (
   logic [8:0]             send_beat;
   logic [1:0]             send_engine;
   logic                   reader_active;
+  logic                   row_ready;
+  logic [8:0]             next_beat;
   logic [3:0]             reader_request;
   logic                   reader_granted;
   logic [1:0]             read_macro;
@@ -202,9 +204,10 @@ module pyr_prefetch (
     end
   end
 
-  // Read a beat once its row has been written
+  // Read a beat once its row has been written; the row check is a cycle old, which only delays
   assign send_engine    = slot_engine[send_slot];
-  assign reader_active  = slot_assigned[send_slot] && ({1'b0, send_beat[8:3]} < rows_written[send_slot]);
+  assign next_beat      = send_beat + 9'd1;
+  assign reader_active  = slot_assigned[send_slot] && row_ready;
   assign reader_request = reader_active ? (4'b0001 << {send_slot, send_beat[0]}) : 4'b0000;
   assign reader_granted = (grant[0][1] || grant[1][1] || grant[2][1] || grant[3][1]);
 
@@ -217,13 +220,21 @@ module pyr_prefetch (
       read_valid      <= 1'b0;
       read_engine     <= '0;
       read_macro      <= '0;
+      row_ready       <= 1'b0;
     end else begin
       slot_sent  <= reader_granted && send_beat == 9'd511;
+      if (!reader_granted) begin
+        row_ready <= {1'b0, send_beat[8:3]} < rows_written[send_slot];
+      end else if (send_beat == 9'd511) begin
+        row_ready <= rows_written[!send_slot] != '0;
+      end else begin
+        row_ready <= {1'b0, next_beat[8:3]} < rows_written[send_slot];
+      end
       read_valid <= reader_granted;
       if (reader_granted) begin
         read_engine <= send_engine;
         read_macro  <= {send_slot, send_beat[0]};
-        send_beat   <= send_beat + 9'd1;
+        send_beat   <= next_beat;
         if (send_beat == 9'd511) begin
           slot_sent_index <= send_slot;
           send_slot       <= !send_slot;
@@ -247,7 +258,8 @@ module pyr_prefetch (
         .clk(clk),
         .rst_n(rst_n),
         .request({reader_request[macro], writer_request[macro]}),
-        .grant(grant[macro])
+        .grant(grant[macro]),
+        .eligible()
       );
 
       assign ram_enable  = grant[macro] != 2'b00;

@@ -45,6 +45,8 @@ module pyr_staging (
     // Engines m and m+2 share macro m with the write reader
     for (genvar macro = 0; macro < 2; macro++) begin : g_macro
       logic [2:0]   grant;
+      logic [2:0]   eligible;
+      logic         upper_data;
       logic         ram_enable;
       logic         ram_write;
       logic [5:0]   ram_address;
@@ -56,7 +58,8 @@ module pyr_staging (
         .clk(clk),
         .rst_n(rst_n),
         .request({read_request[macro], line_request[macro + 2], line_request[macro]}),
-        .grant(grant)
+        .grant(grant),
+        .eligible(eligible)
       );
 
       assign line_grant[macro]     = grant[0];
@@ -64,7 +67,10 @@ module pyr_staging (
       assign read_grant[macro]     = grant[2];
       assign ram_enable            = grant != 3'b000;
       assign ram_write             = grant[0] || grant[1];
-      assign ram_data              = grant[1] ? line_data[macro + 2] : line_data[macro];
+      // Pick the write data from the two line writers alone, as the arbiter ranks them, so that
+      // the wide select does not wait for the reader's request
+      assign upper_data = line_request[macro + 2] && (!line_request[macro] || (eligible[1] && !eligible[0]));
+      assign ram_data   = upper_data ? line_data[macro + 2] : line_data[macro];
 
       always_comb begin
         case (grant)
@@ -73,6 +79,12 @@ module pyr_staging (
           default: ram_address = read_address[macro];
         endcase
       end
+
+      // check the wide data select agrees with every granted line write
+      property data_follows_grant;
+        @(posedge clk) disable iff (rst_n !== 1'b1) grant[1:0] != '0 |-> upper_data == grant[1];
+      endproperty
+      assert property (data_follows_grant);
 
       pyr_staging_ram u_ram (
         .clk(clk),

@@ -46,6 +46,11 @@ module pyr_top (
   // resets
   logic              core_rst_n;
   logic              logic_rst_n;
+  logic              sequencer_rst_n;
+  logic              read_rst_n;
+  logic              prefetch_rst_n;
+  logic              staging_rst_n;
+  logic              write_rst_n;
   logic              apb_rst_n;
   logic              register_rst_n;
   logic [3:0]        engine_rst_n;
@@ -141,10 +146,16 @@ module pyr_top (
     .delayed_rst_n(register_rst_n)
   );
 
-  // Register the core reset once for the top's logic and once beside each engine
+  // Register the core reset once for each unit of the top and once beside each engine, so that
+  // each register drives one unit's synchronous resets
   always_ff @(posedge clk) begin
-    logic_rst_n  <= core_rst_n;
-    engine_rst_n <= {4{core_rst_n}};
+    logic_rst_n     <= core_rst_n;
+    sequencer_rst_n <= core_rst_n;
+    read_rst_n      <= core_rst_n;
+    prefetch_rst_n  <= core_rst_n;
+    staging_rst_n   <= core_rst_n;
+    write_rst_n     <= core_rst_n;
+    engine_rst_n    <= {4{core_rst_n}};
   end
 
   pyr_apb_bridge u_apb_bridge (
@@ -195,7 +206,7 @@ module pyr_top (
 
   pyr_tile_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(sequencer_rst_n),
     .scan_en(scan_en),
     .frame_start(frame_start),
     .frame_width(frame_width[13:5]),
@@ -225,7 +236,7 @@ module pyr_top (
 
   pyr_axi_read u_axi_read (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(read_rst_n),
     .bus_enable(core_rst_n),
     .scan_en(scan_en),
     .row_valid(row_valid),
@@ -263,7 +274,7 @@ module pyr_top (
 
   pyr_prefetch u_prefetch (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(prefetch_rst_n),
     .burst_push(burst_push),
     .burst_slot(burst_slot),
     .burst_row(burst_row),
@@ -289,7 +300,7 @@ module pyr_top (
 
   pyr_spine u_spine (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(prefetch_rst_n),
     .scan_en(scan_en),
     .read_valid(read_valid),
     .read_engine(read_engine),
@@ -367,7 +378,7 @@ module pyr_top (
 
   pyr_staging u_staging (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(staging_rst_n),
     .scan_en(scan_en),
     .band_valid(band_valid),
     .band_data(band_data),
@@ -383,7 +394,7 @@ module pyr_top (
 
   pyr_axi_write u_axi_write (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(write_rst_n),
     .bus_enable(core_rst_n),
     .scan_en(scan_en),
     .chunk_done(chunk_done),
