@@ -69,7 +69,7 @@ module pyr_top_tb;
   string  test = "workload";
   string  case_folder = "tests/cases/top/";
   int     seed = 1;
-  int     failures;
+  int     failures = 0;
   longint watchdog_ns = 60000;
   int     case_width [string];
   int     case_height [string];
@@ -474,10 +474,12 @@ module pyr_top_tb;
     $display("FIGURE tile_cycles %0d", worst);
   endtask
 
+  // Wait for reads in flight, and with_write for a write burst half sent and an address waiting
   task automatic wait_traffic(bit with_write, int max_cycles);
     int waited;
     waited = 0;
-    while (!(u_memory.reads_in_flight() && (!with_write || u_memory.write_burst_open()))) begin
+    while (!(u_memory.reads_in_flight()
+             && (!with_write || (u_memory.write_burst_open() && m_axi_arvalid && !m_axi_arready)))) begin
       @(negedge clk);
       waited++;
       if (waited > max_cycles) fatal($sformatf("no read%s traffic within %0d cycles", with_write ? " and write" : "", max_cycles));
@@ -537,7 +539,7 @@ module pyr_top_tb;
   endtask
 
   task automatic test_errors();
-    logic [31:0] status;
+    string channel_names [5] = '{"AR", "R", "AW", "W", "B"};
     u_memory.read_latency = 60;
     set_back_pressure(70, 4, 400);
     u_memory.read_error_every = 397;
@@ -548,6 +550,11 @@ module pyr_top_tb;
     launch_frame(1'b1);
     wait_interrupt(60000);
     check_frame(DONE | RD_ERR | WR_ERR);
+    for (int channel = 0; channel < 5; channel++) begin
+      $display("channel %s: %0d long stalls, the longest %0d cycles", channel_names[channel],
+               u_memory.stalls_drawn[channel], u_memory.longest_stall[channel]);
+      if (u_memory.longest_stall[channel] < 100) fail($sformatf("no long stall on channel %s", channel_names[channel]));
+    end
     write_register(STATUS, RD_ERR);
     expect_register(STATUS, DONE | WR_ERR, "STATUS after clearing RD_ERR");
     write_register(STATUS, WR_ERR);
@@ -577,7 +584,7 @@ module pyr_top_tb;
     prepare_frame("f256x96", 40'h00_1000_0000, 768, 40'h00_2000_0000);
     launch_frame(1'b1);
     wait_traffic(1'b1, 20000);
-    $display("core reset with reads outstanding and a write burst open");
+    $display("core reset with reads outstanding, a write burst open and a read address waiting");
     #0.37;
     rst_n = 1'b0;
     u_apb.access(1'b0, ID, 32'd0, 1'b1, data, error, completed);
@@ -851,6 +858,7 @@ module pyr_top_tb;
       default: fatal({"unknown test ", test});
     endcase
     wait_clk(10);
+    $display("%0d APB transfers, the shortest %0d edges from setup to PREADY", u_apb.transfers, u_apb.shortest);
     if (total_failures() != 0) fatal($sformatf("%0d failures", total_failures()));
     $display("BENCH PASS");
     $finish;

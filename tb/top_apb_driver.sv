@@ -13,12 +13,13 @@ module top_apb_driver (
 );
 
   int   timeout_cycles = 100;
-  int   failures;
-  int   transfers;
-  bit   reset_sampled;
-  bit   presetn_was_low;
-  bit   pready_before;
-  logic pready_sampled;
+  int   failures = 0;
+  int   transfers = 0;
+  int   shortest = 1000;
+  bit   reset_sampled = 1'b0;
+  bit   presetn_was_low = 1'b0;
+  bit   pready_before = 1'b0;
+  logic pready_sampled = 1'b0;
 
   initial begin
     psel = 1'b0;
@@ -37,13 +38,14 @@ module top_apb_driver (
   // The bus is driven and the slave sampled on falling edges, so no edge of pclk races the bench
   always @(negedge pclk) pready_sampled = pready;
 
-  // Watch PREADY: never in presetn after the first sampled edge, one cycle long, only in an access phase
+  // Watch PREADY once the first reset is over: never in presetn after the first sampled edge, one
+  // cycle long, only in an access phase
   always @(posedge pclk) begin
     if (!presetn) begin
-      if (presetn_was_low && pready_sampled !== 1'b0) fail("PREADY high while presetn is held");
+      if (reset_sampled && presetn_was_low && pready_sampled !== 1'b0) fail("PREADY high while presetn is held");
       presetn_was_low = 1'b1;
+    end else if (presetn_was_low || reset_sampled) begin
       reset_sampled = 1'b1;
-    end else if (reset_sampled) begin
       if ($isunknown(pready_sampled)) fail("PREADY unknown");
       if (pready_sampled && pready_before) fail("PREADY high for two cycles");
       if (pready_sampled && !(psel && penable)) fail("PREADY outside an access phase");
@@ -80,7 +82,8 @@ module top_apb_driver (
     if (!presetn) return;
     penable = 1'b1;
 
-    // count the edges from the setup phase to the one that completes the transfer
+    // Count the edges from the one that ends the setup phase to the one that completes the
+    // transfer; counting that first edge, PREADY rises on the fourth at the earliest
     edges = 1;
     while (pready !== 1'b1) begin
       @(negedge pclk or negedge presetn);
@@ -94,6 +97,7 @@ module top_apb_driver (
       end
     end
     if (edges < 4) fail($sformatf("PREADY %0d edges after the setup phase at %h", edges, address));
+    if (edges < shortest) shortest = edges;
     if ($isunknown(pslverr)) fail($sformatf("PSLVERR unknown at %h", address));
     if (!write && $isunknown(prdata)) fail($sformatf("read of %h returned unknown data", address));
     if (!write && pslverr && prdata !== 32'd0) fail($sformatf("read of %h with PSLVERR returned %h", address, prdata));

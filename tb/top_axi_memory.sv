@@ -66,43 +66,45 @@ module top_axi_memory (
   int unsigned random_state = 32'h2545_f491;
 
   // regions
-  longint unsigned frame_base;
+  longint unsigned frame_base = 0;
   longint unsigned frame_stride = 1;
-  int              frame_row_bytes;
-  int              frame_rows;
-  longint unsigned record_base;
-  int              record_tiles;
+  int              frame_row_bytes = 0;
+  int              frame_rows = 0;
+  longint unsigned record_base = 0;
+  int              record_tiles = 0;
 
   // contents
   logic [127:0] contents [longint unsigned];
   int           write_counts [longint unsigned];
 
   // counters of the current frame
-  longint cycle;
-  int     failures;
-  int     read_bursts;
-  int     read_beats;
-  int     read_error_beats;
-  int     write_bursts;
-  int     write_beats;
-  int     write_error_bursts;
-  int     write_outstanding;
+  longint cycle = 0;
+  int     failures = 0;
+  int     read_bursts = 0;
+  int     read_beats = 0;
+  int     read_error_beats = 0;
+  int     write_bursts = 0;
+  int     write_beats = 0;
+  int     write_error_bursts = 0;
+  int     write_outstanding = 0;
   int     next_chunk [int];
   int     responses_of_tile [int];
   longint record_done_cycle [int];
-  int     records_complete;
-  longint last_response_cycle;
+  int     records_complete = 0;
+  longint last_response_cycle = 0;
 
   // bus state
   read_burst_t     read_queue [$];
-  int              read_beat;
-  bit              presented_error;
+  int              read_beat = 0;
+  bit              presented_error = 1'b0;
   write_burst_t    write_queue [$];
   logic [128:0]    early_beats [$];
   write_response_t response_queue [$];
-  int              stall_left [5];
-  int              read_beat_serial;
-  int              write_burst_serial;
+  int              stall_left [5] = '{0, 0, 0, 0, 0};
+  int              stalls_drawn [5] = '{0, 0, 0, 0, 0};
+  int              longest_stall [5] = '{0, 0, 0, 0, 0};
+  int              read_beat_serial = 0;
+  int              write_burst_serial = 0;
 
   // previous cycle, for the stability checks
   bit              previous_in_reset = 1'b1;
@@ -120,8 +122,9 @@ module top_axi_memory (
   logic            previous_wlast;
 
   // reset gating state
-  bit reset_sampled;
-  int edges_since_release;
+  bit reset_sampled = 1'b0;
+  bit released_once = 1'b0;
+  int edges_since_release = 0;
 
   initial begin
     arready = 1'b0;
@@ -165,6 +168,8 @@ module top_axi_memory (
     end
     if (stall_permille > 0 && random_below(1000) < stall_permille) begin
       stall_left[channel] = 1 + random_below(stall_max);
+      stalls_drawn[channel]++;
+      if (stall_left[channel] > longest_stall[channel]) longest_stall[channel] = stall_left[channel];
       return 1'b0;
     end
     return random_below(100) < ready_percent[channel];
@@ -408,10 +413,13 @@ module top_axi_memory (
   endfunction
 
   // drive the slave outputs for the next cycle
+  // Draw every channel's gate each cycle, so that stalls run in time whether or not a channel is busy
   function automatic void drive_outputs();
-    arready <= read_queue.size() < read_limit && channel_open(CHANNEL_AR);
+    bit open [5];
+    for (int channel = 0; channel < 5; channel++) open[channel] = channel_open(channel);
+    arready <= read_queue.size() < read_limit && open[CHANNEL_AR];
     if (!(rvalid && !rready)) begin
-      if (read_queue.size() > 0 && cycle + 1 >= read_queue[0].due_cycle && channel_open(CHANNEL_R)) begin
+      if (read_queue.size() > 0 && cycle + 1 >= read_queue[0].due_cycle && open[CHANNEL_R]) begin
         presented_error = read_error_every > 0 && read_beat_serial % read_error_every == read_error_phase;
         rvalid <= 1'b1;
         rdata <= read_contents(read_queue[0].address + 16 * read_beat);
@@ -426,10 +434,10 @@ module top_axi_memory (
         rresp <= 2'(random_below(4));
       end
     end
-    awready <= channel_open(CHANNEL_AW);
-    wready <= channel_open(CHANNEL_W);
+    awready <= open[CHANNEL_AW];
+    wready <= open[CHANNEL_W];
     if (!(bvalid && !bready)) begin
-      if (response_queue.size() > 0 && cycle + 1 >= response_queue[0].due_cycle && channel_open(CHANNEL_B)) begin
+      if (response_queue.size() > 0 && cycle + 1 >= response_queue[0].due_cycle && open[CHANNEL_B]) begin
         bvalid <= 1'b1;
         bresp <= response_queue[0].error ? 2'd2 : 2'd0;
       end else begin
@@ -474,13 +482,18 @@ module top_axi_memory (
     end
   end
 
-  // count clk edges since the core reset was last sampled
+  // Count clk edges since the core reset was last sampled. After the first reset, the edge that
+  // samples rst_n low must see every valid and ready output already off.
   always @(posedge clk) begin
     if (!rst_n) begin
+      if (released_once && (arvalid !== 1'b0 || rready !== 1'b0 || awvalid !== 1'b0 || wvalid !== 1'b0 || bready !== 1'b0))
+        fail($sformatf("AXI valid or ready high at the edge that samples rst_n low (arvalid %b rready %b awvalid %b wvalid %b bready %b)",
+                       arvalid, rready, awvalid, wvalid, bready));
       reset_sampled = 1'b1;
       edges_since_release = 0;
     end else if (edges_since_release < 1000) begin
       edges_since_release++;
+      if (edges_since_release >= 3 && reset_sampled) released_once = 1'b1;
     end
   end
 
