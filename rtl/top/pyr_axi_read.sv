@@ -8,8 +8,6 @@ module pyr_axi_read (
   input  logic         row_valid,
   output logic         row_ready,
   input  logic [39:4]  row_address,
-  input  logic [2:0]   row_first,
-  input  logic [2:0]   row_last,
   input  logic         row_slot,
   input  logic [5:0]   row_index,
   input  logic         row_fill_left,
@@ -48,7 +46,8 @@ module pyr_axi_read (
   logic                     held;
   logic                     second_part;
   logic [39:4]              held_address;
-  logic [2:0]               held_first;
+  logic [2:0]               row_first;
+  logic [2:0]               row_last;
   logic [2:0]               held_last;
   logic                     held_slot;
   logic [5:0]               held_row;
@@ -74,6 +73,11 @@ module pyr_axi_read (
   logic [BEAT_WIDTH-1:0]    main_beat;
   logic                     data_ready;
 
+  // Read from beat 2 at the left edge of the frame and up to beat 5 at its right edge
+  assign row_first = {1'b0, row_fill_left, 1'b0};
+  assign row_last  = {1'b1, !row_fill_right, 1'b1};
+  assign held_last = {1'b1, !held_fill_right, 1'b1};
+
   // Find whether the row crosses a 4 KB page
   assign row_split = ({1'b0, row_address[11:4]} + {6'd0, row_last - row_first}) >= 9'd256;
 
@@ -85,8 +89,6 @@ module pyr_axi_read (
       held            <= 1'b0;
       second_part     <= 1'b0;
       held_address    <= '0;
-      held_first      <= '0;
-      held_last       <= '0;
       held_slot       <= 1'b0;
       held_row        <= '0;
       held_fill_left  <= 1'b0;
@@ -100,8 +102,6 @@ module pyr_axi_read (
         held            <= 1'b1;
         second_part     <= 1'b0;
         held_address    <= row_address;
-        held_first      <= row_first;
-        held_last       <= row_last;
         held_slot       <= row_slot;
         held_row        <= row_index;
         held_fill_left  <= row_fill_left;
@@ -128,7 +128,7 @@ module pyr_axi_read (
   assign burst_push       = issue;
   assign burst_slot       = held_slot;
   assign burst_row        = held_row;
-  assign burst_first      = second_part ? second_first : held_first;
+  assign burst_first      = second_part ? second_first : {1'b0, held_fill_left, 1'b0};
   assign burst_fill_left  = held_fill_left && !second_part;
   assign burst_fill_right = held_fill_right && (second_part || !held_split);
   assign burst_row_end    = second_part || !held_split;

@@ -16,8 +16,6 @@ module pyr_tile_sequencer (
   output logic            row_valid,
   input  logic            row_ready,
   output logic [39:4]     row_address,
-  output logic [2:0]      row_first,
-  output logic [2:0]      row_last,
   output logic            row_slot,
   output logic [5:0]      row_index,
   output logic            row_fill_left,
@@ -121,8 +119,6 @@ module pyr_tile_sequencer (
       tiles_issued     <= 1'b0;
       row_valid        <= 1'b0;
       row_address      <= '0;
-      row_first        <= '0;
-      row_last         <= '0;
       row_slot         <= 1'b0;
       row_index        <= '0;
       row_fill_left    <= 1'b0;
@@ -158,8 +154,6 @@ module pyr_tile_sequencer (
           if (row_load) begin
             row_valid      <= 1'b1;
             row_address    <= row_pointer + {26'd0, column_offset};
-            row_first      <= left_edge ? 3'd2 : 3'd0;
-            row_last       <= right_edge ? 3'd5 : 3'd7;
             row_slot       <= allocate_slot;
             row_index      <= row_counter;
             row_fill_left  <= left_edge;

@@ -78,8 +78,6 @@ module pyr_top (
   logic              row_valid;
   logic              row_ready;
   logic [39:4]       row_address;
-  logic [2:0]        row_first;
-  logic [2:0]        row_last;
   logic              row_slot;
   logic [5:0]        row_index;
   logic              row_fill_left;
@@ -219,8 +217,6 @@ module pyr_top (
     .row_valid(row_valid),
     .row_ready(row_ready),
     .row_address(row_address),
-    .row_first(row_first),
-    .row_last(row_last),
     .row_slot(row_slot),
     .row_index(row_index),
     .row_fill_left(row_fill_left),
@@ -242,8 +238,6 @@ module pyr_top (
     .row_valid(row_valid),
     .row_ready(row_ready),
     .row_address(row_address),
-    .row_first(row_first),
-    .row_last(row_last),
     .row_slot(row_slot),
     .row_index(row_index),
     .row_fill_left(row_fill_left),
