@@ -111,7 +111,7 @@ module pyr_apb_bridge (
     .stored({held_write, held_index, held_wdata})
   );
 
-  // Read data comes from a pclk register, zero for a refused transfer
+  // Answer from a pclk register, with zero for a refused transfer
   pyr_gated_register #(
     .WIDTH(32)
   ) u_read_data (

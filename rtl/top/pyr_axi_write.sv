@@ -64,7 +64,7 @@ module pyr_axi_write (
   logic [1:0]        data_ring;
   logic              data_last;
 
-  // The response of a record's last burst completes the record
+  // Complete a record with the response to its last burst
   assign record_done = response_taken && burst[response_pointer[1:0]][0];
 
   // staging reads and lines

@@ -50,6 +50,10 @@ module pyr_prefetch (
   logic [ENTRY_WIDTH-1:0] head;
   logic [ENTRY_WIDTH-1:0] pushed;
   logic                   head_pop;
+  logic                   head_load;
+  logic                   bypass;
+  logic                   array_push;
+  logic                   array_pop;
   logic                   head_slot;
   logic [5:0]             head_row;
   logic [2:0]             head_first;
@@ -93,7 +97,12 @@ module pyr_prefetch (
   assign outstanding = stored + {5'd0, head_valid};
   assign queue_space = outstanding != QUEUE_DEPTH[5:0];
 
-  // Move bursts through the array into the head register
+  // Send a burst straight to an empty head, else into the array behind it
+  assign head_load  = !head_valid || head_pop;
+  assign bypass     = stored == '0 && head_load;
+  assign array_push = burst_push && !bypass;
+  assign array_pop  = head_load && stored != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -105,22 +114,19 @@ module pyr_prefetch (
         queue[entry] <= '0;
       end
     end else begin
-      if (burst_push && !(stored == '0 && (!head_valid || head_pop))) begin
+      if (array_push) begin
         queue[write_pointer] <= pushed;
         write_pointer        <= write_pointer + 5'd1;
       end
-      if (!head_valid || head_pop) begin
-        if (stored != '0) begin
-          head         <= queue[read_pointer];
-          head_valid   <= 1'b1;
-          read_pointer <= read_pointer + 5'd1;
-        end else begin
-          head       <= pushed;
-          head_valid <= burst_push;
-        end
+      if (array_pop) begin
+        head         <= queue[read_pointer];
+        head_valid   <= 1'b1;
+        read_pointer <= read_pointer + 5'd1;
+      end else if (head_load) begin
+        head       <= pushed;
+        head_valid <= burst_push;
       end
-      stored <= stored + {5'd0, burst_push && !(stored == '0 && (!head_valid || head_pop))}
-                       - {5'd0, (!head_valid || head_pop) && stored != '0};
+      stored <= stored + {5'd0, array_push} - {5'd0, array_pop};
     end
   end
 
@@ -144,7 +150,7 @@ module pyr_prefetch (
 
   assign beat_pop = writer_granted && phase == WRITE_DATA;
 
-  // A burst ends with its last beat or its last fill
+  // End a burst with its last beat or its last fill
   always_comb begin
     case (phase)
       WRITE_DATA:      burst_finished = beat_last && !head_fill_left && !head_fill_right;
@@ -204,7 +210,7 @@ module pyr_prefetch (
     end
   end
 
-  // Read a beat once its row has been written; the row check is a cycle old, which only delays
+  // Read a beat once its row has been written; the row check is a cycle old, so it can only delay
   assign send_engine    = slot_engine[send_slot];
   assign next_beat      = send_beat + 9'd1;
   assign reader_active  = slot_assigned[send_slot] && row_ready;

@@ -49,6 +49,7 @@ module pyr_registers (
   logic        status_clear;
   logic        width_valid;
   logic        height_valid;
+  logic        geometry_valid;
   logic        frame_finished;
 
   assign write_strobe  = access_valid && access_write;
@@ -60,8 +61,9 @@ module pyr_registers (
                      && !(frame_width[13] && (frame_width[12:0] != '0));
   assign height_valid = (frame_height != '0) && (frame_height[4:0] == '0)
                      && !(frame_height[13] && (frame_height[12:0] != '0));
+  assign geometry_valid = width_valid && height_valid;
 
-  // The frame ends with the response that completes its last record
+  // End the frame with the response that completes its last record
   assign frame_finished = busy && walk_finished && record_done && (tiles_done == last_tile);
 
   // Write the configuration
@@ -91,23 +93,25 @@ module pyr_registers (
   // Run the frame state; a core set wins over a clear in the same cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy         <= 1'b0;
-      done         <= 1'b0;
-      read_failed  <= 1'b0;
-      write_failed <= 1'b0;
-      tiles_done   <= '0;
-      frame_start  <= 1'b0;
-      irq_done     <= 1'b0;
+      busy          <= 1'b0;
+      done          <= 1'b0;
+      read_failed   <= 1'b0;
+      write_failed  <= 1'b0;
+      tiles_done    <= '0;
       last_tile     <= '0;
       walk_finished <= 1'b0;
+      frame_start   <= 1'b0;
+      irq_done      <= 1'b0;
     end else begin
+      frame_start   <= start_request && geometry_valid;
       last_tile     <= tile_count - 18'd1;
       walk_finished <= tiles_issued && !frame_start;
-      frame_start  <= start_request && width_valid && height_valid;
-      read_failed  <= read_error_event || (read_failed && !(status_clear && access_wdata[2]));
-      write_failed <= write_error_event || (write_failed && !(status_clear && access_wdata[3]));
-      irq_done     <= done && irq_enable;
-      if (start_request && width_valid && height_valid) begin
+      read_failed   <= read_error_event || (read_failed && !(status_clear && access_wdata[2]));
+      write_failed  <= write_error_event || (write_failed && !(status_clear && access_wdata[3]));
+      done          <= frame_finished || (start_request && !geometry_valid)
+                    || (done && !(status_clear && access_wdata[1]));
+      irq_done      <= done && irq_enable;
+      if (start_request && geometry_valid) begin
         busy       <= 1'b1;
         tiles_done <= '0;
       end else begin
@@ -118,8 +122,6 @@ module pyr_registers (
           tiles_done <= tiles_done + 18'd1;
         end
       end
-      done <= frame_finished || (start_request && !(width_valid && height_valid))
-           || (done && !(status_clear && access_wdata[1]));
     end
   end
 

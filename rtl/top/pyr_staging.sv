@@ -42,7 +42,7 @@ module pyr_staging (
       );
     end
 
-    // Engines m and m+2 share macro m with the write reader
+    // Share macro m between engines m and m+2 and the write reader
     for (genvar macro = 0; macro < 2; macro++) begin : g_macro
       logic [2:0]   grant;
       logic [2:0]   eligible;

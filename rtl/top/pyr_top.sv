@@ -367,7 +367,7 @@ module pyr_top (
     .test_mode(test_mode)
   );
 
-  // Chains 32 to 39 are stitched after placement
+  // Leave the top's own chains 32 to 39 to the stitching after placement
   assign scan_out[39:32] = '0;
 
   pyr_staging u_staging (
