@@ -452,7 +452,8 @@ module pyr_top_tb;
   // not name their engine: the sequencer hands tiles in row-major order to the lowest-numbered
   // ready engine, and an engine's tile_in_ready stays low for the decimate 0 and band 0 passes
   // after its load (about 1,330 cycles), longer than the next two loads at one beat a cycle, so
-  // in steady state engine e takes the tiles whose index is e modulo 4.
+  // in steady state engine e takes the tiles whose index is e modulo 4. Below about 0.77 beats a
+  // cycle, as in the latency run, that rotation is assumed rather than implied.
   task automatic report_tile_cycles(output int worst);
     int     count;
     longint first;
