@@ -609,6 +609,8 @@ module pyr_top_tb;
     @(posedge pclk);
     #0.3;
     rst_n = 1'b1;
+    u_memory.set_frame(0, 1, 0, 0);
+    u_memory.begin_frame(0, 0);
     u_apb.access(1'b1, FRAME_W, 32'h40, 1'b0, data, error, completed);
     if (!completed || !error) fail($sformatf("write with its setup phase at the release: completed %b PSLVERR %b", completed, error));
     expect_register(FRAME_W, 32'd0, "FRAME_W after the early write");
@@ -616,7 +618,6 @@ module pyr_top_tb;
     expect_register(TILES_DONE, 32'd0, "TILES_DONE after the core reset");
     expect_register(CTRL, 32'd0, "CTRL after the core reset");
     if (!u_memory.bus_idle()) fail("AXI transfers left after the core reset");
-    u_memory.begin_frame(0, 0);
     expect_quiet(200, "after the core reset without START");
     run_frame("f64x64", 40'h00_3000_0000, 256, 40'h00_4000_0000, 1'b1, DONE, 30000);
   endtask
