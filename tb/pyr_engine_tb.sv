@@ -27,7 +27,7 @@ module pyr_engine_tb;
   logic         band_out_valid;
   logic [127:0] band_out_data;
   logic         band_out_last;
-  logic [7:0]   scan_out;
+  logic [9:0]   scan_out;
 
   string       test_name;
   string       cases_dir;
@@ -74,7 +74,7 @@ module pyr_engine_tb;
     .band_out_ready(band_out_ready),
     .band_out_data(band_out_data),
     .band_out_last(band_out_last),
-    .scan_in(8'h00),
+    .scan_in(10'h000),
     .scan_out(scan_out),
     .scan_en(1'b0),
     .test_mode(1'b0)

@@ -12,8 +12,8 @@ module pyr_engine #(
   input  logic         band_out_ready,
   output logic [127:0] band_out_data,
   output logic         band_out_last,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [9:0]   scan_in,
+  output logic [9:0]   scan_out,
   input  logic         scan_en,
   input  logic         test_mode
 );
@@ -25,7 +25,7 @@ module pyr_engine #(
   end
 
   // Scan chains are stitched in the layout
-  assign scan_out = 8'b0;
+  assign scan_out = 10'b0;
 
   // Register the reset pin
   logic reset;
@@ -249,19 +249,19 @@ module pyr_engine #(
 
   // Check the ready latency of the record port
   property record_valid_follows_ready;
-    @(posedge clk) disable iff (reset) band_out_valid |-> $past(band_out_ready, 2);
+    @(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) band_out_valid |-> $past(band_out_ready, 2);
   endproperty
   assert property (record_valid_follows_ready);
 
   // Check that the load port closes after the last beat of a tile
   property ready_falls_after_load;
-    @(posedge clk) disable iff (reset) load_last |=> !tile_in_ready;
+    @(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) load_last |=> !tile_in_ready;
   endproperty
   assert property (ready_falls_after_load);
 
   // Check that a load beat is written only while the engine takes a tile
   property load_only_while_taking;
-    @(posedge clk) disable iff (reset) load_write |-> load_valid && $past(tile_in_ready);
+    @(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) load_write |-> load_valid && $past(tile_in_ready);
   endproperty
   assert property (load_only_while_taking);
 

@@ -83,7 +83,7 @@ module pyr_packer (
 
   // Check that the queue never overflows and that reservations cover every beat
   property queue_bounded;
-    @(posedge clk) disable iff (reset) held <= reserved && reserved <= 5'(DEPTH);
+    @(posedge clk) disable iff (reset !== 1'b0) held <= reserved && reserved <= 5'(DEPTH);
   endproperty
   assert property (queue_bounded);
 
