@@ -60,8 +60,8 @@ module pyr_top_tb;
   logic         apb_pready;
   logic         apb_pslverr;
   logic         irq_done;
-  logic [39:0]  scan_in = '0;
-  logic [39:0]  scan_out;
+  logic [47:0]  scan_in = '0;
+  logic [47:0]  scan_out;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
 

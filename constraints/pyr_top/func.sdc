@@ -56,11 +56,11 @@ set_output_delay {*}$apb_side -min 0 $apb_outputs
 set_output_delay {*}$core_side -max 470 [get_ports irq_done]
 set_output_delay {*}$core_side -min 0 [get_ports irq_done]
 
-# Give the tester a fifth of the period on the scan ports; chain 39 shifts on pclk
+# Give the tester a fifth of the period on the scan ports; chain 47 shifts on pclk
 set scan_share 0.2
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 47} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -68,10 +68,10 @@ set_input_delay {*}$core_side -max [expr {$scan_share * $core_period}] $core_sca
 set_input_delay {*}$core_side -min 0 $core_scan_in
 set_output_delay {*}$core_side -max [expr {$scan_share * $core_period}] $core_scan_out
 set_output_delay {*}$core_side -min 0 $core_scan_out
-set_input_delay {*}$apb_side -max [expr {$scan_share * $apb_period}] [get_ports {scan_in[39]}]
-set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$apb_side -max [expr {$scan_share * $apb_period}] [get_ports {scan_out[39]}]
-set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$apb_side -max [expr {$scan_share * $apb_period}] [get_ports {scan_in[47]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[47]}]
+set_output_delay {*}$apb_side -max [expr {$scan_share * $apb_period}] [get_ports {scan_out[47]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[47]}]
 
 # Bound each reset pin to one period of its synchronizer's clock; the pins are asynchronous, so hold has no meaning
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]

@@ -37,8 +37,8 @@ module pyr_top (
   output logic         apb_pslverr,
   output logic         irq_done,
   // test
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out,
+  input  logic [47:0]  scan_in,
+  output logic [47:0]  scan_out,
   input  logic         scan_en,
   input  logic         test_mode
 );
@@ -313,8 +313,8 @@ module pyr_top (
     .band_out_ready(band_ready[0]),
     .band_out_data(band_data[0]),
     .band_out_last(band_last[0]),
-    .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0]),
+    .scan_in(scan_in[9:0]),
+    .scan_out(scan_out[9:0]),
     .scan_en(scan_en),
     .test_mode(test_mode)
   );
@@ -329,8 +329,8 @@ module pyr_top (
     .band_out_ready(band_ready[1]),
     .band_out_data(band_data[1]),
     .band_out_last(band_last[1]),
-    .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8]),
+    .scan_in(scan_in[19:10]),
+    .scan_out(scan_out[19:10]),
     .scan_en(scan_en),
     .test_mode(test_mode)
   );
@@ -345,8 +345,8 @@ module pyr_top (
     .band_out_ready(band_ready[2]),
     .band_out_data(band_data[2]),
     .band_out_last(band_last[2]),
-    .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16]),
+    .scan_in(scan_in[29:20]),
+    .scan_out(scan_out[29:20]),
     .scan_en(scan_en),
     .test_mode(test_mode)
   );
@@ -361,14 +361,14 @@ module pyr_top (
     .band_out_ready(band_ready[3]),
     .band_out_data(band_data[3]),
     .band_out_last(band_last[3]),
-    .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24]),
+    .scan_in(scan_in[39:30]),
+    .scan_out(scan_out[39:30]),
     .scan_en(scan_en),
     .test_mode(test_mode)
   );
 
   // Leave the top's own chains 32 to 39 to the stitching after placement
-  assign scan_out[39:32] = '0;
+  assign scan_out[47:40] = '0;
 
   pyr_staging u_staging (
     .clk(clk),
