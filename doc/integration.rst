@@ -30,7 +30,7 @@ Connecting the block
      - level, active high, from a ``clk`` register
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - the test controller
-     - 40 chains; hold ``scan_en`` and ``test_mode`` at 0 in functional mode
+     - 48 chains; hold ``scan_en`` and ``test_mode`` at 0 in functional mode
 
 Programming a frame
 -------------------

@@ -145,9 +145,9 @@ Top-level ports
      - done interrupt, a register output
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 40
+     - 48
      - clk or pclk
-     - scan chains; chain 39 is in the ``pclk`` domain
+     - scan chains; chain 47 is in the ``pclk`` domain
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -211,7 +211,7 @@ an output changes one cycle after the internal event.
      - with beat 339 of a record
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 8
+     - 10
      - scan chains
    * - ``scan_en``, ``test_mode``
      - in

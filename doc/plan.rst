@@ -474,11 +474,12 @@ ICG cell. Its test enable is ``scan_en``, and it opens the gate while its
 domain's reset is asserted, so that registers behind a closed gate are
 reset too. An assertion checks it.
 
-Scan. Full scan. Chains stay in one clock domain and hold at most about
-1,000 flip-flops; they are stitched by placement. The engine has 8
-chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. The top has 40 chains:
-engine e's chains are top chains 8e to 8e+7, and chains 32 to 39 are the
-top's own (chain 39 is the ``pclk`` domain's).
+Scan. Full scan. Chains stay in one clock domain and hold at most 1,000
+flip-flops; they are stitched by placement. The engine has about 9,350
+flip-flops on 10 chains (``scan_in[9:0]`` and ``scan_out[9:0]``), 936 a
+chain. The top has 48 chains: engine e's chains are top chains 10e to
+10e+9, and chains 40 to 47 are the top's own (chain 47 is the ``pclk``
+domain's).
 
 Floorplan
 ---------
