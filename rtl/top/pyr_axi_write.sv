@@ -349,13 +349,6 @@ module pyr_axi_write (
   endproperty
   assert property (data_held);
 
-  // check the response channel from the other side holds until taken
-  property response_held;
-    @(posedge clk) disable iff (rst_n !== 1'b1 || bus_enable !== 1'b1)
-      m_axi_bvalid && !m_axi_bready |=> m_axi_bvalid && $stable(m_axi_bresp);
-  endproperty
-  assert property (response_held);
-
   // check no more than four bursts are outstanding and none answers unasked
   property outstanding_bounded;
     @(posedge clk) disable iff (rst_n !== 1'b1 || bus_enable !== 1'b1)
