@@ -57,8 +57,8 @@ module pyr_tile_sequencer (
   logic [7:0]      tile_y;
   logic            top_grid_row;
   logic [39:4]     grid_row_address;
-  logic [14:0]     grid_row_top;
-  logic [9:0]      column_offset;
+  logic [14:4]     grid_row_top;
+  logic [9:1]      column_offset;
   logic [31:0]     next_record_base;
   logic            allocate_slot;
   logic [39:4]     row_pointer;
@@ -135,7 +135,7 @@ module pyr_tile_sequencer (
             tile_y           <= '0;
             top_grid_row     <= 1'b1;
             grid_row_address <= source_address;
-            grid_row_top     <= -15'sd16;
+            grid_row_top     <= '1;
             column_offset    <= '0;
             next_record_base <= record_address;
             tile_count       <= '0;
@@ -146,14 +146,14 @@ module pyr_tile_sequencer (
           if (!slot_busy[allocate_slot]) begin
             walk        <= WALK_ROWS;
             row_pointer <= grid_row_address;
-            row_number  <= grid_row_top;
+            row_number  <= {grid_row_top, 4'd0};
             row_counter <= '0;
           end
         end
         WALK_ROWS: begin
           if (row_load) begin
             row_valid      <= 1'b1;
-            row_address    <= row_pointer + {26'd0, column_offset};
+            row_address    <= row_pointer + {26'd0, column_offset, 1'b0};
             row_slot       <= allocate_slot;
             row_index      <= row_counter;
             row_fill_left  <= left_edge;
@@ -182,12 +182,12 @@ module pyr_tile_sequencer (
             end else begin
               tile_y           <= tile_y + 8'd1;
               top_grid_row     <= 1'b0;
-              grid_row_top     <= grid_row_top + 15'd32;
+              grid_row_top     <= grid_row_top + 11'd2;
               grid_row_address <= grid_row_address + (top_grid_row ? stride << 4 : stride << 5);
             end
           end else begin
             tile_x        <= tile_x + 8'd1;
-            column_offset <= left_edge ? 10'd2 : column_offset + 10'd4;
+            column_offset <= left_edge ? 9'd1 : column_offset + 9'd2;
           end
         end
       endcase
