@@ -45,8 +45,8 @@ review of the plan added case R2-1.
    * - DR-6
      - At 8 outstanding 8-beat reads and 150 cycles of latency the read master gives 0.43 beats a cycle, one tile every 4,800 cycles per engine, against 0.68 needed.
      - medium
-     - Up to 32 outstanding reads on one ID, enough up to about 370 cycles of latency; the interface specification states the supported latency.
-     - Top bench run ``test=latency`` at 370 cycles with 32 outstanding, printing ``tile_cycles``.
+     - Up to 32 outstanding reads on one ID; the interface specification states 340 cycles as the supported latency, since 370 cycles measured 3,040 cycles a tile.
+     - Top bench run ``test=latency`` at the supported latency with 32 outstanding, printing ``tile_cycles``.
    * - DR-7
      - Two ``fakeram7_256x32`` per bank (8.36 x 42 um each, pins on one edge) do not fit three columns of four in a 101 um engine, and side-by-side pairs hide the second macro's pins.
      - low

@@ -371,10 +371,15 @@ in-frame beats (at most 8), and splits a burst that would cross a 4 KB
 boundary into two. It keeps at most 32 bursts outstanding on ID 0 and
 takes read data in order. Rows above or below the frame read frame row 0
 or H-1; beats left or right of the frame are not read. With 32
-outstanding bursts of 8 beats, the master sustains one beat a cycle up
-to 250 cycles of read latency, and the 0.68 beats a cycle that 3,000
-cycles a tile needs up to about 370 cycles. The design supports any
-latency; above 370 cycles the tile time grows past 3,000 cycles.
+outstanding bursts, the master issues at most 32 row reads in each
+read-latency period. A tile needs 64 row reads, so four engines at 3,000
+cycles a tile need 256 row reads in 3,000 cycles, which 32 outstanding
+bursts give up to 375 cycles of latency before the cycles that 4 KB
+splits, write traffic and pass changes take. The design is specified
+for read latencies up to 340 cycles at 3,000 cycles a tile; it works at
+any latency, and above 340 cycles the tile time can exceed 3,000 cycles
+(3,040 cycles at 370 in the top bench's run ``test=latency`` on the
+24-tile frame).
 
 Writes. The write master sends AW before or with the burst's first W
 beat, at most 4 bursts outstanding, and keeps W beats in AW order. It
