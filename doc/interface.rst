@@ -328,8 +328,11 @@ read 0 and ignore writes.
 
 A frame's geometry and addresses are taken from the registers when START
 is written; writing them while ``BUSY`` affects the next frame only. A
-width or height of 0, or one that is not a multiple of 32, makes START
-set ``DONE`` at once and do nothing else. ``DONE`` sets when the last
+width or height of 0, above 8192, or not a multiple of 32, makes START
+set ``DONE`` at once and do nothing else. START clears neither ``DONE``
+nor the error flags, so software clears them before it starts a frame; a
+valid START sets ``TILES_DONE`` to 0, and an invalid one leaves it
+unchanged. ``DONE`` sets when the last
 record's last write response has arrived; ``BUSY`` falls in the same
 cycle. ``irq_done`` is ``DONE`` and ``IRQ_EN``, from a register, so it
 follows them by one cycle. Writing 1 to ``DONE`` clears it and the
@@ -428,8 +431,10 @@ acknowledge return to idle.
 No port accepts a transfer while the logic behind it is in reset:
 
 - the AXI valid and ready outputs are gated by the core synchronizer's
-  output, so they fall in the cycle that ``rst_n`` is sampled low and stay
-  0 until two ``clk`` edges after ``rst_n`` rises;
+  output, so they fall as soon as ``rst_n`` falls, before the edge that
+  samples it, and stay 0 until the third ``clk`` edge after ``rst_n``
+  rises (``m_axi_bready`` rises at that edge, from a register of the
+  synchronizer's output);
 - the bridge answers APB accesses with an error while the core is in
   reset, and holds PREADY at 0 while ``presetn`` is asserted;
 - an engine sets ``tile_in_ready`` and ``band_out_valid`` to 0 from the

@@ -407,12 +407,14 @@ or last frame pixel, repeated in all eight lanes. Read data returns in
 order on the one ID, so a queue of the 32 outstanding bursts tells the
 writer where each beat goes.
 
-The spine may send beat n of a slot as soon as beat n has been written,
-so an engine can start before its slot is full. The AXI read-data writer
-and the spine reader then meet at one macro in some cycles. The macro's
-arbiter grants one of them; the other waits a cycle, and the writer holds
-``m_axi_rready`` low meanwhile. A slot is free again when its 512th beat
-has been sent.
+The spine may send the beats of a tile row once the whole row, fills
+included, has been written, so an engine can start before its slot is
+full. The AXI read-data writer and the spine reader then meet at one
+macro in some cycles. The macro's arbiter grants one of them and the
+other waits a cycle. ``m_axi_rready`` is a register, so when the writer
+loses, the read-data slice fills and ``m_axi_rready`` falls until the
+writer has caught up. A slot is free again when its 512th beat has been
+sent.
 
 Write-back
 ~~~~~~~~~~
@@ -456,7 +458,10 @@ completes a transfer in the cycles before the synchronous resets act.
 
 The top registers the core reset once more for each engine, beside the
 engine's pin, and the engine takes ``rst_n`` as a synchronous input and
-registers it once.
+registers it once. Each top unit also takes its reset from a register of
+its own, so that the core synchronizer drives only those registers and
+the AXI output gates. In mode ``shift`` the register block's delayed
+reset follows the core reset at once.
 
 APB accesses across a core reset. The register block and the core side of
 the bridge take a delayed reset: they enter reset 24 ``clk`` cycles after
