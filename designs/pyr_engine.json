@@ -41,7 +41,10 @@
     "plusargs": [
       "+test=workload",
       "+test=cases",
-      "+test=stall",
+      "+test=stall +seed=1",
+      "+test=stall +seed=2",
+      "+test=stall +seed=3",
+      "+test=stall +seed=4",
       "+test=reset",
       "+test=ignore"
     ]

@@ -30,6 +30,11 @@ module engine_record_checker #(
   localparam int L1_FIRST = 256;
 
   int         expected [$];
+  int         load_cycles [$];
+  int         first_beat_cycle;
+  // cycles from each record's 512th load beat to its first and to its last beat
+  int         first_latency [$];
+  int         last_latency [$];
   int         tiles_seen;
   int         record_number;
   int         segment_errors;
@@ -96,6 +101,7 @@ module engine_record_checker #(
       end
       records_abandoned += expected.size();
       expected.delete();
+      load_cycles.delete();
       record_beat = 0;
       segment = 0;
       segment_errors = 0;
@@ -103,6 +109,7 @@ module engine_record_checker #(
     end else begin
       if (tile_loaded) begin
         expected.push_back(tile_case);
+        load_cycles.push_back(cycle);
         tiles_seen++;
         since_loaded = 0;
         ready_risen = 1'b0;
@@ -122,6 +129,9 @@ module engine_record_checker #(
             fail($sformatf("record %0d reached L1 before tile_in_ready rose again", record_number));
           end
           compare_beat(band_out_data);
+          if (record_beat == 0) begin
+            first_beat_cycle = cycle;
+          end
           if (band_out_last !== (record_beat == RECORD_BEATS - 1)) begin
             fail($sformatf("record %0d: band_out_last is %b on beat %0d", record_number, band_out_last, record_beat));
           end
@@ -130,8 +140,12 @@ module engine_record_checker #(
           end
           record_beat++;
           if (record_beat == RECORD_BEATS) begin
-            $display("record: %0d (case %0d) complete at cycle %0d", record_number, expected[0], cycle);
+            first_latency.push_back(first_beat_cycle - load_cycles[0]);
+            last_latency.push_back(cycle - load_cycles[0]);
+            $display("record: %0d (case %0d) complete at cycle %0d, first beat %0d and last beat %0d cycles after its load",
+                     record_number, expected[0], cycle, first_beat_cycle - load_cycles[0], cycle - load_cycles[0]);
             void'(expected.pop_front());
+            void'(load_cycles.pop_front());
             record_beat = 0;
             segment = 0;
             record_number++;

@@ -12,6 +12,12 @@ module pyr_engine_tb;
   localparam int START_WAIT_LIMIT = 20000;
   localparam int RECORD_WAIT_LIMIT = 60000;
   localparam int IDLE_CYCLES = 1500;
+  // Pass timing of the specification's table for the 128x64 shape, seen at the pins: decimate 0
+  // takes 1,057 cycles and the first L0 beat leaves 34 cycles later, at 1,091 after the 512th
+  // load beat; the last record beat leaves 1,860 cycles after it, one before the passes end
+  localparam int FIRST_BEAT_CYCLES = 1091;
+  localparam int LAST_BEAT_CYCLES = 1860;
+  localparam int STEADY_TILE_CYCLES = 1861;
 
   string case_names [CASES] = '{"random", "ramp", "zero", "full", "checker", "noise", "corner"};
 
@@ -362,6 +368,25 @@ module pyr_engine_tb;
     end
   end
 
+  // Check every record against the pass timing while band_out_ready stays 1
+  task automatic check_record_timing();
+`ifdef ENGINE_BANK_SHAPE
+    $display("timing: not checked in the bank shape %s", `ENGINE_BANK_SHAPE);
+`else
+    int late;
+    late = 0;
+    for (int r = 0; r < u_record.first_latency.size(); r++) begin
+      if (u_record.first_latency[r] != FIRST_BEAT_CYCLES || u_record.last_latency[r] != LAST_BEAT_CYCLES) begin
+        fail($sformatf("record %0d: first beat %0d and last beat %0d cycles after its load, expected %0d and %0d",
+                       r, u_record.first_latency[r], u_record.last_latency[r], FIRST_BEAT_CYCLES, LAST_BEAT_CYCLES));
+        late++;
+      end
+    end
+    $display("timing: %0d of %0d records at %0d and %0d cycles after their loads",
+             u_record.first_latency.size() - late, u_record.first_latency.size(), FIRST_BEAT_CYCLES, LAST_BEAT_CYCLES);
+`endif
+  endtask
+
   // Steady throughput with loads overlapping the previous tile
   task automatic run_workload();
     int tiles;
@@ -383,6 +408,12 @@ module pyr_engine_tb;
     if (mean > TILE_CYCLE_LIMIT) begin
       fail($sformatf("mean tile time %0d cycles exceeds %0d", mean, TILE_CYCLE_LIMIT));
     end
+`ifndef ENGINE_BANK_SHAPE
+    if (mean != STEADY_TILE_CYCLES) begin
+      fail($sformatf("mean tile time %0d cycles, the pass table gives %0d", mean, STEADY_TILE_CYCLES));
+    end
+`endif
+    check_record_timing();
   endtask
 
   // Every case once, each on an idle engine
@@ -392,6 +423,7 @@ module pyr_engine_tb;
       load_tile(c, 37 * c);
       wait_records();
     end
+    check_record_timing();
   endtask
 
   // Random back-pressure and load gaps
