@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Broken inputs for the checks"""
+
+import argparse
+import json
+import os
+import re
+import sys
+
+
+def slvt(source, target):
+    # Every logic cell becomes its SLVT twin
+    text = open(source).read()
+    text, count = re.subn(r"(_ASAP7_75t_)(R|L)\b(?=\s)", r"\1SL", text)
+    open(target, "w").write(text)
+    print(f"broken: {count} cells of {source} turned SLVT in {target}")
+
+
+def wide_rows(source, target):
+    # Every row gets a quarter more sites, so the core grows and utilization falls
+    lines = []
+    for line in open(source):
+        found = re.match(r"(ROW \S+ \S+ -?\d+ -?\d+ \S+ DO )(\d+)( .*)", line)
+        if found:
+            line = f"{found.group(1)}{int(found.group(2)) * 5 // 4}{found.group(3)}\n"
+        lines.append(line)
+    open(target, "w").writelines(lines)
+    print(f"broken: rows of {source} widened in {target}")
+
+
+def far_engines(source, target, lift):
+    # The northern engines move up, widening both channels
+    text = open(source).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    moved = 0
+
+    def move(found):
+        nonlocal moved
+        moved += 1
+        return f"{found.group(1)}{int(found.group(2)) + int(lift * units)}{found.group(3)}"
+
+    text = re.sub(r"(- u_engine[13] pyr_engine \+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)( \))", move, text)
+    if moved != 2:
+        sys.exit(f"broken: found {moved} northern engines in {source}")
+    open(target, "w").write(text)
+    print(f"broken: u_engine1 and u_engine3 of {source} lifted by {lift} um in {target}")
+
+
+def ir_reports(folder, engine, top):
+    # Two reports whose drops add up past the limit on VDD
+    os.makedirs(folder, exist_ok=True)
+    for name, drop in (("pyr_engine", engine), ("pyr_top", top)):
+        report = {"name": name, "not_run": [], "figures": {"ir_drop_pct": drop},
+                  "checks": {"ir": {"status": "pass", "figures": {"ir_drop_pct": drop}, "items": [
+                      {"name": "drop/VDD", "status": "pass", "text": f"{drop:.5g} % (at most 5), 1 mV at a cell"},
+                      {"name": "drop/VSS", "status": "pass", "text": f"{drop / 2:.5g} % (at most 5), 1 mV at a cell"}]}}}
+        path = os.path.join(folder, f"{name}.json")
+        with open(path, "w") as handle:
+            json.dump(report, handle, indent=1)
+        print(f"broken: {path} with {drop}% on VDD")
+
+
+def skipped_flop(source, target, rank=100):
+    # A scan flop takes the scan input of the flop that feeds it, which drops that flop from its chain
+    text = open(source).read()
+    flops = list(re.finditer(r"\bSDFH\w+\s+(\\?\S+)\s*\((?:[^;]*?)\.QN\(([^)]+)\)(?:[^;]*?)\.SI\(([^)]+)\)", text))
+    by_output = {found.group(2).strip(): found for found in flops}
+    fed = [found for found in flops if found.group(3).strip() in by_output]
+    if len(fed) <= rank:
+        sys.exit(f"broken: only {len(fed)} scan flops of {source} follow another")
+    follower = fed[rank]
+    skipped = by_output[follower.group(3).strip()]
+    text = text[:follower.start(3)] + skipped.group(3) + text[follower.end(3):]
+    open(target, "w").write(text)
+    print(f"broken: {follower.group(1)} now takes {skipped.group(3)}, past {skipped.group(1)}, in {target}")
+
+
+def unreset_output(source, target, signal="band_out_valid"):
+    # The output register keeps whatever it held when reset came
+    lines = open(source).readlines()
+    pattern = re.compile(rf"^\s*{signal}\s*<=\s*1'b0;\s*$")
+    hits = [number for number, line in enumerate(lines) if pattern.match(line)]
+    if len(hits) != 1:
+        sys.exit(f"broken: {len(hits)} reset assignments of {signal} in {source}")
+    del lines[hits[0]]
+    open(target, "w").writelines(lines)
+    print(f"broken: {signal} of {source} no longer reset, in {target}")
+
+
+def late_output(source, target):
+    # The interrupt's output budget grows past what the period leaves
+    os.makedirs(target, exist_ok=True)
+    for name in ("func.sdc", "shift.sdc"):
+        text = open(os.path.join(source, name)).read()
+        if name == "func.sdc":
+            text, count = re.subn(r"(set_output_delay \{\*\}\$core_side -max )470( \[get_ports irq_done\])", r"\g<1>900\2", text)
+            if count != 1:
+                sys.exit(f"broken: no irq_done output budget in {source}/{name}")
+        open(os.path.join(target, name), "w").write(text)
+    print(f"broken: irq_done takes 900 ps outside in {target}")
+
+
+def late_engine(source, target, stages=24):
+    # A chain of buffers delays the clock of the last engine
+    text = open(source).read()
+    found = re.search(r"\bpyr_engine\s+u_engine3\s*\(.*?\);", text, re.S)
+    pin = found and re.search(r"\.clk\(([^)]+)\)", found.group(0))
+    if not pin:
+        sys.exit(f"broken: no clock pin of u_engine3 in {source}")
+    net = pin.group(1).strip()
+    instance = found.group(0).replace(pin.group(0), f".clk(late_clock_{stages})")
+    chain = [f" wire late_clock_{stage};" for stage in range(1, stages + 1)]
+    for stage in range(stages):
+        driver = net if stage == 0 else f"late_clock_{stage}"
+        chain.append(f" BUFx2_ASAP7_75t_R late_clock_buffer_{stage} (.A({driver}), .Y(late_clock_{stage + 1}));")
+    text = text[:found.start()] + "\n".join(chain).lstrip() + "\n " + instance + text[found.end():]
+    open(target, "w").write(text)
+    print(f"broken: u_engine3's clock passes {stages} more buffers from {net} in {target}")
+
+
+BREAKERS = {
+    "slvt": slvt,
+    "rows": wide_rows,
+    "channels": lambda source, target: far_engines(source, target, 4.0),
+    "scan": skipped_flop,
+    "reset": unreset_output,
+    "sdc": late_output,
+    "clock": late_engine,
+    "ir": lambda source, target: ir_reports(target, 0.6, 1.6),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=sorted(BREAKERS))
+    parser.add_argument("source", nargs="?")
+    parser.add_argument("target")
+    args = parser.parse_args()
+    os.makedirs(os.path.dirname(args.target) or ".", exist_ok=True)
+    BREAKERS[args.kind](args.source, args.target)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,111 @@
+# Flat timing of the whole block
+
+set platform $::env(PLATFORM_DIR)
+set kit $::env(KIT_DIR)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set result [open $::env(FLAT_RESULT) w]
+set code [dict get {slow SS typical TT fast FF} $corner]
+
+proc note {key value} {
+    global result
+    puts $result "$key $value"
+    flush $result
+    puts "flat-timing: $key $value"
+}
+
+set_thread_count $::env(FLAT_THREADS)
+
+# Read the cells of every threshold at the corner, then the macros' typical views
+set lib_dir $platform/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*] {
+            read_liberty $lib
+        }
+    }
+}
+foreach lib [lsort [glob $kit/lib/*.lib]] {
+    read_liberty $lib
+}
+
+# Link the top with the engine's netlist inside every copy
+read_verilog $::env(FLAT_ENGINE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design pyr_top
+set engines [get_cells -filter "ref_name == pyr_engine" *]
+note engines [llength $engines]
+
+# Annotate the top and each engine copy by path
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach engine $engines {
+        read_spef -path [get_name $engine] $::env(FLAT_ENGINE_SPEF)
+    }
+    note parasitics spef
+} else {
+    note parasitics none
+}
+
+# Constrain the mode with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Derate the engine's memories as the engine does, since their view is typical only
+set engine_macros [get_lib_cells -quiet */fakeram7_128x64]
+if {[llength $engine_macros]} {
+    set_timing_derate -early 0.90 -cell_delay $engine_macros
+    set_timing_derate -late 1.10 -cell_delay $engine_macros
+}
+foreach clock [all_clocks] {
+    note period_[get_name $clock] [get_property $clock period]
+}
+
+# Report slack of both kinds
+note setup_wns [worst_slack -max]
+note setup_tns [total_negative_slack -max]
+note hold_wns [worst_slack -min]
+note hold_tns [total_negative_slack -min]
+note endpoints [llength [concat [all_outputs] [all_registers -data_pins]]]
+report_checks -path_delay max -group_path_count 3 -format end > $::env(FLAT_RESULT).setup.rpt
+report_checks -path_delay min -group_path_count 3 -format end > $::env(FLAT_RESULT).hold.rpt
+report_checks -path_delay max -digits 1 > $::env(FLAT_RESULT).worst_setup.rpt
+report_checks -path_delay min -digits 1 > $::env(FLAT_RESULT).worst_hold.rpt
+
+# Measure the clock at every core register and memory clock pin
+if {[info exists ::env(FLAT_CLOCK)] && $::env(FLAT_CLOCK) ne ""} {
+    set clock [get_clocks $::env(FLAT_CLOCK)]
+    set sinks [all_registers -clock $clock -clock_pins]
+    set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+    foreach memory $memories {
+        set sinks [concat $sinks [get_pins -of_objects $memory -filter "is_clock"]]
+    }
+    set latest ""
+    set earliest ""
+    set counted 0
+    set unclocked 0
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e20} {
+            incr unclocked
+            continue
+        }
+        incr counted
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival [get_full_name $pin]]
+        }
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+            set earliest [list $arrival [get_full_name $pin]]
+        }
+    }
+    note clock_sinks $counted
+    note clock_memories [llength $memories]
+    note clock_unclocked $unclocked
+    if {$counted} {
+        note clock_latest [join $latest " "]
+        note clock_earliest [join $earliest " "]
+    }
+}
+note done 1
+close $result
