@@ -35,7 +35,9 @@ def session(mode, corner, args, clock):
     if not args.no_parasitics:
         inputs += [need(args.engine_spef.format(corner=corner), f"engine {corner} SPEF"),
                    need(args.top_spef.format(corner=corner), f"top {corner} SPEF")]
-    key = digest(inputs) + (" clock" if clock else "")
+    # Before routing the tree is not built, so a trial times with ideal clocks unless it measures the clock
+    ideal = args.no_parasitics and not clock
+    key = digest(inputs) + (" clock" if clock else "") + (" ideal" if ideal else "")
     stamp = result + ".inputs"
     if os.path.isfile(result) and os.path.isfile(stamp) and open(stamp).read() == key:
         print(f"flat-timing: {mode} {corner}: reusing {result} of the same inputs", flush=True)
@@ -45,7 +47,7 @@ def session(mode, corner, args, clock):
                            FLAT_TOP_NETLIST=args.top_netlist, FLAT_SDC=os.path.join(args.sdc_dir, f"{mode}.sdc"),
                            FLAT_TOP_SPEF="" if args.no_parasitics else args.top_spef.format(corner=corner),
                            FLAT_ENGINE_SPEF="" if args.no_parasitics else args.engine_spef.format(corner=corner),
-                           FLAT_CLOCK=args.clock if clock else "")
+                           FLAT_CLOCK=args.clock if clock else "", FLAT_IDEAL="1" if ideal else "")
         log = result + ".log"
         print(f"flat-timing: {mode} {corner}: timing ({log})", flush=True)
         start = time.time()
@@ -75,6 +77,8 @@ def session(mode, corner, args, clock):
         raise CheckError(f"{mode} clk period reads {figures.get('period_clk')}, not {PERIODS[mode]} ps")
     if figures.get("parasitics") != ("none" if args.no_parasitics else "spef"):
         raise CheckError(f"{result} was timed with parasitics {figures.get('parasitics')}")
+    if figures.get("clocks") != ("ideal" if ideal else "propagated"):
+        raise CheckError(f"{result} was timed with {figures.get('clocks')} clocks")
     return figures
 
 
@@ -88,13 +92,14 @@ def number(figures, key, where):
 def judge_timing(verdict, args):
     for mode in args.modes:
         for corner in args.corners:
-            figures = session(mode, corner, args, clock=(mode, corner) == (args.clock_mode, args.clock_corner))
+            clock = not args.no_parasitics and (mode, corner) == (args.clock_mode, args.clock_corner)
+            figures = session(mode, corner, args, clock)
             where = f"{mode} {corner}"
             for kind in ("setup", "hold"):
                 wns = number(figures, f"{kind}_wns", where)
                 tns = number(figures, f"{kind}_tns", where)
                 verdict.measure(f"{where} {kind}", f"WNS {wns:.1f} ps, TNS {tns:.1f} ps", "WNS at least 0 ps", wns >= 0)
-    label = "without parasitics" if args.no_parasitics else "with SPEF"
+    label = "without parasitics, ideal clocks" if args.no_parasitics else "with SPEF"
     return verdict.finish(f"{len(args.modes)} modes at {len(args.corners)} corners, {label}, "
                           f"{args.engine_netlist} in {args.top_netlist}")
 
@@ -106,8 +111,12 @@ def judge_clock(verdict, args):
     unclocked = int(number(figures, "clock_unclocked", where))
     if sinks == 0:
         raise CheckError(f"no clock sink of {args.clock} was timed")
-    print(f"flat-clock: {sinks} sinks of {args.clock}, {figures.get('clock_memories')} memories among them; "
+    print(f"flat-clock: {sinks} sinks of {args.clock}; "
           f"latest {figures['clock_latest']}, earliest {figures['clock_earliest']}", flush=True)
+    memories = int(number(figures, "clock_memories", where))
+    memory_pins = int(number(figures, "clock_memory_pins", where))
+    verdict.measure("memory clock pins among the sinks", f"{memory_pins} of {memories} memories", "one for each memory",
+                    memories > 0 and memory_pins == memories)
     verdict.measure("sinks without a clock arrival", str(unclocked), "0", unclocked == 0)
     latest = number(figures, "clock_latest", where)
     earliest = number(figures, "clock_earliest", where)

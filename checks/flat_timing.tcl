@@ -47,10 +47,16 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
     note parasitics none
 }
 
-# Constrain the mode with the tree built
-set ::clock_tree_built 1
+# Constrain the mode, with the tree built unless the clocks are ideal
+set ideal [expr {[info exists ::env(FLAT_IDEAL)] && $::env(FLAT_IDEAL) eq "1"}]
+set ::clock_tree_built [expr {!$ideal}]
 read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+if {$ideal} {
+    note clocks ideal
+} else {
+    set_propagated_clock [all_clocks]
+    note clocks propagated
+}
 
 # Derate the engine's memories as the engine does, since their view is typical only
 set engine_macros [get_lib_cells -quiet */fakeram7_128x64]
@@ -78,8 +84,11 @@ if {[info exists ::env(FLAT_CLOCK)] && $::env(FLAT_CLOCK) ne ""} {
     set clock [get_clocks $::env(FLAT_CLOCK)]
     set sinks [all_registers -clock $clock -clock_pins]
     set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+    set memory_pins 0
     foreach memory $memories {
-        set sinks [concat $sinks [get_pins -of_objects $memory -filter "is_clock"]]
+        set pins [get_pins -of_objects $memory -filter "is_clock"]
+        incr memory_pins [llength $pins]
+        set sinks [concat $sinks $pins]
     }
     set latest ""
     set earliest ""
@@ -101,6 +110,7 @@ if {[info exists ::env(FLAT_CLOCK)] && $::env(FLAT_CLOCK) ne ""} {
     }
     note clock_sinks $counted
     note clock_memories [llength $memories]
+    note clock_memory_pins $memory_pins
     note clock_unclocked $unclocked
     if {$counted} {
         note clock_latest [join $latest " "]
