@@ -4,6 +4,7 @@ import glob
 import gzip
 import os
 import re
+import shutil
 import sys
 import traceback
 
@@ -66,6 +67,17 @@ def need(path, what="file"):
     if not path or not os.path.isfile(path):
         raise CheckError(f"missing {what} {path}")
     return path
+
+
+def snapshot(paths, folder):
+    """Copies of inputs that another stage may rewrite while a check reads them"""
+    os.makedirs(folder, exist_ok=True)
+    copies = []
+    for index, path in enumerate(paths):
+        copy = os.path.join(folder, f"{index}_{os.path.basename(need(path, 'input'))}")
+        shutil.copyfile(path, copy)
+        copies.append(copy)
+    return copies
 
 
 def open_text(path):

@@ -13,7 +13,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_models import generate  # noqa: E402
-from common import CheckError, module_ports, need, run  # noqa: E402
+from common import CheckError, module_ports, need, run, snapshot  # noqa: E402
 
 # Half periods in ps of the func clocks, and the minimum reset lengths of the interface
 CLOCK_HALF = {"clk": 472, "pclk": 2500}
@@ -92,6 +92,8 @@ def write_bench(path, module, ports, names):
 def simulate(verdict, label, module, sources, views_from, args):
     work = os.path.join(args.work, label)
     os.makedirs(work, exist_ok=True)
+    if views_from:
+        sources = views_from = snapshot(sources, os.path.join(work, "inputs"))
     ports = module_ports(sources[-1] if views_from else need(args.header[module], "RTL"), module)
     names = watched(module, ports)
     bench = os.path.join(work, "reset_bench.sv")

@@ -13,7 +13,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_models import generate  # noqa: E402
-from common import CheckError, module_ports, need, netlist_modules, run  # noqa: E402
+from common import CheckError, module_ports, need, netlist_modules, run, snapshot  # noqa: E402
 
 CLOCKS = ("clk", "pclk")
 RESETS = ("rst_n", "presetn")
@@ -166,9 +166,11 @@ def netlist_flops(netlists, module):
 def run_level(verdict, label, netlists, module, summary, engine_summary, tables, args):
     work = os.path.join(args.work, label)
     os.makedirs(work, exist_ok=True)
+    given = netlists
+    netlists = snapshot(netlists, os.path.join(work, "inputs"))
     ports = module_ports(netlists[-1], module)
     if "scan_in" not in ports or "scan_out" not in ports:
-        raise CheckError(f"{module} in {netlists[-1]} has no scan_in or scan_out")
+        raise CheckError(f"{module} in {given[-1]} has no scan_in or scan_out")
     summary_rows = read_summary(summary)
     chains = expected_chains(summary_rows, read_summary(engine_summary) if engine_summary else None)
     flops = tabled_flops(read_table(tables[0]), read_table(tables[1]) if len(tables) > 1 else None, summary_rows)
