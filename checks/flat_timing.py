@@ -95,6 +95,11 @@ def judge_timing(verdict, args):
             clock = not args.no_parasitics and (mode, corner) == (args.clock_mode, args.clock_corner)
             figures = session(mode, corner, args, clock)
             where = f"{mode} {corner}"
+            if mode == "shift":
+                inputs = int(number(figures, "scan_inputs", where))
+                untimed = int(number(figures, "scan_inputs_untimed", where))
+                verdict.measure(f"{where} untimed scan inputs", f"{untimed} of {inputs}", "0 of at least one",
+                                inputs > 0 and untimed == 0)
             for kind in ("setup", "hold"):
                 wns = number(figures, f"{kind}_wns", where)
                 tns = number(figures, f"{kind}_tns", where)

@@ -68,6 +68,20 @@ foreach clock [all_clocks] {
     note period_[get_name $clock] [get_property $clock period]
 }
 
+# Count the scan inputs left untimed while shifting, such as those behind a clock gate held open by its test pin
+if {$mode eq "shift"} {
+    set scan_inputs [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SI"]
+    set untimed 0
+    foreach pin $scan_inputs {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} {
+            incr untimed
+        }
+    }
+    note scan_inputs [llength $scan_inputs]
+    note scan_inputs_untimed $untimed
+}
+
 # Report slack of both kinds
 note setup_wns [worst_slack -max]
 note setup_tns [total_negative_slack -max]
