@@ -92,6 +92,8 @@ def write_bench(path, module, ports, cycles, pattern_file, flops):
             connections.append(f".{name}(1'b1)")
         else:
             connections.append(f".{name}({bits}'d0)")
+    joined = ",\n    ".join(connections)
+    shown = "\n".join(f'    $display("scan_flop {index} %b", {reference(name)});' for index, (name, _, _, _) in enumerate(flops))
     text = f"""// Generated scan shift bench
 `timescale 1ps/1ps
 module scan_bench;
@@ -103,7 +105,7 @@ module scan_bench;
   logic [{width - 1}:0] pattern [CYCLES];
 
   {module} dut (
-    {(","+chr(10)+"    ").join(connections)}
+    {joined}
   );
 
   // Shift one pattern bit a cycle at the shift period and show the outputs after each edge
@@ -121,15 +123,14 @@ module scan_bench;
       $display("scan_bench %0d %b", cycle, scan_out);
     end
     // Show the state of every tabled flop after the last edge
-{{flop_lines}}
+{shown}
     $display("scan_bench done");
     $finish;
   end
 endmodule
 """
-    lines = [f'    $display("scan_flop {index} %b", {reference(name)});' for index, (name, _, _, _) in enumerate(flops)]
     with open(path, "w") as handle:
-        handle.write(text.replace("{flop_lines}", "\n".join(lines)))
+        handle.write(text)
 
 
 def measure(pattern, observed, chain, most):
@@ -183,6 +184,7 @@ def run_level(verdict, label, netlists, module, summary, engine_summary, tables,
     if sorted(chains) != list(range(width)):
         verdict.measure(f"{label} chains in the summary", f"{len(chains)} ({min(chains)} to {max(chains)})",
                         f"one for each of {width} scan ports", False)
+        chains = {chain: value for chain, value in chains.items() if 0 <= chain < width}
     cycles = max(length for length, _ in chains.values()) + 2 * LEAST_COMPARED
 
     # Draw a pattern for every chain and write the bench
@@ -241,10 +243,12 @@ def run_level(verdict, label, netlists, module, summary, engine_summary, tables,
     tabled = {}
     for _, chain, _, _ in flops:
         tabled[chain] = tabled.get(chain, 0) + 1
-    for chain, count in sorted(tabled.items()):
+    for chain, (length, _) in sorted(chains.items()):
+        count = tabled.get(chain, 0)
         misplaced = wrong.get(chain, [])
-        verdict.measure(f"{label} chain {chain} flops", f"{count - len(misplaced)} of {count} hold their tabled bit"
-                        + (f", first off {misplaced[0]}" if misplaced else ""), "all", not misplaced)
+        verdict.measure(f"{label} chain {chain} flops", f"{count - len(misplaced)} of {count} tabled hold their bit"
+                        + (f", first off {misplaced[0]}" if misplaced else ""), f"all, and {length} tabled",
+                        not misplaced and count == length)
     return len(chains)
 
 
