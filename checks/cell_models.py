@@ -66,8 +66,9 @@ def expression(text):
     for token in tokens:
         if token == "'":
             raise CheckError(f"postfix negation in {text!r} is not read")
-        operand = re.match(r"[A-Za-z_01(!]", token) is not None
-        if operand and previous is not None and (re.match(r"[\w\])]", previous) and previous not in "!*&+|^("):
+        # Two operands side by side are a product
+        starts = re.match(r"[\w(!]", token) is not None
+        if starts and previous is not None and re.fullmatch(r"[\w\[\]]+|\)", previous):
             out.append("&")
         if token in ("0", "1"):
             out.append(f"1'b{token}")
