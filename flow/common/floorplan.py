@@ -104,7 +104,9 @@ def engine_plan(settings, design):
     regions.append((expand(pins["test"], ports), f"right:{low:.3f}-{high:.3f}"))
     fixed = [(pins["clock"], pins["clock_layer"], die_width, die_height / 2)]
 
-    return dict(die=(0.0, 0.0, die_width, die_height), core=core, places=places, regions=regions, fixed=fixed, utilization=used)
+    channel = (column_x[0] + width, core[1], column_x[1], core[3])
+    return dict(die=(0.0, 0.0, die_width, die_height), core=core, places=places, regions=regions, fixed=fixed,
+                utilization=used, channel=channel)
 
 
 def top_plan(settings, design, engine_lef):
@@ -211,6 +213,8 @@ def main():
             else:
                 value = "{" + str(value) + "}"
             lines.append(f"set cfg({section}.{key}) {value}")
+    if "channel" in plan:
+        lines.append(f"set plan_channel {tcl_list(f'{v:.3f}' for v in plan['channel'])}")
     lines.append("set plan_fixed_pins {")
     lines += [f"  {{{{{name}}} {layer} {x:.3f} {y:.3f}}}" for name, layer, x, y in plan["fixed"]]
     lines.append("}")

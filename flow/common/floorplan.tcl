@@ -46,10 +46,10 @@ initialize_floorplan -die_area $plan_die -core_area $plan_core -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $cfg(routing.min_layer)-$cfg(routing.max_layer)
 
-# Place the macros as planned and fix them
+# Place the macros as planned and fix them; place_macro moves each onto the tracks of its pins
 foreach place $plan_places {
     lassign $place name x y orient
-    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
     [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -60,6 +60,14 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Leave most of the pin channel to the bank logic; filter logic placed there sends its nets through the stack gaps
+if {[info exists plan_channel] && [info exists cfg(macros.channel_density)]} {
+    lassign [lmap value $plan_channel { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    set channel [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    $channel setMaxDensity $cfg(macros.channel_density)
+    puts "floorplan: pin channel held to $cfg(macros.channel_density)% of cells"
 }
 
 # Cut rows round the macros and place taps
