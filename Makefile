@@ -26,12 +26,17 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PNR_THREADS=$(PNR_THREA
 FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl
 ENGINE_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(ENGINE) LEVEL_SETTINGS=flow/pyr_engine/floorplan.toml \
 	LEVEL_FLOW=flow/pyr_engine DESIGN=pyr_engine SDC=$(ENGINE_SDC) NETLIST=$(ENGINE)/synth/pyr_engine.v
+# The top is laid out on the routed engine's views; CI takes the placed engine's (ENGINE_VIEWS=$(ENGINE)/views)
+ENGINE_VIEWS ?= $(ENGINE)/final/views
+ENGINE_VIEWS_TARGET = $(if $(filter $(ENGINE)/views,$(ENGINE_VIEWS)),views-engine,final-views-engine)
 TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=flow/pyr_top/floorplan.toml \
 	LEVEL_FLOW=flow/pyr_top DESIGN=pyr_top SDC=$(TOP_SDC) NETLIST=$(TOP)/synth/pyr_top.v \
-	ENGINE_LEF=$(ENGINE)/views/pyr_engine.lef BLOCK_LEFS=$(ENGINE)/views/pyr_engine.lef \
-	BLOCK_LIBS=$(ENGINE)/views/pyr_engine_slow.lib
+	ENGINE_LEF=$(ENGINE_VIEWS)/pyr_engine.lef BLOCK_LEFS=$(ENGINE_VIEWS)/pyr_engine.lef \
+	BLOCK_LIBS=$(ENGINE_VIEWS)/pyr_engine_CORNER.lib
 
 .PHONY: all kit synth-engine synth-top floorplan-engine place-engine views-engine floorplan-top place-top \
+	clock-engine route-engine finish-engine gds-engine final-views-engine \
+	clock-top route-top finish-top gds-top final-views-top signoff signoff-engine signoff-top handoff \
 	engine top pictures eqcheck check-floorplan check-floorplan-fails check-withdrawn check-withdrawn-fails \
 	check-withdrawn-link check-stages-fail eqcheck-fails log-excerpts early ci clean
 
@@ -85,24 +90,151 @@ views-engine: place-engine
 
 engine: views-engine
 
+# Engine clock tree, routing and final views, timed at the slow and fast corners
+ENGINE_STAGE_ENV = $(ENGINE_ENV) LEVEL_STAGES=flow/pyr_engine/stages.toml "FLOW_CORNERS=slow fast"
+STAGE_COMMON := $(FLOW_COMMON) flow/common/settings.py flow/common/stage_report.tcl
+
+clock-engine: place-engine
+	@$(STAGE) --name clock-engine --stamp $(ENGINE)/.clock.stamp --log $(ENGINE)/logs/clock.log \
+		--inputs $(ENGINE)/placed.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/clock.tcl flow/common/clock_sinks.tcl \
+		flow/pyr_engine/stages.toml --outputs $(ENGINE)/clocked.odb \
+		-- env $(ENGINE_STAGE_ENV) $(call layout,flow/common/clock.tcl)
+	@head -3 $(ENGINE)/reports/clocked_timing.rpt | tail -2
+
+route-engine: clock-engine
+	@$(STAGE) --name route-engine --stamp $(ENGINE)/.route.stamp --log $(ENGINE)/logs/route.log \
+		--inputs $(ENGINE)/clocked.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/route.tcl flow/pyr_engine/stages.toml \
+		--outputs $(ENGINE)/routed.odb \
+		-- env $(ENGINE_STAGE_ENV) $(call layout,flow/common/route.tcl)
+	@head -3 $(ENGINE)/reports/repaired_timing.rpt | tail -2
+
+finish-engine: route-engine
+	@$(STAGE) --name finish-engine --stamp $(ENGINE)/.finish.stamp --log $(ENGINE)/logs/finish.log \
+		--inputs $(ENGINE)/routed.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/finish.tcl flow/pyr_engine/stages.toml \
+		--outputs $(ENGINE)/final/pyr_engine.odb $(ENGINE)/final/pyr_engine.def $(ENGINE)/final/pyr_engine.v \
+		$(foreach corner,slow typical fast,$(ENGINE)/final/pyr_engine_$(corner).spef) \
+		-- env $(ENGINE_STAGE_ENV) $(call layout,flow/common/finish.tcl)
+	@head -3 $(ENGINE)/reports/final_timing.rpt | tail -2
+
+# GDS in KLayout with the platform's layer map: $(call merge_gds,DEF,GDS,CELL_GDS,BLOCK_LEFS)
+KLAYOUT ?= klayout
+merge_gds = env PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) GDS_DEF=$(1) GDS_OUT=$(2) GDS_CELLS="$(3)" \
+	GDS_BLOCK_LEFS="$(4)" $(KLAYOUT) -zz -r flow/common/gds.py
+
+# GDS of the kit's cells, with the macros' layouts merged in and the pin shapes drawn
+ENGINE_GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+gds-engine: finish-engine
+	@$(STAGE) --name gds-engine --stamp $(ENGINE)/.gds.stamp --log $(ENGINE)/logs/gds.log \
+		--inputs $(ENGINE)/final/pyr_engine.def flow/common/gds.py $(KIT)/MANIFEST --outputs $(ENGINE)/final/pyr_engine.gds \
+		-- $(call merge_gds,$(ENGINE)/final/pyr_engine.def,$(ENGINE)/final/pyr_engine.gds,$(ENGINE_GDS_FILES),)
+
+# Views of the routed engine, each corner in a session of its own, for the top and the hand-off
+ENGINE_FINAL_VIEWS := $(ENGINE)/final/views
+final-views-engine: finish-engine
+	@mkdir -p $(ENGINE_FINAL_VIEWS)
+	@$(PYTHON) flow/common/strip_sdc.py $(ENGINE_SDC) $(ENGINE_FINAL_VIEWS)/func_views.sdc
+	@for corner in slow typical fast; do \
+		$(STAGE) --name final-views-engine-$$corner --stamp $(ENGINE_FINAL_VIEWS)/.$$corner.stamp \
+			--log $(ENGINE)/logs/final_views_$$corner.log \
+			--inputs $(ENGINE)/final/pyr_engine.odb $(ENGINE)/final/pyr_engine_$$corner.spef \
+			$(ENGINE_FINAL_VIEWS)/func_views.sdc flow/common/setup.tcl flow/common/views.tcl \
+			--outputs $(ENGINE_FINAL_VIEWS)/pyr_engine_$$corner.lib \
+			-- env $(ENGINE_ENV) FLOW_CORNER=$$corner VIEW_SDC=$(ENGINE_FINAL_VIEWS)/func_views.sdc \
+			VIEW_DB=$(ENGINE)/final/pyr_engine.odb VIEW_SPEF=$(ENGINE)/final/pyr_engine_$$corner.spef \
+			VIEW_DIR=$(ENGINE_FINAL_VIEWS) $(call layout,flow/common/views.tcl) || exit 1; \
+	done
+
+engine-final: gds-engine final-views-engine
+
 # Top layout on the engine's views
-floorplan-top: synth-top views-engine
+floorplan-top: synth-top $(ENGINE_VIEWS_TARGET)
 	@$(STAGE) --name floorplan-top --stamp $(TOP)/.floorplan.stamp --log $(TOP)/logs/floorplan.log \
 		--inputs $(TOP)/synth/pyr_top.v $(TOP_SDC) $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/floorplan.py \
 		flow/common/scan_swap.tcl flow/pyr_top/floorplan.toml flow/pyr_top/pdn.tcl flow/common/rails.tcl \
-		$(ENGINE)/views/pyr_engine.lef $(ENGINE)/views/pyr_engine_slow.lib \
+		$(ENGINE_VIEWS)/pyr_engine.lef $(ENGINE_VIEWS)/pyr_engine_slow.lib \
 		--outputs $(TOP)/floorplan.odb $(TOP)/floorplan.def \
 		-- env $(TOP_ENV) $(call layout,flow/common/floorplan.tcl)
 
 place-top: floorplan-top
 	@$(STAGE) --name place-top --stamp $(TOP)/.place.stamp --log $(TOP)/logs/place.log \
 		--inputs $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl \
-		flow/common/timing_report.tcl flow/pyr_top/floorplan.toml $(ENGINE)/views/pyr_engine_slow.lib \
+		flow/common/timing_report.tcl flow/pyr_top/floorplan.toml $(ENGINE_VIEWS)/pyr_engine_slow.lib \
 		--outputs $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/scan_chains.tsv \
 		-- env $(TOP_ENV) $(call layout,flow/common/place.tcl)
 	@cat $(TOP)/reports/placed_timing.rpt | head -4
 
 top: place-top
+
+# Top clock trunk and trees, routing and final views, on the engine's slow and fast views
+TOP_STAGE_ENV = $(TOP_ENV) LEVEL_STAGES=flow/pyr_top/stages.toml "FLOW_CORNERS=slow fast"
+TOP_VIEW_INPUTS = $(foreach corner,slow fast,$(ENGINE_VIEWS)/pyr_engine_$(corner).lib)
+
+clock-top: place-top
+	@$(STAGE) --name clock-top --stamp $(TOP)/.clock.stamp --log $(TOP)/logs/clock.log \
+		--inputs $(TOP)/placed.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/clock.tcl flow/common/clock_sinks.tcl \
+		flow/pyr_top/trunk.tcl flow/pyr_top/stages.toml $(TOP_VIEW_INPUTS) --outputs $(TOP)/clocked.odb \
+		-- env $(TOP_STAGE_ENV) $(call layout,flow/common/clock.tcl)
+	@head -3 $(TOP)/reports/clocked_timing.rpt | tail -2
+
+route-top: clock-top
+	@$(STAGE) --name route-top --stamp $(TOP)/.route.stamp --log $(TOP)/logs/route.log \
+		--inputs $(TOP)/clocked.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/route.tcl flow/pyr_top/stages.toml \
+		$(TOP_VIEW_INPUTS) --outputs $(TOP)/routed.odb \
+		-- env $(TOP_STAGE_ENV) $(call layout,flow/common/route.tcl)
+	@head -3 $(TOP)/reports/repaired_timing.rpt | tail -2
+
+finish-top: route-top
+	@$(STAGE) --name finish-top --stamp $(TOP)/.finish.stamp --log $(TOP)/logs/finish.log \
+		--inputs $(TOP)/routed.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/finish.tcl flow/pyr_top/stages.toml \
+		$(TOP_VIEW_INPUTS) --outputs $(TOP)/final/pyr_top.odb $(TOP)/final/pyr_top.def $(TOP)/final/pyr_top.v \
+		$(foreach corner,slow typical fast,$(TOP)/final/pyr_top_$(corner).spef) \
+		-- env $(TOP_STAGE_ENV) $(call layout,flow/common/finish.tcl)
+	@head -3 $(TOP)/reports/final_timing.rpt | tail -2
+
+gds-top: finish-top gds-engine
+	@$(STAGE) --name gds-top --stamp $(TOP)/.gds.stamp --log $(TOP)/logs/gds.log \
+		--inputs $(TOP)/final/pyr_top.def $(ENGINE)/final/pyr_engine.gds $(ENGINE_VIEWS)/pyr_engine.lef flow/common/gds.py \
+		$(KIT)/MANIFEST --outputs $(TOP)/final/pyr_top.gds \
+		-- $(call merge_gds,$(TOP)/final/pyr_top.def,$(TOP)/final/pyr_top.gds,$(ENGINE_GDS_FILES) $(ENGINE)/final/pyr_engine.gds,$(ENGINE_VIEWS)/pyr_engine.lef)
+
+TOP_FINAL_VIEWS := $(TOP)/final/views
+final-views-top: finish-top
+	@mkdir -p $(TOP_FINAL_VIEWS)
+	@$(PYTHON) flow/common/strip_sdc.py $(TOP_SDC) $(TOP_FINAL_VIEWS)/func_views.sdc
+	@for corner in slow typical fast; do \
+		$(STAGE) --name final-views-top-$$corner --stamp $(TOP_FINAL_VIEWS)/.$$corner.stamp \
+			--log $(TOP)/logs/final_views_$$corner.log \
+			--inputs $(TOP)/final/pyr_top.odb $(TOP)/final/pyr_top_$$corner.spef $(ENGINE_VIEWS)/pyr_engine_$$corner.lib \
+			$(TOP_FINAL_VIEWS)/func_views.sdc flow/common/setup.tcl flow/common/views.tcl \
+			--outputs $(TOP_FINAL_VIEWS)/pyr_top_$$corner.lib \
+			-- env $(TOP_ENV) FLOW_CORNER=$$corner VIEW_SDC=$(TOP_FINAL_VIEWS)/func_views.sdc \
+			VIEW_DB=$(TOP)/final/pyr_top.odb VIEW_SPEF=$(TOP)/final/pyr_top_$$corner.spef \
+			VIEW_DIR=$(TOP_FINAL_VIEWS) $(call layout,flow/common/views.tcl) || exit 1; \
+	done
+
+top-final: gds-top final-views-top
+
+# Whole sign-off of both levels from a clean checkout, then the project's own checks
+SIGNOFF_JOBS ?= 4
+signoff-engine: engine-final
+	signoff run signoff/pyr_engine.toml
+
+signoff-top: top-final signoff-engine
+	signoff run signoff/pyr_top.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-engine signoff-top
+	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) --no-print-directory own-checks; \
+	else echo "signoff: no own-checks target"; fi
+
+# Views of both levels for integration
+HANDOFF := $(BUILD)/handoff
+handoff: engine-final top-final
+	@mkdir -p $(HANDOFF)/pyr_engine $(HANDOFF)/pyr_top
+	cp $(ENGINE)/final/pyr_engine.gds $(ENGINE)/final/pyr_engine.v $(ENGINE)/final/pyr_engine_*.spef \
+		$(ENGINE_FINAL_VIEWS)/pyr_engine.lef $(ENGINE_FINAL_VIEWS)/pyr_engine_*.lib $(ENGINE_SDC) $(HANDOFF)/pyr_engine/
+	cp $(TOP)/final/pyr_top.gds $(TOP)/final/pyr_top.v $(TOP)/final/pyr_top_*.spef \
+		$(TOP_FINAL_VIEWS)/pyr_top.lef $(TOP_FINAL_VIEWS)/pyr_top_*.lib $(TOP_SDC) $(HANDOFF)/pyr_top/
+	@ls $(HANDOFF)/pyr_engine $(HANDOFF)/pyr_top
 
 # Pictures of the placed levels
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT)
@@ -114,10 +246,10 @@ pictures: place-top
 		-- env $(PICTURE_ENV) PICTURE_DEF=$(ENGINE)/placed.def PICTURE=doc/images/pyr_engine_placed.png \
 		PICTURE_WIDTH=480 openroad -no_init -exit flow/common/picture.tcl
 	@$(STAGE) --name picture-top --stamp $(TOP)/.picture.stamp --log $(TOP)/logs/picture.log \
-		--inputs $(TOP)/placed.def $(ENGINE)/views/pyr_engine.lef flow/common/picture.tcl \
+		--inputs $(TOP)/placed.def $(ENGINE_VIEWS)/pyr_engine.lef flow/common/picture.tcl \
 		--outputs doc/images/pyr_top_placed.png \
 		-- env $(PICTURE_ENV) PICTURE_DEF=$(TOP)/placed.def PICTURE=doc/images/pyr_top_placed.png \
-		BLOCK_LEFS=$(ENGINE)/views/pyr_engine.lef PICTURE_WIDTH=800 openroad -no_init -exit flow/common/picture.tcl
+		BLOCK_LEFS=$(ENGINE_VIEWS)/pyr_engine.lef PICTURE_WIDTH=800 openroad -no_init -exit flow/common/picture.tcl
 
 # Equivalence of the placed, stitched engine with its RTL in functional mode
 eqcheck: place-engine
@@ -194,7 +326,7 @@ log-excerpts:
 # Constraints and taps of both levels before routing
 early: place-engine place-top
 	signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def
-	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def
+	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE_VIEWS)
 
 # What CI runs, from an empty build folder; every step runs, and any failure fails the whole
 CI_STEPS := \
@@ -205,9 +337,9 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory check-stages-fail" \
 	"$(MAKE) --no-print-directory eqcheck" \
 	"$(MAKE) --no-print-directory eqcheck-fails" \
-	"$(MAKE) --no-print-directory place-top" \
+	"$(MAKE) --no-print-directory place-top ENGINE_VIEWS=$(ENGINE)/views" \
 	"signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def" \
-	"signoff run signoff/pyr_top.toml --early $(TOP)/placed.def" \
+	"signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE)/views" \
 	"$(MAKE) --no-print-directory check-floorplan" \
 	"$(MAKE) --no-print-directory check-floorplan-fails" \
 	"$(MAKE) --no-print-directory check-withdrawn" \
@@ -224,4 +356,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(KIT) $(ENGINE) $(TOP) $(BUILD)/checks
+	rm -rf $(KIT) $(ENGINE) $(TOP) $(BUILD)/checks $(HANDOFF)

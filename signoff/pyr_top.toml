@@ -6,7 +6,7 @@ design = "designs/pyr_top.json"
 # run-time copies of the kit's macro views, made by the flow
 kit = "build/kit"
 # the hardened engine's abstract and timing views
-engine_views = "build/pyr_engine/views"
+engine_views = "build/pyr_engine/final/views"
 
 [files]
 synth = "build/pyr_top/synth/pyr_top.v"

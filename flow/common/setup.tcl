@@ -3,7 +3,10 @@
 set platform $::env(PLATFORM_DIR)
 set kit $::env(KIT_DIR)
 set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "slow"}]
-set corner_code [dict get {slow SS typical TT fast FF} $corner]
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : $corner}]
+set corner [lindex $corners 0]
+set corner_codes {slow SS typical TT fast FF}
+set corner_code [dict get $corner_codes $corner]
 
 set_thread_count $::env(PNR_THREADS)
 
@@ -18,17 +21,29 @@ foreach lef [split [string trim [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(
     read_lef $lef
 }
 
-# Read Liberty of the corner; the macros have typical views only
+# Name the corners when a stage times more than one
+set corner_flag {}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+
+# Read Liberty of each corner; the macros have typical views only, and a block's view names its corner
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_*.lib.gz] 0]
+foreach each $corners {
+    set code [dict get $corner_codes $each]
+    if {[llength $corners] > 1} {
+        set corner_flag [list -corner $each]
     }
-}
-read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${corner_code}_nldm_220123.lib
-foreach lib [lsort [glob $kit/lib/*.lib]] {
-    read_liberty $lib
-}
-foreach lib [split [string trim [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]]] {
-    read_liberty $lib
+    foreach vt {RVT LVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$corner_flag [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib.gz] 0]
+        }
+    }
+    read_liberty {*}$corner_flag $lib_dir/asap7sc7p5t_SEQ_RVT_${code}_nldm_220123.lib
+    foreach lib [lsort [glob $kit/lib/*.lib]] {
+        read_liberty {*}$corner_flag $lib
+    }
+    foreach lib [split [string trim [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]]] {
+        read_liberty {*}$corner_flag [string map [list CORNER $each] $lib]
+    }
 }

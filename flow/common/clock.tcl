@@ -1,0 +1,70 @@
+# Clock tree and timing repair
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+set out $::env(LEVEL_BUILD)
+read_db $out/placed.odb
+source $out/floorplan/plan.tcl
+eval [exec python3 $::env(FLOW_DIR)/common/settings.py $::env(LEVEL_STAGES)]
+set block [ord::get_db_block]
+
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $cfg(clock.wire_layer)
+set_routing_layers -signal $cfg(routing.min_layer)-$cfg(routing.max_layer)
+set_dont_use {DFFHQ* DFFLQ* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the clock, so that the tree builder makes no separate macro tree for them
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $cfg(clock.sram_masters)} continue
+    set iterm [$inst findITerm $cfg(clock.sram_clock_pin)]
+    lappend srams [list $inst [$iterm getNet]]
+    $iterm disconnect
+}
+puts "clock: [llength $srams] SRAM clock pins held off the tree"
+
+# Build the level's own trunk, if it has one, and the trees below it
+set tree_nets {}
+if {[file exists $::env(LEVEL_FLOW)/trunk.tcl]} {
+    source $::env(LEVEL_FLOW)/trunk.tcl
+    set drive [build_trunk $block $cfg(clock.trunk_clock) $cfg(clock.trunk_buffer) $cfg(clock.trunk_spacing)]
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[string match clock_trunk_* [$inst getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+    set tree_nets [list [$drive getName] {*}$cfg(clock.other_clocks)]
+}
+clock_tree_synthesis -buf_list $cfg(clock.buffers) -root_buf $cfg(clock.root_buffer) -no_inverters \
+    -max_skew $cfg(clock.max_skew) -max_slew $cfg(clock.max_slew) -sink_clustering_size $cfg(clock.leaf_registers) \
+    {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
+
+source $::env(FLOW_DIR)/common/clock_sinks.tcl
+hang_srams $block $srams $cfg(clock.sram_buffer)
+global_connect
+detailed_placement
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# Repair limits, setup and then hold at every loaded corner
+repair_design
+repair_timing -setup -setup_margin $cfg(repair.setup_margin)
+repair_timing -hold -hold_margin $cfg(repair.hold_margin) -setup_margin 0
+detailed_placement
+check_placement -verbose
+check_supplies $block {VDD VSS} clock
+
+write_db $out/clocked.odb
+puts "clock: wrote $out/clocked.odb"
+
+set stage clocked
+set parasitics placement
+source $::env(FLOW_DIR)/common/stage_report.tcl

@@ -1,0 +1,57 @@
+# GDS of a level from its DEF
+
+import os
+import pya
+
+platform = os.environ["PLATFORM_DIR"]
+kit = os.environ["KIT_DIR"]
+source, target = os.environ["GDS_DEF"], os.environ["GDS_OUT"]
+cell_layouts = os.environ["GDS_CELLS"].split()
+block_lefs = os.environ.get("GDS_BLOCK_LEFS", "").split()
+
+# Read the DEF with the platform's layer map; its LEF paths are given here, not taken relative to the DEF
+technology = pya.Technology()
+technology.load(f"{platform}/KLayout/asap7.lyt")
+options = technology.load_layout_options
+config = options.lefdef_config
+lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef", f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+        f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+lefs += sorted(os.path.join(kit, "lef", name) for name in os.listdir(os.path.join(kit, "lef")) if name.endswith(".lef"))
+config.lef_files = lefs + block_lefs
+config.read_lef_with_def = False
+config.macro_resolution_mode = 2
+config.macro_layout_files = cell_layouts
+options.lefdef_config = config
+layout = pya.Layout()
+layout.read(source, options)
+top = layout.top_cell()
+print(f"gds: read {source}, top cell {top.name}")
+
+# Leave the macros without a layout empty, as black boxes
+empty = []
+for cell in layout.each_cell():
+    if cell.name.startswith("fakeram") and not cell.child_cells():
+        cell.clear_shapes()
+        empty.append(cell.name)
+print(f"gds: black boxes without a layout: {', '.join(sorted(set(empty))) or 'none'}")
+
+# Copy the pin shapes to the drawn datatype, which the deck reads
+copied = 0
+for index in layout.layer_indexes():
+    info = layout.get_info(index)
+    if info.datatype != 251:
+        continue
+    drawn = layout.layer(info.layer, 0)
+    for shape in top.shapes(index).each():
+        top.shapes(drawn).insert(shape)
+        copied += 1
+print(f"gds: {copied} pin shapes copied to datatype 0")
+
+# Stop on a cell that has no layout
+missing = [cell.name for cell in layout.each_cell()
+           if cell.is_empty() and cell.name not in empty and cell.cell_index() != top.cell_index()]
+if missing:
+    raise SystemExit(f"gds: {len(missing)} cells have no layout, such as {missing[0]}")
+
+layout.write(target)
+print(f"gds: wrote {target}")

@@ -1,0 +1,46 @@
+# Global and detailed routing
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/common/checks.tcl
+set out $::env(LEVEL_BUILD)
+read_db $out/clocked.odb
+source $out/floorplan/plan.tcl
+eval [exec python3 $::env(FLOW_DIR)/common/settings.py $::env(LEVEL_STAGES)]
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use {DFFHQ* DFFLQ* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Route on the grid and judge congestion
+set_global_routing_layer_adjustment $cfg(route.min_layer)-$cfg(route.max_layer) $cfg(route.layer_adjustment)
+set_routing_layers -signal $cfg(route.min_layer)-$cfg(route.max_layer) -clock [join $cfg(route.clock_layers) -]
+global_route -congestion_report_file $out/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+set stage global_route
+set parasitics global_route
+source $::env(FLOW_DIR)/common/stage_report.tcl
+
+# Repair on the global routes and route the changes again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $cfg(repair.route_setup_margin)
+repair_timing -hold -hold_margin $cfg(repair.hold_margin) -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/reports/congestion_repaired.rpt
+global_connect
+estimate_parasitics -global_routing
+set stage repaired
+source $::env(FLOW_DIR)/common/stage_report.tcl
+
+# ASAP7 has no antenna rules, so the check is kept and no diode is needed
+check_antennas -verbose
+
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $cfg(route.droute_end_iter) -verbose 1
+check_supplies $block {VDD VSS} route
+
+write_db $out/routed.odb
+puts "route: wrote $out/routed.odb"
