@@ -69,7 +69,9 @@
       "+test=workload",
       "+test=latency",
       "+test=edges",
+      "+test=edges +seed=2",
       "+test=errors",
+      "+test=errors +seed=3",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=reset_min",

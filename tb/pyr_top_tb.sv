@@ -692,6 +692,49 @@ module pyr_top_tb;
     expect_register(SRC_LO, kind == 1 ? pattern : 32'd0, $sformatf("SRC_LO after reset kind %0d", kind));
   endtask
 
+  // In test mode both synchronizers and the register block's delay pass rst_n through, so a
+  // short pulse resets every register and the AXI outputs follow the pin at once
+  task automatic check_test_mode();
+    $display("test mode: a pulse of rst_n resets the core without the synchronizer");
+    write_register(SRC_LO, 32'h5a5a_a5a0);
+    write_register(CTRL, 32'h2);
+    @(negedge clk);
+    test_mode = 1'b1;
+    u_memory.release_edges = 1;
+    u_memory.bready_edges = 1;
+    wait_clk(4);
+    @(negedge clk);
+    if (m_axi_bready !== 1'b1) fail("BREADY low in test mode out of reset");
+    rst_n = 1'b0;
+    #0.1;
+    if (m_axi_bready !== 1'b0) fail("BREADY high with rst_n low in test mode");
+    wait_clk(4);
+    #0.23;
+    rst_n = 1'b1;
+    #0.1;
+    if (m_axi_bready !== 1'b0) fail("BREADY high before an edge has seen rst_n high in test mode");
+    @(posedge clk);
+    @(negedge clk);
+    if (m_axi_bready !== 1'b1) fail("BREADY low one edge after rst_n rose in test mode");
+    wait_pclk(4);
+    expect_register(SRC_LO, 32'd0, "SRC_LO after a short reset in test mode");
+    expect_register(CTRL, 32'd0, "CTRL after a short reset in test mode");
+
+    // leave test mode out of reset and check a reset of the minimum length again
+    test_mode = 1'b0;
+    u_memory.release_edges = 2;
+    u_memory.bready_edges = 3;
+    wait_clk(4);
+    write_register(SRC_LO, 32'h5a5a_a5a0);
+    pulse_core_reset(4);
+    wait_pclk(4);
+    expect_register(SRC_LO, 32'h5a5a_a5a0, "SRC_LO after a short reset out of test mode");
+    #0.37;
+    pulse_core_reset(32);
+    wait_pclk(4);
+    expect_register(SRC_LO, 32'd0, "SRC_LO after a reset of the minimum length");
+  endtask
+
   task automatic test_reset_min();
     int outcome;
     int counts [4];
@@ -705,6 +748,7 @@ module pyr_top_tb;
       $display("reset kind %0d over a read: %0d true data, %0d PSLVERR, %0d abandoned, %0d wrong",
                kind, counts[0], counts[1], counts[2], counts[3]);
     end
+    check_test_mode();
     prepare_frame("f32x32", 40'h00_0a00_0000, 64, 40'h00_0b00_0000);
     launch_frame(1'b0);
     wait_traffic(1'b0, 5000);
@@ -786,6 +830,8 @@ module pyr_top_tb;
     expect_bad_geometry(32, 0);
     expect_bad_geometry(32, 40);
     expect_bad_geometry(16, 16);
+    expect_bad_geometry(8224, 32);
+    expect_bad_geometry(32, 16352);
 
     // W1C and the interrupt
     write_register(FRAME_W, 32'd0);
@@ -819,6 +865,21 @@ module pyr_top_tb;
     check_frame(DONE);
     expect_quiet(300, "after the frame with a second START");
     expect_register(FRAME_W, 32'd64, "FRAME_W written while BUSY");
+
+    // An invalid START leaves DONE and TILES_DONE, and a valid one clears TILES_DONE but not DONE
+    write_register(FRAME_W, 32'd8224);
+    u_memory.begin_frame(0, 0);
+    write_register(CTRL, 32'h1);
+    expect_register(STATUS, DONE, "STATUS after an invalid START on a finished frame");
+    expect_register(TILES_DONE, 32'd1, "TILES_DONE after an invalid START");
+    expect_quiet(100, "after START with a width of 8224");
+    prepare_frame("f32x32", 40'h00_0300_0000, 128, 40'h00_0600_0000);
+    launch_frame(1'b0);
+    expect_register(STATUS, BUSY | DONE, "STATUS just after START with DONE set");
+    expect_register(TILES_DONE, 32'd0, "TILES_DONE just after a valid START");
+    write_register(STATUS, DONE);
+    poll_done(200);
+    check_frame(DONE);
     write_register(STATUS, DONE);
     run_frame("f32x32", 40'h00_0300_0000, 128, 40'h00_0500_0000, 1'b0, DONE, 20000);
   endtask
@@ -829,6 +890,14 @@ module pyr_top_tb;
     set_back_pressure(85, 0, 0);
     run_frame("f64x64", 40'h00_0000_0000, 128, 40'h00_0010_0000, 1'b1, DONE, 30000);
     run_frame("f64x64", 40'h00_0000_0000, 128, 40'h00_0020_0000, 1'b0, DONE, 30000);
+
+    // Slow only the write channels, so that the engines fall behind the reads and both prefetch
+    // slots wait for an engine
+    u_memory.read_latency = 10;
+    set_back_pressure(100, 0, 0);
+    u_memory.ready_percent[2] = 40;
+    u_memory.ready_percent[3] = 40;
+    run_frame("f256x96", 40'h00_5000_0000, 512, 40'h00_6000_0000, 1'b1, DONE, 60000);
   endtask
 
   // main sequence
@@ -840,6 +909,7 @@ module pyr_top_tb;
       "workload": watchdog_ns = 40000;
       "latency": watchdog_ns = 60000;
       "errors": watchdog_ns = 120000;
+      "full": watchdog_ns = 100000;
       default: watchdog_ns = 60000;
     endcase
     u_memory.random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101) ^ test.len();
