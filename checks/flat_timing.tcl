@@ -37,15 +37,18 @@ set engines [get_cells -filter "ref_name == pyr_engine" *]
 note engines [llength $engines]
 
 # Annotate the top and each engine copy by path
+set annotated {}
 if {$::env(FLAT_TOP_SPEF) ne ""} {
     read_spef $::env(FLAT_TOP_SPEF)
+    lappend annotated top
+}
+if {$::env(FLAT_ENGINE_SPEF) ne ""} {
     foreach engine $engines {
         read_spef -path [get_name $engine] $::env(FLAT_ENGINE_SPEF)
     }
-    note parasitics spef
-} else {
-    note parasitics none
+    lappend annotated engines
 }
+note parasitics [expr {[llength $annotated] == 2 ? "spef" : [llength $annotated] ? [join $annotated ,] : "none"}]
 
 # Constrain the mode, with the tree built unless the clocks are ideal
 set ideal [expr {[info exists ::env(FLAT_IDEAL)] && $::env(FLAT_IDEAL) eq "1"}]

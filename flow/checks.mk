@@ -16,7 +16,8 @@ ENGINE_FINAL_SPEF    ?= $(ENGINE)/final/pyr_engine_{corner}.spef
 TOP_FINAL_SPEF       ?= $(TOP)/final/pyr_top_{corner}.spef
 SCAN_ENGINE_NETLIST  ?= $(ENGINE)/placed.v
 SCAN_TOP_NETLIST     ?= $(TOP)/placed.v
-SCAN_SUMMARIES        = --engine-summary $(ENGINE)/scan_chains_summary.tsv --top-summary $(TOP)/scan_chains_summary.tsv
+SCAN_LEVELS          ?= engine top
+SCAN_SUMMARIES        = --levels $(SCAN_LEVELS) --engine-summary $(ENGINE)/scan_chains_summary.tsv --top-summary $(TOP)/scan_chains_summary.tsv
 SIGNOFF_REPORTS      ?= $(BUILD)/signoff/pyr_engine/report.json $(BUILD)/signoff/pyr_top/report.json
 
 SIMULATION = --simulate "$(CHECK_SIMULATE)"
@@ -85,8 +86,8 @@ scan-shift-newest:
 
 scan-shift-fails:
 	@$(PYTHON) checks/broken.py scan $(ENGINE)/placed.v $(FIXTURES)/scan_engine.v
-	@$(call expect_miss,scan-shift-fails,$(CHECK)/scan_shift.py --levels engine --engine-netlist $(FIXTURES)/scan_engine.v \
-		$(SCAN_SUMMARIES) $(SIMULATION) --work $(CHECKS)/scan_shift_fails --name scan-shift-fails)
+	@$(call expect_miss,scan-shift-fails,$(CHECK)/scan_shift.py --engine-netlist $(FIXTURES)/scan_engine.v \
+		$(SCAN_SUMMARIES) $(SIMULATION) --levels engine --work $(CHECKS)/scan_shift_fails --name scan-shift-fails)
 
 # Control outputs known after both resets at their minimum lengths, in the RTL and the synthesized netlists
 reset-x:
