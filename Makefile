@@ -26,17 +26,17 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PNR_THREADS=$(PNR_THREA
 FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl
 ENGINE_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(ENGINE) LEVEL_SETTINGS=flow/pyr_engine/floorplan.toml \
 	LEVEL_FLOW=flow/pyr_engine DESIGN=pyr_engine SDC=$(ENGINE_SDC) NETLIST=$(ENGINE)/synth/pyr_engine.v
-# The top is laid out on the routed engine's views; CI takes the placed engine's (ENGINE_VIEWS=$(ENGINE)/views)
-ENGINE_VIEWS ?= $(ENGINE)/final/views
-ENGINE_VIEWS_TARGET = $(if $(filter $(ENGINE)/views,$(ENGINE_VIEWS)),views-engine,final-views-engine)
+# The top is laid out on the routed engine's views; CI takes the placed engine's (ENGINE_VIEW_DIR=$(ENGINE)/views)
+ENGINE_VIEW_DIR ?= $(ENGINE)/final/views
+ENGINE_VIEW_TARGET = $(if $(filter $(ENGINE)/views,$(ENGINE_VIEW_DIR)),views-engine,final-views-engine)
 TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=flow/pyr_top/floorplan.toml \
 	LEVEL_FLOW=flow/pyr_top DESIGN=pyr_top SDC=$(TOP_SDC) NETLIST=$(TOP)/synth/pyr_top.v \
-	ENGINE_LEF=$(ENGINE_VIEWS)/pyr_engine.lef BLOCK_LEFS=$(ENGINE_VIEWS)/pyr_engine.lef \
-	BLOCK_LIBS=$(ENGINE_VIEWS)/pyr_engine_CORNER.lib
+	ENGINE_LEF=$(ENGINE_VIEW_DIR)/pyr_engine.lef BLOCK_LEFS=$(ENGINE_VIEW_DIR)/pyr_engine.lef \
+	BLOCK_LIBS=$(ENGINE_VIEW_DIR)/pyr_engine_CORNER.lib
 
 .PHONY: all kit synth-engine synth-top floorplan-engine place-engine views-engine floorplan-top place-top \
 	clock-engine route-engine finish-engine gds-engine final-views-engine \
-	clock-top route-top finish-top gds-top final-views-top signoff signoff-engine signoff-top handoff \
+	clock-top route-top finish-top gds-top final-views-top routed-pictures signoff signoff-engine signoff-top handoff \
 	engine top pictures eqcheck check-floorplan check-floorplan-fails check-withdrawn check-withdrawn-fails \
 	check-withdrawn-link check-stages-fail eqcheck-fails log-excerpts early ci clean
 
@@ -74,7 +74,6 @@ place-engine: floorplan-engine
 		-- env $(ENGINE_ENV) $(call layout,flow/common/place.tcl)
 	@cat $(ENGINE)/reports/placed_timing.rpt | head -4
 
-ENGINE_VIEWS := $(foreach corner,slow typical fast,$(ENGINE)/views/pyr_engine_$(corner).lib)
 
 views-engine: place-engine
 	@mkdir -p $(ENGINE)/views
@@ -147,18 +146,18 @@ final-views-engine: finish-engine
 engine-final: gds-engine final-views-engine
 
 # Top layout on the engine's views
-floorplan-top: synth-top $(ENGINE_VIEWS_TARGET)
+floorplan-top: synth-top $(ENGINE_VIEW_TARGET)
 	@$(STAGE) --name floorplan-top --stamp $(TOP)/.floorplan.stamp --log $(TOP)/logs/floorplan.log \
 		--inputs $(TOP)/synth/pyr_top.v $(TOP_SDC) $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/floorplan.py \
 		flow/common/scan_swap.tcl flow/pyr_top/floorplan.toml flow/pyr_top/pdn.tcl flow/common/rails.tcl \
-		$(ENGINE_VIEWS)/pyr_engine.lef $(ENGINE_VIEWS)/pyr_engine_slow.lib \
+		$(ENGINE_VIEW_DIR)/pyr_engine.lef $(ENGINE_VIEW_DIR)/pyr_engine_slow.lib \
 		--outputs $(TOP)/floorplan.odb $(TOP)/floorplan.def \
 		-- env $(TOP_ENV) $(call layout,flow/common/floorplan.tcl)
 
 place-top: floorplan-top
 	@$(STAGE) --name place-top --stamp $(TOP)/.place.stamp --log $(TOP)/logs/place.log \
 		--inputs $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl \
-		flow/common/timing_report.tcl flow/pyr_top/floorplan.toml $(ENGINE_VIEWS)/pyr_engine_slow.lib \
+		flow/common/timing_report.tcl flow/pyr_top/floorplan.toml $(ENGINE_VIEW_DIR)/pyr_engine_slow.lib \
 		--outputs $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/scan_chains.tsv \
 		-- env $(TOP_ENV) $(call layout,flow/common/place.tcl)
 	@cat $(TOP)/reports/placed_timing.rpt | head -4
@@ -167,7 +166,7 @@ top: place-top
 
 # Top clock trunk and trees, routing and final views, on the engine's slow and fast views
 TOP_STAGE_ENV = $(TOP_ENV) LEVEL_STAGES=flow/pyr_top/stages.toml "FLOW_CORNERS=slow fast"
-TOP_VIEW_INPUTS = $(foreach corner,slow fast,$(ENGINE_VIEWS)/pyr_engine_$(corner).lib)
+TOP_VIEW_INPUTS = $(foreach corner,slow fast,$(ENGINE_VIEW_DIR)/pyr_engine_$(corner).lib)
 
 clock-top: place-top
 	@$(STAGE) --name clock-top --stamp $(TOP)/.clock.stamp --log $(TOP)/logs/clock.log \
@@ -193,9 +192,9 @@ finish-top: route-top
 
 gds-top: finish-top gds-engine
 	@$(STAGE) --name gds-top --stamp $(TOP)/.gds.stamp --log $(TOP)/logs/gds.log \
-		--inputs $(TOP)/final/pyr_top.def $(ENGINE)/final/pyr_engine.gds $(ENGINE_VIEWS)/pyr_engine.lef flow/common/gds.py \
+		--inputs $(TOP)/final/pyr_top.def $(ENGINE)/final/pyr_engine.gds $(ENGINE_VIEW_DIR)/pyr_engine.lef flow/common/gds.py \
 		$(KIT)/MANIFEST --outputs $(TOP)/final/pyr_top.gds \
-		-- $(call merge_gds,$(TOP)/final/pyr_top.def,$(TOP)/final/pyr_top.gds,$(ENGINE_GDS_FILES) $(ENGINE)/final/pyr_engine.gds,$(ENGINE_VIEWS)/pyr_engine.lef)
+		-- $(call merge_gds,$(TOP)/final/pyr_top.def,$(TOP)/final/pyr_top.gds,$(ENGINE_GDS_FILES) $(ENGINE)/final/pyr_engine.gds,$(ENGINE_VIEW_DIR)/pyr_engine.lef)
 
 TOP_FINAL_VIEWS := $(TOP)/final/views
 final-views-top: finish-top
@@ -204,7 +203,7 @@ final-views-top: finish-top
 	@for corner in slow typical fast; do \
 		$(STAGE) --name final-views-top-$$corner --stamp $(TOP_FINAL_VIEWS)/.$$corner.stamp \
 			--log $(TOP)/logs/final_views_$$corner.log \
-			--inputs $(TOP)/final/pyr_top.odb $(TOP)/final/pyr_top_$$corner.spef $(ENGINE_VIEWS)/pyr_engine_$$corner.lib \
+			--inputs $(TOP)/final/pyr_top.odb $(TOP)/final/pyr_top_$$corner.spef $(ENGINE_VIEW_DIR)/pyr_engine_$$corner.lib \
 			$(TOP_FINAL_VIEWS)/func_views.sdc flow/common/setup.tcl flow/common/views.tcl \
 			--outputs $(TOP_FINAL_VIEWS)/pyr_top_$$corner.lib \
 			-- env $(TOP_ENV) FLOW_CORNER=$$corner VIEW_SDC=$(TOP_FINAL_VIEWS)/func_views.sdc \
@@ -246,10 +245,22 @@ pictures: place-top
 		-- env $(PICTURE_ENV) PICTURE_DEF=$(ENGINE)/placed.def PICTURE=doc/images/pyr_engine_placed.png \
 		PICTURE_WIDTH=480 openroad -no_init -exit flow/common/picture.tcl
 	@$(STAGE) --name picture-top --stamp $(TOP)/.picture.stamp --log $(TOP)/logs/picture.log \
-		--inputs $(TOP)/placed.def $(ENGINE_VIEWS)/pyr_engine.lef flow/common/picture.tcl \
+		--inputs $(TOP)/placed.def $(ENGINE_VIEW_DIR)/pyr_engine.lef flow/common/picture.tcl \
 		--outputs doc/images/pyr_top_placed.png \
 		-- env $(PICTURE_ENV) PICTURE_DEF=$(TOP)/placed.def PICTURE=doc/images/pyr_top_placed.png \
-		BLOCK_LEFS=$(ENGINE_VIEWS)/pyr_engine.lef PICTURE_WIDTH=800 openroad -no_init -exit flow/common/picture.tcl
+		BLOCK_LEFS=$(ENGINE_VIEW_DIR)/pyr_engine.lef PICTURE_WIDTH=800 openroad -no_init -exit flow/common/picture.tcl
+
+# Pictures of the routed levels
+routed-pictures: gds-engine gds-top
+	@$(STAGE) --name picture-engine-routed --stamp $(ENGINE)/.picture_routed.stamp --log $(ENGINE)/logs/picture_routed.log \
+		--inputs $(ENGINE)/final/pyr_engine.def flow/common/picture.tcl --outputs doc/images/pyr_engine_routed.png \
+		-- env $(PICTURE_ENV) PICTURE_DEF=$(ENGINE)/final/pyr_engine.def PICTURE=doc/images/pyr_engine_routed.png \
+		PICTURE_WIDTH=480 openroad -no_init -exit flow/common/picture.tcl
+	@$(STAGE) --name picture-top-routed --stamp $(TOP)/.picture_routed.stamp --log $(TOP)/logs/picture_routed.log \
+		--inputs $(TOP)/final/pyr_top.def $(ENGINE_VIEW_DIR)/pyr_engine.lef flow/common/picture.tcl \
+		--outputs doc/images/pyr_top_routed.png \
+		-- env $(PICTURE_ENV) PICTURE_DEF=$(TOP)/final/pyr_top.def PICTURE=doc/images/pyr_top_routed.png \
+		BLOCK_LEFS=$(ENGINE_VIEW_DIR)/pyr_engine.lef PICTURE_WIDTH=800 openroad -no_init -exit flow/common/picture.tcl
 
 # Equivalence of the placed, stitched engine with its RTL in functional mode
 eqcheck: place-engine
@@ -326,7 +337,7 @@ log-excerpts:
 # Constraints and taps of both levels before routing
 early: place-engine place-top
 	signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def
-	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE_VIEWS)
+	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE_VIEW_DIR)
 
 # What CI runs, from an empty build folder; every step runs, and any failure fails the whole
 CI_STEPS := \
@@ -337,7 +348,7 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory check-stages-fail" \
 	"$(MAKE) --no-print-directory eqcheck" \
 	"$(MAKE) --no-print-directory eqcheck-fails" \
-	"$(MAKE) --no-print-directory place-top ENGINE_VIEWS=$(ENGINE)/views" \
+	"$(MAKE) --no-print-directory place-top ENGINE_VIEW_DIR=$(ENGINE)/views" \
 	"signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def" \
 	"signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE)/views" \
 	"$(MAKE) --no-print-directory check-floorplan" \

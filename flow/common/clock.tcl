@@ -27,7 +27,7 @@ puts "clock: [llength $srams] SRAM clock pins held off the tree"
 
 # Build the level's own trunk, if it has one, and the trees below it
 set tree_nets {}
-if {[file exists $::env(LEVEL_FLOW)/trunk.tcl]} {
+if {[info exists cfg(clock.trunk)] && $cfg(clock.trunk)} {
     source $::env(LEVEL_FLOW)/trunk.tcl
     set drive [build_trunk $block $cfg(clock.trunk_clock) $cfg(clock.trunk_buffer) $cfg(clock.trunk_spacing)]
     detailed_placement
@@ -36,11 +36,18 @@ if {[file exists $::env(LEVEL_FLOW)/trunk.tcl]} {
             set_dont_touch [get_cells [$inst getName]]
         }
     }
+    # Name the nets behind the clock gates too, which get no tree unless listed
     set tree_nets [list [$drive getName] {*}$cfg(clock.other_clocks)]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
 }
 clock_tree_synthesis -buf_list $cfg(clock.buffers) -root_buf $cfg(clock.root_buffer) -no_inverters \
     -max_skew $cfg(clock.max_skew) -max_slew $cfg(clock.max_slew) -sink_clustering_size $cfg(clock.leaf_registers) \
-    {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}]
+    {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}] \
+    {*}[expr {$cfg(clock.sink_insertion) ? {} : {-no_insertion_delay}}]
 
 source $::env(FLOW_DIR)/common/clock_sinks.tcl
 hang_srams $block $srams $cfg(clock.sram_buffer)

@@ -6,17 +6,18 @@ import pya
 platform = os.environ["PLATFORM_DIR"]
 kit = os.environ["KIT_DIR"]
 source, target = os.environ["GDS_DEF"], os.environ["GDS_OUT"]
-cell_layouts = os.environ["GDS_CELLS"].split()
-block_lefs = os.environ.get("GDS_BLOCK_LEFS", "").split()
+# The reader takes relative paths from the DEF's folder, so every path is made absolute
+cell_layouts = [os.path.abspath(path) for path in os.environ["GDS_CELLS"].split()]
+block_lefs = [os.path.abspath(path) for path in os.environ.get("GDS_BLOCK_LEFS", "").split()]
 
-# Read the DEF with the platform's layer map; its LEF paths are given here, not taken relative to the DEF
+# Read the DEF with the platform's layer map
 technology = pya.Technology()
 technology.load(f"{platform}/KLayout/asap7.lyt")
 options = technology.load_layout_options
 config = options.lefdef_config
 lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef", f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
         f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
-lefs += sorted(os.path.join(kit, "lef", name) for name in os.listdir(os.path.join(kit, "lef")) if name.endswith(".lef"))
+lefs += sorted(os.path.abspath(os.path.join(kit, "lef", name)) for name in os.listdir(os.path.join(kit, "lef")) if name.endswith(".lef"))
 config.lef_files = lefs + block_lefs
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
