@@ -16,13 +16,16 @@ proc note {key value} {
 
 set_thread_count $::env(FLAT_THREADS)
 
-# Read the cells of every threshold at the corner, then the macros' typical views
+# Read the cells of every threshold at the corner, then the macros' typical views. Where the kit ships two
+# releases of a group, the older one is read, as at the other corners.
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-        foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*] {
-            read_liberty $lib
+        set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib*]]
+        if {![llength $found]} {
+            error "no $group $vt Liberty at $corner"
         }
+        read_liberty [lindex $found 0]
     }
 }
 foreach lib [lsort [glob $kit/lib/*.lib]] {

@@ -45,7 +45,7 @@ slvt-share:
 	@$(CHECK)/slvt_share.py --engine $(ENGINE)/placed.v --top $(TOP)/placed.v
 
 slvt-share-final:
-	@$(CHECK)/slvt_share.py --engine $(ENGINE_FINAL_NETLIST) --top $(TOP_FINAL_NETLIST)
+	@$(CHECK)/slvt_share.py --engine $(ENGINE_FINAL_NETLIST) --top $(TOP_FINAL_NETLIST) --name slvt-share-final
 
 slvt-share-fails:
 	@$(PYTHON) checks/broken.py slvt $(ENGINE)/placed.v $(FIXTURES)/slvt_engine.v
