@@ -18,6 +18,8 @@ SCAN_ENGINE_NETLIST  ?= $(ENGINE)/placed.v
 SCAN_TOP_NETLIST     ?= $(TOP)/placed.v
 SCAN_LEVELS          ?= engine top
 SCAN_SUMMARIES        = --levels $(SCAN_LEVELS) --engine-summary $(ENGINE)/scan_chains_summary.tsv --top-summary $(TOP)/scan_chains_summary.tsv
+# The engine abstract that the top was laid out with
+CHANNELS_LEF          = $(or $(ENGINE_VIEW_DIR),$(ENGINE)/views)/pyr_engine.lef
 SIGNOFF_REPORTS      ?= $(BUILD)/signoff/pyr_engine/report.json $(BUILD)/signoff/pyr_top/report.json
 
 SIMULATION = --simulate "$(CHECK_SIMULATE)"
@@ -63,12 +65,12 @@ utilization-fails:
 
 # Channels between the engines on each side of the strip
 channels:
-	@$(CHECK)/channels.py --def $(TOP)/placed.def --lef $(ENGINE)/views/pyr_engine.lef
+	@$(CHECK)/channels.py --def $(TOP)/placed.def --lef $(CHANNELS_LEF)
 
 channels-fails:
 	@$(PYTHON) checks/broken.py channels $(TOP)/placed.def $(FIXTURES)/far_engines.def
 	@$(call expect_miss,channels-fails,$(CHECK)/channels.py --def $(FIXTURES)/far_engines.def \
-		--lef $(ENGINE)/views/pyr_engine.lef --name channels-fails)
+		--lef $(CHANNELS_LEF) --name channels-fails)
 
 # Scan shift through every chain of both levels: placed, final, or the newest that exists
 scan-shift:
