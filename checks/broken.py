@@ -9,7 +9,7 @@ import sys
 
 
 def slvt(source, target):
-    # Every logic cell becomes its SLVT twin
+    # Turn every logic cell into its SLVT twin
     text = open(source).read()
     text, count = re.subn(r"(_ASAP7_75t_)(R|L)\b(?=\s)", r"\1SL", text)
     open(target, "w").write(text)
@@ -17,7 +17,7 @@ def slvt(source, target):
 
 
 def wide_rows(source, target):
-    # Every row gets a quarter more sites, so the core grows and utilization falls
+    # Give every row a quarter more sites, so that the core grows and utilization falls
     lines = []
     for line in open(source):
         found = re.match(r"(ROW \S+ \S+ -?\d+ -?\d+ \S+ DO )(\d+)( .*)", line)
@@ -29,7 +29,7 @@ def wide_rows(source, target):
 
 
 def far_engines(source, target, lift):
-    # The northern engines move up, widening both channels
+    # Lift the northern engines, widening both channels
     text = open(source).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     moved = 0
@@ -47,7 +47,7 @@ def far_engines(source, target, lift):
 
 
 def ir_reports(folder, engine, top):
-    # Two reports whose drops add up past the limit on VDD
+    # Write two reports whose drops add up past the limit on VDD
     os.makedirs(folder, exist_ok=True)
     for name, drop in (("pyr_engine", engine), ("pyr_top", top)):
         report = {"name": name, "not_run": [], "figures": {"ir_drop_pct": drop},
@@ -61,7 +61,7 @@ def ir_reports(folder, engine, top):
 
 
 def skipped_flop(source, target, rank=100):
-    # A scan flop takes the scan input of the flop that feeds it, which drops that flop from its chain
+    # Feed a scan flop from the input of the flop before it, dropping that flop from its chain
     text = open(source).read()
     flops = list(re.finditer(r"\bSDFH\w+\s+(\\?\S+)\s*\((?:[^;]*?)\.QN\(([^)]+)\)(?:[^;]*?)\.SI\(([^)]+)\)", text))
     by_output = {found.group(2).strip(): found for found in flops}
@@ -76,7 +76,7 @@ def skipped_flop(source, target, rank=100):
 
 
 def unreset_output(source, target, signal="band_out_valid"):
-    # The output register keeps whatever it held when reset came
+    # Drop the reset of an output register, so that it keeps what it held
     lines = open(source).readlines()
     pattern = re.compile(rf"^\s*{signal}\s*<=\s*1'b0;\s*$")
     hits = [number for number, line in enumerate(lines) if pattern.match(line)]
@@ -88,7 +88,7 @@ def unreset_output(source, target, signal="band_out_valid"):
 
 
 def late_output(source, target):
-    # The interrupt's output budget grows past what the period leaves
+    # Widen the interrupt's output budget past what the period leaves
     os.makedirs(target, exist_ok=True)
     for name in ("func.sdc", "shift.sdc"):
         text = open(os.path.join(source, name)).read()
@@ -101,7 +101,7 @@ def late_output(source, target):
 
 
 def late_engine(source, target, stages=24):
-    # A chain of buffers delays the clock of the last engine
+    # Delay the clock of the last engine through a chain of buffers
     text = open(source).read()
     found = re.search(r"\bpyr_engine\s+u_engine3\s*\(.*?\);", text, re.S)
     pin = found and re.search(r"\.clk\(([^)]+)\)", found.group(0))

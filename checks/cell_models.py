@@ -66,7 +66,7 @@ def expression(text):
     for token in tokens:
         if token == "'":
             raise CheckError(f"postfix negation in {text!r} is not read")
-        # Two operands side by side are a product
+        # Join two operands side by side as a product
         starts = re.match(r"[\w(!]", token) is not None
         if starts and previous is not None and re.fullmatch(r"[\w\[\]]+|\)", previous):
             out.append("&")
@@ -88,7 +88,7 @@ def module_text(name, cell):
     for pin in ports:
         lines.append(f"  {cell['pins'][pin]['direction']} {pin};")
 
-    # State of a flop or a latch
+    # Hold the state of a flop or a latch
     flop, latch = cell["ff"], cell["latch"]
     if flop and latch:
         raise CheckError(f"{name} has both a flop and a latch")
@@ -125,7 +125,7 @@ def module_text(name, cell):
         else:
             lines.append(f"    {body}")
 
-    # Outputs by their functions
+    # Drive the outputs by their functions
     for pin in ports:
         attributes = cell["pins"][pin]
         if attributes["direction"] != "output":
@@ -174,7 +174,7 @@ def generate(netlists, own_dirs, output, support=()):
         cells.update(read_liberty(path, set(missing) - set(cells)))
         if len(cells) == len(missing):
             break
-    # Taps, fill and decap have no Liberty view and no signal pin
+    # Give taps, fill and decap, which have no Liberty view, empty views
     for master in missing:
         if master not in cells and PHYSICAL.match(master):
             cells[master] = {"pins": {}, "order": [], "ff": None, "latch": None, "statetable": False}

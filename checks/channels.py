@@ -27,7 +27,7 @@ def main():
         units = design["units"]
         centre = (design["die"][0] + design["die"][2]) / 2 / units
 
-        # Box each partition; a quarter turn swaps its sides
+        # Box each partition, swapping its sides for a quarter turn
         sides = {"west": [], "east": []}
         for name, (master, place) in sorted(design["components"].items()):
             if master != args.master:

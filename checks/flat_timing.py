@@ -35,7 +35,7 @@ def session(mode, corner, args, clock):
     if not args.no_parasitics:
         inputs += [need(args.engine_spef.format(corner=corner), f"engine {corner} SPEF"),
                    need(args.top_spef.format(corner=corner), f"top {corner} SPEF")]
-    # Before routing the tree is not built, so a trial times with ideal clocks unless it measures the clock
+    # Time a trial before routing with ideal clocks, since it has no tree, unless it measures the clock
     ideal = args.no_parasitics and not clock
     key = digest(inputs) + (" clock" if clock else "") + (" ideal" if ideal else "")
     stamp = result + ".inputs"
