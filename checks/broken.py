@@ -51,7 +51,7 @@ def ir_reports(folder, engine, top):
     os.makedirs(folder, exist_ok=True)
     for name, drop in (("pyr_engine", engine), ("pyr_top", top)):
         report = {"name": name, "not_run": [], "figures": {"ir_drop_pct": drop},
-                  "checks": {"ir": {"status": "pass", "figures": {"ir_drop_pct": drop}, "items": [
+                  "checks": {"ir": {"status": "pass", "figures": {"ir_drop_pct": {"value": drop}}, "items": [
                       {"name": "drop/VDD", "status": "pass", "text": f"{drop:.5g} % (at most 5), 1 mV at a cell"},
                       {"name": "drop/VSS", "status": "pass", "text": f"{drop / 2:.5g} % (at most 5), 1 mV at a cell"}]}}}
         path = os.path.join(folder, f"{name}.json")

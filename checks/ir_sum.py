@@ -18,6 +18,8 @@ def drops(path):
     if ir is None or "ir" in report.get("not_run", []):
         raise CheckError(f"{path} has no ir check; run the sign-off's ir check on the final layout")
     figure = ir.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if figure is None:
         raise CheckError(f"{path} has no ir_drop_pct figure")
     nets = {}
