@@ -105,7 +105,9 @@ def judge_timing(verdict, args):
                 tns = number(figures, f"{kind}_tns", where)
                 verdict.measure(f"{where} {kind}", f"WNS {wns:.1f} ps, TNS {tns:.1f} ps", "WNS at least 0 ps", wns >= 0)
     label = "without parasitics, ideal clocks" if args.no_parasitics else "with SPEF"
-    return verdict.finish(f"{len(args.modes)} modes at {len(args.corners)} corners, {label}, "
+    modes = f"{len(args.modes)} mode" + ("s" if len(args.modes) != 1 else "")
+    corners = f"{len(args.corners)} corner" + ("s" if len(args.corners) != 1 else "")
+    return verdict.finish(f"{modes} at {corners}, {label}, "
                           f"{args.engine_netlist} in {args.top_netlist}")
 
 

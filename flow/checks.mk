@@ -134,8 +134,9 @@ ir-sum-fails:
 		$(FIXTURES)/ir/pyr_top.json --name ir-sum-fails)
 
 # Every own check and its twin, each run whatever the others gave
-OWN_CHECKS := slvt-share slvt-share-fails utilization utilization-fails channels channels-fails scan-shift \
-	scan-shift-fails reset-x reset-x-fails flat-timing flat-timing-fails flat-clock flat-clock-fails ir-sum ir-sum-fails
+OWN_CHECKS := slvt-share slvt-share-final slvt-share-fails utilization utilization-fails channels channels-fails \
+	scan-shift scan-shift-final scan-shift-fails reset-x reset-x-fails flat-timing flat-timing-fails flat-clock \
+	flat-clock-fails ir-sum ir-sum-fails
 
 own-checks: check-withdrawn
 	@passed=0; failed=0; missed=""; \
