@@ -22,6 +22,9 @@ source $::env(FLOW_DIR)/common/scan_stitch.tcl
 global_placement -timing_driven -density $cfg(placement.density)
 estimate_parasitics -placement
 set_max_fanout $cfg(placement.max_fanout) [current_design]
+
+# Give every switching input a buffer of its own, which sign-off asks of each port
+buffer_ports -inputs
 repair_design -case_ports
 if {$cfg(placement.repair_timing)} {
     repair_timing -setup -setup_margin $cfg(placement.setup_margin)
