@@ -1,6 +1,8 @@
 # Top level with four hardened engines
 include = "signoff/pyr_top.limits.toml"
 design = "designs/pyr_top.json"
+# four engines and six shared macros; every tool's time-out is doubled
+patience = 2
 
 [vars]
 # run-time copies of the kit's macro views, made by the flow
@@ -12,6 +14,27 @@ engine_views = "build/pyr_engine/final/views"
 synth = "build/pyr_top/synth/pyr_top.v"
 def = "build/pyr_top/final/pyr_top.def"
 gds = "build/pyr_top/final/pyr_top.gds"
+
+# the bumps, 50 um apart for each rail, where the M8 and M9 straps of their rail cross;
+# the rails' bumps are offset by 25 um in both directions
+[power]
+sources.VDD = [
+    ["M9", 30.54, 30.54], ["M9", 30.54, 80.54], ["M9", 30.54, 130.54], ["M9", 30.54, 180.54], ["M9", 30.54, 230.54],
+    ["M9", 80.54, 30.54], ["M9", 80.54, 80.54], ["M9", 80.54, 130.54], ["M9", 80.54, 180.54], ["M9", 80.54, 230.54],
+    ["M9", 130.54, 30.54], ["M9", 130.54, 80.54], ["M9", 130.54, 130.54], ["M9", 130.54, 180.54], ["M9", 130.54, 230.54],
+    ["M9", 180.54, 30.54], ["M9", 180.54, 80.54], ["M9", 180.54, 130.54], ["M9", 180.54, 180.54], ["M9", 180.54, 230.54],
+    ["M9", 230.54, 30.54], ["M9", 230.54, 80.54], ["M9", 230.54, 130.54], ["M9", 230.54, 180.54], ["M9", 230.54, 230.54],
+    ["M9", 280.54, 30.54], ["M9", 280.54, 80.54], ["M9", 280.54, 130.54], ["M9", 280.54, 180.54], ["M9", 280.54, 230.54],
+]
+sources.VSS = [
+    ["M9", 5.54, 5.54], ["M9", 5.54, 55.54], ["M9", 5.54, 105.54], ["M9", 5.54, 155.54], ["M9", 5.54, 205.54],
+    ["M9", 55.54, 5.54], ["M9", 55.54, 55.54], ["M9", 55.54, 105.54], ["M9", 55.54, 155.54], ["M9", 55.54, 205.54],
+    ["M9", 105.54, 5.54], ["M9", 105.54, 55.54], ["M9", 105.54, 105.54], ["M9", 105.54, 155.54], ["M9", 105.54, 205.54],
+    ["M9", 155.54, 5.54], ["M9", 155.54, 55.54], ["M9", 155.54, 105.54], ["M9", 155.54, 155.54], ["M9", 155.54, 205.54],
+    ["M9", 205.54, 5.54], ["M9", 205.54, 55.54], ["M9", 205.54, 105.54], ["M9", 205.54, 155.54], ["M9", 205.54, 205.54],
+    ["M9", 255.54, 5.54], ["M9", 255.54, 55.54], ["M9", 255.54, 105.54], ["M9", 255.54, 155.54], ["M9", 255.54, 205.54],
+    ["M9", 305.54, 5.54], ["M9", 305.54, 55.54], ["M9", 305.54, 105.54], ["M9", 305.54, 155.54], ["M9", 305.54, 205.54],
+]
 
 [[mode]]
 name = "func"
