@@ -26,7 +26,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PNR_THREADS=$(PNR_THREA
 FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl
 ENGINE_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(ENGINE) LEVEL_SETTINGS=flow/pyr_engine/floorplan.toml \
 	LEVEL_FLOW=flow/pyr_engine DESIGN=pyr_engine SDC=$(ENGINE_SDC) NETLIST=$(ENGINE)/synth/pyr_engine.v
-# The top is laid out on the routed engine's views; CI takes the placed engine's (ENGINE_VIEW_DIR=$(ENGINE)/views)
+# The top is laid out on the routed engine's views; CI takes the placed engine's
 ENGINE_VIEW_DIR ?= $(ENGINE)/final/views
 ENGINE_VIEW_TARGET = $(if $(filter $(ENGINE)/views,$(ENGINE_VIEW_DIR)),views-engine,final-views-engine)
 TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=flow/pyr_top/floorplan.toml \
@@ -281,7 +281,7 @@ eqcheck-fails: place-engine
 
 # Floorplan and scan targets, and a broken copy that must fail them
 check-floorplan:
-	$(PYTHON) flow/check_floorplan.py --engine $(ENGINE) --top $(TOP)
+	$(PYTHON) flow/check_floorplan.py --engine $(ENGINE) --top $(TOP) --engine-views $(ENGINE_VIEW_DIR)
 
 check-floorplan-fails:
 	@mkdir -p $(BUILD)/checks
@@ -348,7 +348,7 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory check-stages-fail" \
 	"$(MAKE) --no-print-directory eqcheck" \
 	"$(MAKE) --no-print-directory eqcheck-fails" \
-	"$(MAKE) --no-print-directory place-top ENGINE_VIEW_DIR=$(ENGINE)/views" \
+	"$(MAKE) --no-print-directory place-top" \
 	"signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def" \
 	"signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE)/views" \
 	"$(MAKE) --no-print-directory check-floorplan" \
@@ -356,6 +356,8 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory check-withdrawn" \
 	"$(PYTHON) -m pytest -q model"
 
+# CI lays out the top on the placed engine's views, so that it needs no routed engine
+ci: export ENGINE_VIEW_DIR := $(ENGINE)/views
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

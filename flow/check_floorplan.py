@@ -374,11 +374,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--engine", help="the engine's build folder")
     parser.add_argument("--top", help="the top's build folder")
+    parser.add_argument("--engine-views", help="the engine views that the top was laid out with; default ENGINE/views")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_[RL]_1x_*.lef")) + glob.glob("build/kit/lef/*.lef")
     if args.engine:
-        lefs += glob.glob(os.path.join(args.engine, "views", "*.lef"))
+        lefs += glob.glob(os.path.join(args.engine_views or os.path.join(args.engine, "views"), "*.lef"))
     sizes = lef_sizes(lefs)
     report = Report()
     for level, build in (("pyr_engine", args.engine), ("pyr_top", args.top)):
