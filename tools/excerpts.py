@@ -11,6 +11,9 @@ PATTERNS = {
     "floorplan": r"IFP-010[0-5]|MPL-0035|TAP-000[45]|PPL-00(01|02|67|70)|^(floorplan|scan|checks):|PSM-0040",
     "place": r"GPL-10(02|14|18|19)|RSZ-00(3[4-9]|4[0-3]|5[19]|9[49])|DPL-000[6-9]|LPN-0001|^(scan|checks|place|timing):",
     "views": r"^views:|wrote .*\.(lib|lef)",
+    "clock": r"CTS-0(018|10[02]|901|911|912)|RSZ-00(32|40|46|51)|^(clock|checks|timing):|^(slow|fast):",
+    "route": r"GRT-(0096|9038|9011|1285)|^Total  |DRT-0199|RSZ-00(32|40|46)|^(route|checks|timing):|^(slow|fast):",
+    "finish": r"DPL-000[6-9]|^(finish|checks|timing):|^(slow|fast):",
     "eqcheck": r"Verdict|^eqcheck:",
 }
 
@@ -25,6 +28,9 @@ def main():
             "floorplan": os.path.join(build, level, "logs", "floorplan.log"),
             "place": os.path.join(build, level, "logs", "place.log"),
             "views": os.path.join(build, level, "logs", "views_slow.log"),
+            "clock": os.path.join(build, level, "logs", "clock.log"),
+            "route": os.path.join(build, level, "logs", "route.log"),
+            "finish": os.path.join(build, level, "logs", "finish.log"),
             "eqcheck": os.path.join(build, level, "logs", "eqcheck.log"),
         }
         for stage, path in logs.items():
