@@ -1,0 +1,216 @@
+Run table
+=========
+
+One row for each run that reached a stage. Timing is in ps at the slow (SS)
+and fast (FF) corners with propagated clocks: on placement estimates up to
+the clock tree, on global routes at global route, and on extracted
+parasitics after fill. Placed rows have ideal clocks. Overflow is the global
+router's last count of tracks over capacity; DRC is the detailed router's
+count of violations at its end. Area is the die's. Run 1 is the engine at
+101 um and the top with its own trunk, run 2 the taller engine, and run 3
+the engine with buffered inputs and denser M5 straps, with the top laid out
+again on its views. The record of the runs, "First routing of both levels",
+gives the cause of each change; the sign-off figures are in
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage
+     - Setup WNS slow
+     - Setup TNS
+     - Hold WNS slow
+     - Setup WNS fast
+     - Hold WNS fast
+     - Overflow
+     - DRC
+     - Die, um
+   * - ``route-first`` 1
+     - ``pyr_engine``
+     - clock tree
+     - +49.8
+     - 0
+     - +29.0
+     - +190.4
+     - +6.0
+     -
+     -
+     - 124.47 x 100.98
+   * - ``route-first`` 1
+     - ``pyr_engine``
+     - global route, stopped
+     -
+     -
+     -
+     -
+     -
+     - 12,019
+     -
+     - 124.47 x 100.98
+   * - ``route-first`` 2
+     - ``pyr_engine``
+     - placement
+     - +58.0
+     - 0
+     - -3.9
+     -
+     -
+     -
+     -
+     - 110.43 x 113.67
+   * - ``route-first`` 2
+     - ``pyr_engine``
+     - clock tree
+     - +36.7
+     - 0
+     - +25.3
+     - +189.1
+     - +6.9
+     -
+     -
+     - 110.43 x 113.67
+   * - ``route-first`` 2
+     - ``pyr_engine``
+     - global route, repaired
+     - +40.2
+     - 0
+     - +21.7
+     - +194.9
+     - +8.8
+     - 83
+     -
+     - 110.43 x 113.67
+   * - ``route-first`` 2
+     - ``pyr_engine``
+     - final
+     - +59.5
+     - 0
+     - +19.6
+     - +224.0
+     - +5.8
+     - 83
+     - 0
+     - 110.43 x 113.67
+   * - ``route-first`` 3
+     - ``pyr_engine``
+     - clock tree
+     - +38.6
+     - 0
+     - +14.6
+     - +186.7
+     - +6.7
+     -
+     -
+     - 110.43 x 113.67
+   * - ``route-first`` 3
+     - ``pyr_engine``
+     - global route
+     - -14.9
+     -
+     - +5.8
+     - +179.9
+     - +2.4
+     - 9
+     -
+     - 110.43 x 113.67
+   * - ``route-first`` 3
+     - ``pyr_engine``
+     - global route, repaired
+     - +34.7
+     - 0
+     - +24.0
+     - +193.2
+     - +9.2
+     - 9
+     -
+     - 110.43 x 113.67
+   * - ``route-first`` 3
+     - ``pyr_engine``
+     - final
+     - +55.3
+     - 0
+     - +22.9
+     - +214.3
+     - +7.2
+     - 9
+     - 0
+     - 110.43 x 113.67
+   * - ``route-first`` 1
+     - ``pyr_top``
+     - clock tree, stopped
+     - +5.0
+     -
+     - -215.8
+     - +257.2
+     - -132.2
+     -
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 2
+     - ``pyr_top``
+     - final
+     - +78.1
+     - 0
+     - +11.1
+     - +282.0
+     - +2.7
+     - 5
+     - 0
+     - 315.95 x 246.51
+   * - ``route-first`` 3
+     - ``pyr_top``
+     - placement
+     - +49.8
+     - 0
+     - +50.5
+     -
+     -
+     -
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 3
+     - ``pyr_top``
+     - clock tree
+     - +5.9
+     - 0
+     - +32.4
+     - +262.3
+     - +7.7
+     -
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 3
+     - ``pyr_top``
+     - global route
+     - -21.2
+     - -121.0
+     - +23.9
+     - +259.6
+     - +4.4
+     - 7
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 3
+     - ``pyr_top``
+     - global route, repaired
+     - +57.5
+     - 0
+     - +33.3
+     - +264.8
+     - +9.6
+     - 7
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 3
+     - ``pyr_top``
+     - final
+     - +64.6
+     - 0
+     - +22.8
+     - +275.3
+     - +6.7
+     - 7
+     - 0
+     - 315.95 x 246.51
