@@ -102,6 +102,20 @@ lef = "$engine_views/pyr_engine.lef"
 gds = "build/pyr_engine/final/pyr_engine.gds"
 lib = { slow = "$engine_views/pyr_engine_slow.lib", typical = "$engine_views/pyr_engine_typical.lib", fast = "$engine_views/pyr_engine_fast.lib" }
 
+# address and length bits that the bus rules fix (the interface specification, section "Top-level ports")
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]",
+    "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+    "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]", "m_axi_awaddr[6]", "m_axi_awaddr[7]",
+    "m_axi_awlen[0]", "m_axi_awlen[1]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "reads are 16-byte aligned and at most 8 beats; every write burst starts on a 256-byte chunk and is 16 or 4 beats long, so ARADDR[3:0], ARLEN[7:3], AWADDR[7:0], AWLEN[7:4] and AWLEN[1:0] never change"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "m_axi_rresp[0]", "m_axi_bresp[0]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded; the APB side acts on PSEL in the setup phase and answers in the access phase without reading PENABLE; a response is an error when its upper bit is set, since OKAY and EXOKAY differ only in the lower one"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
