@@ -151,10 +151,10 @@ reason = "request, acknowledge and the synchronized core reset are levels, each 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.held_write", "u_apb_bridge.held_index", "u_apb_bridge.held_wdata"]
-reason = "the APB side holds the transfer from before its request rises until the acknowledge returns; the core side takes it only on the synchronized request"
+from = ["u_apb_bridge.u_held.stored"]
+reason = "the APB side holds the transfer (write, index and data, in one register) from before its request rises until the acknowledge returns; the core side takes it only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.answer_data", "u_apb_bridge.answer_error"]
+from = ["u_apb_bridge.u_answer.stored", "u_apb_bridge.answer_error"]
 reason = "the core side holds its answer from before the acknowledge rises until the request falls; the APB side takes it only on the synchronized acknowledge, and while the synchronized core reset is high"
