@@ -26,28 +26,35 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $srams] SRAM clock pins held off the tree"
 
 # Build the level's own trunk, if it has one, and the trees below it
-set tree_nets {}
+set tree_options [list -buf_list $cfg(clock.buffers) -root_buf $cfg(clock.root_buffer) -no_inverters \
+    -max_skew $cfg(clock.max_skew) -max_slew $cfg(clock.max_slew) -sink_clustering_size $cfg(clock.leaf_registers)]
+if {!$cfg(clock.sink_insertion)} {
+    lappend tree_options -no_insertion_delay
+}
 if {[info exists cfg(clock.trunk)] && $cfg(clock.trunk)} {
     source $::env(LEVEL_FLOW)/trunk.tcl
     set drive [build_trunk $block $cfg(clock.trunk_clock) $cfg(clock.trunk_buffer) $cfg(clock.trunk_spacing)]
+    build_h $block $drive $cfg(clock.h_master) $cfg(clock.h_pin) $cfg(clock.trunk_buffer) $cfg(clock.trunk_spacing)
+    global_connect
     detailed_placement
     foreach inst [$block getInsts] {
-        if {[string match clock_trunk_* [$inst getName]]} {
+        if {[regexp {^clock_(trunk|h\d+)_} [$inst getName]]} {
             set_dont_touch [get_cells [$inst getName]]
         }
     }
-    # Name the nets behind the clock gates too, which get no tree unless listed
-    set tree_nets [list [$drive getName] {*}$cfg(clock.other_clocks)]
+
+    # Build the trees behind the clock gates first, so that the tree from the drive point balances their delay
+    set gated {}
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
-            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+            lappend gated [[[$inst findITerm GCLK] getNet] getName]
         }
     }
+    clock_tree_synthesis {*}$tree_options -clk_nets $gated
+    clock_tree_synthesis {*}$tree_options -clk_nets [list [$drive getName] {*}$cfg(clock.other_clocks)]
+} else {
+    clock_tree_synthesis {*}$tree_options
 }
-clock_tree_synthesis -buf_list $cfg(clock.buffers) -root_buf $cfg(clock.root_buffer) -no_inverters \
-    -max_skew $cfg(clock.max_skew) -max_slew $cfg(clock.max_slew) -sink_clustering_size $cfg(clock.leaf_registers) \
-    {*}[expr {[llength $tree_nets] ? [list -clk_nets $tree_nets] : {}}] \
-    {*}[expr {$cfg(clock.sink_insertion) ? {} : {-no_insertion_delay}}]
 
 source $::env(FLOW_DIR)/common/clock_sinks.tcl
 hang_srams $block $srams $cfg(clock.sram_buffer)
