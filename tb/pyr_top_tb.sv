@@ -701,7 +701,6 @@ module pyr_top_tb;
     @(negedge clk);
     test_mode = 1'b1;
     u_memory.release_edges = 1;
-    u_memory.bready_edges = 1;
     wait_clk(4);
     @(negedge clk);
     if (m_axi_bready !== 1'b1) fail("BREADY low in test mode out of reset");
@@ -722,8 +721,7 @@ module pyr_top_tb;
 
     // leave test mode out of reset and check a reset of the minimum length again
     test_mode = 1'b0;
-    u_memory.release_edges = 2;
-    u_memory.bready_edges = 3;
+    u_memory.release_edges = 3;
     wait_clk(4);
     write_register(SRC_LO, 32'h5a5a_a5a0);
     pulse_core_reset(4);

@@ -64,10 +64,9 @@ module top_axi_memory (
   int write_error_every = 0;
   int write_error_phase = 0;
   int unsigned random_state = 32'h2545_f491;
-  // edges after rst_n rises with the outputs still off, and from which BREADY is high; test mode
-  // bypasses the core synchronizer and makes both one
-  int release_edges = 2;
-  int bready_edges = 3;
+  // the edge after rst_n rises at which BREADY rises, with every valid and ready output off before
+  // it; test mode bypasses the core synchronizer and makes it the first
+  int release_edges = 3;
 
   // regions
   longint unsigned frame_base = 0;
@@ -502,7 +501,7 @@ module top_axi_memory (
   end
 
   // Check the master's valid and ready outputs in mid-cycle: off from the cycle after rst_n is
-  // sampled low until the second edge after release, known and with BREADY high from the third
+  // sampled low until the third edge after release, known and with BREADY high from it
   always @(negedge clk) begin
     if (reset_sampled && edges_since_release < release_edges) begin
       if (arvalid !== 1'b0 || rready !== 1'b0 || awvalid !== 1'b0 || wvalid !== 1'b0 || bready !== 1'b0)
@@ -510,7 +509,7 @@ module top_axi_memory (
                        arvalid, rready, awvalid, wvalid, bready, edges_since_release));
     end else if (reset_sampled) begin
       if ($isunknown({arvalid, rready, awvalid, wvalid, bready})) fail("AXI valid or ready unknown");
-      if (rst_n && edges_since_release >= bready_edges && bready !== 1'b1) fail("BREADY low out of reset");
+      if (rst_n && edges_since_release >= release_edges && bready !== 1'b1) fail("BREADY low out of reset");
     end
   end
 
