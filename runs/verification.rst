@@ -1,0 +1,174 @@
+Coverage and mutants of both levels
+===================================
+
+These are the sign-off's coverage and mutant checks of ``pyr_engine`` and
+``pyr_top``, before and after the bench changes listed below. You repeat
+them with::
+
+   signoff run signoff/pyr_engine.toml --only bench,coverage -j 2 --out build/verify/eng_cov
+   signoff run signoff/pyr_engine.toml --only mutants -j 2 --out build/verify/eng_mut
+   signoff run signoff/pyr_top.toml --only bench,coverage -j 2 --out build/verify/top_cov
+   signoff run signoff/pyr_top.toml --only mutants -j 2 --out build/verify/top_mut
+
+The bars are 90% of lines and of branches at each level, 26 of 30 mutants
+drawn over all modules and 14 of 20 more in control logic. Each draw is the
+default one, without ``--seed``.
+
+Coverage
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines before
+     - Branches before
+     - Lines after
+     - Branches after
+   * - ``pyr_engine``
+     - 100% (522 of 522)
+     - 100% (189 of 189)
+     - 100% (522 of 522)
+     - 100% (189 of 189)
+   * - ``pyr_top``
+     - 100% (1,075 of 1,075)
+     - 99.3% (436 of 439)
+     - 100% (1,074 of 1,074)
+     - 100% (437 of 437)
+
+The three branches that the top missed before:
+
+- the tile walk waiting for a busy prefetch slot, in ``pyr_tile_sequencer``:
+  no run gave it more tiles than engines while the engines kept pace with
+  the reads. The ``full`` run now adds a 24-tile frame behind write
+  channels that are ready 40% of the time, so both slots wait for an engine;
+- the level controller starting decimate 0 straight after band 2, which
+  the top reached only when an engine's next tile had loaded by then; the
+  same frame reaches it, and the engine bench always had;
+- the test-mode arm of the reset synchronizer's bypass. The ``reset_min``
+  run now drives ``test_mode`` at 1. The synchronizer has since become one
+  AND-OR cell, so the arm is no longer a branch, but the run still checks
+  the bypass (below).
+
+No code is excluded: neither configuration has a ``[[coverage.exclude]]``
+entry.
+
+Mutants
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, before
+     - Control, before
+     - All modules, after
+     - Control, after
+   * - ``pyr_engine``
+     - 28 of 30
+     - 20 of 20
+     - 29 of 30
+     - 20 of 20
+   * - ``pyr_top``
+     - 27 of 30
+     - 19 of 20
+     - 27 of 30
+     - 19 of 20
+
+The top's first count was taken with the runs file's eleven runs, the
+test-mode check and the slow-write frame already in place. Mutants that
+the sign-off proved to change no output, or set aside by its rule for RAM
+pins and scan mode, are left out of the counts.
+
+Survivors and their answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Engine 0, ``pyr_level_control``: bit 2 of the drain length inverted, so
+decimate passes drain 10 cycles instead of 14 and band passes 12 instead
+of 8. The data stay right and the steady tile time stays at 1,861 cycles,
+because the changes cancel over a tile. Answered: the ``workload`` and
+``cases`` runs now hold every record's first beat to 1,091 cycles and its
+last beat to 1,860 cycles after the tile's 512th load beat, from the pass
+table of the specification (section Passes and schedule), and the steady
+tile time to exactly 1,861. The mutant now fails the ``cases`` run.
+
+Engine 32, ``pyr_bank_memory``: bit 0 of the coarse read tag stuck at 1,
+so the expand filter also takes the coarse words before the first
+emitted one into its line buffers. No test can see it: each line row is
+a shift register as deep as the words a row emits, so the extra words
+enter first and are shifted out before any read; in the residual rows
+they land in rows that no read uses again before the next band pass
+refills them, and the packer's queue takes only valid beats. A copy of
+the RTL with this change passed every engine run and eight more stall
+seeds. It stays a survivor.
+
+Top 8, ``pyr_gated_register``: the clock gate of a line assembler's beat
+register stays closed in reset, so the register keeps its value. No test
+can see it: a line is written to staging only when both its beats have
+arrived since the reset, and the register's reset only keeps gate-level
+runs free of unknowns. It stays a survivor.
+
+Top 16, ``pyr_arbiter`` of staging macro 1: the first line writer is
+dropped from the masked requests. The grant differs only while the
+arbiter's priority is still at its reset value with both line writers
+requesting, that is before the macro's first grant after a reset with
+engines 1 and 3 both holding a full line. Engine 3 takes its first tile
+two loads after engine 1, so its first line comes at least 1,024 cycles
+later and that state is not reached. It stays a survivor.
+
+Top 27, ``pyr_level_control`` in engine 1: bit 0 of the drain counter
+stuck at 0, which shortens every drain. At the top it changes only
+timing, which the top's record and bus checks do not pin. It is answered
+in the engine bench: a copy of the engine RTL with this change fails the
+``workload`` and ``cases`` runs on the new timing check (first beat at
+1,084 cycles, last at 1,831).
+
+Top 92, ``pyr_clock_gate`` of a packer queue entry in engine 2: the gate
+no longer opens in reset. The entry registers have no reset and are read
+only after a beat has been written into them, so nothing changes. The
+engine level proved the same kind of mutant equivalent. It stays a
+survivor.
+
+Bench changes
+-------------
+
+Engine bench:
+
+- the design lists the runs file's eight runs, with the ``stall`` run at
+  seeds 1 to 4 (five runs before); the eight take about 1 second together;
+- the record checker records each record's first and last beat cycles
+  from its 512th load beat, and the ``workload`` and ``cases`` runs check
+  them and the steady tile time against the pass table (skipped when a
+  define selects the 256x32 bank shape, whose stalls add cycles).
+
+Top bench:
+
+- the design lists the runs file's eleven runs, with second seeds of
+  ``edges`` and ``errors`` (nine runs before); the eleven take about
+  4.2 seconds together;
+- ``reset_min`` drives ``test_mode`` at 1 and checks that BREADY follows
+  ``rst_n`` one edge after it rises, and that a short pulse clears the
+  registers because the register block's delayed reset follows the core
+  reset at once; back in mode ``func`` the same pulse leaves them, and a
+  reset of the minimum length clears them;
+- ``full`` adds the 24-tile frame behind slow write channels;
+- ``registers`` rejects a width of 8,224 and a height of 16,352, and
+  checks that an invalid START leaves ``DONE`` and ``TILES_DONE`` while a
+  valid one clears ``TILES_DONE`` and not ``DONE``;
+- the memory model holds every AXI valid and ready output at 0 until the
+  third ``clk`` edge after ``rst_n`` rises and wants BREADY high from that
+  edge, as the interface specification (section Resets) states; it had
+  allowed them from the second edge.
+
+Open points
+-----------
+
+- The pass timing check pins the RTL's present schedule: a change that
+  moves a pass must change the pass table and the bench's three constants
+  together.
+- The 256x32 bank shape has no timing check.
+- The top bench checks no cycle timing, so timing-only changes inside the
+  top (grant order, drain lengths) are seen only where the engine bench
+  sees them.
+
+No test showed an RTL bug.
