@@ -129,6 +129,19 @@ only after a beat has been written into them, so nothing changes. The
 engine level proved the same kind of mutant equivalent. It stays a
 survivor.
 
+Review draw
+~~~~~~~~~~~
+
+A second draw (``--seed 2``) of the engine gives 28 of 30 and 18 of 20.
+Its four survivors change nothing that the implemented shape lets an
+output see: the reset value of a bank's read-macro select, which the
+first read overwrites; the reset of the expand filter's fill flag, which
+its inputs clear in the first cycle of any reset; a flush token loading
+the filter input register, whose word the decimate filter drops; and the
+decimate filter's first-column flag loading without a beat, which matters
+only across a gap inside a decimate pass, and such gaps come only from
+the 256x32 shape's stalls.
+
 Bench changes
 -------------
 
@@ -170,5 +183,12 @@ Open points
 - The top bench checks no cycle timing, so timing-only changes inside the
   top (grant order, drain lengths) are seen only where the engine bench
   sees them.
+- Gate-level runs of the top from random starts (``signoff run
+  signoff/pyr_top.toml --only gatesim``) fail at the first edge in every
+  run, on the queue assertion of ``pyr_packer`` in an engine, which the
+  top simulates from its RTL: the assertion is live as soon as the
+  engine's registered reset happens to start at 0, before reset has
+  acted. The runs from all ones pass, the new checks included, and the
+  engine's own gate-level runs pass.
 
-No test showed an RTL bug.
+No functional RTL bug was found.
