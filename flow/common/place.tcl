@@ -23,8 +23,11 @@ global_placement -timing_driven -density $cfg(placement.density)
 estimate_parasitics -placement
 set_max_fanout $cfg(placement.max_fanout) [current_design]
 
-# Give every switching input a buffer of its own, which sign-off asks of each port
+# Give every switching input a buffer of its own, which sign-off asks of each port, and the outputs where a level asks
 buffer_ports -inputs
+if {[info exists cfg(placement.buffer_outputs)] && $cfg(placement.buffer_outputs)} {
+    buffer_ports -outputs
+}
 repair_design -case_ports
 if {$cfg(placement.repair_timing)} {
     repair_timing -setup -setup_margin $cfg(placement.setup_margin)
