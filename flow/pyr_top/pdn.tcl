@@ -1,6 +1,6 @@
 # Top power grid
 
-# Straps on M5 to M7, and supply-only M8 and M9 at the bump pitch of 50 um for each rail
+# Straps on M5 to M7, and supply-only M8 and M9 under the bumps, which are 50 um apart for each rail
 set supply_pin_layer M9
 source $::env(FLOW_DIR)/common/rails.tcl
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
