@@ -1,6 +1,7 @@
 {
   "top": "pyr_engine",
   "files": [
+    "rtl/common/pyr_check_enable.sv",
     "rtl/common/pyr_clock_gate.sv",
     "rtl/common/pyr_reset_sync.sv",
     "rtl/common/pyr_sync.sv",

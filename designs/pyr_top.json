@@ -1,6 +1,7 @@
 {
   "top": "pyr_top",
   "files": [
+    "rtl/common/pyr_check_enable.sv",
     "rtl/common/pyr_clock_gate.sv",
     "rtl/common/pyr_reset_sync.sv",
     "rtl/common/pyr_sync.sv",

@@ -206,22 +206,31 @@ module pyr_bank #(
     end
   end
 
+  // Keep the checks off until reset has acted
+  logic checks_live;
+
+  pyr_check_enable u_check_enable (
+    .clk(clk),
+    .reset(reset),
+    .checks_live(checks_live)
+  );
+
   // Check that no macro serves two accesses in one cycle
   property one_access_per_macro;
-    @(posedge clk) disable iff (reset !== 1'b0) !(a_hit[0] & b_hit[0]) && !(a_hit[1] & b_hit[1]);
+    @(posedge clk) disable iff (checks_live !== 1'b1) !(a_hit[0] & b_hit[0]) && !(a_hit[1] & b_hit[1]);
   endproperty
   assert property (one_access_per_macro);
 
   // Check that the shared write-data register serves one write a cycle
   property one_write_per_bank;
-    @(posedge clk) disable iff (reset !== 1'b0) !(a_enable & a_write & b_enable & b_write);
+    @(posedge clk) disable iff (checks_live !== 1'b1) !(a_enable & a_write & b_enable & b_write);
   endproperty
   assert property (one_write_per_bank);
 
   // Check that a read reaches the read-data register two cycles after the address register
   for (genvar macro = 0; macro < 2; macro++) begin : read_checks
     property read_data_two_cycles;
-      @(posedge clk) disable iff (reset !== 1'b0) $past(macro_enable[macro] & !macro_write[macro], 2) |-> a_read_valid | b_read_valid;
+      @(posedge clk) disable iff (checks_live !== 1'b1) $past(macro_enable[macro] & !macro_write[macro], 2) |-> a_read_valid | b_read_valid;
     endproperty
     assert property (read_data_two_cycles);
   end

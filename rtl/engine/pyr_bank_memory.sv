@@ -344,20 +344,29 @@ module pyr_bank_memory #(
     end
   end
 
+  // Keep the checks off until reset has acted
+  logic checks_live;
+
+  pyr_check_enable u_check_enable (
+    .clk(clk),
+    .reset(reset),
+    .checks_live(checks_live)
+  );
+
   // Check that a filter input register takes a bank's word in the cycle after its read-data register
   property fine_input_fresh;
-    @(posedge clk) disable iff (reset !== 1'b0) fine_input_load |-> a_read_valid[fine_bank_c];
+    @(posedge clk) disable iff (checks_live !== 1'b1) fine_input_load |-> a_read_valid[fine_bank_c];
   endproperty
   assert property (fine_input_fresh);
 
   property coarse_input_fresh;
-    @(posedge clk) disable iff (reset !== 1'b0) coarse_input_load |-> b_read_valid[coarse_bank_c];
+    @(posedge clk) disable iff (checks_live !== 1'b1) coarse_input_load |-> b_read_valid[coarse_bank_c];
   endproperty
   assert property (coarse_input_fresh);
 
   // Check the three cycles from the address register to the filter input register
   property fine_read_three_cycles;
-    @(posedge clk) disable iff (reset !== 1'b0) $past(fine_valid_a & fine_read_a, 3) |-> fine_valid && $past(fine_input_load);
+    @(posedge clk) disable iff (checks_live !== 1'b1) $past(fine_valid_a & fine_read_a, 3) |-> fine_valid && $past(fine_input_load);
   endproperty
   assert property (fine_read_three_cycles);
 

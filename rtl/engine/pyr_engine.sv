@@ -247,21 +247,30 @@ module pyr_engine #(
     end
   end
 
+  // Keep the checks off until reset has acted
+  logic checks_live;
+
+  pyr_check_enable u_check_enable (
+    .clk(clk),
+    .reset(reset),
+    .checks_live(checks_live)
+  );
+
   // Check the ready latency of the record port
   property record_valid_follows_ready;
-    @(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) band_out_valid |-> $past(band_out_ready, 2);
+    @(posedge clk) disable iff (checks_live !== 1'b1) band_out_valid |-> $past(band_out_ready, 2);
   endproperty
   assert property (record_valid_follows_ready);
 
   // Check that the load port closes after the last beat of a tile
   property ready_falls_after_load;
-    @(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) load_last |=> !tile_in_ready;
+    @(posedge clk) disable iff (checks_live !== 1'b1) load_last |=> !tile_in_ready;
   endproperty
   assert property (ready_falls_after_load);
 
   // Check that a load beat is written only while the engine takes a tile
   property load_only_while_taking;
-    @(posedge clk) disable iff (reset !== 1'b0 || rst_n !== 1'b1) load_write |-> load_valid && $past(tile_in_ready);
+    @(posedge clk) disable iff (checks_live !== 1'b1) load_write |-> load_valid && $past(tile_in_ready);
   endproperty
   assert property (load_only_while_taking);
 

@@ -81,9 +81,18 @@ module pyr_packer (
 
   assign record_head_last = (beat_index == LAST_BEAT);
 
+  // Keep the checks off until reset has acted
+  logic checks_live;
+
+  pyr_check_enable u_check_enable (
+    .clk(clk),
+    .reset(reset),
+    .checks_live(checks_live)
+  );
+
   // Check that the queue never overflows and that reservations cover every beat
   property queue_bounded;
-    @(posedge clk) disable iff (reset !== 1'b0) held <= reserved && reserved <= 5'(DEPTH);
+    @(posedge clk) disable iff (checks_live !== 1'b1) held <= reserved && reserved <= 5'(DEPTH);
   endproperty
   assert property (queue_bounded);
 
