@@ -142,6 +142,19 @@ decimate filter's first-column flag loading without a beat, which matters
 only across a gap inside a decimate pass, and such gaps come only from
 the 256x32 shape's stalls.
 
+The same second draw of the top fails the bar over all modules: 24 of
+30, with 18 of 20 in control logic. Its survivors are not yet answered:
+
+- ``pyr_prefetch``: the reset value of the burst queue stuck at 1, and one
+  data bit of a queue write inverted;
+- ``pyr_staging`` and ``pyr_arbiter`` of both staging macros: the wide
+  data select's use of the priority, one bit of the masked request in
+  the lowest-requester pick, and the priority update on a grant;
+- ``pyr_axi_write``: bit 0 of a burst-table write address inverted;
+- ``pyr_engine``: engine 0's registered reset stuck at 0;
+- ``pyr_bank_memory`` in engine 0: a bank's coarse read enable taken
+  without its bank match.
+
 Bench changes
 -------------
 
@@ -179,6 +192,10 @@ Open points
 - The pass timing check pins the RTL's present schedule: a change that
   moves a pass must change the pass table and the bench's three constants
   together.
+- The top's second draw fails its bar, with the eight survivors above
+  unanswered; engine 0's lost reset points at a run that resets the core
+  with engine 0 still busy and then checks that no stale record reaches
+  the bus.
 - The 256x32 bank shape has no timing check.
 - The top bench checks no cycle timing, so timing-only changes inside the
   top (grant order, drain lengths) are seen only where the engine bench
