@@ -230,9 +230,9 @@ HANDOFF := $(BUILD)/handoff
 handoff: engine-final top-final
 	@mkdir -p $(HANDOFF)/pyr_engine $(HANDOFF)/pyr_top
 	cp $(ENGINE)/final/pyr_engine.gds $(ENGINE)/final/pyr_engine.v $(ENGINE)/final/pyr_engine_*.spef \
-		$(ENGINE_FINAL_VIEWS)/pyr_engine.lef $(ENGINE_FINAL_VIEWS)/pyr_engine_*.lib $(ENGINE_SDC) $(HANDOFF)/pyr_engine/
+		$(ENGINE_FINAL_VIEWS)/pyr_engine.lef $(ENGINE_FINAL_VIEWS)/pyr_engine_*.lib constraints/pyr_engine/*.sdc $(HANDOFF)/pyr_engine/
 	cp $(TOP)/final/pyr_top.gds $(TOP)/final/pyr_top.v $(TOP)/final/pyr_top_*.spef \
-		$(TOP_FINAL_VIEWS)/pyr_top.lef $(TOP_FINAL_VIEWS)/pyr_top_*.lib $(TOP_SDC) $(HANDOFF)/pyr_top/
+		$(TOP_FINAL_VIEWS)/pyr_top.lef $(TOP_FINAL_VIEWS)/pyr_top_*.lib constraints/pyr_top/*.sdc $(HANDOFF)/pyr_top/
 	@ls $(HANDOFF)/pyr_engine $(HANDOFF)/pyr_top
 
 # Pictures of the placed levels
