@@ -89,13 +89,40 @@ At the top, a trunk of four buffers from the south-west pin to the die
 centre meant that the trees behind the 32 clock gates had to be named to
 the tree builder, which then built them alone: registers arrived from 280
 to 866 ps, and hold missed by 216 ps. Building the gated trees first and
-the tree from the drive point afterwards gave 329 to 695 ps, and two larger
-trunk buffers 331 to 673 ps; the engine pins then arrived at 331 ps, so the
-engines' registers, 227 to 305 ps further in, passed the 600 ps of the
-budget. The tree built from the clock port itself, with the engine pins
-counted with their internal insertion, met it: the top's registers and
-SRAMs arrive by 525 ps at the slow corner, and the engine pins from 196 ps.
-The trunk stays in the flow, switched off.
+the tree from the drive point afterwards balanced them. The figures below
+are late arrivals at the slow corner on placement estimates, with the
+engine pins counted with the engines' internal insertion of 227 to 332 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top tree
+     - Drive point, ps
+     - Engine pins, ps
+     - Top registers and SRAMs, ps
+   * - trunk of four BUFx16f, 70 um apart
+     - 219
+     - 375
+     - 374 to 695
+   * - trunk of two BUFx24, 140 um apart
+     - 266
+     - 376
+     - 375 to 673
+   * - trunk of four BUFx16f and an H of two to each engine pin
+     - 219
+     - 348 to 351
+     - 645 to 662
+   * - tree from the clock port
+     -
+     - from 194
+     - up to 517
+
+Stages of about 55 ps for 70 um at SS leave about 220 ps for the trunk and
+130 ps for the H, so the engines' registers and the top's, balanced to
+them, come at about 650 ps, over the 600 ps of the budget. The tree built
+from the clock port itself meets it, and was kept: flat timing reads
+466 ps of insertion and 26.4 ps of skew (below). The trunk and the H stay
+in the flow, switched off.
 
 Sign-off of the engine
 ----------------------
@@ -152,6 +179,68 @@ and ``make flat-clock``) passed on the third top run: 42,620 clock sinks,
 SRAM clock pins included, within 26.4 ps at the slow corner, 466 ps of
 insertion through the hierarchy, and hold +3.5 ps at the fast corner
 against +7.2 ps in the engine alone.
+
+Sign-off of the top
+-------------------
+
+The first whole run of the top, on the third layout, failed these checks
+(the rest passed, DRC unfinished when the run was stopped for the fixes):
+
+.. code-block:: text
+
+   fail constant_output: 23 constant outputs not listed under [[allow]] ...
+   fail unread_input: 5 unread inputs not listed under [[allow]] ...
+   fail unlisted/func: 75 crossings with no [[crossing]] entry: u_apb_bridge.u_answer.stored[9] (clk) to ...
+   fail port_buffers: 3 ports meet logic with no buffer or pad between: m_axi_arvalid, m_axi_bready, m_axi_rready
+   fail drop/VDD: 13.499 % (at most 1.5), 94.5 mV at u_engine2 (260.382, 65.478)
+
+The constant address and length bits and the unread byte-address, PENABLE
+and response bits are now allowed with the bus rules behind them; the
+crossing entries name the bridge's slice registers, which the RTL now holds
+the transfer and the answer in; placement buffers the top's outputs, which
+the core reset gates right at their ports; and M8 and M9 are 1.8 um straps
+6 um apart, the widest that their 2 um limit allows, in place of single
+straps 50 um apart. The grid is fed at three points on each M9 strap under
+each bump. The second whole run, on the fourth layout, then failed:
+
+.. code-block:: text
+
+   fail slew/func/SS: 85 pins over; worst u_staging.g_engine[0].u_assembler.g_beat[0].u_beat.u_gate.u_icg/SE 0.3598 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: m_axi_wready
+   fail drop/VDD: 6.2406 % (at most 1.5), 43.7 mV at u_engine3 (260.382, 188.321)
+   fail drop/VSS: 6.5266 % (at most 1.5), 45.7 mV at u_engine1 (55.38, 188.328)
+   fail synth/test=workload: ... pyr_packer.sv:88: Assertion failed in pyr_top_tb.dut.u_u_engine2.u_packer
+
+The drop is read at one node for each engine, on M1 at its centre, while
+the top's own cells read 1.20% on VDD and 1.60% on VSS; the pending list
+gives that row and the others. A trial that repaired the case-analysis
+ports' nets after the tree and held the input buffers from the clock stage
+on left 124 slew misses and m_axi_wready unbuffered, and was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top sign-off
+     - First run
+     - Second run
+   * - Constant outputs and unread inputs not allowed
+     - 23 and 5
+     - 0
+   * - Crossings without an entry
+     - 75
+     - 0
+   * - Ports without a buffer
+     - 3
+     - 1
+   * - SE pins over the slew limit
+     - 0
+     - 85
+   * - Static drop at the engines, VDD and VSS
+     - 13.50% and 13.72%
+     - 6.24% and 6.53%
+   * - Flat clock skew and insertion at SS
+     - 26.4 and 466 ps
+     - 37.6 and 485 ps
 
 Unchecked
 ---------

@@ -9,7 +9,8 @@ router's last count of tracks over capacity; DRC is the detailed router's
 count of violations at its end. Area is the die's. Run 1 is the engine at
 101 um and the top with its own trunk, run 2 the taller engine, and run 3
 the engine with buffered inputs and denser M5 straps, with the top laid out
-again on its views. The record of the runs, "First routing of both levels",
+again on its views; run 4 is the top with buffered outputs and the dense M8
+and M9 grid. The record of the runs, "First routing of both levels",
 gives the cause of each change; the sign-off figures are in
 ``runs/signoff.csv``.
 
@@ -212,5 +213,60 @@ gives the cause of each change; the sign-off figures are in
      - +275.3
      - +6.7
      - 7
+     - 0
+     - 315.95 x 246.51
+   * - ``route-first`` 4
+     - ``pyr_top``
+     - placement
+     - +55.7
+     - 0
+     - +50.7
+     -
+     -
+     -
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 4
+     - ``pyr_top``
+     - clock tree
+     - +31.8
+     - 0
+     - +30.9
+     - +260.7
+     - +7.0
+     -
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 4
+     - ``pyr_top``
+     - global route
+     - +32.7
+     - 0
+     - +19.0
+     - +257.8
+     - -4.8
+     - 2
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 4
+     - ``pyr_top``
+     - global route, repaired
+     - +68.6
+     - 0
+     - +33.9
+     - +275.4
+     - +10.5
+     - 2
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 4
+     - ``pyr_top``
+     - final
+     - +72.7
+     - 0
+     - +27.8
+     - +285.8
+     - +9.3
+     - 2
      - 0
      - 315.95 x 246.51
