@@ -200,12 +200,10 @@ Open points
 - The top bench checks no cycle timing, so timing-only changes inside the
   top (grant order, drain lengths) are seen only where the engine bench
   sees them.
-- Gate-level runs of the top from random starts (``signoff run
-  signoff/pyr_top.toml --only gatesim``) fail at the first edge in every
-  run, on the queue assertion of ``pyr_packer`` in an engine, which the
-  top simulates from its RTL: the assertion is live as soon as the
-  engine's registered reset happens to start at 0, before reset has
-  acted. The runs from all ones pass, the new checks included, and the
-  engine's own gate-level runs pass.
+
+Gate-level runs of both levels pass with the new checks, from random
+starts and from all ones. The top's had first failed from random starts
+at the first edge, on an engine assertion that was live before reset had
+acted; the engine's assertions now wait three reset cycles.
 
 No functional RTL bug was found.
