@@ -341,8 +341,8 @@ early: place-engine place-top
 
 # What CI runs, from an empty build folder; every step runs, and any failure fails the whole
 CI_STEPS := \
-	"signoff run signoff/pyr_engine.toml --only lock,design,bench" \
-	"signoff run signoff/pyr_top.toml --only lock,design,bench" \
+	"signoff run signoff/pyr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_engine" \
+	"signoff run signoff/pyr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top" \
 	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
 	"$(MAKE) --no-print-directory place-engine" \
 	"$(MAKE) --no-print-directory check-stages-fail" \
@@ -351,6 +351,11 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory place-top" \
 	"signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def" \
 	"signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE)/views" \
+	"$(MAKE) --no-print-directory utilization utilization-fails" \
+	"$(MAKE) --no-print-directory channels channels-fails" \
+	"$(MAKE) --no-print-directory slvt-share slvt-share-fails" \
+	"$(MAKE) --no-print-directory reset-x reset-x-fails" \
+	"$(MAKE) --no-print-directory scan-shift scan-shift-fails" \
 	"$(MAKE) --no-print-directory check-floorplan" \
 	"$(MAKE) --no-print-directory check-floorplan-fails" \
 	"$(MAKE) --no-print-directory check-withdrawn" \
