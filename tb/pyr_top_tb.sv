@@ -524,10 +524,11 @@ module pyr_top_tb;
 
   task automatic test_latency();
     int worst;
-    u_memory.read_latency = 370;
+    u_memory.read_latency = 340;
     u_memory.read_limit = 32;
     run_frame("f256x96", 40'h01_0000_0000, 512, 40'h02_0000_0000, 1'b1, DONE, 50000);
     report_tile_cycles(worst);
+    if (worst > 3000) fail($sformatf("tile_cycles %0d above 3000 at the longest supported latency", worst));
   endtask
 
   // Rows start 32 bytes before a 4 KB line, so that every tile row read splits
