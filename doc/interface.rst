@@ -381,8 +381,8 @@ bursts give up to 375 cycles of latency before the cycles that 4 KB
 splits, write traffic and pass changes take. The design is specified
 for read latencies up to 340 cycles at 3,000 cycles a tile; it works at
 any latency, and above 340 cycles the tile time can exceed 3,000 cycles
-(3,040 cycles at 370 in the top bench's run ``test=latency`` on the
-24-tile frame).
+(the 24-tile frame of the top bench takes 2,800 cycles a tile at 340
+cycles of latency in run ``test=latency``, and 3,040 at 370).
 
 Writes. The write master sends AW before or with the burst's first W
 beat, at most 4 bursts outstanding, and keeps W beats in AW order. It
