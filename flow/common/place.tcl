@@ -28,6 +28,18 @@ buffer_ports -inputs
 if {[info exists cfg(placement.buffer_outputs)] && $cfg(placement.buffer_outputs)} {
     buffer_ports -outputs
 }
+
+# Hold the port buffers where a level asks, since setup repair may take them out again
+if {[info exists cfg(placement.keep_port_buffers)] && $cfg(placement.keep_port_buffers)} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set_dont_touch [get_cells [[$iterm getInst] getName]]
+            }
+        }
+    }
+}
 repair_design -case_ports
 if {$cfg(placement.repair_timing)} {
     repair_timing -setup -setup_margin $cfg(placement.setup_margin)
