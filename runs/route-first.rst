@@ -211,11 +211,25 @@ each bump. The second whole run, on the fourth layout, then failed:
    fail drop/VSS: 6.5266 % (at most 1.5), 45.7 mV at u_engine1 (55.38, 188.328)
    fail synth/test=workload: ... pyr_packer.sv:88: Assertion failed in pyr_top_tb.dut.u_u_engine2.u_packer
 
+The same run passed DRC on 160 of the die's 800 windows, LVS, routing,
+slack (+78.7 ps of setup at SS, +8.7 ps of hold at FF), clocks (442 ps of
+mean insertion at the top's registers, 20.3 ps of skew) and power
+(389.5 mW). Its levels check failed because the engine's RTL had changed
+since the engine's run (its assertions now wait three reset cycles), which
+left the engine's netlist and layout unchanged; the engine's sign-off was
+run again on the same layout.
+
 The drop is read at one node for each engine, on M1 at its centre, while
 the top's own cells read 1.20% on VDD and 1.60% on VSS; the pending list
 gives that row and the others. A trial that repaired the case-analysis
 ports' nets after the tree and held the input buffers from the clock stage
-on left 124 slew misses and m_axi_wready unbuffered, and was not kept.
+on left 124 slew misses and m_axi_wready unbuffered, and was not kept; one
+that kept 25% of each slew limit in hand at placement left 159 misses and
+raised the insertion to 572 ps. Holding the port buffers from the moment
+placement makes them mended the port (``--only electrical`` on the fifth
+layout), and that layout's scan_en reaches 38 SE pins at 0.330 ns, with
+flat timing at 485 ps of insertion, 34.7 ps of skew and +3.5 ps of hold at
+the fast corner. No whole run of that layout has been made.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,8 @@ count of violations at its end. Area is the die's. Run 1 is the engine at
 101 um and the top with its own trunk, run 2 the taller engine, and run 3
 the engine with buffered inputs and denser M5 straps, with the top laid out
 again on its views; run 4 is the top with buffered outputs and the dense M8
-and M9 grid. The record of the runs, "First routing of both levels",
+and M9 grid, and run 5 the top whose port buffers are held from placement
+on. The record of the runs, "First routing of both levels",
 gives the cause of each change; the sign-off figures are in
 ``runs/signoff.csv``.
 
@@ -268,5 +269,60 @@ gives the cause of each change; the sign-off figures are in
      - +285.8
      - +9.3
      - 2
+     - 0
+     - 315.95 x 246.51
+   * - ``route-first`` 5
+     - ``pyr_top``
+     - placement
+     - +63.6
+     - 0
+     - +40.5
+     -
+     -
+     -
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 5
+     - ``pyr_top``
+     - clock tree
+     - +10.7
+     - 0
+     - +21.2
+     - +252.7
+     - +7.1
+     -
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 5
+     - ``pyr_top``
+     - global route
+     - -19.8
+     -
+     - +11.6
+     - +258.8
+     - -7.5
+     - 8
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 5
+     - ``pyr_top``
+     - global route, repaired
+     - +48.7
+     - 0
+     - +20.0
+     - +267.8
+     - +6.8
+     - 8
+     -
+     - 315.95 x 246.51
+   * - ``route-first`` 5
+     - ``pyr_top``
+     - final
+     - +55.4
+     - 0
+     - +14.1
+     - +277.6
+     - +4.7
+     - 8
      - 0
      - 315.95 x 246.51
