@@ -229,7 +229,9 @@ raised the insertion to 572 ps. Holding the port buffers from the moment
 placement makes them mended the port (``--only electrical`` on the fifth
 layout), and that layout's scan_en reaches 38 SE pins at 0.330 ns, with
 flat timing at 485 ps of insertion, 34.7 ps of skew and +3.5 ps of hold at
-the fast corner. No whole run of that layout has been made.
+the fast corner. With the engine's new RTL, ``--only gatesim,electrical``
+on that layout passed all 22 gate-level items and left only the scan_en
+slew open. No whole run of that layout has been made.
 
 .. list-table::
    :header-rows: 1
