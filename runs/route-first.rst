@@ -216,8 +216,9 @@ slack (+78.7 ps of setup at SS, +8.7 ps of hold at FF), clocks (442 ps of
 mean insertion at the top's registers, 20.3 ps of skew) and power
 (389.5 mW). Its levels check failed because the engine's RTL had changed
 since the engine's run (its assertions now wait three reset cycles), which
-left the engine's netlist and layout unchanged; the engine's sign-off was
-run again on the same layout.
+left the engine's netlist and layout unchanged; the engine's sign-off,
+run again on the same layout, passed with the same figures, and the top's
+levels check then passed (``--only levels``).
 
 The drop is read at one node for each engine, on M1 at its centre, while
 the top's own cells read 1.20% on VDD and 1.60% on VSS; the pending list
