@@ -118,6 +118,18 @@ def late_engine(source, target, stages=24):
     print(f"broken: u_engine3's clock passes {stages} more buffers from {net} in {target}")
 
 
+def square_die(source, target):
+    # Make the die as high as it is wide
+    text = open(source).read()
+    found = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not found:
+        sys.exit(f"broken: no DIEAREA in {source}")
+    left, bottom, right, _ = (int(value) for value in found.groups())
+    text = text[:found.start()] + f"DIEAREA ( {left} {bottom} ) ( {right} {bottom + right - left} )" + text[found.end():]
+    open(target, "w").write(text)
+    print(f"broken: die of {source} made square in {target}")
+
+
 BREAKERS = {
     "slvt": slvt,
     "rows": wide_rows,
@@ -127,6 +139,7 @@ BREAKERS = {
     "sdc": late_output,
     "clock": late_engine,
     "ir": lambda source, target: ir_reports(target, 0.6, 1.6),
+    "aspect": square_die,
 }
 
 

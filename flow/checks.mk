@@ -72,6 +72,14 @@ channels-fails:
 	@$(call expect_miss,channels-fails,$(CHECK)/channels.py --def $(FIXTURES)/far_engines.def \
 		--lef $(CHANNELS_LEF) --name channels-fails)
 
+# Aspect ratio of the top's die
+die-aspect:
+	@$(CHECK)/die_aspect.py --def $(TOP)/placed.def
+
+die-aspect-fails:
+	@$(PYTHON) checks/broken.py aspect $(TOP)/placed.def $(FIXTURES)/square_die.def
+	@$(call expect_miss,die-aspect-fails,$(CHECK)/die_aspect.py --def $(FIXTURES)/square_die.def --name die-aspect-fails)
+
 # Scan shift through every chain of both levels: placed, final, or the newest that exists
 scan-shift:
 	@$(CHECK)/scan_shift.py --engine-netlist $(SCAN_ENGINE_NETLIST) --top-netlist $(SCAN_TOP_NETLIST) \
@@ -136,7 +144,7 @@ ir-sum-fails:
 # Every own check and its twin, each run whatever the others gave
 OWN_CHECKS := slvt-share slvt-share-final slvt-share-fails utilization utilization-fails channels channels-fails \
 	scan-shift scan-shift-final scan-shift-fails reset-x reset-x-fails flat-timing flat-timing-fails flat-clock \
-	flat-clock-fails ir-sum ir-sum-fails
+	flat-clock-fails ir-sum ir-sum-fails die-aspect die-aspect-fails
 
 own-checks: check-withdrawn
 	@passed=0; failed=0; missed=""; \
