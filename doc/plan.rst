@@ -489,15 +489,35 @@ domain's).
 Floorplan
 ---------
 
-The die is a rectangle of about 1.6:1, about 360 um wide and 226 um
-high. A central strip about 94 um wide holds the top logic and its six
-macros. Two engines stand on either side of it, about 133 x 101 um each:
+The die is a rectangle with a central strip about 94 um wide that holds
+the top logic and its six macros. Two engines stand on either side of it:
 ``u_engine0`` south-west at R0, ``u_engine1`` north-west at MX,
 ``u_engine2`` south-east at MY and ``u_engine3`` north-east at R180, so
 that every engine's pins face the strip. The channel between the two
-engines of a side is 10 um (the requirements allow 12). A top-level band
-about 8 um high runs along the south edge under the south-west engine and
-carries the clock trunk.
+engines of a side is about 9 um (the requirements allow 12). A top-level
+band about 8 um high runs along the south edge under the south-west
+engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Planned
+     - Reached (run ``route-first`` 5 of the run table)
+   * - Engine
+     - about 133 x 101 um
+     - 110.43 x 113.67 um, 12,553 um2
+   * - Die
+     - about 360 x 226 um, 1.6:1
+     - 315.95 x 246.51 um, 77,886 um2, 1.28:1
+
+The engine grew taller because its buses did not fit the first stack
+gaps. About 700 nets cross the second and third macro columns on M2 and
+M4 alone, and three gaps of 4.3 um gave about 409 tracks, so the first
+routing overflowed by 12,019 tracks. Gaps of 8.6 um route at the same
+52% starting utilization. The die therefore stands at 1.28:1 against
+the required 1.6:1, which is open: a strip about 170 um wide restores
+the ratio at about 97,000 um2 of die.
 
 Engine. Its outline follows from 52% starting utilization: the
 synthesized standard-cell area over the engine's core area less its
@@ -505,8 +525,8 @@ macros. The twelve macros stand in three columns of four along the
 engine's outer edge. The first column is mirrored so that its pins face
 the second, and the channel between them holds the read registers, bank
 muxes and write-data fan-out of those eight macros. The third column
-faces the filter area. Gaps of about 4 um between stacked macros carry
-the buses towards the pins, because macros block M1 to M4 and M5, the
+faces the filter area. Gaps of 8.6 um between stacked macros carry the
+buses towards the pins, because macros block M1 to M4 and M5, the
 engine's top layer, is vertical. The filters, the level controller and
 the packer sit between the macros and the strip-facing edge, where all
 engine pins are. The clock pin is at the middle of that edge.
@@ -524,10 +544,17 @@ Layers. Engines route on M1 to M5, with supply pins on M5 straps. The top
 routes on M1 to M7 and reaches engine supply pins from M6; M8 and M9
 carry only supply, fed at the chip's bumps on a 50 um pitch for each rail.
 
-Clock. ``clk`` enters at the south-west corner. A buffered trunk runs
-east along the south band and up the strip's centre line to a drive point
-at the die centre, and an H reaches the four engine clock pins and the
-top's own registers. SRAM clock pins hang on the register tree.
+Clock. ``clk`` enters at the south-west corner. Inside each engine a tree
+of LVT buffers, seven levels deep, gives about 255 ps of insertion, and
+the SRAM clock pins hang on the register tree. At the top the tree
+builder balances the top's registers from the clock pin against the
+engines' internal insertion, which the engine's timing views give. A
+buffered trunk along the south band to a drive point at the die centre,
+with an H to the four engine clock pins, was built and left out: the
+trunk took about 220 ps and the H about 130 ps, so the top's registers
+balanced at about 650 ps against the 600 ps budget. The flat insertion
+is 485 ps and the flat skew 34.7 ps over all 42,620 core registers and
+SRAM clock pins (``make flat-clock`` on run ``route-first`` 5).
 
 Budgets
 -------
