@@ -1,0 +1,37 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit ``db59522``: the files under ``rtl/`` are as
+that commit left them, and both levels were taken to GDS and signed off
+from them. From now on the RTL changes only with a reason from a sign-off
+report, a review finding or a failing test, given in the commit message
+and in a run record.
+
+The last RTL changes before the freeze and the reasons that called for
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``e4df9f2``
+     - assertion of one write per bank a cycle
+     - the bank unit bench wrote both halves of a bank in one cycle, and the shared write-data register kept only one word
+   * - ``2694404``, ``1932716``
+     - ten scan chains per engine, 48 at the top
+     - the first placement stitched 1,169 flip-flops into each of eight engine chains, over the limit of 1,000
+   * - ``fe79a91``
+     - the reset synchronizer's test bypass built from one AND-OR cell
+     - the crossing check found a path from ``rst_n`` past the case analysis, through the consensus term of a synthesized mux
+   * - ``db59522``
+     - the engine's assertions kept off until three reset cycles have passed
+     - the top's gate-level runs from random starts stopped on an engine assertion before the reset reached the engine; the engine netlist stayed byte-identical
+   * - ``30c7f91`` to ``d365090``
+     - top-level fixes during bring-up: a register per top unit for its reset, the bridge's refused accesses answered without reaching the core, DONE on the edge after the last write response, registered slice inputs, constant address bits dropped
+     - failing top bench runs and trial-synthesis paths of the top
+
+Outlines at the freeze, from run ``route-first`` 5 of the run table: the
+engine is 110.43 x 113.67 um (12,553 um2) and the die 315.95 x 246.51 um
+(77,886 um2).
