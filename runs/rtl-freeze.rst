@@ -2,8 +2,8 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``db59522``: the files under ``rtl/`` are as
-that commit left them, and both levels were taken to GDS and signed off
-from them. From now on the RTL changes only with a reason from a sign-off
+that commit left them. Both levels were taken to GDS from them, and the
+engine's sign-off passed on them. From now on the RTL changes only with a reason from a sign-off
 report, a review finding or a failing test, given in the commit message
 and in a run record.
 
