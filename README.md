@@ -2,69 +2,78 @@
 
 Melton-PYR is the image-pyramid engine of a phone camera SoC's vision DSP.
 It builds a Laplacian pyramid of three bands and a residual for every
-64x64 tile of a 16-bit luma frame, with a 16-pixel halo on each side of a
-32x32 core, so that tiles are computed independently. Four hardened tile
-engines (`pyr_engine`) sit around a central top level (`pyr_top`) that
-fetches tiles over a 128-bit AXI4 read master, feeds the engines over a
-shared spine, stages their results and writes them back over AXI4. APB3
-registers and a done interrupt control it. The design is RTL in
-SystemVerilog and a physical implementation in ASAP7 at 1.06 GHz (943.4 ps),
-closed hierarchically, with 54 SRAM macros on the current memory release
-(the withdrawn 256x64 macro is rebanked onto 128x64).
+64x64 tile of a 16-bit luma frame, with a 16-pixel halo around each 32x32
+core, so that every tile is computed on its own. Four hardened tile
+engines (`pyr_engine`) sit on either side of a central top level
+(`pyr_top`) that fetches tiles over a 128-bit AXI4 read master, feeds the
+engines over a shared spine, stages their results and writes them back
+over AXI4; APB3 registers and a done interrupt control it. The design is
+SystemVerilog RTL and its ASAP7 implementation at 1.06 GHz (943.4 ps),
+closed hierarchically, with 54 SRAM macros on the current memory release:
+the withdrawn 256x64 tile memory is rebanked onto two 128x64 macros a bank.
 
-![Placed top level](doc/images/pyr_top_placed.png)
+![Routed top level](doc/images/pyr_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, floorplanned,
-scan-stitched and placed; clock tree, routing, GDS and the whole sign-off
-run are the open work. The figures below come from commit d365090.
+The engine is signed off (`SIGNOFF PASS`). The top level is **not signed
+off**: it is routed to GDS and passes DRC, LVS, routing, slack and clocks,
+but two sign-off items and two of the project's own targets stay open, as
+listed below and in `signoff/pending`. The figures come from commit
+113fbfe and the runs named in each row (`runs/table.rst` lists
+them).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with 5% OCV | 943.4 ps, slack >= 0 | engine +39.1 ps, top +39.5 ps (placed, ideal clocks) | `runs/placement-ten-chains.rst` |
-| Hold at FF | slack >= 0 | engine -3.3 ps, top +27.4 ps (placed, no hold repair yet) | `runs/placement-ten-chains.rst` |
-| Tile time per engine | at most 3,000 cycles | engine bench 1,861; top workload 2,051 | `signoff run --only bench` (`bench_tile_cycles`), top bench `test=workload` |
-| Tile time at the longest stated memory latency (370 cycles) | at most 3,000 cycles | 3,040 (miss, see below) | top bench `test=latency` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +59.7 ps; top +55.4 ps | engine sign-off; top `route-first` 5 final |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +7.1 ps; top +4.7 ps; flat +3.5 ps | engine sign-off; top `route-first` 5; `make flat-timing` |
+| Tile time per engine | at most 3,000 cycles | engine 1,861; top workload 2,051; at 340 cycles of read latency 2,800 | benches, `FIGURE tile_cycles` |
 | Tile-memory read latency | at most 3 cycles | 3 cycles, by assertion | engine bench, bank unit bench |
-| Arbitration grant and priority update | one cycle | one cycle, by assertion | top bench |
-| Engine cells | about 25,000 | 25,136 | `runs/synthesis-first.rst` |
-| Top logic cells | about 15,000 | 15,157 | `runs/synthesis-first.rst` |
-| SLVT share | at most 32% | 0% | `runs/synthesis-first.rst` |
-| Engine starting utilization | 52% | 52.0% | `runs/synthesis-first.rst` |
-| Channels between partitions | at most 12 um | 10.26 um | `make check-floorplan` |
-| Scan chain length | at most 1,000 flops | engine 936, top 731 | `runs/placement-ten-chains.rst` |
-| Clock insertion through the hierarchy | at most 600 ps | not yet measured (no clock tree) | |
-| Clock skew over the block | at most 100 ps | not yet measured | |
-| Static IR drop per rail | at most 2% (0.5% engine, 1.5% top) | not yet measured | |
-| AXI, APB and interrupt port budgets | 425 ps, 2.0 ns, 470 ps | constrained; early sign-off passes | `signoff run --early` in CI |
-| Withdrawn 256x64 macro | in no netlist | none; a link against the kit copy fails | `make check-withdrawn check-withdrawn-link` |
+| Bank arbitration | grant and priority in one cycle | one cycle, by assertion | top bench |
+| Clock insertion through the hierarchy | at most 600 ps | 485 ps | `make flat-clock` on `route-first` 5 |
+| Core clock skew over all registers and SRAM clock pins | at most 100 ps | 34.7 ps | `make flat-clock` on `route-first` 5 |
+| SLVT share | at most 32% of cells | 0% | `make slvt-share-final` |
+| Engine starting utilization | 52% | 52.2% | `make utilization` |
+| Channels between partitions | at most 12 um | 9.18 um | `make channels` |
+| Die aspect ratio | about 1.6:1 | 1.28:1 (open) | `make die-aspect` |
+| Static IR drop per rail | 2% in all (0.5% engine, 1.5% top) | engine 0.375%; top open, see below | engine sign-off; top sign-off |
+| AXI, APB and interrupt port budgets | 425 ps, 2.0 ns, 470 ps | met in the sign-off's slack and sdc checks | top sign-off |
+| Scan chains | full scan, at most 1,000 flops a chain | 58 chains, longest 936; shifted through in simulation | `make scan-shift-final` |
+| Withdrawn 256x64 macro | in no netlist | none; linking one against the kit copy fails | `make check-withdrawn check-withdrawn-link` |
+| Cells and macros | about 115,000 and 54 | 115,071 and 54 | `runs/route-first.rst` |
 
-What is closed: the specification and review table, the bit-exact
-reference model, the full RTL of both levels, both self-checking benches
-(passing against the model at every level's write-back), constraints for
-modes `func` and `shift`, synthesis, floorplan, pins, power grid, scan and
-placement of both levels, and CI.
+Open items:
 
-What is open: clock trees, routing, GDS, hand-off views from routed
-layouts, the whole sign-off run at both levels, coverage and mutants,
-flat timing, skew and IR checks, and RTL freeze. The latency run misses
-3,000 cycles at 370 cycles of memory latency because frame-edge tiles
-read 6-beat rows, so the supported latency stated in the interface
-specification is being corrected. `FILTER_COLUMNS` is built for 4 only.
+- **Top IR drop.** The sign-off's drop solve reads 6.24% on VDD and 6.53%
+  on VSS at the engines, which it models as one node on M1 at each
+  engine's centre although their supply pins are M5 straps met by the
+  top's M6; this stands as a `tool:` row. The top's own cells read 1.20%
+  and 1.60%, so VSS is also over the top's 1.5% share. With the engine's
+  0.346% and 0.375% the sums are 1.55% and 1.98%, and the summed check
+  (`make ir-sum`) stays open with them.
+- **Top slew on `scan_en`.** 38 scan-enable pins reach 0.330 ns at SS
+  against the 0.32 ns limit; the net wants a buffer tree of its own.
+- **Die aspect ratio.** The engine grew to 110.43 x 113.67 um so that its
+  buses fit between the stacked macros, which leaves the die at
+  315.95 x 246.51 um, 1.28:1 against about 1.6:1.
+- The second mutant draw of the top (`--seed 2`) catches 24 of 30; the
+  default draws pass at both levels (`runs/verification.rst`).
+- `FILTER_COLUMNS` is built for 4 only.
+
+RTL freeze is declared at commit `db59522` (`runs/rtl-freeze.rst`).
 
 ## Documents
 
-- `doc/plan.rst`: the specification (arithmetic, record, bank map,
+- `doc/plan.rst`: the specification (arithmetic, output record, bank map,
   schedule, clocking, floorplan, budgets)
 - `doc/interface.rst`: ports, registers, bus and reset behaviour
-- `doc/integration.rst`: integration notes
-- `doc/design_review.rst`: the review table and what covers each row
+- `doc/integration.rst`: integration notes and hand-off views
+- `doc/design_review.rst`: the review table and the result for each row
 - `doc/constraints.rst`: the derivation of the constraints
 - `flow/README.rst`: the physical flow and its stages
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence
   tools, their versions and which step each runs
-- `runs/`: records of the runs that decided something
+- `runs/`: the run table and the records of the runs that decided something
 
 ## Building and testing
 
@@ -74,5 +83,7 @@ installed OpenROAD flow scripts (`$FLOW_HOME`), and the sign-off command
 
     make ci
 
-`.ci/run` installs what CI needs and calls `make ci`. `make place-top`
-builds both levels up to placement, and `make pictures` draws them.
+`.ci/run` installs what CI needs and calls `make ci`. `make signoff`
+rebuilds both levels from a clean checkout to GDS and runs the sign-off
+command and the project's own checks (`make own-checks`); `make handoff`
+writes the hand-off views of both levels.
