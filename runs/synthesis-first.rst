@@ -51,3 +51,14 @@ flops of the two reset synchronizers. No SLVT cell was used: the engine has
 Open points: 9,351 registers make eight engine chains of about 1,170 flops,
 over the 1,000 that the specification names, and the top's RTL was still
 changing at this run, so its later runs give other counts.
+
+Filter columns
+--------------
+
+``FILTER_COLUMNS`` stays at 4. The first synthesis at 4 gave 25,136 engine
+cells, within 1% of the planned 25,000, and a tile time of 1,861 cycles,
+so no other value was needed to come nearer the plan. Values of 3, 5 and
+6 were not synthesized: the filters take exactly one bank word of four
+pixels a cycle, and the RTL stops elaboration on any other value. A
+different column count would need a different bank word or a read of
+more than one word a cycle, which the specification does not plan.
