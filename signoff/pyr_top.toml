@@ -9,11 +9,13 @@ patience = 2
 kit = "build/kit"
 # the hardened engine's abstract and timing views
 engine_views = "build/pyr_engine/final/views"
+# the top's layout, which a trial layout may take the place of
+top = "build/pyr_top"
 
 [files]
-synth = "build/pyr_top/synth/pyr_top.v"
-def = "build/pyr_top/final/pyr_top.def"
-gds = "build/pyr_top/final/pyr_top.gds"
+synth = "$top/synth/pyr_top.v"
+def = "$top/final/pyr_top.def"
+gds = "$top/final/pyr_top.gds"
 
 # the bumps, 50 um apart for each rail, VDD's at 25 um and VSS's at 50 um from the die's lower left
 # corner in both directions; each feeds the rail's M9 straps under a pad of 16 um at three points
@@ -59,6 +61,21 @@ sources.VDD = [
     ["M9", 272.54, 119], ["M9", 272.54, 125], ["M9", 272.54, 131], ["M9", 278.54, 119], ["M9", 278.54, 125], ["M9", 278.54, 131],
     ["M9", 272.54, 169], ["M9", 272.54, 175], ["M9", 272.54, 181], ["M9", 278.54, 169], ["M9", 278.54, 175], ["M9", 278.54, 181],
     ["M9", 272.54, 219], ["M9", 272.54, 225], ["M9", 272.54, 231], ["M9", 278.54, 219], ["M9", 278.54, 225], ["M9", 278.54, 231],
+    ["M9", 320.54, 19], ["M9", 320.54, 25], ["M9", 320.54, 31], ["M9", 326.54, 19], ["M9", 326.54, 25], ["M9", 326.54, 31],
+    ["M9", 332.54, 19], ["M9", 332.54, 25], ["M9", 332.54, 31], ["M9", 320.54, 69], ["M9", 320.54, 75], ["M9", 320.54, 81],
+    ["M9", 326.54, 69], ["M9", 326.54, 75], ["M9", 326.54, 81], ["M9", 332.54, 69], ["M9", 332.54, 75], ["M9", 332.54, 81],
+    ["M9", 320.54, 119], ["M9", 320.54, 125], ["M9", 320.54, 131], ["M9", 326.54, 119], ["M9", 326.54, 125], ["M9", 326.54, 131],
+    ["M9", 332.54, 119], ["M9", 332.54, 125], ["M9", 332.54, 131], ["M9", 320.54, 169], ["M9", 320.54, 175], ["M9", 320.54, 181],
+    ["M9", 326.54, 169], ["M9", 326.54, 175], ["M9", 326.54, 181], ["M9", 332.54, 169], ["M9", 332.54, 175], ["M9", 332.54, 181],
+    ["M9", 320.54, 219], ["M9", 320.54, 225], ["M9", 320.54, 231], ["M9", 326.54, 219], ["M9", 326.54, 225], ["M9", 326.54, 231],
+    ["M9", 332.54, 219], ["M9", 332.54, 225], ["M9", 332.54, 231], ["M9", 368.54, 19], ["M9", 368.54, 25], ["M9", 368.54, 31],
+    ["M9", 374.54, 19], ["M9", 374.54, 25], ["M9", 374.54, 31], ["M9", 380.54, 19], ["M9", 380.54, 25], ["M9", 380.54, 31],
+    ["M9", 368.54, 69], ["M9", 368.54, 75], ["M9", 368.54, 81], ["M9", 374.54, 69], ["M9", 374.54, 75], ["M9", 374.54, 81],
+    ["M9", 380.54, 69], ["M9", 380.54, 75], ["M9", 380.54, 81], ["M9", 368.54, 119], ["M9", 368.54, 125], ["M9", 368.54, 131],
+    ["M9", 374.54, 119], ["M9", 374.54, 125], ["M9", 374.54, 131], ["M9", 380.54, 119], ["M9", 380.54, 125], ["M9", 380.54, 131],
+    ["M9", 368.54, 169], ["M9", 368.54, 175], ["M9", 368.54, 181], ["M9", 374.54, 169], ["M9", 374.54, 175], ["M9", 374.54, 181],
+    ["M9", 380.54, 169], ["M9", 380.54, 175], ["M9", 380.54, 181], ["M9", 368.54, 219], ["M9", 368.54, 225], ["M9", 368.54, 231],
+    ["M9", 374.54, 219], ["M9", 374.54, 225], ["M9", 374.54, 231], ["M9", 380.54, 219], ["M9", 380.54, 225], ["M9", 380.54, 231],
 ]
 sources.VSS = [
     ["M9", 47.54, 44], ["M9", 47.54, 50], ["M9", 47.54, 56], ["M9", 53.54, 44], ["M9", 53.54, 50], ["M9", 53.54, 56],
@@ -93,6 +110,10 @@ sources.VSS = [
     ["M9", 293.54, 144], ["M9", 293.54, 150], ["M9", 293.54, 156], ["M9", 299.54, 144], ["M9", 299.54, 150], ["M9", 299.54, 156],
     ["M9", 305.54, 144], ["M9", 305.54, 150], ["M9", 305.54, 156], ["M9", 293.54, 194], ["M9", 293.54, 200], ["M9", 293.54, 206],
     ["M9", 299.54, 194], ["M9", 299.54, 200], ["M9", 299.54, 206], ["M9", 305.54, 194], ["M9", 305.54, 200], ["M9", 305.54, 206],
+    ["M9", 347.54, 44], ["M9", 347.54, 50], ["M9", 347.54, 56], ["M9", 353.54, 44], ["M9", 353.54, 50], ["M9", 353.54, 56],
+    ["M9", 347.54, 94], ["M9", 347.54, 100], ["M9", 347.54, 106], ["M9", 353.54, 94], ["M9", 353.54, 100], ["M9", 353.54, 106],
+    ["M9", 347.54, 144], ["M9", 347.54, 150], ["M9", 347.54, 156], ["M9", 353.54, 144], ["M9", 353.54, 150], ["M9", 353.54, 156],
+    ["M9", 347.54, 194], ["M9", 347.54, 200], ["M9", 347.54, 206], ["M9", 353.54, 194], ["M9", 353.54, 200], ["M9", 353.54, 206],
 ]
 
 [[mode]]
