@@ -13,16 +13,16 @@ pyr_engine,synth_cells,25041
 pyr_engine,timed_endpoints,39522
 pyr_engine,wire_length_um,221996
 pyr_top,bench_tile_cycles,2051
-pyr_top,cell_area_um2,3723.44
-pyr_top,core_area_um2,77279.5
-pyr_top,die_area_um2,77885.8
+pyr_top,cell_area_um2,3745.43
+pyr_top,core_area_um2,96549.7
+pyr_top,die_area_um2,97240.8
 pyr_top,excepted_endpoints,602
 pyr_top,exceptions,10
-pyr_top,hold_slack_ns,0.008712
+pyr_top,hold_slack_ns,0.008926
 pyr_top,max_delays_ns,15.9434
 pyr_top,period_ns,0.9434
-pyr_top,power_mw,389.516
-pyr_top,setup_slack_ns,0.078708
+pyr_top,power_mw,389.807
+pyr_top,setup_slack_ns,0.083551
 pyr_top,synth_cells,14985
 pyr_top,timed_endpoints,24718
-pyr_top,wire_length_um,270081
+pyr_top,wire_length_um,291637

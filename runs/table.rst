@@ -12,8 +12,9 @@ the engine with buffered inputs and denser M5 straps, with the top laid out
 again on its views; run 4 is the top with buffered outputs and the dense M8
 and M9 grid, and run 5 the top whose port buffers are held from placement
 on. The record of the runs, "First routing of both levels",
-gives the cause of each change; the sign-off figures are in
-``runs/signoff.csv``.
+gives the cause of each change. Run ``top-sixth`` is the top on the
+172.5 um strip with the scan_en tree built to a fanout of 16; its record is
+"Sixth top layout". The sign-off figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +327,58 @@ gives the cause of each change; the sign-off figures are in
      - 8
      - 0
      - 315.95 x 246.51
+   * - ``top-sixth``
+     - ``pyr_top``
+     - placement
+     - +77.7
+     - 0
+     - +39.7
+     -
+     -
+     -
+     -
+     - 394.47 x 246.51
+   * - ``top-sixth``
+     - ``pyr_top``
+     - clock tree
+     - +34.0
+     - 0
+     - +26.0
+     - +246.5
+     - +7.2
+     -
+     -
+     - 394.47 x 246.51
+   * - ``top-sixth``
+     - ``pyr_top``
+     - global route
+     - +23.1
+     - 0
+     - +23.3
+     - +258.9
+     - -1.7
+     - 4
+     -
+     - 394.47 x 246.51
+   * - ``top-sixth``
+     - ``pyr_top``
+     - global route, repaired
+     - +59.1
+     - 0
+     - +31.9
+     - +265.3
+     - +11.5
+     - 4
+     -
+     - 394.47 x 246.51
+   * - ``top-sixth``
+     - ``pyr_top``
+     - final
+     - +80.5
+     - 0
+     - +31.4
+     - +275.6
+     - +10.2
+     - 4
+     - 0
+     - 394.47 x 246.51
