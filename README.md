@@ -17,45 +17,50 @@ the withdrawn 256x64 tile memory is rebanked onto two 128x64 macros a bank.
 ## Status
 
 The engine is signed off (`SIGNOFF PASS`). The top level is **not signed
-off**: it is routed to GDS and passes DRC, LVS, routing, slack and clocks,
-but two sign-off items and two of the project's own targets stay open, as
-listed below and in `signoff/pending`. The figures come from commit
-113fbfe and the runs named in each row (`runs/table.rst` lists
-them).
+off**: its whole sign-off run on the sixth layout ends `SIGNOFF OPEN` with
+28 checks passed and only the static IR drop open (DRC, LVS, routing,
+slack, clocks, electrical, crossings, gate-level simulation, coverage and
+mutants pass). The figures come from commit ab50b7b and the runs
+named in each row (`runs/table.rst` lists them; `runs/top-sixth.rst` and
+`runs/route-first.rst` are the records).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +59.7 ps; top +55.4 ps | engine sign-off; top `route-first` 5 final |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +7.1 ps; top +4.7 ps; flat +3.5 ps | engine sign-off; top `route-first` 5; `make flat-timing` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +59.7 ps; top +83.6 ps; flat +55.3 ps | engine and top sign-off; `make flat-timing` on `top-sixth` |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +7.1 ps; top +8.9 ps; flat +7.7 ps | engine and top sign-off; `make flat-timing` on `top-sixth` |
 | Tile time per engine | at most 3,000 cycles | engine 1,861; top workload 2,051; at 340 cycles of read latency 2,800 | benches, `FIGURE tile_cycles` |
 | Tile-memory read latency | at most 3 cycles | 3 cycles, by assertion | engine bench, bank unit bench |
 | Bank arbitration | grant and priority in one cycle | one cycle, by assertion | top bench |
-| Clock insertion through the hierarchy | at most 600 ps | 485 ps | `make flat-clock` on `route-first` 5 |
-| Core clock skew over all registers and SRAM clock pins | at most 100 ps | 34.7 ps | `make flat-clock` on `route-first` 5 |
+| Clock insertion through the hierarchy | at most 600 ps | 497.5 ps | `make flat-clock` on `top-sixth` |
+| Core clock skew over all registers and SRAM clock pins | at most 100 ps | 38.9 ps | `make flat-clock` on `top-sixth` |
 | SLVT share | at most 32% of cells | 0% | `make slvt-share-final` |
 | Engine starting utilization | 52% | 52.2% | `make utilization` |
-| Channels between partitions | at most 12 um | 9.18 um | `make channels` |
-| Die aspect ratio | about 1.6:1 | 1.28:1 (open) | `make die-aspect` |
-| Static IR drop per rail | 2% in all (0.5% engine, 1.5% top) | engine 0.375%; top open, see below | engine sign-off; top sign-off |
+| Channels between partitions | at most 12 um | 9.18 um | `make channels` on `top-sixth` |
+| Die aspect ratio | about 1.6:1 | 394.47 x 246.51 um, 1.600:1 | `make die-aspect` on `top-sixth` |
+| Static IR drop per rail | 2% in all (0.5% engine, 1.5% top) | engine 0.346% VDD, 0.375% VSS; top open, see below | engine sign-off; top sign-off `top-sixth` |
 | AXI, APB and interrupt port budgets | 425 ps, 2.0 ns, 470 ps | met in the sign-off's slack and sdc checks | top sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst `scan_en` pin 0.3156 ns against 0.32 ns | top sign-off (electrical) |
 | Scan chains | full scan, at most 1,000 flops a chain | 58 chains, longest 936; shifted through in simulation | `make scan-shift-final` |
 | Withdrawn 256x64 macro | in no netlist | none; linking one against the kit copy fails | `make check-withdrawn check-withdrawn-link` |
 | Cells and macros | about 115,000 and 54 | 115,071 and 54 | `runs/route-first.rst` |
 
 Open items:
 
-- **Top IR drop.** The sign-off's drop solve reads 6.24% on VDD and 6.53%
+- **Top IR drop.** The sign-off's drop solve reads 5.85% on VDD and 6.50%
   on VSS at the engines, which it models as one node on M1 at each
   engine's centre although their supply pins are M5 straps met by the
-  top's M6; this stands as a `tool:` row. The top's own cells read 1.20%
-  and 1.60%, so VSS is also over the top's 1.5% share. With the engine's
-  0.346% and 0.375% the sums are 1.55% and 1.98%, and the summed check
-  (`make ir-sum`) stays open with them.
-- **Top slew on `scan_en`.** 38 scan-enable pins reach 0.330 ns at SS
-  against the 0.32 ns limit; the net wants a buffer tree of its own.
-- **Die aspect ratio.** The engine grew to 110.43 x 113.67 um so that its
-  buses fit between the stacked macros, which leaves the die at
-  315.95 x 246.51 um, 1.28:1 against about 1.6:1.
+  top's M6; this stands as a `tool:` row in `signoff/pending`. The top's
+  own cells read 0.80% on VDD and 1.61% on VSS, the worst at the clock
+  root buffer in the south-west corner, about 70 um from the nearest VSS
+  bump, so VSS is also over the top's 1.5% share. With the engine's 0.346%
+  and 0.375% the sums would be 1.15% and 1.98%; the summed check
+  (`make ir-sum`) reads the sign-off's figures and stays open.
+- **`scan_en` slew margin.** The worst scan-enable pin is 4 ps inside the
+  limit, because setup repair after the clock tree removes part of the
+  net's buffer tree.
+- **Engine outline.** The engine is 110.43 x 113.67 um instead of the
+  planned 133 x 101 um, because its buses needed 8.6 um gaps between the
+  stacked macros; the die keeps 1.6:1 with a strip of 172.5 um.
 - The second mutant draw of the top (`--seed 2`) catches 24 of 30; the
   default draws pass at both levels (`runs/verification.rst`).
 - `FILTER_COLUMNS` is built for 4 only.
