@@ -26,7 +26,7 @@ review of the plan added case R2-1.
      - On the west side, 8 um band + 101 um engine + 10 um channel + 101 um engine is 220 um, in a die 215 um high; shorter engines leave the four-macro column no room.
      - medium
      - Die about 360 x 226 um; engines stay about 133 x 101 um.
-     - The floorplan check in CI and the top's routed runs: passing, with a legal placement. The engine later grew to 113.67 um for routing (see the specification's section "Floorplan"), which leaves the die at 1.28:1 against 1.6:1, listed as open.
+     - The floorplan check in CI and the top's routed runs: passing, with a legal placement. The engine later grew to 113.67 um for routing (see the specification's section "Floorplan"), and a 172.5 um strip keeps the die at 1.600:1 (``make die-aspect``).
    * - DR-3
      - Four prefetch macros side by side (66.9 um) in the north half of an 80 um strip, with the AXI masters and the north-west engine's port group, blocked the port group and overflowed the die height.
      - high

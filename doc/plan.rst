@@ -489,8 +489,8 @@ domain's).
 Floorplan
 ---------
 
-The die is a rectangle with a central strip about 94 um wide that holds
-the top logic and its six macros. Two engines stand on either side of it:
+The die is a rectangle of 1.6:1 with a central strip 172.5 um wide that
+holds the top logic and its six macros. Two engines stand on either side of it:
 ``u_engine0`` south-west at R0, ``u_engine1`` north-west at MX,
 ``u_engine2`` south-east at MY and ``u_engine3`` north-east at R180, so
 that every engine's pins face the strip. The channel between the two
@@ -503,21 +503,21 @@ engine.
 
    * - Outline
      - Planned
-     - Reached (run ``route-first`` 5 of the run table)
+     - Reached (runs ``route-first`` 3 and ``top-sixth`` of the run table)
    * - Engine
      - about 133 x 101 um
      - 110.43 x 113.67 um, 12,553 um2
    * - Die
      - about 360 x 226 um, 1.6:1
-     - 315.95 x 246.51 um, 77,886 um2, 1.28:1
+     - 394.47 x 246.51 um, 97,241 um2, 1.600:1
 
 The engine grew taller because its buses did not fit the first stack
 gaps. About 700 nets cross the second and third macro columns on M2 and
 M4 alone, and three gaps of 4.3 um gave about 409 tracks, so the first
 routing overflowed by 12,019 tracks. Gaps of 8.6 um route at the same
-52% starting utilization. The die therefore stands at 1.28:1 against
-the required 1.6:1, which is open: a strip about 170 um wide restores
-the ratio at about 97,000 um2 of die.
+52% starting utilization. The taller engines made the die 1.28:1 with
+the planned 94 um strip, so the strip was widened to 172.5 um to keep the
+required 1.6:1, at 97,241 um2 of die.
 
 Engine. Its outline follows from 52% starting utilization: the
 synthesized standard-cell area over the engine's core area less its
@@ -553,8 +553,8 @@ buffered trunk along the south band to a drive point at the die centre,
 with an H to the four engine clock pins, was built and left out: the
 trunk took about 220 ps and the H about 130 ps, so the top's registers
 balanced at about 650 ps against the 600 ps budget. The flat insertion
-is 485 ps and the flat skew 34.7 ps over all 42,620 core registers and
-SRAM clock pins (``make flat-clock`` on run ``route-first`` 5).
+is 497.5 ps and the flat skew 38.9 ps over all core registers and SRAM
+clock pins (``make flat-clock`` on run ``top-sixth``).
 
 Budgets
 -------

@@ -32,6 +32,6 @@ them:
      - top-level fixes during bring-up: a register per top unit for its reset, the bridge's refused accesses answered without reaching the core, DONE on the edge after the last write response, registered slice inputs, constant address bits dropped
      - failing top bench runs and trial-synthesis paths of the top
 
-Outlines at the freeze, from run ``route-first`` 5 of the run table: the
-engine is 110.43 x 113.67 um (12,553 um2) and the die 315.95 x 246.51 um
-(77,886 um2).
+Outlines at the freeze, from runs ``route-first`` 3 and ``top-sixth`` of
+the run table: the engine is 110.43 x 113.67 um (12,553 um2) and the die
+394.47 x 246.51 um (97,241 um2).
