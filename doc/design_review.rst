@@ -31,7 +31,7 @@ review of the plan added case R2-1.
      - Four prefetch macros side by side (66.9 um) in the north half of an 80 um strip, with the AXI masters and the north-west engine's port group, blocked the port group and overflowed the die height.
      - high
      - Strip about 94 um; AXI ports registered in a north slice and the masters in the centre zone; prefetch macros north and write-back macros south of it, so each engine's port group faces logic; AXI data reaches the north slice through a register stage on M5 to M7.
-     - The top's runs: legal placement, 8 tracks of global-route overflow left at the last repair and none after detailed routing, zero router violations, and setup slack of +55.4 ps at SS on extracted parasitics, AXI port paths included.
+     - The top's runs: legal placement, 4 tracks of global-route overflow left at the last repair of run ``top-sixth`` and zero violations after detailed routing, and setup slack of +83.6 ps at SS in the top's sign-off, AXI port paths included.
    * - DR-4
      - With a plain two-flop synchronizer and synchronous resets, ``rst_n`` falling at 0.30 ns left ARVALID, AWVALID, WVALID, RREADY and BREADY at 1 on the next three edges, and the APB bridge could acknowledge a write that the reset then undid.
      - high
