@@ -186,6 +186,12 @@ def check_level(level, build, report, sizes, engine_build=None):
     if level == "pyr_top":
         design["engine_master"] = settings["engines"]["master"]
 
+    # outline frozen with the RTL
+    outline = settings["outline"]
+    want = (0, 0, round(outline["width"] * units), round(outline["height"] * units))
+    report.check(die == want, f"die {outline['width']} x {outline['height']} um as frozen",
+                 f"{um(die[2] - die[0]):.3f} x {um(die[3] - die[1]):.3f} um")
+
     # every instance placed
     unplaced = [n for n, c in design["components"].items() if c[4] == "UNPLACED"]
     report.check(not unplaced, "every instance is placed", f"{len(unplaced)} unplaced" if unplaced else f"{len(design['components'])} instances")

@@ -58,3 +58,8 @@ output_ns = [0.0, 0.47]
 [[goal]]
 figure = "bench_tile_cycles"
 max = 3000
+
+# outline at RTL freeze: 394.47 x 246.51 um, 1.6:1, around the four engines
+[[goal]]
+figure = "die_area_um2"
+max = 97250

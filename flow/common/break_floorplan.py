@@ -7,7 +7,7 @@ import shutil
 import sys
 
 # Copy both placed levels and break them: an engine pin on the west edge, a macro
-# unmirrored, an engine copy at the wrong orientation and an overlong scan chain.
+# unmirrored, the engine's die 0.54 um wider, an engine copy at the wrong orientation and an overlong scan chain.
 engine, top, target = sys.argv[1], sys.argv[2], sys.argv[3]
 for level, source in (("pyr_engine", engine), ("pyr_top", top)):
     folder = os.path.join(target, level)
@@ -24,6 +24,7 @@ path = os.path.join(target, "pyr_engine", "placed.def")
 text = open(path).read()
 text, pins = re.subn(r"(- band_out_data\[0\] .*?\+ (?:PLACED|FIXED) \( )\d+ (\d+ \) )\S+", r"\g<1>0 \g<2>W", text, count=1, flags=re.S)
 text, macros = re.subn(r"( fakeram7_128x64 \+ FIXED \( \d+ \d+ \) )FN", r"\1N", text, count=1)
+text, outline = re.subn(r"(DIEAREA \( 0 0 \) \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 540), text, count=1)
 open(path, "w").write(text)
 
 path = os.path.join(target, "pyr_top", "placed.def")
@@ -49,6 +50,6 @@ if stage:
     open(path, "w").writelines(lines)
     print(f"break_floorplan: chain {chain} now ends on {stage.split(chr(9))[2]}")
 
-print(f"break_floorplan: {pins} pin, {macros} macro and {engines} engine broken, chain 0 tripled, in {target}")
-if not (pins and macros and engines):
+print(f"break_floorplan: {pins} pin, {macros} macro, {outline} outline and {engines} engine broken, chain 0 tripled, in {target}")
+if not (pins and macros and outline and engines):
     sys.exit("break_floorplan: a fault could not be planted")

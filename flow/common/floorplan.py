@@ -60,19 +60,15 @@ def engine_plan(settings, design):
     found.sort(key=lambda m: macro_index(m["name"]))
     width, height = found[0]["width"], found[0]["height"]
 
-    # size the core from the starting utilization at a fixed height
-    die_height = outline["height"]
+    # take the outline frozen with the RTL, and see that the macros fit it
+    die_width, die_height = outline["width"], outline["height"]
+    core_width = snap_down(die_width - 2 * margin, site)
     core_height = snap_down(die_height - 2 * margin, row)
     macro_area = sum(m["width"] * m["height"] for m in found)
     cell_area = design["cell_area"]
-    core_width = (macro_area + cell_area / outline["utilization"]) / core_height
     least_width = macros["columns"] * width + macros["pin_channel"] + macros["back_gap"] + 20.0
     if core_width < least_width:
-        print(f"floorplan: core widened from {core_width:.2f} to {least_width:.2f} um for the macros")
-        core_width = least_width
-    core_width = snap_up(core_width, site)
-    die_width = snap_up(core_width + 2 * margin, site)
-    die_height = core_height + 2 * margin
+        sys.exit(f"floorplan: a core of {core_width:.2f} um is narrower than the {least_width:.2f} um that the macros need")
     core = (margin, margin, margin + core_width, margin + core_height)
 
     # stack pitch on a multiple of rows and M4 tracks, so that pins sit on tracks
@@ -119,12 +115,15 @@ def top_plan(settings, design, engine_lef):
     # engines on either side of the strip, mirrored so that their pins face it
     width, height = lef_size(engine_lef, engines["master"])
     band, channel = engines["south_band"], engines["channel"]
-    die_width = snap_up(2 * width + strip["width"] + 2 * margin, site)
+    die_width, die_height = outline["width"], outline["height"]
     south = snap_up(band, 2 * row)
     north = snap_up(south + height + channel, 2 * row)
-    die_height = snap_up(max(outline["height"], north + height + margin), row)
+    if north + height + margin > die_height:
+        sys.exit(f"floorplan: the engines reach {north + height + margin:.2f} um, over the die's {die_height:.2f} um")
     west = margin
     east = snap_down(die_width - margin - width, site)
+    if east - west - width < strip["least_width"]:
+        sys.exit(f"floorplan: a strip of {east - west - width:.2f} um is narrower than {strip['least_width']} um")
     corners = [(west, south), (west, north), (east, south), (east, north)]
     places = []
     for name, (x, y), orient in zip(engines["instances"], corners, engines["orientations"]):
