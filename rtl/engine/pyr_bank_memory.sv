@@ -303,6 +303,27 @@ module pyr_bank_memory #(
   assign issued_valid = fine_valid_a;
   assign issued_tag   = fine_tag_a[2:0];
 
+  // Select the read words by bank
+  // No bank index passes 5, since the level placement puts no word there; such an index still
+  // reads zero, so that the RTL and the netlist agree on every value of it.
+  function automatic logic [63:0] bank_word(input logic [5:0][63:0] words, input logic [2:0] bank);
+    case (bank)
+      3'd0:    bank_word = words[0];
+      3'd1:    bank_word = words[1];
+      3'd2:    bank_word = words[2];
+      3'd3:    bank_word = words[3];
+      3'd4:    bank_word = words[4];
+      3'd5:    bank_word = words[5];
+      default: bank_word = '0;
+    endcase
+  endfunction
+
+  logic [63:0] fine_word;
+  logic [63:0] coarse_word;
+
+  assign fine_word   = bank_word(a_read_data, fine_bank_c);
+  assign coarse_word = bank_word(b_read_data, coarse_bank_c);
+
   // Filter input registers
   logic fine_input_clk;
   logic coarse_input_clk;
@@ -332,7 +353,7 @@ module pyr_bank_memory #(
     if (reset) begin
       fine_data <= '0;
     end else begin
-      fine_data <= a_read_data[fine_bank_c];
+      fine_data <= fine_word;
     end
   end
 
@@ -340,7 +361,7 @@ module pyr_bank_memory #(
     if (reset) begin
       coarse_data <= '0;
     end else begin
-      coarse_data <= b_read_data[coarse_bank_c];
+      coarse_data <= coarse_word;
     end
   end
 
@@ -352,6 +373,16 @@ module pyr_bank_memory #(
     .reset(reset),
     .checks_live(checks_live)
   );
+
+  // Check that every read and every filter input load names one of the six banks
+  always_ff @(posedge clk) begin
+    if (checks_live === 1'b1) begin
+      assert (!fine_access || fine_bank <= 3'd5) else $error("fine read of bank %0d", fine_bank);
+      assert (!fine_input_load || fine_bank_c <= 3'd5) else $error("fine load from bank %0d", fine_bank_c);
+      assert (!coarse_issue || coarse_bank <= 3'd5) else $error("coarse read of bank %0d", coarse_bank);
+      assert (!coarse_input_load || coarse_bank_c <= 3'd5) else $error("coarse load from bank %0d", coarse_bank_c);
+    end
+  end
 
   // Check that a filter input register takes a bank's word in the cycle after its read-data register
   property fine_input_fresh;
