@@ -78,8 +78,12 @@ def main():
         command += ["-I", include]
     print("eqcheck: writing the reference", flush=True)
     subprocess.run(command + rtl, check=True)
+    # Refuse a reference whose X values the proof would have to leave free
     findings = open(os.path.join(inputs, "findings.txt")).read().split("\n")
     loose = [line for line in findings if line.split()[:1] and line.split()[0] in ("x", "undriven", "full_case", "parallel_case")]
+    if loose:
+        print("eqcheck: the reference has X values or open cases:", *loose[:5], sep="\n  ", flush=True)
+        return 4
 
     print("eqcheck: copying the netlist without its scan outputs", flush=True)
     drop_ports(args.netlist, os.path.join(inputs, "net.v"), args.remove_port)
@@ -97,7 +101,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         "liberty_files: [" + ", ".join(f"'{lib}'" for lib in libs) + "]",
         "mode: replace",
-        "golden_x: " + ("dont_care" if loose else "free"),
+        "golden_x: free",
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in args.clock) + "]",
         f"constants: {{{constants}}}",
