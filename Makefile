@@ -38,7 +38,8 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=flow/pyr_top/floorplan
 	clock-engine route-engine finish-engine gds-engine final-views-engine \
 	clock-top route-top finish-top gds-top final-views-top routed-pictures signoff signoff-engine signoff-top handoff \
 	engine top pictures eqcheck check-floorplan check-floorplan-fails check-withdrawn check-withdrawn-fails \
-	check-withdrawn-link check-stages-fail eqcheck-fails log-excerpts early ci clean
+	check-withdrawn-link check-stages-fail eqcheck-fails feed-points check-feed-points check-feed-points-fails \
+	log-excerpts early ci clean
 
 all: place-top pictures
 
@@ -69,7 +70,7 @@ floorplan-engine: synth-engine
 place-engine: floorplan-engine
 	@$(STAGE) --name place-engine --stamp $(ENGINE)/.place.stamp --log $(ENGINE)/logs/place.log \
 		--inputs $(ENGINE)/floorplan.odb $(ENGINE_SDC) $(FLOW_COMMON) flow/common/place.tcl \
-		flow/common/scan_stitch.tcl flow/common/timing_report.tcl flow/pyr_engine/floorplan.toml \
+		flow/common/scan_stitch.tcl flow/common/enable_tree.tcl flow/common/timing_report.tcl flow/pyr_engine/floorplan.toml \
 		--outputs $(ENGINE)/placed.odb $(ENGINE)/placed.def $(ENGINE)/scan_chains.tsv \
 		-- env $(ENGINE_ENV) $(call layout,flow/common/place.tcl)
 	@cat $(ENGINE)/reports/placed_timing.rpt | head -4
@@ -156,7 +157,7 @@ floorplan-top: synth-top $(ENGINE_VIEW_TARGET)
 
 place-top: floorplan-top
 	@$(STAGE) --name place-top --stamp $(TOP)/.place.stamp --log $(TOP)/logs/place.log \
-		--inputs $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl \
+		--inputs $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/enable_tree.tcl \
 		flow/common/timing_report.tcl flow/pyr_top/floorplan.toml $(ENGINE_VIEW_DIR)/pyr_engine_slow.lib \
 		--outputs $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/scan_chains.tsv \
 		-- env $(TOP_ENV) $(call layout,flow/common/place.tcl)
@@ -330,6 +331,27 @@ check-withdrawn-link: kit
 		tail -5 $(BUILD)/checks/link_probe.log; echo "check-withdrawn-link: the link failed for another reason"; exit 1; \
 	fi
 
+# Feed points of the top's drop solve, generated from its bumps; the committed list must match
+FEED_POINTS := signoff/pyr_top.feeds.toml
+feed-points:
+	$(PYTHON) flow/pyr_top/feed_points.py flow/pyr_top/bumps.toml --out $(FEED_POINTS)
+
+check-feed-points:
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) flow/pyr_top/feed_points.py flow/pyr_top/bumps.toml --out $(BUILD)/checks/feeds.toml
+	@if diff -q $(BUILD)/checks/feeds.toml $(FEED_POINTS) > /dev/null; then \
+		echo "check-feed-points: $(FEED_POINTS) matches its bumps"; \
+	else echo "check-feed-points: $(FEED_POINTS) differs from what flow/pyr_top/bumps.toml gives; run make feed-points"; exit 1; fi
+
+# Bumps moved by one strap pitch must give another list
+check-feed-points-fails:
+	@mkdir -p $(BUILD)/checks
+	@sed 's/^offsets.VSS = \[34.7,/offsets.VSS = [40.7,/' flow/pyr_top/bumps.toml > $(BUILD)/checks/bumps_moved.toml
+	@$(PYTHON) flow/pyr_top/feed_points.py $(BUILD)/checks/bumps_moved.toml --out $(BUILD)/checks/feeds_moved.toml
+	@if diff -q $(BUILD)/checks/feeds_moved.toml $(FEED_POINTS) > /dev/null; then \
+		echo "check-feed-points-fails: the moved bumps gave the committed list"; exit 1; \
+	else echo "check-feed-points-fails: the moved bumps gave another list, as they must"; fi
+
 # Short excerpts of the stage logs, kept beside the tools
 log-excerpts:
 	$(PYTHON) tools/excerpts.py $(BUILD) tools/logs
@@ -359,6 +381,7 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory check-floorplan" \
 	"$(MAKE) --no-print-directory check-floorplan-fails" \
 	"$(MAKE) --no-print-directory check-withdrawn" \
+	"$(MAKE) --no-print-directory check-feed-points check-feed-points-fails" \
 	"$(PYTHON) -m pytest -q model"
 
 # CI lays out the top on the placed engine's views, so that it needs no routed engine

@@ -1,5 +1,6 @@
 # Top level with four hardened engines
-include = "signoff/pyr_top.limits.toml"
+# the feed points that flow/pyr_top/feed_points.py derives from the bumps
+include = ["signoff/pyr_top.limits.toml", "signoff/pyr_top.feeds.toml"]
 design = "designs/pyr_top.json"
 # four engines and six shared macros; every tool's time-out is doubled
 patience = 2
@@ -16,105 +17,6 @@ top = "build/pyr_top"
 synth = "$top/synth/pyr_top.v"
 def = "$top/final/pyr_top.def"
 gds = "$top/final/pyr_top.gds"
-
-# the bumps, 50 um apart for each rail, VDD's at 25 um and VSS's at 50 um from the die's lower left
-# corner in both directions; each feeds the rail's M9 straps under a pad of 16 um at three points
-[power]
-sources.VDD = [
-    ["M9", 20.54, 19], ["M9", 20.54, 25], ["M9", 20.54, 31], ["M9", 26.54, 19], ["M9", 26.54, 25], ["M9", 26.54, 31],
-    ["M9", 32.54, 19], ["M9", 32.54, 25], ["M9", 32.54, 31], ["M9", 20.54, 69], ["M9", 20.54, 75], ["M9", 20.54, 81],
-    ["M9", 26.54, 69], ["M9", 26.54, 75], ["M9", 26.54, 81], ["M9", 32.54, 69], ["M9", 32.54, 75], ["M9", 32.54, 81],
-    ["M9", 20.54, 119], ["M9", 20.54, 125], ["M9", 20.54, 131], ["M9", 26.54, 119], ["M9", 26.54, 125], ["M9", 26.54, 131],
-    ["M9", 32.54, 119], ["M9", 32.54, 125], ["M9", 32.54, 131], ["M9", 20.54, 169], ["M9", 20.54, 175], ["M9", 20.54, 181],
-    ["M9", 26.54, 169], ["M9", 26.54, 175], ["M9", 26.54, 181], ["M9", 32.54, 169], ["M9", 32.54, 175], ["M9", 32.54, 181],
-    ["M9", 20.54, 219], ["M9", 20.54, 225], ["M9", 20.54, 231], ["M9", 26.54, 219], ["M9", 26.54, 225], ["M9", 26.54, 231],
-    ["M9", 32.54, 219], ["M9", 32.54, 225], ["M9", 32.54, 231], ["M9", 68.54, 19], ["M9", 68.54, 25], ["M9", 68.54, 31],
-    ["M9", 74.54, 19], ["M9", 74.54, 25], ["M9", 74.54, 31], ["M9", 80.54, 19], ["M9", 80.54, 25], ["M9", 80.54, 31],
-    ["M9", 68.54, 69], ["M9", 68.54, 75], ["M9", 68.54, 81], ["M9", 74.54, 69], ["M9", 74.54, 75], ["M9", 74.54, 81],
-    ["M9", 80.54, 69], ["M9", 80.54, 75], ["M9", 80.54, 81], ["M9", 68.54, 119], ["M9", 68.54, 125], ["M9", 68.54, 131],
-    ["M9", 74.54, 119], ["M9", 74.54, 125], ["M9", 74.54, 131], ["M9", 80.54, 119], ["M9", 80.54, 125], ["M9", 80.54, 131],
-    ["M9", 68.54, 169], ["M9", 68.54, 175], ["M9", 68.54, 181], ["M9", 74.54, 169], ["M9", 74.54, 175], ["M9", 74.54, 181],
-    ["M9", 80.54, 169], ["M9", 80.54, 175], ["M9", 80.54, 181], ["M9", 68.54, 219], ["M9", 68.54, 225], ["M9", 68.54, 231],
-    ["M9", 74.54, 219], ["M9", 74.54, 225], ["M9", 74.54, 231], ["M9", 80.54, 219], ["M9", 80.54, 225], ["M9", 80.54, 231],
-    ["M9", 122.54, 19], ["M9", 122.54, 25], ["M9", 122.54, 31], ["M9", 128.54, 19], ["M9", 128.54, 25], ["M9", 128.54, 31],
-    ["M9", 122.54, 69], ["M9", 122.54, 75], ["M9", 122.54, 81], ["M9", 128.54, 69], ["M9", 128.54, 75], ["M9", 128.54, 81],
-    ["M9", 122.54, 119], ["M9", 122.54, 125], ["M9", 122.54, 131], ["M9", 128.54, 119], ["M9", 128.54, 125], ["M9", 128.54, 131],
-    ["M9", 122.54, 169], ["M9", 122.54, 175], ["M9", 122.54, 181], ["M9", 128.54, 169], ["M9", 128.54, 175], ["M9", 128.54, 181],
-    ["M9", 122.54, 219], ["M9", 122.54, 225], ["M9", 122.54, 231], ["M9", 128.54, 219], ["M9", 128.54, 225], ["M9", 128.54, 231],
-    ["M9", 170.54, 19], ["M9", 170.54, 25], ["M9", 170.54, 31], ["M9", 176.54, 19], ["M9", 176.54, 25], ["M9", 176.54, 31],
-    ["M9", 182.54, 19], ["M9", 182.54, 25], ["M9", 182.54, 31], ["M9", 170.54, 69], ["M9", 170.54, 75], ["M9", 170.54, 81],
-    ["M9", 176.54, 69], ["M9", 176.54, 75], ["M9", 176.54, 81], ["M9", 182.54, 69], ["M9", 182.54, 75], ["M9", 182.54, 81],
-    ["M9", 170.54, 119], ["M9", 170.54, 125], ["M9", 170.54, 131], ["M9", 176.54, 119], ["M9", 176.54, 125], ["M9", 176.54, 131],
-    ["M9", 182.54, 119], ["M9", 182.54, 125], ["M9", 182.54, 131], ["M9", 170.54, 169], ["M9", 170.54, 175], ["M9", 170.54, 181],
-    ["M9", 176.54, 169], ["M9", 176.54, 175], ["M9", 176.54, 181], ["M9", 182.54, 169], ["M9", 182.54, 175], ["M9", 182.54, 181],
-    ["M9", 170.54, 219], ["M9", 170.54, 225], ["M9", 170.54, 231], ["M9", 176.54, 219], ["M9", 176.54, 225], ["M9", 176.54, 231],
-    ["M9", 182.54, 219], ["M9", 182.54, 225], ["M9", 182.54, 231], ["M9", 218.54, 19], ["M9", 218.54, 25], ["M9", 218.54, 31],
-    ["M9", 224.54, 19], ["M9", 224.54, 25], ["M9", 224.54, 31], ["M9", 230.54, 19], ["M9", 230.54, 25], ["M9", 230.54, 31],
-    ["M9", 218.54, 69], ["M9", 218.54, 75], ["M9", 218.54, 81], ["M9", 224.54, 69], ["M9", 224.54, 75], ["M9", 224.54, 81],
-    ["M9", 230.54, 69], ["M9", 230.54, 75], ["M9", 230.54, 81], ["M9", 218.54, 119], ["M9", 218.54, 125], ["M9", 218.54, 131],
-    ["M9", 224.54, 119], ["M9", 224.54, 125], ["M9", 224.54, 131], ["M9", 230.54, 119], ["M9", 230.54, 125], ["M9", 230.54, 131],
-    ["M9", 218.54, 169], ["M9", 218.54, 175], ["M9", 218.54, 181], ["M9", 224.54, 169], ["M9", 224.54, 175], ["M9", 224.54, 181],
-    ["M9", 230.54, 169], ["M9", 230.54, 175], ["M9", 230.54, 181], ["M9", 218.54, 219], ["M9", 218.54, 225], ["M9", 218.54, 231],
-    ["M9", 224.54, 219], ["M9", 224.54, 225], ["M9", 224.54, 231], ["M9", 230.54, 219], ["M9", 230.54, 225], ["M9", 230.54, 231],
-    ["M9", 272.54, 19], ["M9", 272.54, 25], ["M9", 272.54, 31], ["M9", 278.54, 19], ["M9", 278.54, 25], ["M9", 278.54, 31],
-    ["M9", 272.54, 69], ["M9", 272.54, 75], ["M9", 272.54, 81], ["M9", 278.54, 69], ["M9", 278.54, 75], ["M9", 278.54, 81],
-    ["M9", 272.54, 119], ["M9", 272.54, 125], ["M9", 272.54, 131], ["M9", 278.54, 119], ["M9", 278.54, 125], ["M9", 278.54, 131],
-    ["M9", 272.54, 169], ["M9", 272.54, 175], ["M9", 272.54, 181], ["M9", 278.54, 169], ["M9", 278.54, 175], ["M9", 278.54, 181],
-    ["M9", 272.54, 219], ["M9", 272.54, 225], ["M9", 272.54, 231], ["M9", 278.54, 219], ["M9", 278.54, 225], ["M9", 278.54, 231],
-    ["M9", 320.54, 19], ["M9", 320.54, 25], ["M9", 320.54, 31], ["M9", 326.54, 19], ["M9", 326.54, 25], ["M9", 326.54, 31],
-    ["M9", 332.54, 19], ["M9", 332.54, 25], ["M9", 332.54, 31], ["M9", 320.54, 69], ["M9", 320.54, 75], ["M9", 320.54, 81],
-    ["M9", 326.54, 69], ["M9", 326.54, 75], ["M9", 326.54, 81], ["M9", 332.54, 69], ["M9", 332.54, 75], ["M9", 332.54, 81],
-    ["M9", 320.54, 119], ["M9", 320.54, 125], ["M9", 320.54, 131], ["M9", 326.54, 119], ["M9", 326.54, 125], ["M9", 326.54, 131],
-    ["M9", 332.54, 119], ["M9", 332.54, 125], ["M9", 332.54, 131], ["M9", 320.54, 169], ["M9", 320.54, 175], ["M9", 320.54, 181],
-    ["M9", 326.54, 169], ["M9", 326.54, 175], ["M9", 326.54, 181], ["M9", 332.54, 169], ["M9", 332.54, 175], ["M9", 332.54, 181],
-    ["M9", 320.54, 219], ["M9", 320.54, 225], ["M9", 320.54, 231], ["M9", 326.54, 219], ["M9", 326.54, 225], ["M9", 326.54, 231],
-    ["M9", 332.54, 219], ["M9", 332.54, 225], ["M9", 332.54, 231], ["M9", 368.54, 19], ["M9", 368.54, 25], ["M9", 368.54, 31],
-    ["M9", 374.54, 19], ["M9", 374.54, 25], ["M9", 374.54, 31], ["M9", 380.54, 19], ["M9", 380.54, 25], ["M9", 380.54, 31],
-    ["M9", 368.54, 69], ["M9", 368.54, 75], ["M9", 368.54, 81], ["M9", 374.54, 69], ["M9", 374.54, 75], ["M9", 374.54, 81],
-    ["M9", 380.54, 69], ["M9", 380.54, 75], ["M9", 380.54, 81], ["M9", 368.54, 119], ["M9", 368.54, 125], ["M9", 368.54, 131],
-    ["M9", 374.54, 119], ["M9", 374.54, 125], ["M9", 374.54, 131], ["M9", 380.54, 119], ["M9", 380.54, 125], ["M9", 380.54, 131],
-    ["M9", 368.54, 169], ["M9", 368.54, 175], ["M9", 368.54, 181], ["M9", 374.54, 169], ["M9", 374.54, 175], ["M9", 374.54, 181],
-    ["M9", 380.54, 169], ["M9", 380.54, 175], ["M9", 380.54, 181], ["M9", 368.54, 219], ["M9", 368.54, 225], ["M9", 368.54, 231],
-    ["M9", 374.54, 219], ["M9", 374.54, 225], ["M9", 374.54, 231], ["M9", 380.54, 219], ["M9", 380.54, 225], ["M9", 380.54, 231],
-]
-sources.VSS = [
-    ["M9", 47.54, 44], ["M9", 47.54, 50], ["M9", 47.54, 56], ["M9", 53.54, 44], ["M9", 53.54, 50], ["M9", 53.54, 56],
-    ["M9", 47.54, 94], ["M9", 47.54, 100], ["M9", 47.54, 106], ["M9", 53.54, 94], ["M9", 53.54, 100], ["M9", 53.54, 106],
-    ["M9", 47.54, 144], ["M9", 47.54, 150], ["M9", 47.54, 156], ["M9", 53.54, 144], ["M9", 53.54, 150], ["M9", 53.54, 156],
-    ["M9", 47.54, 194], ["M9", 47.54, 200], ["M9", 47.54, 206], ["M9", 53.54, 194], ["M9", 53.54, 200], ["M9", 53.54, 206],
-    ["M9", 95.54, 44], ["M9", 95.54, 50], ["M9", 95.54, 56], ["M9", 101.54, 44], ["M9", 101.54, 50], ["M9", 101.54, 56],
-    ["M9", 107.54, 44], ["M9", 107.54, 50], ["M9", 107.54, 56], ["M9", 95.54, 94], ["M9", 95.54, 100], ["M9", 95.54, 106],
-    ["M9", 101.54, 94], ["M9", 101.54, 100], ["M9", 101.54, 106], ["M9", 107.54, 94], ["M9", 107.54, 100], ["M9", 107.54, 106],
-    ["M9", 95.54, 144], ["M9", 95.54, 150], ["M9", 95.54, 156], ["M9", 101.54, 144], ["M9", 101.54, 150], ["M9", 101.54, 156],
-    ["M9", 107.54, 144], ["M9", 107.54, 150], ["M9", 107.54, 156], ["M9", 95.54, 194], ["M9", 95.54, 200], ["M9", 95.54, 206],
-    ["M9", 101.54, 194], ["M9", 101.54, 200], ["M9", 101.54, 206], ["M9", 107.54, 194], ["M9", 107.54, 200], ["M9", 107.54, 206],
-    ["M9", 143.54, 44], ["M9", 143.54, 50], ["M9", 143.54, 56], ["M9", 149.54, 44], ["M9", 149.54, 50], ["M9", 149.54, 56],
-    ["M9", 155.54, 44], ["M9", 155.54, 50], ["M9", 155.54, 56], ["M9", 143.54, 94], ["M9", 143.54, 100], ["M9", 143.54, 106],
-    ["M9", 149.54, 94], ["M9", 149.54, 100], ["M9", 149.54, 106], ["M9", 155.54, 94], ["M9", 155.54, 100], ["M9", 155.54, 106],
-    ["M9", 143.54, 144], ["M9", 143.54, 150], ["M9", 143.54, 156], ["M9", 149.54, 144], ["M9", 149.54, 150], ["M9", 149.54, 156],
-    ["M9", 155.54, 144], ["M9", 155.54, 150], ["M9", 155.54, 156], ["M9", 143.54, 194], ["M9", 143.54, 200], ["M9", 143.54, 206],
-    ["M9", 149.54, 194], ["M9", 149.54, 200], ["M9", 149.54, 206], ["M9", 155.54, 194], ["M9", 155.54, 200], ["M9", 155.54, 206],
-    ["M9", 197.54, 44], ["M9", 197.54, 50], ["M9", 197.54, 56], ["M9", 203.54, 44], ["M9", 203.54, 50], ["M9", 203.54, 56],
-    ["M9", 197.54, 94], ["M9", 197.54, 100], ["M9", 197.54, 106], ["M9", 203.54, 94], ["M9", 203.54, 100], ["M9", 203.54, 106],
-    ["M9", 197.54, 144], ["M9", 197.54, 150], ["M9", 197.54, 156], ["M9", 203.54, 144], ["M9", 203.54, 150], ["M9", 203.54, 156],
-    ["M9", 197.54, 194], ["M9", 197.54, 200], ["M9", 197.54, 206], ["M9", 203.54, 194], ["M9", 203.54, 200], ["M9", 203.54, 206],
-    ["M9", 245.54, 44], ["M9", 245.54, 50], ["M9", 245.54, 56], ["M9", 251.54, 44], ["M9", 251.54, 50], ["M9", 251.54, 56],
-    ["M9", 257.54, 44], ["M9", 257.54, 50], ["M9", 257.54, 56], ["M9", 245.54, 94], ["M9", 245.54, 100], ["M9", 245.54, 106],
-    ["M9", 251.54, 94], ["M9", 251.54, 100], ["M9", 251.54, 106], ["M9", 257.54, 94], ["M9", 257.54, 100], ["M9", 257.54, 106],
-    ["M9", 245.54, 144], ["M9", 245.54, 150], ["M9", 245.54, 156], ["M9", 251.54, 144], ["M9", 251.54, 150], ["M9", 251.54, 156],
-    ["M9", 257.54, 144], ["M9", 257.54, 150], ["M9", 257.54, 156], ["M9", 245.54, 194], ["M9", 245.54, 200], ["M9", 245.54, 206],
-    ["M9", 251.54, 194], ["M9", 251.54, 200], ["M9", 251.54, 206], ["M9", 257.54, 194], ["M9", 257.54, 200], ["M9", 257.54, 206],
-    ["M9", 293.54, 44], ["M9", 293.54, 50], ["M9", 293.54, 56], ["M9", 299.54, 44], ["M9", 299.54, 50], ["M9", 299.54, 56],
-    ["M9", 305.54, 44], ["M9", 305.54, 50], ["M9", 305.54, 56], ["M9", 293.54, 94], ["M9", 293.54, 100], ["M9", 293.54, 106],
-    ["M9", 299.54, 94], ["M9", 299.54, 100], ["M9", 299.54, 106], ["M9", 305.54, 94], ["M9", 305.54, 100], ["M9", 305.54, 106],
-    ["M9", 293.54, 144], ["M9", 293.54, 150], ["M9", 293.54, 156], ["M9", 299.54, 144], ["M9", 299.54, 150], ["M9", 299.54, 156],
-    ["M9", 305.54, 144], ["M9", 305.54, 150], ["M9", 305.54, 156], ["M9", 293.54, 194], ["M9", 293.54, 200], ["M9", 293.54, 206],
-    ["M9", 299.54, 194], ["M9", 299.54, 200], ["M9", 299.54, 206], ["M9", 305.54, 194], ["M9", 305.54, 200], ["M9", 305.54, 206],
-    ["M9", 347.54, 44], ["M9", 347.54, 50], ["M9", 347.54, 56], ["M9", 353.54, 44], ["M9", 353.54, 50], ["M9", 353.54, 56],
-    ["M9", 347.54, 94], ["M9", 347.54, 100], ["M9", 347.54, 106], ["M9", 353.54, 94], ["M9", 353.54, 100], ["M9", 353.54, 106],
-    ["M9", 347.54, 144], ["M9", 347.54, 150], ["M9", 347.54, 156], ["M9", 353.54, 144], ["M9", 353.54, 150], ["M9", 353.54, 156],
-    ["M9", 347.54, 194], ["M9", 347.54, 200], ["M9", 347.54, 206], ["M9", 353.54, 194], ["M9", 353.54, 200], ["M9", 353.54, 206],
-]
 
 [[mode]]
 name = "func"
