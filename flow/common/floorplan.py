@@ -118,11 +118,11 @@ def top_plan(settings, design, engine_lef):
     die_width, die_height = outline["width"], outline["height"]
     south = snap_up(band, 2 * row)
     north = snap_up(south + height + channel, 2 * row)
-    if north + height + margin > die_height:
+    if north + height + margin > die_height + 1e-6:
         sys.exit(f"floorplan: the engines reach {north + height + margin:.2f} um, over the die's {die_height:.2f} um")
     west = margin
     east = snap_down(die_width - margin - width, site)
-    if east - west - width < strip["least_width"]:
+    if east - west - width < strip["least_width"] - 1e-6:
         sys.exit(f"floorplan: a strip of {east - west - width:.2f} um is narrower than {strip['least_width']} um")
     corners = [(west, south), (west, north), (east, south), (east, north)]
     places = []
