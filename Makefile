@@ -365,6 +365,7 @@ early: place-engine place-top
 CI_STEPS := \
 	"signoff run signoff/pyr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_engine" \
 	"signoff run signoff/pyr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top" \
+	"signoff run signoff/pyr_engine_256x32.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_256x32" \
 	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
 	"$(MAKE) --no-print-directory place-engine" \
 	"$(MAKE) --no-print-directory check-stages-fail" \

@@ -354,7 +354,11 @@ Banks 0 to 3 are free once band 0 is done, so the next tile's load
 (512 cycles) runs during decimate 1 to the residual (514 cycles). In
 steady state an engine finishes a tile every 1,861 cycles when the spine
 keeps up (``FIGURE tile_cycles`` of the engine bench), against the 3,000
-that the requirements allow. The top level sets the pace in practice:
+that the requirements allow. The 256x32 bank shape takes 1,876 cycles, the
+1,861 and its 15 stall cycles. A tile loaded on an idle engine then sends
+its first record beat 1,091 cycles after its 512th load beat and its last
+beat 1,875 cycles after it, and a tile loaded behind a busy engine sends
+both 15 cycles later, because its decimate 0 waits for the stalled passes. The top level sets the pace in practice:
 four engines need 2,048 beats in each round of tiles and the AXI read
 master delivers at most one beat a cycle, so the block's steady state is
 at least 2,048 cycles a tile per engine, and stays under 3,000 while the

@@ -207,3 +207,130 @@ at the first edge, on an engine assertion that was live before reset had
 acted; the engine's assertions now wait three reset cycles.
 
 No functional RTL bug was found.
+
+Bank shape 256x32 at engine level
+---------------------------------
+
+The sign-off's bench never overrides the design's parameters, so the
+256x32 bank shape is a design of its own: ``pyr_engine_256x32``
+(``tb/shape/pyr_engine_256x32.sv``) sets the engine's ``BANK_SHAPE`` to
+``"256x32"``, and its design description runs the engine bench's
+``workload`` and ``cases`` runs on it with the defines ``ENGINE_DESIGN``
+and ``ENGINE_BANK_SHAPE``. CI runs its design and bench checks::
+
+   signoff run signoff/pyr_engine_256x32.toml --only lock,design,bench -j 4 --out build/ci/pyr_engine_256x32
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        5 of 5 items passed, 20 s
+   figures: bench_tile_cycles=1876
+
+An ``[[extra_bench]]`` entry in the engine's own configuration was tried
+first. It passed the coverage check, but the mutant check builds that
+bench against the mutated RTL, which has no ``BANK_SHAPE`` parameter, and
+stopped (``Parameter not found: 'BANK_SHAPE'``), so the entry was dropped.
+
+Pass timing
+~~~~~~~~~~~
+
+In the 256x32 shape the controller stalls the G2 stream for each G3
+access of the last two passes, 15 cycles a tile (specification, section
+Bank-to-macro map). The stalls come after band 0, so a tile loaded on an
+idle engine sends its first beat in the same cycle as in the 128x64
+shape and its last beat 15 cycles later. The next tile's load still
+starts when band 0 is done and ends in the same cycle, but its decimate 0
+waits for the stalled passes, so a tile loaded behind a busy engine sends
+both beats 15 cycles later. The ``workload`` and ``cases`` runs check
+these figures, counted from the tile's 512th load beat, and the
+``workload`` run also checks the steady tile time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, in cycles
+     - 128x64
+     - 256x32
+   * - First beat, idle engine
+     - 1,091
+     - 1,091
+   * - Last beat, idle engine
+     - 1,860
+     - 1,875
+   * - First beat, behind a busy engine
+     - 1,091
+     - 1,106
+   * - Last beat, behind a busy engine
+     - 1,860
+     - 1,890
+   * - Steady tile time
+     - 1,861
+     - 1,876
+
+In the 128x64 shape a tile's load ends in the cycle in which the previous
+record ends, so no record there counts as loaded behind a busy engine.
+The specification (section Passes and schedule) now gives these figures
+for the 256x32 shape. They were first measured by the ``workload`` run in
+that shape: 1,876 cycles, the pass table's 1,861 plus the 15 stall
+cycles::
+
+   FIGURE tile_cycles 1876
+   timing: mean tile time 1876 cycles in the bank shape 256x32, 1876 expected
+   timing: 8 of 8 records on time in the bank shape 256x32: 1091 and 1875 cycles after an idle load, 15 more behind a busy engine (7 records)
+
+Runs
+~~~~
+
+All eight runs of the runs file passed in the 256x32 shape with the RTL's
+assertions on, the three-cycle read assertions of ``pyr_bank`` and
+``pyr_bank_memory`` among them. Each run took under 0.3 s, build
+included.
+
+Two copies of the RTL, kept outside the project, were run in both shapes
+with ``workload`` and ``cases``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - 128x64
+     - 256x32
+   * - A fourth read cycle in the 256x32 shape: the macro words are
+       registered once more, and the read tracking is delayed with them
+     - both pass
+     - both fail: the three-cycle read assertions of ``pyr_bank`` and the
+       input assertions of ``pyr_bank_memory`` from about 522 ns, and every
+       record segment differs (29 checks in ``workload``, 25 in
+       ``cases``)
+   * - Decimate drain of 15 cycles in the 256x32 shape
+     - both pass
+     - both fail on pass timing alone: last beat 1,878 cycles after an
+       idle load, tile time 1,879
+
+Note that the pass timing check does not see the fourth read cycle. The
+records of that copy left at the expected cycles with wrong data, and the
+assertions and the record comparison catch it.
+
+With these bench changes the sign-off's design, bench, coverage and
+mutant checks of ``pyr_engine`` passed in these runs::
+
+   signoff run signoff/pyr_engine.toml --only design,bench,coverage -j 4 --out build/shape256/cov
+   signoff run signoff/pyr_engine.toml --only mutants -j 4 --out build/shape256/mut
+
+Lines reached 535 of 536 and branches 198 of 199. The one miss is the
+default arm of the bank-word select in ``pyr_bank_memory``, which no bank
+index reaches. The mutant check caught 30 of 30 over all modules and 20
+of 20 in control logic.
+
+What is not checked:
+
+- The mutant check is not part of the 256x32 design's CI step. A trial
+  with the two runs alone caught 25 of 30 over all modules, under the bar
+  of 26, because the 128x64 runs (``stall``, ``reset``, ``ignore``) are
+  not repeated there.
+- The coverage and mutant figures of this file are those of the 128x64
+  runs.
+- Gate-level runs do not apply, because the netlists hold the 128x64
+  shape alone.
+- The ``stall``, ``reset`` and ``ignore`` runs check no pass timing in
+  either shape.

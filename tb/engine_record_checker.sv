@@ -35,6 +35,9 @@ module engine_record_checker #(
   // cycles from each record's 512th load beat to its first and to its last beat
   int         first_latency [$];
   int         last_latency [$];
+  // whether each record's tile finished loading while an earlier record was still due
+  bit         loaded_busy [$];
+  bit         busy_at_load [$];
   int         tiles_seen;
   int         record_number;
   int         segment_errors;
@@ -102,12 +105,14 @@ module engine_record_checker #(
       records_abandoned += expected.size();
       expected.delete();
       load_cycles.delete();
+      busy_at_load.delete();
       record_beat = 0;
       segment = 0;
       segment_errors = 0;
       ready_risen = 1'b1;
     end else begin
       if (tile_loaded) begin
+        busy_at_load.push_back(expected.size() > 0);
         expected.push_back(tile_case);
         load_cycles.push_back(cycle);
         tiles_seen++;
@@ -142,10 +147,12 @@ module engine_record_checker #(
           if (record_beat == RECORD_BEATS) begin
             first_latency.push_back(first_beat_cycle - load_cycles[0]);
             last_latency.push_back(cycle - load_cycles[0]);
+            loaded_busy.push_back(busy_at_load[0]);
             $display("record: %0d (case %0d) complete at cycle %0d, first beat %0d and last beat %0d cycles after its load",
                      record_number, expected[0], cycle, first_beat_cycle - load_cycles[0], cycle - load_cycles[0]);
             void'(expected.pop_front());
             void'(load_cycles.pop_front());
+            void'(busy_at_load.pop_front());
             record_beat = 0;
             segment = 0;
             record_number++;

@@ -16,8 +16,22 @@ module pyr_engine_tb;
   // takes 1,057 cycles and the first L0 beat leaves 34 cycles later, at 1,091 after the 512th
   // load beat; the last record beat leaves 1,860 cycles after it, one before the passes end
   localparam int FIRST_BEAT_CYCLES = 1091;
-  localparam int LAST_BEAT_CYCLES = 1860;
-  localparam int STEADY_TILE_CYCLES = 1861;
+  localparam int PASS_LAST_BEAT_CYCLES = 1860;
+  localparam int PASS_TILE_CYCLES = 1861;
+
+  // The 256x32 shape stalls the G2 stream for each G3 access of the last two passes, 15 cycles a
+  // tile by the specification's bank-to-macro map. The stalls come after band 0, so on an idle
+  // engine only the last beat moves. The next tile's load still starts when band 0 is done and
+  // ends at the same cycle, but its decimate 0 waits for the stalled passes, so a tile loaded
+  // behind a busy engine sends both beats 15 cycles later.
+`ifdef ENGINE_BANK_SHAPE
+  localparam BANK_SHAPE = `ENGINE_BANK_SHAPE;
+`else
+  localparam BANK_SHAPE = "128x64";
+`endif
+  localparam int SHARED_BANK_STALL_CYCLES = BANK_SHAPE == "256x32" ? 15 : 0;
+  localparam int LAST_BEAT_CYCLES = PASS_LAST_BEAT_CYCLES + SHARED_BANK_STALL_CYCLES;
+  localparam int STEADY_TILE_CYCLES = PASS_TILE_CYCLES + SHARED_BANK_STALL_CYCLES;
 
   string case_names [CASES] = '{"random", "ramp", "zero", "full", "checker", "noise", "corner"};
 
@@ -65,9 +79,9 @@ module pyr_engine_tb;
   int   output_errors;
   int   record_errors;
 
-  // The sign-off runs keep the engine's own parameters; a define selects the other bank shape
-`ifdef ENGINE_BANK_SHAPE
-  pyr_engine #(.BANK_SHAPE(`ENGINE_BANK_SHAPE)) dut (
+  // The bench never overrides the engine's parameters; the other bank shape comes as a design of its own
+`ifdef ENGINE_DESIGN
+  `ENGINE_DESIGN dut (
 `else
   pyr_engine dut (
 `endif
@@ -370,21 +384,25 @@ module pyr_engine_tb;
 
   // Check every record against the pass timing while band_out_ready stays 1
   task automatic check_record_timing();
-`ifdef ENGINE_BANK_SHAPE
-    $display("timing: not checked in the bank shape %s", `ENGINE_BANK_SHAPE);
-`else
     int late;
+    int busy;
+    int wait_cycles;
     late = 0;
+    busy = 0;
     for (int r = 0; r < u_record.first_latency.size(); r++) begin
-      if (u_record.first_latency[r] != FIRST_BEAT_CYCLES || u_record.last_latency[r] != LAST_BEAT_CYCLES) begin
+      wait_cycles = u_record.loaded_busy[r] ? SHARED_BANK_STALL_CYCLES : 0;
+      busy += u_record.loaded_busy[r];
+      if (u_record.first_latency[r] != FIRST_BEAT_CYCLES + wait_cycles
+          || u_record.last_latency[r] != LAST_BEAT_CYCLES + wait_cycles) begin
         fail($sformatf("record %0d: first beat %0d and last beat %0d cycles after its load, expected %0d and %0d",
-                       r, u_record.first_latency[r], u_record.last_latency[r], FIRST_BEAT_CYCLES, LAST_BEAT_CYCLES));
+                       r, u_record.first_latency[r], u_record.last_latency[r], FIRST_BEAT_CYCLES + wait_cycles,
+                       LAST_BEAT_CYCLES + wait_cycles));
         late++;
       end
     end
-    $display("timing: %0d of %0d records at %0d and %0d cycles after their loads",
-             u_record.first_latency.size() - late, u_record.first_latency.size(), FIRST_BEAT_CYCLES, LAST_BEAT_CYCLES);
-`endif
+    $display("timing: %0d of %0d records on time in the bank shape %s: %0d and %0d cycles after an idle load, %0d more behind a busy engine (%0d records)",
+             u_record.first_latency.size() - late, u_record.first_latency.size(), BANK_SHAPE, FIRST_BEAT_CYCLES,
+             LAST_BEAT_CYCLES, SHARED_BANK_STALL_CYCLES, busy);
   endtask
 
   // Steady throughput with loads overlapping the previous tile
@@ -408,11 +426,11 @@ module pyr_engine_tb;
     if (mean > TILE_CYCLE_LIMIT) begin
       fail($sformatf("mean tile time %0d cycles exceeds %0d", mean, TILE_CYCLE_LIMIT));
     end
-`ifndef ENGINE_BANK_SHAPE
+    $display("timing: mean tile time %0d cycles in the bank shape %s, %0d expected", mean, BANK_SHAPE,
+             STEADY_TILE_CYCLES);
     if (mean != STEADY_TILE_CYCLES) begin
-      fail($sformatf("mean tile time %0d cycles, the pass table gives %0d", mean, STEADY_TILE_CYCLES));
+      fail($sformatf("mean tile time %0d cycles, the schedule gives %0d", mean, STEADY_TILE_CYCLES));
     end
-`endif
     check_record_timing();
   endtask
 
@@ -511,9 +529,7 @@ module pyr_engine_tb;
     void'(next_random(ready_random));
     @(negedge clk);
     $display("run: test %s, seed %0d, period %0.4f ns", test_name, seed, period_ns);
-`ifdef ENGINE_BANK_SHAPE
-    $display("run: bank shape %s", `ENGINE_BANK_SHAPE);
-`endif
+    $display("run: bank shape %s", BANK_SHAPE);
     read_cases();
     if (total_errors > 0) begin
       end_run();
