@@ -59,7 +59,7 @@ proc build_enable_tree {block port leaf_master trunk_master leaf_size fanout} {
     set name "${port}_tree_port"
     set port_buffer [odb::dbInst_create $block $trunk_cell $name]
     [$port_buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     [$port_buffer findITerm Y] connect $net
     set box [lindex [$bterm getBPins] 0]
     set box [$box getBBox]
@@ -87,7 +87,7 @@ proc build_enable_tree {block port leaf_master trunk_master leaf_size fanout} {
         foreach group [split_by_region $items $size] {
             set name "${port}_tree_${level}_${index}"
             set inst [odb::dbInst_create $block $cell $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block "${name}_out"]
             set sum_x 0
             set sum_y 0
             foreach item $group {

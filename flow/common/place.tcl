@@ -29,6 +29,12 @@ if {[info exists cfg(placement.buffer_outputs)] && $cfg(placement.buffer_outputs
     buffer_ports -outputs
 }
 
+# Build the scan-enable tree by region before the repairs, which keep it from here on
+source $::env(FLOW_DIR)/common/enable_tree.tcl
+build_enable_tree $block $cfg(scan.enable) $cfg(scan.enable_leaf_buffer) $cfg(scan.enable_trunk_buffer) \
+    $cfg(scan.enable_leaf_size) $cfg(scan.enable_fanout)
+global_connect
+
 # Hold the port buffers where a level asks, since setup repair may take them out again
 if {[info exists cfg(placement.keep_port_buffers)] && $cfg(placement.keep_port_buffers)} {
     foreach bterm [$block getBTerms] {
@@ -41,11 +47,6 @@ if {[info exists cfg(placement.keep_port_buffers)] && $cfg(placement.keep_port_b
     }
 }
 
-# Build the scan-enable tree by region before the repairs, which keep it from here on
-source $::env(FLOW_DIR)/common/enable_tree.tcl
-build_enable_tree $block $cfg(scan.enable) $cfg(scan.enable_leaf_buffer) $cfg(scan.enable_trunk_buffer) \
-    $cfg(scan.enable_leaf_size) $cfg(scan.enable_fanout)
-global_connect
 repair_design -case_ports
 if {$cfg(placement.repair_timing)} {
     repair_timing -setup -setup_margin $cfg(placement.setup_margin)
