@@ -46,18 +46,43 @@ def far_engines(source, target, lift):
     print(f"broken: u_engine1 and u_engine3 of {source} lifted by {lift} um in {target}")
 
 
-def ir_reports(folder, engine, top):
-    # Write two reports whose drops add up past the limit on VDD
-    os.makedirs(folder, exist_ok=True)
-    for name, drop in (("pyr_engine", engine), ("pyr_top", top)):
-        report = {"name": name, "not_run": [], "figures": {"ir_drop_pct": drop},
-                  "checks": {"ir": {"status": "pass", "figures": {"ir_drop_pct": {"value": drop}}, "items": [
-                      {"name": "drop/VDD", "status": "pass", "text": f"{drop:.5g} % (at most 5), 1 mV at a cell"},
-                      {"name": "drop/VSS", "status": "pass", "text": f"{drop / 2:.5g} % (at most 5), 1 mV at a cell"}]}}}
-        path = os.path.join(folder, f"{name}.json")
-        with open(path, "w") as handle:
-            json.dump(report, handle, indent=1)
-        print(f"broken: {path} with {drop}% on VDD")
+def ir_reports(folder, engine, top, volts=0.7, node=5.5):
+    # Write an engine report and a top run whose own cells drop past the top's share on VDD
+    top_folder = os.path.join(folder, "pyr_top")
+    for sub in ("ir", "power"):
+        os.makedirs(os.path.join(top_folder, sub), exist_ok=True)
+
+    def ir_check(nets, where):
+        worst = max(nets.values())
+        return {"status": "pass", "figures": {"ir_drop_pct": {"value": worst}, "ir_drop_mv": {"value": worst * volts * 10}},
+                "notes": ["static, with ideal supplies"],
+                "items": [{"name": f"drop/{net}", "status": "pass", "text": f"{drop:.5g} % (at most 5), {drop * volts * 10:.3g} mV at {where}"}
+                          for net, drop in nets.items()]}
+
+    # Write both reports
+    engine_report = {"name": "pyr_engine", "top": "pyr_engine", "not_run": [], "figures": {"power_mw": {"value": 83.13}},
+                     "checks": {"ir": ir_check({"VDD": engine, "VSS": engine / 2}, "u_cell (1.0, 1.0)")}}
+    top_report = {"name": "pyr_top", "top": "pyr_top", "not_run": [],
+                  "checks": {"power": {"status": "pass", "notes": ["each pyr_engine counts with the 83.13 mW of its own run"]},
+                             "ir": ir_check({"VDD": node, "VSS": node - 0.5}, "u_engine1 (55.572, 188.321)")}}
+    json.dump(engine_report, open(os.path.join(folder, "pyr_engine.json"), "w"), indent=1)
+    json.dump(top_report, open(os.path.join(top_folder, "report.json"), "w"), indent=1)
+
+    # Write the instance table and each rail's solve
+    cells = [("u_engine0", "pyr_engine"), ("u_engine1", "pyr_engine"), ("u_logic", "BUFx2_ASAP7_75t_R"),
+             ("FILLER_0_0", "FILLER_ASAP7_75t_R")]
+    with open(os.path.join(top_folder, "power", "instances.tsv"), "w") as handle:
+        handle.write("instance\tcell\ttotal_w\n")
+        handle.writelines(f"{name}\t{cell}\t0.0\n" for name, cell in cells)
+    for net, level, drops in (("VDD", volts, [node - 1, node, top, 0.2]), ("VSS", 0.0, [node - 1.5, node - 0.5, top / 2, 0.1])):
+        sign = -1 if level else 1
+        with open(os.path.join(top_folder, "ir", f"{net}.log"), "w") as handle:
+            handle.write(f"Net              : {net}\nSupply voltage   : {level:.2e} V\n")
+        with open(os.path.join(top_folder, "ir", f"{net}.voltage.csv"), "w") as handle:
+            handle.write("Instance,Terminal,Layer,X location,Y location,Voltage\n")
+            for index, ((name, _), drop) in enumerate(zip(cells, drops)):
+                handle.write(f"{name},{net},M1,{10.0 * index:.4f},5.0000,{level + sign * drop / 100 * volts:.6f}\n")
+    print(f"broken: {folder} with the engine at {engine}% and the top's own cells at {top}% on VDD, engine nodes at {node}%")
 
 
 def skipped_flop(source, target, rank=100):

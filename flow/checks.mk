@@ -20,7 +20,9 @@ SCAN_LEVELS          ?= engine top
 SCAN_SUMMARIES        = --levels $(SCAN_LEVELS) --engine-summary $(ENGINE)/scan_chains_summary.tsv --top-summary $(TOP)/scan_chains_summary.tsv
 # The engine abstract that the top was laid out with
 CHANNELS_LEF          = $(or $(ENGINE_VIEW_DIR),$(ENGINE)/views)/pyr_engine.lef
-SIGNOFF_REPORTS      ?= $(BUILD)/signoff/pyr_engine/report.json $(BUILD)/signoff/pyr_top/report.json
+# The engine's sign-off report and the top's run folder, which holds report.json, ir/ and power/
+IR_SUM_ENGINE        ?= $(BUILD)/signoff/pyr_engine/report.json
+IR_SUM_TOP           ?= $(BUILD)/signoff/pyr_top
 
 SIMULATION = --simulate "$(CHECK_SIMULATE)"
 FLAT_FINAL = --engine-netlist $(ENGINE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
@@ -132,14 +134,14 @@ flat-clock-fails:
 	@$(call expect_miss,flat-clock-fails,$(CHECK)/flat_timing.py clock $(FLAT_FINAL) $(FLAT) \
 		--top-netlist $(FIXTURES)/late_engine.v --work $(CHECKS)/flat_fails --name flat-clock-fails)
 
-# Static drop of both levels added per rail, from the sign-off reports
+# Static drop per rail of the engine's own run and the top's own cells, without the engine nodes of the top's solve
 ir-sum:
-	@$(CHECK)/ir_sum.py --reports $(SIGNOFF_REPORTS)
+	@$(CHECK)/ir_sum.py --engine-report $(IR_SUM_ENGINE) --top-report $(IR_SUM_TOP)/report.json --top-ir $(IR_SUM_TOP)/ir
 
 ir-sum-fails:
 	@$(PYTHON) checks/broken.py ir $(FIXTURES)/ir
-	@$(call expect_miss,ir-sum-fails,$(CHECK)/ir_sum.py --reports $(FIXTURES)/ir/pyr_engine.json \
-		$(FIXTURES)/ir/pyr_top.json --name ir-sum-fails)
+	@$(call expect_miss,ir-sum-fails,$(CHECK)/ir_sum.py --engine-report $(FIXTURES)/ir/pyr_engine.json \
+		--top-report $(FIXTURES)/ir/pyr_top/report.json --top-ir $(FIXTURES)/ir/pyr_top/ir --name ir-sum-fails)
 
 # Every own check and its twin, each run whatever the others gave
 OWN_CHECKS := slvt-share slvt-share-final slvt-share-fails utilization utilization-fails channels channels-fails \
