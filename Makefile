@@ -227,14 +227,7 @@ signoff: signoff-engine signoff-top
 	else echo "signoff: no own-checks target"; fi
 
 # Views of both levels for integration
-HANDOFF := $(BUILD)/handoff
-handoff: engine-final top-final
-	@mkdir -p $(HANDOFF)/pyr_engine $(HANDOFF)/pyr_top
-	cp $(ENGINE)/final/pyr_engine.gds $(ENGINE)/final/pyr_engine.v $(ENGINE)/final/pyr_engine_*.spef \
-		$(ENGINE_FINAL_VIEWS)/pyr_engine.lef $(ENGINE_FINAL_VIEWS)/pyr_engine_*.lib constraints/pyr_engine/*.sdc $(HANDOFF)/pyr_engine/
-	cp $(TOP)/final/pyr_top.gds $(TOP)/final/pyr_top.v $(TOP)/final/pyr_top_*.spef \
-		$(TOP_FINAL_VIEWS)/pyr_top.lef $(TOP_FINAL_VIEWS)/pyr_top_*.lib constraints/pyr_top/*.sdc $(HANDOFF)/pyr_top/
-	@ls $(HANDOFF)/pyr_engine $(HANDOFF)/pyr_top
+include flow/handoff.mk
 
 # Pictures of the placed levels
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT)

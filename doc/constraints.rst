@@ -84,11 +84,11 @@ Top. The budgets are those of the specification's section "Budgets":
      - ``clk``
      -
      - 470 ps
-   * - ``scan_in``, ``scan_out``, chains 0 to 38
+   * - ``scan_in``, ``scan_out``, chains 0 to 46
      - ``clk``
      - 20% of the period
      - 20% of the period
-   * - ``scan_in[39]``, ``scan_out[39]``
+   * - ``scan_in[47]``, ``scan_out[47]``
      - ``pclk``
      - 20% of the period
      - 20% of the period

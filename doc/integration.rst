@@ -65,16 +65,561 @@ samples must recompute them from the frame.
 Resets
 ------
 
-Hold ``rst_n`` low for at least 32 ``clk`` cycles and ``presetn`` for at
-least 4 ``pclk`` cycles, with both clocks running. An APB access made
-during a core reset completes with PSLVERR. The interface specification's
-section "Resets" gives every rule.
+Both resets are asynchronous at the pins and are synchronized inside the
+block, so you can assert them at any time. Keep both clocks running while
+you do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - resets the core, the AXI masters and the registers. An APB access
+       made meanwhile completes with PSLVERR.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - resets the APB side of the bridge only
+
+The interface specification's section "Resets" gives every rule, and why
+the lengths are what they are.
+
+Memories
+--------
+
+Each engine holds its tile levels in six logical banks of 256 words of 64
+bits, each built from two ``fakeram7_128x64`` macros. Bank b uses macro 2b
+for words 0 to 127 and macro 2b+1 for words 128 to 255, and the instance
+``u_memory.u_bank<b>.shape_128x64.u_macro<n>`` of the engine is macro 2b+n.
+The specification's section "Bank-to-macro map" gives the addressing, and
+its section "Level placement" which level lives in which bank.
+
+The top adds six shared macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_prefetch.g_macro[0]`` to ``[3]``, ``.u_ram.u_macro``
+     - ``fakeram_256x128``
+     - prefetch queue of two tile slots, slot s in macros 2s (even beats)
+       and 2s+1 (odd beats)
+   * - ``u_staging.g_macro[0]`` and ``[1]``, ``.u_ram.u_macro``
+     - ``fakeram7_64x256``
+     - write-back staging, macro 0 for engines 0 and 2 and macro 1 for
+       engines 1 and 3
+
+The GDS merge has no layout for any of these macros, so the GDS holds each
+one as an empty cell of its name. You must fill these cells with the
+memories' own layouts before tape-out.
+
+Test
+----
+
+The block has full scan in 48 chains. Top chain 10e + c runs through chain
+c of engine e (chains 0 to 39), and chains 40 to 47 hold the top's own
+registers. Chain 47 is in the ``pclk`` domain and every other chain in the
+``clk`` domain. A chain holds at most 1,000 flip-flops, and an engine holds
+about 9,350 on its 10 chains. The reset synchronizers are not on any chain.
+
+ASAP7's scan flip-flop has only an inverted output, so every flip-flop on
+a chain inverts. For each level, ``scan_chains.tsv`` in its build folder
+gives every flip-flop's place in its chain and whether it holds the scan
+input inverted, and ``scan_chains_summary.tsv`` gives each chain's length
+and whether its output is inverted. These two files are not part of the
+hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk`` and ``pclk``
+     - Behaviour
+   * - functional
+     - 0
+     - 0
+     - 943.4 ps and 5 ns
+     - normal operation
+   * - shift
+     - 1
+     - 1
+     - 10 ns each
+     - the chains shift. The reset synchronizers pass ``rst_n`` and
+       ``presetn`` straight through, and every clock gate is open.
+   * - capture
+     - 1
+     - 0
+     - as your tester gives them
+     - the registers take their functional inputs, and the resets still
+       bypass the synchronizers
+
+The delivered constraints cover the functional mode (``func``) and the
+shift mode (``shift``). Capture has no constraints of its own and is not
+timed. Note that in mode ``shift`` a timer that holds the test enable of
+an ASAP7 clock gate at 1 passes no rising edge through the gate, so a
+plain timing session leaves the registers behind the engine's clock gates
+untimed.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the GDS, LEF, Liberty (slow, typical and fast),
-netlist, SPEF and SDC of both levels under ``build/handoff/``. Figures
-that depend on the SRAMs (their power for IR drop, and their timing,
-which has a typical view only) rest on the macro views of the kit and
-are estimates.
+``make handoff`` collects the views of both levels from their final
+layouts into ``build/handoff/pyr_engine/`` and ``build/handoff/pyr_top/``.
+It takes the layouts as they stand in the build folders that ``ENGINE``
+and ``TOP`` name (``build/pyr_engine`` and ``build/pyr_top`` by default)
+and builds nothing, so you run ``make top-final`` first. Each level's
+folder holds these files, with LEVEL for the level and CORNER for
+``slow``, ``typical`` or ``fast``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Made from
+   * - ``LEVEL.gds``
+     - layout with the standard cells merged in, at the top with the
+       engine's layout too, and the SRAMs as empty cells
+     - the final DEF, in KLayout with the platform's layer map
+   * - ``LEVEL.lef``
+     - abstract with pins, supply pins and obstructions
+     - the routed layout, by the final-views stage
+   * - ``LEVEL_CORNER.lib``
+     - timing model of the block at the corner
+     - the routed layout on its extracted parasitics, by the final-views
+       stage, one session for each corner with only that corner's
+       libraries loaded, from the constraints without ``set_driving_cell``
+   * - ``LEVEL.v``
+     - final netlist, fill cells included
+     - the finish stage
+   * - ``LEVEL_CORNER.spef``
+     - extracted parasitics
+     - the finish stage. ASAP7 has one set of extraction rules, so the
+       three files hold the same parasitics.
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of mode ``func`` or ``shift`` at the corner, which stand
+       alone
+     - the project's constraints of the mode, evaluated on the final layout
+       and the corner's parasitics (below)
+   * - ``port_slack.txt``
+     - port slack under the delivered constraints against the project's
+     - one timing session for each mode and corner and each set of
+       constraints
+   * - ``clock_insertion.txt``
+     - clock insertion at every sink group and corner
+     - the final layout under the functional constraints
+
+The Liberty views are written without a driving cell at the inputs, so
+that your timer does not count the driver twice. Each view is written in a
+session with only its own corner loaded, because a session with several
+corners gives a fast view the slow clock-to-output. Both points were
+checked for the views of runs ``route-first`` 3 and ``top-sixth``. The
+content keys that make stored for their final-views stages were computed
+again from the inputs of those views and match, which ties each view to
+the constraints without ``set_driving_cell`` and to a session of its one
+corner, and the top's stage logs show only that corner's libraries read.
+
+``make handoff`` fails when a view is missing or does not load. It reads
+every view back in a fresh session: both abstracts together, each
+netlist linked against the cells, the macros and the engine's abstract,
+each Liberty view alone beside its level's abstract, and both GDS files.
+The netlist and every Liberty view must have exactly the signal pins of
+the abstract, and the top's GDS must hold its top cell ``pyr_top`` and the
+engine cell, placed 4 times. ``make handoff-fails`` shows that the checks
+fail on a Liberty view, an abstract and a GDS cut to half their length,
+and that the slack comparison fails on a delivered SDC with one output
+delay 2 ps off.
+
+Delivered constraints
+---------------------
+
+The project's constraints time every port from the clock arrival at one
+register of the level, the register nearest the mean arrival over all its
+registers, which a helper of the sign-off command finds on the built
+trees. You do not have that helper, so the delivered files give every
+port delay as a number for one corner, and there is one file for each
+mode and corner. Each file names the layout and parasitics it was read
+from with their SHA-256, and above each group of delays the reference
+register and its clock arrival.
+
+An input delay is the budget plus the reference's late clock arrival for
+``-max`` and plus its early arrival for ``-min``. An output delay is the
+budget less the reference's early arrival for ``-max`` and less its late
+arrival for ``-min``, and less the clock reconvergence credit that the
+timer gives the port's path for the clock branch that its register shares
+with the reference. The credit differs from port to port, which is why
+the output delays of one budget differ by some tens of ps. At the top, in
+mode ``shift``, the bound from ``rst_n`` also reaches five AXI outputs
+through the reset bypass. The timer takes their budget into that bound
+without the clock arrival, so the delivered file states the bound again
+for each of the five with its number. Clocks are propagated in every
+file, because the trees are built.
+
+``make handoff`` times each level at the slow and fast corners, once under
+the project's constraints and once under the delivered ones, each mode and
+corner in a session of its own, and fails if a port or an endpoint differs
+by more than 1 ps. On the final layouts of runs ``route-first`` 3 (engine)
+and ``top-sixth`` (top) the largest difference was 0.002 ps over 550 ports
+and 12,385 endpoints of the top, and 0.001 ps over 284 ports and 19,907
+endpoints of the engine. Some rows of that run, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode, corner
+     - Ports
+     - Worst setup, project and delivered
+     - Worst hold, project and delivered
+   * - ``pyr_engine``, ``func``, SS
+     - inputs
+     - 88.064 and 88.064
+     - 28.592 and 28.591
+   * - ``pyr_engine``, ``func``, SS
+     - outputs
+     - 94.229 and 94.229
+     - 75.148 and 75.148
+   * - ``pyr_engine``, ``func``, FF
+     - inputs
+     - 214.155 and 214.155
+     - 8.569 and 8.569
+   * - ``pyr_top``, ``func``, SS
+     - inputs
+     - 81.184 and 81.185
+     - 52.535 and 52.535
+   * - ``pyr_top``, ``func``, SS
+     - outputs
+     - 91.256 and 91.256
+     - 79.623 and 79.623
+   * - ``pyr_top``, ``func``, FF
+     - inputs
+     - 277.518 and 277.518
+     - 16.534 and 16.534
+   * - ``pyr_top``, ``shift``, SS
+     - ``m_axi_awvalid``
+     - 9094.508 and 9094.508
+     - 195.186 and 195.186
+
+``port_slack.txt`` of each level has every row, named ports included.
+
+Port budgets
+------------
+
+Each budget is the outside side's share of the period, counted from the
+clock arrival at the reference register, and every minimum delay is 0.
+Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output carries
+5 fF. The timing constraints document gives the reasons for each budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``pyr_engine``
+     - every data, reset and scan port
+     - ``clk``
+     - 60% of the period (566.04 ps, 6000 ps in ``shift``)
+     - 60% of the period
+   * - ``pyr_top``
+     - ``m_axi_*``
+     - ``clk``
+     - 425 ps
+     - 425 ps
+   * - ``pyr_top``
+     - ``apb_*``
+     - ``pclk``
+     - 2000 ps
+     - 2000 ps
+   * - ``pyr_top``
+     - ``irq_done``
+     - ``clk``
+     -
+     - 470 ps
+   * - ``pyr_top``
+     - ``scan_in[46:0]``, ``scan_out[46:0]``
+     - ``clk``
+     - 20% of the period (188.68 ps, 2000 ps in ``shift``)
+     - 20% of the period
+   * - ``pyr_top``
+     - ``scan_in[47]``, ``scan_out[47]``
+     - ``pclk``
+     - 20% of the period (1000 ps, 2000 ps in ``shift``)
+     - 20% of the period
+
+``rst_n`` and ``presetn`` of the top have no input delay. Each is bounded
+to one period of its own clock with ``set_max_delay -ignore_clock_latency``
+and has no hold check. The crossings between ``clk`` and ``pclk`` are
+bounded to one period of the faster clock both ways.
+
+Clock insertion
+---------------
+
+The tables give the clock insertion from each clock port to its sinks,
+measured by ``make handoff`` on the final layouts of runs ``route-first`` 3
+and ``top-sixth`` under the functional constraints. Each sink's value is
+the rising arrival midway between the early and the late one, in ps.
+Clock gates are part of the tree and are not counted as sinks.
+
+.. list-table:: ``pyr_engine``
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Count
+     - Min
+     - Mean
+     - Max
+   * - SS
+     - registers
+     - 9351
+     - 249.4
+     - 256.6
+     - 268.6
+   * - SS
+     - SRAM clock pins
+     - 12
+     - 261.1
+     - 266.6
+     - 273.5
+   * - TT
+     - registers
+     - 9351
+     - 181.2
+     - 186.8
+     - 194.8
+   * - TT
+     - SRAM clock pins
+     - 12
+     - 190.8
+     - 194.1
+     - 198.0
+   * - FF
+     - registers
+     - 9351
+     - 142.4
+     - 147.3
+     - 154.3
+   * - FF
+     - SRAM clock pins
+     - 12
+     - 150.5
+     - 152.5
+     - 155.0
+
+.. list-table:: ``pyr_top``, with the engines by their timing views
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Count
+     - Min
+     - Mean
+     - Max
+   * - SS
+     - ``clk`` registers
+     - 5108
+     - 441.1
+     - 449.2
+     - 460.5
+   * - SS
+     - ``fakeram_256x128`` clock pins
+     - 4
+     - 459.7
+     - 462.7
+     - 465.8
+   * - SS
+     - ``fakeram7_64x256`` clock pins
+     - 2
+     - 463.1
+     - 463.4
+     - 463.7
+   * - SS
+     - engine clock pins
+     - 4
+     - 186.1
+     - 187.8
+     - 188.8
+   * - SS
+     - ``pclk`` registers
+     - 89
+     - 145.0
+     - 148.5
+     - 149.7
+   * - TT
+     - ``clk`` registers
+     - 5108
+     - 328.7
+     - 334.8
+     - 345.5
+   * - TT
+     - ``fakeram_256x128`` clock pins
+     - 4
+     - 344.2
+     - 346.8
+     - 349.4
+   * - TT
+     - ``fakeram7_64x256`` clock pins
+     - 2
+     - 346.5
+     - 346.8
+     - 347.0
+   * - TT
+     - engine clock pins
+     - 4
+     - 144.1
+     - 146.4
+     - 147.9
+   * - TT
+     - ``pclk`` registers
+     - 89
+     - 106.6
+     - 107.4
+     - 107.9
+   * - FF
+     - ``clk`` registers
+     - 5108
+     - 262.6
+     - 270.0
+     - 279.6
+   * - FF
+     - ``fakeram_256x128`` clock pins
+     - 4
+     - 278.3
+     - 280.8
+     - 283.5
+   * - FF
+     - ``fakeram7_64x256`` clock pins
+     - 2
+     - 279.7
+     - 279.9
+     - 280.2
+   * - FF
+     - engine clock pins
+     - 4
+     - 120.5
+     - 123.3
+     - 125.3
+   * - FF
+     - ``pclk`` registers
+     - 89
+     - 83.7
+     - 84.8
+     - 85.8
+
+An engine's registers see the top's arrival at the engine's clock pin plus
+the engine's own insertion, so at SS they sit at about 188 + 257 = 445 ps,
+beside the top's registers at 449 ps.
+
+Power
+-----
+
+Both levels have the supplies ``VDD`` and ``VSS``, and no other. The
+Liberty views take VDD at 0.63 V at SS, 0.70 V at TT and 0.77 V at FF.
+The supply pins are straps that run across the whole block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pin layer
+     - Straps for each rail
+     - Width
+     - Pitch of a rail
+     - First strap, x
+   * - ``pyr_engine``
+     - M5, vertical
+     - 26
+     - 0.12 um
+     - 4.32 um
+     - VDD 1.032 um, VSS 0.84 um
+   * - ``pyr_top``
+     - M9, vertical
+     - 65
+     - 1.8 um
+     - 6 um
+     - VDD 8.54 um, VSS 5.54 um
+
+Inside the engine, rails on M1 and M2 follow the rows and meet the M5
+straps, and the SRAMs' M4 pins are joined to the straps above them. The top
+has straps on M5 and M6 at a pitch of 5.4 um, on M7 at 10.8 um, and on M8
+and M9 at 6 um, all for each rail, and it meets each engine's M5 pins from
+its M6 straps. The grid settings are in each level's ``pdn.tcl``.
+
+The top's drop figures assume the chip's bumps above the M9 straps, 8 x 5
+for each rail at a pitch of 50 um, with 16 um pads. The VDD and the VSS
+bumps share their rows (y = 23.25 um plus multiples of 50 um) and stand
+25 um apart along x, with VDD columns at x = 9.7 um and VSS columns at
+x = 34.7 um plus multiples of 50 um. The settings are in
+``flow/pyr_top/bumps.toml``, and ``flow/pyr_top/feed_points.py`` turns them
+into the feed list ``signoff/pyr_top.feeds.toml``, three points on each of
+a rail's M9 straps under each pad, 6 um apart along the strap (270 points
+for VDD and 285 for VSS). If your bumps stand elsewhere, the figures below
+do not hold.
+
+The static drop comes from the sign-off command's drop check at TT, with
+the power of the workload test and ideal supplies at the feed points (the
+top) or at the 26 pin straps of each rail (the engine). Each engine enters
+the top's solve with the 83.13 mW of its own run. The budget is 2% of the
+supply for each rail, 0.5% inside the engine and 1.5% for the top. The
+figures are those of the last whole sign-offs, the engine's on the layout
+of run ``route-first`` 3 (the record "First routing of both levels",
+section "Sign-off of the engine") and the top's on run ``top-sixth`` (the
+record "Sixth top layout", section "Whole sign-off"). That top run still
+fed the grid at the earlier bumps, 330 points for VDD and 216 for VSS,
+so its figures will change with the feed list above. They will be updated
+after the closure run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and nodes
+     - VDD
+     - VSS
+     - Share
+   * - ``pyr_engine``, every cell
+     - 0.346% (2.42 mV), at ``u_memory.u_bank4.shape_128x64.u_macro0``
+     - 0.375% (2.62 mV), at ``clock_sram_2``
+     - 0.5%
+   * - ``pyr_top``, its own cells
+     - 0.80%, at ``clkbuf_leaf_4_clk``
+     - 1.61%, at ``clkbuf_0_clk`` in the south-west corner
+     - 1.5%
+   * - ``pyr_top``, the engine nodes
+     - 5.85% (41 mV), at ``u_engine1``
+     - 6.50% (45.5 mV), at ``u_engine1``
+     -
+
+The engine nodes' figures are not a drop that a cell sees. The top's solve
+gives each engine one node on M1 at its centre, although the engine's
+supply pins are the M5 straps that the top's M6 meets, and all 83 mW of
+the engine flow into that node. The engine's own figures cover the drop
+below its pins. The drop of the top's grid over the engine's pins adds to
+it, and neither solve gives that figure, so the sum of the engine's and
+the top's own drop is not a bound on the drop at an engine's cell. The
+top's own figures were read from that run's node voltages with the engine
+nodes left out. Note that on that run the top's own VSS drop, 1.61%, was
+over its 1.5% share.
+
+Estimates
+---------
+
+These figures are estimates:
+
+- the timing of every path into or out of an SRAM, at every corner,
+  because the SRAMs have a typical Liberty view only. The constraints
+  derate their cells by 10% instead of 5% to cover the slow and fast
+  corners. The SRAM rows of the clock insertion tables also load the tree
+  with the typical pin capacitance at every corner.
+- the power and every drop figure, because an SRAM's power is what its
+  Liberty states and an estimate of 3 mW for each tile-memory macro and
+  5 mW for each shared macro (the specification's section "Budgets"), and
+  because the activity comes from a run without cell delays, which leaves
+  glitch power out.
