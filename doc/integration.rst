@@ -219,7 +219,8 @@ The Liberty views are written without a driving cell at the inputs, so
 that your timer does not count the driver twice. Each view is written in a
 session with only its own corner loaded, because a session with several
 corners gives a fast view the slow clock-to-output. Both points were
-checked for the views of runs ``route-first`` 3 and ``top-sixth``. The
+checked for the views of runs ``route-first`` 3 and ``top-sixth``, and the
+views of run ``closure`` come from the same stages. The
 content keys that make stored for their final-views stages were computed
 again from the inputs of those views and match, which ties each view to
 the constraints without ``set_driving_cell`` and to a session of its one
@@ -264,10 +265,10 @@ file, because the trees are built.
 ``make handoff`` times each level at the slow and fast corners, once under
 the project's constraints and once under the delivered ones, each mode and
 corner in a session of its own, and fails if a port or an endpoint differs
-by more than 1 ps. On the final layouts of runs ``route-first`` 3 (engine)
-and ``top-sixth`` (top) the largest difference was 0.002 ps over 550 ports
-and 12,385 endpoints of the top, and 0.001 ps over 284 ports and 19,907
-endpoints of the engine. Some rows of that run, in ps:
+by more than 1 ps. On the final layouts of run ``closure`` the largest
+difference was 0.002 ps over 550 ports and 12,385 endpoints of the top, and
+0.000 ps over 284 ports and 19,951 endpoints of the engine. Some rows of
+that run, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -278,32 +279,32 @@ endpoints of the engine. Some rows of that run, in ps:
      - Worst hold, project and delivered
    * - ``pyr_engine``, ``func``, SS
      - inputs
-     - 88.064 and 88.064
-     - 28.592 and 28.591
+     - 103.773 and 103.773
+     - 22.028 and 22.028
    * - ``pyr_engine``, ``func``, SS
      - outputs
-     - 94.229 and 94.229
-     - 75.148 and 75.148
+     - 88.140 and 88.141
+     - 74.117 and 74.117
    * - ``pyr_engine``, ``func``, FF
      - inputs
-     - 214.155 and 214.155
-     - 8.569 and 8.569
+     - 224.895 and 224.896
+     - 7.254 and 7.254
    * - ``pyr_top``, ``func``, SS
      - inputs
-     - 81.184 and 81.185
-     - 52.535 and 52.535
+     - 68.239 and 68.238
+     - 64.806 and 64.806
    * - ``pyr_top``, ``func``, SS
      - outputs
-     - 91.256 and 91.256
-     - 79.623 and 79.623
+     - 114.625 and 114.624
+     - 93.619 and 93.619
    * - ``pyr_top``, ``func``, FF
      - inputs
-     - 277.518 and 277.518
-     - 16.534 and 16.534
+     - 271.315 and 271.315
+     - 14.237 and 14.237
    * - ``pyr_top``, ``shift``, SS
      - ``m_axi_awvalid``
-     - 9094.508 and 9094.508
-     - 195.186 and 195.186
+     - 9045.364 and 9045.364
+     - 183.446 and 183.447
 
 ``port_slack.txt`` of each level has every row, named ports included.
 
@@ -363,8 +364,8 @@ Clock insertion
 ---------------
 
 The tables give the clock insertion from each clock port to its sinks,
-measured by ``make handoff`` on the final layouts of runs ``route-first`` 3
-and ``top-sixth`` under the functional constraints. Each sink's value is
+measured by ``make handoff`` on the final layouts of run ``closure`` under
+the functional constraints. Each sink's value is
 the rising arrival midway between the early and the late one, in ps.
 Clock gates are part of the tree and are not counted as sinks.
 
@@ -380,39 +381,39 @@ Clock gates are part of the tree and are not counted as sinks.
    * - SS
      - registers
      - 9351
-     - 249.4
-     - 256.6
-     - 268.6
+     - 259.4
+     - 270.2
+     - 282.6
    * - SS
      - SRAM clock pins
      - 12
-     - 261.1
-     - 266.6
-     - 273.5
+     - 280.0
+     - 285.6
+     - 291.8
    * - TT
      - registers
      - 9351
-     - 181.2
-     - 186.8
-     - 194.8
-   * - TT
-     - SRAM clock pins
-     - 12
-     - 190.8
-     - 194.1
+     - 190.5
      - 198.0
+     - 207.6
+   * - TT
+     - SRAM clock pins
+     - 12
+     - 204.4
+     - 209.2
+     - 213.2
    * - FF
      - registers
      - 9351
-     - 142.4
-     - 147.3
-     - 154.3
+     - 151.2
+     - 158.0
+     - 166.3
    * - FF
      - SRAM clock pins
      - 12
-     - 150.5
-     - 152.5
-     - 155.0
+     - 161.1
+     - 165.8
+     - 169.8
 
 .. list-table:: ``pyr_top``, with the engines by their timing views
    :header-rows: 1
@@ -426,97 +427,97 @@ Clock gates are part of the tree and are not counted as sinks.
    * - SS
      - ``clk`` registers
      - 5108
-     - 441.1
-     - 449.2
-     - 460.5
+     - 456.0
+     - 468.6
+     - 482.7
    * - SS
      - ``fakeram_256x128`` clock pins
      - 4
-     - 459.7
-     - 462.7
-     - 465.8
+     - 471.5
+     - 475.2
+     - 478.2
    * - SS
      - ``fakeram7_64x256`` clock pins
      - 2
-     - 463.1
-     - 463.4
-     - 463.7
+     - 486.3
+     - 486.6
+     - 486.8
    * - SS
      - engine clock pins
      - 4
-     - 186.1
-     - 187.8
-     - 188.8
+     - 190.8
+     - 192.6
+     - 194.2
    * - SS
      - ``pclk`` registers
      - 89
-     - 145.0
-     - 148.5
-     - 149.7
+     - 141.4
+     - 149.3
+     - 153.5
    * - TT
      - ``clk`` registers
      - 5108
-     - 328.7
-     - 334.8
-     - 345.5
+     - 338.9
+     - 348.5
+     - 359.6
    * - TT
      - ``fakeram_256x128`` clock pins
      - 4
-     - 344.2
-     - 346.8
-     - 349.4
+     - 352.1
+     - 355.3
+     - 358.0
    * - TT
      - ``fakeram7_64x256`` clock pins
      - 2
-     - 346.5
-     - 346.8
-     - 347.0
+     - 363.4
+     - 363.7
+     - 363.9
    * - TT
      - engine clock pins
      - 4
-     - 144.1
-     - 146.4
-     - 147.9
+     - 149.0
+     - 150.4
+     - 152.4
    * - TT
      - ``pclk`` registers
      - 89
-     - 106.6
-     - 107.4
-     - 107.9
+     - 104.3
+     - 107.3
+     - 109.7
    * - FF
      - ``clk`` registers
      - 5108
-     - 262.6
-     - 270.0
-     - 279.6
+     - 272.2
+     - 281.0
+     - 291.2
    * - FF
      - ``fakeram_256x128`` clock pins
      - 4
-     - 278.3
-     - 280.8
-     - 283.5
+     - 284.2
+     - 287.4
+     - 290.0
    * - FF
      - ``fakeram7_64x256`` clock pins
      - 2
-     - 279.7
-     - 279.9
-     - 280.2
+     - 294.0
+     - 294.2
+     - 294.4
    * - FF
      - engine clock pins
      - 4
-     - 120.5
-     - 123.3
-     - 125.3
+     - 125.8
+     - 127.0
+     - 129.1
    * - FF
      - ``pclk`` registers
      - 89
-     - 83.7
-     - 84.8
-     - 85.8
+     - 82.8
+     - 84.3
+     - 86.0
 
 An engine's registers see the top's arrival at the engine's clock pin plus
-the engine's own insertion, so at SS they sit at about 188 + 257 = 445 ps,
-beside the top's registers at 449 ps.
+the engine's own insertion, so at SS they sit at about 193 + 270 = 463 ps,
+beside the top's registers at 469 ps.
 
 Power
 -----
@@ -569,13 +570,9 @@ the power of the workload test and ideal supplies at the feed points (the
 top) or at the 26 pin straps of each rail (the engine). Each engine enters
 the top's solve with the 83.13 mW of its own run. The budget is 2% of the
 supply for each rail, 0.5% inside the engine and 1.5% for the top. The
-figures are those of the last whole sign-offs, the engine's on the layout
-of run ``route-first`` 3 (the record "First routing of both levels",
-section "Sign-off of the engine") and the top's on run ``top-sixth`` (the
-record "Sixth top layout", section "Whole sign-off"). That top run still
-fed the grid at the earlier bumps, 330 points for VDD and 216 for VSS,
-so its figures will change with the feed list above. They will be updated
-after the closure run.
+figures are those of the whole sign-offs of run ``closure`` (the record
+"Closure of both levels"), with the top's own cells read from that run's
+node voltages by ``make ir-sum``.
 
 .. list-table::
    :header-rows: 1
@@ -586,27 +583,30 @@ after the closure run.
      - Share
    * - ``pyr_engine``, every cell
      - 0.346% (2.42 mV), at ``u_memory.u_bank4.shape_128x64.u_macro0``
-     - 0.375% (2.62 mV), at ``clock_sram_2``
+     - 0.345% (2.41 mV), at ``u_memory.u_bank4.shape_128x64.u_macro0``
      - 0.5%
    * - ``pyr_top``, its own cells
-     - 0.80%, at ``clkbuf_leaf_4_clk``
-     - 1.61%, at ``clkbuf_0_clk`` in the south-west corner
+     - 0.993%, beside ``u_engine3``
+     - 1.003%, beside ``u_engine1``
      - 1.5%
+   * - Both levels added
+     - 1.339%
+     - 1.348%
+     - 2%
    * - ``pyr_top``, the engine nodes
-     - 5.85% (41 mV), at ``u_engine1``
-     - 6.50% (45.5 mV), at ``u_engine1``
+     - 6.15% (43.1 mV), at ``u_engine3``
+     - 5.84% (40.9 mV), at ``u_engine3``
      -
 
 The engine nodes' figures are not a drop that a cell sees. The top's solve
-gives each engine one node on M1 at its centre, although the engine's
-supply pins are the M5 straps that the top's M6 meets, and all 83 mW of
-the engine flow into that node. The engine's own figures cover the drop
+gives each engine one node on M1, although the engine's supply pins are
+the M5 straps that the top's M6 meets with 546 vias a rail, and draws all
+83 mW of the engine to that node. The engine's own figures cover the drop
 below its pins. The drop of the top's grid over the engine's pins adds to
 it, and neither solve gives that figure, so the sum of the engine's and
 the top's own drop is not a bound on the drop at an engine's cell. The
-top's own figures were read from that run's node voltages with the engine
-nodes left out. Note that on that run the top's own VSS drop, 1.61%, was
-over its 1.5% share.
+sign-off of the top stays open on this item (the record "Engine nodes in
+the top's drop solve").
 
 Estimates
 ---------

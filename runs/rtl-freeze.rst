@@ -35,3 +35,23 @@ them:
 Outlines at the freeze, from runs ``route-first`` 3 and ``top-sixth`` of
 the run table: the engine is 110.43 x 113.67 um (12,553 um2) and the die
 394.47 x 246.51 um (97,241 um2).
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``c6a45e9``
+     - the bank read-word select of ``pyr_bank_memory`` reads zero for an index past 5, and the benches assert that every read and filter input load names bank 0 to 5
+     - an index past 5 into the six read words gave X in the RTL where the netlist gave a value, so the engine's equivalence proof needed the golden's X values left free; with the change the proof holds with them held (``golden_x: free``), and the synthesis reference reports no X
+
+The engine was synthesized and laid out again on this RTL, and the top
+laid out again on the engine's new views (run ``closure`` of the run
+table). No bank index past 5 occurs in any run of either bench, so the
+zero default is never read: it is the one line that the engine's coverage
+does not reach (535 of 536).
+

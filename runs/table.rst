@@ -14,7 +14,11 @@ and M9 grid, and run 5 the top whose port buffers are held from placement
 on. The record of the runs, "First routing of both levels",
 gives the cause of each change. Run ``top-sixth`` is the top on the
 172.5 um strip with the scan_en tree built to a fanout of 16; its record is
-"Sixth top layout". The sign-off figures are in ``runs/signoff.csv``.
+"Sixth top layout". Run ``closure`` is both levels on the RTL with the
+bank select defined for every index and the scan-enable tree held from
+placement on; its record is "Closure of both levels". From this run on, the
+overflow after repair counts the gcell edges over the adjusted capacity
+that still have free tracks. The sign-off figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -380,5 +384,115 @@ gives the cause of each change. Run ``top-sixth`` is the top on the
      - +275.6
      - +10.2
      - 4
+     - 0
+     - 394.47 x 246.51
+   * - ``closure``
+     - ``pyr_engine``
+     - placement
+     - +50.5
+     - 0
+     - +21.8
+     -
+     -
+     -
+     -
+     - 110.43 x 113.67
+   * - ``closure``
+     - ``pyr_engine``
+     - clock tree
+     - +50.0
+     - 0
+     - +17.6
+     - +192.9
+     - +6.8
+     -
+     -
+     - 110.43 x 113.67
+   * - ``closure``
+     - ``pyr_engine``
+     - global route
+     - +1.3
+     - 0
+     - +21.3
+     - +167.7
+     - +4.9
+     - 8
+     -
+     - 110.43 x 113.67
+   * - ``closure``
+     - ``pyr_engine``
+     - global route, repaired
+     - +36.1
+     - 0
+     - +28.7
+     - +187.5
+     - +8.3
+     - 15
+     -
+     - 110.43 x 113.67
+   * - ``closure``
+     - ``pyr_engine``
+     - final
+     - +73.3
+     - 0
+     - +26.7
+     - +210.5
+     - +7.2
+     - 15
+     - 0
+     - 110.43 x 113.67
+   * - ``closure``
+     - ``pyr_top``
+     - placement
+     - +72.0
+     - 0
+     - +39.4
+     -
+     -
+     -
+     -
+     - 394.47 x 246.51
+   * - ``closure``
+     - ``pyr_top``
+     - clock tree
+     - +18.6
+     - 0
+     - +30.9
+     - +253.1
+     - +7.2
+     -
+     -
+     - 394.47 x 246.51
+   * - ``closure``
+     - ``pyr_top``
+     - global route
+     - +3.1
+     - 0
+     - +24.3
+     - +250.0
+     - +0.1
+     - 4
+     -
+     - 394.47 x 246.51
+   * - ``closure``
+     - ``pyr_top``
+     - global route, repaired
+     - +46.9
+     - 0
+     - +35.8
+     - +258.7
+     - +9.4
+     - 8
+     -
+     - 394.47 x 246.51
+   * - ``closure``
+     - ``pyr_top``
+     - final
+     - +61.0
+     - 0
+     - +36.5
+     - +267.1
+     - +10.0
+     - 8
      - 0
      - 394.47 x 246.51
