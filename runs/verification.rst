@@ -36,6 +36,13 @@ Coverage
      - 100% (1,074 of 1,074)
      - 100% (437 of 437)
 
+On the RTL of the closure run, whose bank read-word select gives zero for
+an index above 5, the whole sign-offs read 535 of 536 lines and 198 of 199
+branches for the engine and 1,087 of 1,088 lines and 446 of 447 branches
+for the top. The one line and branch missed at both levels is that zero
+default, which no bank index reaches, as the benches assert. It has no
+coverage exclusion.
+
 The three branches that the top missed before:
 
 - the tile walk waiting for a busy prefetch slot, in ``pyr_tile_sequencer``:
@@ -114,7 +121,9 @@ arbiter's priority is still at its reset value with both line writers
 requesting, that is before the macro's first grant after a reset with
 engines 1 and 3 both holding a full line. Engine 3 takes its first tile
 two loads after engine 1, so its first line comes at least 1,024 cycles
-later and that state is not reached. It stays a survivor.
+later and that state is not reached. A watch of that state in the
+unmutated design counted no such cycle in the 54 lockstep runs of the
+review draw below. It stays a survivor.
 
 Top 27, ``pyr_level_control`` in engine 1: bit 0 of the drain counter
 stuck at 0, which shortens every drain. At the top it changes only
@@ -132,28 +141,163 @@ survivor.
 Review draw
 ~~~~~~~~~~~
 
-A second draw (``--seed 2``) of the engine gives 28 of 30 and 18 of 20.
-Its four survivors change nothing that the implemented shape lets an
-output see: the reset value of a bank's read-macro select, which the
-first read overwrites; the reset of the expand filter's fill flag, which
-its inputs clear in the first cycle of any reset; a flush token loading
-the filter input register, whose word the decimate filter drops; and the
-decimate filter's first-column flag loading without a beat, which matters
-only across a gap inside a decimate pass, and such gaps come only from
-the 256x32 shape's stalls.
+A second draw (``--seed 2``) checks the benches against mutants that the
+default draw does not hold. You repeat it with::
 
-The same second draw of the top fails the bar over all modules: 24 of
-30, with 18 of 20 in control logic. Its survivors are not yet answered:
+   signoff run signoff/pyr_engine.toml --only mutants --seed 2 -j 4 --out build/mutants/eng_seed2_now
+   signoff run signoff/pyr_top.toml --only mutants --seed 2 -j 4 --out build/mutants/top_seed2_after
 
-- ``pyr_prefetch``: the reset value of the burst queue stuck at 1, and one
-  data bit of a queue write inverted;
-- ``pyr_staging`` and ``pyr_arbiter`` of both staging macros: the wide
-  data select's use of the priority, one bit of the masked request in
-  the lowest-requester pick, and the priority update on a grant;
-- ``pyr_axi_write``: bit 0 of a burst-table write address inverted;
-- ``pyr_engine``: engine 0's registered reset stuck at 0;
-- ``pyr_bank_memory`` in engine 0: a bank's coarse read enable taken
-  without its bank match.
+The bank memory's read-word select now gives zero for an index above 5,
+which moved a few mutants of ``pyr_bank_memory`` in both draws. All the
+counts below are on that RTL. The "before" counts of the top come from
+the same command with the bench as it was, into
+``build/mutants/top_seed2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules, before
+     - Control, before
+     - All modules, after
+     - Control, after
+   * - ``pyr_engine``
+     - 29 of 30
+     - 18 of 20
+     - 29 of 30
+     - 18 of 20
+   * - ``pyr_top``
+     - 23 of 30
+     - 18 of 20
+     - 25 of 30
+     - 19 of 20
+
+No engine file changed for this draw, and the engine's counts are the
+same on the bench as committed. The top still
+fails the bar over all modules, which needs 26 of 30. Three of its nine
+survivors are now caught, and the other six change no output in any
+state that the design reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 34
+     - engine 0's registered reset stuck at 0
+     - caught by ``workload``
+   * - 16
+     - staging macro 1, bit 1 of the masked request stuck at 0 in the lowest-requester pick
+     - caught by ``full``, which hangs
+   * - 95
+     - staging macro 0, the priority never updated
+     - caught by ``full``, W idle for 3 cycles inside a burst
+   * - 3
+     - engine 2, the coarse read-word select of bank 1 reads zero
+     - equivalent, checked by simulation
+   * - 98
+     - engine 0, bank 1's coarse read enable taken without its bank match
+     - equivalent, checked by simulation
+   * - 6
+     - the prefetch burst queue's reset value stuck at all ones
+     - equivalent, checked by simulation
+   * - 26
+     - bit 6 of the prefetch burst queue's reset value inverted
+     - equivalent, checked by simulation
+   * - 27
+     - one reset write of the write master's burst table goes to the neighbouring entry
+     - equivalent under the bus rules, checked by simulation
+   * - 14
+     - staging macro 0, the wide data select reads its priority's bit 0 as 0
+     - equivalent in every reachable state, checked by simulation
+
+Engine 0's lost reset. The sign-off's mutant runs start every register at
+one, so engine 0 never leaves that state and never takes a tile, and the
+other three engines carry every frame. ``workload`` now fails when an
+engine's mean record time is above 2,100 cycles, and the mutant gives
+2,529 to 2,621. From a start of zeros ``core_reset`` already fails on it,
+because engine 0 keeps its tile through the core reset and then writes a
+record outside the record areas.
+
+Staging macro 1's masked request. After a grant to engine 1 the arbiter
+grants neither line writer while engine 3 requests, until the write
+reader takes a grant, and the reader asks only for a chunk that is
+already closed. The new frame of ``full`` keeps the write channels shut
+for 6,000 cycles, until all four engines have stalled on their first
+records, and then opens them at once. Both line writers of each macro
+then meet, and the mutant's frame never finishes (no ``irq_done``
+40,001 cycles into it).
+
+Staging macro 0's priority. The mutant turns the arbiter into a
+fixed-priority one, which changes only the order of grants. Each staging
+macro serves every requester within three cycles (the interface
+specification, section Bus behaviour), so inside a burst W waits at most
+two cycles for its next line, and every frame now fails above that. In
+the runs file's runs the unmutated design leaves W idle for at most one
+cycle inside a burst. The mutant reaches three in the new frame of
+``full``. A shut of 2,000 cycles, tried while that frame was chosen, gave
+the unmutated design two.
+
+The coarse select and the coarse read enable. The coarse stream reads
+level ``pass_level + 1`` with a pass level of 0 to 2, and the
+specification (section Level placement) puts levels 1 to 3 in banks 4
+and 5. No coarse read reaches bank 1, so the mutated select is never
+used, and the extra port B reads of bank 1 load a read-data register
+that no coarse load selects. Port A keeps priority at each macro, so the
+load writes and fine reads are unchanged.
+
+The prefetch queue's reset value. An entry moves to the head only while
+the queue holds a burst, and the pointers and the count reset together,
+so every entry is written after a reset before it is read.
+
+The burst table's reset write. The data side reads an entry only while
+bursts wait for their data, and every such entry has been written since
+the reset. The response side reads one with each write response, which
+the bus rules allow only for a burst that has sent its last W beat.
+Because ``rst_n`` also resets the AXI interface, no response of an
+abandoned burst comes after a core reset. A response with no burst
+outstanding would show the mutant.
+
+The wide data select. It differs only while macro 0's arbiter is still at
+its reset priority with both line writers requesting. Engine 2 takes its
+first tile two loads after engine 0, so its first line comes at least
+1,024 cycles after engine 0's first grant, and that state is not reached.
+
+How they were checked. The sign-off's mutated netlist of each draw ran
+beside the unmutated RTL in one bench, with every output compared at
+each falling clock edge after the first reset. Both the harness and the
+netlist copies are in ``build/mutants`` and are not committed. The top's
+six ran the eleven runs and seven more (``edges`` and ``errors`` at seeds
+5 and 6, ``full``, ``core_reset`` and ``apb_reset`` at seed 5), from zero,
+all-ones and random starts, 54 runs for each mutant with the new frame of
+``full`` among them. No output differed in any cycle. Watches in the
+unmutated design counted the states that the arguments exclude (both line
+writers of a staging macro at its reset priority, a coarse read below
+bank 4, and a queue entry or burst entry used before it was written since
+the reset) and found none in those 54 runs. A proof of the queue's reset
+value (6) by the equivalence checker, the mutated prefetch unit against
+the original after a reset, ended without an answer after 536 seconds.
+
+The engine's three survivors are the reset of the expand filter's fill
+flag, which its inputs clear in the first cycle of any reset, a flush
+token loading the fine filter input register, whose word the decimate
+filter drops, and the decimate filter's first-column flag loading without
+a beat. The bank's read-macro select, a fourth survivor on the earlier
+RTL, is no longer drawn. The engine's mutated netlist ran in the same
+lockstep under a copy of the engine bench, with its eight runs, ``stall``
+at seeds 5 to 12 and ``reset`` at seeds 2 and 3, 54 runs for each mutant,
+and no output differed. A copy of the engine RTL with each change also
+ran in lockstep at both bank shapes, ten runs from each of the three
+starts. At the 128x64 shape no output differed for any of the three. At
+the 256x32 shape the first-column flag changes 7 of the 16 L2 beats of
+a record, because that shape's stalls leave gaps inside a decimate pass,
+and the engine bench fails on it there in every run, ``workload`` and
+``cases`` among them. The other two changed no output at that shape
+either. A proof of the fill flag on the expand filter alone found a
+difference in its 24th cycle, with all the filter's inputs free. The
+level controller restricts those inputs, so that proof does not settle
+the mutant. No new engine test is needed.
 
 Bench changes
 -------------
@@ -186,25 +330,55 @@ Top bench:
   edge, as the interface specification (section Resets) states; it had
   allowed them from the second edge.
 
+Top bench, for the review draw:
+
+- the memory model counts the longest run of cycles without WVALID
+  inside a write burst whose first beat has been sent, and every frame
+  fails above two cycles, as derived under Review draw;
+- ``workload`` also fails when an engine's mean record time is above
+  2,100 cycles. At its read latency the spine sends a tile every 512
+  cycles and each of four engines takes one every 2,048, while three
+  engines could not go faster than a tile every 620 cycles (1,861 / 3).
+  The unmutated design gives 2,051;
+- ``full`` adds a 24-tile frame whose write channels stay shut for 6,000
+  cycles and then open at once;
+- the runs file still holds eleven runs, which take about 4.1 seconds
+  together in the sign-off's bench check (``build/mutants/top_cov``).
+
+Each new check was seen to fail on a mutant: the pace check on 34, the
+W idle check on 95 and the shut-write frame on 16.
+
 Open points
 -----------
 
 - The pass timing check pins the RTL's present schedule: a change that
   moves a pass must change the pass table and the bench's three constants
   together.
-- The top's second draw fails its bar, with the eight survivors above
-  unanswered; engine 0's lost reset points at a run that resets the core
-  with engine 0 still busy and then checks that no stale record reaches
-  the bus.
-- The 256x32 bank shape has no timing check.
-- The top bench checks no cycle timing, so timing-only changes inside the
-  top (grant order, drain lengths) are seen only where the engine bench
-  sees them.
+- The top's second draw stays below its bar over all modules, at 25 of
+  30 against 26. Its six survivors change no output in any state that
+  the design reaches, so no test can catch them, and the sign-off's own
+  proof did not decide them in its time. They stay survivors.
+- The W idle bound of two cycles is exactly what round-robin arbitration
+  allows, and the fixed-priority mutant passes it by one cycle only. A
+  change of the write reader's pipeline must revisit the bound.
+- The 256x32 design's configuration runs no mutants check, so the
+  first-column mutant that its runs catch counts in no draw.
+- Beyond the W idle bound and the workload pace, the top bench checks no
+  cycle timing, so other timing-only changes inside the top (drain
+  lengths, for example) are seen only where the engine bench sees them.
+- The top's coverage is now 1,087 of 1,088 lines and 446 of 447 branches
+  (``build/mutants/top_cov``). The point missed is the default arm of the
+  bank memory's read-word select, which no index reaches, so no run can
+  cover it. The Coverage table above was taken before that arm came in.
+  Leaving the arm out of the count needs a ``[[coverage.exclude]]`` entry
+  with that reason in the sign-off configuration.
 
-Gate-level runs of both levels pass with the new checks, from random
-starts and from all ones. The top's had first failed from random starts
-at the first edge, on an engine assertion that was live before reset had
-acted; the engine's assertions now wait three reset cycles.
+Gate-level runs of both levels pass with the checks before the review
+draw, from random starts and from all ones. The top's had first failed
+from random starts at the first edge, on an engine assertion that was
+live before reset had acted; the engine's assertions now wait three reset
+cycles. The gate-level runs were not repeated with the W idle check, the
+pace check and the shut-write frame.
 
 No functional RTL bug was found.
 

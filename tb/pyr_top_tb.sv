@@ -443,9 +443,13 @@ module pyr_top_tb;
     if (u_memory.beats_written() != frame_tiles * RECORD_BEATS)
       fail($sformatf("frame %s: %0d beats written, records hold %0d", frame_name, u_memory.beats_written(),
                      frame_tiles * RECORD_BEATS));
-    $display("frame %s checked: %0d read beats, %0d write bursts, %0d read errors, %0d write errors sent",
+    // A staging macro serves the write reader within three cycles, so inside a burst W waits at most
+    // two cycles for its next line
+    if (u_memory.longest_write_gap > 2)
+      fail($sformatf("frame %s: W idle for %0d cycles inside a burst", frame_name, u_memory.longest_write_gap));
+    $display("frame %s checked: %0d read beats, %0d write bursts, %0d read errors, %0d write errors sent, W idle for at most %0d cycles inside a burst",
              frame_name, u_memory.read_beats, u_memory.write_bursts, u_memory.read_error_beats,
-             u_memory.write_error_bursts);
+             u_memory.write_error_bursts, u_memory.longest_write_gap);
   endtask
 
   // Mean cycles between one engine's record completions, its first record left out. Records do
@@ -520,6 +524,10 @@ module pyr_top_tb;
     run_frame("f256x96", 40'h00_4000_0000, 512, 40'h00_8000_0000, 1'b1, DONE, 40000);
     report_tile_cycles(worst);
     if (worst > 3000) fail($sformatf("tile_cycles %0d above 3000", worst));
+
+    // At this latency the spine sends a tile every 512 cycles and each of the four engines takes one
+    // every 2,048. Three engines alone could not go faster than a tile every 620 cycles (1,861 / 3).
+    if (worst > 2100) fail($sformatf("tile_cycles %0d above the spine's pace of 2,048 for four engines", worst));
   endtask
 
   task automatic test_latency();
@@ -897,6 +905,19 @@ module pyr_top_tb;
     u_memory.ready_percent[2] = 40;
     u_memory.ready_percent[3] = 40;
     run_frame("f256x96", 40'h00_5000_0000, 512, 40'h00_6000_0000, 1'b1, DONE, 60000);
+
+    // Shut the write channels until every engine has stalled on its first record, then open them
+    // at once, so that both line writers of each staging macro meet the write reader
+    u_memory.ready_percent[2] = 0;
+    u_memory.ready_percent[3] = 0;
+    prepare_frame("f256x96", 40'h00_5000_0000, 512, 40'h00_7000_0000);
+    launch_frame(1'b1);
+    wait_clk(6000);
+    $display("write channels open after 6000 cycles");
+    u_memory.ready_percent[2] = 100;
+    u_memory.ready_percent[3] = 100;
+    wait_interrupt(40000);
+    check_frame(DONE);
   endtask
 
   // main sequence

@@ -95,6 +95,8 @@ module top_axi_memory (
   longint record_done_cycle [int];
   int     records_complete = 0;
   longint last_response_cycle = 0;
+  int     write_gap = 0;
+  int     longest_write_gap = 0;
 
   // bus state
   read_burst_t     read_queue [$];
@@ -207,6 +209,8 @@ module top_axi_memory (
     read_beat_serial = 0;
     write_burst_serial = 0;
     last_response_cycle = 0;
+    write_gap = 0;
+    longest_write_gap = 0;
   endfunction
 
   function automatic logic [127:0] peek(longint unsigned address);
@@ -342,6 +346,16 @@ module top_axi_memory (
     end
   endfunction
 
+  // Count the cycles without WVALID inside a burst whose first beat has been sent
+  function automatic void measure_write_gap();
+    if (write_burst_open() && !wvalid) begin
+      write_gap++;
+      if (write_gap > longest_write_gap) longest_write_gap = write_gap;
+    end else begin
+      write_gap = 0;
+    end
+  endfunction
+
   function automatic void flush();
     read_queue.delete();
     write_queue.delete();
@@ -463,6 +477,7 @@ module top_axi_memory (
       previous_in_reset = 1'b1;
     end else begin
       check_stability();
+      measure_write_gap();
       if (arvalid && arready) accept_read();
       if (rvalid && rready) retire_read_beat();
       if (awvalid && awready) accept_write();
