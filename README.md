@@ -62,6 +62,10 @@ Open items:
 - `FILTER_COLUMNS` is built for 4 only.
 - The 256x32 bank shape has design and bench checks only; its mutants
   are not judged (`runs/verification.rst`).
+- The top's second mutant draw (`--seed 2`) catches 25 of 30, one under
+  the bar; its six survivors change no reachable output, which lockstep
+  simulation showed (`runs/verification.rst`). The default draws pass at
+  both levels.
 
 RTL freeze is declared at commit `db59522`; one change came after it, with
 its reason (`runs/rtl-freeze.rst`).
