@@ -16,13 +16,16 @@ the withdrawn 256x64 tile memory is rebanked onto two 128x64 macros a bank.
 
 ## Status
 
-The engine is signed off (`SIGNOFF PASS`). The top level is **not signed
-off**: its whole sign-off run ends `SIGNOFF OPEN` with 28 checks passed and
-only the static IR drop open, as a `tool:` row (DRC, LVS, routing, slack,
-clocks, electrical, crossings, gate-level simulation, coverage and mutants
-pass). The project's own checks pass (`make own-checks`, 20 of 20). The
-figures come from commit f9d3535, run `closure` of `runs/table.rst`
-(record `runs/closure.rst`).
+This is release 1.0, commit `b880bb0` (`runs/release-1.0.rst`): one `make
+signoff` from a fresh clone rebuilt both levels and gave the figures below,
+which are those of run `closure` of `runs/table.rst` (record
+`runs/closure.rst`). The engine is signed off (`SIGNOFF PASS`). The top
+level is **not signed off**: its whole sign-off run ends `SIGNOFF OPEN`
+with 28 checks passed and only the static IR drop open, as a `tool:` row
+(DRC, LVS, routing, slack, clocks, electrical, crossings, gate-level
+simulation, coverage and mutants pass). The project's own checks pass
+(`make own-checks`, 20 of 20), and `make handoff` writes and reads back
+the hand-off views of both levels.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
