@@ -111,5 +111,6 @@ What was not run
   this commit's RTL they gave the engine 29 of 30 and 18 of 20 and the top
   25 of 30 and 19 of 20, one under the top's bar
   ("Coverage and mutants of both levels").
-- ``make ci`` did not run in this clone. It ran on a clean clone of
-  ``a19cd6c`` and passed its 21 steps in 981 s.
+- ``make ci`` did not run in this clone. It ran through ``.ci/run`` with
+  an empty ``HOME`` on a clean clone of ``923bd0c``, the commit that adds
+  this record to the release, and passed its 21 steps in 949 s.
