@@ -117,6 +117,14 @@ The GDS merge has no layout for any of these macros, so the GDS holds each
 one as an empty cell of its name. You must fill these cells with the
 memories' own layouts before tape-out.
 
+Both GDS files also carry the placement blockages of the DEF, the
+1 um halos around the macros and the engines, on layer 31/0, which the
+platform's layer map does not name. Where a macro or an engine stands at
+the core's edge its halo reaches 0.46 um past the die, so the GDS's
+bounding box is 110.89 x 114.32 um for the engine and 395.39 x 246.51 um
+for the top, larger than the abstracts. Delete layer 31/0 before you
+merge the blocks. The sign-off's DRC and LVS passed with it in place.
+
 Test
 ----
 

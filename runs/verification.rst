@@ -363,6 +363,10 @@ Open points
   change of the write reader's pipeline must revisit the bound.
 - The 256x32 design's configuration runs no mutants check, so the
   first-column mutant that its runs catch counts in no draw.
+- In a four-state simulation the top bench stops in its first cycles on
+  AXI outputs that are unknown before reset, with or without the changes
+  above. The sign-off runs it two-state, and the four-state reset check
+  (``make reset-x``) has its own bench.
 - Beyond the W idle bound and the workload pace, the top bench checks no
   cycle timing, so other timing-only changes inside the top (drain
   lengths, for example) are seen only where the engine bench sees them.
@@ -377,8 +381,9 @@ Gate-level runs of both levels pass with the checks before the review
 draw, from random starts and from all ones. The top's had first failed
 from random starts at the first edge, on an engine assertion that was
 live before reset had acted; the engine's assertions now wait three reset
-cycles. The gate-level runs were not repeated with the W idle check, the
-pace check and the shut-write frame.
+cycles. The whole sign-off of release 1.0 ran the top's gate-level runs
+with the W idle check, the pace check and the shut-write frame, and they
+passed (22 of 22).
 
 No functional RTL bug was found.
 

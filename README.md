@@ -63,6 +63,12 @@ Open items:
   stacked macros; the die keeps 1.6:1 with a strip of 172.5 um.
 - The engine's hold slack is +4.9 ps at FF, on a scan input's path.
 - `FILTER_COLUMNS` is built for 4 only.
+- Both GDS files keep the DEF's placement blockages on layer 31/0, which
+  the layer map does not name; at the die's edge they reach 0.46 um past
+  the outline (`doc/integration.rst`).
+- The top bench stops at its first cycles in four-state simulation, on
+  unknown AXI outputs before reset; it runs two-state, as the sign-off
+  runs it.
 - The 256x32 bank shape has design and bench checks only; its mutants
   are not judged (`runs/verification.rst`).
 - The top's second mutant draw (`--seed 2`) catches 25 of 30, one under
