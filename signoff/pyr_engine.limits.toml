@@ -35,7 +35,7 @@ uncertainty_ns = [0.008, 0.028]
 figure = "bench_tile_cycles"
 max = 3000
 
-# outline at RTL freeze: 110.43 x 113.67 um at the 52% starting utilization
+# outline at the 52% starting utilization, whatever its shape
 [[goal]]
 figure = "die_area_um2"
 max = 12560

@@ -59,7 +59,7 @@ output_ns = [0.0, 0.47]
 figure = "bench_tile_cycles"
 max = 3000
 
-# outline at RTL freeze: 394.47 x 246.51 um, 1.6:1, around the four engines
+# outline after area recovery: 1.6:1 around the four reshaped engines
 [[goal]]
 figure = "die_area_um2"
-max = 97250
+max = 80000
