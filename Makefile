@@ -339,7 +339,7 @@ check-feed-points:
 # Bumps moved by one strap pitch must give another list
 check-feed-points-fails:
 	@mkdir -p $(BUILD)/checks
-	@sed 's/^offsets.VSS = \[34.7,/offsets.VSS = [40.7,/' flow/pyr_top/bumps.toml > $(BUILD)/checks/bumps_moved.toml
+	@sed 's/^rails = \["VDD", "VSS"\]/rails = ["VSS", "VDD"]/' flow/pyr_top/bumps.toml > $(BUILD)/checks/bumps_moved.toml
 	@$(PYTHON) flow/pyr_top/feed_points.py $(BUILD)/checks/bumps_moved.toml --out $(BUILD)/checks/feeds_moved.toml
 	@if diff -q $(BUILD)/checks/feeds_moved.toml $(FEED_POINTS) > /dev/null; then \
 		echo "check-feed-points-fails: the moved bumps gave the committed list"; exit 1; \

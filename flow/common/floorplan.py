@@ -47,6 +47,56 @@ def macro_index(name):
     return 2 * int(match.group(1)) + int(match.group(2))
 
 
+def bank_channels(design, macros):
+    """Count the nets that leave each bank's channel, from the netlist's connections"""
+    nets = design.get("nets")
+    if nets is None:
+        sys.exit("floorplan: no net connections in the design summary")
+    pattern = re.compile(macros["bank_pattern"])
+    bank_of = {}
+    for net in nets:
+        for inst in net:
+            match = pattern.match(inst)
+            if match:
+                bank_of[inst] = int(match.group(1))
+
+    # take in the unnamed cells whose every net reaches one bank only, such as the depth mux; wide nets
+    # (reset, select fan-out) would tie every bank together, so they are left out of that test
+    cell_nets = {}
+    for index, net in enumerate(nets):
+        if len(net) <= macros["local_fanout"]:
+            for inst in net:
+                cell_nets.setdefault(inst, []).append(index)
+    changed = True
+    while changed:
+        changed = False
+        for inst, indexes in cell_nets.items():
+            if inst in bank_of or inst.startswith("PIN:") or "." in inst:
+                continue
+            reached = set()
+            for index in indexes:
+                banks = {bank_of[other] for other in nets[index] if other in bank_of}
+                if not banks:
+                    reached = None
+                    break
+                reached |= banks
+            if reached and len(reached) == 1:
+                bank_of[inst] = reached.pop()
+                changed = True
+
+    members = {}
+    for inst, bank in bank_of.items():
+        if not inst.startswith("PIN:"):
+            members.setdefault(bank, []).append(inst)
+    leaving = {}
+    for net in nets:
+        banks = {bank_of[inst] for inst in net if inst in bank_of}
+        for bank in banks:
+            if any(bank_of.get(inst) != bank for inst in net):
+                leaving[bank] = leaving.get(bank, 0) + 1
+    return leaving, members
+
+
 def engine_plan(settings, design):
     outline = settings["outline"]
     macros = settings["macros"]
@@ -59,50 +109,107 @@ def engine_plan(settings, design):
         sys.exit(f"floorplan: {len(found)} {macros['master']} found, {macros['count']} planned")
     found.sort(key=lambda m: macro_index(m["name"]))
     width, height = found[0]["width"], found[0]["height"]
+    banks = len(found) // 2
 
-    # take the outline frozen with the RTL, and see that the macros fit it
-    die_width, die_height = outline["width"], outline["height"]
-    core_width = snap_down(die_width - 2 * margin, site)
-    core_height = snap_down(die_height - 2 * margin, row)
+    # size each bank channel from the nets that leave it, at the planned share of its free vertical tracks
+    leaving, members = bank_channels(design, macros)
+    if sorted(leaving) != list(range(banks)):
+        sys.exit(f"floorplan: nets leaving banks {sorted(leaving)}, {banks} banks planned")
+    tracks = settings["tracks"]
+    lost = tracks["strap_tracks"] / tracks["strap_pitch"]
+    per_um = 1.0 / tracks["M3"] + 1.0 / tracks["M5"] - lost
+    most = max(leaving.values())
+    channel = snap_up(max(most / (macros["channel_use"] * per_um), macros["channel_least"]), site)
+    for bank in range(banks):
+        print(f"floorplan: bank {bank} channel carries {leaving[bank]} nets")
+    print(f"floorplan: {per_um:.2f} free M3 and M5 tracks a um, channel {channel:.3f} um for {most} nets "
+          f"at {100 * most / (channel * per_um):.0f}% of its tracks")
+
+    # two macro rows of facing pairs; the width follows from the channels, the height from the utilization
+    per_row = banks // 2
+    pair = 2 * width + channel
+    core_width = snap_up(per_row * pair + (per_row - 1) * macros["back_gap"], site)
     macro_area = sum(m["width"] * m["height"] for m in found)
     cell_area = design["cell_area"]
-    least_width = macros["columns"] * width + macros["pin_channel"] + macros["back_gap"] + 20.0
-    if core_width < least_width:
-        sys.exit(f"floorplan: a core of {core_width:.2f} um is narrower than the {least_width:.2f} um that the macros need")
+    core_height = snap_down((cell_area / outline["utilization"] + macro_area) / core_width, 2 * row)
+    die_width, die_height = core_width + 2 * margin, core_height + 2 * margin
+    frozen = (outline["width"], outline["height"])
+    if abs(die_width - frozen[0]) > site or abs(die_height - frozen[1]) > 2 * row:
+        sys.exit(f"floorplan: derived die {die_width:.3f} x {die_height:.3f} um differs from the frozen {frozen[0]} x {frozen[1]} um")
+    die_width, die_height = frozen
+    core_width = snap_down(die_width - 2 * margin, site)
+    core_height = snap_down(die_height - 2 * margin, row)
     core = (margin, margin, margin + core_width, margin + core_height)
 
-    # stack pitch on a multiple of rows and M4 tracks, so that pins sit on tracks
-    grid = 2.16
-    pitch = snap_up(height + macros["stack_gap"], grid)
-    stack = (macros["per_column"] - 1) * pitch + height
-    if stack > core_height:
-        sys.exit(f"floorplan: a column of {stack:.2f} um does not fit {core_height:.2f} um")
-    y0 = core[1] + snap_down((core_height - stack) / 2, grid)
-    column_x = [core[0]]
-    column_x.append(column_x[0] + width + macros["pin_channel"])
-    column_x.append(column_x[1] + width + macros["back_gap"])
-
+    # north row banks first, each pair's first macro mirrored so that the two face across the channel
+    grid = 0.048
+    rows_y = [snap_down(core[3] - height, grid), snap_up(core[1], grid)]
     places = []
+    channels = []
+    fences = []
+    macro_names = {m["name"] for m in found}
     for index, macro in enumerate(found):
-        column, level = divmod(index, macros["per_column"])
-        places.append((macro["name"], column_x[column], y0 + level * pitch, macros["orientations"][column]))
+        bank, half = divmod(index, 2)
+        row_index, column = divmod(bank, per_row)
+        x = core[0] + column * (pair + macros["back_gap"]) + half * (width + channel)
+        y = rows_y[row_index]
+        places.append((macro["name"], x, y, macros["orientations"][half]))
+        if half == 0:
+            channels.append((bank, x + width, y, x + width + channel, y + height))
+            # the fence: the channel inside the halos, into the middle band by the reach
+            low = y - macros["fence_reach"] if row_index == 0 else core[1]
+            high = core[3] if row_index == 0 else y + height + macros["fence_reach"]
+            cells = sorted(name for name in members[bank] if name not in macro_names)
+            fences.append((bank, snap_up(x + width + macros["halo"], site), snap_down(low, row),
+                           snap_down(x + width + channel - macros["halo"], site), snap_up(high, row), cells))
+            print(f"floorplan: bank {bank} fence holds {len(cells)} cells")
 
     used = cell_area / (core_width * core_height - macro_area)
+    band = (rows_y[1] + height + macros["halo"], rows_y[0] - macros["halo"])
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
     print(f"floorplan: cell area {cell_area:.1f} um2, macros {macro_area:.1f} um2, starting utilization {100 * used:.1f}%")
+    print(f"floorplan: middle band {band[0]:.2f} to {band[1]:.2f} um ({band[1] - band[0]:.2f} um)")
 
-    # pins on the east edge: the port group at its north end, the clock at its middle
+    # pins on the east edge within the middle band: the port group at its inner end, the clock at its middle
     pins = settings["pins"]
     ports = design["ports"]
-    top = die_height - margin
-    regions = [(expand(pins["group"], ports), f"right:{top - pins['group_length']:.3f}-{top:.3f}")]
-    low, high = pins["test_span"]
-    regions.append((expand(pins["test"], ports), f"right:{low:.3f}-{high:.3f}"))
-    fixed = [(pins["clock"], pins["clock_layer"], die_width, die_height / 2)]
+    if pins["group_end"] == "top":
+        group = (band[1] - pins["group_length"], band[1])
+        test = (band[0], band[0] + pins["test_length"])
+    else:
+        group = (band[0], band[0] + pins["group_length"])
+        test = (band[1] - pins["test_length"], band[1])
+    regions = [(expand(pins["group"], ports), f"right:{group[0]:.3f}-{group[1]:.3f}"),
+               (expand(pins["test"], ports), f"right:{test[0]:.3f}-{test[1]:.3f}")]
+    fixed = [(pins["clock"], pins["clock_layer"], die_width, snap_down((band[0] + band[1]) / 2, grid))]
 
-    channel = (column_x[0] + width, core[1], column_x[1], core[3])
     return dict(die=(0.0, 0.0, die_width, die_height), core=core, places=places, regions=regions, fixed=fixed,
-                utilization=used, channel=channel)
+                utilization=used, channels=channels, band=band, fences=fences)
+
+
+def lef_pins(path, macro, patterns):
+    """Boxes of the pins of a LEF macro whose names match"""
+    text = open(path).read()
+    body = re.search(rf"MACRO\s+{macro}\b(.*?)END\s+{macro}\b", text, re.S)
+    if not body:
+        sys.exit(f"floorplan: no macro {macro} in {path}")
+    boxes = []
+    for name, pin in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body.group(1), re.S):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            boxes += [tuple(float(v) for v in rect) for rect in re.findall(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", pin)]
+    if not boxes:
+        sys.exit(f"floorplan: no pin of {macro} matches {patterns}")
+    return boxes
+
+
+def row_of(found, orientations, gaps, x, y):
+    """Macros side by side from x, each gap given by whether the neighbours' pins face each other"""
+    places = []
+    for index, macro in enumerate(found):
+        places.append((macro["name"], x, y, orientations[index % len(orientations)]))
+        if index + 1 < len(found):
+            x += macro["width"] + gaps[index % len(gaps)]
+    return places
 
 
 def top_plan(settings, design, engine_lef):
@@ -111,13 +218,13 @@ def top_plan(settings, design, engine_lef):
     strip = settings["strip"]
     site, row = outline["site_width"], outline["row_height"]
     margin = outline["core_margin"]
+    halo = settings["macros"]["halo"]
 
     # engines on either side of the strip, mirrored so that their pins face it
     width, height = lef_size(engine_lef, engines["master"])
-    band, channel = engines["south_band"], engines["channel"]
     die_width, die_height = outline["width"], outline["height"]
-    south = snap_up(band, 2 * row)
-    north = snap_up(south + height + channel, 2 * row)
+    south = snap_up(engines["south_band"], 2 * row)
+    north = snap_up(south + height + engines["channel"], 2 * row)
     if north + height + margin > die_height + 1e-6:
         sys.exit(f"floorplan: the engines reach {north + height + margin:.2f} um, over the die's {die_height:.2f} um")
     west = margin
@@ -132,23 +239,37 @@ def top_plan(settings, design, engine_lef):
             sys.exit(f"floorplan: no single instance {name}")
         places.append((instance[0]["name"], x, y, orient))
 
-    # shared macros: prefetch north of the centre zone, staging south of it
-    centre = south + height + channel / 2
+    # the engines' port groups, from the abstract's pins: the south pair's and the north pair's in the die
+    boxes = lef_pins(engine_lef, engines["master"], settings["pins"]["engine_group"])
+    low, high = min(b[1] for b in boxes), max(b[3] for b in boxes)
+    groups = {"south": (south + low, south + high), "north": (north + height - high, north + height - low)}
+    print(f"floorplan: engine port groups at {groups['south'][0]:.2f} to {groups['south'][1]:.2f} um "
+          f"and {groups['north'][0]:.2f} to {groups['north'][1]:.2f} um")
+
+    # staging macros in the centre zone between the groups, prefetch macros north of them, the AXI band above
     left, right = west + width + strip["margin"], east - strip["margin"]
-    for kind, side in (("prefetch", "north"), ("staging", "south")):
+    found = {}
+    for kind in ("staging", "prefetch"):
         group = strip[kind]
-        found = sorted((m for m in design["macros"] if m["master"] == group["master"]), key=lambda m: m["name"])
-        if len(found) != group["count"]:
-            sys.exit(f"floorplan: {len(found)} {group['master']} found, {group['count']} planned")
-        span = sum(m["width"] for m in found) + group["gap"] * (len(found) - 1)
-        x = left + snap_down((right - left - span) / 2, site)
-        for macro, orient in zip(found, group["orientations"] * len(found)):
-            if side == "north":
-                y = snap_up(centre + strip["centre_zone"] / 2, 2.16)
-            else:
-                y = snap_down(centre - strip["centre_zone"] / 2 - macro["height"], 2.16)
-            places.append((macro["name"], x, y, orient))
-            x += macro["width"] + group["gap"]
+        found[kind] = sorted((m for m in design["macros"] if m["master"] == group["master"]), key=lambda m: m["name"])
+        if len(found[kind]) != group["count"]:
+            sys.exit(f"floorplan: {len(found[kind])} {group['master']} found, {group['count']} planned")
+    spans = {}
+    for kind in ("staging", "prefetch"):
+        group = strip[kind]
+        macros = found[kind]
+        spans[kind] = sum(m["width"] for m in macros) + sum(group["gaps"][i % len(group["gaps"])] for i in range(len(macros) - 1))
+    staging_y = snap_up(groups["south"][1] + strip["group_clearance"] + halo, 2.16)
+    staging_top = staging_y + max(m["height"] for m in found["staging"])
+    prefetch_y = snap_up(staging_top + strip["macro_gap"], 2.16)
+    prefetch_top = prefetch_y + max(m["height"] for m in found["prefetch"])
+    if prefetch_top + halo + strip["axi_band"] > die_height - margin + 1e-6:
+        sys.exit(f"floorplan: prefetch macros reach {prefetch_top:.2f} um, leaving less than {strip['axi_band']} um for the AXI band")
+    for kind, y in (("staging", staging_y), ("prefetch", prefetch_y)):
+        x = left + snap_down((right - left - spans[kind]) / 2, site)
+        places += row_of(found[kind], strip[kind]["orientations"], strip[kind]["gaps"], x, y)
+        print(f"floorplan: {kind} macros {spans[kind]:.2f} um wide from x {x:.2f}, y {y:.2f} um; "
+              f"{x - (west + width):.2f} um of logic between them and the engines")
 
     core = (margin, margin, snap_down(die_width - margin, site), snap_down(die_height - margin, row))
 
@@ -160,12 +281,12 @@ def top_plan(settings, design, engine_lef):
         (expand(pins["west"], ports), f"left:{south + height + 1.0:.3f}-{north - 1.0:.3f}"),
         (expand(pins["south"], ports), f"bottom:{left:.3f}-{right:.3f}"),
     ]
-    fixed = [(pins["clock"], pins["clock_layer"], 0.0, south / 2)]
+    fixed = [(pins["clock"], pins["clock_layer"], 0.0, snap_down(south / 2, 0.048))]
     cell_area = design["cell_area"]
     macro_area = sum(m["width"] * m["height"] for m in design["macros"])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = cell_area / (core_area - macro_area)
-    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, engines {width:.3f} x {height:.3f} um")
+    print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, engines {width:.3f} x {height:.3f} um, strip {east - west - width:.2f} um")
     print(f"floorplan: cell area {cell_area:.1f} um2, starting utilization {100 * used:.1f}% of the free core")
     return dict(die=(0.0, 0.0, die_width, die_height), core=core, places=places, regions=regions, fixed=fixed, utilization=used)
 
@@ -212,8 +333,16 @@ def main():
             else:
                 value = "{" + str(value) + "}"
             lines.append(f"set cfg({section}.{key}) {value}")
-    if "channel" in plan:
-        lines.append(f"set plan_channel {tcl_list(f'{v:.3f}' for v in plan['channel'])}")
+    if "channels" in plan:
+        lines.append("set plan_channels {")
+        lines += [f"  {{{bank} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}}}" for bank, x1, y1, x2, y2 in plan["channels"]]
+        lines.append("}")
+        lines.append(f"set plan_band {tcl_list(f'{v:.3f}' for v in plan['band'])}")
+    if "fences" in plan:
+        lines.append("set plan_fences {")
+        for bank, x1, y1, x2, y2, cells in plan["fences"]:
+            lines.append(f"  {{{bank} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} {{{' '.join('{' + c + '}' for c in cells)}}}}}")
+        lines.append("}")
     lines.append("set plan_fixed_pins {")
     lines += [f"  {{{{{name}}} {layer} {x:.3f} {y:.3f}}}" for name, layer, x, y in plan["fixed"]]
     lines.append("}")

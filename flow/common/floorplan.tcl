@@ -29,9 +29,20 @@ foreach inst [$block getInsts] {
     }
 }
 set ports [lmap bterm [$block getBTerms] { format {"%s"} [json_text [$bterm getName]] }]
+
+# List each signal net's instances and ports, from which the plan counts the nets leaving a bank
+set nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set ends [lmap iterm [$net getITerms] { format {"%s"} [json_text [[$iterm getInst] getName]] }]
+    foreach bterm [$net getBTerms] {
+        lappend ends [format {"PIN:%s"} [json_text [$bterm getName]]]
+    }
+    lappend nets "\[[join [lsort -unique $ends] {, }]\]"
+}
 set handle [open $out/floorplan/design.json w]
-puts $handle [format {{"cell_area": %.3f, "macros": [%s], "ports": [%s]}} \
-    $cell_area [join $macros ", "] [join $ports ", "]]
+puts $handle [format {{"cell_area": %.3f, "macros": [%s], "ports": [%s], "nets": [%s]}} \
+    $cell_area [join $macros ", "] [join $ports ", "] [join $nets ", "]]
 close $handle
 
 # Compute outline, macro places and pin regions
@@ -62,12 +73,23 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Leave most of the pin channel to the bank logic; filter logic placed there sends its nets through the stack gaps
-if {[info exists plan_channel] && [info exists cfg(macros.channel_density)]} {
-    lassign [lmap value $plan_channel { expr {round($value * $dbu)} }] x1 y1 x2 y2
-    set channel [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-    $channel setMaxDensity $cfg(macros.channel_density)
-    puts "floorplan: pin channel held to $cfg(macros.channel_density)% of cells"
+# Fence each bank's cells into its channel, and keep other cells out of it
+if {[info exists plan_fences]} {
+    foreach fence $plan_fences {
+        lassign $fence bank x1 y1 x2 y2 cells
+        set region [odb::dbRegion_create $block bank${bank}_channel]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+        set group [odb::dbGroup_create $region bank${bank}_cells]
+        foreach name $cells {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "floorplan: no instance $name for the fence of bank $bank"
+            }
+            $group addInst $inst
+        }
+        puts "floorplan: bank $bank fenced into ($x1, $y1) ($x2, $y2) with [llength $cells] cells"
+    }
 }
 
 # Cut rows round the macros and place taps

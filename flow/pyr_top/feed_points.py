@@ -13,7 +13,9 @@ args = parser.parse_args()
 with open(args.settings, "rb") as handle:
     bumps = tomllib.load(handle)
 
-width, height = bumps["die"]
+with open(bumps["floorplan"], "rb") as handle:
+    outline = tomllib.load(handle)["outline"]
+width, height = outline["width"], outline["height"]
 half = bumps["pad"] / 2
 reach = half - bumps["strap_width"] / 2
 lines = [
@@ -21,11 +23,17 @@ lines = [
     "# one feed point on each of a rail's M9 straps under a bump's pad, at the offsets along the strap",
     "[power]",
 ]
-for rail, (x0, y0) in bumps["offsets"].items():
-    # bump centres whose pads lie inside the die
-    columns = [x0 + bumps["pitch"] * i for i in range(math.floor((width - half - x0) / bumps["pitch"]) + 1)]
-    rows = [y0 + bumps["pitch"] * j for j in range(math.floor((height - half - y0) / bumps["pitch"]) + 1)]
-    if min(columns) < half or min(rows) < half:
+# rows and the rails' alternating columns, centred on the die
+step = bumps["pitch"] / len(bumps["rails"])
+row_count = math.floor((height - 2 * half) / bumps["pitch"] + 1e-9) + 1
+column_count = math.floor((width - 2 * half) / step + 1e-9) + 1
+y0 = (height - (row_count - 1) * bumps["pitch"]) / 2
+x0 = (width - (column_count - 1) * step) / 2
+print(f"feed_points: {column_count} columns from x {x0:.2f} um, {row_count} rows from y {y0:.2f} um")
+for index, rail in enumerate(bumps["rails"]):
+    columns = [x0 + step * i for i in range(index, column_count, len(bumps["rails"]))]
+    rows = [y0 + bumps["pitch"] * j for j in range(row_count)]
+    if min(columns) < half or min(rows) < half or max(columns) > width - half or max(rows) > height - half:
         sys.exit(f"feed_points: a {rail} pad leaves the die")
 
     # the rail's straps under each pad
