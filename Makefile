@@ -336,7 +336,7 @@ check-feed-points:
 		echo "check-feed-points: $(FEED_POINTS) matches its bumps"; \
 	else echo "check-feed-points: $(FEED_POINTS) differs from what flow/pyr_top/bumps.toml gives; run make feed-points"; exit 1; fi
 
-# Bumps moved by one strap pitch must give another list
+# Bumps with the rails swapped must give another list
 check-feed-points-fails:
 	@mkdir -p $(BUILD)/checks
 	@sed 's/^rails = \["VDD", "VSS"\]/rails = ["VSS", "VDD"]/' flow/pyr_top/bumps.toml > $(BUILD)/checks/bumps_moved.toml

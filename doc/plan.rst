@@ -493,56 +493,95 @@ domain's).
 Floorplan
 ---------
 
-The die is a rectangle of 1.6:1 with a central strip 172.5 um wide that
-holds the top logic and its six macros. Two engines stand on either side of it:
-``u_engine0`` south-west at R0, ``u_engine1`` north-west at MX,
-``u_engine2`` south-east at MY and ``u_engine3`` north-east at R180, so
-that every engine's pins face the strip. The channel between the two
-engines of a side is about 9 um (the requirements allow 12). A top-level
-band about 8 um high runs along the south edge under the south-west
-engine.
+The die is a rectangle of 1.6:1 with a central strip about 93 um wide
+that holds the top logic and its six macros. Two engines stand on either
+side of it: ``u_engine0`` south-west at R0, ``u_engine1`` north-west at
+MX, ``u_engine2`` south-east at MY and ``u_engine3`` north-east at R180,
+so that every engine's pins face the strip. The channel between the two
+engines of a side is 9.18 um (the requirements allow 12). A band of
+2.7 um under the south engines holds the rows where the clock enters.
 
 .. list-table::
    :header-rows: 1
 
    * - Outline
      - Planned
-     - Reached (runs ``route-first`` 3 and ``top-sixth`` of the run table)
+     - Release 1.0
+     - Now (run ``area-recovery`` of the run table)
    * - Engine
-     - about 133 x 101 um
+     - about 124 x 101 um
      - 110.43 x 113.67 um, 12,553 um2
+     - 127.548 x 98.28 um, 12,535 um2
    * - Die
-     - about 360 x 226 um, 1.6:1
-     - 394.47 x 246.51 um, 97,241 um2, 1.600:1
+     - at most 80,000 um2, 1.6:1
+     - 394.47 x 246.51 um, 97,241 um2
+     - 349.056 x 218.16 um, 76,150 um2, 1.600:1
 
-The engine grew taller because its buses did not fit the first stack
-gaps. About 700 nets cross the second and third macro columns on M2 and
-M4 alone, and three gaps of 4.3 um gave about 409 tracks, so the first
-routing overflowed by 12,019 tracks. Gaps of 8.6 um route at the same
-52% starting utilization. The taller engines made the die 1.28:1 with
-the planned 94 um strip, so the strip was widened to 172.5 um to keep the
-required 1.6:1, at 97,241 um2 of die.
+Release 1.0 stood the engine's macros in three columns of four. About 700
+bank nets crossed the second and third columns through the gaps between
+stacked macros on M2 and M4, so the engine grew to 113.67 um of height,
+and the strip widened to 172.5 um to hold 1.6:1. The engine now has no
+bus that crosses a macro.
 
-Engine. Its outline follows from 52% starting utilization: the
-synthesized standard-cell area over the engine's core area less its
-macros. The twelve macros stand in three columns of four along the
-engine's outer edge. The first column is mirrored so that its pins face
-the second, and the channel between them holds the read registers, bank
-muxes and write-data fan-out of those eight macros. The third column
-faces the filter area. Gaps of 8.6 um between stacked macros carry the
-buses towards the pins, because macros block M1 to M4 and M5, the
-engine's top layer, is vertical. The filters, the level controller and
-the packer sit between the macros and the strip-facing edge, where all
-engine pins are. The clock pin is at the middle of that edge.
+Engine. The twelve macros stand in two rows, banks 0 to 2 along the north
+edge and banks 3 to 5 along the south edge, from west to east. A bank's
+two macros face each other across a vertical channel, the first mirrored
+(MY) and the second at R0, so that their M4 pins stand on the channel's
+two sides on one track phase. Pairs stand back to back 1 um apart. The
+channel holds the bank's address, write-data and read registers, its
+clock gates and its depth mux. The bank's buses leave the channel on the
+vertical layers (M3, M5) straight into the middle band, which holds the
+fine and coarse read muxes, the filters, the level controller and the
+packer.
 
-Top strip. Every AXI port is registered beside its pin in a slice along
-the north edge. The prefetch macros stand north of a centre zone and the
-write-back macros south of it, so that each engine's port group (about
-14 um at the inner end of its edge) faces logic. The centre zone holds
-the spine register, the arbiters, the sequencer and both AXI masters.
-Scan ports are on the south edge. APB, ``pclk``, ``presetn``, ``rst_n``
-and ``irq_done`` enter on the west edge in the channel between the west
-engines.
+Each channel is sized from the nets that leave it. The floorplan script
+counts them in the synthesized netlist: a bank is its registers, clock
+gates and macros (``u_memory.u_bankN.*``) with the unnamed cells whose
+every net of at most 16 loads stays in that bank, such as the depth mux.
+225 nets leave each bank (223 for bank 4). A um of channel has 27.8 M3
+and 20.8 M5 tracks, less 8 M5 tracks every 4.32 um under the supply
+straps, so 46.8 free tracks. At 60% of them, 225 nets need 8.02 um, and
+the channel is 8.046 um on the site grid. Three pairs of 33.44 um, three
+channels and two back gaps give a core 126.468 um wide. The height
+follows from 52% starting utilization: 4,151 um2 of synthesized cells
+and 4,334 um2 of macros give a core 97.39 um high, rounded down to two
+rows at 97.2 um, so the die is 127.548 x 98.28 um at 52.2%. The middle
+band runs from 23.18 um to 75.13 um (51.95 um). Each bank's cells are
+fenced into its channel and 3 um into the band, because when placed by
+timing alone two thirds of them left the channel, other logic filled it,
+and global routing overflowed at its mouth by 83 tracks.
+
+Engine pins. Every engine pin stands on the strip-facing edge within the
+middle band, because the macro rows cover that edge for 22.6 um at each
+end. The port group (``rst_n``, ``tile_in_*``, ``band_out_*``) takes the
+band's 14 um at its north end, towards the other engine of the side, the
+clock pin is at the band's middle (49.15 um), and the scan and test pins
+take 20 um at its south end.
+
+Top strip. The die's height is set by the strip, not the engines. From
+the south, the strip holds the south engines' port groups (63.8 um to
+77.8 um), the two staging macros back to back (79.9 um to 126.7 um), the
+four prefetch macros (129.6 um to 213.6 um) and a band for the AXI
+register slice along the north edge. Every AXI port is registered beside
+its pin in that band. The staging macros stand between the south and
+north port groups (133.3 um to 147.3 um) with their pins towards the
+engines, and the spine register, the arbiters, the sequencer and both AXI
+masters fill the centre zone round them. The plan put the prefetch macros
+wholly north of the centre zone. With the port groups fixed by the
+engines' middle bands, that needs about 240 um of height and a die near
+92,000 um2 at 1.6:1. The prefetch macros therefore stand beside the north
+port groups instead, 75 um wide in the middle of the strip, so that 9 um
+of logic lies between each north group and the macros, and every group
+faces logic. Their outer pins face the engines and the inner pairs face
+each other across a 6 um channel. Scan ports are on the south edge. APB,
+``pclk``, ``presetn``, ``rst_n`` and ``irq_done`` enter on the west edge
+in the channel between the west engines.
+
+Bumps. Each rail's bumps stand on a 50 um grid, and the two grids
+alternate along x 25 um apart. The array is centred on the die in both
+axes, so that five rows fit: 7 x 5 bumps a rail, the first column at
+12.03 um and the first row at 9.08 um. ``flow/pyr_top/feed_points.py``
+writes the feed points of the sign-off's drop check from them.
 
 Layers. Engines route on M1 to M5, with supply pins on M5 straps. The top
 routes on M1 to M7 and reaches engine supply pins from M6; M8 and M9

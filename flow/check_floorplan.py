@@ -4,6 +4,8 @@
 import argparse
 import fnmatch
 import glob
+import json
+import math
 import os
 import re
 import sys
@@ -13,6 +15,15 @@ from collections import defaultdict
 ORIENT = {"R0": "N", "R180": "S", "MY": "FN", "MX": "FS", "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LAYER_ORDER = [f"M{n}" for n in range(1, 10)]
+# grid of the planned macro places, in um
+MACRO_GRID = 0.048
+# engine clock pin's reach from the middle band's centre, in um
+CLOCK_WINDOW = 2.0
+# top die shape
+TOP_ASPECT = 1.6
+TOP_ASPECT_TOLERANCE = 0.001
+# depth of the strip in front of an engine's port group that must stay clear of macros and keep-outs, in um
+GROUP_FRONT_DEPTH = 5.0
 
 
 class Report:
@@ -29,6 +40,9 @@ class Report:
             print(f"  MISS  {what}" + (f": {detail}" if detail else ""))
         return ok
 
+    def note(self, text):
+        print(f"  note  {text}")
+
 
 def lef_sizes(paths):
     sizes = {}
@@ -43,8 +57,21 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_pin_boxes(path, macro, patterns):
+    """Port rectangles, in um, of the macro's pins whose names match"""
+    body = re.search(rf"^MACRO\s+{macro}\b(.*?)^END\s+{macro}\b", open(path).read(), re.S | re.M)
+    if not body:
+        return []
+    boxes = []
+    for name, pin in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body.group(1), re.S | re.M):
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            boxes += [tuple(float(v) for v in rect) for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", pin)]
+    return boxes
+
+
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "special_layers": set()}
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "special_layers": set(),
+              "regions": None, "groups": None, "unparsed": []}
     # names as the netlist and the scan table write them, without escapes
     text = open(path).read().replace("\\", "")
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -101,6 +128,34 @@ def read_def(path):
     if body:
         for match in re.finditer(r"PLACEMENT.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", body.group(1)):
             design["blockages"].append(tuple(int(v) for v in match.groups()))
+
+    # fences and the cells that they hold; an absent section stays None
+    body = section("REGIONS")
+    if body:
+        design["regions"] = {}
+        for record in body.group(1).split(";"):
+            if not record.strip():
+                continue
+            match = re.fullmatch(r"\s*-\s+(\S+)\s+((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+)(?:\+\s*TYPE\s+(\S+))?\s*", record)
+            if not match:
+                design["unparsed"].append(record.strip().splitlines()[0])
+                continue
+            points = [int(v) for v in re.findall(r"-?\d+", match.group(2))]
+            boxes = [tuple(points[i:i + 4]) for i in range(0, len(points) - 3, 4)]
+            design["regions"][match.group(1)] = {"boxes": boxes, "type": match.group(3)}
+    body = section("GROUPS")
+    if body:
+        design["groups"] = {}
+        for record in body.group(1).split(";"):
+            words = record.split()
+            if not words:
+                continue
+            if words[0] != "-" or len(words) < 2:
+                design["unparsed"].append(record.strip().splitlines()[0])
+                continue
+            members = words[2:words.index("+")] if "+" in words else words[2:]
+            region = re.search(r"\+\s*REGION\s+(\S+)", record)
+            design["groups"][words[1]] = {"members": members, "region": region.group(1) if region else None}
     return design
 
 
@@ -112,9 +167,80 @@ def box_of(component, sizes, units):
     return (x, y, x + round(width * units), y + round(height * units))
 
 
-def plan_value(path, name):
-    match = re.search(rf"^set {name} (.*)$", open(path).read(), re.M)
-    return match.group(1).strip("{}") if match else None
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def grown(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def placed_box(box, orient, origin, size):
+    """A rectangle of a macro's abstract, in the macro's placement"""
+    x1, y1, x2, y2 = box
+    width, height = size
+    if orient in ("FN", "S"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("FS", "S"):
+        y1, y2 = height - y2, height - y1
+    return (origin[0] + x1, origin[1] + y1, origin[0] + x2, origin[1] + y2)
+
+
+def read_plan(path):
+    """The plan's Tcl variables: a one-line value as its text, a block as a list of its entries"""
+    text = open(path).read().replace("\\", "")
+    plan = {}
+    for match in re.finditer(r"^set (\S+) (?:\{\n(.*?)^\}$|([^\n]*)$)", text, re.M | re.S):
+        name, block, line = match.groups()
+        if block is None:
+            plan[name] = line.strip("{}")
+        else:
+            plan[name] = [entry.strip()[1:-1] for entry in block.splitlines() if entry.strip()]
+    return plan
+
+
+def plan_numbers(plan, name, count):
+    words = plan.get(name, "").split() if isinstance(plan.get(name), str) else []
+    return [float(w) for w in words] if len(words) == count else None
+
+
+def plan_places(plan):
+    places = {}
+    for entry in plan.get("plan_places") or []:
+        match = re.fullmatch(r"\{(.+)\} (\S+) (\S+) (\S+)", entry)
+        if match:
+            places[match.group(1)] = (float(match.group(2)), float(match.group(3)), match.group(4))
+    return places
+
+
+def plan_fences(plan):
+    """Each bank's fence box and cells as the plan lists them; None if an entry does not read"""
+    fences = {}
+    for entry in plan.get("plan_fences") or []:
+        match = re.fullmatch(r"(\d+) (\S+) (\S+) (\S+) (\S+) \{(.*)\}", entry)
+        if not match:
+            return None
+        fences[int(match.group(1))] = (tuple(float(v) for v in match.group(2, 3, 4, 5)), re.findall(r"\{([^{}]*)\}", match.group(6)))
+    return fences
+
+
+def derived_channel(path, members, settings):
+    """The channel width that the plan derives from the nets leaving each bank, recounted from the design summary"""
+    nets = json.load(open(path)).get("nets")
+    if nets is None:
+        return None
+    bank_of = {name: bank for bank, names in members.items() for name in names}
+    leaving = defaultdict(int)
+    for net in nets:
+        ends = [end.replace("\\", "") for end in net]
+        for bank in {bank_of[end] for end in ends if end in bank_of}:
+            if any(bank_of.get(end) != bank for end in ends):
+                leaving[bank] += 1
+    tracks, macros, site = settings["tracks"], settings["macros"], settings["outline"]["site_width"]
+    per_um = 1.0 / tracks["M3"] + 1.0 / tracks["M5"] - tracks["strap_tracks"] / tracks["strap_pitch"]
+    most = max(leaving.values(), default=0)
+    width = math.ceil(max(most / (macros["channel_use"] * per_um), macros["channel_least"]) / site - 1e-9) * site
+    return width, most
 
 
 def trace_chains(design, inputs, outputs):
@@ -172,7 +298,295 @@ def trace_chains(design, inputs, outputs):
     return chains
 
 
-def check_level(level, build, report, sizes, engine_build=None):
+def check_engine(design, settings, plan, build, report, sizes, macros, signal_pins, edge_of):
+    units, die = design["units"], design["die"]
+    um = lambda v: v / units
+    dbu = lambda v: round(v * units)
+    outline, macro_cfg, pins = settings["outline"], settings["macros"], settings["pins"]
+    components = design["components"]
+
+    # starting utilization of the synthesized cells
+    used = plan.get("plan_utilization")
+    target, tolerance = outline["utilization"], outline["utilization_tolerance"]
+    report.check(used is not None and abs(float(used) - target) <= tolerance,
+                 f"starting utilization {100 * target:.0f}% within {100 * tolerance:.0f} points",
+                 f"{100 * float(used):.1f}%" if used is not None else "no plan_utilization in the plan")
+
+    core, band = plan_numbers(plan, "plan_core", 4), plan_numbers(plan, "plan_band", 2)
+    channels = {}
+    for entry in plan.get("plan_channels") or []:
+        words = entry.split()
+        if len(words) == 5:
+            channels[int(words[0])] = tuple(dbu(float(v)) for v in words[1:])
+    fences = plan_fences(plan)
+    banks = macro_cfg["count"] // 2
+    complete = core and band and sorted(channels) == list(range(banks)) and fences is not None and sorted(fences) == list(range(banks))
+    if not report.check(complete, f"plan gives the core, the middle band, and a channel and a fence for each of {banks} banks",
+                        f"{len(channels)} channels, {len(fences or {})} fences"):
+        return
+    core = tuple(dbu(v) for v in core)
+    band = tuple(dbu(v) for v in band)
+    xs = [r[0] for r in design["rows"]] + [r[2] for r in design["rows"]]
+    ys = [r[1] for r in design["rows"]]
+    report.note(f"die {um(die[2]):.2f} x {um(die[3]):.2f} um, rows {um(max(xs) - min(xs)):.2f} x "
+                f"{um(max(ys) + dbu(outline['row_height']) - min(ys)):.2f} um, middle band {um(band[0]):.2f} to {um(band[1]):.2f} um")
+
+    # macros by bank and pair half
+    found = sorted(n for n in macros if components[n][0] == macro_cfg["master"])
+    report.check(len(found) == macro_cfg["count"], f"{macro_cfg['count']} {macro_cfg['master']}", f"{len(found)} found")
+    boxes = {n: box_of(components[n], sizes, units) for n in found}
+    slot = {}
+    for name in found:
+        bank, half = re.match(macro_cfg["bank_pattern"], name), re.search(r"macro(\d+)$", name)
+        if bank and half:
+            slot[name] = (int(bank.group(1)), int(half.group(1)))
+    unnamed = [n for n in found if n not in slot]
+    report.check(not unnamed, "every macro named by its bank and pair half", ", ".join(unnamed[:3]))
+    by_slot = {s: n for n, s in slot.items()}
+
+    # two rows of facing pairs along the north and south edges of the core
+    per_row = banks // 2
+    rows = defaultdict(list)
+    for name in found:
+        rows[boxes[name][1]].append(name)
+    levels = sorted(rows, reverse=True)
+    want = [[(bank, half) for bank in range(row * per_row, (row + 1) * per_row) for half in (0, 1)] for row in range(2)]
+    have = [[slot.get(n) for n in sorted(rows[y], key=lambda n: boxes[n][0])] for y in levels]
+    report.check(have == want, f"macros in two rows of {per_row} pairs, banks 0 to {per_row - 1} north and {per_row} to {banks - 1} "
+                 "south, west to east",
+                 "; ".join(f"y {um(y):.3f} um: " + " ".join("?" if s is None else f"{s[0]}.{s[1]}" for s in row) for y, row in zip(levels, have)))
+    grid = dbu(MACRO_GRID)
+    if levels:
+        north = core[3] - max(boxes[n][3] for n in rows[levels[0]])
+        south = min(boxes[n][1] for n in rows[levels[-1]]) - core[1]
+        west = min(b[0] for b in boxes.values()) - core[0]
+        report.check(len(levels) == 2 and 0 <= north <= grid and 0 <= south <= grid,
+                     f"north row against the core's top, south row against its bottom, within {MACRO_GRID} um",
+                     f"gaps {um(north):.3f} and {um(south):.3f} um")
+        report.check(0 <= west <= grid, "first pairs on the west edge of the core", f"gap {um(west):.3f} um")
+    wrong = [f"{n} {components[n][3]}" for n, (_, half) in slot.items()
+             if half >= len(macro_cfg["orientations"]) or components[n][3] != ORIENT[macro_cfg["orientations"][half]]]
+    report.check(not wrong, "pair orientations as planned (" + ", ".join(f"u_macro{i} {o}" for i, o in enumerate(macro_cfg["orientations"])) + ")",
+                 ", ".join(wrong[:3]))
+
+    # channels between the facing macros
+    widths, misfits = {}, []
+    for bank in range(banks):
+        first, second = by_slot.get((bank, 0)), by_slot.get((bank, 1))
+        if not first or not second:
+            misfits.append(f"bank {bank} lacks a macro")
+            continue
+        channel = (boxes[first][2], boxes[first][1], boxes[second][0], boxes[first][3])
+        widths[bank] = channel[2] - channel[0]
+        planned = channels[bank]
+        if boxes[first][1] != boxes[second][1] or any(abs(a - b) > 1 for a, b in zip(channel, planned)):
+            misfits.append(f"bank {bank} {um(widths[bank]):.3f} um from x {um(channel[0]):.3f}, "
+                           f"planned {um(planned[2] - planned[0]):.3f} um from x {um(planned[0]):.3f}")
+    report.check(not misfits, "each pair faces across its planned channel",
+                 "; ".join(misfits[:3]) if misfits else ", ".join(f"{um(w):.3f}" for w in widths.values()) + " um")
+    members = {bank: set(cells) | {n for n, s in slot.items() if s[0] == bank} for bank, (_, cells) in fences.items()}
+    summary = os.path.join(build, "floorplan", "design.json")
+    synthesized = None
+    added = {}
+    if os.path.isfile(summary):
+        with open(summary) as handle:
+            synthesized = {name.replace("\\", "") for net in json.load(handle).get("nets", []) for name in net}
+    derived = derived_channel(summary, members, settings) if os.path.isfile(summary) else None
+    if derived:
+        least, most = derived
+        narrow = [f"bank {b} {um(w):.3f} um" for b, w in widths.items() if um(w) < least - 1e-6]
+        report.check(widths and not narrow, f"every channel at least the {least:.3f} um derived for {most} leaving nets "
+                     f"at {100 * macro_cfg['channel_use']:.0f}% of the free tracks",
+                     ", ".join(narrow) if narrow else f"narrowest {um(min(widths.values())):.3f} um" if widths else "no channels")
+    else:
+        report.check(False, "channel width derived from the nets leaving each bank", f"no net list in {summary}")
+
+    # no macro in the middle band, so no bus crosses one
+    halo = dbu(macro_cfg["halo"])
+    crossing = [n for n in found if boxes[n][1] - halo < band[1] and boxes[n][3] + halo > band[0]]
+    report.check(not crossing, "middle band free of macros and their keep-outs",
+                 ", ".join(crossing[:3]) if crossing else f"{um(band[1] - band[0]):.2f} um tall")
+
+    # bank fences from the REGIONS and GROUPS sections
+    regions, groups = design["regions"], design["groups"]
+    absent = " and ".join(name for name, body in (("REGIONS", regions), ("GROUPS", groups)) if body is None)
+    if not report.check(not absent and not design["unparsed"], "DEF has REGIONS and GROUPS sections that read",
+                        f"no {absent}" if absent else "; ".join(design["unparsed"][:2])):
+        return
+    site = dbu(outline["site_width"])
+    taps = settings["taps"]["master"]
+    missing, loose, foreign, stray, unfenced, intruders = [], [], [], [], [], []
+    for bank, (box, cells) in sorted(fences.items()):
+        planned = tuple(dbu(v) for v in box)
+        region = regions.get(f"bank{bank}_channel")
+        if region is None or region["type"] != "FENCE" or region["boxes"] != [planned]:
+            missing.append(f"bank {bank}: " + ("no region" if region is None else f"{region['type']} {region['boxes']}"))
+            continue
+        fence = region["boxes"][0]
+        first, second = by_slot.get((bank, 0)), by_slot.get((bank, 1))
+        if first and second:
+            channel = (boxes[first][2], boxes[first][1], boxes[second][0], boxes[first][3])
+            if not (0 <= fence[0] - channel[0] <= halo + site and 0 <= channel[2] - fence[2] <= halo + site
+                    and fence[1] <= channel[1] and fence[3] >= channel[3]):
+                loose.append(f"bank {bank}")
+        group = groups.get(f"bank{bank}_cells")
+        if group is None or group["region"] != f"bank{bank}_channel" or not group["members"]:
+            foreign.append(f"bank {bank}: no group in the fence")
+            continue
+        held = set(group["members"])
+        # buffers that repair adds beside a fenced cell join its group; cells of the netlist may not
+        others = sorted(n for n in held - members[bank] if synthesized is None or n in synthesized)
+        added[bank] = len(held - members[bank]) - len(others)
+        if others:
+            foreign.append(f"bank {bank}: {len(others)} such as {others[0]}")
+        left = sorted(c for c in members[bank] - held if c in components and c not in slot)
+        if left:
+            masters = defaultdict(int)
+            for name in left:
+                masters[components[name][0]] += 1
+            unfenced.append(f"bank {bank}: {len(left)} of {len(cells)}, mostly {max(masters, key=masters.get)}")
+        inside = lambda c: c[1] is not None and fence[0] <= c[1] < fence[2] and fence[1] <= c[2] < fence[3]
+        stray += [f"{n} outside the fence of bank {bank}" for n in sorted(held) if n in components and not inside(components[n])]
+        intruders += [f"{n} in the fence of bank {bank}" for n, c in components.items()
+                      if n not in held and n not in slot and c[0] != taps and inside(c)]
+    report.check(not missing, "a fence (EXCLUSIVE region) for each bank as planned", "; ".join(missing[:3]) or f"{len(fences)} fences")
+    report.check(not loose, "every fence spans its channel between the keep-outs and covers its height", ", ".join(loose))
+    report.check(not foreign, "every fence's group holds only its own bank's cells",
+                 "; ".join(foreign[:3]) or f"with {sum(added.values())} buffers added by repair")
+    report.check(not unfenced, "every cell that the plan lists for a bank is in its fence's group", "; ".join(unfenced[:3]))
+    report.check(not stray and not intruders, "fenced cells placed inside their fences, and no other cell but taps",
+                 ", ".join((stray + intruders)[:3]))
+
+    # pins on the east edge within the middle band: the port group at its north end, the clock at its middle
+    off = [n for n, e in edge_of.items() if e != pins["edge"]]
+    report.check(not off, f"every engine pin on the {pins['edge']} (east) edge", ", ".join(off[:3]))
+    outside = [n for n, p in signal_pins.items() if p["place"] and not band[0] <= p["place"][1] <= band[1]]
+    report.check(not outside, "every engine pin within the middle band", ", ".join(outside[:3]))
+    north_end = pins["group_end"] == "top"
+    for kind, length, at_north in (("group", pins["group_length"], north_end), ("test", pins["test_length"], not north_end)):
+        span = (band[1] - dbu(length), band[1]) if at_north else (band[0], band[0] + dbu(length))
+        names = [n for n in signal_pins if any(fnmatch.fnmatchcase(n, p) for p in pins[kind])]
+        ys = [signal_pins[n]["place"][1] for n in names if signal_pins[n]["place"]]
+        away = [n for n in names if signal_pins[n]["place"] and not span[0] <= signal_pins[n]["place"][1] <= span[1]]
+        where = f"{um(min(ys)):.2f} to {um(max(ys)):.2f} um" if ys else "no pins"
+        report.check(names and not away, f"{'port' if kind == 'group' else kind} group of {len(names)} pins within {length} um of the band's "
+                     f"{'north' if at_north else 'south'} end", ", ".join(away[:3]) if away else where)
+        if kind == "group":
+            layers = sorted({l for n in names for l in signal_pins[n]["layers"]})
+            report.check(set(layers) == set(pins["layers"]), f"port group spread over {', '.join(pins['layers'])}", ", ".join(layers))
+    clock = signal_pins.get(pins["clock"])
+    middle = (band[0] + band[1]) / 2
+    report.check(bool(clock and clock["place"] and abs(clock["place"][1] - middle) <= dbu(CLOCK_WINDOW)),
+                 f"clock pin within {CLOCK_WINDOW} um of the band's middle",
+                 f"y {um(clock['place'][1]):.2f}, middle {um(middle):.2f} um" if clock and clock["place"] else "no clock pin")
+
+
+def check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_of, engine_lef):
+    units, die = design["units"], design["die"]
+    um = lambda v: v / units
+    dbu = lambda v: round(v * units)
+    components = design["components"]
+    pins = settings["pins"]
+
+    ratio = (die[2] - die[0]) / (die[3] - die[1])
+    report.check(abs(ratio / TOP_ASPECT - 1) <= TOP_ASPECT_TOLERANCE,
+                 f"die at {TOP_ASPECT:.3f}:1 within {100 * TOP_ASPECT_TOLERANCE:.1f}%", f"{ratio:.4f}:1")
+
+    for side, edge in (("north", "top"), ("west", "left"), ("south", "bottom")):
+        names = [n for n in signal_pins if any(fnmatch.fnmatchcase(n, p) for p in pins[side])]
+        off = [n for n in names if edge_of.get(n) != edge]
+        report.check(names and not off, f"{len(names)} pins of {', '.join(pins[side])} on the {side} edge", ", ".join(off[:3]))
+
+    # engines at their planned orientations
+    engines = settings["engines"]
+    if not report.check(engines["master"] in sizes and engine_lef and os.path.isfile(engine_lef),
+                        f"engine abstract {engine_lef} gives the size of {engines['master']}"):
+        return
+    planned = plan_places(plan)
+    placed = {}
+    for name, orient in zip(engines["instances"], engines["orientations"]):
+        component = components.get(name)
+        ok = component is not None and component[3] == ORIENT[orient]
+        report.check(ok, f"{name} at {orient}", component[3] if component else "missing")
+        if component and component[1] is not None:
+            placed[name] = box_of(component, sizes, units)
+            want = planned.get(name)
+            if want and (abs(component[1] - dbu(want[0])) > 1 or abs(component[2] - dbu(want[1])) > 1):
+                report.note(f"{name} at ({um(component[1]):.3f}, {um(component[2]):.3f}) um, planned ({want[0]:.3f}, {want[1]:.3f}) um")
+    if len(placed) != 4:
+        return
+    west = placed["u_engine1"][1] - placed["u_engine0"][3]
+    east = placed["u_engine3"][1] - placed["u_engine2"][3]
+    limit = engines["max_channel"]
+    report.check(0 < um(west) <= limit and 0 < um(east) <= limit, f"channels between engines at most {limit} um",
+                 f"west {um(west):.2f}, east {um(east):.2f} um")
+    clock = signal_pins.get(pins["clock"])
+    corner = clock and edge_of[pins["clock"]] in ("left", "bottom") and clock["place"][1] <= placed["u_engine0"][1] \
+        and clock["place"][0] <= placed["u_engine0"][2]
+    report.check(bool(corner), "clock enters at the south-west corner, in the south band",
+                 f"({um(clock['place'][0]):.2f}, {um(clock['place'][1]):.2f}) um" if clock else "no clock pin")
+    west_pins = [n for n in signal_pins if any(fnmatch.fnmatchcase(n, p) for p in pins["west"])]
+    outside = [n for n in west_pins if signal_pins[n]["place"] and not
+               (placed["u_engine0"][3] <= signal_pins[n]["place"][1] <= placed["u_engine1"][1])]
+    report.check(not outside, "west pins within the channel between the west engines", ", ".join(outside[:3]))
+
+    # the strip in front of each engine's port group, from the abstract's pins in the engine's placement
+    pin_boxes = lef_pin_boxes(engine_lef, engines["master"], pins["engine_group"])
+    if not report.check(pin_boxes, "engine abstract gives the port group's pins", engine_lef):
+        return
+    halo = dbu(settings["macros"]["halo"])
+    depth = dbu(GROUP_FRONT_DEPTH)
+    size = tuple(dbu(v) for v in sizes[engines["master"]])
+    spans = {}
+    for name, box in placed.items():
+        master, x, y, orient, _ = components[name]
+        if orient not in ("N", "FN", "FS", "S"):
+            report.check(False, f"{name} port group faces no macro", f"cannot place the abstract's pins at {orient}")
+            continue
+        group = [placed_box(tuple(dbu(v) for v in b), orient, (x, y), size) for b in pin_boxes]
+        low, high = min(b[1] for b in group), max(b[3] for b in group)
+        spans[name] = (low, high)
+        centre = sum(b[0] + b[2] for b in group) / (2 * len(group))
+        east = box[2] - centre < centre - box[0]
+        front = (box[2], low, box[2] + depth, high) if east else (box[0] - depth, low, box[0], high)
+        blocked = [other for other, component in macros.items() if other != name and component[1] is not None
+                   and overlaps(front, grown(box_of(component, sizes, units), halo))]
+        report.check(not blocked, f"{name} port group (y {um(low):.2f} to {um(high):.2f} um) faces no macro or keep-out "
+                     f"within {GROUP_FRONT_DEPTH} um of its {'east' if east else 'west'} edge", ", ".join(blocked[:3]))
+
+    # strip macros: staging between the port groups, prefetch north of them, the AXI band above
+    strip = settings["strip"]
+    rows = {}
+    for kind in ("staging", "prefetch"):
+        group = strip[kind]
+        names = sorted((n for n, c in macros.items() if c[0] == group["master"]), key=lambda n: components[n][1])
+        rows[kind] = [box_of(components[n], sizes, units) for n in names]
+        turns = group["orientations"]
+        wrong = [f"{n} {components[n][3]}" for i, n in enumerate(names) if components[n][3] != ORIENT[turns[i % len(turns)]]]
+        gaps = [rows[kind][i + 1][0] - rows[kind][i][2] for i in range(len(names) - 1)]
+        bad = [f"{um(g):.3f}" for i, g in enumerate(gaps) if abs(um(g) - group["gaps"][i % len(group["gaps"])]) > MACRO_GRID]
+        report.check(len(names) == group["count"] and not wrong and not bad and len({b[1] for b in rows[kind]}) == 1,
+                     f"{group['count']} {kind} macros ({group['master']}) in a row at {', '.join(group['orientations'])}, "
+                     f"{', '.join(str(g) for g in group['gaps'])} um apart",
+                     f"{len(names)} found" + (f", {', '.join(wrong[:2])}" if wrong else "") + (f", gaps {', '.join(bad)} um" if bad else ""))
+    if len(spans) == 4 and rows["staging"] and rows["prefetch"]:
+        south = [n for n in spans if placed[n][1] < (die[1] + die[3]) / 2]
+        north = [n for n in spans if n not in south]
+        below = max(spans[n][1] for n in south) if south else die[1]
+        above = min(spans[n][0] for n in north) if north else die[3]
+        low, high = min(b[1] for b in rows["staging"]), max(b[3] for b in rows["staging"])
+        report.check(len(south) == 2 and below <= low and high <= above, "staging macros between the south and north port groups",
+                     f"y {um(low):.2f} to {um(high):.2f} um, groups end at {um(below):.2f} and begin at {um(above):.2f} um")
+        bottom = min(b[1] for b in rows["prefetch"])
+        report.check(bottom >= high, "prefetch macros north of the staging macros", f"from y {um(bottom):.2f} um")
+        core = plan_numbers(plan, "plan_core", 4)
+        top = max(b[3] for b in rows["prefetch"]) + halo
+        room = um(dbu(core[3]) - top) if core else None
+        report.check(room is not None and room >= strip["axi_band"] - 1e-6, f"AXI band of {strip['axi_band']} um above the prefetch macros",
+                     f"{room:.2f} um" if room is not None else "no plan_core in the plan")
+
+
+def check_level(level, build, report, sizes, engine_build=None, engine_lef=None):
     settings = tomllib.load(open(os.path.join("flow", level, "floorplan.toml"), "rb"))
     def_path = os.path.join(build, "placed.def")
     print(f"{level}: {def_path}")
@@ -185,6 +599,9 @@ def check_level(level, build, report, sizes, engine_build=None):
     macros = {name: c for name, c in design["components"].items() if c[0] in sizes and c[0].startswith(("fakeram", "pyr_engine"))}
     if level == "pyr_top":
         design["engine_master"] = settings["engines"]["master"]
+    plan_path = os.path.join(build, "floorplan", "plan.tcl")
+    plan = read_plan(plan_path) if os.path.isfile(plan_path) else None
+    report.check(plan is not None, "floorplan plan exists", plan_path)
 
     # outline frozen with the RTL
     outline = settings["outline"]
@@ -198,7 +615,7 @@ def check_level(level, build, report, sizes, engine_build=None):
 
     # keep-outs round the macros
     halo = round(settings["macros"]["halo"] * units)
-    boxes = {name: box_of(c, sizes, units) for name, c in macros.items()}
+    boxes = {name: box_of(c, sizes, units) for name, c in macros.items() if c[1] is not None}
     missing = []
     for name, (x1, y1, x2, y2) in boxes.items():
         if not any(b[0] <= x1 - halo and b[1] <= y1 - halo and b[2] >= x2 + halo and b[3] >= y2 + halo for b in design["blockages"]):
@@ -208,12 +625,19 @@ def check_level(level, build, report, sizes, engine_build=None):
     for name, component in design["components"].items():
         if name in macros or component[1] is None or component[0] not in sizes:
             continue
-        cx1, cy1, cx2, cy2 = box_of(component, sizes, units)
-        for mx1, my1, mx2, my2 in boxes.values():
-            if cx1 < mx2 + halo and cx2 > mx1 - halo and cy1 < my2 + halo and cy2 > my1 - halo:
-                intruders.append(name)
-                break
+        cell = box_of(component, sizes, units)
+        if any(overlaps(cell, grown(box, halo)) for box in boxes.values()):
+            intruders.append(name)
     report.check(not intruders, "no cell inside a macro's keep-out", ", ".join(intruders[:3]))
+
+    # macros apart and inside the core
+    core = plan_numbers(plan or {}, "plan_core", 4)
+    core = tuple(round(v * units) for v in core) if core else None
+    names = sorted(boxes)
+    clashes = [f"{a} and {b}" for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
+    out = [n for n in names if core and not (core[0] <= boxes[n][0] and core[1] <= boxes[n][1] and boxes[n][2] <= core[2] and boxes[n][3] <= core[3])]
+    report.check(core and not clashes and not out, "no macro overlaps another or leaves the core",
+                 ", ".join((clashes + out)[:3]) if core else "no plan_core in the plan")
 
     # routing layers of pins and supply wires
     routing = settings["routing"]
@@ -243,82 +667,10 @@ def check_level(level, build, report, sizes, engine_build=None):
         gaps = {"left": x - die[0], "right": die[2] - x, "bottom": y - die[1], "top": die[3] - y}
         edge_of[name] = min(gaps, key=gaps.get)
 
-    if level == "pyr_engine":
-        outline = settings["outline"]
-        # starting utilization of the synthesized cells
-        plan = os.path.join(build, "floorplan", "plan.tcl")
-        used = float(plan_value(plan, "plan_utilization"))
-        target, tolerance = outline["utilization"], outline["utilization_tolerance"]
-        report.check(abs(used - target) <= tolerance, f"starting utilization {100 * target:.0f}% within {100 * tolerance:.0f} points",
-                     f"{100 * used:.1f}%")
-        xs = [r[0] for r in design["rows"]] + [r[2] for r in design["rows"]]
-        ys = [r[1] for r in design["rows"]]
-        core = (min(xs), min(ys), max(xs), max(ys) + round(outline["row_height"] * units))
-        print(f"  note  die {um(die[2]):.2f} x {um(die[3]):.2f} um, rows {um(core[2] - core[0]):.2f} x {um(core[3] - core[1]):.2f} um")
-
-        # pins only on the east edge, the port group at its north end, the clock at its middle
-        pins = settings["pins"]
-        off = [n for n, e in edge_of.items() if e != pins["edge"]]
-        report.check(not off, f"every engine pin on the {pins['edge']} (east) edge", ", ".join(off[:3]))
-        group = [n for n in signal_pins if any(fnmatch.fnmatchcase(n, p) for p in pins["group"])]
-        low = die[3] - round((pins["group_length"] + outline["core_margin"] + 0.5) * units)
-        outside = [n for n in group if signal_pins[n]["place"] and signal_pins[n]["place"][1] < low]
-        ys = [signal_pins[n]["place"][1] for n in group if signal_pins[n]["place"]]
-        report.check(group and not outside, f"port group of {len(group)} pins within {pins['group_length']} um of the north end",
-                     f"{um(min(ys)):.2f} to {um(max(ys)):.2f} um" if ys else "no pins")
-        layers = sorted({l for n in group for l in signal_pins[n]["layers"]})
-        report.check(set(layers) == set(pins["layers"]), f"port group spread over {', '.join(pins['layers'])}", ", ".join(layers))
-        clock = signal_pins.get(pins["clock"])
-        middle = clock and abs(clock["place"][1] - die[3] / 2) <= 2 * units
-        report.check(bool(middle), "clock pin at the middle of the east edge",
-                     f"y {um(clock['place'][1]):.2f} of {um(die[3]):.2f} um" if clock else "no clock pin")
-
-        # macro columns and their orientations
-        macro_cfg = settings["macros"]
-        found = [n for n in macros if design["components"][n][0] == macro_cfg["master"]]
-        report.check(len(found) == macro_cfg["count"], f"{macro_cfg['count']} {macro_cfg['master']}", f"{len(found)} found")
-        columns = sorted({design["components"][n][1] for n in found})
-        report.check(len(columns) == macro_cfg["columns"], f"macros in {macro_cfg['columns']} columns", f"{len(columns)} columns")
-        wrong = []
-        for name in found:
-            column = columns.index(design["components"][name][1]) if design["components"][name][1] in columns else 0
-            want = ORIENT[macro_cfg["orientations"][min(column, len(macro_cfg["orientations"]) - 1)]]
-            if design["components"][name][3] != want:
-                wrong.append(f"{name} {design['components'][name][3]}")
-        report.check(not wrong, "macro orientation as planned per column (" + ", ".join(macro_cfg["orientations"]) + ")", ", ".join(wrong[:3]))
-        report.check(columns and abs(columns[0] - core[0]) <= 1, "first column on the west edge of the core",
-                     f"x {um(columns[0]):.2f} um" if columns else "")
-
-    if level == "pyr_top":
-        pins = settings["pins"]
-        for side, edge in (("north", "top"), ("west", "left"), ("south", "bottom")):
-            names = [n for n in signal_pins if any(fnmatch.fnmatchcase(n, p) for p in pins[side])]
-            off = [n for n in names if edge_of.get(n) != edge]
-            report.check(names and not off, f"{len(names)} pins of {', '.join(pins[side])} on the {side} edge", ", ".join(off[:3]))
-
-        engines = settings["engines"]
-        placed = {}
-        for name, orient in zip(engines["instances"], engines["orientations"]):
-            component = design["components"].get(name)
-            ok = component is not None and component[3] == ORIENT[orient]
-            report.check(ok, f"{name} at {orient}", component[3] if component else "missing")
-            if component:
-                placed[name] = box_of(component, sizes, units)
-        if len(placed) == 4:
-            west = placed["u_engine1"][1] - placed["u_engine0"][3]
-            east = placed["u_engine3"][1] - placed["u_engine2"][3]
-            limit = engines["max_channel"]
-            report.check(0 < um(west) <= limit and 0 < um(east) <= limit, f"channels between engines at most {limit} um",
-                         f"west {um(west):.2f}, east {um(east):.2f} um")
-            clock = signal_pins.get(pins["clock"])
-            corner = clock and edge_of[pins["clock"]] in ("left", "bottom") and clock["place"][1] <= placed["u_engine0"][1] \
-                and clock["place"][0] <= placed["u_engine0"][2]
-            report.check(bool(corner), "clock enters at the south-west corner, in the south band",
-                         f"({um(clock['place'][0]):.2f}, {um(clock['place'][1]):.2f}) um" if clock else "no clock pin")
-            west_pins = [n for n in signal_pins if any(fnmatch.fnmatchcase(n, p) for p in pins["west"])]
-            outside = [n for n in west_pins if signal_pins[n]["place"] and not
-                       (placed["u_engine0"][3] <= signal_pins[n]["place"][1] <= placed["u_engine1"][1])]
-            report.check(not outside, "west pins within the channel between the west engines", ", ".join(outside[:3]))
+    if plan is not None and level == "pyr_engine":
+        check_engine(design, settings, plan, build, report, sizes, macros, signal_pins, edge_of)
+    if plan is not None and level == "pyr_top":
+        check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_of, engine_lef)
 
     # scan chains: the table of the flow and the stitched nets of the DEF
     scan = settings["scan"]
@@ -384,13 +736,15 @@ def main():
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_[RL]_1x_*.lef")) + glob.glob("build/kit/lef/*.lef")
+    engine_lef = None
     if args.engine:
-        lefs += glob.glob(os.path.join(args.engine_views or os.path.join(args.engine, "views"), "*.lef"))
+        engine_lef = os.path.join(args.engine_views or os.path.join(args.engine, "views"), "pyr_engine.lef")
+        lefs += glob.glob(os.path.join(os.path.dirname(engine_lef), "*.lef"))
     sizes = lef_sizes(lefs)
     report = Report()
     for level, build in (("pyr_engine", args.engine), ("pyr_top", args.top)):
         if build:
-            check_level(level, build, report, sizes, args.engine)
+            check_level(level, build, report, sizes, args.engine, engine_lef)
     print(f"check_floorplan: {report.checks - report.misses} passed, {report.misses} failed")
     return 1 if report.misses else 0
 

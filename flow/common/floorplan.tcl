@@ -73,25 +73,6 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Fence each bank's cells into its channel, and keep other cells out of it
-if {[info exists plan_fences]} {
-    foreach fence $plan_fences {
-        lassign $fence bank x1 y1 x2 y2 cells
-        set region [odb::dbRegion_create $block bank${bank}_channel]
-        $region setRegionType EXCLUSIVE
-        odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
-        set group [odb::dbGroup_create $region bank${bank}_cells]
-        foreach name $cells {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                error "floorplan: no instance $name for the fence of bank $bank"
-            }
-            $group addInst $inst
-        }
-        puts "floorplan: bank $bank fenced into ($x1, $y1) ($x2, $y2) with [llength $cells] cells"
-    }
-}
-
 # Cut rows round the macros and place taps
 tapcell -distance $cfg(taps.distance) -tapcell_master $cfg(taps.master) -endcap_master $cfg(taps.master) \
     -halo_width_x $cfg(macros.halo) -halo_width_y $cfg(macros.halo)
@@ -110,6 +91,26 @@ foreach region $plan_regions {
 place_pins -hor_layers $cfg(pins.layers) -ver_layers $cfg(pins.vertical_layers) -min_distance 2 -min_distance_in_tracks
 
 source $::env(FLOW_DIR)/common/scan_swap.tcl
+
+# Fence each bank's cells into its channel, and keep other cells out of it; after the scan swap,
+# which creates each flop anew
+if {[info exists plan_fences]} {
+    foreach fence $plan_fences {
+        lassign $fence bank x1 y1 x2 y2 cells
+        set region [odb::dbRegion_create $block bank${bank}_channel]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+        set group [odb::dbGroup_create $region bank${bank}_cells]
+        foreach name $cells {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "floorplan: no instance $name for the fence of bank $bank"
+            }
+            $group addInst $inst
+        }
+        puts "floorplan: bank $bank fenced into ($x1, $y1) ($x2, $y2) with [llength $cells] cells"
+    }
+}
 
 check_macros $block
 check_supplies $block {VDD VSS} floorplan

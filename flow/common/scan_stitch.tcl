@@ -103,6 +103,18 @@ proc drive_port {block name net} {
         $port disconnect
         remove_dead $old
     }
+
+    # Give the port a buffer of its own where the last flop also drives logic, which sign-off asks of each port
+    if {[llength [$net getITerms]] > 1} {
+        set master [[ord::get_db] findMaster $::cfg(scan.output_buffer)]
+        set index [string map {[ "" ] ""} [lindex [split $name {[}] end]]
+        set buffer [odb::dbInst_create $block $master "$::cfg(scan.outputs)_buffer_$index"]
+        set buffered [odb::dbNet_create $block "$::cfg(scan.outputs)_buffered_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        set net $buffered
+        puts "scan: $name takes a buffer, since its last flop drives logic too"
+    }
     $port connect $net
 }
 
