@@ -99,7 +99,8 @@ $(HANDOFF_LEVELS:%=handoff-insertion-%): handoff-insertion-%: handoff-copy-% han
 		cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$*/insertion_$(corner).txt); } > $(HANDOFF)/$*/clock_insertion.txt
 	@echo "handoff: wrote $(HANDOFF)/$*/clock_insertion.txt"
 
-# Read every view back in a fresh session: both abstracts, each netlist, each Liberty view, and both layouts
+# Read every view back in a fresh session: both abstracts, each netlist, each Liberty view, and both layouts, whose
+# bounding box must be the die of the abstract and whose layers the platform's layer map must name
 handoff-read-back: $(HANDOFF_LEVELS:%=handoff-copy-%)
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@$(call read_back,$(HANDOFF_WORK)/logs/read_lef.log,env $(LAYOUT_ENV) \
@@ -118,9 +119,15 @@ handoff-read-back: $(HANDOFF_LEVELS:%=handoff-copy-%)
 	done
 	@$(call read_back,$(HANDOFF_WORK)/logs/read_gds.log,env HANDOFF_ENGINE_GDS=$(HANDOFF)/pyr_engine/pyr_engine.gds \
 		HANDOFF_TOP_GDS=$(HANDOFF)/pyr_top/pyr_top.gds $(KLAYOUT) -zz -r flow/handoff/read_gds.py)
+	@for level in $(HANDOFF_LEVELS); do \
+		$(call read_back,$(HANDOFF_WORK)/logs/check_gds_$$level.log,env PLATFORM_DIR=$(PLATFORM_DIR) \
+			HANDOFF_GDS=$(HANDOFF)/$$level/$$level.gds HANDOFF_CELL=$$level HANDOFF_LEF=$(HANDOFF)/$$level/$$level.lef \
+			$(KLAYOUT) -zz -r flow/handoff/check_gds.py); \
+	done
 
 # Show that each read-back and the slack comparison fail on a broken copy: a truncated Liberty view, LEF and GDS,
-# and a delivered SDC with one output delay 2 ps off
+# a GDS with a shape on an unmapped layer, a GDS with a shape past the die, and a delivered SDC with one output
+# delay 2 ps off
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
 expect_failure = $(2) > $(HANDOFF_BROKEN)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "handoff-fails: $(1): the broken copy passed"; exit 1; \
@@ -143,6 +150,14 @@ handoff-fails:
 	@$(PYTHON) flow/handoff/break_views.py truncate $(HANDOFF)/pyr_engine/pyr_engine.gds $(HANDOFF_BROKEN)/pyr_engine.gds
 	@$(call expect_failure,gds,env HANDOFF_ENGINE_GDS=$(HANDOFF_BROKEN)/pyr_engine.gds HANDOFF_TOP_GDS=$(HANDOFF)/pyr_top/pyr_top.gds \
 		$(KLAYOUT) -zz -r flow/handoff/read_gds.py,read_back: FAIL .* does not load)
+	@$(PYTHON) flow/handoff/break_views.py gds-layer $(HANDOFF)/pyr_engine/pyr_engine.gds $(HANDOFF_BROKEN)/layer/pyr_engine.gds
+	@$(call expect_failure,gds-layer,env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_GDS=$(HANDOFF_BROKEN)/layer/pyr_engine.gds \
+		HANDOFF_CELL=pyr_engine HANDOFF_LEF=$(HANDOFF)/pyr_engine/pyr_engine.lef \
+		$(KLAYOUT) -zz -r flow/handoff/check_gds.py,read_back: FAIL .* layers not in the layer map)
+	@$(PYTHON) flow/handoff/break_views.py gds-outside $(HANDOFF)/pyr_engine/pyr_engine.gds $(HANDOFF_BROKEN)/outside/pyr_engine.gds
+	@$(call expect_failure,gds-outside,env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_GDS=$(HANDOFF_BROKEN)/outside/pyr_engine.gds \
+		HANDOFF_CELL=pyr_engine HANDOFF_LEF=$(HANDOFF)/pyr_engine/pyr_engine.lef \
+		$(KLAYOUT) -zz -r flow/handoff/check_gds.py,read_back: FAIL .* is not the die)
 	@$(PYTHON) flow/handoff/break_views.py shift-delay $(HANDOFF)/pyr_engine/pyr_engine_func_slow.sdc $(HANDOFF_BROKEN)/pyr_engine_func_slow.sdc
 	@cp $(HANDOFF_WORK)/pyr_engine/project_func_slow.tsv $(HANDOFF_BROKEN)/slack/
 	@env $(call handoff_env,pyr_engine) FLOW_CORNER=slow HANDOFF_SDC=$(HANDOFF_BROKEN)/pyr_engine_func_slow.sdc \
