@@ -13,6 +13,7 @@ ENGINE ?= $(BUILD)/pyr_engine
 TOP    ?= $(BUILD)/pyr_top
 STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/checks.mk
+-include flow/drop.mk
 
 # Sources as each level's design description lists them
 design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")

@@ -146,7 +146,7 @@ ir-sum-fails:
 # Every own check and its twin, each run whatever the others gave
 OWN_CHECKS := slvt-share slvt-share-final slvt-share-fails utilization utilization-fails channels channels-fails \
 	scan-shift scan-shift-final scan-shift-fails reset-x reset-x-fails flat-timing flat-timing-fails flat-clock \
-	flat-clock-fails ir-sum ir-sum-fails die-aspect die-aspect-fails
+	flat-clock-fails ir-sum ir-sum-fails flat-drop flat-drop-fails die-aspect die-aspect-fails
 
 own-checks: check-withdrawn
 	@passed=0; failed=0; missed=""; \

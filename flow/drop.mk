@@ -1,0 +1,35 @@
+# Flat static drop of the top with its engines
+
+# Keep the includer's default goal
+DROP_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# Final layouts, the sign-off's power tables and the feed list
+DROP_TOP_DEF      ?= $(TOP)/final/pyr_top.def
+DROP_ENGINE_DEF   ?= $(ENGINE)/final/pyr_engine.def
+DROP_ENGINE_LEF   ?= $(ENGINE)/final/views/pyr_engine.lef
+DROP_ENGINE_POWER ?= $(BUILD)/signoff/pyr_engine/power/instances.tsv
+DROP_TOP_POWER    ?= $(BUILD)/signoff/pyr_top/power/instances.tsv
+DROP_FEEDS        ?= signoff/pyr_top.feeds.toml
+DROP_KIT          ?= $(KIT)
+DROP_WORK         ?= $(CHECKS)/flat_drop
+# A macro draws the limits file's estimate, or with added that estimate on top of its table figure, as the sign-off does
+DROP_MACRO_POWER  ?= estimate
+# The twin takes the bumps off the engine that drops most
+DROP_BARE_ENGINE  ?= u_engine3
+
+DROP = $(CHECK)/flat_drop.py --top-def $(DROP_TOP_DEF) --engine-def $(DROP_ENGINE_DEF) --engine-lef $(DROP_ENGINE_LEF) \
+	--engine-power $(DROP_ENGINE_POWER) --top-power $(DROP_TOP_POWER) --kit $(DROP_KIT) --platform $(PLATFORM_DIR) \
+	--macro-power $(DROP_MACRO_POWER) --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) --results $(CHECKS)
+
+.PHONY: flat-drop flat-drop-fails
+
+flat-drop:
+	@$(DROP) --feeds $(DROP_FEEDS) --work $(DROP_WORK)
+
+flat-drop-fails:
+	@$(PYTHON) checks/drop_feeds.py $(DROP_FEEDS) $(FIXTURES)/bare_engine.feeds.toml --def $(DROP_TOP_DEF) \
+		--lef $(DROP_ENGINE_LEF) --instance $(DROP_BARE_ENGINE)
+	@$(call expect_miss,flat-drop-fails,$(DROP) --feeds $(FIXTURES)/bare_engine.feeds.toml \
+		--work $(DROP_WORK)/fails --name flat-drop-fails)
+
+.DEFAULT_GOAL := $(DROP_DEFAULT_GOAL)
