@@ -151,6 +151,24 @@ proc worst_end {direction port minmax} {
     return $worst
 }
 
+# The reconvergence credit that keeps a port's worst slack when one number stands for all its paths. Paths from
+# registers on different clock branches get different credits, so the one with the least slack before its
+# credit sets the port's figure.
+proc port_credit {direction port minmax} {
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set worst ""
+    set bare ""
+    foreach end [find_timing_paths $side $port -path_delay $minmax -group_path_count 1000 -endpoint_path_count 20] {
+        if {[$end is_path_delay] || ($direction eq "output" && ![$end is_output_delay])} continue
+        set slack [$end slack]
+        set uncredited [expr {$slack - [$end crpr]}]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$bare eq "" || $uncredited < $bare} { set bare $uncredited }
+    }
+    if {$worst eq ""} { return 0.0 }
+    return [sta::time_sta_ui [expr {$worst - $bare}]]
+}
+
 # Restate a set_max_delay or set_min_delay from an unclocked start to each output whose delay became a number.
 # The timer takes an output's budget alone into such a path, so the new bound is the project's required time
 # plus the number, and the path keeps its slack.
@@ -218,7 +236,7 @@ proc number_delays {parts} {
             set credit 0.0
             set end [worst_end $direction $port $side]
             if {$end ne ""} {
-                set credit [sta::time_sta_ui [$end crpr]]
+                set credit [port_credit $direction $port $side]
                 if {$direction eq "output"} {
                     set target [sta::time_sta_ui [$end target_clk_delay]]
                     if {abs($target - $arrival) > 0.01} {
