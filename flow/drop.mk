@@ -12,8 +12,8 @@ DROP_TOP_POWER    ?= $(BUILD)/signoff/pyr_top/power/instances.tsv
 DROP_FEEDS        ?= signoff/pyr_top.feeds.toml
 DROP_KIT          ?= $(KIT)
 DROP_WORK         ?= $(CHECKS)/flat_drop
-# A macro draws the limits file's estimate, or with added that estimate on top of its table figure, as the sign-off does
-DROP_MACRO_POWER  ?= estimate
+# A macro draws the estimate of the limits files added to its table figure, as the sign-off does, or with estimate that alone
+DROP_MACRO_POWER  ?= added
 # The twin takes the bumps off the engine that drops most
 DROP_BARE_ENGINE  ?= u_engine3
 

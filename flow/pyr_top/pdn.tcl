@@ -4,7 +4,9 @@
 set supply_pin_layer M9
 source $::env(FLOW_DIR)/common/rails.tcl
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 alone meets the engines' thin M5 pin straps; at a pitch of 5.4 um the flat drop at the engines' corner memories
+# read 2.21% on VDD under the sign-off's power, and at 2.7 um, with twice the vias, 1.46%
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 1.0
 # M8 and M9 as wide as their 2 um limit allows and close together: sign-off reads 0.4 ohm a square there,
 # and single straps 50 um apart dropped 13.5% from the bumps to the engines
