@@ -161,12 +161,15 @@ proc port_credit {direction port minmax} {
     foreach end [find_timing_paths $side $port -path_delay $minmax -group_path_count 1000 -endpoint_path_count 20] {
         if {[$end is_path_delay] || ($direction eq "output" && ![$end is_output_delay])} continue
         set slack [$end slack]
-        set uncredited [expr {$slack - [$end crpr]}]
+        set uncredited [expr {$slack - abs([$end crpr])}]
         if {$worst eq "" || $slack < $worst} { set worst $slack }
         if {$bare eq "" || $uncredited < $bare} { set bare $uncredited }
     }
     if {$worst eq ""} { return 0.0 }
-    return [sta::time_sta_ui [expr {$worst - $bare}]]
+
+    # The timer gives a hold path's credit as a negative number
+    set sign [expr {$minmax eq "min" ? -1 : 1}]
+    return [sta::time_sta_ui [expr {$sign * ($worst - $bare)}]]
 }
 
 # Restate a set_max_delay or set_min_delay from an unclocked start to each output whose delay became a number.
