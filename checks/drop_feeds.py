@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Feed list without the bumps over one engine"""
+"""Feed list without the bumps over some engines"""
 
 import argparse
 import os
@@ -38,22 +38,23 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--instance", default="u_engine3")
+    parser.add_argument("--instance", nargs="+", default=["u_engine3"])
     parser.add_argument("--macro", default="pyr_engine")
     args = parser.parse_args()
 
-    box = outline(args.def_path, args.lef, args.instance, args.macro)
+    boxes = [outline(args.def_path, args.lef, instance, args.macro) for instance in args.instance]
     with open(need(args.feeds, "feed list"), "rb") as handle:
         sources = tomllib.load(handle)["power"]["sources"]
 
-    # Keep the points outside the engine's outline
-    lines = [f"# {args.feeds} without the feed points over {args.instance}", "[power]"]
+    # Keep the points outside the engines' outlines
+    names = " and ".join(args.instance)
+    inside = lambda point: any(box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3] for box in boxes)
+    lines = [f"# {args.feeds} without the feed points over {names}", "[power]"]
     for net, points in sources.items():
-        kept = [point for point in points if not (box[0] <= point[1] <= box[2] and box[1] <= point[2] <= box[3])]
-        print(f"drop_feeds: {net}: {len(points) - len(kept)} of {len(points)} feed points lie over {args.instance} "
-              f"({box[0]:g}, {box[1]:g}) to ({box[2]:g}, {box[3]:g})")
+        kept = [point for point in points if not inside(point)]
+        print(f"drop_feeds: {net}: {len(points) - len(kept)} of {len(points)} feed points lie over {names}")
         if len(kept) == len(points):
-            sys.exit(f"drop_feeds: no {net} feed point over {args.instance}")
+            sys.exit(f"drop_feeds: no {net} feed point over {names}")
         lines.append(f"sources.{net} = [")
         lines += [f'    ["{layer}", {x}, {y}],' for layer, x, y in kept]
         lines.append("]")

@@ -117,13 +117,15 @@ The GDS merge has no layout for any of these macros, so the GDS holds each
 one as an empty cell of its name. You must fill these cells with the
 memories' own layouts before tape-out.
 
-Both GDS files also carry the placement blockages of the DEF, the
-1 um halos around the macros and the engines, on layer 31/0, which the
-platform's layer map does not name. Where a macro or an engine stands at
-the core's edge its halo reaches 0.46 um past the die, so the GDS's
-bounding box is 110.89 x 114.32 um for the engine and 395.39 x 246.51 um
-for the top, larger than the abstracts. Delete layer 31/0 before you
-merge the blocks. The sign-off's DRC and LVS passed with it in place.
+The GDS merge leaves out every layer that the platform's layer map does
+not name, and its log lists what it dropped: the DEF's placement
+blockages, which are the 1 um halos round the macros and the engines, and
+the engine's bank fences. The bounding box of each GDS is its die,
+127.548 x 98.28 um for the engine and 349.056 x 218.16 um for the top.
+Release 1.0's GDS files still carry the blockages, on layer 31/0 in the
+engine and on 31/0 and 32/0 in the top, 0.46 um past the die where a
+macro or an engine stands at the core's edge, so you must delete both
+layers before you merge blocks of that release.
 
 Test
 ----
@@ -240,10 +242,13 @@ netlist linked against the cells, the macros and the engine's abstract,
 each Liberty view alone beside its level's abstract, and both GDS files.
 The netlist and every Liberty view must have exactly the signal pins of
 the abstract, and the top's GDS must hold its top cell ``pyr_top`` and the
-engine cell, placed 4 times. ``make handoff-fails`` shows that the checks
-fail on a Liberty view, an abstract and a GDS cut to half their length,
-and that the slack comparison fails on a delivered SDC with one output
-delay 2 ps off.
+engine cell, placed 4 times. The bounding box of each GDS must equal the
+die of its abstract, and the platform's layer map must name every layer
+that it holds. ``make handoff-fails`` shows that the checks fail on a
+Liberty view, an abstract and a GDS cut to half their length, on a GDS
+with a shape on layer 31/0 and on one with a shape 2 um past the die, and
+that the slack comparison fails on a delivered SDC with one output delay
+2 ps off.
 
 Delivered constraints
 ---------------------
@@ -261,9 +266,11 @@ An input delay is the budget plus the reference's late clock arrival for
 ``-max`` and plus its early arrival for ``-min``. An output delay is the
 budget less the reference's early arrival for ``-max`` and less its late
 arrival for ``-min``, and less the clock reconvergence credit that the
-timer gives the port's path for the clock branch that its register shares
-with the reference. The credit differs from port to port, which is why
-the output delays of one budget differ by some tens of ps. At the top, in
+timer gives the port's paths for the clock branch that their registers
+share with the reference. Where a port's paths start on different clock
+branches, the credit is the one that keeps the port's worst slack. The
+credit differs from port to port, which is why the output delays of one
+budget differ by some tens of ps. At the top, in
 mode ``shift``, the bound from ``rst_n`` also reaches five AXI outputs
 through the reset bypass. The timer takes their budget into that bound
 without the clock arrival, so the delivered file states the bound again

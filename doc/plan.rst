@@ -584,20 +584,23 @@ axes, so that five rows fit: 7 x 5 bumps a rail, the first column at
 writes the feed points of the sign-off's drop check from them.
 
 Layers. Engines route on M1 to M5, with supply pins on M5 straps. The top
-routes on M1 to M7 and reaches engine supply pins from M6; M8 and M9
-carry only supply, fed at the chip's bumps on a 50 um pitch for each rail.
+routes on M1 to M7 and reaches the engines' supply pins from M6 straps at
+a pitch of 2.7 um for each rail, twice as dense as its M5, because M6 is
+the only layer that meets the engines' 0.12 um straps. M8 and M9 carry
+only supply, fed at the chip's bumps on a 50 um pitch for each rail.
 
 Clock. ``clk`` enters at the south-west corner. Inside each engine a tree
-of LVT buffers, seven levels deep, gives about 255 ps of insertion, and
-the SRAM clock pins hang on the register tree. At the top the tree
-builder balances the top's registers from the clock pin against the
-engines' internal insertion, which the engine's timing views give. A
-buffered trunk along the south band to a drive point at the die centre,
-with an H to the four engine clock pins, was built and left out: the
-trunk took about 220 ps and the H about 130 ps, so the top's registers
-balanced at about 650 ps against the 600 ps budget. The flat insertion
-is 497.5 ps and the flat skew 38.9 ps over all core registers and SRAM
-clock pins (``make flat-clock`` on run ``top-sixth``).
+of LVT buffers, seven to nine levels deep, gives about 255 ps of
+insertion at SS, and the SRAM clock pins hang on the register tree. At
+the top the tree builder balances the top's registers from the clock pin
+against the engines' internal insertion, which the engine's timing views
+give: the engines' clock pins are reached at about 216 ps and the top's
+registers at about 495 ps. A buffered trunk along the south band to a
+drive point at the die centre, with an H to the four engine clock pins,
+was built in release 1.0 and left out, because the top's registers then
+balanced at about 650 ps against the 600 ps budget. The flat insertion is
+552.3 ps and the flat skew 74.9 ps over all core registers and SRAM clock
+pins (``make flat-clock`` on run ``area-recovery``).
 
 Budgets
 -------
@@ -614,7 +617,7 @@ Budgets
    * - Port delays
      - AXI 425 ps in and out, APB 2.0 ns in and out, ``irq_done`` 470 ps out
    * - Clock insertion
-     - at most 600 ps through the hierarchy: trunk about 200, top H about 80, engine about 250
+     - at most 600 ps through the hierarchy: top tree to the engine clock pins about 220, engine about 255
    * - Clock skew
      - at most 100 ps over all core registers and SRAM clock pins
    * - IR drop

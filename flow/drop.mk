@@ -14,8 +14,8 @@ DROP_KIT          ?= $(KIT)
 DROP_WORK         ?= $(CHECKS)/flat_drop
 # A macro draws the estimate of the limits files added to its table figure, as the sign-off does, or with estimate that alone
 DROP_MACRO_POWER  ?= added
-# The twin takes the bumps off the engine that drops most
-DROP_BARE_ENGINE  ?= u_engine3
+# The twin takes the bumps off the two east engines
+DROP_BARE_ENGINE  ?= u_engine2 u_engine3
 
 DROP = $(CHECK)/flat_drop.py --top-def $(DROP_TOP_DEF) --engine-def $(DROP_ENGINE_DEF) --engine-lef $(DROP_ENGINE_LEF) \
 	--engine-power $(DROP_ENGINE_POWER) --top-power $(DROP_TOP_POWER) --kit $(DROP_KIT) --platform $(PLATFORM_DIR) \

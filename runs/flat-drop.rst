@@ -8,8 +8,8 @@ the top's drop solve"). The flat drop check, ``make flat-drop``, stands in
 for that item. It merges the four engines' final placement and supply wiring
 into the top's final layout, gives every cell its power from the sign-off's
 power runs, feeds both rails at the bumps only and solves each rail over the
-whole block. This record gives its method and its first run, on the layouts
-of release 1.0.
+whole block. This record gives its method, its run on the layouts of
+release 1.0 and its runs on the layouts of run ``area-recovery``.
 
 Method
 ------
@@ -41,11 +41,15 @@ the straps run the full height of the engine.
 
 ``checks/flat_drop.py`` gives each cell the ``total_w`` of its row in the
 power tables. Each engine copy takes the engine's table, and the top's cells
-take the top's table, whose engine rows read 0. Macros take the estimate of
-the limits files' ``[power] macro_mw`` in place of their table figure, 3 mW
-for each ``fakeram7_128x64`` and 5 mW for each shared macro. The check prints
-the sum of the tables, the change at the macros and the total that the solve
-set, and fails unless the last two agree.
+take the top's table, whose engine rows read 0. A macro takes its table
+figure plus the estimate of the limits files' ``[power] macro_mw``, 3 mW
+for each ``fakeram7_128x64`` and 5 mW for each shared macro, which is how
+the sign-off's drop check powers it (``DROP_MACRO_POWER=added``, the
+default). With ``DROP_MACRO_POWER=estimate`` the estimate replaces the
+table figure instead, which reads the specification's SRAM power for IR
+literally. The check prints the sum of the tables, the change at the
+macros and the total that the solve set, and fails unless the last two
+agree.
 
 ``checks/flat_drop.tcl`` reads the merged DEF and runs OpenROAD's
 ``analyze_power_grid`` on each rail through ``CHECK_TIMER``. The rails are
@@ -124,6 +128,9 @@ points, ``solve.log`` and each rail's voltage file) stay in
 Baseline on release 1.0
 -----------------------
 
+This run took the estimate alone for each macro, before the default became
+the sign-off's rule (see "Macro power" below for both).
+
 The snapshot of release 1.0 in ``/var/cache/melton-pyr/rel10`` (final DEFs,
 engine abstract, both power tables, feed list and kit copy) was checked
 with ``flow/drop.mk`` given to make by ``-f``, with the results outside the
@@ -171,67 +178,125 @@ Macro power
 The sign-off adds ``macro_mw`` to a macro's Liberty power instead of
 replacing it. Its engine run set each ``fakeram7_128x64`` to about 6.0 mW
 and its top run each shared macro to about 8.0 mW, for 390.28 mW in all.
-``DROP_MACRO_POWER=added`` gives the same rule. On the same snapshot the
-block then draws 390.2753 mW, the sign-off's figure, and fails on VDD:
+``DROP_MACRO_POWER=added`` gives the same rule. On the release 1.0
+snapshot the block then draws 390.2753 mW, the sign-off's figure, and
+fails on VDD:
 
 .. code-block:: text
 
    flat-drop: VDD drop of every cell: 2.176% (15.23 mV) at u_engine3/u_memory.u_bank1.shape_128x64.u_macro1 (385.030, 143.064) (limit 2%) FAIL
    flat-drop: VSS drop of every cell: 1.875% (13.13 mV) at u_engine1/u_memory.u_bank1.shape_128x64.u_macro1 (9.440, 143.448) (limit 2%) PASS
 
+The top's own worst cells are then the end caps
+``PHY_EDGE_ROW_480_Right_961`` (393.876, 130.410) on VDD at 1.056% and
+``PHY_EDGE_ROW_479_Left_24`` (0.594, 130.140) on VSS at 0.938%, in the
+channel between the engines of each side. The check judges the sign-off's
+rule, because it is the power that the sign-off's own drop checks use at
+both levels and the larger of the two.
+
+Release 1.1 layouts
+-------------------
+
+The first layouts of run ``area-recovery`` kept the top's grid of release
+1.0 (M6 straps at a pitch of 5.4 um). Under the sign-off's rule the
+memories at the south engines' outer corners read over 2%:
+
+.. code-block:: text
+
+   flat-drop: VDD drop of every cell: 2.208% (15.46 mV) at u_engine2/u_memory.u_bank3.shape_128x64.u_macro0 (339.616, 13.536) (limit 2%) FAIL
+   flat-drop: VSS drop of every cell: 2.130% (14.91 mV) at u_engine0/u_memory.u_bank3.shape_128x64.u_macro0 (9.440, 13.152) (limit 2%) FAIL
+
+The engine alone drops 2.42 mV there, so about 13 mV lies in the top's
+grid and the bumps. The centred bump array puts the last VDD column 37 um
+from the east edge and the first VSS column 37 um from the west edge, so
+these corners are about 28 um from the nearest bump of their rail. The top
+reaches the engines only through its M6 straps, which land on the engines'
+M5 straps, 0.12 um wide. Three grids were tried on the same placement by
+putting each floorplan's supply wiring into the final top DEF, under the
+sign-off's rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top grid
+     - VDD
+     - VSS
+   * - M6 at 5.4 um, M7 at 10.8 um (release 1.0)
+     - 2.208%
+     - 2.130%
+   * - M7 at 5.4 um
+     - 1.992%
+     - 1.960%
+   * - M6 at 5.4 um and 0.576 um wide, M7 at 5.4 um
+     - 1.844%
+     - 1.760%
+   * - M6 at 2.7 um
+     - 1.460%
+     - 1.389%
+   * - M6 at 2.7 um, M7 at 5.4 um
+     - 1.306%
+     - 1.271%
+
+The M6 pitch is the lever, since each halving doubles the M5-to-M6 vias
+into the engines and halves the run along their thin M5 straps. The top
+was laid out again with M6 at 2.7 um and M7 unchanged, which keeps M7 for
+the top's routing. The final layouts of run ``area-recovery`` read:
+
+.. code-block:: text
+
+   flat-drop: power tables: top 28.1598 mW, engine 47.0391 mW x 4, sum 216.3162 mW
+   flat-drop: macros: 161.7382 mW of the tables become 335.7382 mW (added); block 390.3162 mW
+   flat-drop: VDD drop of every cell: 1.460% (10.22 mV) at u_engine2/u_memory.u_bank3.shape_128x64.u_macro0 (339.616, 13.536) (limit 2%) PASS
+   flat-drop: VDD drop of the top's own cells: 0.930% (6.51 mV) at PHY_EDGE_ROW_374_3_Right_1148 (348.462, 101.790) (limit 1.5%) PASS
+   flat-drop: VSS drop of every cell: 1.389% (9.72 mV) at u_engine0/u_memory.u_bank0.shape_128x64.u_macro0 (9.440, 88.704) (limit 2%) PASS
+   flat-drop: VSS drop of the top's own cells: 1.079% (7.55 mV) at clkbuf_0_clk (1.242, 101.520) (limit 1.5%) PASS
+   flat-drop PASS: 168445 cells, 4 engines merged, 390.3 mW (macros: added), fed at 240 + 240 points; VDD 1.460%, VSS 1.389%
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Sign-off's solve
-     - Flat, estimate
-     - Flat, added
-   * - Block power
-     - 390.28 mW
-     - 228.56 mW
-     - 390.28 mW
-   * - Engines, VDD and VSS
-     - 6.15% and 5.84% at one node
-     - 1.139% and 0.978%
-     - 2.176% and 1.875%
-   * - Engines' standard cells, VDD and VSS
-     - not given
-     - 0.858% and 0.808%
-     - 1.466% and 1.299%
-   * - Top's own cells, VDD and VSS
-     - 0.993% and 1.003%
-     - 0.602% and 0.606%
+     - Release 1.0
+     - Run ``area-recovery``
+   * - Bumps of each rail
+     - 8 x 5
+     - 7 x 5, centred
+   * - Top's M6 pitch
+     - 5.4 um
+     - 2.7 um
+   * - Every cell, sign-off's rule, VDD and VSS
+     - 2.176% and 1.875% (fail)
+     - 1.460% and 1.389%
+   * - Top's own cells, sign-off's rule, VDD and VSS
      - 1.056% and 0.938%
-   * - Verdict
-     - open
-     - pass
-     - fail, VDD at 2.176%
-
-The top's own worst cells under ``added`` are the end caps
-``PHY_EDGE_ROW_480_Right_961`` (393.876, 130.410) on VDD and
-``PHY_EDGE_ROW_479_Left_24`` (0.594, 130.140) on VSS, in the channel between
-the engines of each side. Which rule the specification means for IR is not
-settled here. Under the sign-off's own rule the top's grid does not hold the
-engines' memories within 2%.
+     - 0.930% and 1.079%
+   * - Every cell, estimate alone, VDD and VSS
+     - 1.139% and 0.978%
+     - 0.770% and 0.777%
 
 The broken input
 ----------------
 
-``make flat-drop-fails`` writes the feed list without the 24 VDD and 36 VSS
-points that lie over ``u_engine3`` (``checks/drop_feeds.py``) and passes only
-because the check misses by the measured figures:
+``make flat-drop-fails`` writes the feed list without the points that lie
+over the two east engines (``checks/drop_feeds.py``), and passes only
+because the check misses by the measured figures. On the final layouts of
+run ``area-recovery``:
 
 .. code-block:: text
 
-   drop_feeds: VDD: 24 of 270 feed points lie over u_engine3 (283.5, 131.49) to (393.93, 245.16)
-   flat-drop-fails: VDD drop of every cell: 3.895% (27.26 mV) at u_engine3/u_memory.u_bank0.shape_128x64.u_macro0 (385.030, 233.784) (limit 2%) FAIL
-   flat-drop-fails: VSS drop of every cell: 3.499% (24.50 mV) at u_engine3/u_memory.u_bank0.shape_128x64.u_macro0 (385.030, 234.168) (limit 2%) FAIL
+   drop_feeds: VDD: 44 of 240 feed points lie over u_engine2 and u_engine3
+   drop_feeds: VSS: 77 of 240 feed points lie over u_engine2 and u_engine3
+   flat-drop-fails: VDD drop of every cell: 5.429% (38.00 mV) at u_engine2/u_memory.u_bank3.shape_128x64.u_macro0 (339.616, 13.536) (limit 2%) FAIL
+   flat-drop-fails: VSS drop of every cell: 5.249% (36.75 mV) at u_engine2/u_memory.u_bank3.shape_128x64.u_macro0 (339.616, 13.152) (limit 2%) FAIL
    flat-drop-fails: the broken input failed as it must
 
-The top's own cells stayed within 1.5% there (1.186% on VDD). A missing feed
-list, a power table without a cell's row, a filler row with power, a feed
-point off its strap and a solver that can't start were each tried once and
-gave ``cannot decide``.
+With only the bumps over ``u_engine3`` removed (20 VDD and 35 VSS points)
+the final layouts read 1.938% and 1.478% and passed, so the twin takes
+both east engines' bumps. On release 1.0, with the estimate alone, taking
+the bumps over ``u_engine3`` already gave 3.895% on VDD and 3.499% on VSS.
+A missing feed list, a power table without a cell's row, a filler row
+with power, a feed point off its strap and a solver that can't start were
+each tried once and gave ``cannot decide``.
 
 Against the sign-off's solve
 ----------------------------

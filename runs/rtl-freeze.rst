@@ -55,3 +55,9 @@ table). No bank index past 5 occurs in any run of either bench, so the
 zero default is never read: it is the one line that the engine's coverage
 does not reach (535 of 536).
 
+
+Release 1.1 changed the outlines and left the RTL as it was at ``c6a45e9``.
+The limits of both levels were taken again from their locked copies, with
+the top's die goal at 80,000 um2, and the new outlines are those of run
+``area-recovery`` of the run table: the engine is 127.548 x 98.28 um
+(12,535 um2) and the die 349.056 x 218.16 um (76,150 um2).
