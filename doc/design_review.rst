@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, clock and power plans, and the design's
 own hazards. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. A second
-review of the plan added case R2-1.
+review of the plan added case R2-1, and the review of the area recovery
+of release 1.1 added cases AR-1 to AR-5.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +68,28 @@ review of the plan added case R2-1.
      - high
      - The register block and the core side of the bridge enter reset 24 ``clk`` cycles after the core synchronizer asserts. A synchronizer carries the core reset into ``pclk``, and the ``pclk`` side then answers every access with PSLVERR 1 and PRDATA 0 from its own registers. The 24 cycles are part of the 32-cycle minimum of ``rst_n``.
      - Top bench run ``test=reset_min``, which sweeps the fall of ``rst_n`` over every ``pclk`` cycle of an APB read, and run ``test=core_reset``: passing; a copy of the RTL that answers with zero data and PSLVERR 0 during the reset fails both.
+   * - AR-1
+     - The top's drop at the engines' pins was to be found by walking the current file of the top's drop solve from the feed points. That file gives current magnitudes only, with each element's nodes in coordinate order: at the middle of ``u_engine1``'s first VSS strap, 1.517 mA and 2.721 mA both flow into the node. A walk then adds I x R where the current reverses between bumps, and M8 and M9 have no resistance in the kit's RC table.
+     - high
+     - The drop of the top's grid over the engines is measured by a flat static drop run of the merged block in OpenROAD's drop analysis, not by walking the solve's files. M8 and M9 take the resistances of the platform's extraction rules.
+     - ``make flat-drop`` on run ``area-recovery``: 1.460% on VDD and 1.389% on VSS over every cell, at the sign-off's power, passing. Release 1.0 read 2.176% on VDD (failing) and 1.875% on VSS. ``make flat-drop-fails``, with the bumps over the east engines removed, reads 5.429% and fails as it must (record "Flat static drop").
+   * - AR-2
+     - The sign-off's solve draws each engine pin strap's share of current at the strap's middle, so the middle via carries about 81% of its 2.7 mA and drops about 13 mV, and the M5 end of the vias reads about 2.9% by hand calculation against the top's 1.5%. An even load over the 546 vias of a rail would drop about 1.3 mV. A check built on that solve measures the solve's load model.
+     - high
+     - The flat run gives every engine cell its own power at its own place, through the engine's own grid.
+     - The same flat run. Its first layout of release 1.1 read 2.208% on VDD at a south engine's corner memory, so the top's M6 straps, the only layer that meets the engines' 0.12 um M5 straps, went from a pitch of 5.4 um to 2.7 um, doubling the vias into each engine to 1,080 a rail. The sign-off's ``ir`` stays a ``tool:`` row.
+   * - AR-3
+     - With release 1.0's bump offset in y (23.25 um), a die 212 to 223 um high holds four bump rows, 28 bumps a rail instead of 40, and its north edge lies 43 to 50 um past the last row, the case that put the top's own VSS drop at 1.605% on the sixth layout.
+     - high
+     - The bump array is centred on the die in both axes (an offset of about (H - 200)/2 in y), so that five rows fit; the feed list is generated from it.
+     - ``make check-feed-points``: 7 x 5 bumps a rail from (12.03, 9.08) um on the 218.16 um die, passing. The flat run's top cells: 0.930% on VDD and 1.079% on VSS, within 1.5%, passing.
+   * - AR-4
+     - With the macros in rows along the engine's north and south edges, the rows cover the strip-facing edge for 22.6 um at each end, which leaves about 1.5 um (74 tracks) at the inner end for 262 port nets. Moving the port groups inward makes the four groups span about 82 um, and the strip's arrangement of release 1.0 then needs about 223 um of height.
+     - high
+     - Every engine pin stands within the middle band, the port group at its inner end. The staging macros move into the centre zone between the north and south groups. The prefetch macros could not stand wholly north of the north groups in a die under 80,000 um2, so they flank them with 9 um of logic on each side (the specification, section "Floorplan").
+     - ``make check-floorplan``: no port group faces a macro or keep-out within 5 um, the staging macros lie between the groups, passing. The top's global route of run ``area-recovery`` left 18 tracks over the adjusted capacity on 18 gcell edges with free tracks at the last count, none short of tracks, and detailed routing ended with 0 violations.
+   * - AR-5
+     - The first target of 82,000 um2 was 10 to 15% loose: the 52% rule holds the engine near 12,550 um2 at any shape, and engines of 124 x 101 um give a die of about 75,000 um2, so the strip's width of 85 to 100 um is the tight figure.
+     - noted
+     - The die goal is at most 80,000 um2, aiming at about 75,000 um2. Each bank channel is sized from its counted nets at 60% of its free tracks: 225 nets and 8.046 um.
+     - The sign-off's ``goals`` on ``die_area_um2`` for run ``area-recovery``: 76,150 um2 at most 80,000, and the engine's 12,535 um2 at most 12,560, passing.

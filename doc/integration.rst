@@ -230,11 +230,9 @@ that your timer does not count the driver twice. Each view is written in a
 session with only its own corner loaded, because a session with several
 corners gives a fast view the slow clock-to-output. Both points were
 checked for the views of runs ``route-first`` 3 and ``top-sixth``, and the
-views of run ``closure`` come from the same stages. The
-content keys that make stored for their final-views stages were computed
-again from the inputs of those views and match, which ties each view to
-the constraints without ``set_driving_cell`` and to a session of its one
-corner, and the top's stage logs show only that corner's libraries read.
+views of runs ``closure`` and ``area-recovery`` come from the same stages,
+one session a corner (``final-views-engine-slow``, ``-typical`` and
+``-fast``, and the same for the top).
 
 ``make handoff`` fails when a view is missing or does not load. It reads
 every view back in a fresh session: both abstracts together, each
@@ -280,10 +278,10 @@ file, because the trees are built.
 ``make handoff`` times each level at the slow and fast corners, once under
 the project's constraints and once under the delivered ones, each mode and
 corner in a session of its own, and fails if a port or an endpoint differs
-by more than 1 ps. On the final layouts of run ``closure`` the largest
-difference was 0.002 ps over 550 ports and 12,385 endpoints of the top, and
-0.000 ps over 284 ports and 19,951 endpoints of the engine. Some rows of
-that run, in ps:
+by more than 1 ps. On the final layouts of run ``area-recovery`` the
+largest difference was 0.002 ps over 550 ports and 12,388 endpoints of the
+top, and 0.001 ps over 284 ports and 19,809 endpoints of the engine. Some
+rows of that run, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -294,32 +292,32 @@ that run, in ps:
      - Worst hold, project and delivered
    * - ``pyr_engine``, ``func``, SS
      - inputs
-     - 103.773 and 103.773
-     - 22.028 and 22.028
+     - 113.266 and 113.266
+     - 49.180 and 49.180
    * - ``pyr_engine``, ``func``, SS
      - outputs
-     - 88.140 and 88.141
-     - 74.117 and 74.117
+     - 69.159 and 69.160
+     - 71.372 and 71.373
    * - ``pyr_engine``, ``func``, FF
      - inputs
-     - 224.895 and 224.896
-     - 7.254 and 7.254
+     - 215.942 and 215.942
+     - 17.963 and 17.963
    * - ``pyr_top``, ``func``, SS
      - inputs
-     - 68.239 and 68.238
-     - 64.806 and 64.806
+     - 60.989 and 60.988
+     - 17.948 and 17.947
    * - ``pyr_top``, ``func``, SS
      - outputs
-     - 114.625 and 114.624
-     - 93.619 and 93.619
+     - 80.928 and 80.929
+     - 69.264 and 69.264
    * - ``pyr_top``, ``func``, FF
      - inputs
-     - 271.315 and 271.315
-     - 14.237 and 14.237
+     - 252.111 and 252.110
+     - 4.674 and 4.674
    * - ``pyr_top``, ``shift``, SS
      - ``m_axi_awvalid``
-     - 9045.364 and 9045.364
-     - 183.446 and 183.447
+     - 9109.762 and 9109.762
+     - 254.309 and 254.310
 
 ``port_slack.txt`` of each level has every row, named ports included.
 
@@ -379,7 +377,7 @@ Clock insertion
 ---------------
 
 The tables give the clock insertion from each clock port to its sinks,
-measured by ``make handoff`` on the final layouts of run ``closure`` under
+measured by ``make handoff`` on the final layouts of run ``area-recovery`` under
 the functional constraints. Each sink's value is
 the rising arrival midway between the early and the late one, in ps.
 Clock gates are part of the tree and are not counted as sinks.
@@ -396,39 +394,39 @@ Clock gates are part of the tree and are not counted as sinks.
    * - SS
      - registers
      - 9351
-     - 259.4
-     - 270.2
-     - 282.6
+     - 242.6
+     - 255.5
+     - 272.8
    * - SS
      - SRAM clock pins
      - 12
-     - 280.0
-     - 285.6
-     - 291.8
+     - 270.2
+     - 278.4
+     - 291.2
    * - TT
      - registers
      - 9351
-     - 190.5
-     - 198.0
-     - 207.6
+     - 178.3
+     - 187.1
+     - 198.1
    * - TT
      - SRAM clock pins
      - 12
-     - 204.4
-     - 209.2
-     - 213.2
+     - 198.8
+     - 204.8
+     - 214.7
    * - FF
      - registers
      - 9351
-     - 151.2
-     - 158.0
-     - 166.3
+     - 141.9
+     - 148.7
+     - 158.6
    * - FF
      - SRAM clock pins
      - 12
-     - 161.1
-     - 165.8
-     - 169.8
+     - 157.4
+     - 162.8
+     - 171.5
 
 .. list-table:: ``pyr_top``, with the engines by their timing views
    :header-rows: 1
@@ -442,97 +440,97 @@ Clock gates are part of the tree and are not counted as sinks.
    * - SS
      - ``clk`` registers
      - 5108
-     - 456.0
-     - 468.6
-     - 482.7
+     - 483.7
+     - 495.4
+     - 505.5
    * - SS
      - ``fakeram_256x128`` clock pins
      - 4
-     - 471.5
-     - 475.2
-     - 478.2
+     - 502.9
+     - 505.7
+     - 512.7
    * - SS
      - ``fakeram7_64x256`` clock pins
      - 2
-     - 486.3
-     - 486.6
-     - 486.8
+     - 513.3
+     - 515.6
+     - 517.9
    * - SS
      - engine clock pins
      - 4
-     - 190.8
-     - 192.6
-     - 194.2
+     - 211.9
+     - 215.8
+     - 220.5
    * - SS
      - ``pclk`` registers
      - 89
-     - 141.4
-     - 149.3
-     - 153.5
-   * - TT
-     - ``clk`` registers
-     - 5108
-     - 338.9
-     - 348.5
-     - 359.6
-   * - TT
-     - ``fakeram_256x128`` clock pins
-     - 4
-     - 352.1
-     - 355.3
-     - 358.0
-   * - TT
-     - ``fakeram7_64x256`` clock pins
-     - 2
-     - 363.4
-     - 363.7
-     - 363.9
-   * - TT
-     - engine clock pins
-     - 4
-     - 149.0
-     - 150.4
-     - 152.4
-   * - TT
-     - ``pclk`` registers
-     - 89
-     - 104.3
-     - 107.3
-     - 109.7
-   * - FF
-     - ``clk`` registers
-     - 5108
-     - 272.2
-     - 281.0
-     - 291.2
-   * - FF
-     - ``fakeram_256x128`` clock pins
-     - 4
-     - 284.2
-     - 287.4
-     - 290.0
-   * - FF
-     - ``fakeram7_64x256`` clock pins
-     - 2
-     - 294.0
-     - 294.2
-     - 294.4
-   * - FF
-     - engine clock pins
-     - 4
+     - 123.8
      - 125.8
-     - 127.0
-     - 129.1
+     - 127.2
+   * - TT
+     - ``clk`` registers
+     - 5108
+     - 349.8
+     - 360.7
+     - 366.5
+   * - TT
+     - ``fakeram_256x128`` clock pins
+     - 4
+     - 368.1
+     - 369.6
+     - 371.9
+   * - TT
+     - ``fakeram7_64x256`` clock pins
+     - 2
+     - 374.3
+     - 376.4
+     - 378.6
+   * - TT
+     - engine clock pins
+     - 4
+     - 157.5
+     - 159.3
+     - 161.9
+   * - TT
+     - ``pclk`` registers
+     - 89
+     - 86.2
+     - 87.2
+     - 88.2
+   * - FF
+     - ``clk`` registers
+     - 5108
+     - 275.1
+     - 285.2
+     - 291.7
+   * - FF
+     - ``fakeram_256x128`` clock pins
+     - 4
+     - 292.1
+     - 292.8
+     - 293.6
+   * - FF
+     - ``fakeram7_64x256`` clock pins
+     - 2
+     - 295.8
+     - 298.1
+     - 300.4
+   * - FF
+     - engine clock pins
+     - 4
+     - 127.5
+     - 128.0
+     - 129.3
    * - FF
      - ``pclk`` registers
      - 89
-     - 82.8
-     - 84.3
-     - 86.0
+     - 64.6
+     - 65.6
+     - 67.5
 
 An engine's registers see the top's arrival at the engine's clock pin plus
-the engine's own insertion, so at SS they sit at about 193 + 270 = 463 ps,
-beside the top's registers at 469 ps.
+the engine's own insertion, so at SS they sit at about 216 + 256 = 472 ps,
+beside the top's registers at 495 ps.
 
 Power
 -----
@@ -552,76 +550,83 @@ The supply pins are straps that run across the whole block:
      - First strap, x
    * - ``pyr_engine``
      - M5, vertical
-     - 26
+     - 30
      - 0.12 um
      - 4.32 um
      - VDD 1.032 um, VSS 0.84 um
    * - ``pyr_top``
      - M9, vertical
-     - 65
+     - 57 (VDD) and 58 (VSS)
      - 1.8 um
      - 6 um
      - VDD 8.54 um, VSS 5.54 um
 
 Inside the engine, rails on M1 and M2 follow the rows and meet the M5
 straps, and the SRAMs' M4 pins are joined to the straps above them. The top
-has straps on M5 and M6 at a pitch of 5.4 um, on M7 at 10.8 um, and on M8
-and M9 at 6 um, all for each rail, and it meets each engine's M5 pins from
-its M6 straps. The grid settings are in each level's ``pdn.tcl``.
+has straps on M5 at a pitch of 5.4 um, on M6 at 2.7 um, on M7 at 10.8 um,
+and on M8 and M9 at 6 um, all for each rail, and it meets each engine's M5
+pins from its M6 straps with 1,080 vias a rail. The grid settings are in
+each level's ``pdn.tcl``.
 
-The top's drop figures assume the chip's bumps above the M9 straps, 8 x 5
+The top's drop figures assume the chip's bumps above the M9 straps, 7 x 5
 for each rail at a pitch of 50 um, with 16 um pads. The VDD and the VSS
-bumps share their rows (y = 23.25 um plus multiples of 50 um) and stand
-25 um apart along x, with VDD columns at x = 9.7 um and VSS columns at
-x = 34.7 um plus multiples of 50 um. The settings are in
-``flow/pyr_top/bumps.toml``, and ``flow/pyr_top/feed_points.py`` turns them
-into the feed list ``signoff/pyr_top.feeds.toml``, three points on each of
-a rail's M9 straps under each pad, 6 um apart along the strap (270 points
-for VDD and 285 for VSS). If your bumps stand elsewhere, the figures below
-do not hold.
+bumps share their rows and alternate along x 25 um apart, VDD first, and
+the array is centred on the die: the first column at x = 12.03 um and the
+first row at y = 9.08 um. The settings are in ``flow/pyr_top/bumps.toml``,
+and ``flow/pyr_top/feed_points.py`` turns them into the feed list
+``signoff/pyr_top.feeds.toml``, three points on each of a rail's M9 straps
+under each pad, 6 um apart along the strap (240 points for each rail). If
+your bumps stand elsewhere, the figures below do not hold.
 
-The static drop comes from the sign-off command's drop check at TT, with
-the power of the workload test and ideal supplies at the feed points (the
-top) or at the 26 pin straps of each rail (the engine). Each engine enters
-the top's solve with the 83.13 mW of its own run. The budget is 2% of the
-supply for each rail, 0.5% inside the engine and 1.5% for the top. The
-figures are those of the whole sign-offs of run ``closure`` (the record
-"Closure of both levels"), with the top's own cells read from that run's
-node voltages by ``make ir-sum``.
+The static drop comes from two solves at TT, both with the power of the
+workload test and ideal supplies at the feed points. The sign-off
+command's drop check solves each level alone: the engine fed at its 30 pin
+straps of each rail, and the top with each engine as one node that draws
+the 83.04 mW of the engine's own run. The project's flat drop run
+(``make flat-drop``) merges the four engines' cells and supply wiring into
+the top and solves the whole block, every cell at its own power. A macro
+draws its Liberty power plus the estimate of 3 mW for each tile-memory
+macro and 5 mW for each shared macro, as the sign-off's check powers it.
+The budget is 2% of the supply for each rail, of which 1.5% for the top's
+own cells. The figures are those of run ``area-recovery`` (the records
+"Area recovery" and "Flat static drop").
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and nodes
+   * - Solve and nodes
      - VDD
      - VSS
-     - Share
-   * - ``pyr_engine``, every cell
-     - 0.346% (2.42 mV), at ``u_memory.u_bank4.shape_128x64.u_macro0``
-     - 0.345% (2.41 mV), at ``u_memory.u_bank4.shape_128x64.u_macro0``
-     - 0.5%
-   * - ``pyr_top``, its own cells
-     - 0.993%, beside ``u_engine3``
-     - 1.003%, beside ``u_engine1``
-     - 1.5%
-   * - Both levels added
-     - 1.339%
-     - 1.348%
+     - Limit
+   * - Flat, every cell
+     - 1.460% (10.22 mV), at ``u_engine2/u_memory.u_bank3.shape_128x64.u_macro0``
+     - 1.389% (9.72 mV), at ``u_engine0/u_memory.u_bank0.shape_128x64.u_macro0``
      - 2%
-   * - ``pyr_top``, the engine nodes
-     - 6.15% (43.1 mV), at ``u_engine3``
-     - 5.84% (40.9 mV), at ``u_engine3``
+   * - Flat, the top's own cells
+     - 0.930%, at an end cap on the east edge
+     - 1.079%, at the clock root buffer ``clkbuf_0_clk``
+     - 1.5%
+   * - ``pyr_engine`` alone, every cell
+     - 0.345% (2.42 mV), at ``u_memory.u_bank2.shape_128x64.u_macro0``
+     - 0.345% (2.41 mV), at ``u_memory.u_bank2.shape_128x64.u_macro0``
+     - 0.5%
+   * - ``pyr_top`` alone, its own cells (``make ir-sum``)
+     - 0.874%
+     - 0.823%
+     - 1.5%
+   * - ``pyr_top`` alone, the engine nodes
+     - 3.83% (26.8 mV), at ``u_engine2``
+     - 3.57% (25.0 mV), at ``u_engine1``
      -
 
 The engine nodes' figures are not a drop that a cell sees. The top's solve
-gives each engine one node on M1, although the engine's supply pins are
-the M5 straps that the top's M6 meets with 546 vias a rail, and draws all
-83 mW of the engine to that node. The engine's own figures cover the drop
-below its pins. The drop of the top's grid over the engine's pins adds to
-it, and neither solve gives that figure, so the sum of the engine's and
-the top's own drop is not a bound on the drop at an engine's cell. The
-sign-off of the top stays open on this item (the record "Engine nodes in
-the top's drop solve").
+gives each engine one node on M1 and draws all of the engine's current to
+it from the middle of each of its M5 straps, so the sign-off of the top
+stays open on this item (the record "Engine nodes in the top's drop
+solve"). The flat run stands in for it. Note that the flat run's solver
+reads the memories up to 1.7 mV lower than the sign-off's solver does on
+the engine alone, so its figures at the memories may be low by about as
+much.
 
 Estimates
 ---------

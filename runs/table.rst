@@ -18,7 +18,12 @@ gives the cause of each change. Run ``top-sixth`` is the top on the
 bank select defined for every index and the scan-enable tree held from
 placement on; its record is "Closure of both levels". From this run on, the
 overflow after repair counts the gcell edges over the adjusted capacity
-that still have free tracks. The sign-off figures are in ``runs/signoff.csv``.
+that still have free tracks. Run ``area-recovery`` is release 1.1: the
+engine in two macro rows with fenced bank channels and the top on the
+smaller die; its record is "Area recovery". Its attempt 1 had no fences
+and stopped at global route, attempt 2 fenced the banks before the scan
+swap, so that their flops stayed out, and its top kept M6 at 5.4 um. The
+sign-off figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +501,179 @@ that still have free tracks. The sign-off figures are in ``runs/signoff.csv``.
      - 8
      - 0
      - 394.47 x 246.51
+   * - ``area-recovery`` 1
+     - ``pyr_engine``
+     - placement
+     - +54.7
+     - 0
+     - +16.8
+     -
+     -
+     -
+     -
+     - 127.548 x 98.28
+   * - ``area-recovery`` 1
+     - ``pyr_engine``
+     - clock tree
+     - +35.6
+     - 0
+     - +28.6
+     -
+     -
+     -
+     -
+     - 127.548 x 98.28
+   * - ``area-recovery`` 1
+     - ``pyr_engine``
+     - global route, stopped
+     -
+     -
+     -
+     -
+     -
+     - 83
+     -
+     - 127.548 x 98.28
+   * - ``area-recovery`` 2
+     - ``pyr_engine``
+     - placement
+     - -42.4
+     - -42.4
+     - +18.4
+     -
+     -
+     -
+     -
+     - 127.548 x 98.28
+   * - ``area-recovery`` 2
+     - ``pyr_engine``
+     - final
+     - +51.6
+     - 0
+     - +17.5
+     - +201.1
+     - +3.3
+     -
+     - 0
+     - 127.548 x 98.28
+   * - ``area-recovery`` 2
+     - ``pyr_top``
+     - final
+     - +43.8
+     - 0
+     - +22.0
+     - +272.5
+     - +5.9
+     -
+     - 0
+     - 349.056 x 218.16
+   * - ``area-recovery``
+     - ``pyr_engine``
+     - placement
+     - +52.8
+     - 0
+     - +19.1
+     -
+     -
+     -
+     -
+     - 127.548 x 98.28
+   * - ``area-recovery``
+     - ``pyr_engine``
+     - clock tree
+     - +57.4
+     - 0
+     - +30.0
+     - +191.1
+     - +6.7
+     -
+     -
+     - 127.548 x 98.28
+   * - ``area-recovery``
+     - ``pyr_engine``
+     - global route
+     - +32.6
+     - 0
+     - +17.6
+     - +188.3
+     - +2.3
+     - 1
+     -
+     - 127.548 x 98.28
+   * - ``area-recovery``
+     - ``pyr_engine``
+     - global route, repaired
+     - +32.6
+     - 0
+     - +32.1
+     - +188.3
+     - +8.9
+     - 1
+     -
+     - 127.548 x 98.28
+   * - ``area-recovery``
+     - ``pyr_engine``
+     - final
+     - +62.0
+     - 0
+     - +22.7
+     - +208.9
+     - +8.4
+     - 1
+     - 0
+     - 127.548 x 98.28
+   * - ``area-recovery``
+     - ``pyr_top``
+     - placement
+     - +85.7
+     - 0
+     - +26.8
+     -
+     -
+     -
+     -
+     - 349.056 x 218.16
+   * - ``area-recovery``
+     - ``pyr_top``
+     - clock tree
+     - +4.2
+     - 0
+     - +24.7
+     - +205.0
+     - +6.2
+     -
+     -
+     - 349.056 x 218.16
+   * - ``area-recovery``
+     - ``pyr_top``
+     - global route
+     - -25.3
+     - -44.4
+     - -0.6
+     - +246.2
+     - -12.8
+     - 26
+     -
+     - 349.056 x 218.16
+   * - ``area-recovery``
+     - ``pyr_top``
+     - global route, repaired
+     - +45.5
+     - 0
+     - +25.9
+     - +240.2
+     - +8.3
+     - 18
+     -
+     - 349.056 x 218.16
+   * - ``area-recovery``
+     - ``pyr_top``
+     - final
+     - +58.7
+     - 0
+     - +17.7
+     - +249.6
+     - +4.2
+     - 18
+     - 0
+     - 349.056 x 218.16

@@ -277,3 +277,9 @@ Left unchecked
   used are the same, and no run with the matching GDS was made.
 - The currents of the current file were read, and no voltage was derived
   from them, because the file gives no resistances.
+
+On run ``area-recovery`` the engine has 30 pin straps a rail, and the top's
+M6 straps, now at a pitch of 2.7 um, land on them with 1,080 vias a rail,
+as the transform check of ``make flat-drop`` counts. The engine nodes read
+3.83% on VDD and 3.57% on VSS there, and the flat drop run (record "Flat
+static drop") stands in for this item.

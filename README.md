@@ -16,34 +16,38 @@ the withdrawn 256x64 tile memory is rebanked onto two 128x64 macros a bank.
 
 ## Status
 
-This is release 1.0, commit `b880bb0` (`runs/release-1.0.rst`): one `make
-signoff` from a fresh clone rebuilt both levels and gave the figures below,
-which are those of run `closure` of `runs/table.rst` (record
-`runs/closure.rst`). The engine is signed off (`SIGNOFF PASS`). The top
-level is **not signed off**: its whole sign-off run ends `SIGNOFF OPEN`
-with 28 checks passed and only the static IR drop open, as a `tool:` row
-(DRC, LVS, routing, slack, clocks, electrical, crossings, gate-level
-simulation, coverage and mutants pass). The project's own checks pass
-(`make own-checks`, 20 of 20), and `make handoff` writes and reads back
-the hand-off views of both levels.
+This is release 1.1, the area recovery. Its figures below are those of run
+`area-recovery` of `runs/table.rst` (record `runs/area-recovery.rst`), on
+the layouts that this commit builds. The engine's macros now stand in two
+rows of facing pairs, so that no bus crosses a macro, and the die is
+76,150 um2, against 97,241 um2 in release 1.0 (commit `b880bb0`,
+`runs/release-1.0.rst`), which stays buildable from its commit.
+
+The engine is signed off (`SIGNOFF PASS`). The top level is **not signed
+off**: its whole sign-off run ends `SIGNOFF OPEN` with only the static IR
+drop open, as a `tool:` row (DRC, LVS, routing, slack, clocks, electrical,
+crossings, gate-level simulation, coverage, mutants and the die goal
+pass). The project's flat drop run stands in for that item and passes.
+The project's own checks pass (`make own-checks`, 22 of 22), and `make
+handoff` writes and reads back the hand-off views of both levels.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +79.7 ps; top +71.3 ps; flat +67.1 ps | engine and top sign-off; `make flat-timing` |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +4.9 ps; top +9.7 ps; flat +7.2 ps | engine and top sign-off; `make flat-timing` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +66.1 ps; top +61.3 ps; flat +46.8 ps | engine and top sign-off; `make flat-timing` |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +7.2 ps; top +5.1 ps; flat +4.7 ps | engine and top sign-off; `make flat-timing` |
 | Tile time per engine | at most 3,000 cycles | engine 1,861 (1,876 at the 256x32 bank shape); top workload 2,051; at 340 cycles of read latency 2,800 | benches, `FIGURE tile_cycles` |
 | Tile-memory read latency | at most 3 cycles | 3 cycles, by assertion, in both bank shapes | engine bench, bank unit bench |
 | Bank arbitration | grant and priority in one cycle | one cycle, by assertion | top bench |
-| Clock insertion through the hierarchy | at most 600 ps | 520.9 ps | `make flat-clock` |
-| Core clock skew over all registers and SRAM clock pins | at most 100 ps | 49.7 ps | `make flat-clock` |
+| Clock insertion through the hierarchy | at most 600 ps | 552.3 ps | `make flat-clock` |
+| Core clock skew over all registers and SRAM clock pins | at most 100 ps | 74.9 ps | `make flat-clock` |
 | SLVT share | at most 32% of cells | 0% | `make slvt-share-final` |
-| Engine starting utilization | 52% | 52.2% | `make utilization` |
-| Channels between partitions | at most 12 um | 9.18 um | `make channels` |
-| Die aspect ratio | about 1.6:1 | 394.47 x 246.51 um, 1.600:1 | `make die-aspect` |
-| Outlines frozen at RTL freeze | engine 12,560 um2, top 97,250 um2 | 12,553 um2 and 97,241 um2 | sign-off goals |
-| Static IR drop per rail | 2% in all (0.5% engine, 1.5% top) | engine 0.346% VDD, 0.345% VSS; top's own cells 0.993% and 1.003%; sum 1.339% and 1.348% | engine sign-off; `make ir-sum` on the top's sign-off |
+| Engine starting utilization | 52% | 52.2% (52.4% over the floorplan's rows) | floorplan; `make utilization` |
+| Channels between partitions | at most 12 um | 9.72 um | `make channels` |
+| Die aspect ratio | about 1.6:1 | 349.056 x 218.16 um, 1.600:1 | `make die-aspect` |
+| Outlines (locked limits) | engine 12,560 um2, die 80,000 um2 | engine 127.548 x 98.28 um, 12,535 um2; die 76,150 um2 (release 1.0: 97,241 um2) | sign-off goals |
+| Static IR drop per rail | 2% (1.5% for the top's own cells) | flat, every cell: 1.460% VDD, 1.389% VSS; the top's own cells 0.930% and 1.079%; engine alone 0.345% and 0.345% | `make flat-drop`; engine sign-off |
 | AXI, APB and interrupt port budgets | 425 ps, 2.0 ns, 470 ps | met in the sign-off's slack and sdc checks | top sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew at SS 0.228 ns (engine) and 0.178 ns (top, a scan-enable pin) against 0.32 ns | sign-off (electrical) |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met; worst slew at SS 0.225 ns (engine) and 0.197 ns (top) against 0.32 ns | sign-off (electrical) |
 | Scan chains | full scan, at most 1,000 flops a chain | 58 chains, longest 936; shifted through in simulation | `make scan-shift-final` |
 | Withdrawn 256x64 macro | in no netlist | none; linking one against the kit copy fails | `make check-withdrawn check-withdrawn-link` |
 | Cells and macros | about 115,000 and 54 | 114,707 and 54 | top sign-off (`all_levels_cells`) |
@@ -53,31 +57,34 @@ Open items:
 - **Top IR drop at the engine nodes (`tool:` row).** The sign-off's drop
   solve gives each engine one node on M1 and draws its current there from
   the middle of each of its M5 pin straps, which the top's grid reaches
-  with 546 vias a rail; that node reads 6.15% on VDD and 5.84% on VSS. The
-  top's own cells read 0.993% and 1.003%, within the top's 1.5%, and with
-  the engine's own drop the sums are 1.339% and 1.348% (`make ir-sum`). The
-  drop of the top's grid over the engines' pins is in no file of the solve
-  and stays unchecked (`runs/top-ir-engine-nodes.rst`).
-- **Engine outline.** The engine is 110.43 x 113.67 um instead of the
-  planned 133 x 101 um, because its buses needed 8.6 um gaps between the
-  stacked macros; the die keeps 1.6:1 with a strip of 172.5 um.
-- The engine's hold slack is +4.9 ps at FF, on a scan input's path.
-- `FILTER_COLUMNS` is built for 4 only.
-- Both GDS files keep the DEF's placement blockages on layer 31/0, which
-  the layer map does not name; at the die's edge they reach 0.46 um past
-  the outline (`doc/integration.rst`).
+  with 1,080 vias a rail; that node reads 3.83% on VDD and 3.57% on VSS.
+  The project's flat drop run (`make flat-drop`, `runs/flat-drop.rst`)
+  stands in for it: it merges the engines into the top, gives every cell
+  its sign-off power and solves the whole block, 1.460% and 1.389%. Its
+  solver reads the memories up to 1.7 mV lower than the sign-off's does
+  on the engine alone.
+- The top's prefetch macros flank the north engines' port groups with
+  9 um of logic on each side, instead of standing wholly north of them,
+  because that needs a die of about 92,000 um2 (the specification,
+  section "Floorplan").
+- The hold slack is thin: +5.1 ps at the top (an APB input) and +4.7 ps
+  flat at FF.
+- `FILTER_COLUMNS` is built for 4 only; the 256x32 bank shape has design
+  and bench checks only, and was not laid out.
 - The top bench stops at its first cycles in four-state simulation, on
   unknown AXI outputs before reset; it runs two-state, as the sign-off
   runs it.
-- The 256x32 bank shape has design and bench checks only; its mutants
-  are not judged (`runs/verification.rst`).
 - The top's second mutant draw (`--seed 2`) catches 25 of 30, one under
   the bar; its six survivors change no reachable output, which lockstep
   simulation showed (`runs/verification.rst`). The default draws pass at
-  both levels.
+  both levels. The second draws were not run again, since the RTL and
+  benches did not change.
+- Release 1.0's GDS files keep the DEF's placement blockages on layers
+  that the layer map does not name, 0.46 um past the die; the GDS merge
+  now drops them, and `make handoff` fails on such a GDS.
 
 RTL freeze is declared at commit `db59522`; one change came after it, with
-its reason (`runs/rtl-freeze.rst`).
+its reason, and release 1.1 changed no RTL (`runs/rtl-freeze.rst`).
 
 ## Documents
 
