@@ -85,6 +85,12 @@ Results
    * - Lines covered, engine and top
      - 535 of 536 and 1,087 of 1,088
      - 535 of 536 and 1,087 of 1,088
+   * - Engine bench, three-cycle read and tile time
+     - assertions pass, 1,861 cycles a tile
+     - assertions pass, 1,861 cycles a tile
+   * - Scan shift through every chain (``make scan-shift-final``)
+     - 58 chains, longest 936
+     - 58 chains, longest 936
    * - Cells and macros
      - 114,707 and 54
      - 114,707 and 54

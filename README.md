@@ -16,12 +16,14 @@ the withdrawn 256x64 tile memory is rebanked onto two 128x64 macros a bank.
 
 ## Status
 
-This is release 1.1, the area recovery. Its figures below are those of run
-`area-recovery` of `runs/table.rst` (record `runs/area-recovery.rst`), on
-the layouts that this commit builds. The engine's macros now stand in two
-rows of facing pairs, so that no bus crosses a macro, and the die is
-76,150 um2, against 97,241 um2 in release 1.0 (commit `b880bb0`,
-`runs/release-1.0.rst`), which stays buildable from its commit.
+This is release 1.1, the area recovery, commit `08a3865`
+(`runs/release-1.1.rst`): one `make signoff` from a fresh clone rebuilt
+both levels and gave the figures below, which are those of run
+`area-recovery` of `runs/table.rst` (record `runs/area-recovery.rst`). The
+engine's macros now stand in two rows of facing pairs, so that no bus
+crosses a macro, and the die is 76,150 um2, against 97,241 um2 in release
+1.0 (commit `b880bb0`, `runs/release-1.0.rst`), which stays buildable from
+its commit.
 
 The engine is signed off (`SIGNOFF PASS`). The top level is **not signed
 off**: its whole sign-off run ends `SIGNOFF OPEN` with only the static IR
