@@ -122,10 +122,6 @@ not name, and its log lists what it dropped: the DEF's placement
 blockages, which are the 1 um halos round the macros and the engines, and
 the engine's bank fences. The bounding box of each GDS is its die,
 127.548 x 98.28 um for the engine and 349.056 x 218.16 um for the top.
-Release 1.0's GDS files still carry the blockages, on layer 31/0 in the
-engine and on 31/0 and 32/0 in the top, 0.46 um past the die where a
-macro or an engine stands at the core's edge, so you must delete both
-layers before you merge blocks of that release.
 
 Test
 ----

@@ -170,6 +170,23 @@ delivered delay now takes, for each port, the credit that keeps its worst
 slack over all its paths, signed as the timer gives it for setup and for
 hold, and every port agrees within 0.002 ps.
 
+The GDS merge now leaves out every layer that the platform's layer map
+does not name, and the hand-off's GDS check fails on a GDS whose bounding
+box is not its die or that holds such a layer. Run by hand on release
+1.0's GDS files, with their DEFs and abstracts, it failed as it must:
+
+.. code-block:: text
+
+   read_back: FAIL .../pyr_engine.gds: bounding box 110.890 x 114.320 um at (-0.460, -0.424) is not the die 110.430 x 113.670 um at (0.000, 0.000)
+   read_back: FAIL .../pyr_engine.gds: layers not in the layer map: 31/0 with 12 shapes
+   read_back: FAIL .../pyr_top.gds: bounding box 395.390 x 246.510 um at (-0.460, 0.000) is not the die 394.470 x 246.510 um at (0.000, 0.000)
+   read_back: FAIL .../pyr_top.gds: layers not in the layer map: 31/0 with 12 shapes, 32/0 with 10 shapes
+
+The same release's DEFs, streamed again with the new merge, gave GDS files
+that span their dies and pass, with every other layer's shapes unchanged
+(an empty XOR on each). The new layouts pass it too: the merge drops 12
+placement blockages on 31/0 and 6 bank fences on 32/0 from the engine.
+
 Not checked
 -----------
 

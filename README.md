@@ -81,9 +81,6 @@ Open items:
   simulation showed (`runs/verification.rst`). The default draws pass at
   both levels. The second draws were not run again, since the RTL and
   benches did not change.
-- Release 1.0's GDS files keep the DEF's placement blockages on layers
-  that the layer map does not name, 0.46 um past the die; the GDS merge
-  now drops them, and `make handoff` fails on such a GDS.
 
 RTL freeze is declared at commit `db59522`; one change came after it, with
 its reason, and release 1.1 changed no RTL (`runs/rtl-freeze.rst`).
