@@ -498,8 +498,10 @@ that holds the top logic and its six macros. Two engines stand on either
 side of it: ``u_engine0`` south-west at R0, ``u_engine1`` north-west at
 MX, ``u_engine2`` south-east at MY and ``u_engine3`` north-east at R180,
 so that every engine's pins face the strip. The channel between the two
-engines of a side is 9.18 um (the requirements allow 12). A band of
-2.7 um under the south engines holds the rows where the clock enters.
+engines of a side is 9.72 um (the requirements allow 12). A band of
+2.16 um under the south engines holds the rows where the clock enters.
+The settings ask for 2.7 um and 9.18 um, and the macro placement moves the
+south engines 0.54 um down onto their pins' tracks.
 
 .. list-table::
    :header-rows: 1
@@ -559,8 +561,8 @@ clock pin is at the band's middle (49.15 um), and the scan and test pins
 take 20 um at its south end.
 
 Top strip. The die's height is set by the strip, not the engines. From
-the south, the strip holds the south engines' port groups (63.8 um to
-77.8 um), the two staging macros back to back (79.9 um to 126.7 um), the
+the south, the strip holds the south engines' port groups (63.3 um to
+77.3 um), the two staging macros back to back (79.9 um to 126.7 um), the
 four prefetch macros (129.6 um to 213.6 um) and a band for the AXI
 register slice along the north edge. Every AXI port is registered beside
 its pin in that band. The staging macros stand between the south and

@@ -136,7 +136,7 @@ Top
 ---
 
 The die's height comes from the strip: the south engines' port groups end
-at 77.8 um, the staging macros stand between them and the north groups,
+at 77.3 um, the staging macros stand between them and the north groups,
 the prefetch macros above, and the AXI band along the north edge. With the
 port groups fixed in the engines' middle bands, the prefetch macros could
 not stand wholly north of the north groups in a die under about
