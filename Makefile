@@ -14,6 +14,7 @@ TOP    ?= $(BUILD)/pyr_top
 STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/checks.mk
 -include flow/drop.mk
+-include flow/eco.mk
 
 # Sources as each level's design description lists them
 design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")

@@ -143,6 +143,25 @@ def late_engine(source, target, stages=24):
     print(f"broken: u_engine3's clock passes {stages} more buffers from {net} in {target}")
 
 
+def moved_pin(source, target, pin="band_out_valid"):
+    """An abstract with one signal pin shifted by one track"""
+    lines = open(source).read().split("\n")
+    inside = False
+    for index, line in enumerate(lines):
+        if line.strip() == f"PIN {pin}":
+            inside = True
+        elif inside and line.strip().startswith("RECT"):
+            words = line.split()
+            words[2] = f"{float(words[2]) + 0.048:.3f}"
+            words[4] = f"{float(words[4]) + 0.048:.3f}"
+            lines[index] = line[:len(line) - len(line.lstrip())] + " ".join(words)
+            break
+    else:
+        sys.exit(f"broken: no shape of pin {pin} in {source}")
+    open(target, "w").write("\n".join(lines))
+    print(f"broken: moved pin {pin} by 0.048 um in {target}")
+
+
 def square_die(source, target):
     # Make the die as high as it is wide
     text = open(source).read()
@@ -165,6 +184,7 @@ BREAKERS = {
     "clock": late_engine,
     "ir": lambda source, target: ir_reports(target, 0.6, 1.6),
     "aspect": square_die,
+    "abstract": moved_pin,
 }
 
 

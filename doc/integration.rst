@@ -40,9 +40,15 @@ Programming a frame
    ``SRC_STRIDE`` bytes apart, a multiple of 64).
 3. Write ``DST_LO`` and ``DST_HI`` (256-byte aligned). Reserve
    ``(FRAME_W/32) * (FRAME_H/32) * 5632`` bytes there.
-4. Set ``IRQ_EN`` and write 1 to ``START``.
-5. On ``irq_done``, read ``STATUS`` for the error flags, then write 1 to
-   ``DONE`` to clear it.
+4. Set ``IRQ_EN``, and ``ERR_IRQ_EN`` to hear of an AXI error at once,
+   and write 1 to ``START``.
+5. On ``irq_done``, read ``STATUS`` and write back to it the ``DONE``,
+   ``RD_ERR`` and ``WR_ERR`` bits that read 1. This clears every cause of
+   the interrupt that the read saw. An error interrupt can come in
+   mid-frame, with ``BUSY`` still 1: the frame goes on, and ``DONE``
+   raises the interrupt again at its end. A handler that writes 1 to
+   ``DONE`` alone leaves an error flag, and with it the interrupt, set
+   until the end of the frame.
 
 Each tile's record holds its L0, L1 and L2 core bands and the residual,
 as the specification's section "Output record" lays out.

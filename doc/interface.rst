@@ -142,7 +142,7 @@ Top-level ports
      - out
      - 1
      - clk
-     - done interrupt, a register output
+     - done and error interrupt, a register output
    * - ``scan_in``, ``scan_out``
      - in, out
      - 48
@@ -268,9 +268,9 @@ read 0 and ignore writes.
    * - 0x04
      - ``CTRL``
      - RW
-     - 0 ``START`` (W1, reads 0), 1 ``IRQ_EN``
+     - 0 ``START`` (W1, reads 0), 1 ``IRQ_EN``, 2 ``ERR_IRQ_EN``
      - 0
-     - writing 1 to START begins a frame; ignored while ``BUSY``
+     - writing 1 to START begins a frame; ignored while ``BUSY``. ``IRQ_EN`` enables the done interrupt and ``ERR_IRQ_EN`` the error interrupt
    * - 0x08
      - ``STATUS``
      - RO, W1C
@@ -334,9 +334,24 @@ nor the error flags, so software clears them before it starts a frame; a
 valid START sets ``TILES_DONE`` to 0, and an invalid one leaves it
 unchanged. ``DONE`` sets when the last
 record's last write response has arrived; ``BUSY`` falls in the same
-cycle. ``irq_done`` is ``DONE`` and ``IRQ_EN``, from a register, so it
-follows them by one cycle. Writing 1 to ``DONE`` clears it and the
-interrupt.
+cycle.
+
+``irq_done`` comes from a register and follows its inputs by one cycle:
+
+.. code-block:: text
+
+   irq_done <= (DONE & IRQ_EN) | ((RD_ERR | WR_ERR) & ERR_IRQ_EN)
+
+so with ``ERR_IRQ_EN`` set the interrupt rises one cycle after an AXI
+error response sets ``RD_ERR`` or ``WR_ERR``, without waiting for the end
+of the frame. An interrupt falls one cycle after its cause is gone: writing 1 to
+``DONE`` clears the done interrupt, and writing 1 to the error flag that
+raised an error interrupt (``RD_ERR`` or ``WR_ERR``, both if both are
+set) clears that one, as does clearing ``ERR_IRQ_EN``. A handler that
+writes back to ``STATUS`` every flag it read therefore clears every
+cause it has seen. With ``ERR_IRQ_EN`` at its reset value of 0, every
+access and output behaves as in release 1.1, where bit 2 of ``CTRL``
+was reserved.
 
 An access to an offset not in the table completes with PSLVERR at 1; a
 read of it returns 0 and a write has no effect. A write to an RO
@@ -361,6 +376,8 @@ the same register as follows.
      - the set wins; ``DONE`` stays 1
    * - APB writes 1 to ``RD_ERR`` or ``WR_ERR`` in the cycle an error response arrives
      - the set wins
+   * - APB writes 1 to ``RD_ERR`` or ``WR_ERR`` in the cycle a new error response of the same kind arrives, with ``ERR_IRQ_EN`` set
+     - the set wins; the flag stays 1 and ``irq_done`` stays high
    * - START while ``BUSY``
      - ignored; no error
    * - an APB read of ``STATUS`` or ``TILES_DONE`` while the core updates it
