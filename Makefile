@@ -38,7 +38,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=flow/pyr_top/floorplan
 
 .PHONY: all kit synth-engine synth-top floorplan-engine place-engine views-engine floorplan-top place-top \
 	clock-engine route-engine finish-engine gds-engine final-views-engine \
-	clock-top route-top finish-top gds-top final-views-top routed-pictures signoff signoff-engine signoff-top handoff \
+	clock-top route-top finish-top gds-top final-views-top routed-pictures signoff signoff-release-1.1 signoff-engine signoff-top handoff \
 	engine top pictures eqcheck check-floorplan check-floorplan-fails check-withdrawn check-withdrawn-fails \
 	check-withdrawn-link check-stages-fail eqcheck-fails feed-points check-feed-points check-feed-points-fails \
 	log-excerpts early ci clean
@@ -224,9 +224,12 @@ signoff-engine: engine-final
 signoff-top: top-final signoff-engine
 	signoff run signoff/pyr_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-engine signoff-top
-	@if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) --no-print-directory own-checks; \
-	else echo "signoff: no own-checks target"; fi
+# Release 1.1's own sign-off, on its layouts as make builds them
+signoff-release-1.1: signoff-engine signoff-top
+	@$(MAKE) --no-print-directory own-checks
+
+# Release 1.2: release 1.1's layouts, both ECOs, and the sign-off of the ECO'd levels
+signoff: eco-signoff
 
 # Views of both levels for integration
 include flow/handoff.mk
@@ -361,6 +364,8 @@ CI_STEPS := \
 	"signoff run signoff/pyr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_engine" \
 	"signoff run signoff/pyr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top" \
 	"signoff run signoff/pyr_engine_256x32.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_256x32" \
+	"$(MAKE) --no-print-directory eco-sources" \
+	"signoff run signoff/pyr_top_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_eco" \
 	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
 	"$(MAKE) --no-print-directory place-engine" \
 	"$(MAKE) --no-print-directory check-stages-fail" \

@@ -604,6 +604,79 @@ balanced at about 650 ps against the 600 ps budget. The flat insertion is
 552.3 ps and the flat skew 74.9 ps over all core registers and SRAM clock
 pins (``make flat-clock`` on run ``area-recovery``).
 
+Spare cells
+-----------
+
+From release 1.2 both levels hold spare cells, so that a later fix of a
+few gates can be made in the metal and via layers alone. They were added
+by an ECO on release 1.1's routed layouts, into sites that only fill
+held. A spare group is a fixed mix of 15 cells, each kind the master
+that the level's own netlist uses most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells a group
+     - Engine
+     - Top
+   * - inverter
+     - 3
+     - ``INVx1_ASAP7_75t_R``
+     - ``INVx1_ASAP7_75t_R``
+   * - buffer
+     - 3
+     - ``BUFx2_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
+   * - two-input NAND, NOR
+     - 2 each
+     - ``NAND2x1``, ``NOR2x1``
+     - ``NAND2x1``, ``NOR2x1``
+   * - AOI, OAI
+     - 1 each
+     - ``AOI22x1``, ``OAI22x1``
+     - ``AOI21x1``, ``OAI22x1``
+   * - XOR
+     - 1
+     - ``XOR2x2_ASAP7_75t_R``
+     - ``XOR2x2_ASAP7_75t_R``
+   * - scan flop
+     - 1
+     - ``SDFHx1_ASAP7_75t_R``
+     - ``SDFHx1_ASAP7_75t_R``
+   * - tie low
+     - 1
+     - ``TIELOx1_ASAP7_75t_R``
+     - ``TIELOx1_ASAP7_75t_R``
+
+Every input of a group, the flop's clock included, is tied to the group's
+own tie cell by one net, ``spare_NN_tie``, and every output is open. The
+cells are named ``spare_NN_KIND_I`` (for example ``spare_04_nand2_1``)
+and are kept from optimization. The engine holds 21 groups (315 cells)
+and the top 26 groups (390 cells), about 1% of each level's logic cells
+or more. ``flow/eco/spares.py`` places them from the routed layout:
+
+- in the engine, one group outside the mouth of each bank channel's
+  fence in the middle band, since the fences are exclusive, and the rest
+  where most cells are still out of reach;
+- at the top, a group every 42.5 um along each channel between stacked
+  engines, the first at the die's edge beside the port buffers, and the
+  rest over the strip and the north band where most cells are out of
+  reach.
+
+A spare cell takes only sites that fill held, with no M1 wire and at most
+one M2 wire of another net above it (none above the flop, whose own M2
+shapes would short), because the wiring of every other net stays where it
+is. Each group's cells therefore stand within a few microns of its
+target, not side by side. The places are in the hand-off's
+``pyr_engine_spares.tsv`` and ``pyr_top_spares.tsv``.
+
+To use a spare gate in a metal-only change, you cut its input from the
+tie net, wire its inputs and output to the nets of the fix, and route
+only those nets with every other net held, as the ECO stage does
+(``flow/eco/eco.tcl``). The spare flop's clock is cut from the tie net
+and joined to a leaf net of the clock tree in the same way.
+
 Budgets
 -------
 

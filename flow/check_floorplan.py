@@ -448,13 +448,13 @@ def check_engine(design, settings, plan, build, report, sizes, macros, signal_pi
         inside = lambda c: c[1] is not None and fence[0] <= c[1] < fence[2] and fence[1] <= c[2] < fence[3]
         stray += [f"{n} outside the fence of bank {bank}" for n in sorted(held) if n in components and not inside(components[n])]
         intruders += [f"{n} in the fence of bank {bank}" for n, c in components.items()
-                      if n not in held and n not in slot and c[0] != taps and inside(c)]
+                      if n not in held and n not in slot and c[0] != taps and not c[0].startswith("FILLER") and inside(c)]
     report.check(not missing, "a fence (EXCLUSIVE region) for each bank as planned", "; ".join(missing[:3]) or f"{len(fences)} fences")
     report.check(not loose, "every fence spans its channel between the keep-outs and covers its height", ", ".join(loose))
     report.check(not foreign, "every fence's group holds only its own bank's cells",
                  "; ".join(foreign[:3]) or f"with {sum(added.values())} buffers added by repair")
     report.check(not unfenced, "every cell that the plan lists for a bank is in its fence's group", "; ".join(unfenced[:3]))
-    report.check(not stray and not intruders, "fenced cells placed inside their fences, and no other cell but taps",
+    report.check(not stray and not intruders, "fenced cells placed inside their fences, and no other cell but taps and fill",
                  ", ".join((stray + intruders)[:3]))
 
     # pins on the east edge within the middle band: the port group at its north end, the clock at its middle
@@ -586,9 +586,9 @@ def check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_o
                      f"{room:.2f} um" if room is not None else "no plan_core in the plan")
 
 
-def check_level(level, build, report, sizes, engine_build=None, engine_lef=None):
+def check_level(level, build, report, sizes, engine_build=None, engine_lef=None, def_path=None, table_path=None):
     settings = tomllib.load(open(os.path.join("flow", level, "floorplan.toml"), "rb"))
-    def_path = os.path.join(build, "placed.def")
+    def_path = def_path or os.path.join(build, "placed.def")
     print(f"{level}: {def_path}")
     if not report.check(os.path.isfile(def_path), "placed DEF exists", def_path):
         return
@@ -674,7 +674,7 @@ def check_level(level, build, report, sizes, engine_build=None, engine_lef=None)
 
     # scan chains: the table of the flow and the stitched nets of the DEF
     scan = settings["scan"]
-    table_path = os.path.join(build, "scan_chains.tsv")
+    table_path = table_path or os.path.join(build, "scan_chains.tsv")
     if report.check(os.path.isfile(table_path), "scan chain table exists", table_path):
         members = defaultdict(list)
         through = {}
@@ -733,6 +733,9 @@ def main():
     parser.add_argument("--engine", help="the engine's build folder")
     parser.add_argument("--top", help="the top's build folder")
     parser.add_argument("--engine-views", help="the engine views that the top was laid out with; default ENGINE/views")
+    parser.add_argument("--engine-def", help="a later layout of the engine in place of ENGINE/placed.def")
+    parser.add_argument("--top-def", help="a later layout of the top in place of TOP/placed.def")
+    parser.add_argument("--top-table", help="the top's chain table in place of TOP/scan_chains.tsv")
     args = parser.parse_args()
 
     lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_[RL]_1x_*.lef")) + glob.glob("build/kit/lef/*.lef")
@@ -742,9 +745,10 @@ def main():
         lefs += glob.glob(os.path.join(os.path.dirname(engine_lef), "*.lef"))
     sizes = lef_sizes(lefs)
     report = Report()
-    for level, build in (("pyr_engine", args.engine), ("pyr_top", args.top)):
+    for level, build, def_path, table_path in (("pyr_engine", args.engine, args.engine_def, None),
+                                               ("pyr_top", args.top, args.top_def, args.top_table)):
         if build:
-            check_level(level, build, report, sizes, args.engine, engine_lef)
+            check_level(level, build, report, sizes, args.engine, engine_lef, def_path, table_path)
     print(f"check_floorplan: {report.checks - report.misses} passed, {report.misses} failed")
     return 1 if report.misses else 0
 

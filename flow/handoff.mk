@@ -12,7 +12,11 @@ HANDOFF_NAMED_pyr_top := m_axi_rdata[0] m_axi_awvalid apb_prdata[0] irq_done sca
 HANDOFF_SESSION := flow/common/setup.tcl flow/handoff/load.tcl flow/handoff/slacks.tcl
 
 # Layout folder of a level, the files that its flow wrote, and the settings of its timing sessions
-handoff_layout = $(if $(filter pyr_engine,$(1)),$(ENGINE),$(TOP))
+# The layouts handed off, and the targets that build them: release 1.1's, unless an ECO'd pair is named
+HANDOFF_ENGINE ?= $(ENGINE)
+HANDOFF_TOP    ?= $(TOP)
+HANDOFF_BUILDS ?= engine-final top-final
+handoff_layout = $(if $(filter pyr_engine,$(1)),$(HANDOFF_ENGINE),$(HANDOFF_TOP))
 handoff_sources = $(addprefix $(call handoff_layout,$(1))/final/,$(1).gds $(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) views/$(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),views/$(1)_$(corner).lib))
@@ -39,7 +43,7 @@ handoff: $(HANDOFF_LEVELS:%=handoff-slack-%) $(HANDOFF_LEVELS:%=handoff-insertio
 	@echo "handoff: $(words $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))) files in $(HANDOFF)/pyr_engine and $(HANDOFF)/pyr_top"
 
 # Copy the views that the flow wrote; a level's folder starts empty, so that nothing of an older hand-off stays
-$(HANDOFF_LEVELS:%=handoff-copy-%): handoff-copy-%: engine-final top-final
+$(HANDOFF_LEVELS:%=handoff-copy-%): handoff-copy-%: $(HANDOFF_BUILDS)
 	@for file in $(call handoff_sources,$*); do \
 		if [ ! -s $$file ]; then echo "handoff: MISSING $$file; make top-final writes it"; exit 1; fi; \
 	done

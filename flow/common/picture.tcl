@@ -29,6 +29,11 @@ proc draw_picture {} {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Misc/Detailed view" visible true
+    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+        foreach pattern $::env(PICTURE_HIGHLIGHT) {
+            select -type Inst -name $pattern -highlight 0
+        }
+    }
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
     puts "picture: wrote $::env(PICTURE)"
 }
