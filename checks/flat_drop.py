@@ -257,6 +257,59 @@ def report_figure(report, field, net):
         raise CheckError(f"the solver's report of {net} has no {field}")
 
 
+def deck(path, net):
+    """Sources and sinks of a rail's network as the solver wrote it: ([(x, y) um], {instance: A})"""
+    sources = []
+    sinks = {}
+    instance = None
+    for line in open(need(path, f"{net} network")):
+        if line.startswith("* Sink for "):
+            instance = line[11:].strip().rsplit("/", 1)[0].replace("\\", "")
+        elif line[:1] in ("I", "V"):
+            words = line.split()
+            try:
+                value = float(words[-1])
+            except (IndexError, ValueError):
+                raise CheckError(f"{path}: unreadable line {line.strip()!r}")
+            if line[0] == "I":
+                if instance is None:
+                    raise CheckError(f"{path}: a current source of no cell: {line.strip()!r}")
+                sinks[instance] = sinks.get(instance, 0.0) + abs(value)
+                continue
+            found = re.match(r"Node_\w+?_(-?\d+)_(-?\d+)$", words[1])
+            if not found:
+                raise CheckError(f"{path}: a source on no placed node: {line.strip()!r}")
+            sources.append((int(found.group(1)), int(found.group(2))))
+    return sources, sinks
+
+
+def check_deck(path, net, points, args, units, powers):
+    """Hold the solved network to the feed list and to the power of each cell; return its figures"""
+    sources, sinks = deck(path, net)
+    half = round(args.feed_size / 2 * units) + 1
+    squares = [(round(x * units), round(y * units)) for x, y in points]
+    reached = sum(1 for cx, cy in squares if any(abs(x - cx) <= half and abs(y - cy) <= half for x, y in sources))
+    astray = sum(1 for x, y in sources if not any(abs(x - cx) <= half and abs(y - cy) <= half for cx, cy in squares))
+    if not sources or reached != len(squares) or astray:
+        raise CheckError(f"{net}: the solve put {len(sources)} sources on {reached} of {len(squares)} feed points, "
+                         f"{astray} elsewhere")
+    unknown = [name for name in sinks if name not in powers]
+    if unknown:
+        raise CheckError(f"{net}: the solve draws current at {len(unknown)} cells of no power, such as {unknown[0]}")
+    # The network gives four digits of each current
+    wrong = [(name, sinks.get(name, 0.0), watts / args.supply) for name, watts in powers.items()
+             if abs(sinks.get(name, 0.0) - watts / args.supply) > 1e-3 * watts / args.supply + 1e-15]
+    drawn = sum(sinks.values())
+    expected = sum(powers.values()) / args.supply
+    print(f"flat-drop: {net} network: {len(sources)} source nodes on {reached} of {len(squares)} feed points; "
+          f"{drawn:.6f} A drawn by {len(sinks)} cells, {expected:.6f} A set", flush=True)
+    if wrong or abs(drawn - expected) > 1e-3 * expected:
+        name, got, want = max(wrong, key=lambda item: abs(item[1] - item[2])) if wrong else ("", drawn, expected)
+        raise CheckError(f"{net}: the solve draws {drawn:.6f} A, not the {expected:.6f} A set; {len(wrong)} cells "
+                         f"differ, the most {name} at {got:.4g} A, not {want:.4g} A")
+    return len(sources), drawn
+
+
 def rail_drops(path, net, supply, parts):
     """Drop of every cell of a rail: (drop in V, instance, x, y) for all, the engines and the top"""
     worst = {"all": None, "engines": None, "top": None}
@@ -390,6 +443,7 @@ def judge(verdict, args):
             raise CheckError(f"{net} was solved at {supply} V, not {level} V")
         if abs(total - set_total) > REPORT_DIGITS * set_total:
             raise CheckError(f"{net} was solved with {total} W, not the {set_total} W set")
+        check_deck(os.path.join(out, f"{net}.sp"), net, points[net], args, figures["units"], powers)
         worst = rail_drops(os.path.join(out, f"{net}.voltage.csv"), net, args.supply, parts)
         if abs(worst["all"][0] - reported) > REPORT_DIGITS * reported + 1e-6:
             raise CheckError(f"{net}: the voltage file's worst drop {worst['all'][0]} V is not the report's {reported} V")

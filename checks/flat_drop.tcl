@@ -42,12 +42,33 @@ foreach inst [$block getInsts] {
 }
 note loose_supply_pins $loose
 
-# Take the platform's wire values and give M8 and M9 the extraction rules' values, all in kohm per um.
-# A Liberty is read only for its units: without one, set_layer_rc takes the metals a million times too low.
-read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_*.lib*]] 0]
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance $::env(DROP_M8_RES)
-set_layer_rc -layer M9 -resistance $::env(DROP_M9_RES)
+# Put the platform's wire values straight into the database, in ohm per square and ohm per cut; setRC.tcl gives
+# kohm per um and kohm per cut, as do the rules' values of M8 and M9. No Liberty is read: one solver adds a Liberty
+# cell's own power to the power set below, which drew 7.6 times the current on the flat block.
+proc layer_rc {args} {
+    global tech
+    array set option $args
+    if {![info exists option(-resistance)]} {
+        return
+    }
+    if {[info exists option(-via)]} {
+        set layer [$tech findLayer $option(-via)]
+        set ohms [expr {$option(-resistance) * 1000.0}]
+    } else {
+        set layer [$tech findLayer $option(-layer)]
+        set ohms [expr {$option(-resistance) * 1000.0 * [$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+    }
+    $layer setResistance $ohms
+}
+set rc [interp create -safe]
+$rc alias set_layer_rc layer_rc
+$rc alias set_wire_rc list
+set handle [open $platform/setRC.tcl]
+$rc eval [read $handle]
+close $handle
+interp delete $rc
+layer_rc -layer M8 -resistance $::env(DROP_M8_RES)
+layer_rc -layer M9 -resistance $::env(DROP_M9_RES)
 foreach name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     set layer [$tech findLayer $name]
     note sheet_$name "[$layer getResistance] [expr {[$layer getWidth] / double([$tech getDbUnitsPerMicron])}]"
@@ -91,6 +112,8 @@ foreach net {VDD VSS} {
     analyze_power_grid -net $net -vsrc $::env(DROP_OUT)/$net.vsrc \
         -voltage_file $::env(DROP_OUT)/$net.voltage.csv -error_file $::env(DROP_OUT)/$net.errors.txt
     note solved_$net [expr {([clock milliseconds] - $start) / 1000.0}]
+    # The network that was solved, for the sources and the current that each cell draws
+    write_pg_spice -net $net -vsrc $::env(DROP_OUT)/$net.vsrc $::env(DROP_OUT)/$net.sp
 }
 note done 1
 close $result

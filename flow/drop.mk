@@ -21,7 +21,10 @@ DROP = $(CHECK)/flat_drop.py --top-def $(DROP_TOP_DEF) --engine-def $(DROP_ENGIN
 	--engine-power $(DROP_ENGINE_POWER) --top-power $(DROP_TOP_POWER) --kit $(DROP_KIT) --platform $(PLATFORM_DIR) \
 	--macro-power $(DROP_MACRO_POWER) --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) --results $(CHECKS)
 
-.PHONY: flat-drop flat-drop-fails
+# The same solve in OpenROAD's solver, which must agree with the check's own
+DROP_SECOND_TIMER ?= openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+.PHONY: flat-drop flat-drop-fails flat-drop-solvers
 
 flat-drop:
 	@$(DROP) --feeds $(DROP_FEEDS) --work $(DROP_WORK)
@@ -31,5 +34,11 @@ flat-drop-fails:
 		--lef $(DROP_ENGINE_LEF) --instance $(DROP_BARE_ENGINE)
 	@$(call expect_miss,flat-drop-fails,$(DROP) --feeds $(FIXTURES)/bare_engine.feeds.toml \
 		--work $(DROP_WORK)/fails --name flat-drop-fails)
+
+flat-drop-solvers:
+	@$(DROP) --feeds $(DROP_FEEDS) --work $(DROP_WORK) --name flat-drop
+	@$(DROP) --feeds $(DROP_FEEDS) --work $(DROP_WORK) --timer "$(DROP_SECOND_TIMER)" --name flat-drop-second
+	@$(CHECK)/drop_solvers.py $(DROP_WORK)/flat-drop $(DROP_WORK)/flat-drop-second --names own OpenROAD \
+		--results $(CHECKS) --name flat-drop-solvers
 
 .DEFAULT_GOAL := $(DROP_DEFAULT_GOAL)

@@ -58,7 +58,7 @@ define eco_level
 	@head -3 $(ECO)/$(1)/reports/final_timing.rpt | tail -2
 endef
 
-.PHONY: eco-engine eco-engine-final eco-top-edits eco-top eco-top-final eco eco-own-checks check-floorplan-eco eco-signoff eco-handoff eco-handoff-fails eco-pictures \
+.PHONY: eco-engine eco-engine-final eco-top-edits eco-top eco-top-final eco eco-own-checks check-floorplan-eco eco-signoff eco-handoff eco-handoff-fails eco-pictures eqcheck-eco-top \
 	spare-distance spare-distance-fails abstract-compare abstract-compare-fails
 
 # Engine: spares alone
@@ -134,6 +134,14 @@ eco-top-final: eco-top
 	done
 
 eco: eco-engine-final eco-top-final
+
+# Equivalence of the ECO'd top with the patched RTL in functional mode, the engines compared at their pins
+eqcheck-eco-top: synth-eco-top
+	@$(STAGE) --name eqcheck-eco-top --stamp $(ECO_TOP)/.eqcheck.stamp --log $(ECO_TOP)/logs/eqcheck.log \
+		--inputs $(ECO_TOP)/final/pyr_top.v $(ECO_TOP_RTL) $(EQCHECK_SCRIPT) $(KIT)/MANIFEST \
+		-- $(equivalence) --top pyr_top --netlist $(ECO_TOP)/final/pyr_top.v --work $(ECO_TOP)/eqcheck \
+		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(ECO_TOP)/synth/stages --rtl $(ECO_TOP_RTL) \
+		--clock clk --clock pclk --constant test_mode=0 --blackbox pyr_engine --several-clocks --allow-x --budget 1800
 
 # Spare groups within reach of every logic cell of each ECO'd level
 SPARE_REACH ?= 25

@@ -78,17 +78,27 @@ RESOVER`` and ``Metal 9 RESOVER`` in the platform's ``rcx_patterns.rules``:
      - 0.00889465
      - 0.356
 
-Note that the script reads one Liberty before ``setRC.tcl`` only for its
-units. Without it the metals came out a million times too low (M1 at
-1.27e-6 ohm per square) and the whole block read about 0.16%. The check
-therefore fails if any metal lies outside 0.05 to 5 ohm per square.
+The script reads no Liberty. It puts the values of ``setRC.tcl`` (kohm per
+um and kohm per cut) and of the rules straight into the technology, as ohm
+per square at each metal's width and ohm per cut, by its own reading of
+``set_layer_rc``. It used to read one Liberty for the units of
+``set_layer_rc``, but OpenROAD's solver then adds each Liberty cell's own
+power to the power that the check sets (section "Second solver"). Without
+units the metals came out far too low (M1 at 1.27e-6 ohm per square, the
+whole block at about 0.16%), so the check still fails if any metal lies
+outside 0.05 to 5 ohm per square.
 
 The check reports, for each rail, the worst drop over all cells, over the
 engines' cells and over the top's own cells, each with the instance and its
 place. It holds each rail to 2% of 0.7 V and the top's own cells to 1.5%. It
 also fails where a voltage is missing for a cell, where a row of the voltage
 file names no merged cell, or where the voltage file's worst differs from
-the solver's report.
+the solver's report. After each rail it writes the network that was solved
+(``write_pg_spice``) and fails unless every feed point holds a source node,
+no source lies off the feed points, and each cell draws its power over the
+supply (to 0.1%, the deck's four digits) and nothing else. The solver's
+report of the total power is not enough for that: it gave the set 0.390 W
+while the solve drew 7.6 times the current.
 
 Running the check
 -----------------
@@ -122,7 +132,8 @@ point it at other layouts with these variables:
 
 The merge is kept in ``DROP_WORK/merge`` and used again while its inputs are
 unchanged. The solve is always run. Its files (``powers.tsv``, the feed
-points, ``solve.log`` and each rail's voltage file) stay in
+points, ``solve.log``, each rail's voltage file and its network as a SPICE
+deck, ``VDD.sp`` and ``VSS.sp``, about 100 MB each) stay in
 ``DROP_WORK/flat-drop``.
 
 Baseline on release 1.0
@@ -342,10 +353,225 @@ Left out
   engines in the top's workload is not used.
 - M1 to M7 take the platform's correlated values, and M8 and M9 the rules'
   values at the narrowest width. No corner or temperature is applied.
-- No second solver was run on the merged block. One trial of the same
-  script in OpenROAD read 45.6% on VDD with its worst nodes in the middle of
-  the die, far from both solves, which points at another reading of the
-  feed-point file. It was not pursued.
+- OpenROAD's solver was run on the merged block as a second solver; see
+  "Second solver" below. Its 45.6% of the first trial came from a Liberty
+  that the script read, not from the feed points. The two agree since the
+  script reads none, apart from the macros' model.
 - The merge reads the forms of special wiring in these layouts (paths and
   vias). A rectangle, a polygon, a via array or a via that isn't symmetric
   in a mirrored engine stops it.
+
+Second solver
+-------------
+
+The same ``checks/flat_drop.tcl`` was run in OpenROAD's solver on the
+merged block of the final layouts of run ``area-recovery``, beside the
+layout tool's solver, each in its own work folder, on four threads pinned to
+four cores:
+
+.. code-block:: text
+
+   taskset -c 0-3 make flat-drop CHECK_THREADS=4 CHECKS=build/h_drop/checks DROP_WORK=build/h_drop/fixed
+   taskset -c 0-3 make flat-drop CHECK_THREADS=4 CHECKS=build/h_drop/checks_or DROP_WORK=build/h_drop/fixed_or \
+       CHECK_TIMER="openroad -no_init -no_splash -threads 4 -exit"
+   python3 checks/drop_solvers.py build/h_drop/fixed/flat-drop build/h_drop/fixed_or/flat-drop \
+       --names layout-tool OpenROAD --results build/h_drop/checks
+
+``checks/drop_solvers.py`` reads both runs' networks (the SPICE decks that
+the check now writes) and voltage files and gives, for each rail, the
+source nodes and the feed points that hold them, the current drawn against
+the powers set, the resistors of each layer and each via level and the
+worst cell, overall and among the standard cells. It fails unless both
+solves draw the set current in every cell and the worst drops agree, to
+0.1% of the supply among the standard cells and to 0.2% over all cells.
+
+Before the fix
+~~~~~~~~~~~~~~
+
+With the script as it was, which read one Liberty
+(``asap7sc7p5t_INVBUF_RVT``) for the units of ``set_layer_rc``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, VDD and VSS
+     - The layout tool's solver
+     - OpenROAD's solver
+   * - Worst drop
+     - 1.460% (10.22 mV) and 1.389% (9.72 mV)
+     - 26.629% (186.40 mV) and 31.163% (218.14 mV)
+   * - Where
+     - ``u_engine2/u_memory.u_bank3.shape_128x64.u_macro0`` (339.616,
+       13.536) and ``u_engine0/u_memory.u_bank0.shape_128x64.u_macro0``
+       (9.440, 88.704)
+     - ``hold15107`` (139.455, 101.250), in the channel between the south
+       and north engines, and ``u_engine0/PHY_EDGE_ROW_339_2_Left_315``
+       (18.900, 94.500)
+   * - Median cell
+     - 2.34 mV and 2.33 mV
+     - 33.5 mV and 32.5 mV
+   * - Source nodes, feed points holding one
+     - 848 and 816, 240 of 240 each
+     - 896 and 1056, 240 of 240 each
+   * - Current drawn (set: 0.557595 A)
+     - 0.557595 A and 0.557599 A
+     - 4.225717 A on each rail
+   * - Total power in the solver's report
+     - 0.390 W
+     - 0.390 W
+   * - Ohm per square M1 to M9, ohm per cut V1 to V8
+     - 1.268, 0.832, 0.654, 0.487, 0.463, 0.380, 0.401, 0.338, 0.356;
+       17.2, 17.2, 17.2, 11.8, 11.8, 8.2, 8.2, 6.3
+     - the same to seven digits
+   * - Time of both solves
+     - 2.4 s
+     - 186 s
+
+The same run on the release 1.0 snapshot (estimate rule, as in
+"Baseline on release 1.0") read 45.603% on VDD at ``hold5046`` (199.935,
+75.330) and 46.809% on VSS at ``hold5448`` (199.881, 100.440) in OpenROAD's
+solver, the 45.6% of the first trial.
+
+The feed points are read alike: both solvers put their sources on M9
+nodes inside every one of the 240 squares of each rail and none outside;
+they differ only in how many nodes a strap has under a square. The
+resistances are the same in both. Both networks are connected in one piece
+with every part fed, and a direct sparse solve of each network as written
+(outside both tools) gave each tool's own worst again, 10.22 mV and
+186.40 mV on VDD. So each solver solves its own network right, and the
+difference lies in what was put into it.
+
+It is the current. OpenROAD's solver drew 4.2257 A on each rail where
+0.5576 A (390.3 mW at 0.7 V) was set. The excess lies in exactly the
+64,680 cells whose masters are in the one Liberty read, 16 of them
+(``BUFx2`` to ``BUFx12f``, ``INVx1`` to ``INVx8``, all RVT): each draws its
+set power plus the Liberty's own power at OpenROAD's default activity, for
+example 14.5 uA instead of 0.1 nA for an ``INVx1`` and 71 uA for a
+``BUFx2``. No other cell is off. The solver's report still gives the set
+0.390 W, so the check's comparison with the report didn't see it. The hold
+buffers (``BUFx2``) that crowd the channel between the engines make the
+worst nodes there, in the middle of the die. With each cell's current set
+back to its table power over 0.7 V in OpenROAD's own network, the direct
+solve read 10.71 mV at ``u_engine2/u_memory.u_bank3.shape_128x64.u_macro0``,
+the layout tool's worst cell.
+
+A tiny block shows the rule by hand: one M1 rail 20 um long and 0.018 um
+wide (1.2675 ohm per square, so 70.42 ohm per um), fed on M1 over x = 0 to
+1 um, with one cell whose VDD pin sits at x = 19 um and draws 1 uW, which is
+1.4286 uA over 18 um of rail, or 1.811 mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell and setting
+     - The layout tool's solver
+     - OpenROAD's solver
+   * - ``INVx1``, Liberty read, 1 uW set
+     - 1.429 uA, 1.81 mV
+     - 15.93 uA (1.429 uA set plus 14.50 uA of the Liberty), 20.2 mV
+   * - ``INVx1``, Liberty read, nothing set
+     - 0.015 uA (leakage), 0.02 mV
+     - 14.50 uA, 18.4 mV
+   * - ``NAND2xp5`` (not in the Liberty read), 1 uW set
+     - 1.429 uA, 1.81 mV
+     - 1.429 uA, 1.81 mV
+   * - ``INVx1``, no Liberty, values put in the technology, 1 uW set
+     - 1.429 uA, 1.81 mV
+     - 1.429 uA, 1.81 mV
+
+The layout tool's solver takes a set power in place of the Liberty's, and
+OpenROAD's adds it to the Liberty's. The check relied on the first. Its
+figures were right, and OpenROAD's were wrong because of the check's own
+script.
+
+The fix
+~~~~~~~
+
+``checks/flat_drop.tcl`` reads no Liberty now. It reads ``setRC.tcl`` in a
+safe interpreter in which ``set_layer_rc`` puts the value into the
+technology as ohm per square (kohm per um times 1000 times the metal's
+width) or ohm per cut, and ``set_wire_rc`` does nothing; M8 and M9 take the
+rules' values the same way. The values came out as before in both solvers.
+OpenROAD's ``set_layer_rc`` stops without a Liberty (command units
+uninitialized, even after ``set_cmd_units``), and the layout tool's takes
+the metals far too low, so ``set_layer_rc`` can't be kept without one. The
+script also writes each rail's network, and ``checks/flat_drop.py`` holds
+it to the feed points and to each cell's power (see "Method").
+
+After the fix, with the commands above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, VDD and VSS
+     - The layout tool's solver
+     - OpenROAD's solver
+   * - Worst drop
+     - 1.460% (10.22 mV) and 1.389% (9.72 mV)
+     - 1.530% (10.71 mV) and 1.523% (10.66 mV)
+   * - Where
+     - ``u_engine2/u_memory.u_bank3.shape_128x64.u_macro0`` (339.616,
+       13.536) and ``u_engine0/u_memory.u_bank0.shape_128x64.u_macro0``
+       (9.440, 88.704)
+     - the same cells
+   * - Worst standard cell
+     - 0.982% (6.88 mV) at ``u_engine2/clock_sram_0`` and 1.079% (7.55 mV)
+       at ``clkbuf_0_clk``
+     - 0.990% (6.93 mV) at ``u_engine2/u_decimate.line[3][4][1]$_DFF_P_``
+       and 1.057% (7.40 mV) at ``clkbuf_0_clk``
+   * - Worst of the top's own cells
+     - 0.930% and 1.079%
+     - 0.910% and 1.057%
+   * - Source nodes
+     - 848 and 816 on 240 of 240 feed points
+     - 896 and 1056 on 240 of 240
+   * - Current drawn
+     - 0.557595 A and 0.557599 A
+     - 0.557586 A on each rail
+   * - Time of both solves
+     - 2.7 s
+     - 221 s, peak 2.9 GB
+
+The layout tool's voltage files are byte for byte those of the run before
+the fix, so ``make flat-drop`` keeps its figures (1.460% and 1.389%, pass),
+and on the release 1.0 snapshot it still reads 1.139% and 0.978%.
+``make flat-drop-fails`` still fails as it must, at 5.429% and 5.249%, with
+676 and 571 source nodes on the 196 and 163 feed points left. The
+layout tool's solver now warns that the technology gives the Pad layer and
+its cut V9 no resistance. The grid has no shapes on either, and the
+voltage files show that nothing changed.
+
+The standard cells agree: OpenROAD's solver reads them 0.17 mV higher on
+VDD and 0.11 mV on VSS on average, and 98% of them within -0.33 to
++0.78 mV. The 54 memories differ more, -0.76 to +2.04 mV, 1.0 mV and
+1.15 mV higher on average. That is the macros' model, the one part where
+the two networks are built differently. The layout tool's solver keeps a
+memory's M4 pin straps as wires and spreads its current over about 1,900
+nodes along them, and it gives the macro the voltage of its worst node.
+OpenROAD's solver gives the memory one node, tied by 1 mohm to each of
+about 35 points where the grid meets its pins. Both solvers also place the
+nodes of M1, M2 and M4 differently (for example 145,157 M4 pieces of 1.16
+ohm against 7,416 of 17.8 ohm on VDD), which moves single standard cells
+by -0.84 to +1.16 mV. Tying each memory's pin nodes to one node in the layout
+tool's network, in a direct solve outside both tools, lowered its worst
+memory to 8.43 mV on VDD and 8.61 mV on VSS. So the tie isn't what makes
+OpenROAD's solver higher; it is where the current enters the pins. The
+memory's real grid under its pins isn't in the abstract, so neither model
+can be shown right there. OpenROAD's is the higher by 0.07% and 0.13% of
+the supply at the worst cell, both within the 2% limit. The sign-off's
+solve reads the memories of the engine alone higher than the layout tool's
+solver (above); OpenROAD's wasn't run on the engine alone.
+
+``checks/drop_solvers.py`` passes on the two runs after the fix (standard
+cells +0.007% and -0.023% of the supply apart, all cells +0.069% and
++0.134%). It was run once on a bad input: the layout tool's run against
+OpenROAD's run of the script with the Liberty read again. There it failed by
+its figures, 4.225717 A drawn with 64,680 cells off the table and the worst
+standard cells 25.6% and 30.1% of the supply apart on VDD and VSS. Given a
+run without networks it says ``cannot decide``. The check itself, given the
+same script with the Liberty read, now stops at
+``VDD: the solve draws 4.225717 A, not the 0.557595 A set; 64680 cells
+differ`` instead of reporting 26.6%.
+
+Not run: OpenROAD's solver on the release 1.0 snapshot after the fix, on
+the failing twin, and on the engine alone against the sign-off's solve.

@@ -150,3 +150,22 @@ reason = "the APB side holds the transfer (write, index and data, in one registe
 scheme = "qualified"
 from = ["u_apb_bridge.u_answer.stored", "u_apb_bridge.answer_error"]
 reason = "the core side holds its answer from before the acknowledge rises until the request falls; the APB side takes it only on the synchronized acknowledge, and while the synchronized core reset is high"
+
+# the ECO's own targets: 26 spare groups of 15 and the error interrupt's 11 cells (10 gates and the
+# ERR_IRQ_EN flop, against about 20); no start cell moved or removed; the groups' 26 tie nets and the 36
+# nets that the interrupt's cells make or rewire routed, and no other
+[[goal]]
+figure = "cells_added"
+max = 401
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 62

@@ -68,13 +68,22 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     foreach name $eco_nets {
         odb::dbNet_create $block $name
     }
+    # A net kept from optimization, such as a leaf of the scan enable tree, takes its new pin all the same
     foreach connection $eco_connections {
         lassign $connection name pin net_name
         set iterm [[$block findInst $name] findITerm $pin]
+        set net [$block findNet $net_name]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         if {[$iterm getNet] ne "NULL"} {
+            set old [$iterm getNet]
+            set old_kept [$old isDoNotTouch]
+            $old setDoNotTouch 0
             $iterm disconnect
+            $old setDoNotTouch $old_kept
         }
-        $iterm connect [$block findNet $net_name]
+        $iterm connect $net
+        $net setDoNotTouch $kept
     }
 
     # Reroute every net whose pins changed

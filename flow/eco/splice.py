@@ -54,7 +54,10 @@ def main():
     missing = [name for name in new_routes if name not in held["NETS"]]
     if missing:
         sys.exit(f"splice: {len(missing)} routed nets, such as {missing[0]}, are not in {args.held}")
-    unrouted = [name for name, entry in new_routes.items() if not any("ROUTED" in line for line in entry)]
+    # a net left with one pin, such as the output of a gate whose only load the ECO took, needs no route
+    pins = lambda entry: " ".join(entry).split("+")[0].count("(")
+    unrouted = [name for name, entry in new_routes.items()
+                if pins(entry) > 1 and not any("ROUTED" in line for line in entry)]
     if unrouted:
         sys.exit(f"splice: {len(unrouted)} nets, such as {unrouted[0]}, have no route in {args.routed}")
 
