@@ -51,6 +51,11 @@ def main():
     parser.add_argument("--constant", action="append", default=["scan_en=0"])
     parser.add_argument("--clock", action="append", default=["clk"])
     parser.add_argument("--budget", type=int, default=1500)
+    parser.add_argument("--blackbox", action="append", default=[], help="a hardened block, compared at its pins")
+    parser.add_argument("--allow-x", action="store_true",
+                        help="go on with X values in the reference, which then match either value, and list them")
+    parser.add_argument("--several-clocks", action="store_true",
+                        help="a design of unrelated clocks, whose glitch and crossing rules are left to other checks")
     parser.add_argument("--rtl", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -74,6 +79,8 @@ def main():
         command += ["--lib", lib]
     for port in args.remove_port:
         command += ["--remove-port", port]
+    for box in args.blackbox:
+        command += ["--blackbox", box]
     for include in includes:
         command += ["-I", include]
     print("eqcheck: writing the reference", flush=True)
@@ -83,7 +90,9 @@ def main():
     loose = [line for line in findings if line.split()[:1] and line.split()[0] in ("x", "undriven", "full_case", "parallel_case")]
     if loose:
         print("eqcheck: the reference has X values or open cases:", *loose[:5], sep="\n  ", flush=True)
-        return 4
+        if not args.allow_x:
+            return 4
+        print("eqcheck: going on, each X of the reference matching either value", flush=True)
 
     print("eqcheck: copying the netlist without its scan outputs", flush=True)
     drop_ports(args.netlist, os.path.join(inputs, "net.v"), args.remove_port)
@@ -105,6 +114,7 @@ def main():
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in args.clock) + "]",
         f"constants: {{{constants}}}",
+        *(["control_rule: off"] if args.several_clocks else []),
         "ignored_cells: ['TAPCELL_ASAP7_75t_R']",
         f"hints: [{', '.join(repr(h) for h in hints)}]",
         f"threads: {threads}",
