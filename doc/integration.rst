@@ -137,13 +137,16 @@ c of engine e (chains 0 to 39), and chains 40 to 47 hold the top's own
 registers. Chain 47 is in the ``pclk`` domain and every other chain in the
 ``clk`` domain. A chain holds at most 1,000 flip-flops, and an engine holds
 about 9,350 on its 10 chains. The reset synchronizers are not on any chain.
+From release 1.2 the ``ERR_IRQ_EN`` flip-flop follows ``IRQ_EN`` in top
+chain 40, which holds 731 flip-flops and whose output is inverted. The
+spare flip-flops are on no chain.
 
 ASAP7's scan flip-flop has only an inverted output, so every flip-flop on
 a chain inverts. For each level, ``scan_chains.tsv`` in its build folder
 gives every flip-flop's place in its chain and whether it holds the scan
 input inverted, and ``scan_chains_summary.tsv`` gives each chain's length
-and whether its output is inverted. These two files are not part of the
-hand-off.
+and whether its output is inverted. The first is in the hand-off as
+``LEVEL_scan_chains.tsv``.
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +184,11 @@ untimed.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels from their final
-layouts into ``build/handoff/pyr_engine/`` and ``build/handoff/pyr_top/``.
+``make eco-handoff`` collects the views of release 1.2, the ECO'd levels
+in ``build/eco/pyr_engine`` and ``build/eco/pyr_top``, and ``make
+handoff`` those of release 1.1's layouts. Each collects the views of both
+levels from their final layouts into ``build/handoff/pyr_engine/`` and
+``build/handoff/pyr_top/``.
 It takes the layouts as they stand in the build folders that ``ENGINE``
 and ``TOP`` name (``build/pyr_engine`` and ``build/pyr_top`` by default)
 and builds nothing, so you run ``make top-final`` first. Each level's
@@ -226,6 +232,12 @@ folder holds these files, with LEVEL for the level and CORNER for
    * - ``clock_insertion.txt``
      - clock insertion at every sink group and corner
      - the final layout under the functional constraints
+   * - ``LEVEL_scan_chains.tsv``
+     - every scan flip-flop's chain, place and inversion
+     - the scan stitching stage, and at the top of release 1.2 the ECO
+   * - ``LEVEL_spares.tsv`` (release 1.2)
+     - every spare cell's group, name, master, place in um and orientation
+     - the ECO's spare stage (the specification, section "Spare cells")
 
 The Liberty views are written without a driving cell at the inputs, so
 that your timer does not count the driver twice. Each view is written in a

@@ -138,10 +138,10 @@ eco: eco-engine-final eco-top-final
 # Equivalence of the ECO'd top with the patched RTL in functional mode, the engines compared at their pins
 eqcheck-eco-top: synth-eco-top
 	@$(STAGE) --name eqcheck-eco-top --stamp $(ECO_TOP)/.eqcheck.stamp --log $(ECO_TOP)/logs/eqcheck.log \
-		--inputs $(ECO_TOP)/final/pyr_top.v $(ECO_TOP_RTL) $(EQCHECK_SCRIPT) $(KIT)/MANIFEST \
+		--inputs $(ECO_TOP)/final/pyr_top.v $(ECO_TOP)/synth/pyr_top.v $(ECO_TOP_RTL) $(EQCHECK_SCRIPT) $(KIT)/MANIFEST \
 		-- $(equivalence) --top pyr_top --netlist $(ECO_TOP)/final/pyr_top.v --work $(ECO_TOP)/eqcheck \
 		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(ECO_TOP)/synth/stages --rtl $(ECO_TOP_RTL) \
-		--clock clk --clock pclk --constant test_mode=0 --blackbox pyr_engine --several-clocks --allow-x --budget 1800
+		--clock pclk --constant test_mode=0 --blackbox pyr_engine --several-clocks --allow-x --budget 1800
 
 # Spare groups within reach of every logic cell of each ECO'd level
 SPARE_REACH ?= 25
@@ -181,8 +181,8 @@ ECO_CHECK_VARIABLES = ENGINE_FINAL_NETLIST=$(ECO_ENGINE)/final/pyr_engine.v TOP_
 	DROP_ENGINE_LEF=$(ECO_ENGINE_VIEWS)/pyr_engine.lef \
 	DROP_ENGINE_POWER=$(BUILD)/signoff/pyr_engine_eco/power/instances.tsv \
 	DROP_TOP_POWER=$(BUILD)/signoff/pyr_top_eco/power/instances.tsv
-ECO_OWN_CHECKS = $(OWN_CHECKS) spare-distance spare-distance-fails abstract-compare abstract-compare-fails \
-	check-floorplan-eco
+ECO_OWN_CHECKS = $(OWN_CHECKS) flat-drop-solvers spare-distance spare-distance-fails abstract-compare \
+	abstract-compare-fails check-floorplan-eco eqcheck-eco-top
 
 eco-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARIABLES) "OWN_CHECKS=$(ECO_OWN_CHECKS)"
@@ -207,7 +207,7 @@ eco-pictures: eco-engine-final eco-top
 		openroad -no_init -exit flow/common/picture.tcl
 
 # Hand-off views of the ECO'd levels, with the places of their spare cells
-ECO_HANDOFF = HANDOFF_ENGINE=$(ECO_ENGINE) HANDOFF_TOP=$(ECO_TOP) HANDOFF_BUILDS=eco
+ECO_HANDOFF = HANDOFF_ENGINE_BUILD=$(ECO_ENGINE) HANDOFF_TOP_BUILD=$(ECO_TOP) HANDOFF_BUILDS=eco
 eco-handoff:
 	@$(MAKE) --no-print-directory handoff $(ECO_HANDOFF)
 	@cp $(ECO_ENGINE)/spares/spares.tsv $(HANDOFF)/pyr_engine/pyr_engine_spares.tsv

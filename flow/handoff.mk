@@ -13,10 +13,10 @@ HANDOFF_SESSION := flow/common/setup.tcl flow/handoff/load.tcl flow/handoff/slac
 
 # Layout folder of a level, the files that its flow wrote, and the settings of its timing sessions
 # The layouts handed off, and the targets that build them: release 1.1's, unless an ECO'd pair is named
-HANDOFF_ENGINE ?= $(ENGINE)
-HANDOFF_TOP    ?= $(TOP)
+HANDOFF_ENGINE_BUILD ?= $(ENGINE)
+HANDOFF_TOP_BUILD    ?= $(TOP)
 HANDOFF_BUILDS ?= engine-final top-final
-handoff_layout = $(if $(filter pyr_engine,$(1)),$(HANDOFF_ENGINE),$(HANDOFF_TOP))
+handoff_layout = $(if $(filter pyr_engine,$(1)),$(HANDOFF_ENGINE_BUILD),$(HANDOFF_TOP_BUILD))
 handoff_sources = $(addprefix $(call handoff_layout,$(1))/final/,$(1).gds $(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) views/$(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),views/$(1)_$(corner).lib))
