@@ -98,6 +98,9 @@ def judge_timing(verdict, args):
             if mode == "shift":
                 inputs = int(number(figures, "scan_inputs", where))
                 untimed = int(number(figures, "scan_inputs_untimed", where))
+                spare = int(number(figures, "scan_inputs_spare", where))
+                if spare:
+                    print(f"{verdict.name}: {where}: {spare} scan inputs of spare flops, tied low, left out", flush=True)
                 verdict.measure(f"{where} untimed scan inputs", f"{untimed} of {inputs}", "0 of at least one",
                                 inputs > 0 and untimed == 0)
             for kind in ("setup", "hold"):

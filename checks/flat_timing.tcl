@@ -78,13 +78,20 @@ foreach clock [all_clocks] {
 if {$mode eq "shift"} {
     set scan_inputs [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SI"]
     set untimed 0
+    set spare 0
     foreach pin $scan_inputs {
+        # A spare flop's scan input is tied low with the rest of its group and is on no chain
+        if {[string match {*spare_*_flop_*/SI} [get_full_name $pin]]} {
+            incr spare
+            continue
+        }
         set slack [get_property $pin slack_max]
         if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} {
             incr untimed
         }
     }
-    note scan_inputs [llength $scan_inputs]
+    note scan_inputs [expr {[llength $scan_inputs] - $spare}]
+    note scan_inputs_spare $spare
     note scan_inputs_untimed $untimed
 }
 
