@@ -6,8 +6,9 @@ through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, clock and power plans, and the design's
 own hazards. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. A second
-review of the plan added case R2-1, and the review of the area recovery
-of release 1.1 added cases AR-1 to AR-5.
+review of the plan added case R2-1, the review of the area recovery
+of release 1.1 added cases AR-1 to AR-5, and the review of the ECO of
+release 1.2 (the error interrupt and the spare cells) added ER-1 to ER-5.
 
 .. list-table::
    :header-rows: 1
@@ -93,3 +94,28 @@ of release 1.1 added cases AR-1 to AR-5.
      - noted
      - The die goal is at most 80,000 um2, aiming at about 75,000 um2. Each bank channel is sized from its counted nets at 60% of its free tracks: 225 nets and 8.046 um.
      - The sign-off's ``goals`` on ``die_area_um2`` for run ``area-recovery``: 76,150 um2 at most 80,000, and the engine's 12,535 um2 at most 12,560, passing.
+   * - ER-1
+     - The ECO was planned as a Python script driving the router's own commands. The router takes OpenROAD's Tcl and OpenROAD cannot read the router's database, so no Python script can open release 1.1's final database and ``make signoff`` would have had no ECO step that runs.
+     - high
+     - Python derives the edits as Tcl data (``flow/eco/spares.py`` for the spare groups, ``flow/eco/functional.py`` for the interrupt's cells, nets and chain), and the Tcl stage ``flow/eco/eco.tcl`` applies them with OpenROAD's commands on release 1.1's final database, as the floorplan stage does.
+     - ``make eco`` on both levels (engine: 315 cells and 21 nets added; top: 401 cells and 62 nets routed), and the same stages in the fresh-clone ``make signoff`` of release 1.2 (record "Release 1.2").
+   * - ER-2
+     - ``IRQ_EN`` is written through a hold mux on an ungated leaf of the register clock tree; no gate opens on a ``CTRL`` write, and the bridge's gates open a cycle early or on every access, so a new flop hung on one of them would take stale data. Stitched beside ``IRQ_EN``, the new flop makes its chain one flop longer and flips its output inversion, so the scan shift check and the floorplan check's chain trace would fail against the tables written at placement.
+     - medium
+     - The ``ERR_IRQ_EN`` flop is clocked from ``IRQ_EN``'s own leaf net (``clknet_leaf_31_clk``) with the hold mux of the resynthesized cone, and follows ``IRQ_EN`` in top chain 40. The ECO writes the chain table and summary anew: chain 40 holds 731 flops and its output is inverted.
+     - The sign-off's ``equiv`` of the ECO'd top against the patched RTL's synthesis (5,198 registers' next states, 265 outputs, 1,662 macro inputs): passing. ``make eqcheck-eco-top`` against the patched RTL: equivalent. ``make scan-shift-final`` on the ECO'd levels: 58 chains shifted, chain 40 at 731 with its inversion, passing. ``make check-floorplan-eco``, which traces every chain in the ECO'd DEF in the tabled order: passing.
+   * - ER-3
+     - The router moves neighbouring wires and clock trunks when it reroutes. Twenty-odd new tie nets in the engine could move its clock wiring, change its insertion delay and leave the top balanced on stale engine views (a 40 ps latency error once cost 27 ps of hold), while the ``[frozen]`` tables would not notice.
+     - high
+     - Every net that the ECO neither makes nor rewires is held as special wiring of its own shapes while the new nets route, and the splice takes only the new routes into the layout that keeps the old wiring. The splice stops if a held net's wiring differs from the start's. The engine's views are written again from the ECO'd engine, and the top is laid out and timed on them.
+     - ``[frozen]`` of both ECO'd levels (ports, pins, outline, placement, clock tree): passing, with only the new nets rerouted (21 in the engine, 62 at the top). ``make flat-clock`` on the ECO'd levels: 561.0 ps of insertion and 75.8 ps of skew; ``make flat-timing``: +41.8 ps setup, +4.4 ps hold, both passing.
+   * - ER-4
+     - The engine's bank channels are exclusive fences reaching 3 um into the middle band, so half of the groups at the channel ends would be legalized away or fail the fence check. One group for each 127.5 um channel at the top leaves the west port buffers 60 um or more from a spare. Each spare flop is a new cell that ``[frozen]`` counts.
+     - medium
+     - The engine's channel groups stand outside each fence's mouth; the top's channels take a group every 42.5 um, the first at the die's edge beside the west port buffers. The spares are listed under ``[frozen]``'s exceptions with their reason.
+     - ``make spare-distance``, which fails as it must on the engine with one mouth group taken out: on the ECO'd layouts it fails, at 26.37 um for 42 cells at the far end of bank 1's north channel, whose mouth rows hold no free site, and at 38.53 um for 629 top cells in the 4 um column between the prefetch pairs, which routing left without room for a group (listed in ``signoff/pending``). ``[frozen]``: passing.
+   * - ER-5
+     - With ``ERR_IRQ_EN`` set, a mid-frame read error raises ``irq_done``; a handler written to the integration notes of release 1.1 writes 1 to ``DONE``, which is not set, so ``RD_ERR`` and the interrupt stay high and the handler is entered again for the rest of the frame.
+     - medium
+     - The interface specification gives the new equation, the clears and the meeting of a clear with a new error; the integration notes' handler writes back to ``STATUS`` every flag that it read.
+     - The patched top bench, run ``test=error_irq``: an error in mid-frame is cleared by the handler, the frame completes and ``DONE`` raises the interrupt again; a handler that writes ``DONE`` alone leaves ``irq_done`` high; passing on the patched RTL, and failing on copies of the register block that break each rule of the specification.

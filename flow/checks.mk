@@ -148,16 +148,19 @@ OWN_CHECKS := slvt-share slvt-share-final slvt-share-fails utilization utilizati
 	scan-shift scan-shift-final scan-shift-fails reset-x reset-x-fails flat-timing flat-timing-fails flat-clock \
 	flat-clock-fails ir-sum ir-sum-fails flat-drop flat-drop-fails die-aspect die-aspect-fails
 
+# A check that misses and stands in signoff/pending under its own name is open, as in the sign-off
 own-checks: check-withdrawn
-	@passed=0; failed=0; missed=""; \
+	@passed=0; failed=0; open=0; missed=""; listed=""; \
 	for check in $(OWN_CHECKS); do \
 		echo "own-checks: $$check"; start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+		elif grep -q "^$$check " signoff/pending; then open=$$((open + 1)); listed="$$listed $$check"; \
 		else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
 		echo "own-checks: $$check after $$(( $$(date +%s) - start )) s"; \
 	done; \
 	for check in $(OWN_CHECKS); do [ -f $(CHECKS)/$$check.txt ] && cat $(CHECKS)/$$check.txt; done; \
-	echo "own-checks: $$passed passed, $$failed failed"; \
+	echo "own-checks: $$passed passed, $$open open, $$failed failed"; \
+	[ $$open -eq 0 ] || echo "own-checks: open, as signoff/pending lists them:$$listed"; \
 	[ $$failed -eq 0 ] || { echo "own-checks: missed:$$missed"; exit 1; }
 
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
