@@ -61,3 +61,11 @@ The limits of both levels were taken again from their locked copies, with
 the top's die goal at 80,000 um2, and the new outlines are those of run
 ``area-recovery`` of the run table: the engine is 127.548 x 98.28 um
 (12,535 um2) and the die 349.056 x 218.16 um (76,150 um2).
+
+Release 1.2 leaves ``rtl/`` and ``tb/`` as they were and changes the
+register block by an ECO. ``eco/rtl.patch`` adds ``ERR_IRQ_EN`` to
+``rtl/top/pyr_registers.sv`` (the register, its ``CTRL`` write and read
+bit, and the error term of ``irq_done``), and ``eco/tb.patch`` adds the
+bench run ``test=error_irq`` and the new ``CTRL`` mask. Make applies both
+to a copy in ``build/eco/src`` (record "Error interrupt and spare cells by
+ECO").

@@ -12,6 +12,19 @@ pyr_engine,setup_slack_ns,0.066066
 pyr_engine,synth_cells,24950
 pyr_engine,timed_endpoints,39522
 pyr_engine,wire_length_um,228197
+pyr_engine_eco,bench_tile_cycles,1861
+pyr_engine_eco,cell_area_um2,5527.41
+pyr_engine_eco,core_area_um2,12292.7
+pyr_engine_eco,die_area_um2,12535.4
+pyr_engine_eco,excepted_endpoints,0
+pyr_engine_eco,exceptions,2
+pyr_engine_eco,hold_slack_ns,0.00724
+pyr_engine_eco,period_ns,0.9434
+pyr_engine_eco,power_mw,83.0403
+pyr_engine_eco,setup_slack_ns,0.066282
+pyr_engine_eco,synth_cells,24950
+pyr_engine_eco,timed_endpoints,39522
+pyr_engine_eco,wire_length_um,228621
 pyr_top,bench_tile_cycles,2051
 pyr_top,cell_area_um2,4042.86
 pyr_top,core_area_um2,75538.6
@@ -26,3 +39,17 @@ pyr_top,setup_slack_ns,0.061326
 pyr_top,synth_cells,14985
 pyr_top,timed_endpoints,24718
 pyr_top,wire_length_um,313551
+pyr_top_eco,bench_tile_cycles,2051
+pyr_top_eco,cell_area_um2,4084.09
+pyr_top_eco,core_area_um2,75538.6
+pyr_top_eco,die_area_um2,76150.1
+pyr_top_eco,excepted_endpoints,602
+pyr_top_eco,exceptions,10
+pyr_top_eco,hold_slack_ns,0.00515
+pyr_top_eco,max_delays_ns,15.9434
+pyr_top_eco,period_ns,0.9434
+pyr_top_eco,power_mw,390.325
+pyr_top_eco,setup_slack_ns,0.059861
+pyr_top_eco,synth_cells,14641
+pyr_top_eco,timed_endpoints,24722
+pyr_top_eco,wire_length_um,314268

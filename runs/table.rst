@@ -22,7 +22,12 @@ that still have free tracks. Run ``area-recovery`` is release 1.1: the
 engine in two macro rows with fenced bank channels and the top on the
 smaller die; its record is "Area recovery". Its attempt 1 had no fences
 and stopped at global route, attempt 2 fenced the banks before the scan
-swap, so that their flops stayed out, and its top kept M6 at 5.4 um. The
+swap, so that their flops stayed out, and its top kept M6 at 5.4 um. Run
+``eco`` is release 1.2: release 1.1's final layouts with the spare cells
+and, at the top, the error interrupt, each routed with every other net
+held and read back from its spliced DEF; its record is "Error interrupt
+and spare cells by ECO". Its overflow is blank, since only the ECO's nets
+were routed, and its DRC is the router's count on the spliced layout. The
 sign-off figures are in ``runs/signoff.csv``.
 
 .. list-table::
@@ -675,5 +680,27 @@ sign-off figures are in ``runs/signoff.csv``.
      - +249.6
      - +4.2
      - 18
+     - 0
+     - 349.056 x 218.16
+   * - ``eco``
+     - ``pyr_engine``
+     - final, ECO
+     - +59.1
+     - 0
+     - +24.3
+     - +201.5
+     - +8.1
+     -
+     - 0
+     - 127.548 x 98.28
+   * - ``eco``
+     - ``pyr_top``
+     - final, ECO
+     - +53.7
+     - 0
+     - +17.6
+     - +243.6
+     - +4.0
+     -
      - 0
      - 349.056 x 218.16
