@@ -391,7 +391,7 @@ Clock insertion
 ---------------
 
 The tables give the clock insertion from each clock port to its sinks,
-measured by ``make handoff`` on the final layouts of run ``area-recovery`` under
+measured by ``make eco-handoff`` on the final layouts of run ``eco`` (release 1.2) under
 the functional constraints. Each sink's value is
 the rising arrival midway between the early and the late one, in ps.
 Clock gates are part of the tree and are not counted as sinks.
@@ -408,39 +408,39 @@ Clock gates are part of the tree and are not counted as sinks.
    * - SS
      - registers
      - 9351
-     - 242.6
-     - 255.5
-     - 272.8
+     - 245.6
+     - 259.3
+     - 275.9
    * - SS
      - SRAM clock pins
      - 12
-     - 270.2
-     - 278.4
-     - 291.2
+     - 274.5
+     - 282.4
+     - 295.8
    * - TT
      - registers
      - 9351
-     - 178.3
-     - 187.1
-     - 198.1
+     - 181.3
+     - 190.8
+     - 202.2
    * - TT
      - SRAM clock pins
      - 12
-     - 198.8
-     - 204.8
-     - 214.7
+     - 202.4
+     - 208.8
+     - 219.6
    * - FF
      - registers
      - 9351
-     - 141.9
-     - 148.7
-     - 158.6
-   * - FF
-     - SRAM clock pins
-     - 12
-     - 157.4
+     - 144.8
+     - 152.5
      - 162.8
-     - 171.5
+   * - FF
+     - SRAM clock pins
+     - 12
+     - 161.0
+     - 166.9
+     - 176.5
 
 .. list-table:: ``pyr_top``, with the engines by their timing views
    :header-rows: 1
@@ -453,98 +453,98 @@ Clock gates are part of the tree and are not counted as sinks.
      - Max
    * - SS
      - ``clk`` registers
-     - 5108
-     - 483.7
-     - 495.4
-     - 505.5
+     - 5109
+     - 489.8
+     - 502.8
+     - 511.9
    * - SS
      - ``fakeram_256x128`` clock pins
      - 4
-     - 502.9
-     - 505.7
-     - 512.7
+     - 510.4
+     - 513.1
+     - 519.2
    * - SS
      - ``fakeram7_64x256`` clock pins
      - 2
-     - 513.3
-     - 515.6
-     - 517.9
+     - 521.2
+     - 523.5
+     - 525.9
    * - SS
      - engine clock pins
      - 4
-     - 211.9
-     - 215.8
-     - 220.5
+     - 215.6
+     - 219.4
+     - 224.2
    * - SS
      - ``pclk`` registers
      - 89
-     - 123.8
-     - 125.8
-     - 127.2
+     - 124.6
+     - 126.5
+     - 128.0
    * - TT
      - ``clk`` registers
-     - 5108
-     - 349.8
-     - 360.7
-     - 366.5
+     - 5109
+     - 356.4
+     - 368.3
+     - 374.8
    * - TT
      - ``fakeram_256x128`` clock pins
      - 4
-     - 368.1
-     - 369.6
-     - 371.9
-   * - TT
-     - ``fakeram7_64x256`` clock pins
-     - 2
-     - 374.3
-     - 376.4
+     - 375.6
+     - 377.0
      - 378.6
    * - TT
+     - ``fakeram7_64x256`` clock pins
+     - 2
+     - 382.3
+     - 384.5
+     - 386.7
+   * - TT
      - engine clock pins
      - 4
-     - 157.5
-     - 159.3
-     - 161.9
+     - 161.4
+     - 163.1
+     - 165.5
    * - TT
      - ``pclk`` registers
      - 89
-     - 86.2
-     - 87.2
-     - 88.2
+     - 86.9
+     - 87.9
+     - 89.1
    * - FF
      - ``clk`` registers
-     - 5108
-     - 275.1
-     - 285.2
-     - 291.7
+     - 5109
+     - 281.8
+     - 293.0
+     - 300.1
    * - FF
      - ``fakeram_256x128`` clock pins
      - 4
-     - 292.1
-     - 292.8
-     - 293.6
+     - 299.5
+     - 300.4
+     - 301.5
    * - FF
      - ``fakeram7_64x256`` clock pins
      - 2
-     - 295.8
-     - 298.1
-     - 300.4
+     - 304.3
+     - 306.5
+     - 308.8
    * - FF
      - engine clock pins
      - 4
-     - 127.5
-     - 128.0
-     - 129.3
+     - 131.2
+     - 131.8
+     - 133.1
    * - FF
      - ``pclk`` registers
      - 89
-     - 64.6
-     - 65.6
-     - 67.5
+     - 65.4
+     - 66.4
+     - 68.5
 
 An engine's registers see the top's arrival at the engine's clock pin plus
-the engine's own insertion, so at SS they sit at about 216 + 256 = 472 ps,
-beside the top's registers at 495 ps.
+the engine's own insertion, so at SS they sit at about 219 + 259 = 479 ps,
+beside the top's registers at 503 ps.
 
 Power
 -----
