@@ -18,6 +18,8 @@ SCAN_ENGINE_NETLIST  ?= $(ENGINE)/placed.v
 SCAN_TOP_NETLIST     ?= $(TOP)/placed.v
 SCAN_LEVELS          ?= engine top
 SCAN_SUMMARIES        = --levels $(SCAN_LEVELS) --engine-summary $(ENGINE)/scan_chains_summary.tsv --top-summary $(TOP)/scan_chains_summary.tsv
+# The chain tables of the final netlists, which an ECO may have written again
+SCAN_FINAL_SUMMARIES ?= $(SCAN_SUMMARIES)
 # The engine abstract that the top was laid out with
 CHANNELS_LEF          = $(or $(ENGINE_VIEW_DIR),$(ENGINE)/views)/pyr_engine.lef
 # The engine's sign-off report and the top's run folder, which holds report.json, ir/ and power/
@@ -89,7 +91,7 @@ scan-shift:
 
 scan-shift-final:
 	@$(CHECK)/scan_shift.py --engine-netlist $(ENGINE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
-		$(SCAN_SUMMARIES) $(SIMULATION) --work $(CHECKS)/scan_shift_final --name scan-shift-final
+		$(SCAN_FINAL_SUMMARIES) $(SIMULATION) --work $(CHECKS)/scan_shift_final --name scan-shift-final
 
 scan-shift-newest:
 	@if [ -f $(ENGINE_FINAL_NETLIST) ] && [ -f $(TOP_FINAL_NETLIST) ]; then stage=final; else stage=placed; fi; \

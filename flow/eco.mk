@@ -174,7 +174,7 @@ abstract-compare-fails:
 # chain tables, and the ECO's own
 ECO_CHECK_VARIABLES = ENGINE_FINAL_NETLIST=$(ECO_ENGINE)/final/pyr_engine.v TOP_FINAL_NETLIST=$(ECO_TOP)/final/pyr_top.v \
 	ENGINE_FINAL_SPEF='$(ECO_ENGINE)/final/pyr_engine_{corner}.spef' TOP_FINAL_SPEF='$(ECO_TOP)/final/pyr_top_{corner}.spef' \
-	"SCAN_SUMMARIES=--levels engine top --engine-summary $(ENGINE)/scan_chains_summary.tsv \
+	"SCAN_FINAL_SUMMARIES=--levels engine top --engine-summary $(ENGINE)/scan_chains_summary.tsv \
 	--top-summary $(ECO_TOP)/scan_chains_summary.tsv --top-table $(ECO_TOP)/scan_chains.tsv" \
 	IR_SUM_ENGINE=$(BUILD)/signoff/pyr_engine_eco/report.json IR_SUM_TOP=$(BUILD)/signoff/pyr_top_eco \
 	DROP_TOP_DEF=$(ECO_TOP)/final/pyr_top.def DROP_ENGINE_DEF=$(ECO_ENGINE)/final/pyr_engine.def \
