@@ -142,7 +142,7 @@ Results
      - 0.345% and 0.345%
    * - Flat drop, VDD and VSS (``make flat-drop``)
      - 1.460% and 1.389%
-     - see the record "Release 1.2"
+     - 1.461% and 1.389%; the top's own cells 0.930% and 1.079%
    * - Power of the block (top's sign-off)
      - 390.32 mW
      - 390.33 mW

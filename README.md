@@ -16,7 +16,7 @@ the withdrawn 256x64 tile memory is rebanked onto two 128x64 macros a bank.
 
 ## Status
 
-This is release 1.2, commit `RELEASE_COMMIT` (`runs/release-1.2.rst`): the
+This is release 1.2, commit `44f24b5` (`runs/release-1.2.rst`): the
 error interrupt (`CTRL` bit 2, `ERR_IRQ_EN`) and spare cells at both
 levels, made as an ECO on release 1.1's routed databases (`runs/eco.rst`).
 The frozen RTL and benches stay as they are, and the RTL and test changes
