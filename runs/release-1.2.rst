@@ -123,7 +123,10 @@ What was not run
   again; its layouts were rebuilt bit for bit, and its record stands.
 - The 256x32 bank shape's design and bench checks are not part of ``make
   signoff``. CI runs them, and they passed in the CI run on this commit.
-- The second mutant draws (``--seed 2``) were not run.
+- The second mutant draws (``--seed 2``) are not part of the sign-off.
+  The top's was run once under the ECO configuration after this run: 26
+  of 30 and 19 of 20 (record "Error interrupt and spare cells by ECO").
+  The engine's was not run again, since its RTL and bench did not change.
 - ``make ci`` did not run in this clone. It ran through ``.ci/run`` with an
   empty ``HOME`` on a clean clone of ``44f24b5`` and passed its 23 steps in
   1,318 s, beside this release run.

@@ -212,6 +212,11 @@ state that the design reaches.
      - staging macro 0, the wide data select reads its priority's bit 0 as 0
      - equivalent in every reachable state, checked by simulation
 
+On the patched RTL of release 1.2, under ``signoff/pyr_top_eco.toml``,
+the top's second draw caught 26 of 30 and 19 of 20. Its survivors are
+mutants 6, 14, 26, 27 and 98 of the table above, and mutant 3 is set
+aside by rule.
+
 Engine 0's lost reset. The sign-off's mutant runs start every register at
 one, so engine 0 never leaves that state and never takes a tile, and the
 other three engines carry every frame. ``workload`` now fails when an

@@ -97,10 +97,11 @@ Open items:
   unknown AXI outputs before reset; it runs two-state, as the sign-off
   runs it.
 - The top's second mutant draw (`--seed 2`) caught 25 of 30 in release
-  1.0, one under the bar; its six survivors change no reachable output,
-  which lockstep simulation showed (`runs/verification.rst`). It was not
-  run again. The default draws pass at both levels, under the ECO
-  configuration too.
+  1.0, one under the bar. On the patched RTL of release 1.2 it catches
+  26 of 30 and 19 of 20, at the bar; its five survivors are five of
+  release 1.0's six, each shown by lockstep simulation to change no
+  reachable output (`runs/verification.rst`). The default draws pass at
+  both levels.
 
 RTL freeze is declared at commit `db59522`; one change came after it, with
 its reason. Release 1.1 changed no RTL, and release 1.2 changes the
