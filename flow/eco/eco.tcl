@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/eco/edits.tcl
 set out $::env(ECO_OUT)
 eval [exec python3 $::env(FLOW_DIR)/common/settings.py $::env(LEVEL_STAGES)]
 read_db $::env(ECO_START)
@@ -68,22 +69,8 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
     foreach name $eco_nets {
         odb::dbNet_create $block $name
     }
-    # A net kept from optimization, such as a leaf of the scan enable tree, takes its new pin all the same
     foreach connection $eco_connections {
-        lassign $connection name pin net_name
-        set iterm [[$block findInst $name] findITerm $pin]
-        set net [$block findNet $net_name]
-        set kept [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        if {[$iterm getNet] ne "NULL"} {
-            set old [$iterm getNet]
-            set old_kept [$old isDoNotTouch]
-            $old setDoNotTouch 0
-            $iterm disconnect
-            $old setDoNotTouch $old_kept
-        }
-        $iterm connect $net
-        $net setDoNotTouch $kept
+        connect_pin $block {*}$connection
     }
 
     # Reroute every net whose pins changed
@@ -108,46 +95,5 @@ check_supplies $block {VDD VSS} eco
 write_def $out/unrouted.def
 puts "eco: wrote $out/unrouted.def"
 
-# Hold every other net as special wiring of its own shapes, so that the router neither moves nor reroutes it
-set keep [dict create]
-foreach net $touched {
-    dict set keep [$net getName] 1
-}
-set held 0
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $keep [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL" || $wire eq ""} continue
-    set swire [odb::dbSWire_create $net ROUTED]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL" || $via eq ""} {
-                set via [$shape getVia]
-            }
-            set box [$via getBBox]
-            odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
-        } else {
-            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    incr held
-}
-puts "eco: held $held nets; routing [llength $touched]"
-set handle [open $out/touched.txt w]
-foreach net $touched {
-    puts $handle [$net getName]
-}
-close $handle
-
-# Route the new and rewired nets around the held ones
-set_routing_layers -signal $cfg(route.min_layer)-$cfg(route.max_layer) -clock [join $cfg(route.clock_layers) -]
-global_route -verbose
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $cfg(route.droute_end_iter) -verbose 1 -no_timing
-write_def $out/routed_scratch.def
-puts "eco: wrote $out/routed_scratch.def"
+# Route the new and rewired nets around every other net, held as it is
+route_around_held $block $touched $out
