@@ -262,9 +262,9 @@ read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 31:0
-     - 0x5059_5201
-     - block identifier
+     - 31:8 block code, 7:0 revision
+     - 0x5059_5202
+     - block code 0x505952 and the register map's revision, 0x02 (see below)
    * - 0x04
      - ``CTRL``
      - RW
@@ -350,8 +350,39 @@ raised an error interrupt (``RD_ERR`` or ``WR_ERR``, both if both are
 set) clears that one, as does clearing ``ERR_IRQ_EN``. A handler that
 writes back to ``STATUS`` every flag it read therefore clears every
 cause it has seen. With ``ERR_IRQ_EN`` at its reset value of 0, every
-access and output behaves as in release 1.1, where bit 2 of ``CTRL``
-was reserved.
+access and output other than a read of ``ID`` behaves as in release 1.1,
+where bit 2 of ``CTRL`` was reserved.
+
+``ID`` tells a driver which register map it talks to. Its bits 31:8 hold
+the block code 0x505952 in every release, and its bits 7:0 the revision
+of the register map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Releases
+     - ``ID``
+     - Register map
+   * - 0x01
+     - 1.0, 1.1, 1.2
+     - 0x5059_5201
+     - ``CTRL`` bit 2 is ``ERR_IRQ_EN`` in release 1.2 and reserved before it
+   * - 0x02
+     - 1.3 on
+     - 0x5059_5202
+     - ``CTRL`` bit 2 is ``ERR_IRQ_EN``
+
+A driver that reads revision 0x01 can tell release 1.2 from 1.0 and 1.1
+by probing ``ERR_IRQ_EN``, once after reset and before the first START,
+while ``STATUS`` reads 0. It writes ``CTRL`` with bit 2 set, ``IRQ_EN``
+at the value it has and START at 0, reads ``CTRL`` back (release 1.2
+returns bit 2 at 1, releases 1.0 and 1.1 at 0), and then writes ``CTRL``
+back with bit 2 at the value it wants. With ``STATUS`` at 0 and no frame
+running, the probe raises no interrupt and changes no other bit. Made at
+another time, it can raise an error interrupt for an old ``RD_ERR`` or
+``WR_ERR``, or change ``IRQ_EN`` during a frame. On revision 0x02 no
+probe is needed.
 
 An access to an offset not in the table completes with PSLVERR at 1; a
 read of it returns 0 and a write has no effect. A write to an RO
