@@ -54,6 +54,9 @@ def main():
     parser.add_argument("--blackbox", action="append", default=[], help="a hardened block, compared at its pins")
     parser.add_argument("--allow-x", action="store_true",
                         help="go on with X values in the reference, which then match either value, and list them")
+    parser.add_argument("--reset", action="append", default=[],
+                        help="a reset input and its active value, NAME=0 or NAME=1, held at the start of both designs")
+    parser.add_argument("--reset-cycles", type=int, default=40, help="clock ticks for which the resets are held")
     parser.add_argument("--several-clocks", action="store_true",
                         help="a design of unrelated clocks, whose glitch and crossing rules are left to other checks")
     parser.add_argument("--rtl", nargs="+", required=True)
@@ -102,6 +105,7 @@ def main():
         hints = ["in/stages"]
 
     constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.constant))
+    resets = ", ".join(f"{name}: {value}" for name, value in (item.split("=") for item in args.reset))
     job = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
@@ -114,6 +118,7 @@ def main():
         "coarse_cells: true",
         "clock: [" + ", ".join(f"'{clock}'" for clock in args.clock) + "]",
         f"constants: {{{constants}}}",
+        *([f"reset: {{{resets}}}", f"reset_cycles: {args.reset_cycles}"] if args.reset else []),
         *(["control_rule: off"] if args.several_clocks else []),
         "ignored_cells: ['TAPCELL_ASAP7_75t_R']",
         f"hints: [{', '.join(repr(h) for h in hints)}]",
