@@ -15,6 +15,7 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/checks.mk
 -include flow/drop.mk
 -include flow/eco.mk
+-include flow/metal.mk
 
 # Sources as each level's design description lists them
 design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
@@ -228,8 +229,9 @@ signoff-top: top-final signoff-engine
 signoff-release-1.1: signoff-engine signoff-top
 	@$(MAKE) --no-print-directory own-checks
 
-# Release 1.2: release 1.1's layouts, both ECOs, and the sign-off of the ECO'd levels
-signoff: eco-signoff
+# Release 1.3: release 1.1's layouts, release 1.2's ECOs, the metal-only ECO, and the sign-off of release 1.2's
+# engine and the top after the fix; release 1.2's own sign-off is make signoff-release-1.2
+signoff: metal-signoff
 
 # Views of both levels for integration
 include flow/handoff.mk

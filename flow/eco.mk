@@ -44,18 +44,23 @@ define eco_level
 		--outputs $(ECO)/$(1)/work/unrouted.def $(ECO)/$(1)/work/routed_scratch.def $(ECO)/$(1)/work/touched.txt \
 		-- env $(3) LEVEL_STAGES=$(6) ECO_START=$(2)/final/$(1).odb ECO_OUT=$(ECO)/$(1)/work \
 		ECO_SPARES=$(ECO)/$(1)/spares/spares.tcl ECO_EDITS=$(5) $(call layout,flow/eco/eco.tcl)
-	@$(STAGE) --name eco-splice-$(1) --stamp $(ECO)/$(1)/work/.splice.stamp \
-		--inputs flow/eco/splice.py $(ECO)/$(1)/work/unrouted.def $(ECO)/$(1)/work/routed_scratch.def \
-		$(ECO)/$(1)/work/touched.txt $(2)/final/$(1).def --outputs $(ECO)/$(1)/work/spliced.def \
-		-- $(PYTHON) flow/eco/splice.py --held $(ECO)/$(1)/work/unrouted.def --routed $(ECO)/$(1)/work/routed_scratch.def \
-		--start $(2)/final/$(1).def --touched $(ECO)/$(1)/work/touched.txt --out $(ECO)/$(1)/work/spliced.def
-	@$(STAGE) --name eco-finish-$(1) --stamp $(ECO)/$(1)/final/.stamp --log $(ECO)/$(1)/logs/finish.log \
-		--inputs $(ECO)/$(1)/work/spliced.def $(ECO_STAGE_FILES) $(6) $(4) \
-		--outputs $(ECO)/$(1)/final/$(1).odb $(ECO)/$(1)/final/$(1).def $(ECO)/$(1)/final/$(1).v \
-		$(foreach corner,slow typical fast,$(ECO)/$(1)/final/$(1)_$(corner).spef) \
-		-- env $(3) LEVEL_STAGES=$(6) "FLOW_CORNERS=slow fast" ECO_OUT=$(ECO)/$(1) ECO_DEF=$(ECO)/$(1)/work/spliced.def \
+	$(call eco_finish,$(1),$(ECO)/$(1),$(2),$(3),$(4),$(6))
+endef
+
+# Splice and final database of an ECO'd level: $(call eco_finish,LEVEL,FOLDER,START_BUILD,ENV,EXTRA_INPUTS,STAGES)
+define eco_finish
+	@$(STAGE) --name eco-splice-$(1) --stamp $(2)/work/.splice.stamp \
+		--inputs flow/eco/splice.py $(2)/work/unrouted.def $(2)/work/routed_scratch.def \
+		$(2)/work/touched.txt $(3)/final/$(1).def --outputs $(2)/work/spliced.def \
+		-- $(PYTHON) flow/eco/splice.py --held $(2)/work/unrouted.def --routed $(2)/work/routed_scratch.def \
+		--start $(3)/final/$(1).def --touched $(2)/work/touched.txt --out $(2)/work/spliced.def
+	@$(STAGE) --name eco-finish-$(1) --stamp $(2)/final/.stamp --log $(2)/logs/finish.log \
+		--inputs $(2)/work/spliced.def $(ECO_STAGE_FILES) $(6) $(5) \
+		--outputs $(2)/final/$(1).odb $(2)/final/$(1).def $(2)/final/$(1).v \
+		$(foreach corner,slow typical fast,$(2)/final/$(1)_$(corner).spef) \
+		-- env $(4) LEVEL_STAGES=$(6) "FLOW_CORNERS=slow fast" ECO_OUT=$(2) ECO_DEF=$(2)/work/spliced.def \
 		$(call layout,flow/eco/finish.tcl)
-	@head -3 $(ECO)/$(1)/reports/final_timing.rpt | tail -2
+	@head -3 $(2)/reports/final_timing.rpt | tail -2
 endef
 
 .PHONY: eco-engine eco-engine-final eco-top-edits eco-top eco-top-final eco eco-own-checks check-floorplan-eco eco-signoff eco-handoff eco-handoff-fails eco-pictures eqcheck-eco-top \

@@ -34,6 +34,19 @@ proc draw_picture {} {
             select -type Inst -name $pattern -highlight 0
         }
     }
+    if {[info exists ::env(PICTURE_MARKED)]} {
+        foreach pattern $::env(PICTURE_MARKED) {
+            select -type Inst -name $pattern -highlight 1
+        }
+    }
+    if {[info exists ::env(PICTURE_MARKED_NETS)]} {
+        foreach pattern $::env(PICTURE_MARKED_NETS) {
+            select -type Net -name $pattern -highlight 1
+        }
+    }
+    if {[info exists ::env(PICTURE_WINDOW)]} {
+        gui::zoom_to {*}$::env(PICTURE_WINDOW)
+    }
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
     puts "picture: wrote $::env(PICTURE)"
 }
