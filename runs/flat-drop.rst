@@ -84,8 +84,9 @@ per square at each metal's width and ohm per cut, by its own reading of
 ``set_layer_rc``. It used to read one Liberty for the units of
 ``set_layer_rc``, but OpenROAD's solver then adds each Liberty cell's own
 power to the power that the check sets (section "Second solver"). Without
-units the metals came out far too low (M1 at 1.27e-6 ohm per square, the
-whole block at about 0.16%), so the check still fails if any metal lies
+units the metals came out far too low (M1 at 1.27e-9 ohm per square, as
+the run without units read it when it was repeated, and the whole block at
+about 0.16%; an earlier version of this record gave 1.27e-6), so the check still fails if any metal lies
 outside 0.05 to 5 ohm per square.
 
 The check reports, for each rail, the worst drop over all cells, over the
