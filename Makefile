@@ -368,6 +368,8 @@ CI_STEPS := \
 	"signoff run signoff/pyr_engine_256x32.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_256x32" \
 	"$(MAKE) --no-print-directory eco-sources" \
 	"signoff run signoff/pyr_top_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_eco" \
+	"$(MAKE) --no-print-directory metal-sources" \
+	"signoff run signoff/pyr_top_metal.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_metal" \
 	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
 	"$(MAKE) --no-print-directory place-engine" \
 	"$(MAKE) --no-print-directory check-stages-fail" \
