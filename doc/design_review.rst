@@ -8,7 +8,9 @@ own hazards. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. A second
 review of the plan added case R2-1, the review of the area recovery
 of release 1.1 added cases AR-1 to AR-5, and the review of the ECO of
-release 1.2 (the error interrupt and the spare cells) added ER-1 to ER-5.
+release 1.2 (the error interrupt and the spare cells) added ER-1 to ER-5,
+and the review of the metal-only ECO of release 1.3 (the revision in
+``ID``) added MR-1 to MR-5 and RV-1.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +121,33 @@ release 1.2 (the error interrupt and the spare cells) added ER-1 to ER-5.
      - medium
      - The interface specification gives the new equation, the clears and the meeting of a clear with a new error; the integration notes' handler writes back to ``STATUS`` every flag that it read.
      - The patched top bench, run ``test=error_irq``: an error in mid-frame is cleared by the handler, the frame completes and ``DONE`` raises the interrupt again; a handler that writes ``DONE`` alone leaves ``irq_done`` high; passing on the patched RTL, and failing on copies of the register block that break each rule of the specification.
+   * - RV-1
+     - Release 1.2 changed the register map (``CTRL`` bit 2) while ``ID`` kept release 1.0's value 0x5059_5201 and its fields were undefined, so a driver could not tell from ``ID`` whether ``ERR_IRQ_EN`` exists.
+     - medium
+     - ``ID`` has fields: the block code 0x505952 in bits 31:8 and the register map's revision in bits 7:0, 0x01 for releases 1.0 to 1.2 and 0x02 from release 1.3. Release 1.3 changes the constant by a metal-only ECO on the spare cells.
+     - The patched top bench reads ``ID`` at 0x5059_5202 and sees it ignore writes, and fails on register blocks that keep 0x5059_5201 or take writes (the sign-off's ``faults``). The sign-off's ``equiv`` and ``make eqcheck-metal-top`` prove the top after the ECO equal to the patched RTL; release 1.2's top fails the same proof at ``apb_prdata[0]`` (``make eqcheck-metal-fails``).
+   * - MR-1
+     - The access and answer registers reset together, and the access index reads ``ID``'s index throughout reset, so a bit-1 term of ``old D | ID index`` loads 1 into the answer register's bit 1 in every reset cycle and breaks its reset value.
+     - high
+     - Bit 1's new term carries the reset: ``old D | (ID index & not in reset)``, and bit 0 takes ``old D & not ID index``. The edit script proves the mapped gates against the new synthesis by truth tables over every leaf of each cone, the reset synchronizer's and reset delay's flops among them, before it writes any edit.
+     - ``make metal-edits``: bit 0 over 18 leaves and bit 1 over 19, no row differing, in functional mode, and with the test inputs free as well. The fix reuses the old net that decodes ``ID``'s index outside reset. ``make metal-edits-fails``: a gate mapped onto the wrong master differs in 261,568 of 262,144 rows and no edit is written.
+   * - MR-2
+     - Release 1.2's layout carries release 1.1's routed netlist, whose gate and net names differ from any synthesis, so old nets taken "from the two syntheses" would join a spare input to a net of another function.
+     - high
+     - The old side is release 1.2's final top netlist, written from its layout, and every net that the fix reuses is proved there by truth tables.
+     - ``make metal-edits`` on ``build/eco/pyr_top/final/pyr_top.v``: each reused net proved exactly for its class (old D net, complement, ``ID`` decode outside reset), then the whole fix proved; the sign-off's ``equiv`` against the patched RTL's synthesis.
+   * - MR-3
+     - The old D nets of the answer bits differ from the new ones at ``ID``'s index, so release 1.2's method, which stops only at equal old nets, copies each bit's read multiplexer onto two-input spares spread over groups up to 42.5 um apart, with X1 drivers on long wires in a one-cycle path.
+     - medium
+     - The fix is an increment whose leaves are old nets: the old D nets (or their complements) and the old decode of ``ID``'s index. It is searched for gate by gate on the kinds of the one group nearest the answer register.
+     - ``make metal-edits``: one gate a bit from group ``spare_01``, 17.4 um from the answer register (NOR2 for bit 0, XOR2 for bit 1), 7 nets routed. ``make metal-paths``: +209.4 and +165.8 ps of setup at SS, +99.7 and +105.2 ps of hold at FF, new wires of 14.6 and 17.8 um.
+   * - MR-4
+     - Release 1.2's final stage marks every spare instance dont-touch, and disconnecting a marked instance's input stops the edit (ODB-0370), while release 1.2's stage cleared the mark only on nets.
+     - medium
+     - The edit stage lifts the mark on each spare instance for its cut and its join and sets it again at once, and stops if a used spare has lost it; the final stage marks every spare again.
+     - ``make metal-top``: 4 inputs cut, 8 pins joined, every used spare still marked; the final stage reports 390 spare cells kept from optimization.
+   * - MR-5
+     - A driver that probes ``ERR_IRQ_EN`` on a release 1.2 part by writing ``CTRL`` bit 2 while an old error flag is set raises an unexpected interrupt, and the same write can clear ``IRQ_EN`` during a frame.
+     - medium
+     - The interface specification gives the probe: once after reset and before the first START, with ``STATUS`` at 0, ``IRQ_EN`` written at its present value and START at 0, and ``CTRL`` written back afterwards. The integration notes repeat it.
+     - The patched top bench runs the probe on the patched RTL with ``IRQ_EN`` at 0 and at 1: ``CTRL`` ends as it was, ``STATUS`` stays 0 and ``irq_done`` never rises.

@@ -35,6 +35,23 @@ Connecting the block
 Programming a frame
 -------------------
 
+After reset, read ``ID``. Bits 31:8 read 0x505952 on every release of the
+block, and bits 7:0 give the register map's revision. Revision 0x02
+(release 1.3) has ``ERR_IRQ_EN``. On revision 0x01, which releases 1.0,
+1.1 and 1.2 read, probe for it once, before the first START and while
+``STATUS`` reads 0:
+
+a. Read ``CTRL`` and keep its ``IRQ_EN`` bit.
+b. Write ``CTRL`` with bit 2 at 1, ``IRQ_EN`` at the value kept and
+   START at 0.
+c. Read ``CTRL``. Bit 2 reads 1 on release 1.2 and 0 on releases 1.0 and
+   1.1.
+d. Write ``CTRL`` back with bit 2 at the value you want and START at 0.
+
+Made with an error flag set, the probe raises an error interrupt at
+once, and made during a frame with another ``IRQ_EN`` value, it changes
+whether the frame's end interrupts. Then program each frame as follows.
+
 1. Write ``FRAME_W`` and ``FRAME_H`` (multiples of 32 pixels, up to 8192).
 2. Write ``SRC_LO``, ``SRC_HI`` and ``SRC_STRIDE`` (16-bit pixels, rows
    ``SRC_STRIDE`` bytes apart, a multiple of 64).

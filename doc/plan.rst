@@ -673,9 +673,20 @@ target, not side by side. The places are in the hand-off's
 
 To use a spare gate in a metal-only change, you cut its input from the
 tie net, wire its inputs and output to the nets of the fix, and route
-only those nets with every other net held, as the ECO stage does
-(``flow/eco/eco.tcl``). The spare flop's clock is cut from the tie net
-and joined to a leaf net of the clock tree in the same way.
+only those nets with every other net held, as the metal-only ECO stage
+does (``flow/eco/metal.tcl``). Inputs that the function does not need
+stay on the tie net. The spare flop's clock is cut from the tie net and
+joined to a leaf net of the clock tree in the same way.
+
+Release 1.3 makes the first such change. ``ID``'s revision needs the
+answer register's bits 0 and 1 to change at ``ID``'s index, and
+``flow/eco/metal.py`` finds the fix on the nets of release 1.2's final
+top netlist: bit 0 takes ``NOR2(not old D, ID index outside reset)`` and
+bit 1 ``XOR2(old D, ID index outside reset)``, which is ``old D | (ID
+index outside reset)`` because old D is 0 there. Both gates come from
+group ``spare_01``, 15 to 18 um from the answer register. The hand-off's
+``pyr_top_spares.tsv`` names, in its column ``use``, the register that
+each taken cell feeds.
 
 Budgets
 -------

@@ -136,17 +136,22 @@ METAL_OWN_CHECKS = $(OWN_CHECKS) flat-drop-solvers spare-distance spare-distance
 metal-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(METAL_CHECK_VARIABLES) "OWN_CHECKS=$(METAL_OWN_CHECKS)"
 
-# Pictures of the top after the fix, the spares it took and its nets marked
+# Pictures of the top after the fix, the spares it took and its nets marked: the whole top, and the fix close up
+METAL_PICTURE_WINDOW ?= 30 92 72 116
+METAL_PICTURE_ENV = $(PICTURE_ENV) PICTURE_DEF=$(METAL_TOP)/final/pyr_top.def BLOCK_LEFS=$(ECO_TOP_BLOCK) \
+	"PICTURE_HIGHLIGHT=spare_*" "PICTURE_MARKED=$$(awk -F'\t' 'NR > 2 && $$7 != "free" {print $$2}' $(METAL_TOP)/spares.tsv)" \
+	"PICTURE_MARKED_NETS=metal_*"
 metal-pictures: metal-top
 	@$(STAGE) --name picture-top-metal --stamp $(METAL_TOP)/.picture.stamp --log $(METAL_TOP)/logs/picture.log \
 		--inputs $(METAL_TOP)/final/pyr_top.def $(METAL_TOP)/spares.tsv $(ECO_TOP_BLOCK) flow/common/picture.tcl \
-		--outputs doc/images/pyr_top_metal_routed.png doc/images/pyr_top_metal_fix.png \
-		-- env $(PICTURE_ENV) PICTURE_DEF=$(METAL_TOP)/final/pyr_top.def BLOCK_LEFS=$(ECO_TOP_BLOCK) \
-		"PICTURE_HIGHLIGHT=spare_*" "PICTURE_MARKED=$$(awk -F'\t' 'NR > 2 && $$7 != "free" {print $$2}' $(METAL_TOP)/spares.tsv)" \
-		"PICTURE_MARKED_NETS=metal_*" sh -c 'PICTURE=doc/images/pyr_top_metal_routed.png PICTURE_WIDTH=800 \
-		openroad -no_init -exit flow/common/picture.tcl && PICTURE=doc/images/pyr_top_metal_fix.png PICTURE_WIDTH=640 \
-		"PICTURE_WINDOW=$(METAL_PICTURE_WINDOW)" openroad -no_init -exit flow/common/picture.tcl'
-METAL_PICTURE_WINDOW ?= 25 90 65 125
+		--outputs doc/images/pyr_top_metal_routed.png \
+		-- env $(METAL_PICTURE_ENV) PICTURE=doc/images/pyr_top_metal_routed.png PICTURE_WIDTH=800 \
+		openroad -no_init -exit flow/common/picture.tcl
+	@$(STAGE) --name picture-top-metal-fix --stamp $(METAL_TOP)/.picture_fix.stamp --log $(METAL_TOP)/logs/picture_fix.log \
+		--inputs $(METAL_TOP)/final/pyr_top.def $(METAL_TOP)/spares.tsv $(ECO_TOP_BLOCK) flow/common/picture.tcl \
+		--outputs doc/images/pyr_top_metal_fix.png \
+		-- env $(METAL_PICTURE_ENV) PICTURE=doc/images/pyr_top_metal_fix.png PICTURE_WIDTH=640 \
+		"PICTURE_WINDOW=$(METAL_PICTURE_WINDOW)" openroad -no_init -exit flow/common/picture.tcl
 
 # Hand-off views of release 1.3's levels, with the spare tables and the spares that the fix took
 METAL_HANDOFF = HANDOFF_ENGINE_BUILD=$(ECO_ENGINE) HANDOFF_TOP_BUILD=$(METAL_TOP) HANDOFF_BUILDS=metal

@@ -44,10 +44,11 @@ proc draw_picture {} {
             select -type Net -name $pattern -highlight 1
         }
     }
+    set area {}
     if {[info exists ::env(PICTURE_WINDOW)]} {
-        gui::zoom_to {*}$::env(PICTURE_WINDOW)
+        set area [list -area $::env(PICTURE_WINDOW)]
     }
-    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+    save_image {*}$area -width $::env(PICTURE_WIDTH) $::env(PICTURE)
     puts "picture: wrote $::env(PICTURE)"
 }
 gui::show draw_picture false
