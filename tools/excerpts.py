@@ -17,6 +17,8 @@ PATTERNS = {
     "eqcheck": r"Verdict|^eqcheck:",
     "eco": r"^eco:|GRT-001[48]|DRT-0199|DRT-007[34]|DRT-9910|ODB-0373",
     "eco_finish": r"^eco:|DRT-9905|^timing:|^(slow|fast):",
+    "metal": r"^(metal|eco):|GRT-001[48]|DRT-0199|DRT-007[34]|DRT-9910|ODB-0370|ODB-0373",
+    "edits": r"^metal:",
 }
 
 
@@ -24,7 +26,7 @@ def main():
     build, target = sys.argv[1], sys.argv[2]
     os.makedirs(target, exist_ok=True)
     written = 0
-    for level in ("pyr_engine", "pyr_top", "eco/pyr_engine", "eco/pyr_top"):
+    for level in ("pyr_engine", "pyr_top", "eco/pyr_engine", "eco/pyr_top", "metal/pyr_top"):
         logs = {
             "synth": os.path.join(build, level, "synth", "synth.log"),
             "floorplan": os.path.join(build, level, "logs", "floorplan.log"),
@@ -40,6 +42,15 @@ def main():
             logs = {
                 "synth": os.path.join(build, level, "synth", "synth.log"),
                 "eco": os.path.join(build, level, "logs", "eco.log"),
+                "eco_finish": os.path.join(build, level, "logs", "finish.log"),
+                "eqcheck": os.path.join(build, level, "logs", "eqcheck.log"),
+            }
+        # the metal-only ECO: the edit script, the edit stage and the final database
+        if level.startswith("metal/"):
+            logs = {
+                "synth": os.path.join(build, level, "synth", "synth.log"),
+                "edits": os.path.join(build, level, "logs", "edits.log"),
+                "metal": os.path.join(build, level, "logs", "metal.log"),
                 "eco_finish": os.path.join(build, level, "logs", "finish.log"),
                 "eqcheck": os.path.join(build, level, "logs", "eqcheck.log"),
             }
