@@ -201,9 +201,11 @@ untimed.
 Hand-off views
 --------------
 
-``make eco-handoff`` collects the views of release 1.2, the ECO'd levels
-in ``build/eco/pyr_engine`` and ``build/eco/pyr_top``, and ``make
-handoff`` those of release 1.1's layouts. Each collects the views of both
+``make metal-handoff`` collects the views of release 1.3: release 1.2's
+ECO'd engine in ``build/eco/pyr_engine`` and the top after the metal-only
+ECO in ``build/metal/pyr_top``. ``make eco-handoff`` collects those of
+release 1.2 (``build/eco/pyr_engine`` and ``build/eco/pyr_top``), and
+``make handoff`` those of release 1.1's layouts. Each collects the views of both
 levels from their final layouts into ``build/handoff/pyr_engine/`` and
 ``build/handoff/pyr_top/``.
 It takes the layouts as they stand in the build folders that ``ENGINE``
@@ -252,9 +254,12 @@ folder holds these files, with LEVEL for the level and CORNER for
    * - ``LEVEL_scan_chains.tsv``
      - every scan flip-flop's chain, place and inversion
      - the scan stitching stage, and at the top of release 1.2 the ECO
-   * - ``LEVEL_spares.tsv`` (release 1.2)
-     - every spare cell's group, name, master, place in um and orientation
-     - the ECO's spare stage (the specification, section "Spare cells")
+   * - ``LEVEL_spares.tsv`` (release 1.2 on)
+     - every spare cell's group, name, master, place in um and orientation;
+       from release 1.3 the top's table has a column ``use`` that names the
+       register each taken cell feeds, ``free`` for the rest
+     - the ECO's spare stage (the specification, section "Spare cells"),
+       and the metal-only ECO's edit script
 
 The Liberty views are written without a driving cell at the inputs, so
 that your timer does not count the driver twice. Each view is written in a
@@ -408,7 +413,8 @@ Clock insertion
 ---------------
 
 The tables give the clock insertion from each clock port to its sinks,
-measured by ``make eco-handoff`` on the final layouts of run ``eco`` (release 1.2) under
+measured by ``make metal-handoff`` on the final layouts of release 1.3 (release 1.2's engine of run
+``eco`` and the top of run ``metal``) under
 the functional constraints. Each sink's value is
 the rising arrival midway between the early and the late one, in ps.
 Clock gates are part of the tree and are not counted as sinks.
@@ -483,8 +489,8 @@ Clock gates are part of the tree and are not counted as sinks.
    * - SS
      - ``fakeram7_64x256`` clock pins
      - 2
-     - 521.2
-     - 523.5
+     - 521.3
+     - 523.6
      - 525.9
    * - SS
      - engine clock pins
@@ -496,7 +502,7 @@ Clock gates are part of the tree and are not counted as sinks.
      - ``pclk`` registers
      - 89
      - 124.6
-     - 126.5
+     - 126.9
      - 128.0
    * - TT
      - ``clk`` registers
@@ -525,8 +531,8 @@ Clock gates are part of the tree and are not counted as sinks.
    * - TT
      - ``pclk`` registers
      - 89
-     - 86.9
-     - 87.9
+     - 87.3
+     - 88.1
      - 89.1
    * - FF
      - ``clk`` registers
@@ -555,8 +561,8 @@ Clock gates are part of the tree and are not counted as sinks.
    * - FF
      - ``pclk`` registers
      - 89
-     - 65.4
-     - 66.4
+     - 65.5
+     - 66.5
      - 68.5
 
 An engine's registers see the top's arrival at the engine's clock pin plus

@@ -69,3 +69,11 @@ bit, and the error term of ``irq_done``), and ``eco/tb.patch`` adds the
 bench run ``test=error_irq`` and the new ``CTRL`` mask. Make applies both
 to a copy in ``build/eco/src`` (record "Error interrupt and spare cells by
 ECO").
+
+Release 1.3 leaves ``rtl/``, ``tb/`` and release 1.2's patches as they
+were. ``eco/revision_rtl.patch`` changes only the ``ID`` constant of
+``rtl/top/pyr_registers.sv`` to 0x5059_5202, and ``eco/revision_tb.patch``
+sets the bench's expected ``ID`` and adds the checks of ``ID``'s fields,
+of ``ID`` ignoring writes, of the probe of ``ERR_IRQ_EN`` and of the core
+reset clearing it. Make applies both, after release 1.2's, to a copy in
+``build/metal/src`` (record "Revision in ID by a metal-only ECO").

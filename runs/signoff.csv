@@ -53,3 +53,17 @@ pyr_top_eco,setup_slack_ns,0.059861
 pyr_top_eco,synth_cells,14641
 pyr_top_eco,timed_endpoints,24722
 pyr_top_eco,wire_length_um,314268
+pyr_top_metal,bench_tile_cycles,2051
+pyr_top_metal,cell_area_um2,4084.09
+pyr_top_metal,core_area_um2,75538.6
+pyr_top_metal,die_area_um2,76150.1
+pyr_top_metal,excepted_endpoints,602
+pyr_top_metal,exceptions,10
+pyr_top_metal,hold_slack_ns,0.00517
+pyr_top_metal,max_delays_ns,15.9434
+pyr_top_metal,period_ns,0.9434
+pyr_top_metal,power_mw,390.326
+pyr_top_metal,setup_slack_ns,0.059838
+pyr_top_metal,synth_cells,14641
+pyr_top_metal,timed_endpoints,24722
+pyr_top_metal,wire_length_um,314365

@@ -27,7 +27,11 @@ swap, so that their flops stayed out, and its top kept M6 at 5.4 um. Run
 and, at the top, the error interrupt, each routed with every other net
 held and read back from its spliced DEF; its record is "Error interrupt
 and spare cells by ECO". Its overflow is blank, since only the ECO's nets
-were routed, and its DRC is the router's count on the spliced layout. The
+were routed, and its DRC is the router's count on the spliced layout. Run
+``metal`` is release 1.3: release 1.2's final top with the ``ID`` fix on
+two spare gates, its 7 touched nets routed with every other net held; its
+record is "Revision in ID by a metal-only ECO", and its overflow and DRC
+are read as for run ``eco``. The
 sign-off figures are in ``runs/signoff.csv``.
 
 .. list-table::
@@ -701,6 +705,17 @@ sign-off figures are in ``runs/signoff.csv``.
      - +17.6
      - +243.6
      - +4.0
+     -
+     - 0
+     - 349.056 x 218.16
+   * - ``metal``
+     - ``pyr_top``
+     - final, metal-only ECO
+     - +53.7
+     - 0
+     - +18.4
+     - +243.6
+     - +4.3
      -
      - 0
      - 349.056 x 218.16

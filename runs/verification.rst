@@ -518,3 +518,39 @@ What is not checked:
   shape alone.
 - The ``stall``, ``reset`` and ``ignore`` runs check no pass timing in
   either shape.
+
+Release 1.3
+-----------
+
+On the RTL with both releases' patches, under ``signoff/pyr_top_metal.toml``
+(run ``metal``), the top's coverage is 1,090 of 1,091 lines and 446 of 447
+branches; the miss is the same default arm of the bank-word select in
+``pyr_bank_memory``. The default mutant draw caught 27 of 30 over all
+modules and 19 of 20 in control logic, with the survivors of release 1.1
+and 1.2 (8, 16, 27 and 92, answered above); none lies in the register
+block or the APB bridge, which the patch changes, so no check was added
+for a survivor. The second draw (``--seed 2``) was not run on this RTL.
+
+The sign-off's ``faults`` plants five broken copies of the patched register
+block and sees the patched bench fail on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First run that fails
+   * - the core reset leaves ``ERR_IRQ_EN`` set
+     - ``test=core_reset``: "ERR_IRQ_EN survives a core reset"
+   * - ``ID`` at release 1.2's value 0x5059_5201
+     - ``test=apb_reset``: the first access after ``presetn`` reads 50595201
+   * - ``ID`` takes writes
+     - ``test=registers``: "ID after a write: register 000 reads 00000000"
+   * - ``CTRL`` bit 2 reads 0
+     - ``test=core_reset``: ``CTRL`` before the core reset reads 00000000
+   * - an error flag or ``ERR_IRQ_EN`` raises ``irq_done`` on its own
+     - ``test=registers``: ``irq_done`` high during the probe
+
+The first of these is the broken copy that release 1.2's list lacked.
+Release 1.2's run ``test=error_irq`` already read ``CTRL`` after a core
+reset, and with the fault it fails there too; the new check in
+``test=core_reset`` sets ``ERR_IRQ_EN`` alone and with ``IRQ_EN``.
