@@ -48,9 +48,10 @@ c. Read ``CTRL``. Bit 2 reads 1 on release 1.2 and 0 on releases 1.0 and
    1.1.
 d. Write ``CTRL`` back with bit 2 at the value you want and START at 0.
 
-Made with an error flag set, the probe raises an error interrupt at
-once, and made during a frame with another ``IRQ_EN`` value, it changes
-whether the frame's end interrupts. Then program each frame as follows.
+On release 1.2, a probe made with an error flag set raises an error
+interrupt at once, and on any release a probe made during a frame with
+another ``IRQ_EN`` value changes whether the frame's end interrupts. Then
+program each frame as follows.
 
 1. Write ``FRAME_W`` and ``FRAME_H`` (multiples of 32 pixels, up to 8192).
 2. Write ``SRC_LO``, ``SRC_HI`` and ``SRC_STRIDE`` (16-bit pixels, rows
