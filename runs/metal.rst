@@ -259,5 +259,7 @@ Not checked
 
 - The wire of the reused nets before the change was not measured, only
   after it.
-- The top's second mutant draw (``--seed 2``) was not run under this
-  configuration.
+- The top's second mutant draw (``--seed 2``), which is not part of the
+  sign-off, caught 25 of 30 under this configuration, one under the bar,
+  its six survivors those of release 1.0's second draw, each answered in
+  the record "Verification".

@@ -529,7 +529,14 @@ branches; the miss is the same default arm of the bank-word select in
 modules and 19 of 20 in control logic, with the survivors of release 1.1
 and 1.2 (8, 16, 27 and 92, answered above); none lies in the register
 block or the APB bridge, which the patch changes, so no check was added
-for a survivor. The second draw (``--seed 2``) was not run on this RTL.
+for a survivor. The second draw (``--seed 2``), run once after the
+record run, caught 25 of 30 over all modules, one under the bar of 26,
+and passed in control logic. Its survivors are mutants 3, 6, 14, 26, 27
+and 98, the six of release 1.0's second draw, each answered above as
+changing no reachable output; mutant 3, set aside by rule in release
+1.2's draw, is drawn and survives again here, as in release 1.0. No test
+can catch a mutant that changes no output, so this draw stays a listed
+miss.
 
 The sign-off's ``faults`` plants five broken copies of the patched register
 block and sees the patched bench fail on each:

@@ -102,10 +102,12 @@ Open items:
 - The top bench stops at its first cycles in four-state simulation, on
   unknown AXI outputs before reset; it runs two-state, as the sign-off
   runs it.
-- The top's second mutant draw (`--seed 2`) caught 26 of 30 and 19 of 20
-  on release 1.2's patched RTL, at the bar, its survivors answered by
-  lockstep simulation (`runs/verification.rst`); it was not run on release
-  1.3's. The default draws pass at both levels.
+- **The top's second mutant draw (`--seed 2`)** catches 25 of 30 on
+  release 1.3's RTL, one under the bar of 26 (release 1.2's: 26 of 30). Its
+  six survivors are those of release 1.0's second draw, each shown by
+  lockstep simulation to change no reachable output
+  (`runs/verification.rst`). The default draws, which the sign-off runs,
+  pass at both levels.
 
 RTL freeze is declared at commit `db59522`; one change came after it, with
 its reason. Release 1.1 changed no RTL; release 1.2 changes the register block by the
