@@ -255,12 +255,12 @@ masking ``DONE``) each failed the run. That the core reset clears
 
 The top's mutants under the ECO configuration caught 27 of 30 and 19 of
 20, the default draw. The survivors are those of release 1.1, with their
-answers in the record "Verification"; two mutants of the draw fell in the
+answers in the record "Coverage and mutants of both levels"; two mutants of the draw fell in the
 register block and both were caught. The second draw (``--seed 2``),
 run once under the ECO configuration after the release run, caught 26 of
 30 and 19 of 20, at the bar of 26 for all modules. Its survivors (6, 14,
 26, 27 and 98) are five of the six that release 1.0's second draw left,
-each answered as equivalent in the record "Verification"; the patched RTL
+each answered as equivalent in the record "Coverage and mutants of both levels"; the patched RTL
 moved the draw, and mutant 3 is now set aside by rule.
 
 Not checked

@@ -262,4 +262,4 @@ Not checked
 - The top's second mutant draw (``--seed 2``), which is not part of the
   sign-off, caught 25 of 30 under this configuration, one under the bar,
   its six survivors those of release 1.0's second draw, each answered in
-  the record "Verification".
+  the record "Coverage and mutants of both levels".

@@ -16,7 +16,8 @@ the withdrawn 256x64 tile memory is rebanked onto two 128x64 macros a bank.
 
 ## Status
 
-This is release 1.3 (`runs/metal.rst`): `ID` gets its fields and the
+This is release 1.3, commit `6dadf9b` (`runs/release-1.3.rst`,
+`runs/metal.rst`): `ID` gets its fields and the
 register map's revision 0x02 (`ID` reads 0x5059_5202), made by a
 metal-only ECO on release 1.2's final top with two of its spare gates,
 the first use of the spares. No cell was added, removed, moved or resized
@@ -28,7 +29,8 @@ layouts, applies release 1.2's ECOs and the metal-only ECO, and signs off
 release 1.2's engine (`pyr_engine_eco`) and the top after the fix
 (`pyr_top_metal`). The figures below are those of run `metal` of
 `runs/table.rst`, made by the flow, patches and configuration of commit
-`7e9dc6a`. Release 1.2 (commit `44f24b5`,
+`7e9dc6a`, which the release run from a fresh clone of `6dadf9b` (3,668 s)
+repeated bit for bit. Release 1.2 (commit `44f24b5`,
 `runs/release-1.2.rst`) stays buildable with `make signoff-release-1.2`,
 and release 1.1 (commit `08a3865`) with `make signoff-release-1.1`.
 
