@@ -16,6 +16,9 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/drop.mk
 -include flow/eco.mk
 -include flow/metal.mk
+-include flow/grade.mk
+-include flow/release.mk
+-include flow/bench_period.mk
 
 # Sources as each level's design description lists them
 design_files = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
@@ -23,16 +26,24 @@ ENGINE_RTL ?= $(call design_files,pyr_engine)
 TOP_RTL    ?= $(call design_files,pyr_top)
 ENGINE_SDC ?= constraints/pyr_engine/func.sdc
 TOP_SDC    ?= constraints/pyr_top/func.sdc
+# the constraints that the top's repair on global routes meets, which may add margins to the delivered ones
+TOP_REPAIR_SDC ?= $(TOP_SDC)
 
 # Settings that every layout stage reads
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PNR_THREADS=$(PNR_THREADS) FLOW_DIR=flow
-FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl
-ENGINE_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(ENGINE) LEVEL_SETTINGS=flow/pyr_engine/floorplan.toml \
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PNR_THREADS=$(PNR_THREADS) FLOW_DIR=flow $(LAYOUT_EXTRA)
+FLOW_COMMON := flow/common/setup.tcl flow/common/checks.tcl flow/common/threshold.tcl $(LAYOUT_EXTRA_INPUTS)
+# Settings of each level by stage; a speed grade gives files of its own
+ENGINE_SETTINGS ?= flow/pyr_engine/floorplan.toml
+ENGINE_STAGES   ?= flow/pyr_engine/stages.toml
+TOP_SETTINGS    ?= flow/pyr_top/floorplan.toml
+TOP_STAGES      ?= flow/pyr_top/stages.toml
+TOP_INCLUDE     ?= rtl/common rtl/engine rtl/top
+ENGINE_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(ENGINE) LEVEL_SETTINGS=$(ENGINE_SETTINGS) \
 	LEVEL_FLOW=flow/pyr_engine DESIGN=pyr_engine SDC=$(ENGINE_SDC) NETLIST=$(ENGINE)/synth/pyr_engine.v
 # The top is laid out on the routed engine's views; CI takes the placed engine's
 ENGINE_VIEW_DIR ?= $(ENGINE)/final/views
 ENGINE_VIEW_TARGET = $(if $(filter $(ENGINE)/views,$(ENGINE_VIEW_DIR)),views-engine,final-views-engine)
-TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=flow/pyr_top/floorplan.toml \
+TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=$(TOP_SETTINGS) \
 	LEVEL_FLOW=flow/pyr_top DESIGN=pyr_top SDC=$(TOP_SDC) NETLIST=$(TOP)/synth/pyr_top.v \
 	ENGINE_LEF=$(ENGINE_VIEW_DIR)/pyr_engine.lef BLOCK_LEFS=$(ENGINE_VIEW_DIR)/pyr_engine.lef \
 	BLOCK_LIBS=$(ENGINE_VIEW_DIR)/pyr_engine_CORNER.lib
@@ -60,20 +71,20 @@ synth-engine: kit
 synth-top: kit
 	@$(STAGE) --name synth-top --stamp $(TOP)/synth/.stamp --log $(TOP)/synth/synth.log \
 		--inputs $(SYNTH_SCRIPT) $(TOP_RTL) $(TOP_SDC) $(KIT)/MANIFEST --outputs $(TOP)/synth/pyr_top.v \
-		-- $(call synthesize,pyr_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),pyr_engine,rtl/common rtl/engine rtl/top)
+		-- $(call synthesize,pyr_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),pyr_engine,$(TOP_INCLUDE))
 
 # Engine layout through placement, and its views
 floorplan-engine: synth-engine
 	@$(STAGE) --name floorplan-engine --stamp $(ENGINE)/.floorplan.stamp --log $(ENGINE)/logs/floorplan.log \
 		--inputs $(ENGINE)/synth/pyr_engine.v $(ENGINE_SDC) $(FLOW_COMMON) flow/common/floorplan.tcl \
-		flow/common/floorplan.py flow/common/scan_swap.tcl flow/pyr_engine/floorplan.toml flow/pyr_engine/pdn.tcl flow/common/rails.tcl \
+		flow/common/floorplan.py flow/common/scan_swap.tcl $(ENGINE_SETTINGS) flow/pyr_engine/pdn.tcl flow/common/rails.tcl \
 		--outputs $(ENGINE)/floorplan.odb $(ENGINE)/floorplan.def \
 		-- env $(ENGINE_ENV) $(call layout,flow/common/floorplan.tcl)
 
 place-engine: floorplan-engine
 	@$(STAGE) --name place-engine --stamp $(ENGINE)/.place.stamp --log $(ENGINE)/logs/place.log \
 		--inputs $(ENGINE)/floorplan.odb $(ENGINE_SDC) $(FLOW_COMMON) flow/common/place.tcl \
-		flow/common/scan_stitch.tcl flow/common/enable_tree.tcl flow/common/timing_report.tcl flow/pyr_engine/floorplan.toml \
+		flow/common/scan_stitch.tcl flow/common/enable_tree.tcl flow/common/timing_report.tcl $(ENGINE_SETTINGS) \
 		--outputs $(ENGINE)/placed.odb $(ENGINE)/placed.def $(ENGINE)/scan_chains.tsv \
 		-- env $(ENGINE_ENV) $(call layout,flow/common/place.tcl)
 	@cat $(ENGINE)/reports/placed_timing.rpt | head -4
@@ -94,26 +105,26 @@ views-engine: place-engine
 engine: views-engine
 
 # Engine clock tree, routing and final views, timed at the slow and fast corners
-ENGINE_STAGE_ENV = $(ENGINE_ENV) LEVEL_STAGES=flow/pyr_engine/stages.toml "FLOW_CORNERS=slow fast"
+ENGINE_STAGE_ENV = $(ENGINE_ENV) LEVEL_STAGES=$(ENGINE_STAGES) "FLOW_CORNERS=slow fast"
 STAGE_COMMON := $(FLOW_COMMON) flow/common/settings.py flow/common/stage_report.tcl
 
 clock-engine: place-engine
 	@$(STAGE) --name clock-engine --stamp $(ENGINE)/.clock.stamp --log $(ENGINE)/logs/clock.log \
 		--inputs $(ENGINE)/placed.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/clock.tcl flow/common/clock_sinks.tcl \
-		flow/pyr_engine/stages.toml --outputs $(ENGINE)/clocked.odb \
+		$(ENGINE_STAGES) --outputs $(ENGINE)/clocked.odb \
 		-- env $(ENGINE_STAGE_ENV) $(call layout,flow/common/clock.tcl)
 	@head -3 $(ENGINE)/reports/clocked_timing.rpt | tail -2
 
 route-engine: clock-engine
 	@$(STAGE) --name route-engine --stamp $(ENGINE)/.route.stamp --log $(ENGINE)/logs/route.log \
-		--inputs $(ENGINE)/clocked.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/route.tcl flow/pyr_engine/stages.toml \
+		--inputs $(ENGINE)/clocked.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/route.tcl $(ENGINE_STAGES) \
 		--outputs $(ENGINE)/routed.odb \
 		-- env $(ENGINE_STAGE_ENV) $(call layout,flow/common/route.tcl)
 	@head -3 $(ENGINE)/reports/repaired_timing.rpt | tail -2
 
 finish-engine: route-engine
 	@$(STAGE) --name finish-engine --stamp $(ENGINE)/.finish.stamp --log $(ENGINE)/logs/finish.log \
-		--inputs $(ENGINE)/routed.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/finish.tcl flow/pyr_engine/stages.toml \
+		--inputs $(ENGINE)/routed.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/finish.tcl $(ENGINE_STAGES) \
 		--outputs $(ENGINE)/final/pyr_engine.odb $(ENGINE)/final/pyr_engine.def $(ENGINE)/final/pyr_engine.v \
 		$(foreach corner,slow typical fast,$(ENGINE)/final/pyr_engine_$(corner).spef) \
 		-- env $(ENGINE_STAGE_ENV) $(call layout,flow/common/finish.tcl)
@@ -125,7 +136,7 @@ merge_gds = env PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) GDS_DEF=$(1) GDS_OUT
 	GDS_BLOCK_LEFS="$(4)" $(KLAYOUT) -zz -r flow/common/gds.py
 
 # GDS of the kit's cells, with the macros' layouts merged in and the pin shapes drawn
-ENGINE_GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+ENGINE_GDS_FILES ?= $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 gds-engine: finish-engine
 	@$(STAGE) --name gds-engine --stamp $(ENGINE)/.gds.stamp --log $(ENGINE)/logs/gds.log \
 		--inputs $(ENGINE)/final/pyr_engine.def flow/common/gds.py $(KIT)/MANIFEST --outputs $(ENGINE)/final/pyr_engine.gds \
@@ -153,7 +164,7 @@ engine-final: gds-engine final-views-engine
 floorplan-top: synth-top $(ENGINE_VIEW_TARGET)
 	@$(STAGE) --name floorplan-top --stamp $(TOP)/.floorplan.stamp --log $(TOP)/logs/floorplan.log \
 		--inputs $(TOP)/synth/pyr_top.v $(TOP_SDC) $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/floorplan.py \
-		flow/common/scan_swap.tcl flow/pyr_top/floorplan.toml flow/pyr_top/pdn.tcl flow/common/rails.tcl \
+		flow/common/scan_swap.tcl $(TOP_SETTINGS) flow/pyr_top/pdn.tcl flow/common/rails.tcl \
 		$(ENGINE_VIEW_DIR)/pyr_engine.lef $(ENGINE_VIEW_DIR)/pyr_engine_slow.lib \
 		--outputs $(TOP)/floorplan.odb $(TOP)/floorplan.def \
 		-- env $(TOP_ENV) $(call layout,flow/common/floorplan.tcl)
@@ -161,7 +172,7 @@ floorplan-top: synth-top $(ENGINE_VIEW_TARGET)
 place-top: floorplan-top
 	@$(STAGE) --name place-top --stamp $(TOP)/.place.stamp --log $(TOP)/logs/place.log \
 		--inputs $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/enable_tree.tcl \
-		flow/common/timing_report.tcl flow/pyr_top/floorplan.toml $(ENGINE_VIEW_DIR)/pyr_engine_slow.lib \
+		flow/common/timing_report.tcl $(TOP_SETTINGS) $(ENGINE_VIEW_DIR)/pyr_engine_slow.lib \
 		--outputs $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/scan_chains.tsv \
 		-- env $(TOP_ENV) $(call layout,flow/common/place.tcl)
 	@cat $(TOP)/reports/placed_timing.rpt | head -4
@@ -169,26 +180,26 @@ place-top: floorplan-top
 top: place-top
 
 # Top clock trunk and trees, routing and final views, on the engine's slow and fast views
-TOP_STAGE_ENV = $(TOP_ENV) LEVEL_STAGES=flow/pyr_top/stages.toml "FLOW_CORNERS=slow fast"
+TOP_STAGE_ENV = $(TOP_ENV) LEVEL_STAGES=$(TOP_STAGES) "FLOW_CORNERS=slow fast"
 TOP_VIEW_INPUTS = $(foreach corner,slow fast,$(ENGINE_VIEW_DIR)/pyr_engine_$(corner).lib)
 
 clock-top: place-top
 	@$(STAGE) --name clock-top --stamp $(TOP)/.clock.stamp --log $(TOP)/logs/clock.log \
 		--inputs $(TOP)/placed.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/clock.tcl flow/common/clock_sinks.tcl \
-		flow/pyr_top/trunk.tcl flow/pyr_top/stages.toml $(TOP_VIEW_INPUTS) --outputs $(TOP)/clocked.odb \
+		flow/pyr_top/trunk.tcl $(TOP_STAGES) $(TOP_VIEW_INPUTS) --outputs $(TOP)/clocked.odb \
 		-- env $(TOP_STAGE_ENV) $(call layout,flow/common/clock.tcl)
 	@head -3 $(TOP)/reports/clocked_timing.rpt | tail -2
 
 route-top: clock-top
 	@$(STAGE) --name route-top --stamp $(TOP)/.route.stamp --log $(TOP)/logs/route.log \
-		--inputs $(TOP)/clocked.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/route.tcl flow/pyr_top/stages.toml \
+		--inputs $(TOP)/clocked.odb $(TOP_SDC) $(TOP_REPAIR_SDC) $(STAGE_COMMON) flow/common/route.tcl $(TOP_STAGES) \
 		$(TOP_VIEW_INPUTS) --outputs $(TOP)/routed.odb \
-		-- env $(TOP_STAGE_ENV) $(call layout,flow/common/route.tcl)
+		-- env $(TOP_STAGE_ENV) REPAIR_SDC=$(TOP_REPAIR_SDC) $(call layout,flow/common/route.tcl)
 	@head -3 $(TOP)/reports/repaired_timing.rpt | tail -2
 
 finish-top: route-top
 	@$(STAGE) --name finish-top --stamp $(TOP)/.finish.stamp --log $(TOP)/logs/finish.log \
-		--inputs $(TOP)/routed.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/finish.tcl flow/pyr_top/stages.toml \
+		--inputs $(TOP)/routed.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/finish.tcl $(TOP_STAGES) \
 		$(TOP_VIEW_INPUTS) --outputs $(TOP)/final/pyr_top.odb $(TOP)/final/pyr_top.def $(TOP)/final/pyr_top.v \
 		$(foreach corner,slow typical fast,$(TOP)/final/pyr_top_$(corner).spef) \
 		-- env $(TOP_STAGE_ENV) $(call layout,flow/common/finish.tcl)

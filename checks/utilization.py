@@ -60,11 +60,21 @@ def main():
                 macros += 1
         if macros == 0:
             raise CheckError(f"{args.def_path} holds no macro")
+
+        # Count the spare cells that the floorplan placed before any logic
+        spares = 0
+        for name, (master, _) in design["components"].items():
+            if name.startswith("spare_"):
+                if master not in sizes:
+                    raise CheckError(f"no LEF size for {master} ({name})")
+                cell_area += sizes[master][0] * sizes[master][1]
+                spares += 1
+        cells += spares
         free = core_area - macro_area
         if free <= 0:
             raise CheckError(f"macros of {macro_area:.1f} um2 fill the core of {core_area:.1f} um2")
         used = 100.0 * cell_area / free
-        print(f"utilization: {cells} cells of {cell_area:.1f} um2; core {(right - left) / units:.3f} x "
+        print(f"utilization: {cells} cells ({spares} spare) of {cell_area:.1f} um2; core {(right - left) / units:.3f} x "
               f"{(top - bottom) / units:.3f} um = {core_area:.1f} um2, {macros} macros {macro_area:.1f} um2", flush=True)
         verdict.measure("starting utilization", f"{used:.2f}%", f"{args.target:g}% +/- {args.tolerance:g} points",
                         abs(used - args.target) <= args.tolerance)

@@ -240,6 +240,9 @@ def derived_channel(path, members, settings):
     per_um = 1.0 / tracks["M3"] + 1.0 / tracks["M5"] - tracks["strap_tracks"] / tracks["strap_pitch"]
     most = max(leaving.values(), default=0)
     width = math.ceil(max(most / (macros["channel_use"] * per_um), macros["channel_least"]) / site - 1e-9) * site
+    # a grade that keeps an earlier release's outline keeps its channels, whatever share of the tracks they give
+    if "channel" in macros:
+        width = macros["channel"]
     return width, most
 
 
@@ -416,6 +419,7 @@ def check_engine(design, settings, plan, build, report, sizes, macros, signal_pi
     site = dbu(outline["site_width"])
     taps = settings["taps"]["master"]
     missing, loose, foreign, stray, unfenced, intruders = [], [], [], [], [], []
+    spares = {}
     for bank, (box, cells) in sorted(fences.items()):
         planned = tuple(dbu(v) for v in box)
         region = regions.get(f"bank{bank}_channel")
@@ -434,9 +438,11 @@ def check_engine(design, settings, plan, build, report, sizes, macros, signal_pi
             foreign.append(f"bank {bank}: no group in the fence")
             continue
         held = set(group["members"])
-        # buffers that repair adds beside a fenced cell join its group; cells of the netlist may not
-        others = sorted(n for n in held - members[bank] if synthesized is None or n in synthesized)
-        added[bank] = len(held - members[bank]) - len(others)
+        # buffers that repair adds beside a fenced cell join its group, and so does the channel's spare group;
+        # cells of the netlist may not
+        spares[bank] = {n for n in held - members[bank] if n.startswith("spare_")}
+        others = sorted(n for n in held - members[bank] - spares[bank] if synthesized is None or n in synthesized)
+        added[bank] = len(held - members[bank] - spares[bank]) - len(others)
         if others:
             foreign.append(f"bank {bank}: {len(others)} such as {others[0]}")
         left = sorted(c for c in members[bank] - held if c in components and c not in slot)
@@ -451,8 +457,10 @@ def check_engine(design, settings, plan, build, report, sizes, macros, signal_pi
                       if n not in held and n not in slot and c[0] != taps and not c[0].startswith("FILLER") and inside(c)]
     report.check(not missing, "a fence (EXCLUSIVE region) for each bank as planned", "; ".join(missing[:3]) or f"{len(fences)} fences")
     report.check(not loose, "every fence spans its channel between the keep-outs and covers its height", ", ".join(loose))
-    report.check(not foreign, "every fence's group holds only its own bank's cells",
-                 "; ".join(foreign[:3]) or f"with {sum(added.values())} buffers added by repair")
+    spare_count = sum(map(len, spares.values()))
+    report.check(not foreign, "every fence's group holds only its own bank's cells" + (" and its spare cells" if spare_count else ""),
+                 "; ".join(foreign[:3]) or f"with {sum(added.values())} buffers added by repair"
+                 + (f" and {spare_count} spare cells" if spare_count else ""))
     report.check(not unfenced, "every cell that the plan lists for a bank is in its fence's group", "; ".join(unfenced[:3]))
     report.check(not stray and not intruders, "fenced cells placed inside their fences, and no other cell but taps and fill",
                  ", ".join((stray + intruders)[:3]))
@@ -586,8 +594,45 @@ def check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_o
                      f"{room:.2f} um" if room is not None else "no plan_core in the plan")
 
 
-def check_level(level, build, report, sizes, engine_build=None, engine_lef=None, def_path=None, table_path=None):
-    settings = tomllib.load(open(os.path.join("flow", level, "floorplan.toml"), "rb"))
+MARKS_HEADER = ["type", "name", "master", "marked"]
+
+
+def check_marks(design, path, report):
+    """Dont-touch marks of the spare cells and tie nets, as flow/common/spare_marks.tcl lists them from a routed database"""
+    if not report.check(os.path.isfile(path), "spare mark list exists", path):
+        return
+    lines = open(path).read().splitlines()
+    cells, nets, unparsed = {}, {}, []
+    for line in lines[1:]:
+        words = line.split("\t")
+        if len(words) != 4 or words[0] not in ("cell", "net") or not words[1].startswith("spare_") or words[3] not in ("0", "1"):
+            unparsed.append(line)
+            continue
+        (cells if words[0] == "cell" else nets)[words[1]] = (words[2], words[3] == "1")
+    header = lines[0].split("\t") if lines else []
+    if not report.check(header == MARKS_HEADER and not unparsed, "spare mark list reads",
+                        f"header {header}" if header != MARKS_HEADER else "; ".join(unparsed[:2])):
+        return
+    placed = {name for name in design["components"] if name.startswith("spare_")}
+    report.check(cells and set(cells) == placed, "the mark list holds the layout's spare cells, no more and no fewer",
+                 f"{len(cells)} listed, {len(placed)} in the layout" + (f", such as {sorted(set(cells) ^ placed)[0]} in one only"
+                                                                        if set(cells) != placed else ""))
+    flops = [name for name, (master, _) in cells.items() if master.startswith(("SDF", "DFF"))]
+    unmarked = sorted(name for name, (_, marked) in cells.items() if not marked)
+    report.check(not unmarked, "every spare cell marked dont-touch, flops included",
+                 f"{len(unmarked)} unmarked, such as {unmarked[0]} ({cells[unmarked[0]][0]})" if unmarked
+                 else f"{len(cells)} cells, {len(flops)} of them flops")
+    groups = {name.rsplit("_", 2)[0] for name in cells}
+    missing = sorted(group for group in groups if f"{group}_tie" not in nets)
+    loose = sorted(name for name, (_, marked) in nets.items() if not marked)
+    report.check(not missing and not loose, "every spare group's tie net listed and marked dont-touch",
+                 f"{len(missing)} missing, {len(loose)} unmarked, such as {(missing + loose)[0]}" if missing or loose
+                 else f"{len(nets)} tie nets")
+
+
+def check_level(level, build, report, sizes, engine_build=None, engine_lef=None, def_path=None, table_path=None,
+                marks_path=None, settings_path=None):
+    settings = tomllib.load(open(settings_path or os.path.join("flow", level, "floorplan.toml"), "rb"))
     def_path = def_path or os.path.join(build, "placed.def")
     print(f"{level}: {def_path}")
     if not report.check(os.path.isfile(def_path), "placed DEF exists", def_path):
@@ -671,6 +716,8 @@ def check_level(level, build, report, sizes, engine_build=None, engine_lef=None,
         check_engine(design, settings, plan, build, report, sizes, macros, signal_pins, edge_of)
     if plan is not None and level == "pyr_top":
         check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_of, engine_lef)
+    if marks_path:
+        check_marks(design, marks_path, report)
 
     # scan chains: the table of the flow and the stitched nets of the DEF
     scan = settings["scan"]
@@ -736,19 +783,25 @@ def main():
     parser.add_argument("--engine-def", help="a later layout of the engine in place of ENGINE/placed.def")
     parser.add_argument("--top-def", help="a later layout of the top in place of TOP/placed.def")
     parser.add_argument("--top-table", help="the top's chain table in place of TOP/scan_chains.tsv")
+    parser.add_argument("--engine-marks", help="the spare cells' dont-touch marks of the routed engine, from flow/common/spare_marks.tcl")
+    parser.add_argument("--top-marks", help="the spare cells' dont-touch marks of the routed top, from flow/common/spare_marks.tcl")
+    parser.add_argument("--engine-settings", help="the engine's floorplan settings in place of flow/pyr_engine/floorplan.toml")
+    parser.add_argument("--top-settings", help="the top's floorplan settings in place of flow/pyr_top/floorplan.toml")
     args = parser.parse_args()
 
-    lefs = glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_[RL]_1x_*.lef")) + glob.glob("build/kit/lef/*.lef")
+    lefs = [path for vt in ("R", "L", "SL") for path in glob.glob(os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_*.lef"))]
+    lefs += glob.glob("build/kit/lef/*.lef")
     engine_lef = None
     if args.engine:
         engine_lef = os.path.join(args.engine_views or os.path.join(args.engine, "views"), "pyr_engine.lef")
         lefs += glob.glob(os.path.join(os.path.dirname(engine_lef), "*.lef"))
     sizes = lef_sizes(lefs)
     report = Report()
-    for level, build, def_path, table_path in (("pyr_engine", args.engine, args.engine_def, None),
-                                               ("pyr_top", args.top, args.top_def, args.top_table)):
+    levels = (("pyr_engine", args.engine, args.engine_def, None, args.engine_marks, args.engine_settings),
+              ("pyr_top", args.top, args.top_def, args.top_table, args.top_marks, args.top_settings))
+    for level, build, def_path, table_path, marks_path, settings_path in levels:
         if build:
-            check_level(level, build, report, sizes, args.engine, engine_lef, def_path, table_path)
+            check_level(level, build, report, sizes, args.engine, engine_lef, def_path, table_path, marks_path, settings_path)
     print(f"check_floorplan: {report.checks - report.misses} passed, {report.misses} failed")
     return 1 if report.misses else 0
 

@@ -71,10 +71,16 @@ report_clock_skew -digits 1
 # Repair limits, setup and then hold at every loaded corner
 repair_design
 repair_timing -setup -setup_margin $cfg(repair.setup_margin)
+if {[info exists cfg(threshold.slvt_aim)]} {
+    swap_failing_paths $block $cfg(threshold.slvt_aim) $cfg(repair.setup_margin) $cfg(threshold.rounds) placement
+}
 repair_timing -hold -hold_margin $cfg(repair.hold_margin) -setup_margin 0
 detailed_placement
 check_placement -verbose
 check_supplies $block {VDD VSS} clock
+if {[info exists cfg(threshold.slvt_aim)]} {
+    check_slvt_cap $block $cfg(threshold.slvt_cap) clock
+}
 
 write_db $out/clocked.odb
 puts "clock: wrote $out/clocked.odb"

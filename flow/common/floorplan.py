@@ -120,6 +120,9 @@ def engine_plan(settings, design):
     per_um = 1.0 / tracks["M3"] + 1.0 / tracks["M5"] - lost
     most = max(leaving.values())
     channel = snap_up(max(most / (macros["channel_use"] * per_um), macros["channel_least"]), site)
+    # a grade that keeps an earlier release's outline keeps its channels too
+    if "channel" in macros:
+        channel = macros["channel"]
     for bank in range(banks):
         print(f"floorplan: bank {bank} channel carries {leaving[bank]} nets")
     print(f"floorplan: {per_um:.2f} free M3 and M5 tracks a um, channel {channel:.3f} um for {most} nets "
@@ -134,7 +137,8 @@ def engine_plan(settings, design):
     core_height = snap_down((cell_area / outline["utilization"] + macro_area) / core_width, 2 * row)
     die_width, die_height = core_width + 2 * margin, core_height + 2 * margin
     frozen = (outline["width"], outline["height"])
-    if abs(die_width - frozen[0]) > site or abs(die_height - frozen[1]) > 2 * row:
+    kept = outline.get("keep", False)
+    if not kept and (abs(die_width - frozen[0]) > site or abs(die_height - frozen[1]) > 2 * row):
         sys.exit(f"floorplan: derived die {die_width:.3f} x {die_height:.3f} um differs from the frozen {frozen[0]} x {frozen[1]} um")
     die_width, die_height = frozen
     core_width = snap_down(die_width - 2 * margin, site)
@@ -165,6 +169,9 @@ def engine_plan(settings, design):
             print(f"floorplan: bank {bank} fence holds {len(cells)} cells")
 
     used = cell_area / (core_width * core_height - macro_area)
+    if kept and abs(used - outline["utilization"]) > outline["utilization_tolerance"]:
+        sys.exit(f"floorplan: the kept outline gives {100 * used:.1f}% starting utilization, planned "
+                 f"{100 * outline['utilization']:.0f} +- {100 * outline['utilization_tolerance']:.0f}%")
     band = (rows_y[1] + height + macros["halo"], rows_y[0] - macros["halo"])
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um")
     print(f"floorplan: cell area {cell_area:.1f} um2, macros {macro_area:.1f} um2, starting utilization {100 * used:.1f}%")

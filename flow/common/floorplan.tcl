@@ -80,15 +80,32 @@ tapcell -distance $cfg(taps.distance) -tapcell_master $cfg(taps.master) -endcap_
 source $::env(LEVEL_FLOW)/pdn.tcl
 
 # Fix the clock pin, then place the others in their regions
-foreach pin $plan_fixed_pins {
-    lassign $pin name layer x y
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+if {[info exists cfg(pins.fixed)]} {
+    # Draw every pin as an earlier release has it, so that the level's views replace that release's
+    source $cfg(pins.fixed)
+    set tech [ord::get_db_tech]
+    foreach pin $fixed_pins {
+        lassign $pin name layer x1 y1 x2 y2 status
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: no port $name for the fixed pins of $cfg(pins.fixed)"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    }
+    puts "floorplan: [llength $fixed_pins] pins drawn from $cfg(pins.fixed)"
+} else {
+    foreach pin $plan_fixed_pins {
+        lassign $pin name layer x y
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    foreach region $plan_regions {
+        lassign $region where names
+        set_io_pin_constraint -pin_names $names -region $where
+    }
+    place_pins -hor_layers $cfg(pins.layers) -ver_layers $cfg(pins.vertical_layers) -min_distance 2 -min_distance_in_tracks
 }
-foreach region $plan_regions {
-    lassign $region where names
-    set_io_pin_constraint -pin_names $names -region $where
-}
-place_pins -hor_layers $cfg(pins.layers) -ver_layers $cfg(pins.vertical_layers) -min_distance 2 -min_distance_in_tracks
 
 source $::env(FLOW_DIR)/common/scan_swap.tcl
 
@@ -110,6 +127,13 @@ if {[info exists plan_fences]} {
         }
         puts "floorplan: bank $bank fenced into ($x1, $y1) ($x2, $y2) with [llength $cells] cells"
     }
+}
+
+# Place the spare groups as fixed cells before any logic, where a level asks for them
+if {[info exists cfg(spares.reach)]} {
+    source $::env(FLOW_DIR)/common/spares.tcl
+    place_spares $block
+    write_spare_table $block $out/spares.tsv
 }
 
 check_macros $block

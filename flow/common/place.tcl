@@ -51,6 +51,10 @@ repair_design -case_ports
 if {$cfg(placement.repair_timing)} {
     repair_timing -setup -setup_margin $cfg(placement.setup_margin)
 }
+if {[info exists cfg(threshold.slvt_aim)]} {
+    swap_failing_paths $block $cfg(threshold.slvt_aim) $cfg(placement.setup_margin) $cfg(threshold.rounds) placement
+    check_slvt_cap $block $cfg(threshold.slvt_cap) place
+}
 detailed_placement
 check_placement -verbose
 check_macros $block

@@ -14,6 +14,12 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {DFFHQ* DFFLQ* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Mark the spare flops, which stayed free through the clock stage for the tree builder
+if {[info exists cfg(spares.reach)]} {
+    source $::env(FLOW_DIR)/common/spares.tcl
+    mark_spare_flops $block
+}
+
 # Route on the grid and judge congestion
 set_global_routing_layer_adjustment $cfg(route.min_layer)-$cfg(route.max_layer) $cfg(route.layer_adjustment)
 set_routing_layers -signal $cfg(route.min_layer)-$cfg(route.max_layer) -clock [join $cfg(route.clock_layers) -]
@@ -23,15 +29,30 @@ set stage global_route
 set parasitics global_route
 source $::env(FLOW_DIR)/common/stage_report.tcl
 
-# Repair on the global routes and route the changes again
+# Repair on the global routes and route the changes again, to margins that a level's repair constraints may add
 global_route -start_incremental
+if {[info exists ::env(REPAIR_SDC)] && $::env(REPAIR_SDC) ne $::env(SDC)} {
+    read_constraints $::env(REPAIR_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -setup_margin $cfg(repair.route_setup_margin)
+if {[info exists cfg(threshold.slvt_aim)]} {
+    swap_failing_paths $block $cfg(threshold.slvt_aim) $cfg(repair.route_setup_margin) $cfg(threshold.rounds) global_routing
+}
 repair_timing -hold -hold_margin $cfg(repair.hold_margin) -setup_margin 0
 detailed_placement
 check_placement -verbose
+if {[info exists cfg(threshold.slvt_aim)]} {
+    check_slvt_cap $block $cfg(threshold.slvt_cap) route
+}
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repaired.rpt
 global_connect
+if {[info exists ::env(REPAIR_SDC)] && $::env(REPAIR_SDC) ne $::env(SDC)} {
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -global_routing
 set stage repaired
 source $::env(FLOW_DIR)/common/stage_report.tcl

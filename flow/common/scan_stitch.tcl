@@ -136,11 +136,16 @@ proc bterm_net {block name} {
     return $net
 }
 
-# Collect the scan flops with their domain and place
+# Collect the scan flops with their domain and place; spare flops have their clock tied and stay off the chains
 set flops {}
 set domains {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        continue
+    }
     set root [clock_root [$inst findITerm CLK]]
     if {$root eq ""} {
         error "scan: no clock port found for [$inst getName]"
@@ -148,6 +153,9 @@ foreach inst [$block getInsts] {
     dict set domains [$inst getName] $root
     set box [$inst getBBox]
     lappend flops [list $inst $root [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$spare_flops} {
+    puts "scan: $spare_flops spare flops left out of the chains"
 }
 
 # Each flop's stored bit is the scan input inverted once for each flop before it

@@ -14,6 +14,10 @@ set_thread_count $::env(PNR_THREADS)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+set thresholds [expr {[info exists ::env(FLOW_THRESHOLDS)] ? [split $::env(FLOW_THRESHOLDS) ,] : {RVT LVT}}]
+if {"SLVT" in $thresholds} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 foreach lef [lsort [glob $kit/lef/*.lef]] {
     read_lef $lef
 }
@@ -34,7 +38,7 @@ foreach each $corners {
     if {[llength $corners] > 1} {
         set corner_flag [list -corner $each]
     }
-    foreach vt {RVT LVT} {
+    foreach vt $thresholds {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty {*}$corner_flag [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${code}_nldm_*.lib.gz] 0]
         }
@@ -46,4 +50,10 @@ foreach each $corners {
     foreach lib [split [string trim [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]]] {
         read_liberty {*}$corner_flag [string map [list CORNER $each] $lib]
     }
+}
+
+# Keep SLVT out of the repairs, which reach it only through the swap of failing paths
+source $::env(FLOW_DIR)/common/threshold.tcl
+if {"SLVT" in $thresholds} {
+    set_dont_use {*_ASAP7_75t_SL}
 }

@@ -18,3 +18,4 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts "timing: [exec head -[expr {[llength $corners] + 2}] $report]"
+report_thresholds $block $stage

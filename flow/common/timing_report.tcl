@@ -38,3 +38,4 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_p
 }
 close $handle
 puts "timing: [exec cat $report | head -4]"
+report_thresholds $block placed
