@@ -13,7 +13,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from common import PLATFORM, CheckError, need, run  # noqa: E402
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
-PERIODS = {"func": 943.4, "shift": 10000.0}
 
 
 def digest(paths):
@@ -73,8 +72,9 @@ def session(mode, corner, args, clock):
     if figures.get("done") != "1":
         raise CheckError(f"{result} is incomplete")
     period = float(figures.get("period_clk", "nan"))
-    if abs(period - PERIODS[mode]) > 0.05:
-        raise CheckError(f"{mode} clk period reads {figures.get('period_clk')}, not {PERIODS[mode]} ps")
+    expected = {"func": args.func_period, "shift": 10000.0}[mode]
+    if abs(period - expected) > 0.05:
+        raise CheckError(f"{mode} clk period reads {figures.get('period_clk')}, not {expected} ps")
     if figures.get("parasitics") != ("none" if args.no_parasitics else "spef"):
         raise CheckError(f"{result} was timed with parasitics {figures.get('parasitics')}")
     if figures.get("clocks") != ("ideal" if ideal else "propagated"):
@@ -148,6 +148,7 @@ def main():
     parser.add_argument("--kit", default="build/kit")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--func-period", type=float, default=943.4, help="clk period of mode func, ps")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--clock-mode", default="func")
     parser.add_argument("--clock-corner", default="slow")

@@ -30,7 +30,10 @@ SIMULATION = --simulate "$(CHECK_SIMULATE)"
 FLAT_FINAL = --engine-netlist $(ENGINE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
 	--engine-spef '$(ENGINE_FINAL_SPEF)' --top-spef '$(TOP_FINAL_SPEF)'
 FLAT_PLACED = --engine-netlist $(ENGINE)/placed.v --top-netlist $(TOP)/placed.v --no-parasitics --work $(CHECKS)/flat_placed
-FLAT = --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) --kit $(KIT)
+# The top's constraints that flat timing reads; a speed grade has its own
+FLAT_SDC_DIR ?= constraints/pyr_top
+FLAT_PERIOD  ?= 943.4
+FLAT = --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) --kit $(KIT) --sdc-dir $(FLAT_SDC_DIR) --func-period $(FLAT_PERIOD)
 
 # Run a check on a broken input and pass only if it misses by a measured figure: $(call expect_miss,NAME,COMMAND)
 expect_miss = mkdir -p $(CHECKS); rm -f $(CHECKS)/$(1).txt; $(2) > $(CHECKS)/$(1).log 2>&1; status=$$?; \
@@ -115,10 +118,10 @@ reset-x-fails:
 
 # Flat timing and clock of both final levels with their parasitics; the placed trial has none
 flat-timing:
-	@$(CHECK)/flat_timing.py timing $(FLAT_FINAL) $(FLAT)
+	@$(CHECK)/flat_timing.py timing $(FLAT_FINAL) $(FLAT) --work $(CHECKS)/flat
 
 flat-clock:
-	@$(CHECK)/flat_timing.py clock $(FLAT_FINAL) $(FLAT)
+	@$(CHECK)/flat_timing.py clock $(FLAT_FINAL) $(FLAT) --work $(CHECKS)/flat
 
 flat-timing-placed:
 	@$(CHECK)/flat_timing.py timing $(FLAT_PLACED) $(FLAT) --name flat-timing-placed
@@ -127,7 +130,7 @@ flat-clock-placed:
 	@$(CHECK)/flat_timing.py clock $(FLAT_PLACED) $(FLAT) --name flat-clock-placed
 
 flat-timing-fails:
-	@$(PYTHON) checks/broken.py sdc constraints/pyr_top $(FIXTURES)/sdc
+	@$(PYTHON) checks/broken.py sdc $(FLAT_SDC_DIR) $(FIXTURES)/sdc
 	@$(call expect_miss,flat-timing-fails,$(CHECK)/flat_timing.py timing $(FLAT_FINAL) $(FLAT) --modes func \
 		--sdc-dir $(FIXTURES)/sdc --work $(CHECKS)/flat_fails --name flat-timing-fails)
 

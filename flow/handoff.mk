@@ -17,6 +17,10 @@ HANDOFF_ENGINE_BUILD ?= $(ENGINE)
 HANDOFF_TOP_BUILD    ?= $(TOP)
 HANDOFF_BUILDS ?= engine-final top-final
 handoff_layout = $(if $(filter pyr_engine,$(1)),$(HANDOFF_ENGINE_BUILD),$(HANDOFF_TOP_BUILD))
+# Constraints of each level, which a speed grade keeps in folders of its own
+HANDOFF_ENGINE_SDC_DIR ?= constraints/pyr_engine
+HANDOFF_TOP_SDC_DIR    ?= constraints/pyr_top
+handoff_constraints = $(if $(filter pyr_engine,$(1)),$(HANDOFF_ENGINE_SDC_DIR),$(HANDOFF_TOP_SDC_DIR))
 handoff_sources = $(addprefix $(call handoff_layout,$(1))/final/,$(1).gds $(1).v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef) views/$(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),views/$(1)_$(corner).lib))
@@ -58,10 +62,10 @@ $(HANDOFF_LEVELS:%=handoff-sdc-%): handoff-sdc-%: handoff-copy-% handoff-copy-py
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		$(STAGE) --name handoff-sdc-$*-$$mode-$$corner --stamp $(HANDOFF_WORK)/$*/.sdc_$${mode}_$$corner.stamp \
 			--log $(HANDOFF_WORK)/$*/logs/sdc_$${mode}_$$corner.log \
-			--inputs $(call handoff_layout,$*)/final/$*.odb $(HANDOFF)/$*/$*_$$corner.spef constraints/$*/*.sdc \
+			--inputs $(call handoff_layout,$*)/final/$*.odb $(HANDOFF)/$*/$*_$$corner.spef $(call handoff_constraints,$*)/*.sdc \
 			$(call handoff_top_inputs,$*) $(HANDOFF_SESSION) flow/handoff/evaluate.tcl \
 			--outputs $(HANDOFF)/$*/$*_$${mode}_$$corner.sdc $(HANDOFF_WORK)/$*/project_$${mode}_$$corner.tsv \
-			-- env $(call handoff_env,$*) FLOW_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$*/$$mode.sdc \
+			-- env $(call handoff_env,$*) FLOW_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=$(call handoff_constraints,$*)/$$mode.sdc \
 			HANDOFF_SPEF=$(HANDOFF)/$*/$*_$$corner.spef HANDOFF_DELIVER=$(HANDOFF)/$*/$*_$${mode}_$$corner.sdc \
 			HANDOFF_SLACKS=$(HANDOFF_WORK)/$*/project_$${mode}_$$corner.tsv $(call layout,flow/handoff/evaluate.tcl) \
 			|| exit 1; \
@@ -90,10 +94,10 @@ $(HANDOFF_LEVELS:%=handoff-insertion-%): handoff-insertion-%: handoff-copy-% han
 	@for corner in $(HANDOFF_CORNERS); do \
 		$(STAGE) --name handoff-insertion-$*-$$corner --stamp $(HANDOFF_WORK)/$*/.insertion_$$corner.stamp \
 			--log $(HANDOFF_WORK)/$*/logs/insertion_$$corner.log \
-			--inputs $(call handoff_layout,$*)/final/$*.odb $(HANDOFF)/$*/$*_$$corner.spef constraints/$*/func.sdc \
+			--inputs $(call handoff_layout,$*)/final/$*.odb $(HANDOFF)/$*/$*_$$corner.spef $(call handoff_constraints,$*)/func.sdc \
 			$(call handoff_top_inputs,$*) $(HANDOFF_SESSION) flow/handoff/insertion.tcl \
 			--outputs $(HANDOFF_WORK)/$*/insertion_$$corner.txt \
-			-- env $(call handoff_env,$*) FLOW_CORNER=$$corner HANDOFF_SDC=constraints/$*/func.sdc \
+			-- env $(call handoff_env,$*) FLOW_CORNER=$$corner HANDOFF_SDC=$(call handoff_constraints,$*)/func.sdc \
 			HANDOFF_SPEF=$(HANDOFF)/$*/$*_$$corner.spef \
 			HANDOFF_INSERTION=$(HANDOFF_WORK)/$*/insertion_$$corner.txt $(call layout,flow/handoff/insertion.tcl) || exit 1; \
 	done
