@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--reset-cycles", type=int, default=40, help="clock ticks for which the resets are held")
     parser.add_argument("--several-clocks", action="store_true",
                         help="a design of unrelated clocks, whose glitch and crossing rules are left to other checks")
+    parser.add_argument("--trace", action="store_true", help="write the waves of a difference to trace.vcd in the work folder")
     parser.add_argument("--rtl", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -126,6 +127,7 @@ def main():
         f"budget_wall_s: {args.budget}",
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
+        *(["trace_vcd: 'trace.vcd'"] if args.trace else []),
     ]
     with open(os.path.join(work, "job.yaml"), "w") as handle:
         handle.write("\n".join(job) + "\n")
