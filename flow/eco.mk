@@ -24,7 +24,8 @@ synth-eco-top: eco-sources kit
 # Cell views the ECO scripts size the layouts with
 ECO_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(wildcard $(KIT)/lef/*.lef)
-ECO_STAGE_FILES := flow/eco/eco.tcl flow/eco/edits.tcl flow/eco/finish.tcl flow/eco/splice.py flow/eco/layout.py $(STAGE_COMMON)
+# Expanded where used, because the Makefile sets STAGE_COMMON after it includes this file
+ECO_STAGE_FILES = flow/eco/eco.tcl flow/eco/edits.tcl flow/eco/finish.tcl flow/eco/splice.py flow/eco/layout.py $(STAGE_COMMON)
 
 # One level's ECO: $(call eco_level,LEVEL,START_BUILD,ENV,EXTRA_INPUTS,EDITS,STAGES)
 # spares, then the edits on release 1.1's final database with every other net held, the splice of the new

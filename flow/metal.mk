@@ -57,7 +57,8 @@ metal-edits-fails:
 	else tail -3 $(FIXTURES)/metal/edits.log; echo "metal-edits-fails: the script stopped for another reason"; exit 1; fi
 
 # The edits on release 1.2's final top database, every other net held; then the splice and the final database
-METAL_STAGE_FILES := flow/eco/metal.tcl flow/eco/edits.tcl flow/eco/layout.py $(STAGE_COMMON)
+# Expanded where used, because the Makefile sets STAGE_COMMON after it includes this file
+METAL_STAGE_FILES = flow/eco/metal.tcl flow/eco/edits.tcl flow/eco/layout.py $(STAGE_COMMON)
 METAL_TOP_ENV = $(subst LEVEL_BUILD=$(ECO_TOP),LEVEL_BUILD=$(METAL_TOP),$(ECO_TOP_ENV))
 metal-top: metal-edits
 	@$(STAGE) --name metal-route-top --stamp $(METAL_TOP)/work/.stamp --log $(METAL_TOP)/logs/metal.log \

@@ -1,0 +1,34 @@
+# Releases 1.1 to 1.3 held to their recorded layouts
+
+RELEASE_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+RELEASE_13_RECORD := flow/release/release-1.3.toml
+
+.PHONY: release-1.3-layouts release-1.3-identity release-1.3-identity-fails
+
+# Every final layout of release 1.3, from release 1.1's stages through both ECOs
+release-1.3-layouts: gds-engine gds-top eco-engine-final eco-top-final metal-top-final
+
+# The five final DEFs by SHA-256 and their GDS by content; a difference stops the release's sign-off
+release-1.3-identity: release-1.3-layouts
+	$(PYTHON) flow/release/check_identity.py --record $(RELEASE_13_RECORD) --build $(BUILD)
+
+# The same check on a copy whose release 1.3 top DEF has one wire moved must fail
+release-1.3-identity-fails:
+	@mkdir -p $(CHECKS)/identity/metal/pyr_top/final
+	@for path in $$(grep '^path = ' $(RELEASE_13_RECORD) | cut -d'"' -f2 | sort -u); do \
+		mkdir -p $(CHECKS)/identity/$$(dirname $$path); ln -sfn $(CURDIR)/$(BUILD)/$$path $(CHECKS)/identity/$$path; \
+	done
+	@rm -f $(CHECKS)/identity/metal/pyr_top/final/pyr_top.def
+	@sed '0,/NEW M2 ( \([0-9]*\) /s//NEW M2 ( 1\1 /' $(BUILD)/metal/pyr_top/final/pyr_top.def \
+		> $(CHECKS)/identity/metal/pyr_top/final/pyr_top.def
+	@if $(PYTHON) flow/release/check_identity.py --record $(RELEASE_13_RECORD) --build $(CHECKS)/identity \
+		> $(CHECKS)/identity.log 2>&1; then \
+		cat $(CHECKS)/identity.log; echo "release-1.3-identity-fails: the changed copy passed"; exit 1; \
+	elif grep -q "MISS release 1.3 top def" $(CHECKS)/identity.log; then \
+		grep MISS $(CHECKS)/identity.log; echo "release-1.3-identity-fails: the changed copy failed as it must"; \
+	else \
+		cat $(CHECKS)/identity.log; echo "release-1.3-identity-fails: the check failed for another reason"; exit 1; \
+	fi
+
+.DEFAULT_GOAL := $(RELEASE_DEFAULT_GOAL)
