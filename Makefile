@@ -16,6 +16,7 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/drop.mk
 -include flow/eco.mk
 -include flow/metal.mk
+-include flow/mutants.mk
 -include flow/grade.mk
 -include flow/release.mk
 -include flow/bench_period.mk
@@ -50,7 +51,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=$(TOP_SETTINGS) \
 
 .PHONY: all kit synth-engine synth-top floorplan-engine place-engine views-engine floorplan-top place-top \
 	clock-engine route-engine finish-engine gds-engine final-views-engine \
-	clock-top route-top finish-top gds-top final-views-top routed-pictures signoff signoff-release-1.1 signoff-engine signoff-top handoff \
+	clock-top route-top finish-top gds-top final-views-top routed-pictures signoff signoff-release-1.1 signoff-release-1.3 signoff-engine signoff-top handoff \
 	engine top pictures eqcheck check-floorplan check-floorplan-fails check-withdrawn check-withdrawn-fails \
 	check-withdrawn-link check-stages-fail eqcheck-fails feed-points check-feed-points check-feed-points-fails \
 	log-excerpts early ci clean
@@ -133,7 +134,7 @@ finish-engine: route-engine
 # GDS in KLayout with the platform's layer map: $(call merge_gds,DEF,GDS,CELL_GDS,BLOCK_LEFS)
 KLAYOUT ?= klayout
 merge_gds = env PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) GDS_DEF=$(1) GDS_OUT=$(2) GDS_CELLS="$(3)" \
-	GDS_BLOCK_LEFS="$(4)" $(KLAYOUT) -zz -r flow/common/gds.py
+	GDS_BLOCK_LEFS="$(4)" $(GDS_EXTRA) $(KLAYOUT) -zz -r flow/common/gds.py
 
 # GDS of the kit's cells, with the macros' layouts merged in and the pin shapes drawn
 ENGINE_GDS_FILES ?= $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
@@ -240,9 +241,15 @@ signoff-top: top-final signoff-engine
 signoff-release-1.1: signoff-engine signoff-top
 	@$(MAKE) --no-print-directory own-checks
 
-# Release 1.3: release 1.1's layouts, release 1.2's ECOs, the metal-only ECO, and the sign-off of release 1.2's
-# engine and the top after the fix; release 1.2's own sign-off is make signoff-release-1.2
-signoff: metal-signoff
+# Release 1.4: release 1.3's layouts rebuilt and held to their recorded digests before any sign-off, then release
+# 1.3's sign-off (release 1.2's engine and the top after the metal-only fix) and the 1.15 GHz grade's; release 1.2's
+# own sign-off is make signoff-release-1.2, release 1.1's make signoff-release-1.1
+signoff: release-1.3-identity
+	@$(MAKE) --no-print-directory grade-pins
+	@$(MAKE) --no-print-directory signoff-release-1.3
+	@$(MAKE) --no-print-directory grade-signoff
+
+signoff-release-1.3: metal-signoff
 
 # Views of both levels for integration
 include flow/handoff.mk
@@ -292,14 +299,15 @@ eqcheck-fails: place-engine
 	else echo "eqcheck-fails: MISS, exit $$status"; exit 1; fi
 
 # Floorplan and scan targets, and a broken copy that must fail them
+FLOORPLAN_SETTINGS = --engine-settings $(ENGINE_SETTINGS) --top-settings $(TOP_SETTINGS)
 check-floorplan:
-	$(PYTHON) flow/check_floorplan.py --engine $(ENGINE) --top $(TOP) --engine-views $(ENGINE_VIEW_DIR)
+	$(PYTHON) flow/check_floorplan.py --engine $(ENGINE) --top $(TOP) --engine-views $(ENGINE_VIEW_DIR) $(FLOORPLAN_SETTINGS)
 
 check-floorplan-fails:
 	@mkdir -p $(BUILD)/checks
 	$(PYTHON) flow/common/break_floorplan.py $(ENGINE) $(TOP) $(BUILD)/checks/broken
 	@if $(PYTHON) flow/check_floorplan.py --engine $(BUILD)/checks/broken/pyr_engine --top $(BUILD)/checks/broken/pyr_top \
-		> $(BUILD)/checks/broken.log 2>&1; then \
+		$(FLOORPLAN_SETTINGS) > $(BUILD)/checks/broken.log 2>&1; then \
 		echo "check-floorplan-fails: the broken copy passed"; exit 1; \
 	else \
 		grep MISS $(BUILD)/checks/broken.log; echo "check-floorplan-fails: the broken copy failed as it must"; \
@@ -372,36 +380,42 @@ early: place-engine place-top
 	signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def
 	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE_VIEW_DIR)
 
-# What CI runs, from an empty build folder; every step runs, and any failure fails the whole
+# What CI runs, from an empty build folder; every step runs, and any failure fails the whole. The grade's
+# placements stand in for release 1.1's, whose layouts make signoff holds by their recorded digests, and the
+# benches of releases 1.1 and 1.2's tops, which release 1.3's and the grade's patched copies supersede, are left out
 CI_STEPS := \
 	"signoff run signoff/pyr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_engine" \
-	"signoff run signoff/pyr_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top" \
+	"signoff run signoff/pyr_top.toml --only lock -j 4 --out $(BUILD)/ci/pyr_top" \
 	"signoff run signoff/pyr_engine_256x32.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_256x32" \
 	"$(MAKE) --no-print-directory eco-sources" \
-	"signoff run signoff/pyr_top_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_eco" \
+	"signoff run signoff/pyr_top_eco.toml --only lock -j 4 --out $(BUILD)/ci/pyr_top_eco" \
 	"$(MAKE) --no-print-directory metal-sources" \
 	"signoff run signoff/pyr_top_metal.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_metal" \
+	"$(MAKE) --no-print-directory grade-sources" \
+	"signoff run signoff/pyr_engine_1150.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_1150" \
+	"signoff run signoff/pyr_top_1150.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top_1150" \
+	"$(MAKE) --no-print-directory bench-period bench-period-fails" \
 	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
-	"$(MAKE) --no-print-directory place-engine" \
-	"$(MAKE) --no-print-directory check-stages-fail" \
-	"$(MAKE) --no-print-directory eqcheck" \
-	"$(MAKE) --no-print-directory eqcheck-fails" \
-	"$(MAKE) --no-print-directory place-top" \
-	"signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def" \
-	"signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE)/views" \
-	"$(MAKE) --no-print-directory utilization utilization-fails" \
-	"$(MAKE) --no-print-directory channels channels-fails" \
-	"$(MAKE) --no-print-directory slvt-share slvt-share-fails" \
-	"$(MAKE) --no-print-directory reset-x reset-x-fails" \
-	"$(MAKE) --no-print-directory scan-shift scan-shift-fails" \
-	"$(MAKE) --no-print-directory check-floorplan" \
-	"$(MAKE) --no-print-directory check-floorplan-fails" \
-	"$(MAKE) --no-print-directory check-withdrawn" \
+	"$(MAKE) --no-print-directory grade-engine-place" \
+	"$(MAKE) --no-print-directory on-grade-check-stages-fail" \
+	"$(MAKE) --no-print-directory on-grade-eqcheck" \
+	"$(MAKE) --no-print-directory on-grade-eqcheck-fails" \
+	"$(MAKE) --no-print-directory grade-top-place" \
+	"signoff run signoff/pyr_engine_1150.toml --early $(GRADE_ENGINE)/placed.def --out $(BUILD)/early/pyr_engine_1150" \
+	"signoff run signoff/pyr_top_1150.toml --early $(GRADE_TOP)/placed.def -D engine_views=$(GRADE_ENGINE)/views --out $(BUILD)/early/pyr_top_1150" \
+	"$(MAKE) --no-print-directory on-grade-utilization on-grade-utilization-fails" \
+	"$(MAKE) --no-print-directory on-grade-channels on-grade-channels-fails" \
+	"$(MAKE) --no-print-directory on-grade-slvt-share on-grade-slvt-share-fails" \
+	"$(MAKE) --no-print-directory on-grade-reset-x on-grade-reset-x-fails" \
+	"$(MAKE) --no-print-directory on-grade-scan-shift on-grade-scan-shift-fails" \
+	"$(MAKE) --no-print-directory on-grade-check-floorplan" \
+	"$(MAKE) --no-print-directory on-grade-check-floorplan-fails" \
+	"$(MAKE) --no-print-directory on-grade-check-withdrawn" \
 	"$(MAKE) --no-print-directory check-feed-points check-feed-points-fails" \
 	"$(PYTHON) -m pytest -q model"
 
-# CI lays out the top on the placed engine's views, so that it needs no routed engine
-ci: export ENGINE_VIEW_DIR := $(ENGINE)/views
+# CI lays out the grade's top on the placed grade engine's views, so that it needs no routed engine
+ci: export ENGINE_VIEW_DIR := $(GRADE_ENGINE)/views
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -9,7 +9,7 @@ import sys
 import traceback
 
 PLATFORM = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
-RESULTS = os.path.join("build", "checks")
+RESULTS = os.environ.get("CHECK_RESULTS", os.path.join("build", "checks"))
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri", "logic"}
 # Physical cells that hold no logic and count as no cell
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP|FILLERx)")

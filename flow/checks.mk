@@ -7,7 +7,7 @@ CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 CHECKS   = $(BUILD)/checks
 FIXTURES = $(CHECKS)/fixtures
-CHECK    = $(PYTHON) checks
+CHECK    = CHECK_RESULTS=$(CHECKS) $(PYTHON) checks
 
 # Data of each stage; the final stage is only read by the targets that name it
 ENGINE_FINAL_NETLIST ?= $(ENGINE)/final/pyr_engine.v

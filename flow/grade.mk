@@ -19,7 +19,8 @@ GRADE_VARS = ENGINE=$(GRADE_ENGINE) TOP=$(GRADE_TOP) \
 	"TOP_RTL=$(GRADE_TOP_RTL)" "TOP_INCLUDE=$(GRADE_SRC)/rtl/common $(GRADE_SRC)/rtl/engine $(GRADE_SRC)/rtl/top" \
 	LAYOUT_EXTRA=FLOW_THRESHOLDS=RVT,LVT,SLVT \
 	"LAYOUT_EXTRA_INPUTS=flow/common/spares.tcl flow/common/pins_from_def.py flow/pyr_engine_1150/pins.tcl flow/pyr_top_1150/pins.tcl" \
-	"ENGINE_GDS_FILES=$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
+	"ENGINE_GDS_FILES=$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	GDS_EXTRA=GDS_CELL_LEFS=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 grade_make = $(MAKE) --no-print-directory $(1) $(GRADE_VARS)
 
 .PHONY: grade-sources grade-synth grade-engine-place grade-engine grade-top-place grade-top grade
@@ -42,13 +43,17 @@ grade-engine:
 	@$(call grade_make,engine-final)
 
 # Top on the routed grade engine's views
-grade-top-place: grade-sources grade-engine
+grade-top-place: grade-sources
 	@$(call grade_make,place-top)
 
 grade-top: grade-sources grade-engine
 	@$(call grade_make,top-final)
 
 grade: grade-top
+
+# Any of release 1.3's targets on the grade's folders, settings and sources
+on-grade-%:
+	@$(call grade_make,$*)
 
 .PHONY: grade-paths grade-early grade-own-checks grade-spare-distance grade-spare-distance-fails check-floorplan-grade \
 	check-floorplan-grade-fails eqcheck-grade-engine eqcheck-grade-top grade-pins grade-handoff grade-handoff-fails \
@@ -107,12 +112,11 @@ grade-spare-distance:
 	cat $(CHECKS)/spare-distance-engine-1150.txt $(CHECKS)/spare-distance-top-1150.txt > $(CHECKS)/grade-spare-distance.txt; \
 	[ $$engine -eq 0 ] && [ $$top -eq 0 ]
 
-# The grade's engine without the group mid-way along bank 1's channel must fail
+# The grade's engine with only its first spare group left must fail
 grade-spare-distance-fails:
 	@mkdir -p $(FIXTURES)
-	@group=$$(awk -F'\t' '$$1 ~ /_tie$$/ {print $$0}' $(GRADE_ENGINE)/spares.tsv | head -1 | cut -f1 | sed 's/_tie$$/_/'); \
-	grep -v -e " $$group" $(GRADE_ENGINE)/final/pyr_engine.def > $(FIXTURES)/grade_no_spare.def
-	@$(call expect_miss,grade-spare-distance-fails,$(CHECK)/spare_distance.py --def $(FIXTURES)/grade_no_spare.def \
+	@grep -v -e ' spare_0[1-9]_' -e ' spare_[1-9][0-9]_' $(GRADE_ENGINE)/final/pyr_engine.def > $(FIXTURES)/grade_one_spare.def
+	@$(call expect_miss,grade-spare-distance-fails,$(CHECK)/spare_distance.py --def $(FIXTURES)/grade_one_spare.def \
 		--lef $(GRADE_CELL_LEFS) --reach $(SPARE_REACH) --name grade-spare-distance-fails)
 
 # Floorplan and scan targets of both routed grade levels, with the spare cells' dont-touch marks read from their

@@ -40,6 +40,8 @@ print(f"gds: {len(mapped)} layers named by the layer map and {os.path.basename(p
 lefs = [f"{platform}/lef/asap7_tech_1x_201209.lef", f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
         f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
 lefs += sorted(os.path.abspath(os.path.join(kit, "lef", name)) for name in os.listdir(os.path.join(kit, "lef")) if name.endswith(".lef"))
+# cell views of a further threshold, where a level uses one
+lefs += os.environ.get("GDS_CELL_LEFS", "").split()
 config.lef_files = lefs + block_lefs
 config.read_lef_with_def = False
 config.macro_resolution_mode = 2
