@@ -12,10 +12,10 @@ import sys
 LIB_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE"]
 
 
-def libraries(platform, kit):
+def libraries(platform, kit, thresholds=("RVT", "LVT")):
     lib_dir = os.path.join(platform, "lib", "NLDM")
     files = []
-    for vt in ("RVT", "LVT"):
+    for vt in thresholds:
         for group in LIB_GROUPS:
             files += sorted(glob.glob(os.path.join(lib_dir, f"asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib.gz")))[:1]
     files.append(os.path.join(lib_dir, "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"))
@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--several-clocks", action="store_true",
                         help="a design of unrelated clocks, whose glitch and crossing rules are left to other checks")
     parser.add_argument("--trace", action="store_true", help="write the waves of a difference to trace.vcd in the work folder")
+    parser.add_argument("--thresholds", nargs="+", default=["RVT", "LVT"], help="cell libraries the netlist may use")
     parser.add_argument("--rtl", nargs="+", required=True)
     args = parser.parse_args()
 
@@ -72,7 +73,7 @@ def main():
     inputs = os.path.join(work, "in")
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(inputs)
-    libs = libraries(args.platform, args.kit)
+    libs = libraries(args.platform, args.kit, args.thresholds)
     rtl = [os.path.realpath(path) for path in args.rtl]
     includes = sorted({os.path.dirname(path) for path in rtl})
 
