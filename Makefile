@@ -383,12 +383,13 @@ early: place-engine place-top
 # What CI runs, from an empty build folder; every step runs, and any failure fails the whole. The grade's
 # placements stand in for release 1.1's, whose layouts make signoff holds by their recorded digests, and the
 # benches of releases 1.1 and 1.2's tops, which release 1.3's and the grade's patched copies supersede, are left out
+# (their lock and design checks stay)
 CI_STEPS := \
 	"signoff run signoff/pyr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_engine" \
-	"signoff run signoff/pyr_top.toml --only lock -j 4 --out $(BUILD)/ci/pyr_top" \
+	"signoff run signoff/pyr_top.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top" \
 	"signoff run signoff/pyr_engine_256x32.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_256x32" \
 	"$(MAKE) --no-print-directory eco-sources" \
-	"signoff run signoff/pyr_top_eco.toml --only lock -j 4 --out $(BUILD)/ci/pyr_top_eco" \
+	"signoff run signoff/pyr_top_eco.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top_eco" \
 	"$(MAKE) --no-print-directory metal-sources" \
 	"signoff run signoff/pyr_top_metal.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_metal" \
 	"$(MAKE) --no-print-directory grade-sources" \

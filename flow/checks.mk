@@ -17,7 +17,8 @@ TOP_FINAL_SPEF       ?= $(TOP)/final/pyr_top_{corner}.spef
 SCAN_ENGINE_NETLIST  ?= $(ENGINE)/placed.v
 SCAN_TOP_NETLIST     ?= $(TOP)/placed.v
 SCAN_LEVELS          ?= engine top
-SCAN_SUMMARIES        = --levels $(SCAN_LEVELS) --engine-summary $(ENGINE)/scan_chains_summary.tsv --top-summary $(TOP)/scan_chains_summary.tsv
+SCAN_SUMMARIES        = --levels $(SCAN_LEVELS) --engine-summary $(ENGINE)/scan_chains_summary.tsv --top-summary $(TOP)/scan_chains_summary.tsv \
+	--engine-table $(ENGINE)/scan_chains.tsv --top-table $(TOP)/scan_chains.tsv
 # The chain tables of the final netlists, which an ECO may have written again
 SCAN_FINAL_SUMMARIES ?= $(SCAN_SUMMARIES)
 # The engine abstract that the top was laid out with

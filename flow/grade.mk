@@ -20,7 +20,7 @@ GRADE_VARS = ENGINE=$(GRADE_ENGINE) TOP=$(GRADE_TOP) \
 	LAYOUT_EXTRA=FLOW_THRESHOLDS=RVT,LVT,SLVT \
 	"LAYOUT_EXTRA_INPUTS=flow/common/spares.tcl flow/common/pins_from_def.py flow/pyr_engine_1150/pins.tcl flow/pyr_top_1150/pins.tcl" \
 	"ENGINE_GDS_FILES=$(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-	GDS_EXTRA=GDS_CELL_LEFS=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+	GDS_EXTRA=GDS_CELL_LEFS=$(GRADE_SLVT_LEF)
 grade_make = $(MAKE) --no-print-directory $(1) $(GRADE_VARS)
 
 .PHONY: grade-sources grade-synth grade-engine-place grade-engine grade-top-place grade-top grade
@@ -93,13 +93,13 @@ eqcheck-grade-engine: grade-engine
 	@$(STAGE) --name eqcheck-grade-engine --stamp $(GRADE_ENGINE)/.eqcheck_final.stamp --log $(GRADE_ENGINE)/logs/eqcheck_final.log \
 		--inputs $(GRADE_ENGINE)/final/pyr_engine.v $(ENGINE_RTL) $(EQCHECK_SCRIPT) $(KIT)/MANIFEST \
 		-- $(equivalence) --top pyr_engine --netlist $(GRADE_ENGINE)/final/pyr_engine.v --work $(GRADE_ENGINE)/eqcheck_final \
-		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(GRADE_ENGINE)/synth/stages --rtl $(ENGINE_RTL)
+		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(GRADE_ENGINE)/synth/stages --thresholds RVT LVT SLVT --rtl $(ENGINE_RTL)
 
 eqcheck-grade-top: grade-top
 	@$(STAGE) --name eqcheck-grade-top --stamp $(GRADE_TOP)/.eqcheck_final.stamp --log $(GRADE_TOP)/logs/eqcheck_final.log \
 		--inputs $(GRADE_TOP)/final/pyr_top.v $(GRADE_TOP)/synth/pyr_top.v $(GRADE_TOP_RTL) $(EQCHECK_SCRIPT) $(KIT)/MANIFEST \
 		-- $(equivalence) --top pyr_top --netlist $(GRADE_TOP)/final/pyr_top.v --work $(GRADE_TOP)/eqcheck_final \
-		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(GRADE_TOP)/synth/stages --rtl $(GRADE_TOP_RTL) \
+		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(GRADE_TOP)/synth/stages --thresholds RVT LVT SLVT --rtl $(GRADE_TOP_RTL) \
 		--clock pclk --constant test_mode=0 --blackbox pyr_engine --several-clocks --allow-x --budget 1800
 
 # Spare groups within reach of every logic cell of both grade levels, with no miss listed
@@ -153,7 +153,8 @@ GRADE_CHECK_VARIABLES = $(GRADE_VARS) CHECKS=$(BUILD)/checks/grade FLAT_SDC_DIR=
 	DROP_ENGINE_POWER=$(BUILD)/signoff/pyr_engine_1150/power/instances.tsv \
 	DROP_TOP_POWER=$(BUILD)/signoff/pyr_top_1150/power/instances.tsv \
 	"SCAN_FINAL_SUMMARIES=--levels engine top --engine-summary $(GRADE_ENGINE)/scan_chains_summary.tsv \
-	--top-summary $(GRADE_TOP)/scan_chains_summary.tsv --top-table $(GRADE_TOP)/scan_chains.tsv"
+	--engine-table $(GRADE_ENGINE)/scan_chains.tsv --top-summary $(GRADE_TOP)/scan_chains_summary.tsv \
+	--top-table $(GRADE_TOP)/scan_chains.tsv"
 GRADE_OWN_CHECKS = $(OWN_CHECKS) flat-drop-solvers grade-spare-distance grade-spare-distance-fails \
 	check-floorplan-grade check-floorplan-grade-fails eqcheck-grade-engine eqcheck-grade-top
 
@@ -173,16 +174,17 @@ grade-handoff-fails:
 	@$(MAKE) --no-print-directory handoff-fails $(GRADE_HANDOFF)
 
 # Pictures of the routed grade levels, the spare cells highlighted
+GRADE_SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 grade-pictures: grade-top
 	@$(STAGE) --name picture-engine-1150 --stamp $(GRADE_ENGINE)/.picture_routed.stamp --log $(GRADE_ENGINE)/logs/picture_routed.log \
 		--inputs $(GRADE_ENGINE)/final/pyr_engine.def flow/common/picture.tcl --outputs doc/images/pyr_engine_1150_routed.png \
 		-- env $(PICTURE_ENV) PICTURE_DEF=$(GRADE_ENGINE)/final/pyr_engine.def PICTURE=doc/images/pyr_engine_1150_routed.png \
-		PICTURE_WIDTH=640 "PICTURE_HIGHLIGHT=spare_*" openroad -no_init -exit flow/common/picture.tcl
+		BLOCK_LEFS=$(GRADE_SLVT_LEF) PICTURE_WIDTH=640 "PICTURE_HIGHLIGHT=spare_*" openroad -no_init -exit flow/common/picture.tcl
 	@$(STAGE) --name picture-top-1150 --stamp $(GRADE_TOP)/.picture_routed.stamp --log $(GRADE_TOP)/logs/picture_routed.log \
 		--inputs $(GRADE_TOP)/final/pyr_top.def $(GRADE_ENGINE)/final/views/pyr_engine.lef flow/common/picture.tcl \
 		--outputs doc/images/pyr_top_1150_routed.png \
 		-- env $(PICTURE_ENV) PICTURE_DEF=$(GRADE_TOP)/final/pyr_top.def PICTURE=doc/images/pyr_top_1150_routed.png \
-		BLOCK_LEFS=$(GRADE_ENGINE)/final/views/pyr_engine.lef PICTURE_WIDTH=800 "PICTURE_HIGHLIGHT=spare_*" \
+		"BLOCK_LEFS=$(GRADE_SLVT_LEF) $(GRADE_ENGINE)/final/views/pyr_engine.lef" PICTURE_WIDTH=800 "PICTURE_HIGHLIGHT=spare_*" \
 		openroad -no_init -exit flow/common/picture.tcl
 
 # Whole sign-off of both grade levels, the engine first, then the project's own checks on them
