@@ -12,6 +12,19 @@ pyr_engine,setup_slack_ns,0.066066
 pyr_engine,synth_cells,24950
 pyr_engine,timed_endpoints,39522
 pyr_engine,wire_length_um,228197
+pyr_engine_1150,bench_tile_cycles,1861
+pyr_engine_1150,cell_area_um2,5569.36
+pyr_engine_1150,core_area_um2,12292.7
+pyr_engine_1150,die_area_um2,12535.4
+pyr_engine_1150,excepted_endpoints,0
+pyr_engine_1150,exceptions,2
+pyr_engine_1150,hold_slack_ns,0.006765
+pyr_engine_1150,period_ns,0.8696
+pyr_engine_1150,power_mw,90.9382
+pyr_engine_1150,setup_slack_ns,0.05711
+pyr_engine_1150,synth_cells,25438
+pyr_engine_1150,timed_endpoints,39522
+pyr_engine_1150,wire_length_um,237824
 pyr_engine_eco,bench_tile_cycles,1861
 pyr_engine_eco,cell_area_um2,5527.41
 pyr_engine_eco,core_area_um2,12292.7
@@ -39,6 +52,20 @@ pyr_top,setup_slack_ns,0.061326
 pyr_top,synth_cells,14985
 pyr_top,timed_endpoints,24718
 pyr_top,wire_length_um,313551
+pyr_top_1150,bench_tile_cycles,2051
+pyr_top_1150,cell_area_um2,4309.57
+pyr_top_1150,core_area_um2,75538.6
+pyr_top_1150,die_area_um2,76150.1
+pyr_top_1150,excepted_endpoints,602
+pyr_top_1150,exceptions,10
+pyr_top_1150,hold_slack_ns,0.006746
+pyr_top_1150,max_delays_ns,15.8696
+pyr_top_1150,period_ns,0.8696
+pyr_top_1150,power_mw,427.571
+pyr_top_1150,setup_slack_ns,0.022495
+pyr_top_1150,synth_cells,14640
+pyr_top_1150,timed_endpoints,24722
+pyr_top_1150,wire_length_um,332933
 pyr_top_eco,bench_tile_cycles,2051
 pyr_top_eco,cell_area_um2,4084.09
 pyr_top_eco,core_area_um2,75538.6
