@@ -177,8 +177,8 @@ and 20 of 20, top 27 of 30 and 19 of 20). The second draws (``--seed 2``)
 give the engine 29 of 30 and 18 of 20, and the top 25 of 30 and 19 of 20,
 one under the bar of 26 over all modules. Of the top's nine survivors
 three are now caught by new checks of the top bench, and the other six
-change no output in any state that the design reaches, which lockstep
-simulation of each mutated netlist beside the RTL showed over 54 runs;
+changed no output in lockstep simulation of each mutated netlist beside
+the RTL over 54 runs, which shows only the states those runs reached;
 "Coverage and mutants of both levels" (section "Review draw") gives each
 answer. The top bench changed after the top's whole run above, so its
 bench, coverage, mutant and gate-level figures are taken again by the

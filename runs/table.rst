@@ -31,7 +31,11 @@ were routed, and its DRC is the router's count on the spliced layout. Run
 ``metal`` is release 1.3: release 1.2's final top with the ``ID`` fix on
 two spare gates, its 7 touched nets routed with every other net held; its
 record is "Revision in ID by a metal-only ECO", and its overflow and DRC
-are read as for run ``eco``. The
+are read as for run ``eco``. Runs ``grade-trial`` and ``grade`` are
+release 1.4, the 1.15 GHz grade, timed at 869.6 ps: the trial engine
+placed before the full run, and both levels laid out afresh with their
+spare cells placed in the floorplan; their record is "The 1.15 GHz speed
+grade", which also gives the trial tops that were not kept. The
 sign-off figures are in ``runs/signoff.csv``.
 
 .. list-table::
@@ -717,5 +721,170 @@ sign-off figures are in ``runs/signoff.csv``.
      - +243.6
      - +4.3
      -
+     - 0
+     - 349.056 x 218.16
+   * - ``grade-trial``
+     - ``pyr_engine_1150``
+     - placed
+     - +34.8
+     - 0
+     - +19.4
+     -
+     -
+     -
+     -
+     - 127.548 x 98.28
+   * - ``grade-trial``
+     - ``pyr_engine_1150``
+     - clock tree
+     - +34.4
+     - 0
+     - +15.0
+     - +172.6
+     - +7.4
+     -
+     -
+     - 127.548 x 98.28
+   * - ``grade-trial``
+     - ``pyr_engine_1150``
+     - global route
+     - +4.1
+     - 0
+     - +9.9
+     - +160.6
+     - -3.2
+     -
+     -
+     - 127.548 x 98.28
+   * - ``grade-trial``
+     - ``pyr_engine_1150``
+     - global route, repaired
+     - +26.3
+     - 0
+     - +18.1
+     - +167.5
+     - +8.9
+     - 0
+     -
+     - 127.548 x 98.28
+   * - ``grade-trial``
+     - ``pyr_engine_1150``
+     - final
+     - +34.0
+     - 0
+     - +27.2
+     - +186.0
+     - +7.8
+     - 0
+     - 0
+     - 127.548 x 98.28
+   * - ``grade``
+     - ``pyr_engine_1150``
+     - placed
+     - +39.2
+     - 0
+     - +22.6
+     -
+     -
+     -
+     -
+     - 127.548 x 98.28
+   * - ``grade``
+     - ``pyr_engine_1150``
+     - clock tree
+     - +49.6
+     - 0
+     - +24.4
+     - +165.0
+     - +7.4
+     -
+     -
+     - 127.548 x 98.28
+   * - ``grade``
+     - ``pyr_engine_1150``
+     - global route
+     - +33.9
+     - 0
+     - +22.1
+     - +173.7
+     - +2.6
+     -
+     -
+     - 127.548 x 98.28
+   * - ``grade``
+     - ``pyr_engine_1150``
+     - global route, repaired
+     - +33.9
+     - 0
+     - +30.0
+     - +173.5
+     - +8.7
+     - 0
+     -
+     - 127.548 x 98.28
+   * - ``grade``
+     - ``pyr_engine_1150``
+     - final
+     - +51.9
+     - 0
+     - +19.7
+     - +180.6
+     - +6.6
+     - 0
+     - 0
+     - 127.548 x 98.28
+   * - ``grade``
+     - ``pyr_top_1150``
+     - placed
+     - +33.1
+     - 0
+     - +23.9
+     -
+     -
+     -
+     -
+     - 349.056 x 218.16
+   * - ``grade``
+     - ``pyr_top_1150``
+     - clock tree
+     - +0.6
+     - 0
+     - +23.5
+     - +172.7
+     - +6.0
+     -
+     -
+     - 349.056 x 218.16
+   * - ``grade``
+     - ``pyr_top_1150``
+     - global route
+     - -20.0
+     - -55.2
+     - -0.1
+     - +197.4
+     - -10.0
+     -
+     -
+     - 349.056 x 218.16
+   * - ``grade``
+     - ``pyr_top_1150``
+     - global route, repaired
+     - +13.1
+     - 0
+     - +29.8
+     - +193.8
+     - +6.1
+     - 3
+     -
+     - 349.056 x 218.16
+   * - ``grade``
+     - ``pyr_top_1150``
+     - final
+     - +24.3
+     - 0
+     - +18.4
+     - +201.3
+     - +4.0
+     - 3
      - 0
      - 349.056 x 218.16

@@ -175,8 +175,10 @@ the same command with the bench as it was, into
 No engine file changed for this draw, and the engine's counts are the
 same on the bench as committed. The top still
 fails the bar over all modules, which needs 26 of 30. Three of its nine
-survivors are now caught, and the other six change no output in any
-state that the design reaches.
+survivors are now caught. The other six changed no output in the 54
+lockstep runs of each beside the RTL; that shows only the states those
+runs reached, and release 1.4's proofs of them from reset ended without
+an answer (record "Proofs of the top's surviving mutants").
 
 .. list-table::
    :header-rows: 1
@@ -360,9 +362,9 @@ Open points
   moves a pass must change the pass table and the bench's three constants
   together.
 - The top's second draw stays below its bar over all modules, at 25 of
-  30 against 26. Its six survivors change no output in any state that
-  the design reaches, so no test can catch them, and the sign-off's own
-  proof did not decide them in its time. They stay survivors.
+  30 against 26. Its six survivors changed no output in the lockstep
+  runs, and neither the sign-off's own proof nor release 1.4's proofs
+  from reset decided them in their time. They stay survivors.
 - The W idle bound of two cycles is exactly what round-robin arbitration
   allows, and the fixed-priority mutant passes it by one cycle only. A
   change of the write reader's pipeline must revisit the bound.
@@ -532,11 +534,11 @@ block or the APB bridge, which the patch changes, so no check was added
 for a survivor. The second draw (``--seed 2``), run once after the
 record run, caught 25 of 30 over all modules, one under the bar of 26,
 and passed in control logic. Its survivors are mutants 3, 6, 14, 26, 27
-and 98, the six of release 1.0's second draw, each answered above as
-changing no reachable output; mutant 3, set aside by rule in release
-1.2's draw, is drawn and survives again here, as in release 1.0. No test
-can catch a mutant that changes no output, so this draw stays a listed
-miss.
+and 98, the six of release 1.0's second draw, each compared above by
+lockstep simulation only; mutant 3, set aside by rule in release 1.2's
+draw, is drawn and survives again here, as in release 1.0. No test
+catches them and no proof from reset has decided them (record "Proofs of
+the top's surviving mutants"), so this draw stays a listed miss.
 
 The sign-off's ``faults`` plants five broken copies of the patched register
 block and sees the patched bench fail on each:
@@ -561,3 +563,55 @@ The first of these is the broken copy that release 1.2's list lacked.
 Release 1.2's run ``test=error_irq`` already read ``CTRL`` after a core
 reset, and with the fault it fails there too; the new check in
 ``test=core_reset`` sets ``ERR_IRQ_EN`` alone and with ``IRQ_EN``.
+
+Release 1.4
+-----------
+
+The grade's top bench is release 1.3's with the grade's test patch
+(``eco/grade_tb.patch``), at a ``clk`` period of 869.6 ps. Under
+``signoff/pyr_top_1150.toml`` (run ``grade``) its twelve runs pass, the
+coverage is 1,090 of 1,091 lines and 446 of 447 branches (the same
+default arm of the bank-word select in ``pyr_bank_memory``), and the
+default mutant draw catches 27 of 30 over all modules and 19 of 20 in
+control logic, with release 1.3's survivors 8, 16, 27 and 92. The
+gate-level runs pass on the grade's synthesized top. The grade's engine
+bench passes its eight runs at 869.6 ps, with 1,861 cycles a tile.
+
+Test ``error_irq``. Release 1.2's test timed each meeting of a clear and
+a new error by waiting for a ``pclk`` edge at the same phase after a
+``clk`` rise, within 0.5 ps, as the clear that it had measured, and gave
+up after 400 ``pclk`` cycles. On the bench's 1 ps grid that phase comes
+back every 87 ``pclk`` cycles at 869.6 ps and every 118 at 943.4 ps, but
+only every 417 at 833.3 ps (a period of 834 ps on the grid), so the test
+failed there with "no pclk edge at 0.655 ns after a clk edge". The grade's
+patch takes a ``pclk`` edge at another phase when every ``pclk`` edge of
+the clear falls between the same two ``clk`` edges as in the measured
+clear, so that the design sees the same order of edges, and searches for
+at most as many ``pclk`` cycles as the period has picoseconds. Two checks
+are new: the measured clear's edge counts must match those that the
+period predicts, and each meeting's counts must match the measured ones.
+Every check of the test stays. ``make bench-period`` runs ``error_irq`` on
+the grade's sources at 833.3, 869.6 and 943.4 ps and passes, and ``make
+bench-period-fails`` sees release 1.3's test fail at 833.3 ps with its
+known message. A register block whose clear wins over the set, a bench
+that takes any edge and a bench that ignores the ``clk`` fall each failed
+the patched test at all three periods (copies in the build folder, not
+committed).
+
+Surviving mutants. The six survivors of the top's second draw were given
+sequential proofs from reset (record "Proofs of the top's surviving
+mutants"). None ended equivalent: 3, 6, 26 and 98 gave no answer within
+their budgets, and 14 and 27 differ only with the engines boxed and their
+outputs free, or after write responses that the bus rules forbid. The
+cycles compared for them are the sign-off's bench runs (about 225,000
+``clk`` cycles for each) and release 1.0's 54 lockstep runs; the draw
+stays a listed miss.
+
+CI. The grade adds two levels, and CI was about 18 minutes. The grade's
+placements and early checks now stand in for release 1.1's, whose final
+layouts ``make signoff`` holds by their recorded digests
+(``make release-1.3-identity``). The top's coverage and mutants run on the
+grade's configuration, whose RTL is release 1.3's, and the benches of
+releases 1.1 and 1.2's tops, which release 1.3's and the grade's patched
+copies supersede, are left out; their lock and design checks stay. Step
+times of the CI run on a clean clone are in the release record.
