@@ -10,6 +10,9 @@ DROP_ENGINE_LEF   ?= $(ENGINE)/final/views/pyr_engine.lef
 DROP_ENGINE_POWER ?= $(BUILD)/signoff/pyr_engine/power/instances.tsv
 DROP_TOP_POWER    ?= $(BUILD)/signoff/pyr_top/power/instances.tsv
 DROP_FEEDS        ?= signoff/pyr_top.feeds.toml
+# The limits files whose macro estimates the macros draw
+DROP_ENGINE_LIMITS ?= signoff/pyr_engine.limits.toml
+DROP_TOP_LIMITS    ?= signoff/pyr_top.limits.toml
 DROP_KIT          ?= $(KIT)
 DROP_WORK         ?= $(CHECKS)/flat_drop
 # A macro draws the estimate of the limits files added to its table figure, as the sign-off does, or with estimate that alone
@@ -19,7 +22,8 @@ DROP_BARE_ENGINE  ?= u_engine2 u_engine3
 
 DROP = $(CHECK)/flat_drop.py --top-def $(DROP_TOP_DEF) --engine-def $(DROP_ENGINE_DEF) --engine-lef $(DROP_ENGINE_LEF) \
 	--engine-power $(DROP_ENGINE_POWER) --top-power $(DROP_TOP_POWER) --kit $(DROP_KIT) --platform $(PLATFORM_DIR) \
-	--macro-power $(DROP_MACRO_POWER) --timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) --results $(CHECKS)
+	--macro-power $(DROP_MACRO_POWER) --engine-limits $(DROP_ENGINE_LIMITS) --top-limits $(DROP_TOP_LIMITS) \
+	--timer "$(CHECK_TIMER)" --threads $(CHECK_THREADS) --results $(CHECKS)
 
 # The same solve in OpenROAD's solver, which must agree with the check's own
 DROP_SECOND_TIMER ?= openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit

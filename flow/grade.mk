@@ -152,6 +152,7 @@ GRADE_CHECK_VARIABLES = $(GRADE_VARS) CHECKS=$(BUILD)/checks/grade FLAT_SDC_DIR=
 	IR_SUM_ENGINE=$(BUILD)/signoff/pyr_engine_1150/report.json IR_SUM_TOP=$(BUILD)/signoff/pyr_top_1150 \
 	DROP_ENGINE_POWER=$(BUILD)/signoff/pyr_engine_1150/power/instances.tsv \
 	DROP_TOP_POWER=$(BUILD)/signoff/pyr_top_1150/power/instances.tsv \
+	DROP_ENGINE_LIMITS=signoff/pyr_engine_1150.limits.toml DROP_TOP_LIMITS=signoff/pyr_top_1150.limits.toml \
 	"SCAN_FINAL_SUMMARIES=--levels engine top --engine-summary $(GRADE_ENGINE)/scan_chains_summary.tsv \
 	--engine-table $(GRADE_ENGINE)/scan_chains.tsv --top-summary $(GRADE_TOP)/scan_chains_summary.tsv \
 	--top-table $(GRADE_TOP)/scan_chains.tsv"
