@@ -132,6 +132,109 @@ The crossings are bounded rather than cut by clock groups, so that a
 stretched wire across the boundary between the domains still shows as a
 failing path.
 
+The 1.15 GHz grade
+------------------
+
+The grade's levels have constraint files of their own under
+``constraints/pyr_engine_1150/`` and ``constraints/pyr_top_1150/``. They
+are arranged as release 1.3's, clock by clock and interface by interface,
+and differ from them only in the period of ``clk`` in mode ``func``,
+869.6 ps. ``pclk`` stays at 5000 ps and both clocks at 10000 ps in mode
+``shift``. The uncertainties, the derates, the drivers and loads and the
+list of exceptions are those of release 1.3, and the grade adds no
+exception.
+
+Engine. The boundary keeps its split, 60% of the period to the top side,
+where the spine's wire lies:
+
+.. code-block:: text
+
+   top side    = 0.6 * 869.6 ps = 521.8 ps   (input and output delay)
+   engine side = 869.6 - 521.8  = 347.8 ps   (clock to output or pin to setup, 28 ps uncertainty included)
+
+The engine side loses 29.5 ps against release 1.3 and the top side
+44.3 ps. The spine's wire of about 300 ps still fits the top side. In
+mode ``shift`` the top side keeps 6000 ps.
+
+Top. The port budgets are absolute times in the requirements, so they
+stay in ps and each path inside the top loses the whole change of the
+period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Inside the top at 943.4 ps
+     - Inside the top at 869.6 ps
+     - Lost
+   * - ``m_axi_*`` inputs
+     - ``clk``
+     - 425 ps input delay
+     - 518.4 ps to the first register
+     - 444.6 ps
+     - 73.8 ps
+   * - ``m_axi_*`` outputs
+     - ``clk``
+     - 425 ps output delay
+     - 518.4 ps from the last register
+     - 444.6 ps
+     - 73.8 ps
+   * - ``irq_done``
+     - ``clk``
+     - 470 ps output delay
+     - 473.4 ps from its register
+     - 399.6 ps
+     - 73.8 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 2000 ps both ways
+     - 3000 ps
+     - 3000 ps
+     - none
+   * - ``scan_in``, ``scan_out``, chains 0 to 46
+     - ``clk``
+     - 20% of the period
+     - 754.7 ps, the tester 188.7 ps
+     - 695.7 ps, the tester 173.9 ps
+     - 59.0 ps
+   * - ``scan_in[47]``, ``scan_out[47]``
+     - ``pclk``
+     - 20% of the period
+     - 4000 ps, the tester 1000 ps
+     - 4000 ps, the tester 1000 ps
+     - none
+
+The 28 ps of setup uncertainty comes out of each figure inside the top.
+On an engine's chains the engine keeps 40% of the period and the tester
+takes 20%, which leaves 347.8 ps in ``func`` for the top's wire between
+the south edge and the engine pins. In mode ``shift`` the scan ports keep
+2000 ps and the bus budgets are those of ``func``.
+
+Resets and crossings. ``rst_n`` is bounded to one ``clk`` period,
+869.6 ps in ``func``, and ``presetn`` to one ``pclk`` period, 5000 ps.
+The crossings between ``clk`` and ``pclk`` are bounded both ways to one
+period of the faster clock, now 869.6 ps. The held address, write data
+and read data are read at least one period of the receiving clock after
+the synchronized request or acknowledge, and that is at least 869.6 ps
+in both directions, so the bound still covers every crossing. In mode
+``shift`` every bound is 10000 ps, as before. The wire from the west pin
+of ``rst_n`` to the core reset synchronizer is timed against this bound
+of one period, and so is any place of the synchronizer.
+
+Repair margin. The top's repair on global routes reads
+``constraints/pyr_top_1150/repair.sdc``, which reads the ``func`` file and
+then raises the output delay of every AXI output to 465 ps and that of
+``irq_done`` to 510 ps. Flat timing counts an output delay from the mean
+clock arrival over every register of the block, and the engines' registers,
+most of the block's, are clocked about 80 ps before the top's, so a top
+output path reads about 35 ps worse flat than at the top alone (run
+``grade``, attempt 1: +23.6 ps at the top, -11.6 ps flat). The layout
+meets the outputs 40 ps inside their budgets for that reason. The
+margin file is read by that repair alone; the sign-off, the views and the
+delivered constraints keep the budgets above.
+
 Tool notes
 ----------
 

@@ -666,6 +666,406 @@ reads the memories up to 1.7 mV lower than the sign-off's solver does on
 the engine alone, so its figures at the memories may be low by about as
 much.
 
+1.15 GHz speed grade
+--------------------
+
+Release 1.4 adds a speed grade of the block with ``clk`` at 1.15 GHz
+(869.6 ps), built as the levels ``pyr_engine_1150`` and ``pyr_top_1150``.
+You connect and program it exactly as release 1.3, with the core clock
+at 1.15 GHz. ``pclk`` stays at 200 MHz and the shift clock at 100 MHz.
+The ports, the registers, ``ID`` (0x5059_5202), the scan chains and the
+test modes are those of release 1.3, and in mode ``func`` the functional
+clocks are 869.6 ps and 5 ns. Every count of ``clk`` cycles in these
+notes holds for the grade, and the figures below are those that change
+in ns.
+
+Views
+~~~~~
+
+The grade's views have release 1.3's names: the cells are ``pyr_engine``
+and ``pyr_top``, and the files are named as in section "Hand-off views".
+The outlines are release 1.3's, 127.548 x 98.28 um for the engine and
+349.056 x 218.16 um for the top, and so are the macro places, the power
+grid, the supply pins and the bumps. The floorplan draws every signal pin
+with the layer and shape that release 1.3's final DEF gives it, release
+1.2's ECO'd engine and the top after the metal-only ECO, from the
+grade's ``pins.tcl`` (written by ``flow/common/pins_from_def.py``). The
+grade's abstracts therefore replace release 1.3's in your floorplan
+without change, and only the timing views, the netlists, the parasitics
+and the layout inside the outline differ. Compared with release 1.3's abstracts by ``checks/abstract_compare.py``,
+the grade's engine abstract has the same 287 pins and 9 obstruction
+shapes, and the top's the same 554 pins. The top's abstract adds the SLVT
+implant layers (SLVTN, SLVTP) as obstructions over the die, because it
+holds SLVT cells; its routing obstructions are release 1.3's.
+
+The grade's views are collected by ``make grade-handoff`` into
+``build/handoff_1150/pyr_engine/`` and ``build/handoff_1150/pyr_top/``.
+Each level's folder holds the files of section "Hand-off views" (GDS,
+LEF, netlist, Liberty and SPEF at each corner, the delivered constraints
+of both modes at each corner, the port slacks, the clock insertion and the
+chain table), 18 files a level, and the spare table
+``LEVEL_spares.tsv``. ``make grade-handoff-fails`` shows each read-back
+failing on a broken copy.
+The delivered constraints of the grade are written and checked as in
+section "Delivered constraints", and the largest difference between the
+project's and the delivered constraints was 0.002 ps (the top's ``shift``
+mode at FF), against the hand-off's limit of 1 ps.
+
+Read latency
+~~~~~~~~~~~~
+
+The read master keeps at most 32 bursts in flight and issues at most 32
+row reads in each read-latency period (the interface specification,
+section "Bus behaviour"). The supported latency is a number of ``clk``
+cycles, and the grade's RTL is release 1.3's, so the grade is specified
+as release 1.3 for 3,000 cycles a tile up to 340 cycles of latency. Your
+memory system's latency is a time, and the same time is more cycles at
+1.15 GHz:
+
+.. code-block:: text
+
+   340 cycles at 943.4 ps  = 340 * 0.9434 ns = 320.8 ns
+   320.8 ns at 869.6 ps    = 320.8 / 0.8696  = 368.9, so 369 cycles
+   340 cycles at 869.6 ps  = 340 * 0.8696 ns = 295.7 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Read latency
+     - Tile time
+   * - 1.06 GHz, release 1.3
+     - 340 cycles, 320.8 ns
+     - 2,800 cycles (2.64 us) in run ``test=latency``
+   * - 1.15 GHz, the grade's supported latency
+     - 340 cycles, 295.7 ns
+     - 2,800 cycles (2.43 us) in the grade's run ``test=latency``
+   * - 1.15 GHz, release 1.3's supported latency in ns
+     - 369 cycles, 320.9 ns
+     - not run; release 1.3's bench gave 3,040 cycles a tile at 370 cycles
+
+The design counts latency in cycles, so a tile takes the same number of
+cycles at either clock for the same latency in cycles. With a memory that
+answers in 321 ns, as release 1.3 supports, the grade runs at 369 cycles
+of latency, above the 340 cycles for which 3,000 cycles a tile is
+specified, and a tile can take more than 3,000 cycles. To keep 3,000
+cycles a tile at 1.15 GHz, your memory must answer within 295.7 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+The grade's budgets are those of section "Port budgets" with the new
+period where a budget is a share of it. The budgets in ps do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``pyr_engine``
+     - every data, reset and scan port
+     - ``clk``
+     - 60% of the period (521.76 ps, 6000 ps in ``shift``)
+     - 60% of the period
+   * - ``pyr_top``
+     - ``m_axi_*``
+     - ``clk``
+     - 425 ps
+     - 425 ps
+   * - ``pyr_top``
+     - ``apb_*``
+     - ``pclk``
+     - 2000 ps
+     - 2000 ps
+   * - ``pyr_top``
+     - ``irq_done``
+     - ``clk``
+     -
+     - 470 ps
+   * - ``pyr_top``
+     - ``scan_in[46:0]``, ``scan_out[46:0]``
+     - ``clk``
+     - 20% of the period (173.92 ps, 2000 ps in ``shift``)
+     - 20% of the period
+   * - ``pyr_top``
+     - ``scan_in[47]``, ``scan_out[47]``
+     - ``pclk``
+     - 20% of the period (1000 ps, 2000 ps in ``shift``)
+     - 20% of the period
+
+``rst_n`` is bounded to one ``clk`` period (869.6 ps) and ``presetn`` to
+one ``pclk`` period (5 ns). The crossings between ``clk`` and ``pclk``
+are bounded to 869.6 ps both ways.
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+The reset rules of section "Resets" and of the interface specification
+hold for the grade, with the same minimum lengths in cycles of each
+clock. The table gives each figure that counts ``clk`` cycles, or that
+compares them with ``pclk``, at both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Counted in
+     - At 943.4 ps
+     - At 869.6 ps
+   * - minimum low time of ``rst_n``
+     - 32 ``clk`` cycles
+     - 30.2 ns
+     - 27.8 ns
+   * - release of the core synchronizer after ``rst_n`` rises
+     - 2 ``clk`` edges
+     - 1.89 ns
+     - 1.74 ns
+   * - delay of the register block's reset after the core synchronizer asserts
+     - 24 ``clk`` cycles
+     - 22.6 ns
+     - 20.9 ns
+   * - the APB side sees the core reset, within three ``pclk`` edges (15 ns) of ``rst_n`` falling
+     - ``pclk`` edges
+     - at most 16 ``clk`` cycles
+     - at most 18 ``clk`` cycles
+   * - cycles of the register block's delay left after that
+     - ``clk`` cycles
+     - 8
+     - 6
+   * - AXI valid and ready outputs held at 0 after ``rst_n`` rises
+     - until the third ``clk`` edge
+     - up to 2.83 ns
+     - up to 2.61 ns
+   * - bound on ``rst_n`` and on each crossing between the clocks
+     - one ``clk`` period
+     - 943.4 ps
+     - 869.6 ps
+
+The APB side sees the core reset within three ``pclk`` edges, 15 ns,
+and 15 ns / 0.8696 ns = 17.2, so that is at most 18 ``clk`` cycles
+against 16 at 943.4 ps. The register block still enters reset after the
+APB side has seen the reset, with 6 cycles to spare, and 32 cycles still
+cover the synchronizer, the 24 cycles of the delay and the engines' two
+registers.
+
+These figures do not change, because they are counted in ``pclk``
+cycles or edges, or in ``clk`` cycles that no ``pclk`` figure depends on:
+
+- the minimum low time of ``presetn``, 4 ``pclk`` cycles (20 ns), and the
+  release of the APB synchronizer after two ``pclk`` edges;
+- an APB access whose setup phase comes before the ``pclk`` side has
+  seen the release of ``rst_n`` completes with PSLVERR at 1. That window
+  lasts up to three ``pclk`` edges after ``rst_n`` rises, and the two
+  ``clk`` edges of the core synchronizer's release inside it now take
+  1.74 ns instead of 1.89 ns;
+- PREADY rises at the earliest on the fourth ``pclk`` edge after the
+  setup phase, and a transfer's effect in the core domain still comes
+  before its PREADY, since the core side's part of the handshake only
+  gets shorter;
+- an engine's ``tile_in_ready`` and ``band_out_valid`` fall from the
+  second cycle after its ``rst_n`` pin is sampled low, and an AXI
+  handshake can complete from the third ``clk`` edge after ``rst_n``
+  rises.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The grade keeps release 1.3's clock structure and limits (at most
+600 ps of insertion and 100 ps of skew through the hierarchy). The
+figures are measured by ``make grade-handoff`` on the grade's final
+layouts under the functional constraints, as for the tables of section
+"Clock insertion", in ps.
+
+.. list-table:: ``pyr_engine_1150``
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Count
+     - Min
+     - Mean
+     - Max
+   * - SS
+     - registers
+     - 9351
+     - 253.0
+     - 264.0
+     - 300.2
+   * - SS
+     - SRAM clock pins
+     - 12
+     - 270.8
+     - 284.6
+     - 293.3
+   * - TT
+     - registers
+     - 9351
+     - 188.6
+     - 194.4
+     - 215.9
+   * - TT
+     - SRAM clock pins
+     - 12
+     - 202.1
+     - 211.9
+     - 220.1
+   * - FF
+     - registers
+     - 9351
+     - 149.2
+     - 155.5
+     - 169.5
+   * - FF
+     - SRAM clock pins
+     - 12
+     - 163.1
+     - 170.8
+     - 179.0
+
+.. list-table:: ``pyr_top_1150``, with the engines by their timing views
+   :header-rows: 1
+
+   * - Corner
+     - Sinks
+     - Count
+     - Min
+     - Mean
+     - Max
+   * - SS
+     - registers
+     - 5109
+     - 465.1
+     - 475.4
+     - 491.1
+   * - SS
+     - ``pclk`` registers
+     - 89
+     - 127.3
+     - 129.3
+     - 130.1
+   * - SS
+     - engine clock pins
+     - 4
+     - 180.5
+     - 183.2
+     - 185.1
+   * - SS
+     - ``fakeram_256x128`` clock pins
+     - 4
+     - 467.6
+     - 480.8
+     - 487.9
+   * - SS
+     - ``fakeram7_64x256`` clock pins
+     - 2
+     - 472.8
+     - 486.4
+     - 500.1
+   * - TT
+     - registers
+     - 5109
+     - 336.6
+     - 344.0
+     - 358.6
+   * - TT
+     - ``pclk`` registers
+     - 89
+     - 90.9
+     - 92.4
+     - 94.9
+   * - TT
+     - engine clock pins
+     - 4
+     - 132.5
+     - 134.9
+     - 136.7
+   * - TT
+     - ``fakeram_256x128`` clock pins
+     - 4
+     - 339.5
+     - 349.4
+     - 355.3
+   * - TT
+     - ``fakeram7_64x256`` clock pins
+     - 2
+     - 341.9
+     - 355.3
+     - 368.8
+   * - FF
+     - registers
+     - 5109
+     - 262.6
+     - 269.9
+     - 285.2
+   * - FF
+     - ``pclk`` registers
+     - 89
+     - 70.2
+     - 71.8
+     - 74.8
+   * - FF
+     - engine clock pins
+     - 4
+     - 106.0
+     - 108.3
+     - 109.9
+   * - FF
+     - ``fakeram_256x128`` clock pins
+     - 4
+     - 266.8
+     - 275.0
+     - 280.3
+   * - FF
+     - ``fakeram7_64x256`` clock pins
+     - 2
+     - 267.9
+     - 281.4
+     - 294.9
+
+Over all core registers and SRAM clock pins of the grade the flat
+insertion is 534.1 ps and the flat skew 80.4 ps at SS (``make
+flat-clock`` on the grade, run ``grade``), against 561.0 ps and 75.8 ps
+for release 1.3.
+
+Power
+~~~~~
+
+The grade's supplies, straps and bumps are release 1.3's, and the feed
+list ``signoff/pyr_top.feeds.toml`` is the same. Dynamic power rises with
+the clock and leakage with every SLVT cell, and the drop is solved at the
+grade's power. A macro draws its Liberty power plus the estimate scaled
+with the frequency, 3.3 mW for each tile-memory macro and 5.5 mW for each
+shared macro, as the grade's sign-off powers it. The limits are those of
+section "Power".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Solve and nodes
+     - VDD
+     - VSS
+     - Limit
+   * - Flat, every cell
+     - 1.637%, at a tile-memory macro of ``u_engine2``
+     - 1.568%, at a tile-memory macro of ``u_engine0``
+     - 2%
+   * - Flat, the top's own cells
+     - 1.062%
+     - 1.238%
+     - 1.5%
+   * - ``pyr_engine_1150`` alone, every cell
+     - 0.377%, at macro ``u_memory.u_bank2.shape_128x64.u_macro0``
+     - 0.376%, at the same macro
+     - 0.5%
+
+The engine's power in the workload run is 90.94 mW,
+against 83.04 mW for release 1.3's engine. The top's sign-off solve
+gives each engine one node that draws this power, as for release 1.3, so
+the flat run is the measure of the drop over the engines.
+
 Estimates
 ---------
 

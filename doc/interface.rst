@@ -7,6 +7,11 @@ specification (``doc/plan.rst``). All buses are little-endian, and all
 signals are active high unless their name ends in ``_n`` or is
 ``presetn``.
 
+The 1.15 GHz speed grade (levels ``pyr_top_1150`` and ``pyr_engine_1150``)
+has the same ports, registers and behaviour, counted in cycles of each
+clock. Only the period of ``clk`` differs, and the integration notes
+(section "1.15 GHz speed grade") give the figures that change in ns.
+
 Top-level ports
 ---------------
 
@@ -22,7 +27,7 @@ Top-level ports
      - in
      - 1
      -
-     - core clock, 943.4 ps
+     - core clock, 943.4 ps (869.6 ps in the 1.15 GHz grade)
    * - ``rst_n``
      - in
      - 1
@@ -471,10 +476,10 @@ Resets
 Why these lengths. The core synchronizer releases after two ``clk``
 edges, the register block enters reset 24 ``clk`` cycles after assertion
 so that the APB side has seen the reset first (three ``pclk`` edges, at
-most 16 ``clk`` cycles), and the engines' reset passes two more registers.
-32 cycles cover all of these with margin. The APB synchronizer releases
-after two ``pclk`` edges, and two more let a pending request and
-acknowledge return to idle.
+most 16 ``clk`` cycles at 943.4 ps and 18 at 869.6 ps), and the engines'
+reset passes two more registers. 32 cycles cover all of these with
+margin. The APB synchronizer releases after two ``pclk`` edges, and two
+more let a pending request and acknowledge return to idle.
 
 No port accepts a transfer while the logic behind it is in reset:
 

@@ -13,7 +13,8 @@ controls the block through 32-bit APB3 registers and the ``irq_done``
 interrupt. The core clock ``clk`` runs at 1.06 GHz (943.4 ps) and the APB
 clock ``pclk`` at 200 MHz, asynchronous to ``clk``. The kit is ASAP7 and
 the design is closed hierarchically: the engine is hardened once and
-placed four times.
+placed four times. A speed grade with ``clk`` at 1.15 GHz is built beside
+it as release 1.4 (section "Speed grade at 1.15 GHz").
 
 The ports, registers and bus behaviour are in the interface
 specification (``doc/interface.rst``). This document gives the
@@ -716,3 +717,255 @@ Budgets
 Spine timing. The spine is registered at the prefetch macros and again
 inside each engine beside its pins, so one cycle covers up to about
 170 um of wire, about 300 ps against the 566 ps that the top side has.
+
+Speed grade at 1.15 GHz
+-----------------------
+
+Release 1.4 adds a faster speed grade of the block, with ``clk`` at
+1.15 GHz (869.6 ps). Its two levels, ``pyr_engine_1150`` and
+``pyr_top_1150``, are laid out and signed off beside release 1.3, which
+stays as it is and can still be rebuilt. The grade has release 1.3's
+function, ports, registers and modes, and ``ID`` reads 0x5059_5202
+because the register map does not change. The outline, the macro places,
+the channels, the power grid, the bumps and every signal pin are those of
+release 1.3, so the grade's views replace release 1.3's in a floorplan
+without change. ``pclk`` stays at 5 ns and the shift clock at 10 ns.
+
+No RTL change is made for the grade. Its sources are the frozen RTL and
+benches with the patches of releases 1.2 and 1.3 (``eco/rtl.patch``,
+``eco/tb.patch``, ``eco/revision_rtl.patch`` and
+``eco/revision_tb.patch``) and the grade's test patch
+``eco/grade_tb.patch``. The test patch lets the top bench's test
+``error_irq`` find the meeting of ``pclk`` and ``clk`` edges at any
+``clk`` period. Release 1.2's version of the test looks for a ``pclk``
+edge 0.655 ns after a ``clk`` edge, which its search finds at 869.6 ps
+but not at 833.3 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade's files
+   * - Constraints
+     - ``constraints/pyr_engine_1150/`` and ``constraints/pyr_top_1150/``, modes ``func`` and ``shift``
+   * - Flow settings
+     - ``flow/pyr_engine_1150/`` and ``flow/pyr_top_1150/`` (``floorplan.toml``, ``stages.toml`` and ``pins.tcl``)
+   * - Sign-off
+     - ``signoff/pyr_engine_1150.toml`` and ``signoff/pyr_top_1150.toml``, which include the locked ``signoff/pyr_engine_1150.limits.toml`` and ``signoff/pyr_top_1150.limits.toml``
+   * - Build
+     - ``make grade-engine`` and ``make grade-top`` (``flow/grade.mk``)
+
+The grade's stages, settings and constraints are files of their own, or
+keys that release 1.1's settings do not have, so release 1.1's layouts,
+which are the start of releases 1.2 and 1.3, are built exactly as before.
+The locked limits are release 1.3's with the period at 0.8696 ns and the
+macro power for the drop scaled with the frequency: 3 mW x 943.4/869.6 =
+3.25 mW, taken as 3.3 mW, for each tile-memory macro, and 5.42 mW, taken
+as 5.5 mW, for each shared macro.
+
+Budgets at 869.6 ps
+~~~~~~~~~~~~~~~~~~~
+
+The period falls by 73.8 ps. The uncertainties, the derates, the
+insertion and skew limits, the drop limits and the 52% starting
+utilization stay as in section "Budgets". The engine boundary keeps its
+ratio, so the top side still has 60% of the period. The top's port
+budgets are absolute times in the requirements, so every AXI and
+interrupt path inside the top loses the whole 73.8 ps. The timing
+constraints document derives each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - 1.15 GHz grade
+   * - ``clk`` period in mode ``func``
+     - 943.4 ps
+     - 869.6 ps
+   * - Engine boundary, top side (60% of the period)
+     - 566.0 ps
+     - 521.8 ps
+   * - Engine boundary, engine side
+     - 377.4 ps
+     - 347.8 ps
+   * - AXI paths inside the top (the period less 425 ps)
+     - 518.4 ps
+     - 444.6 ps
+   * - ``irq_done`` path inside the top (the period less 470 ps)
+     - 473.4 ps
+     - 399.6 ps
+   * - APB paths inside the top (5 ns less 2.0 ns)
+     - 3.0 ns
+     - 3.0 ns
+   * - Tester's share of the ``clk`` scan ports (20% of the period)
+     - 188.7 ps
+     - 173.9 ps
+   * - Bound on ``rst_n`` and on the crossings between ``clk`` and ``pclk``
+     - 943.4 ps
+     - 869.6 ps
+   * - SLVT
+     - at most 32% of cells, none used
+     - at most 32% of cells, swaps aimed at 8%
+   * - Macro power for the drop, tile-memory and shared
+     - 3 mW and 5 mW
+     - 3.3 mW and 5.5 mW
+
+Release 1.3 closed with +66.3 ps of setup slack in the engine, +59.8 ps
+at the top and +42.1 ps flat. Taken to 869.6 ps unchanged, the engine is
+therefore about 8 ps short, the top's worst port path about 14 ps and the
+flat worst path about 32 ps. The bank read and the spine keep room.
+Cycle 2 of a bank read uses about 300 ps of the 869.6 ps, and the spine's
+wire of about 300 ps stays within the 521.8 ps of the top side. A grade
+at 1.2 GHz (833.3 ps) would take 110.1 ps from every port path, and was
+not built (the design review, row SG-2). The reset and crossing rules
+keep their counts of cycles of each clock, and the integration notes
+give in ns those that count ``clk`` cycles.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+Synthesis reads RVT and then LVT, as for release 1.3, and the clock trees
+keep their LVT buffers. The SLVT libraries, the SLVT cell LEF and GDS and
+the SLVT fillers are read by the grade's stages alone. Their repair
+commands never pick SLVT. After the LVT repair of the placement, clock
+and global-routing stages, ``flow/common/threshold.tcl`` swaps the logic
+cells of the paths that still fail to their SLVT twins, worst path first,
+and runs sizing repair again after each round. It stops when no path
+misses its margin or when SLVT reaches an aim of 8% of the level's logic
+cells. Flip-flops, clock gates, latches, tie cells, spare cells and cells
+kept from optimization are not swapped, and hold repair follows the
+swaps. Each of these stages stops if SLVT exceeds the cap of 32% of the
+logic cells, and the share of each threshold is printed after each stage.
+
+The aim is far below the cap because SLVT leaks much more and makes hold
+at FF harder. In the kit's typical Liberty views ``INVx1`` leaks about
+50 pW as RVT, 0.5 nW as LVT and 5.1 nW as SLVT.
+
+A trial engine placed at 869.6 ps came to +34.8 ps of setup slack at SS
+with ideal clocks, within the 5% of the period (43.5 ps) that the grade
+asks of a placed trial before the full run, and took no SLVT cell. Routed
+and extracted in the flow, it kept +34.0 ps of setup slack at SS and
++7.8 ps of hold slack at FF, still without SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.3, final
+     - 1.15 GHz grade, final
+   * - ``pyr_engine``
+     - about 91% RVT and 9% LVT, no SLVT
+     - 90.7% RVT, 9.3% LVT, no SLVT (32,629 logic cells)
+   * - ``pyr_top``
+     - no SLVT
+     - 82.1% RVT, 17.8% LVT, 22 SLVT cells, 0.1% (31,007 logic cells)
+   * - Block, four engines and the top
+     - no SLVT
+     - 22 SLVT cells of 161,523, under 0.1%
+
+Spare cells at placement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is the first layout built with its spare cells in place before
+global placement, so that it can meet the spare distance of 25 um that
+releases 1.2 and 1.3 miss. Both levels take groups of release 1.2's mix
+(section "Spare cells") into the netlist in the floorplan stage, as fixed
+cells (``flow/common/spares.tcl``). Names, ties, open outputs and the
+spare tables are as in release 1.2, and the spare cells count in the
+utilization.
+
+The groups stand on a grid chosen so that every site where a logic cell
+can stand is within 25 um of a group's centre, less a margin for the
+spread of a group's cells:
+
+- in the engine, one group in the middle of each bank channel, as a
+  member of that bank's fence group so that the exclusive fence admits
+  it, and a grid over the middle band;
+- at the top, a grid over the strip between the engines, the 4 um
+  column between the prefetch pairs included, and groups along the
+  channels between the stacked engines;
+- at both levels, further groups wherever a site is still out of reach.
+
+The engine holds 14
+groups and the top 36.
+A spare flop's clock is on its group's tie net and it is on no chain, so
+the scan stitch and every chain check leave out cells named ``spare_*``.
+The spare gates and tie nets are kept from optimization as soon as they
+are placed. The spare flops stay unmarked through the clock stage,
+because the tree builder stops on a flop that is kept from optimization,
+and they are marked in the route stage. The floorplan check looks for
+every mark on the routed database.
+
+Hard paths
+~~~~~~~~~~
+
+Release 1.3's worst flat path runs from the core reset synchronizer,
+placed then in the channel between the west engines near (114, 108) um,
+beside the west pins, to the gate of ``m_axi_arvalid`` on the north edge,
+across about 240 to 330 um of wire. The worst path of release 1.3's top
+alone runs from ``m_axi_wready`` into the enable of the clock gate of the
+write data slice's skid register
+(``u_axi_write.u_data_slice.u_skid.u_gate.u_icg``), and the skid gates of the other AXI slices follow within a few ps. These
+are port paths, so they lose the whole 73.8 ps, and a faster threshold
+speeds their repeaters but not their wire.
+
+The plan was to place the core reset synchronizer by a placement region
+beside the AXI valid and ready gates that it drives, and the AXI slices'
+clock gates beside their ports, so that the distance from the west pins
+would lie on the asynchronous ``rst_n`` input. Both ports stand on the
+north edge above the prefetch macros, where only the 3 um AXI band has
+rows. Trial layouts of the grade's top with such regions met the paths
+but not the clock: a sink in the band, or in the corner beside the
+prefetch macros, is reached by the tree only round the 84 um high
+macros, and the tree builder balances every other sink to it. With the
+synchronizer alone in a region beside the AXI pins the flat insertion
+rose to 706.7 ps against 600 ps allowed, and with the clock gates or the
+slices' handshake registers in the band it was 600.5 to 660.1 ps. The
+same trial without any region met every target, so the grade places
+neither cell by region. The placer puts the synchronizer in the channel
+between the west engines at the strip's edge, and the timing-driven
+placement and repair close the paths.
+
+The AXI outputs need a margin of their own. Flat timing counts each
+output delay from the mean clock arrival over every register of the
+block, which the engines' earlier registers set, while the top alone
+counts it from its own registers. A top output path therefore reads
+about 35 ps worse flat than at the top alone. The top's repair on
+global routes meets the AXI and interrupt outputs 40 ps inside their
+budgets (``constraints/pyr_top_1150/repair.sdc``). The delivered
+constraints and the sign-off keep the budgets of the requirements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.3
+     - At 869.6 ps, placed as release 1.3
+     - 1.15 GHz grade
+   * - core reset synchronizer to ``m_axi_arvalid``
+     - +42.1 ps flat
+     - about -31.7 ps flat
+     - +90.7 ps at the top
+   * - ``m_axi_wready`` to the write data slice's skid gate, at the top
+     - +53.7 ps in the flow's final report, +59.8 ps at sign-off
+     - about -20.1 ps and -14.0 ps
+     - +24.3 ps in the flow's final report
+   * - worst flat path
+     - +42.1 ps
+     - about -31.7 ps
+     - +13.5 ps, an AXI address output
+
+The middle column subtracts 73.8 ps from release 1.3's figure and is not
+a run. The grade's run record follows these paths, the engine's filter
+paths, the bank read, the spine and the arbiters stage by stage.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+Each level of the grade has its own sign-off configuration, and the
+top's check of its levels reads the report of ``pyr_engine_1150``. The
+engine must give ``SIGNOFF PASS``, and the top ``SIGNOFF PASS`` or
+``SIGNOFF OPEN`` on the ``tool:`` row of the engine-node drop alone. Every
+target of the requirements is measured on the grade as for release 1.3,
+and the spare distance must be met at both levels.
