@@ -10,7 +10,11 @@ review of the plan added case R2-1, the review of the area recovery
 of release 1.1 added cases AR-1 to AR-5, and the review of the ECO of
 release 1.2 (the error interrupt and the spare cells) added ER-1 to ER-5,
 and the review of the metal-only ECO of release 1.3 (the revision in
-``ID``) added MR-1 to MR-5 and RV-1.
+``ID``) added MR-1 to MR-5 and RV-1. The review of the plans for release
+1.4 added DV-1 to DV-4 for a derivative on the 256x32 bank shape, which
+was set aside on them, SG-1 to SG-5 for the 1.15 GHz speed grade, which
+carries their fixes and those of DV-3 and DV-4, and RV-2 and RV-3 on
+release 1.3's own verification.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +155,58 @@ and the review of the metal-only ECO of release 1.3 (the revision in
      - medium
      - The interface specification gives the probe: once after reset and before the first START, with ``STATUS`` at 0, ``IRQ_EN`` written at its present value and START at 0, and ``CTRL`` written back afterwards. The integration notes repeat it.
      - The patched top bench runs the probe on the patched RTL with ``IRQ_EN`` at 0 and at 1: ``CTRL`` ends as it was, ``STATUS`` stays 0 and ``irq_done`` never rises.
+   * - DV-1
+     - A ``fakeram7_256x32`` is 8.36 um wide and 42 um high with its pins on its west edge. Two rows of three facing pairs in the 98.28 um engine leave a band of 13.2 um between the rows (11.2 um inside the halos), about 482 tracks of M2 and M4 or 289 nets at 60%, while about 900 bank nets cross it. The tallest engine that the 80,000 um2 die allows, 105.9 um, gives 485 nets, and 900 nets need about 35 um of band and a die of about 105,000 um2. One row of six pairs needs six channels in a row, 131 to 154 um against release 1.3's 126.5 um core, and a die of about 78,000 to 82,600 um2.
+     - high
+     - The derivative was not built, because every arrangement that fits is larger than release 1.3 for a read path that already has about 600 ps of slack. The 256x32 shape stays a bench option of the RTL.
+     - No layout; the figures use release 1.3's channel sizing (225 nets in 8.046 um at 60% of the free tracks, the specification's section "Floorplan"). The bench option stays covered by the unit bench of ``pyr_bank`` in both shapes and the engine bench in the 256x32 shape, passing as DR-7 records.
+   * - DV-2
+     - The sign-off elaborates a hardened block with no parameter override and its bench sets no parameter, so a ``BANK_SHAPE`` passed from the top to the engines would leave every top run at the 128x64 shape.
+     - medium
+     - None needed for release 1.4, which builds no derivative. A later derivative of the bank shape sets the engine's default in its own copy of the sources.
+     - No run; no level of release 1.4 sets the parameter.
+   * - DV-3
+     - Release 1.2's spare flops have their clocks tied, which stops the scan stitch with no clock found for them. A spare group inside an exclusive bank fence fails the floorplan check, and outside it the far end of a channel is over 25 um from a group.
+     - medium
+     - Carried into the grade: the scan stitch and every chain check leave out cells named ``spare_*``, and each bank channel's group is a member of that bank's fence group (the specification, section "Spare cells at placement").
+     - ``make grade-engine`` and ``make grade-top``: the stitch left 14 and 36 spare flops out of the chains, and ``make scan-shift-final`` on the grade shifts every chain, passing; ``make check-floorplan-grade`` on the routed layouts: 90 passed, 0 failed, with 90 spare cells accepted in the bank fences; ``make grade-spare-distance``: engine 19.02 um, top 20.30 um, passing (run ``grade``).
+   * - DV-4
+     - A new floorplan in the common flow scripts changes release 1.1's DEFs, which are the start of releases 1.2 and 1.3.
+     - high
+     - Carried into the grade: its stages, settings and constraints are files of their own or keys that release 1.1's settings lack, and ``make signoff`` compares the recorded hashes (SG-4).
+     - ``make release-1.3-identity``, the first step of ``make signoff``: with the grade's keys in the common scripts every stage of releases 1.1 to 1.3 ran again and all five DEFs and GDS came out as recorded, 10 of 10, passing.
+   * - SG-1
+     - The worst flat path of release 1.3 runs from the core reset synchronizer beside the west pins to the gate of ``m_axi_arvalid`` on the north edge (+42.1 ps), and the top's worst from ``m_axi_wready`` into the write data slice's clock-gate enable (+59.8 ps at sign-off). With the AXI delay fixed at 425 ps, 1.2 GHz takes 110.1 ps from both, to about -68 and -50 ps, and a faster threshold speeds the repeaters but not 240 to 330 um of wire.
+     - high
+     - Planned: the core reset synchronizer by a region beside the gates that it drives, and every AXI slice's clock gate beside the ports. Done instead: no region, since the tree reaches both places only round the prefetch macros, and a repair margin of 40 ps on the AXI and interrupt outputs at the top's repair on global routes, since flat timing reads the top's outputs about 35 ps worse than the top alone. No RTL change was needed.
+     - Run ``grade``: the regions were tried in five trial tops and broke the clock (flat insertion 600.5 to 706.7 ps against 600 ps), so the grade places neither cell by region; at 869.6 ps the synchronizer to ``m_axi_arvalid`` has +90.7 ps and ``m_axi_wready`` to the write data skid gate +24.3 ps at the top, flat timing +13.5 ps, and ``rst_n`` to the synchronizer +645.5 ps flat against its bound of one period, passing. The fix differs from the plan's and is listed in the run record.
+   * - SG-2
+     - Synthesis already reads LVT after RVT (1,934 LVT cells of 25,124 at the first synthesis) and the repair stages swapped more than 4,000 cells, so only SLVT is left, about 16% faster than LVT at SS. At 1.2 GHz the engine would have to find 44 ps and the flat design 68 ps.
+     - high
+     - The grade is 1.15 GHz (869.6 ps), which needs about 8, 14 and 32 ps. It starts from release 1.3's synthesis libraries, swaps to SLVT only paths that fail after LVT repair, aiming at 8% under the cap of 32%, and a placed trial engine at the new period must come within 5% of the period.
+     - The trial engine: +34.8 ps of setup at SS with ideal clocks when placed (within 43.5 ps), and +34.0 ps of setup at SS and +7.8 ps of hold at FF routed and extracted, with no SLVT cell, passing. The grade's sign-off: engine +57.1 ps setup and +6.8 ps hold, no SLVT; top +22.5 ps setup and +6.7 ps hold, 22 SLVT cells (0.1%); flat +13.5 ps and +4.8 ps, passing.
+   * - SG-3
+     - In the grade the spare cells exist before the clock stage, and a spare flop kept from optimization stops the tree builder.
+     - medium
+     - The spare gates and tie nets are marked when placed. The spare flops stay unmarked through the clock stage, with their clocks on the tie net, and are marked in the route stage. The floorplan check finds every mark on the routed database.
+     - The grade's clock stages ran with 14 and 36 unmarked spare flops and built the trees; the route stage marked them, and ``make check-floorplan-grade`` found 210 and 540 marked spare cells and 14 and 36 marked tie nets, while a copy with one flop's mark cleared fails (``make check-floorplan-grade-fails``), passing. A trial clock stage with the spare flops marked also built its tree, so the stop that the plan names was not seen here.
+   * - SG-4
+     - The check that the earlier releases rebuild bit for bit left out release 1.3's top DEF and every GDS, and the grade's SLVT libraries, cell GDS and fillers would reach release 1.1's stages through the common setup script.
+     - high
+     - ``make signoff`` compares all five recorded final DEFs (release 1.1's engine and top, release 1.2's engine and top, release 1.3's top) by SHA-256 and each final GDS by KLayout before any sign-off runs, and stops on a difference. The SLVT files are read by the grade's stages alone.
+     - ``make release-1.3-identity``: 10 of 10 layouts as recorded; ``make release-1.3-identity-fails``: the copy with one wire of release 1.3's top DEF moved fails on that DEF, passing.
+   * - SG-5
+     - CI took 1,087 s against its aim of about 20 minutes, and the grade adds two levels.
+     - low
+     - The grade's engine and top placements may replace release 1.1's in CI, whose placements ``make signoff`` then holds by hash, and bench runs of superseded configurations may go, with the choice and the times in the verification record.
+     - CI on a clean clone of ``58da4c9`` with an empty HOME: 29 steps passed in 1,261 s, with the release run on the same machine; the grade's top bench, coverage and mutants took 729 s in place of release 1.1's top (580 s) and release 1.2's top bench (71 s), and the grade's placements and checks about 4 minutes; the choice and the step times are in the verification record and the release record, passing.
+   * - RV-2
+     - The records said that the six survivors of the top's second mutant draw (3, 6, 14, 26, 27 and 98) change no output in any reachable state, but each was checked by lockstep simulation, which shows only the states those runs reached, and the sign-off's own proof did not decide them.
+     - medium
+     - Each survivor gets a sequential proof from reset with the project's equivalence script, or a test that catches it. Where neither ends, the records say which runs and how many cycles were compared, and no more.
+     - Record "Proofs of the top's surviving mutants": no survivor was proved. 3, 6, 26 and 98 end without an answer within 600 s (1,500 s for 3 and 6), and 14 and 27 differ only with the engines boxed and their outputs free, or after write responses that the bus rules forbid; ``make mutant-proofs`` fails and ``make mutant-proofs-fails`` sees mutant 20 differ. The only cycles compared are the sign-off's twelve bench runs, about 225,000 ``clk`` cycles for each mutant, and the 54 lockstep runs of release 1.0. Open, listed in the README.
+   * - RV-3
+     - Release 1.2's test ``error_irq`` looks for a ``pclk`` edge 0.655 ns after a ``clk`` edge. At a ``clk`` period of 833.3 ps it finds none and fails, and at 869.6 ps it passes, so the test is bound to the periods tried.
+     - medium
+     - The grade's test patch ``eco/grade_tb.patch`` finds the meeting of the two clocks at any ``clk`` period, with the same checks.
+     - ``make bench-period``: ``error_irq`` on the grade's sources passes at 833.3, 869.6 and 943.4 ps; ``make bench-period-fails``: release 1.3's test fails at 833.3 ps with its known message; the grade's whole bench passes in its sign-off, passing.
