@@ -8,113 +8,116 @@ engines (`pyr_engine`) sit on either side of a central top level
 (`pyr_top`) that fetches tiles over a 128-bit AXI4 read master, feeds the
 engines over a shared spine, stages their results and writes them back
 over AXI4; APB3 registers and a done and error interrupt control it. The design is
-SystemVerilog RTL and its ASAP7 implementation at 1.06 GHz (943.4 ps),
+SystemVerilog RTL and its ASAP7 implementation at 1.06 GHz (943.4 ps) and, as a speed grade, 1.15 GHz (869.6 ps),
 closed hierarchically, with 54 SRAM macros on the current memory release:
 the withdrawn 256x64 tile memory is rebanked onto two 128x64 macros a bank.
 
-![Routed top level, the spare cells highlighted and the two that release 1.3 took marked](doc/images/pyr_top_metal_routed.png)
+![Routed top level of the 1.15 GHz grade, the spare groups that it places before any logic highlighted](doc/images/pyr_top_1150_routed.png)
 
 ## Status
 
-This is release 1.3, commit `6dadf9b` (`runs/release-1.3.rst`,
-`runs/metal.rst`): `ID` gets its fields and the
-register map's revision 0x02 (`ID` reads 0x5059_5202), made by a
-metal-only ECO on release 1.2's final top with two of its spare gates,
-the first use of the spares. No cell was added, removed, moved or resized
-and no fill changed; 7 nets were routed with every other net held. The
-engine is release 1.2's, unchanged. The frozen RTL and benches stay as
-they are; the RTL and test changes of releases 1.2 and 1.3 are patches in
-`eco/`. One `make signoff` from a clean checkout builds release 1.1's
-layouts, applies release 1.2's ECOs and the metal-only ECO, and signs off
-release 1.2's engine (`pyr_engine_eco`) and the top after the fix
-(`pyr_top_metal`). The figures below are those of run `metal` of
-`runs/table.rst`, made by the flow, patches and configuration of commit
-`7e9dc6a`, which the release run from a fresh clone of `6dadf9b` (3,668 s)
-repeated bit for bit. Release 1.2 (commit `44f24b5`,
-`runs/release-1.2.rst`) stays buildable with `make signoff-release-1.2`,
-and release 1.1 (commit `08a3865`) with `make signoff-release-1.1`.
+This is release 1.4, commit `dadd5fb` (`runs/release-1.4.rst`,
+`runs/grade.rst`): a 1.15 GHz speed grade of the block (`clk` at
+869.6 ps), with the levels `pyr_engine_1150` and `pyr_top_1150`, laid out
+afresh beside release 1.3 and the first layout of the block with its
+spare cells placed before global placement. The grade has release 1.3's
+function (the frozen RTL with the patches of releases 1.2 and 1.3, `ID`
+0x5059_5202), ports, registers, outline, macro places, pins, grid and
+bumps, so its views replace release 1.3's in a floorplan. Release 1.3
+(commit `6dadf9b`, `runs/release-1.3.rst`) stays as it was: one `make
+signoff` from a clean checkout rebuilds release 1.3's layouts, holds all
+five final DEFs and their GDS to their recorded digests, signs off release
+1.3 and then the grade. The grade's figures below are those of run
+`grade` of `runs/table.rst`, made by the flow and settings of commit
+`52b573e` (the GDS merge of `67f7268`), which the release run repeated bit for bit (both DEFs by SHA-256, both GDS by content); release 1.3's
+are those of run `metal`.
 
-The engine is signed off (`SIGNOFF PASS`). The top level is **not signed
-off**: its whole sign-off run ends `SIGNOFF OPEN` with only the static IR
-drop open, as a `tool:` row (DRC, LVS, routing, slack, clocks,
-electrical, crossings, equivalence with the patched RTL's synthesis with
-the used spares in the netlist, the `[frozen]` table with base layers,
-gate-level simulation with the spares in use, coverage, mutants, the
-planted faults and the die goal pass). The project's flat drop run stands
-in for that item and passes. Of the project's own checks on release 1.3's
-levels (`make metal-own-checks`), 30 pass and one, the spare distance,
-is listed as open.
+Release 1.4: the grade's engine is signed off (`SIGNOFF PASS`) and its
+top is **not signed off**: its whole sign-off ends `SIGNOFF OPEN` with only the static IR drop at the engine nodes open, as its own `tool:` row (28 passed, DRC, LVS, slack, clocks, equivalence, gate-level runs, coverage, mutants and record among them). Of the project's own checks on the grade
+(`make grade-own-checks`), all 29 pass, the spare distance among them.
 
-| Target (requirements) | Limit | Release 1.3 (run `metal`) | Release 1.2 (run `eco`) | Run |
+Release 1.3: the engine is signed off (`SIGNOFF PASS`); the top is **not
+signed off**: its sign-off ends `SIGNOFF OPEN` with only the static IR
+drop at the engine nodes open, as a `tool:` row, and of the own checks on
+its levels one, the spare distance, is listed as open.
+
+| Target (requirements) | Limit | Grade (run `grade`) | Release 1.3 (run `metal`) | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +66.3 ps; top +59.8 ps; flat +42.1 ps | +66.3; +59.9; +41.8 ps | sign-off of each level; `make flat-timing` |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +7.2 ps; top +5.2 ps; flat +4.5 ps | +7.2; +5.2; +4.4 ps | sign-off; `make flat-timing` |
+| Clock | `clk` 869.6 ps (grade), 943.4 ps | 1.15 GHz | 1.06 GHz | constraints |
+| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +57.1 ps; top +22.5 ps; flat +13.5 ps | +66.3; +59.8; +42.1 ps | sign-off of each level; `make flat-timing` |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +6.8 ps; top +6.7 ps; flat +4.8 ps | +7.2; +5.2; +4.5 ps | sign-off; `make flat-timing` |
 | Tile time per engine | at most 3,000 cycles | engine 1,861; top workload 2,051; at 340 cycles of read latency 2,800 | the same | benches, `FIGURE tile_cycles` |
-| Tile-memory read latency | at most 3 cycles | 3 cycles, by assertion, in both bank shapes | the same | engine bench, bank unit bench |
+| Tile-memory read latency | at most 3 cycles | 3 cycles, by assertion | the same | engine bench, bank unit bench |
 | Bank arbitration | grant and priority in one cycle | one cycle, by assertion | the same | top bench |
-| Clock insertion through the hierarchy | at most 600 ps | 561.0 ps | 561.0 ps | `make flat-clock` |
-| Core clock skew over all registers and SRAM clock pins | at most 100 ps | 75.8 ps | 75.8 ps | `make flat-clock` |
-| SLVT share | at most 32% of cells | 0% | 0% | `make slvt-share-final` |
-| Engine starting utilization | 52% | 52.2% | 52.2% | floorplan; `make utilization` |
+| Clock insertion through the hierarchy | at most 600 ps | 534.1 ps | 561.0 ps | `make flat-clock` |
+| Core clock skew over all registers and SRAM clock pins | at most 100 ps | 80.4 ps | 75.8 ps | `make flat-clock` |
+| SLVT share | at most 32% of cells | engine 0; top 22 cells (0.1%); block under 0.1% | 0% | `make slvt-share-final` |
+| Engine starting utilization | 52% | 52.99%, spares included | 52.2% | `make utilization` |
 | Channels between partitions | at most 12 um | 9.72 um | 9.72 um | `make channels` |
 | Die aspect ratio | about 1.6:1 | 349.056 x 218.16 um, 1.600:1 | the same | `make die-aspect` |
 | Outlines (locked limits) | engine 12,560 um2, die 80,000 um2 | engine 12,535 um2; die 76,150 um2 | the same | sign-off goals |
-| Static IR drop per rail | 2% (1.5% for the top's own cells) | flat 1.461% VDD, 1.389% VSS; top's own cells 0.930% and 1.079%; engine alone 0.345% and 0.345% | the same | `make flat-drop`; engine sign-off |
+| Static IR drop per rail | 2% (1.5% for the top's own cells, 0.5% for the engine) | flat 1.637% VDD, 1.568% VSS; top's own cells 1.062% and 1.238%; engine alone 0.377% and 0.376% | flat 1.461% and 1.389%; top's own 0.930% and 1.079%; engine 0.345% | `make flat-drop`; engine and top sign-off |
+| Power (typical, with the macros' estimates) | | engine 90.94 mW; top 427.57 mW | 83.04 mW; 390.33 mW | sign-off |
 | AXI, APB and interrupt port budgets | 425 ps, 2.0 ns, 470 ps | met in the sign-off's slack and sdc checks | met | top sign-off |
 | Slew, capacitance and fanout | Liberty's and the SDC's limits | met | met | sign-off (electrical) |
-| Scan chains | full scan, at most 1,000 flops a chain | 58 chains, longest 936, top chain 40 of 731; shifted through in simulation | the same | `make scan-shift-final` |
-| Withdrawn 256x64 macro | in no netlist | none; linking one against the kit copy fails | the same | `make check-withdrawn check-withdrawn-link` |
-| Cells and macros | about 115,000 and 54 | 114,363 and 54; spares 315 an engine and 390 at the top, 2 of them in use | 114,363 and 54 | top sign-off (`all_levels_cells`) |
-| ECO: cells added, removed, moved, resized; nets rerouted | the ECO's own goals | top 0, 0, 0, 0; 7 (against release 1.2) | engine 315, 0, 0; 21. Top 401, 0, 0; 62 (against release 1.1) | `[frozen]` and goals |
-| ECO: the fix's paths | slack >= 0 | setup +209.4 and +165.8 ps at SS, hold +99.7 and +105.2 ps at FF | no fix | `make metal-paths` |
-| ECO: a spare group within 25 um of every logic cell | 25 um | **missed**: engine 26.37 um (42 cells), top 38.53 um (629 cells) | the same | `make spare-distance` |
+| Scan chains | full scan, at most 1,000 flops a chain | 58 chains, longest 936; shifted through in simulation | the same | `make scan-shift-final` |
+| Cells and macros | about 115,000 and 54 | 116,314 and 54; spares 210 an engine and 540 at the top | 114,363 and 54 | top sign-off (`all_levels_cells`) |
+| A spare group within 25 um of every logic cell | 25 um | engine 19.02 um; top 20.30 um | **missed**: 26.37 um and 38.53 um | `make grade-spare-distance`, `make spare-distance` |
+| Equivalence of the final netlists with the RTL | equivalent | engine and top EQUIVALENT | top EQUIVALENT | `make eqcheck-grade-engine eqcheck-grade-top` |
 
 Open items:
 
-- **Top IR drop at the engine nodes (`tool:` row).** The sign-off's drop
-  solve gives each engine one node on M1 and draws its current there from
-  the middle of each of its M5 pin straps, which the top's grid reaches
-  with 1,080 vias a rail; that node reads 3.83% on VDD and 3.57% on VSS on
-  releases 1.1 to 1.3 (tried again in signoff 1.6d on run `metal`). The
-  project's flat drop run (`make flat-drop`, `runs/flat-drop.rst`) stands
-  in for it: 1.461% and 1.389%. Its second solver, OpenROAD's (`make
-  flat-drop-solvers`), agrees within 0.2% of the supply.
-- **Spare distance.** The spares of release 1.2 could only take sites that
-  fill held in the routed layouts. At the far end of bank 1's north
-  channel and in the 4 um column between the top's prefetch pairs no group
-  is within 25 um (`signoff/pending`, `runs/eco.rst`). A metal-only change
-  cannot move a spare, so release 1.3 leaves both figures as they are.
-- The locked bench fails on the patched RTL without the test patch in two
-  runs, each on `ID`'s new value (`test=registers`, `test=apb_reset`), and
-  `test=registers` also on `CTRL` bit 2, which release 1.2 made
-  `ERR_IRQ_EN`; the test patches set the specification's values, and the
-  other nine runs pass (`runs/metal.rst`).
-- The ECO'd levels are extracted from their spliced DEF. Release 1.1's own
-  DEF, read and extracted the same way, gives the top 5 ps less setup and
-  up to 9 ps later clock pins than its database did, which is most of the
-  change in the flat figures of release 1.2.
-- The top's prefetch macros flank the north engines' port groups with
-  9 um of logic on each side, instead of standing wholly north of them,
-  because that needs a die of about 92,000 um2 (the specification,
-  section "Floorplan").
-- The hold slack is thin: +5.2 ps at the top (an APB input) and +4.5 ps
-  flat at FF.
+- **Top IR drop at the engine nodes (`tool:` row), both releases.** The
+  sign-off's drop solve gives each engine one node on M1 and draws its
+  current there from the middle of each of its M5 pin straps, which the
+  top's grid reaches with 1,080 vias a rail. That node reads 4.19% on VDD
+  and 3.91% on VSS on the grade (each engine at its own run's 90.94 mW)
+  and 3.83% and 3.57% on release 1.3. The project's flat drop run (`make
+  flat-drop`, `runs/flat-drop.rst`) stands in, with OpenROAD's solver
+  beside it (`make flat-drop-solvers`). A run of release 1.3's top with
+  `--only ir` alone read 0.68% and said that nothing failed under its
+  row; with the `levels` and `power` checks in the run, each engine counts
+  with its own run's power and the node reads as above, so both rows stay.
+- **The plan's placement regions were not used.** The grade was to place
+  the core reset synchronizer beside the AXI valid and ready gates and the
+  write slice's clock gate beside its port. Five trial tops with such
+  regions broke the clock insertion limit (600.5 to 706.7 ps flat), because
+  the tree reaches both places only round the prefetch macros; without
+  regions every target was met (`runs/grade.rst`).
+- **Release 1.3's spare distance** stays missed (engine 26.37 um, top
+  38.53 um, `signoff/pending`), since a metal-only change cannot move a
+  spare. The grade meets it.
+- **The top's six surviving mutants of the second draw** (3, 6, 14, 26,
+  27, 98; 25 of 30 on release 1.3's RTL, one under the bar of 26) have no
+  proof: four sequential proofs from reset ended without an answer, and
+  two differ only with the engines boxed or after write responses that
+  the bus rules forbid (`make mutant-proofs` fails and is listed,
+  `runs/mutant-proofs.rst`). The default draws, which the sign-off runs,
+  pass at both levels.
+- The locked bench fails on the patched RTL without the test patches in
+  two runs, each on `ID`'s new value (`test=registers`, `test=apb_reset`),
+  and `test=registers` also on `CTRL` bit 2; the test patches set the
+  specification's values.
+- The clock tree's result at the grade's top moved by about 100 ps between
+  two runs whose placements differed a little (`runs/grade.rst`); the
+  cause inside the tree builder was not traced.
+- The grade's top abstract holds the SLVT implant layers as obstructions
+  over the die; its pins and routing obstructions are release 1.3's.
+- Hold slack is thin: +6.7 ps at the grade's top and +4.8 ps flat at FF.
+- A read latency of 369 cycles, release 1.3's 321 ns at 1.15 GHz, was not
+  run on the bench (`doc/integration.rst`).
 - `FILTER_COLUMNS` is built for 4 only; the 256x32 bank shape has design
-  and bench checks only, and was not laid out.
+  and bench checks only and was not laid out (review rows DV-1 to DV-4).
 - The top bench stops at its first cycles in four-state simulation, on
   unknown AXI outputs before reset; it runs two-state, as the sign-off
   runs it.
-- **The top's second mutant draw (`--seed 2`)** catches 25 of 30 on
-  release 1.3's RTL, one under the bar of 26 (release 1.2's: 26 of 30). Its
-  six survivors are those of release 1.0's second draw, each shown by
-  lockstep simulation to change no reachable output
-  (`runs/verification.rst`). The default draws, which the sign-off runs,
-  pass at both levels.
 
 RTL freeze is declared at commit `db59522`; one change came after it, with
 its reason. Release 1.1 changed no RTL; release 1.2 changes the register block by the
 patch `eco/rtl.patch` and release 1.3 its `ID` constant by
-`eco/revision_rtl.patch` (`runs/rtl-freeze.rst`).
+`eco/revision_rtl.patch` (`runs/rtl-freeze.rst`). The grade changes no
+RTL; its test patch `eco/grade_tb.patch` lets one test find the two
+clocks' meeting at any period.
 
 ## Documents
 
@@ -123,7 +126,8 @@ patch `eco/rtl.patch` and release 1.3 its `ID` constant by
 - `doc/interface.rst`: ports, registers, bus and reset behaviour
 - `doc/integration.rst`: integration notes and hand-off views
 - `doc/design_review.rst`: the review table and the result for each row
-- `doc/constraints.rst`: the derivation of the constraints
+- `doc/constraints.rst`: the derivation of the constraints, the grade's
+  at 869.6 ps included
 - `flow/README.rst`: the physical flow and its stages
 - `tools/README.rst`: the synthesis, layout, simulation and equivalence
   tools, their versions and which step each runs
@@ -138,13 +142,19 @@ installed OpenROAD flow scripts (`$FLOW_HOME`), and the sign-off command
     make ci
 
 `.ci/run` installs what CI needs and calls `make ci`. `make signoff`
-rebuilds both levels of release 1.1 from a clean checkout to GDS, applies
-the ECOs of release 1.2 (`make eco`) and the metal-only ECO of release
-1.3 (`make metal`), and runs the sign-off command on release 1.2's engine
-and the top after the fix, and the project's own checks on them (`make
-metal-own-checks`). `make signoff-release-1.2` signs off release 1.2's
-levels instead (`make eco-own-checks`), and `make signoff-release-1.1`
-release 1.1's (`make own-checks`). `make metal-handoff` writes the
-hand-off views of release 1.3 into `build/handoff` and reads each one
-back (`doc/integration.rst`); `make eco-handoff` and `make handoff` do the
-same for releases 1.2 and 1.1.
+rebuilds release 1.3 from a clean checkout (release 1.1's layouts, the
+ECOs of release 1.2 and the metal-only ECO of release 1.3), compares its
+five final DEFs and their GDS with the digests in
+`flow/release/release-1.3.toml` and stops on a difference (`make
+release-1.3-identity`), checks that the grade's recorded pins are release
+1.3's (`make grade-pins`), signs off release 1.3 (`make
+signoff-release-1.3`: release 1.2's engine and the top after the fix, and
+`make metal-own-checks`) and then lays out and signs off the grade (`make
+grade-signoff`: both levels and `make grade-own-checks`). `make
+grade-engine` and `make grade-top` build the grade's levels alone, `make
+grade-handoff` writes its hand-off views into `build/handoff_1150` and
+reads each one back, and `make grade-paths` reports its hard paths stage
+by stage. `make signoff-release-1.2` and `make signoff-release-1.1` sign
+off the earlier releases' levels. `make metal-handoff`, `make
+eco-handoff` and `make handoff` write the hand-off views of releases 1.3,
+1.2 and 1.1 into `build/handoff` (`doc/integration.rst`).
