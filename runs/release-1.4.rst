@@ -113,6 +113,15 @@ spare mark, scan shift through every chain, equivalence of both final
 netlists with the RTL, and each check's failing copy. The figures equal
 those of run ``grade``.
 
+Hand-off
+--------
+
+``make grade-handoff`` in the clone wrote the 36 files of both grade
+levels and the two spare tables into ``build/handoff_1150`` and read each
+one back: the delivered constraints agree with the project's within the
+limit of 1 ps at both levels, and the LEF, netlists, Liberty and GDS read
+back. ``make grade-handoff-fails`` saw every broken copy fail.
+
 CI
 --
 
