@@ -1,10 +1,11 @@
-# Releases 1.1 to 1.3 held to their recorded layouts
+# Releases 1.1 to 1.4 held to their recorded layouts
 
 RELEASE_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 RELEASE_13_RECORD := flow/release/release-1.3.toml
+RELEASE_14_RECORD := flow/release/release-1.4.toml
 
-.PHONY: release-1.3-layouts release-1.3-identity release-1.3-identity-fails
+.PHONY: release-1.3-layouts release-1.3-identity release-1.3-identity-fails release-1.4-layouts release-1.4-identity
 
 # Every final layout of release 1.3, from release 1.1's stages through both ECOs
 release-1.3-layouts: gds-engine gds-top eco-engine-final eco-top-final metal-top-final
@@ -30,5 +31,11 @@ release-1.3-identity-fails:
 	else \
 		cat $(CHECKS)/identity.log; echo "release-1.3-identity-fails: the check failed for another reason"; exit 1; \
 	fi
+
+# Both final layouts of release 1.4, the 1.15 GHz grade, and their digests as a rebuild of its commit recorded them
+release-1.4-layouts: grade-top
+
+release-1.4-identity: release-1.4-layouts
+	$(PYTHON) flow/release/check_identity.py --record $(RELEASE_14_RECORD) --build $(BUILD)
 
 .DEFAULT_GOAL := $(RELEASE_DEFAULT_GOAL)
