@@ -62,6 +62,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# Clock gates inferred for registers whose enable no gate covers, where a level asks for them: the cell and the
+# fewest bits that share an enable; the gates' test enable is the level's scan enable port
+if {[info exists ::env(SYNTH_CLOCK_GATE_CELL)] && $::env(SYNTH_CLOCK_GATE_CELL) ne ""} {
+    set_clock_gating -cells $::env(SYNTH_CLOCK_GATE_CELL) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) \
+        {*}[expr {[info exists ::env(SYNTH_CLOCK_GATE_OPTIONS)] ? $::env(SYNTH_CLOCK_GATE_OPTIONS) : ""}]
+}
+
 synthesize -stages $out_dir/stages
 
 report_results

@@ -14,7 +14,7 @@ EQCHECK_THREADS ?= 2
 SYNTH_SCRIPT := tools/synth.tcl
 synthesize = env SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_SDC=$(4) SYNTH_BLACKBOX="$(5)" \
 	SYNTH_INCLUDE="$(6)" SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) \
-	SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(GATESYN) $(SYNTH_SCRIPT)
+	SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(SYNTH_EXTRA) $(GATESYN) $(SYNTH_SCRIPT)
 
 # One layout stage, a Tcl script of OpenROAD commands: $(call layout,SCRIPT)
 layout = $(LAYPNR) -no_init -no_splash -threads $(PNR_THREADS) -exit $(1)
