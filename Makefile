@@ -18,6 +18,7 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/metal.mk
 -include flow/mutants.mk
 -include flow/grade.mk
+-include flow/lp.mk
 -include flow/release.mk
 -include flow/bench_period.mk
 
@@ -38,6 +39,7 @@ ENGINE_SETTINGS ?= flow/pyr_engine/floorplan.toml
 ENGINE_STAGES   ?= flow/pyr_engine/stages.toml
 TOP_SETTINGS    ?= flow/pyr_top/floorplan.toml
 TOP_STAGES      ?= flow/pyr_top/stages.toml
+ENGINE_INCLUDE  ?= rtl/common rtl/engine
 TOP_INCLUDE     ?= rtl/common rtl/engine rtl/top
 ENGINE_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(ENGINE) LEVEL_SETTINGS=$(ENGINE_SETTINGS) \
 	LEVEL_FLOW=flow/pyr_engine DESIGN=pyr_engine SDC=$(ENGINE_SDC) NETLIST=$(ENGINE)/synth/pyr_engine.v
@@ -67,7 +69,7 @@ kit:
 synth-engine: kit
 	@$(STAGE) --name synth-engine --stamp $(ENGINE)/synth/.stamp --log $(ENGINE)/synth/synth.log \
 		--inputs $(SYNTH_SCRIPT) $(ENGINE_RTL) $(ENGINE_SDC) $(KIT)/MANIFEST --outputs $(ENGINE)/synth/pyr_engine.v \
-		-- $(call synthesize,pyr_engine,$(ENGINE)/synth,$(ENGINE_RTL),$(ENGINE_SDC),,rtl/common rtl/engine)
+		-- $(call synthesize,pyr_engine,$(ENGINE)/synth,$(ENGINE_RTL),$(ENGINE_SDC),,$(ENGINE_INCLUDE))
 
 synth-top: kit
 	@$(STAGE) --name synth-top --stamp $(TOP)/synth/.stamp --log $(TOP)/synth/synth.log \

@@ -15,11 +15,21 @@ set_routing_layers -signal $cfg(routing.min_layer)-$cfg(routing.max_layer)
 set_dont_use {DFFHQ* DFFLQ* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 estimate_parasitics -placement
 
+# Where a level gates its macro clocks, each gate stands beside its macro and joins the tree after it is built
+set macro_gates {}
+if {[info exists cfg(clock.macro_gates)] && $cfg(clock.macro_gates)} {
+    source $::env(FLOW_DIR)/common/clock_sinks.tcl
+    source $::env(FLOW_DIR)/common/macro_gates.tcl
+    set macro_gates [hold_macro_gates $block $cfg(clock.sram_masters) $cfg(clock.sram_clock_pin)]
+    puts "clock: [llength $macro_gates] macro clock gates held off the tree"
+}
+
 # Take the SRAM clock pins off the clock, so that the tree builder makes no separate macro tree for them
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $cfg(clock.sram_masters)} continue
     set iterm [$inst findITerm $cfg(clock.sram_clock_pin)]
+    if {[lsearch -index 2 $macro_gates $inst] >= 0} continue
     lappend srams [list $inst [$iterm getNet]]
     $iterm disconnect
 }
@@ -58,6 +68,9 @@ if {[info exists cfg(clock.trunk)] && $cfg(clock.trunk)} {
 
 source $::env(FLOW_DIR)/common/clock_sinks.tcl
 hang_srams $block $srams $cfg(clock.sram_buffer)
+if {[llength $macro_gates]} {
+    hang_macro_gates $block $macro_gates $cfg(clock.macro_gate_cell) $cfg(clock.macro_gate_levels)
+}
 global_connect
 detailed_placement
 

@@ -38,6 +38,10 @@ if {[info exists ::env(REPAIR_SDC)] && $::env(REPAIR_SDC) ne $::env(SDC)} {
 }
 repair_design
 repair_timing -setup -setup_margin $cfg(repair.route_setup_margin)
+# where a level recovers power, the slack beyond the margin goes to smaller cells on the global routes
+if {[info exists cfg(repair.recover_power)]} {
+    repair_timing -recover_power $cfg(repair.recover_power) -setup_margin $cfg(repair.route_setup_margin)
+}
 if {[info exists cfg(threshold.slvt_aim)]} {
     swap_failing_paths $block $cfg(threshold.slvt_aim) $cfg(repair.route_setup_margin) $cfg(threshold.rounds) global_routing
 }
