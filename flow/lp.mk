@@ -10,10 +10,13 @@ LP_ENGINE := $(BUILD)/pyr_engine_lp
 LP_TOP    := $(BUILD)/pyr_top_lp
 LP_ENGINE_RTL = $(addprefix $(LP_SRC)/,$(call design_files,pyr_engine))
 LP_TOP_RTL    = $(addprefix $(LP_SRC)/,$(call design_files,pyr_top))
-# inferred register clock gates: the ASAP7 gate cell, and the fewest bits that share an enable
-LP_GATE_CELL     := ICGx1_ASAP7_75t_R
-LP_GATE_MIN_BITS := 4
-LP_GATE_OPTIONS  :=
+# Inferred register clock gates, off: trials with ICGx1_ASAP7_75t_R at 4 bits, and at 8 bits with
+# -not_behind_gates, gave the engine's cells 11.12 and 10.98 mW against 11.01 mW without, since the deeper tree
+# and the gates took what the registers gave back
+LP_GATE_CELL     :=
+LP_GATE_MIN_BITS := 8
+LP_GATE_OPTIONS  := -not_behind_gates
+LP_HOOK          := tools/hooks/noise_cures_off.tcl
 LP_ENGINE_STAGES := flow/pyr_engine_lp/stages.toml
 LP_TOP_STAGES    := flow/pyr_top_lp/stages.toml
 
@@ -25,7 +28,7 @@ LP_VARS = ENGINE=$(LP_ENGINE) TOP=$(LP_TOP) \
 	ENGINE_SETTINGS=flow/pyr_engine_lp/floorplan.toml ENGINE_STAGES=$(LP_ENGINE_STAGES) \
 	TOP_SETTINGS=flow/pyr_top_lp/floorplan.toml TOP_STAGES=$(LP_TOP_STAGES) \
 	"LAYOUT_EXTRA_INPUTS=flow/common/spares.tcl flow/common/pins_from_def.py flow/pyr_engine_1150/pins.tcl \
-	flow/pyr_top_1150/pins.tcl flow/common/macro_gates.tcl" \
+	flow/pyr_top_1150/pins.tcl flow/common/macro_gates.tcl $(LP_HOOK)" LAYOUT_EXTRA=LAYOUT_HOOK=$(LP_HOOK) \
 	"SYNTH_EXTRA=SYNTH_CLOCK_GATE_CELL=$(LP_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) \
 	SYNTH_CLOCK_GATE_OPTIONS='$(LP_GATE_OPTIONS)'"
 lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
@@ -90,5 +93,97 @@ lp-gate-check-fails: lp-sources
 			grep -m 1 "ProcAssertFail" $$log; echo "lp-gate-check-fails: the $$level copy with its gates open failed as it must"; \
 		else grep -m 3 -e ERROR -e "BENCH FAIL" $$log; echo "lp-gate-check-fails: the $$level copy failed for another reason"; status=1; fi; \
 	done; exit $$status
+
+# Constraints and taps of both placed levels
+lp-early: lp-top
+	signoff run signoff/pyr_engine_lp.toml --early $(LP_ENGINE)/placed.def --out $(BUILD)/early/pyr_engine_lp
+	signoff run signoff/pyr_top_lp.toml --early $(LP_TOP)/placed.def --out $(BUILD)/early/pyr_top_lp
+
+# Equivalence of each final netlist with the part's RTL in functional mode: $(call lp_equivalence,LEVEL,FOLDER,RTL,OPTIONS)
+lp_equivalence = $(STAGE) --name eqcheck-$(1)-lp --stamp $(2)/.eqcheck_final.stamp --log $(2)/logs/eqcheck_final.log \
+	--inputs $(2)/final/$(1).v $(2)/synth/$(1).v $(3) $(EQCHECK_SCRIPT) $(KIT)/MANIFEST \
+	-- $(equivalence) --top $(1) --netlist $(2)/final/$(1).v --work $(2)/eqcheck_final --platform $(PLATFORM_DIR) \
+	--kit $(KIT) --hints $(2)/synth/stages --rtl $(3) $(4)
+.PHONY: eqcheck-lp-engine eqcheck-lp-top
+eqcheck-lp-engine: lp-engine
+	@$(call lp_equivalence,pyr_engine,$(LP_ENGINE),$(LP_ENGINE_RTL),)
+
+eqcheck-lp-top: lp-top
+	@$(call lp_equivalence,pyr_top,$(LP_TOP),$(LP_TOP_RTL),--clock pclk --constant test_mode=0 --blackbox pyr_engine \
+		--several-clocks --allow-x --budget 1800)
+
+# Spare groups within reach of every logic cell of both levels; the engine with one group left must fail
+LP_CELL_LEFS = $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(wildcard $(KIT)/lef/*.lef)
+lp_spares = $(CHECK)/spare_distance.py --lef $(LP_CELL_LEFS) --reach $(SPARE_REACH)
+.PHONY: lp-spare-distance lp-spare-distance-fails
+lp-spare-distance:
+	@$(lp_spares) --def $(LP_ENGINE)/final/pyr_engine.def --name spare-distance-engine-lp; engine=$$?; \
+	$(lp_spares) $(LP_ENGINE)/final/views/pyr_engine.lef --def $(LP_TOP)/final/pyr_top.def --name spare-distance-top-lp; top=$$?; \
+	cat $(CHECKS)/spare-distance-engine-lp.txt $(CHECKS)/spare-distance-top-lp.txt > $(CHECKS)/lp-spare-distance.txt; \
+	[ $$engine -eq 0 ] && [ $$top -eq 0 ]
+
+lp-spare-distance-fails:
+	@mkdir -p $(FIXTURES)
+	@grep -v -e ' spare_0[1-9]_' -e ' spare_[1-9][0-9]_' $(LP_ENGINE)/final/pyr_engine.def > $(FIXTURES)/lp_one_spare.def
+	@$(call expect_miss,lp-spare-distance-fails,$(lp_spares) --def $(FIXTURES)/lp_one_spare.def --name lp-spare-distance-fails)
+
+# Floorplan and scan targets of both routed levels, with the spare cells' marks read from their routed databases
+LP_MARKS = $(LP)/marks
+LP_FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --engine $(LP_ENGINE) --top $(LP_TOP) \
+	--engine-views $(LP_ENGINE)/final/views --engine-settings flow/pyr_engine_lp/floorplan.toml \
+	--top-settings flow/pyr_top_lp/floorplan.toml --engine-def $(LP_ENGINE)/final/pyr_engine.def --top-def $(LP_TOP)/final/pyr_top.def
+.PHONY: check-floorplan-lp check-floorplan-lp-fails
+check-floorplan-lp:
+	@mkdir -p $(LP_MARKS)
+	@$(call grade_marks,$(LP_ENGINE)/routed.odb,$(LP_MARKS)/pyr_engine.tsv)
+	@$(call grade_marks,$(LP_TOP)/routed.odb,$(LP_MARKS)/pyr_top.tsv)
+	$(LP_FLOORPLAN_CHECK) --engine-marks $(LP_MARKS)/pyr_engine.tsv --top-marks $(LP_MARKS)/pyr_top.tsv
+
+check-floorplan-lp-fails:
+	@mkdir -p $(LP_MARKS)
+	@env SPARE_DB=$(LP_ENGINE)/routed.odb SPARE_COPY=$(LP_MARKS)/cleared.odb \
+		$(call layout,flow/common/clear_spare_mark.tcl) > $(LP_MARKS)/cleared.log 2>&1 || { tail -5 $(LP_MARKS)/cleared.log; exit 1; }
+	@$(call grade_marks,$(LP_MARKS)/cleared.odb,$(LP_MARKS)/cleared.tsv)
+	@$(call expect_miss,check-floorplan-lp-fails,$(LP_FLOORPLAN_CHECK) --engine-marks $(LP_MARKS)/cleared.tsv \
+		--top-marks $(LP_MARKS)/pyr_top.tsv)
+
+# Release 1.3's own checks on the part's layouts and power runs, and the part's own
+lp_signoff_run = $(BUILD)/signoff/pyr_$(1)_lp
+lp_chains = --$(1)-summary $(2)/scan_chains_summary.tsv --$(1)-table $(2)/scan_chains.tsv
+LP_CHECK_VARIABLES = $(LP_VARS) CHECKS=$(BUILD)/checks/lp IR_SUM_ENGINE=$(call lp_signoff_run,engine)/report.json \
+	IR_SUM_TOP=$(call lp_signoff_run,top) DROP_ENGINE_POWER=$(call lp_signoff_run,engine)/power/instances.tsv \
+	DROP_TOP_POWER=$(call lp_signoff_run,top)/power/instances.tsv \
+	DROP_ENGINE_LIMITS=signoff/pyr_engine_lp.limits.toml DROP_TOP_LIMITS=signoff/pyr_top_lp.limits.toml \
+	"SCAN_FINAL_SUMMARIES=--levels engine top $(call lp_chains,engine,$(LP_ENGINE)) $(call lp_chains,top,$(LP_TOP))"
+LP_OWN_CHECKS = $(OWN_CHECKS) flat-drop-solvers lp-spare-distance lp-spare-distance-fails check-floorplan-lp \
+	check-floorplan-lp-fails eqcheck-lp-engine eqcheck-lp-top lp-gate-check lp-gate-check-fails
+.PHONY: lp-own-checks
+lp-own-checks:
+	@$(MAKE) --no-print-directory own-checks $(LP_CHECK_VARIABLES) "OWN_CHECKS=$(LP_OWN_CHECKS)"
+
+# Power of both levels by kind and unit, against release 1.3's, from the sign-off's per-instance files
+LP_POWER = $(LP)/power
+power_split = $(PYTHON) flow/common/power_split.py --instances $(2)/power/instances.tsv --activity $(2)/activity/activity.tcl \
+	--netlist $(3) --name $(1) --out $(LP_POWER)/$(1).tsv $(4)
+LP_TOP_MACROS = --macro-mw fakeram_256x128=5 fakeram7_64x256=5 --clocks clk pclk --block-report pyr_engine=$(1)
+.PHONY: lp-power
+lp-power:
+	@mkdir -p $(LP_POWER)
+	@$(call power_split,release-1.3-engine,$(BUILD)/signoff/pyr_engine_eco,$(ECO)/pyr_engine/final/pyr_engine.v,--macro-mw fakeram7_128x64=3)
+	@$(call power_split,release-1.3-top,$(BUILD)/signoff/pyr_top_metal,$(METAL)/pyr_top/final/pyr_top.v,\
+		$(call LP_TOP_MACROS,$(BUILD)/signoff/pyr_engine_eco/report.json))
+	@$(call power_split,lp-engine,$(BUILD)/signoff/pyr_engine_lp,$(LP_ENGINE)/final/pyr_engine.v,--macro-mw fakeram7_128x64=3)
+	@$(call power_split,lp-top,$(BUILD)/signoff/pyr_top_lp,$(LP_TOP)/final/pyr_top.v,\
+		$(call LP_TOP_MACROS,$(BUILD)/signoff/pyr_engine_lp/report.json))
+
+# Whole sign-off of both levels, the engine first, then the own checks and the power split on them
+.PHONY: lp-signoff-engine lp-signoff
+lp-signoff-engine: lp-engine
+	signoff run signoff/pyr_engine_lp.toml
+
+lp-signoff: lp-top lp-signoff-engine
+	signoff run signoff/pyr_top_lp.toml -j $(SIGNOFF_JOBS)
+	@$(MAKE) --no-print-directory lp-own-checks
+	@$(MAKE) --no-print-directory lp-power
 
 .DEFAULT_GOAL := $(LP_DEFAULT_GOAL)

@@ -9,6 +9,11 @@ read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_constraints $::env(SDC)
 
+# Apply the level's router settings, which the database keeps for every later stage
+if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+}
+
 # Measure the standard cells and list macros and ports for the plan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
