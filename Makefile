@@ -19,6 +19,8 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/mutants.mk
 -include flow/grade.mk
 -include flow/lp.mk
+-include flow/hold.mk
+-include flow/tree.mk
 -include flow/release.mk
 -include flow/bench_period.mk
 

@@ -100,7 +100,7 @@ def unit_of(name, cells, loads, depth):
             load_parts = load.split(".")
             if len(load_parts) > 1:
                 votes[".".join(load_parts[:depth])] += 1
-    return votes.most_common(1)[0][0] if votes else "(level)"
+    return votes.most_common(1)[0][0] if votes else "(level's own buffers)"
 
 
 def main():
@@ -187,7 +187,12 @@ def main():
         entry[3] += leakage
         entry[4] += total
         if kind not in ("fill and taps",):
-            unit = "clock tree" if kind in ("clock-tree buffers and inverters",) else unit_of(name, cells, loads, args.unit_depth)
+            if kind == "clock-tree buffers and inverters":
+                unit = "clock tree"
+            elif kind == "hardened blocks":
+                unit = name
+            else:
+                unit = unit_of(name, cells, loads, args.unit_depth)
             units[unit][0] += 1
             units[unit][1] += total + (estimates.get(master, 0.0) if master.startswith("fakeram") else 0.0)
     if missing:
