@@ -163,8 +163,10 @@ grade-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_VARIABLES) "OWN_CHECKS=$(GRADE_OWN_CHECKS)"
 
 # Hand-off views of the grade, with the places of its spare cells
+# The abstracts keep routing and cut obstructions alone, a correction of release 1.4's first hand-off, whose
+# abstracts held the implant layers over the whole die
 GRADE_HANDOFF = $(GRADE_VARS) HANDOFF=$(BUILD)/handoff_1150 HANDOFF_ENGINE_SDC_DIR=constraints/pyr_engine_1150 \
-	HANDOFF_TOP_SDC_DIR=constraints/pyr_top_1150
+	HANDOFF_TOP_SDC_DIR=constraints/pyr_top_1150 HANDOFF_ROUTING_OBSTRUCTIONS=1
 grade-handoff: grade-top
 	@$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF)
 	@cp $(GRADE_ENGINE)/spares.tsv $(BUILD)/handoff_1150/pyr_engine/pyr_engine_spares.tsv

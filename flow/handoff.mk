@@ -35,6 +35,10 @@ handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(notdir $(call handoff_sources,$(1
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)) \
 	port_slack.txt clock_insertion.txt $(1)_scan_chains.tsv)
 
+# A hand-off may keep only the routing and cut obstructions of its abstracts, which the technology LEF names
+HANDOFF_ROUTING_OBSTRUCTIONS ?=
+HANDOFF_ABSTRACT = $(PYTHON) flow/handoff/abstract_layers.py --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
 # Run a read-back session and show its result lines: $(call read_back,LOG,COMMAND)
 read_back = $(2) > $(1) 2>&1 || { grep "^read_back:" $(1) || tail -5 $(1); exit 1; }; grep "^read_back:" $(1)
 
@@ -44,6 +48,8 @@ handoff: $(HANDOFF_LEVELS:%=handoff-slack-%) $(HANDOFF_LEVELS:%=handoff-insertio
 	@for file in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))); do \
 		if [ ! -s $$file ]; then echo "handoff: MISSING $$file"; exit 1; fi; \
 	done
+	@$(if $(HANDOFF_ROUTING_OBSTRUCTIONS),for level in $(HANDOFF_LEVELS); do \
+		$(HANDOFF_ABSTRACT) --lef $(HANDOFF)/$$level/$$level.lef --check || exit 1; done)
 	@echo "handoff: $(words $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))) files in $(HANDOFF)/pyr_engine and $(HANDOFF)/pyr_top"
 
 # Copy the views that the flow wrote; a level's folder starts empty, so that nothing of an older hand-off stays
@@ -55,6 +61,8 @@ $(HANDOFF_LEVELS:%=handoff-copy-%): handoff-copy-%: $(HANDOFF_BUILDS)
 	@mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
 	@cp $(call handoff_sources,$*) $(HANDOFF)/$*/
 	@cp $(call handoff_layout,$*)/scan_chains.tsv $(HANDOFF)/$*/$*_scan_chains.tsv
+	@$(if $(HANDOFF_ROUTING_OBSTRUCTIONS),$(HANDOFF_ABSTRACT) --lef $(call handoff_layout,$*)/final/views/$*.lef \
+		--out $(HANDOFF)/$*/$*.lef,true)
 	@echo "handoff: copied the GDS, netlist, parasitics, LEF, Liberty and scan chains of $* from $(call handoff_layout,$*)"
 
 # Write constraints that stand alone for each mode and corner, from the project's constraints on the final layout

@@ -186,4 +186,39 @@ lp-signoff: lp-top lp-signoff-engine
 	@$(MAKE) --no-print-directory lp-own-checks
 	@$(MAKE) --no-print-directory lp-power
 
+# Hand-off views of the part, with abstracts of routing and cut obstructions alone and the places of its spares
+LP_HANDOFF = $(LP_VARS) HANDOFF=$(BUILD)/handoff_lp HANDOFF_ROUTING_OBSTRUCTIONS=1
+.PHONY: lp-handoff lp-handoff-fails lp-abstracts lp-abstracts-fails
+lp-handoff: lp-top
+	@$(MAKE) --no-print-directory handoff $(LP_HANDOFF)
+	@for level in engine top; do folder=$$([ $$level = engine ] && echo $(LP_ENGINE) || echo $(LP_TOP)); \
+		cp $$folder/spares.tsv $(BUILD)/handoff_lp/pyr_$$level/pyr_$${level}_spares.tsv || exit 1; \
+		echo "handoff: the spare cells' places of pyr_$$level are in $(BUILD)/handoff_lp/pyr_$$level/pyr_$${level}_spares.tsv"; \
+	done
+
+lp-handoff-fails:
+	@$(MAKE) --no-print-directory handoff-fails $(LP_HANDOFF)
+
+# The part's and the grade's hand-off abstracts against release 1.3's, each with routing and cut obstructions alone
+LP_ABSTRACTS = $(LP)/abstracts
+lp_abstract_compare = $(PYTHON) checks/abstract_compare.py --before $(LP_ABSTRACTS)/release-1.3_$(1).lef --after $(2) \
+	--name abstract-$(3)-$(1)
+lp-abstracts:
+	@mkdir -p $(LP_ABSTRACTS) $(CHECKS)
+	@$(HANDOFF_ABSTRACT) --lef $(ECO)/pyr_engine/final/views/pyr_engine.lef --out $(LP_ABSTRACTS)/release-1.3_pyr_engine.lef
+	@$(HANDOFF_ABSTRACT) --lef $(METAL)/pyr_top/final/views/pyr_top.lef --out $(LP_ABSTRACTS)/release-1.3_pyr_top.lef
+	@status=0; for level in pyr_engine pyr_top; do \
+		for part in lp:$(BUILD)/handoff_lp 1150:$(BUILD)/handoff_1150; do \
+			name=$${part%%:*}; lef=$${part#*:}/$$level/$$level.lef; \
+			$(HANDOFF_ABSTRACT) --lef $$lef --check || status=1; \
+			$(call lp_abstract_compare,$$level,$$lef,$$name) || status=1; \
+		done; \
+	done; exit $$status
+
+# An abstract that keeps the implant obstructions must fail the layer check
+lp-abstracts-fails:
+	@if $(HANDOFF_ABSTRACT) --lef $(LP_ENGINE)/final/views/pyr_engine.lef --check; then \
+		echo "lp-abstracts-fails: the flow's own abstract passed"; exit 1; \
+	else echo "lp-abstracts-fails: the flow's own abstract, with its implant obstructions, failed as it must"; fi
+
 .DEFAULT_GOAL := $(LP_DEFAULT_GOAL)
