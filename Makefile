@@ -55,7 +55,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=$(TOP_SETTINGS) \
 
 .PHONY: all kit synth-engine synth-top floorplan-engine place-engine views-engine floorplan-top place-top \
 	clock-engine route-engine finish-engine gds-engine final-views-engine \
-	clock-top route-top finish-top gds-top final-views-top routed-pictures signoff signoff-release-1.1 signoff-release-1.3 signoff-engine signoff-top handoff \
+	clock-top route-top finish-top gds-top final-views-top routed-pictures signoff disk-space signoff-release-1.1 signoff-release-1.3 signoff-engine signoff-top handoff \
 	engine top pictures eqcheck check-floorplan check-floorplan-fails check-withdrawn check-withdrawn-fails \
 	check-withdrawn-link check-stages-fail eqcheck-fails feed-points check-feed-points check-feed-points-fails \
 	log-excerpts early ci clean
@@ -245,13 +245,25 @@ signoff-top: top-final signoff-engine
 signoff-release-1.1: signoff-engine signoff-top
 	@$(MAKE) --no-print-directory own-checks
 
-# Release 1.4: release 1.3's layouts rebuilt and held to their recorded digests before any sign-off, then release
-# 1.3's sign-off (release 1.2's engine and the top after the metal-only fix) and the 1.15 GHz grade's; release 1.2's
-# own sign-off is make signoff-release-1.2, release 1.1's make signoff-release-1.1
-signoff: release-1.3-identity
+# Release 1.5: the free disk space, then the layouts of releases 1.1 to 1.4 rebuilt and held to their recorded
+# digests before any sign-off, then release 1.3's sign-off (release 1.2's engine and the top after the metal-only
+# fix), the 1.15 GHz grade's and the low-power part's; release 1.2's own sign-off is make signoff-release-1.2,
+# release 1.1's make signoff-release-1.1
+signoff: disk-space
+	@$(MAKE) --no-print-directory release-1.3-identity
+	@$(MAKE) --no-print-directory release-1.4-identity
 	@$(MAKE) --no-print-directory grade-pins
 	@$(MAKE) --no-print-directory signoff-release-1.3
 	@$(MAKE) --no-print-directory grade-signoff
+	@$(MAKE) --no-print-directory lp-signoff
+
+# A release run writes about 25 GB under build/ and stopped once on a full disk
+RELEASE_FREE_GB ?= 40
+disk-space:
+	@free=$$(df -P -k $(BUILD)/ | awk 'NR == 2 {print int($$4 / 1048576)}'); \
+	if [ -z "$$free" ] || [ $$free -lt $(RELEASE_FREE_GB) ]; then \
+		echo "disk-space: $${free:-no} GB free under $(BUILD), $(RELEASE_FREE_GB) GB needed"; exit 1; \
+	else echo "disk-space: $$free GB free under $(BUILD)"; fi
 
 signoff-release-1.3: metal-signoff
 
@@ -384,10 +396,11 @@ early: place-engine place-top
 	signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def
 	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE_VIEW_DIR)
 
-# What CI runs, from an empty build folder; every step runs, and any failure fails the whole. The grade's
-# placements stand in for release 1.1's, whose layouts make signoff holds by their recorded digests, and the
-# benches of releases 1.1 and 1.2's tops, which release 1.3's and the grade's patched copies supersede, are left out
-# (their lock and design checks stay)
+# What CI runs, from an empty build folder; every step runs, and any failure fails the whole. The low-power part's
+# placements and early checks stand in for the grade's and release 1.1's, whose layouts make signoff holds by their
+# recorded digests; the part's top bench runs with coverage and mutants in place of the grade's, whose RTL is release
+# 1.3's, and the benches of releases 1.1 and 1.2's tops, which later patched copies supersede, are left out (their
+# lock and design checks stay)
 CI_STEPS := \
 	"signoff run signoff/pyr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_engine" \
 	"signoff run signoff/pyr_top.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top" \
@@ -397,30 +410,34 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory metal-sources" \
 	"signoff run signoff/pyr_top_metal.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_metal" \
 	"$(MAKE) --no-print-directory grade-sources" \
-	"signoff run signoff/pyr_engine_1150.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_1150" \
-	"signoff run signoff/pyr_top_1150.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top_1150" \
+	"signoff run signoff/pyr_engine_1150.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_engine_1150" \
+	"signoff run signoff/pyr_top_1150.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_1150" \
+	"$(MAKE) --no-print-directory lp-sources" \
+	"signoff run signoff/pyr_engine_lp.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_lp" \
+	"signoff run signoff/pyr_top_lp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top_lp" \
+	"$(MAKE) --no-print-directory lp-gate-check lp-gate-check-fails" \
 	"$(MAKE) --no-print-directory bench-period bench-period-fails" \
 	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
-	"$(MAKE) --no-print-directory grade-engine-place" \
-	"$(MAKE) --no-print-directory on-grade-check-stages-fail" \
-	"$(MAKE) --no-print-directory on-grade-eqcheck" \
-	"$(MAKE) --no-print-directory on-grade-eqcheck-fails" \
-	"$(MAKE) --no-print-directory grade-top-place" \
-	"signoff run signoff/pyr_engine_1150.toml --early $(GRADE_ENGINE)/placed.def --out $(BUILD)/early/pyr_engine_1150" \
-	"signoff run signoff/pyr_top_1150.toml --early $(GRADE_TOP)/placed.def -D engine_views=$(GRADE_ENGINE)/views --out $(BUILD)/early/pyr_top_1150" \
-	"$(MAKE) --no-print-directory on-grade-utilization on-grade-utilization-fails" \
-	"$(MAKE) --no-print-directory on-grade-channels on-grade-channels-fails" \
-	"$(MAKE) --no-print-directory on-grade-slvt-share on-grade-slvt-share-fails" \
-	"$(MAKE) --no-print-directory on-grade-reset-x on-grade-reset-x-fails" \
-	"$(MAKE) --no-print-directory on-grade-scan-shift on-grade-scan-shift-fails" \
-	"$(MAKE) --no-print-directory on-grade-check-floorplan" \
-	"$(MAKE) --no-print-directory on-grade-check-floorplan-fails" \
-	"$(MAKE) --no-print-directory on-grade-check-withdrawn" \
+	"$(MAKE) --no-print-directory on-lp-place-engine" \
+	"$(MAKE) --no-print-directory on-lp-check-stages-fail" \
+	"$(MAKE) --no-print-directory on-lp-eqcheck" \
+	"$(MAKE) --no-print-directory on-lp-eqcheck-fails" \
+	"$(MAKE) --no-print-directory on-lp-place-top" \
+	"signoff run signoff/pyr_engine_lp.toml --early $(LP_ENGINE)/placed.def --out $(BUILD)/early/pyr_engine_lp" \
+	"signoff run signoff/pyr_top_lp.toml --early $(LP_TOP)/placed.def -D engine_views=$(LP_ENGINE)/views --out $(BUILD)/early/pyr_top_lp" \
+	"$(MAKE) --no-print-directory on-lp-utilization on-lp-utilization-fails" \
+	"$(MAKE) --no-print-directory on-lp-channels on-lp-channels-fails" \
+	"$(MAKE) --no-print-directory on-lp-slvt-share on-lp-slvt-share-fails" \
+	"$(MAKE) --no-print-directory on-lp-reset-x on-lp-reset-x-fails" \
+	"$(MAKE) --no-print-directory on-lp-scan-shift on-lp-scan-shift-fails" \
+	"$(MAKE) --no-print-directory on-lp-check-floorplan" \
+	"$(MAKE) --no-print-directory on-lp-check-floorplan-fails" \
+	"$(MAKE) --no-print-directory on-lp-check-withdrawn" \
 	"$(MAKE) --no-print-directory check-feed-points check-feed-points-fails" \
 	"$(PYTHON) -m pytest -q model"
 
-# CI lays out the grade's top on the placed grade engine's views, so that it needs no routed engine
-ci: export ENGINE_VIEW_DIR := $(GRADE_ENGINE)/views
+# CI lays out the part's top on the placed part engine's views, so that it needs no routed engine
+ci: export ENGINE_VIEW_DIR := $(LP_ENGINE)/views
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
