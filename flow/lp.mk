@@ -221,4 +221,36 @@ lp-abstracts-fails:
 		echo "lp-abstracts-fails: the flow's own abstract passed"; exit 1; \
 	else echo "lp-abstracts-fails: the flow's own abstract, with its implant obstructions, failed as it must"; fi
 
+# The macro gates' enable paths and the macros' inputs of both levels after placement, the clock tree and
+# extraction, at the slow corner
+LP_PATHS = $(LP)/paths
+LP_TOP_BLOCK = BLOCK_LEFS=$(LP_ENGINE)/final/views/pyr_engine.lef BLOCK_LIBS=$(LP_ENGINE)/final/views/pyr_engine_CORNER.lib
+.PHONY: lp-paths
+lp-paths: lp-top
+	@mkdir -p $(LP_PATHS)
+	@for run in pyr_engine:$(LP_ENGINE) pyr_top:$(LP_TOP); do level=$${run%%:*}; folder=$${run#*:}; \
+		extra=$$([ $$level = pyr_top ] && echo "$(LP_TOP_BLOCK)"); \
+		for stage in placed clocked final; do \
+			db=$$folder/$$stage.odb; spef=; \
+			[ $$stage = final ] && db=$$folder/final/$$level.odb && spef=PATHS_SPEF=$$folder/final/$${level}_slow.spef; \
+			env $(LAYOUT_ENV) $$extra $$spef PATHS_LIST=flow/$${level}_lp/paths.tcl SDC=constraints/$$level/func.sdc \
+				PATHS_STAGE=$$stage PATHS_DB=$$db PATHS_OUT=$(LP_PATHS)/$${level}_$$stage.tsv \
+				$(call layout,flow/common/hard_paths.tcl) > $(LP_PATHS)/$${level}_$$stage.log 2>&1 \
+				|| { tail -3 $(LP_PATHS)/$${level}_$$stage.log; exit 1; }; \
+		done; \
+	done
+	@cat $(LP_PATHS)/pyr_engine_{placed,clocked,final}.tsv $(LP_PATHS)/pyr_top_{placed,clocked,final}.tsv | tee $(LP_PATHS)/paths.tsv
+
+# Pictures of the routed levels: the macro clock gates marked in one colour and the spare cells in another
+.PHONY: lp-pictures
+lp-pictures: lp-top
+	@for run in pyr_engine:$(LP_ENGINE):640: pyr_top:$(LP_TOP):800:$(LP_ENGINE)/final/views/pyr_engine.lef; do \
+		IFS=: read level folder width block <<< "$$run"; \
+		$(STAGE) --name picture-$$level-lp --stamp $$folder/.picture_routed.stamp --log $$folder/logs/picture_routed.log \
+			--inputs $$folder/final/$$level.def $$block flow/common/picture.tcl --outputs doc/images/$${level}_lp_routed.png \
+			-- env $(PICTURE_ENV) PICTURE_DEF=$$folder/final/$$level.def PICTURE=doc/images/$${level}_lp_routed.png \
+			BLOCK_LEFS="$$block" PICTURE_WIDTH=$$width "PICTURE_HIGHLIGHT=spare_*" "PICTURE_MARKED=*u_macro_gate*" \
+			openroad -no_init -exit flow/common/picture.tcl || exit 1; \
+	done
+
 .DEFAULT_GOAL := $(LP_DEFAULT_GOAL)
