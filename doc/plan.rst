@@ -969,3 +969,145 @@ engine must give ``SIGNOFF PASS``, and the top ``SIGNOFF PASS`` or
 ``SIGNOFF OPEN`` on the ``tool:`` row of the engine-node drop alone. Every
 target of the requirements is measured on the grade as for release 1.3,
 and the spare distance must be met at both levels.
+
+Low-power part at 1.06 GHz
+--------------------------
+
+Release 1.5 is a lower-power layout of the 1.06 GHz block, laid out and
+signed off beside releases 1.3 and 1.4, which stay as they are and can
+still be rebuilt. Its levels are ``pyr_engine_lp`` and ``pyr_top_lp``.
+The part keeps release 1.3's ports, registers (``ID`` reads 0x5059_5202),
+cycle behaviour at every port, modes, clocks and period (``clk`` at
+943.4 ps, ``pclk`` at 5 ns, the shift clock at 10 ns), outline, macro
+places, pins, power grid and bumps, so its views replace release 1.3's
+in a floorplan. Its spare groups are placed in the floorplan, as in the
+grade, and it reads no SLVT library.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Part's files
+   * - RTL
+     - the frozen RTL with release 1.3's patches, the grade's test patch ``eco/grade_tb.patch`` and the macro clock gates ``eco/lp_rtl.patch``
+   * - Constraints
+     - release 1.3's, ``constraints/pyr_engine/`` and ``constraints/pyr_top/``
+   * - Flow settings
+     - ``flow/pyr_engine_lp/`` and ``flow/pyr_top_lp/``, and the router hook ``tools/hooks/noise_cures_off.tcl``
+   * - Sign-off
+     - ``signoff/pyr_engine_lp.toml`` and ``signoff/pyr_top_lp.toml``, which include the locked ``signoff/pyr_engine_lp.limits.toml`` and ``signoff/pyr_top_lp.limits.toml``
+   * - Build
+     - ``make lp-engine`` and ``make lp-top`` (``flow/lp.mk``)
+
+Power targets
+~~~~~~~~~~~~~
+
+The sign-off's power check runs the workload on the final netlist with
+its parasitics at the typical corner and takes the activity of every pin
+from that run, clock pins included, so a gated clock counts. To each
+macro it adds the macro's estimate (3 mW for a tile-memory macro, 5 mW
+for a shared macro) on top of the macro's own Liberty power, and a
+hardened engine counts at its own run's power. The part must draw at
+most 66.4 mW in each engine and at most 312.2 mW in the block, each 20%
+below release 1.3's 83.04 and 390.33 mW, with the estimates unchanged.
+The cells alone, every instance but the macros and the engines, aim at
+10% below release 1.3's at each level, measured from the sign-off's
+per-instance file by ``flow/common/power_split.py`` (``make lp-power``).
+
+The kit's memory views charge 1.345 pJ on every clock edge at the
+macro's clock pin whether or not the macro is enabled, so an ungated
+macro draws about 3 mW of its own in any cycle. The part's saving is
+counted at that rate. On silicon a compiled memory's own idle power
+would set the saving, which can be smaller.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro's clock is gated by its chip enable through
+``pyr_clock_gate`` in its wrapper, so a macro sees exactly the edges at
+which its chip enable is 1. Reads, writes and the three-cycle read path
+do not change. Like every gate of the block, the macro gate opens while
+reset is held, and ``scan_en`` is its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macros
+     - Gate enable
+     - Enable timing
+   * - ``pyr_bank`` (engine)
+     - 12 ``fakeram7_128x64`` an engine
+     - ``macro_enable[m]``, registered in the bank
+     - launched one cycle before the edge that uses it, from the register beside the macro
+   * - ``pyr_prefetch_ram`` (top)
+     - 4 ``fakeram_256x128``
+     - the arbiter's grant, ``grant[m] != 0``
+     - combinational from the request registers in the same cycle, as the chip enable is
+   * - ``pyr_staging_ram`` (top)
+     - 2 ``fakeram7_64x256``
+     - the arbiter's grant, ``grant != 0``
+     - combinational from the line writers' and reader's requests in the same cycle
+
+A gate's clock pin arrives earlier than its macro's, so the enable must
+set up at the gate a gate delay before the edge that the macro uses. At
+the top this is the one-cycle arbitration path, which now ends at the
+gate. In the layout each gate stands beside its macro's clock pin and
+takes an ``ICGx4_ASAP7_75t_R``, since an ``ICGx1`` drove the macro's
+25 fF clock pin in 192 ps at SS. The gate's clock hangs on the tree
+where an ungated macro's own buffer would hang (``flow/common/macro_gates.tcl``):
+two levels above the nearest leaf in the engine and one level above it
+at the top, so that the macro clock arrives with the registers that
+drive the macro's inputs.
+
+A wrapper assertion (``macro_clock_follows_enable``) checks that the
+macro's clock pulses in every cycle in which its chip enable is 1 and in
+no other cycle outside reset and shift. ``make lp-gate-check`` runs both
+workloads with it, and ``make lp-gate-check-fails`` shows it failing on
+a copy whose gates are held open.
+
+Other levers
+~~~~~~~~~~~~
+
+The measured split of release 1.3's power (the part's run record)
+ordered the levers. Only the macro gates act on the macros. The cells'
+power is mostly the clock network (the tree, the registers' clock pins
+and the gates), and at the top the buffers that the router's repair adds
+on nets into and over the engines.
+
+- The router's repair no longer buffers nets against noise from their
+  neighbours (``tools/hooks/noise_cures_off.tcl``), since no sign-off
+  limit asks for it. At release 1.3's top those cures were 4,563 buffers
+  drawing 1.79 mW.
+- The engine's tree takes leaves of 40 registers with a skew bound of
+  50 ps, which leaves 454 clock buffers in place of 576.
+- Register clock gates inferred by synthesis are left off. With
+  ``ICGx1_ASAP7_75t_R`` at 4 bits, or at 8 bits on registers behind no
+  gate, the engine's cells drew more or the same, because the deeper
+  tree and the gates took what the registers gave back. The registers on
+  ungated leaves are the filters' arithmetic stages, which load every
+  cycle.
+- Hold buffers are traced to their paths (``make hold-trace-lp``) before
+  any is removed.
+- Power recovery on the global routes changed no cell, and no
+  LVT-to-RVT swap is made, since the cells' leakage is a few microwatts
+  at the typical corner.
+
+Margins
+~~~~~~~
+
+The flow's margins are release 1.3's measured losses. The setup margin
+of 25 ps in the clock and route stages is the loss from the engine alone
+to flat timing (+66.3 ps against +42.1 ps). The hold margin of 7 ps is
+the loss from the route stage to the final one at the top (+8.3 ps
+against +4.2 ps) and from the engine alone to flat timing (+7.2 ps
+against +4.5 ps), rounded up.
+
+Sign-off of the part
+~~~~~~~~~~~~~~~~~~~~
+
+The engine must give ``SIGNOFF PASS`` and the top ``SIGNOFF PASS``, or
+``SIGNOFF OPEN`` on the ``tool:`` row of the engine-node drop alone with
+its own pending row. Every target of the requirements is measured on the
+part as for release 1.3, and the spare distance must be met at both
+levels.

@@ -19,6 +19,7 @@ LP_GATE_OPTIONS  := -not_behind_gates
 LP_HOOK          := tools/hooks/noise_cures_off.tcl
 LP_ENGINE_STAGES := flow/pyr_engine_lp/stages.toml
 LP_TOP_STAGES    := flow/pyr_top_lp/stages.toml
+LP_TOP_SETTINGS  := flow/pyr_top_lp/floorplan.toml
 
 # The release's make rules on the part's build folders, sources and settings, with release 1.3's constraints;
 # the spare cells, the fixed pins and the macro gates' placement reach the part's stages alone
@@ -26,7 +27,7 @@ LP_VARS = ENGINE=$(LP_ENGINE) TOP=$(LP_TOP) \
 	"ENGINE_RTL=$(LP_ENGINE_RTL)" "ENGINE_INCLUDE=$(LP_SRC)/rtl/common $(LP_SRC)/rtl/engine" \
 	"TOP_RTL=$(LP_TOP_RTL)" "TOP_INCLUDE=$(LP_SRC)/rtl/common $(LP_SRC)/rtl/engine $(LP_SRC)/rtl/top" \
 	ENGINE_SETTINGS=flow/pyr_engine_lp/floorplan.toml ENGINE_STAGES=$(LP_ENGINE_STAGES) \
-	TOP_SETTINGS=flow/pyr_top_lp/floorplan.toml TOP_STAGES=$(LP_TOP_STAGES) \
+	TOP_SETTINGS=$(LP_TOP_SETTINGS) TOP_STAGES=$(LP_TOP_STAGES) \
 	"LAYOUT_EXTRA_INPUTS=flow/common/spares.tcl flow/common/pins_from_def.py flow/pyr_engine_1150/pins.tcl \
 	flow/pyr_top_1150/pins.tcl flow/common/macro_gates.tcl $(LP_HOOK)" LAYOUT_EXTRA=LAYOUT_HOOK=$(LP_HOOK) \
 	"SYNTH_EXTRA=SYNTH_CLOCK_GATE_CELL=$(LP_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) \
