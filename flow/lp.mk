@@ -115,18 +115,18 @@ eqcheck-lp-top: lp-top
 
 # Spare groups within reach of every logic cell of both levels; the engine with one group left must fail
 LP_CELL_LEFS = $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(wildcard $(KIT)/lef/*.lef)
-lp_spares = $(CHECK)/spare_distance.py --lef $(LP_CELL_LEFS) --reach $(SPARE_REACH)
+lp_spares = $(CHECK)/spare_distance.py --reach $(SPARE_REACH) --lef $(LP_CELL_LEFS) $(1)
 .PHONY: lp-spare-distance lp-spare-distance-fails
 lp-spare-distance:
-	@$(lp_spares) --def $(LP_ENGINE)/final/pyr_engine.def --name spare-distance-engine-lp; engine=$$?; \
-	$(lp_spares) $(LP_ENGINE)/final/views/pyr_engine.lef --def $(LP_TOP)/final/pyr_top.def --name spare-distance-top-lp; top=$$?; \
+	@$(call lp_spares,) --def $(LP_ENGINE)/final/pyr_engine.def --name spare-distance-engine-lp; engine=$$?; \
+	$(call lp_spares,$(LP_ENGINE)/final/views/pyr_engine.lef) --def $(LP_TOP)/final/pyr_top.def --name spare-distance-top-lp; top=$$?; \
 	cat $(CHECKS)/spare-distance-engine-lp.txt $(CHECKS)/spare-distance-top-lp.txt > $(CHECKS)/lp-spare-distance.txt; \
 	[ $$engine -eq 0 ] && [ $$top -eq 0 ]
 
 lp-spare-distance-fails:
 	@mkdir -p $(FIXTURES)
 	@grep -v -e ' spare_0[1-9]_' -e ' spare_[1-9][0-9]_' $(LP_ENGINE)/final/pyr_engine.def > $(FIXTURES)/lp_one_spare.def
-	@$(call expect_miss,lp-spare-distance-fails,$(lp_spares) --def $(FIXTURES)/lp_one_spare.def --name lp-spare-distance-fails)
+	@$(call expect_miss,lp-spare-distance-fails,$(call lp_spares,) --def $(FIXTURES)/lp_one_spare.def --name lp-spare-distance-fails)
 
 # Floorplan and scan targets of both routed levels, with the spare cells' marks read from their routed databases
 LP_MARKS = $(LP)/marks
@@ -145,8 +145,12 @@ check-floorplan-lp-fails:
 	@env SPARE_DB=$(LP_ENGINE)/routed.odb SPARE_COPY=$(LP_MARKS)/cleared.odb \
 		$(call layout,flow/common/clear_spare_mark.tcl) > $(LP_MARKS)/cleared.log 2>&1 || { tail -5 $(LP_MARKS)/cleared.log; exit 1; }
 	@$(call grade_marks,$(LP_MARKS)/cleared.odb,$(LP_MARKS)/cleared.tsv)
-	@$(call expect_miss,check-floorplan-lp-fails,$(LP_FLOORPLAN_CHECK) --engine-marks $(LP_MARKS)/cleared.tsv \
-		--top-marks $(LP_MARKS)/pyr_top.tsv)
+	@if $(LP_FLOORPLAN_CHECK) --engine-marks $(LP_MARKS)/cleared.tsv --top-marks $(LP_MARKS)/pyr_top.tsv \
+		> $(LP_MARKS)/cleared_check.log 2>&1; then \
+		echo "check-floorplan-lp-fails: the copy with a mark cleared passed"; exit 1; \
+	elif grep -q "MISS.*spare" $(LP_MARKS)/cleared_check.log; then \
+		grep "MISS" $(LP_MARKS)/cleared_check.log; echo "check-floorplan-lp-fails: the copy with a mark cleared failed as it must"; \
+	else tail -3 $(LP_MARKS)/cleared_check.log; echo "check-floorplan-lp-fails: the check failed for another reason"; exit 1; fi
 
 # Release 1.3's own checks on the part's layouts and power runs, and the part's own
 lp_signoff_run = $(BUILD)/signoff/pyr_$(1)_lp
