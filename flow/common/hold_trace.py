@@ -14,7 +14,8 @@ HOLD = re.compile(r"^hold")
 DESIGN_RULE_PREFIXES = ("rebuffer", "split", "wire", "max_length", "fanout", "input", "output", "load_slew")
 TIE_PS = 0.05
 SCENES = ("func:fast", "func:slow", "shift:fast", "shift:slow")
-FORWARD_LIMIT = 2000
+# a control register of the prefetch drives the write-data select of 512 macro inputs through logic
+FORWARD_LIMIT = 20000
 
 
 class TraceError(Exception):
