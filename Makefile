@@ -305,9 +305,11 @@ eqcheck: place-engine
 		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(ENGINE)/synth/stages --rtl $(ENGINE_RTL)
 
 # A netlist with one wrong gate must fail the proof
+# the gate that the broken copy changes: the first of its kinds, or with --at-register one that a register takes
+BREAK_OPTIONS ?=
 eqcheck-fails: place-engine
 	@mkdir -p $(BUILD)/checks
-	$(PYTHON) flow/common/break_netlist.py $(ENGINE)/placed.v $(BUILD)/checks/broken_engine.v
+	$(PYTHON) flow/common/break_netlist.py $(BREAK_OPTIONS) $(ENGINE)/placed.v $(BUILD)/checks/broken_engine.v
 	@$(equivalence) --top pyr_engine --netlist $(BUILD)/checks/broken_engine.v --work $(BUILD)/checks/eqcheck \
 		--platform $(PLATFORM_DIR) --kit $(KIT) --hints $(ENGINE)/synth/stages --rtl $(ENGINE_RTL) \
 		> $(BUILD)/checks/eqcheck.log 2>&1; status=$$?; tail -1 $(BUILD)/checks/eqcheck.log; \

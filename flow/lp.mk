@@ -30,7 +30,7 @@ LP_VARS = ENGINE=$(LP_ENGINE) TOP=$(LP_TOP) \
 	TOP_SETTINGS=$(LP_TOP_SETTINGS) TOP_STAGES=$(LP_TOP_STAGES) \
 	"LAYOUT_EXTRA_INPUTS=flow/common/spares.tcl flow/common/pins_from_def.py flow/pyr_engine_1150/pins.tcl \
 	flow/pyr_top_1150/pins.tcl flow/common/macro_gates.tcl $(LP_HOOK)" LAYOUT_EXTRA=LAYOUT_HOOK=$(LP_HOOK) \
-	"SYNTH_EXTRA=SYNTH_CLOCK_GATE_CELL=$(LP_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) \
+	BREAK_OPTIONS=--at-register "SYNTH_EXTRA=SYNTH_CLOCK_GATE_CELL=$(LP_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) \
 	SYNTH_CLOCK_GATE_OPTIONS='$(LP_GATE_OPTIONS)'"
 lp_make = $(MAKE) --no-print-directory $(1) $(LP_VARS)
 
