@@ -21,6 +21,8 @@ SCAN_SUMMARIES        = --levels $(SCAN_LEVELS) --engine-summary $(ENGINE)/scan_
 	--engine-table $(ENGINE)/scan_chains.tsv --top-table $(TOP)/scan_chains.tsv
 # The chain tables of the final netlists, which an ECO may have written again
 SCAN_FINAL_SUMMARIES ?= $(SCAN_SUMMARIES)
+# folders of own simulation views for the final netlists, where a level's cells need more than the bench's
+SCAN_FINAL_MODELS ?=
 # The engine abstract that the top was laid out with
 CHANNELS_LEF          = $(or $(ENGINE_VIEW_DIR),$(ENGINE)/views)/pyr_engine.lef
 # The engine's sign-off report and the top's run folder, which holds report.json, ir/ and power/
@@ -95,7 +97,7 @@ scan-shift:
 
 scan-shift-final:
 	@$(CHECK)/scan_shift.py --engine-netlist $(ENGINE_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
-		$(SCAN_FINAL_SUMMARIES) $(SIMULATION) --work $(CHECKS)/scan_shift_final --name scan-shift-final
+		$(SCAN_FINAL_SUMMARIES) $(SIMULATION) $(SCAN_FINAL_MODELS) --work $(CHECKS)/scan_shift_final --name scan-shift-final
 
 scan-shift-newest:
 	@if [ -f $(ENGINE_FINAL_NETLIST) ] && [ -f $(TOP_FINAL_NETLIST) ]; then stage=final; else stage=placed; fi; \

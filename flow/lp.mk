@@ -159,7 +159,8 @@ LP_CHECK_VARIABLES = $(LP_VARS) CHECKS=$(BUILD)/checks/lp IR_SUM_ENGINE=$(call l
 	IR_SUM_TOP=$(call lp_signoff_run,top) DROP_ENGINE_POWER=$(call lp_signoff_run,engine)/power/instances.tsv \
 	DROP_TOP_POWER=$(call lp_signoff_run,top)/power/instances.tsv \
 	DROP_ENGINE_LIMITS=signoff/pyr_engine_lp.limits.toml DROP_TOP_LIMITS=signoff/pyr_top_lp.limits.toml \
-	"SCAN_FINAL_SUMMARIES=--levels engine top $(call lp_chains,engine,$(LP_ENGINE)) $(call lp_chains,top,$(LP_TOP))"
+	"SCAN_FINAL_SUMMARIES=--levels engine top $(call lp_chains,engine,$(LP_ENGINE)) $(call lp_chains,top,$(LP_TOP))" \
+	"SCAN_FINAL_MODELS=--own tb/cells tb/macros checks/cells"
 LP_OWN_CHECKS = $(OWN_CHECKS) flat-drop-solvers lp-spare-distance lp-spare-distance-fails check-floorplan-lp \
 	check-floorplan-lp-fails eqcheck-lp-engine eqcheck-lp-top lp-gate-check lp-gate-check-fails
 .PHONY: lp-own-checks
