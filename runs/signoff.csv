@@ -38,6 +38,19 @@ pyr_engine_eco,setup_slack_ns,0.066282
 pyr_engine_eco,synth_cells,24950
 pyr_engine_eco,timed_endpoints,39522
 pyr_engine_eco,wire_length_um,228621
+pyr_engine_lp,bench_tile_cycles,1861
+pyr_engine_lp,cell_area_um2,5491.85
+pyr_engine_lp,core_area_um2,12292.7
+pyr_engine_lp,die_area_um2,12535.4
+pyr_engine_lp,excepted_endpoints,0
+pyr_engine_lp,exceptions,2
+pyr_engine_lp,hold_slack_ns,0.006887
+pyr_engine_lp,period_ns,0.9434
+pyr_engine_lp,power_mw,52.8926
+pyr_engine_lp,setup_slack_ns,0.055637
+pyr_engine_lp,synth_cells,25112
+pyr_engine_lp,timed_endpoints,39546
+pyr_engine_lp,wire_length_um,232294
 pyr_top,bench_tile_cycles,2051
 pyr_top,cell_area_um2,4042.86
 pyr_top,core_area_um2,75538.6
@@ -80,6 +93,20 @@ pyr_top_eco,setup_slack_ns,0.059861
 pyr_top_eco,synth_cells,14641
 pyr_top_eco,timed_endpoints,24722
 pyr_top_eco,wire_length_um,314268
+pyr_top_lp,bench_tile_cycles,2051
+pyr_top_lp,cell_area_um2,3494.69
+pyr_top_lp,core_area_um2,75538.6
+pyr_top_lp,die_area_um2,76150.1
+pyr_top_lp,excepted_endpoints,602
+pyr_top_lp,exceptions,10
+pyr_top_lp,hold_slack_ns,0.005713
+pyr_top_lp,max_delays_ns,15.9434
+pyr_top_lp,period_ns,0.9434
+pyr_top_lp,power_mw,257.559
+pyr_top_lp,setup_slack_ns,0.045953
+pyr_top_lp,synth_cells,14732
+pyr_top_lp,timed_endpoints,24734
+pyr_top_lp,wire_length_um,295801
 pyr_top_metal,bench_tile_cycles,2051
 pyr_top_metal,cell_area_um2,4084.09
 pyr_top_metal,core_area_um2,75538.6
