@@ -210,3 +210,43 @@ release 1.3's own verification.
      - medium
      - The grade's test patch ``eco/grade_tb.patch`` finds the meeting of the two clocks at any ``clk`` period, with the same checks.
      - ``make bench-period``: ``error_irq`` on the grade's sources passes at 833.3, 869.6 and 943.4 ps; ``make bench-period-fails``: release 1.3's test fails at 833.3 ps with its known message; the grade's whole bench passes in its sign-off, passing.
+   * - PR-1
+     - The split of the power was wrong: each macro's Liberty view charges 1.345 pJ on every clock edge and 128.9 uW of leakage, about 3.0 mW a macro, on top of the estimate, so the engine's cells draw about 11 mW, not 47 mW, and a goal on the cells would have passed before any change.
+     - high
+     - The power check is run alone on release 1.3 and its per-instance file split by kind and unit, with each macro's Liberty power apart from its estimate; the targets are the sign-off's power 20% below release 1.3's at each level, with a separate aim of 10% below for the cells alone.
+     - ``make lp-power`` on release 1.3 (``--only power`` for the engine, ``--only levels,power`` for the top, each in a folder of its own): the engine's 83.04 mW is 35.85 mW of macro Liberty power (34.25 mW at the clock pins), 36.00 mW of estimates and 11.19 mW of cells; the top's 390.33 mW is 332.16 mW of engines, 18.34 mW and 30.00 mW of shared macros and 9.83 mW of cells, passing. The table is in the run record "The low-power 1.06 GHz part".
+   * - PR-2
+     - Register gating, the clock tree, hold and sizing act on about 11 mW an engine, while the macros' clock pins draw about 34 mW an engine and 17 mW at the top on ungated leaves, and a step enables two or three of the twelve macros.
+     - high
+     - Each macro's clock is gated by its chip enable through ``pyr_clock_gate`` in its wrapper (``eco/lp_rtl.patch``, applied to the part's copy alone), with ``scan_en`` as test enable and open in reset, held by a wrapper assertion that is seen to fail with the gates held open.
+     - Run ``lp``: the engine's macros draw 6.04 mW of Liberty power against 35.85 mW, and the engine 52.89 mW against its goal of 66.4 mW; ``make lp-gate-check`` passes both workloads with the assertion in and ``make lp-gate-check-fails`` fails both copies with their gates held open; the locked benches, the three-cycle read and one-cycle arbitration assertions, coverage, mutants and the gate-level runs pass in both sign-offs on the patched RTL, passing.
+   * - PR-3
+     - Margins from the stage-to-stage variation alone leave out the loss from a level to flat timing (hold +7.2 ps in the engine and +4.5 ps flat, setup +59.8 ps at the top and +42.1 ps flat in release 1.3).
+     - medium
+     - The flow's margins are the measured losses: 25 ps of setup (engine to flat) and 7 ps of hold (route stage to final at the top, engine to flat), and each lever is judged with ``make flat-timing`` too.
+     - Run ``lp``: flat timing +50.5 ps of setup at SS and +3.9 ps of hold at FF, against +50.5 ps and +6.9 ps in the engine's sign-off, passing.
+   * - PR-4
+     - Holding releases 1.3 and 1.4 by digest alone would stop their sign-off, and the grade's full digests were not recorded.
+     - high
+     - The grade's final DEFs and GDS are recorded from the rebuild of the release 1.4 commit (``flow/release/release-1.4.toml``), and ``make signoff`` holds releases 1.1 to 1.4 to their digests, signs off release 1.3 and the grade, and then lays out and signs off the part.
+     - ``make release-1.4-identity`` on this build: 4 of 4 layouts as recorded; the release run is in "Release 1.5".
+   * - PR-5
+     - CI was already over its aim (1,261 s against about 1,200 s), and the part adds lock, design, bench, early checks and placements.
+     - low
+     - The part's placements and early checks replace the grade's, its top bench runs with coverage and mutants in place of the grade's (whose RTL is release 1.3's), and the grade keeps its lock, design and bench.
+     - CI on a clean clone with an empty HOME; the step times are in the verification record.
+   * - RV-4
+     - The grade's top abstract holds the SLVT implant layers as obstructions over the whole die, which the integrator's tools may not map.
+     - medium
+     - The hand-off writes every abstract with routing and cut obstructions alone (``flow/handoff/abstract_layers.py``), for the part and, as a correction of release 1.4's hand-off, for the grade, and compares them with release 1.3's.
+     - ``make lp-abstracts``: the part's and the grade's abstracts hold obstructions on routing and cut layers alone and equal release 1.3's, filtered the same way (engine 287 pins and 5 obstruction shapes, top 554 pins and 9 shapes); ``make lp-abstracts-fails`` fails the flow's own abstract, which holds the implants, passing.
+   * - RV-5
+     - The grade's top tree moved by about 100 ps of insertion between two placements that differed a little, and the cause was not traced.
+     - medium
+     - The latest sink, its route and the tree builder's balancing are traced, and the part's tree is shown with a second run whose placement differs a little.
+     - ``make tree-trace``: the engines set the latency in both runs, and the shared trunk, a timing-driven choice of the tree builder, moved by 137 ps (three ``BUFx4`` in the channel between prefetch macros 1 and 2 against three strong buffers south of the column). ``make tree-trace-lp``: the part's second run, placed at a density of 0.61, kept the trunk's buffer and place and the engines' totals within 8 ps; flat insertion 529.9 against 532.0 ps, passing.
+   * - RV-6
+     - The hold buffers of release 1.3 (3,874 and 4,847) and the grade's top (6,887) were never traced to their paths.
+     - medium
+     - Every hold buffer is traced to its endpoint, startpoint, units, binding mode and corner and the stage that added it before any is removed.
+     - ``make hold-trace-release-1.3``, ``hold-trace-grade`` and ``hold-trace-lp``: hold binds at FF alone; the causes are scan shift between chain flops on different clock leaves (1,881 and 1,575), the macros' 50 ps of hold (1,626 and 1,485, and 3,469 at the grade's top) and the engines' outputs at the top (941). The part's top holds 3,279 with its macro gates hung three levels up and the router's noise cures off; ``make hold-trace-fails`` fails on a renamed copy and a missing SPEF, passing.

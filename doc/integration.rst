@@ -1066,6 +1066,172 @@ against 83.04 mW for release 1.3's engine. The top's sign-off solve
 gives each engine one node that draws this power, as for release 1.3, so
 the flat run is the measure of the drop over the engines.
 
+Low-power part at 1.06 GHz
+--------------------------
+
+Release 1.5 is a lower-power layout of the 1.06 GHz block, built as the
+levels ``pyr_engine_lp`` and ``pyr_top_lp``. You connect, program and
+test it exactly as release 1.3: the ports, the registers, ``ID``
+(0x5059_5202), the cycle behaviour at every port, the scan chains, the
+modes and the clocks (``clk`` at 943.4 ps, ``pclk`` at 5 ns, the shift
+clock at 10 ns) are release 1.3's, and so are the port budgets and the
+delivered constraints. Each macro's clock is now gated by its chip
+enable, which changes no cycle at any port.
+
+Views
+~~~~~
+
+The part's views have release 1.3's names, outlines, macro places, power
+grid, supply pins, bumps and pin shapes, so they replace release 1.3's in
+your floorplan without change. ``make lp-handoff`` collects them into
+``build/handoff_lp/pyr_engine/`` and ``build/handoff_lp/pyr_top/``, 18
+files a level as in section "Hand-off views" and the spare table
+``LEVEL_spares.tsv``, and reads each one back; ``make lp-handoff-fails``
+shows each read-back failing on a broken copy. The abstracts hold
+obstructions on routing and cut layers alone. ``make lp-abstracts``
+compares them with release 1.3's abstracts, whose implant obstructions
+(LVTN, LVTP, RVTN, RVTP) are left out the same way: the engine has the
+same 287 pins and 5 obstruction shapes and the top the same 554 pins and
+9 shapes. The grade's hand-off (section "1.15 GHz speed grade") is written
+the same way from this release on, which corrects release 1.4's abstracts:
+they held the implant layers, SLVT's among them, as obstructions over the
+die.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The figures are measured by ``make lp-handoff`` on the part's final
+layouts under the functional constraints at SS, as for the tables of
+section "Clock insertion", in ps, with release 1.3's beside them. The
+macros' clock pins now sit behind their gates, which hang on the tree
+above their leaves, so they come no later than the registers that drive
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and sinks
+     - Count
+     - Part, min / mean / max
+     - Release 1.3, min / mean / max
+   * - ``pyr_engine`` registers
+     - 9351
+     - 238.5 / 249.4 / 272.6
+     - 245.6 / 259.3 / 275.9
+   * - ``pyr_engine`` SRAM clock pins
+     - 12
+     - 230.7 / 252.9 / 266.7
+     - 274.5 / 282.4 / 295.8
+   * - ``pyr_top`` registers
+     - 5109
+     - 444.3 / 462.1 / 493.3
+     - 489.8 / 502.8 / 511.9
+   * - ``pyr_top`` engine clock pins
+     - 4
+     - 204.8 / 207.0 / 209.1
+     - 215.6 / 219.4 / 224.2
+   * - ``pyr_top`` prefetch SRAM clock pins
+     - 4
+     - 429.9 / 447.4 / 454.3
+     - 510.4 / 513.1 / 519.2
+   * - ``pyr_top`` staging SRAM clock pins
+     - 2
+     - 428.7 / 433.2 / 437.7
+     - 521.3 / 523.6 / 525.9
+
+Through the hierarchy (``make flat-clock``) the insertion is at most
+529.9 ps and the skew 68.9 ps over all registers and SRAM clock pins,
+against 561.0 and 75.8 ps for release 1.3.
+
+Power
+~~~~~
+
+The supplies, straps, bumps and feed list are release 1.3's. The
+sign-off's power on its workload at the typical corner, with each macro's
+estimate added to its Liberty power and each engine at its own run's
+power, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Engine, part
+     - Engine, release 1.3
+     - Top, part
+     - Top, release 1.3
+   * - Macros, Liberty power
+     - 6.04
+     - 35.85
+     - 7.45
+     - 18.34
+   * - Macros, estimates
+     - 36.00
+     - 36.00
+     - 30.00
+     - 30.00
+   * - Engines
+     -
+     -
+     - 211.57
+     - 332.16
+   * - Clock tree, gates and registers
+     - 8.78
+     - 9.18
+     - 4.95
+     - 4.99
+   * - Hold buffers
+     - 0.31
+     - 0.27
+     - 0.57
+     - 0.70
+   * - Other buffers and logic
+     - 1.77
+     - 1.73
+     - 3.01
+     - 4.13
+   * - Level
+     - 52.89
+     - 83.04
+     - 257.56
+     - 390.33
+
+The part's drop is solved at this power, with the limits of section
+"Power".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Solve and nodes
+     - VDD
+     - VSS
+     - Release 1.3, VDD / VSS
+     - Limit
+   * - Flat, every cell
+     - 0.901%, at a tile-memory macro of ``u_engine2``
+     - 0.862%, at a tile-memory macro of ``u_engine0``
+     - 1.461% / 1.389%
+     - 2%
+   * - Flat, the top's own cells
+     - 0.703%
+     - 0.741%
+     - 0.930% / 1.079%
+     - 1.5%
+   * - Flat, OpenROAD's solver
+     - 0.954%
+     - 0.947%
+     -
+     - 2%
+   * - ``pyr_engine_lp`` alone, every cell
+     - 0.204%
+     - 0.222%
+     - 0.345% / 0.345%
+     - 0.5%
+
+The top's sign-off solve gives each engine one node that draws the
+engine's 52.89 mW, as for release 1.3, and reads 2.44% on VDD and 2.27%
+on VSS there, so the flat run is the measure of the drop over the
+engines.
+
 Estimates
 ---------
 

@@ -1055,10 +1055,10 @@ the top this is the one-cycle arbitration path, which now ends at the
 gate. In the layout each gate stands beside its macro's clock pin and
 takes an ``ICGx4_ASAP7_75t_R``, since an ``ICGx1`` drove the macro's
 25 fF clock pin in 192 ps at SS. The gate's clock hangs on the tree
-where an ungated macro's own buffer would hang (``flow/common/macro_gates.tcl``):
-two levels above the nearest leaf in the engine and one level above it
-at the top, so that the macro clock arrives with the registers that
-drive the macro's inputs.
+above the nearest leaf (``flow/common/macro_gates.tcl``), two levels up in
+the engine and three at the top, so that the macro clock arrives no later
+than the clock of the registers that drive the macro's inputs, whose
+50 ps of hold would otherwise take buffers.
 
 A wrapper assertion (``macro_clock_follows_enable``) checks that the
 macro's clock pulses in every cycle in which its chip enable is 1 and in

@@ -35,8 +35,12 @@ are read as for run ``eco``. Runs ``grade-trial`` and ``grade`` are
 release 1.4, the 1.15 GHz grade, timed at 869.6 ps: the trial engine
 placed before the full run, and both levels laid out afresh with their
 spare cells placed in the floorplan; their record is "The 1.15 GHz speed
-grade", which also gives the trial tops that were not kept. The
-sign-off figures are in ``runs/signoff.csv``.
+grade", which also gives the trial tops that were not kept. Run ``lp`` is
+release 1.5, the low-power part at 943.4 ps: both levels laid out afresh
+with the macro clock gates, the spare cells placed in the floorplan and
+the router's noise cures off; its record is "The low-power 1.06 GHz part",
+which also gives the trials that were not kept. The sign-off figures are
+in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -886,5 +890,93 @@ sign-off figures are in ``runs/signoff.csv``.
      - +201.3
      - +4.0
      - 3
+     - 0
+     - 349.056 x 218.16
+   * - ``lp``
+     - ``pyr_engine_lp``
+     - placed
+     - +36.5
+     - 0
+     - +19.6
+     -
+     -
+     -
+     -
+     - 127.548 x 98.28
+   * - ``lp``
+     - ``pyr_engine_lp``
+     - clock tree
+     - +57.1
+     - 0
+     - +21.8
+     - +185.3
+     - +7.2
+     -
+     -
+     - 127.548 x 98.28
+   * - ``lp``
+     - ``pyr_engine_lp``
+     - global route, repaired
+     - +47.1
+     - 0
+     - +30.8
+     - +198.4
+     - +9.2
+     - 1
+     -
+     - 127.548 x 98.28
+   * - ``lp``
+     - ``pyr_engine_lp``
+     - final
+     - +50.5
+     - 0
+     - +30.1
+     - +214.1
+     - +7.4
+     -
+     - 0
+     - 127.548 x 98.28
+   * - ``lp``
+     - ``pyr_top_lp``
+     - placed
+     - +48.5
+     - 0
+     - +32.3
+     -
+     -
+     -
+     -
+     - 349.056 x 218.16
+   * - ``lp``
+     - ``pyr_top_lp``
+     - clock tree
+     - +8.4
+     - 0
+     - +24.2
+     - +219.4
+     - +7.1
+     -
+     -
+     - 349.056 x 218.16
+   * - ``lp``
+     - ``pyr_top_lp``
+     - global route, repaired
+     - +59.3
+     - 0
+     - +23.9
+     - +251.1
+     - +7.1
+     - 26
+     -
+     - 349.056 x 218.16
+   * - ``lp``
+     - ``pyr_top_lp``
+     - final
+     - +44.9
+     - 0
+     - +17.2
+     - +262.4
+     - +4.1
+     -
      - 0
      - 349.056 x 218.16
