@@ -235,6 +235,18 @@ meets the outputs 40 ps inside their budgets for that reason. The
 margin file is read by that repair alone; the sign-off, the views and the
 delivered constraints keep the budgets above.
 
+Low-power part
+--------------
+
+The low-power part (``pyr_engine_lp``, ``pyr_top_lp``) reads release
+1.3's constraint files unchanged, at 943.4 ps. Its macro clock gates need
+no constraint of their own: the timer infers a clock-gating check at each
+gate's enable, which the bank's ``macro_enable`` register meets with a
+cycle less the gate's earlier clock, and at the top the arbiters' grants
+meet with the same cycle as before, now ending at the gate. The layout's
+own margins (25 ps of setup and 7 ps of hold) are settings of the flow,
+not constraints, and the delivered constraints are release 1.3's.
+
 Tool notes
 ----------
 

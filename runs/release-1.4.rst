@@ -165,3 +165,18 @@ the first release run on the same machine, passed its 29 steps in
 
 CI on a clean clone of ``dadd5fb`` with an empty HOME, beside the second
 release run, passed its 29 steps as well.
+
+Correction of the hand-off
+--------------------------
+
+The hand-off of this release wrote each abstract as the flow's view
+writer gave it, with obstructions on the implant layers as well as on the
+routing layers: LVTN, LVTP, RVTN and RVTP over the engine, and SLVTN and
+SLVTP too over the top, each as one shape over the die. An integrator's
+tools may not map those layers. From release 1.5 on, ``make
+grade-handoff`` writes both of the grade's abstracts with routing and cut
+obstructions alone (``flow/handoff/abstract_layers.py``), and ``make
+lp-abstracts`` finds them equal to release 1.3's abstracts filtered the
+same way: 287 pins and 5 obstruction shapes for the engine, 554 pins and
+9 shapes for the top. Nothing else of the grade's hand-off and no layout
+changed; the corrected abstracts are the ones to use.
