@@ -615,3 +615,76 @@ grade's configuration, whose RTL is release 1.3's, and the benches of
 releases 1.1 and 1.2's tops, which release 1.3's and the grade's patched
 copies supersede, are left out; their lock and design checks stay. Step
 times of the CI run on a clean clone are in the release record.
+
+Release 1.5
+-----------
+
+The part's benches are release 1.3's with the grade's test patch, on the
+part's RTL with the macro clock gates (``eco/lp_rtl.patch``), at a
+``clk`` period of 943.4 ps. Under ``signoff/pyr_engine_lp.toml`` and
+``signoff/pyr_top_lp.toml`` (run ``lp``) the engine's eight runs and the
+top's twelve pass with every assertion in, the new wrapper assertion
+``macro_clock_follows_enable`` among them: in each ``pyr_bank`` and in
+each prefetch and staging wrapper it compares, at every ``clk`` edge
+outside reset and shift, whether the macro's gated clock rose in the
+cycle before with the chip enable that the gate took. ``make
+lp-gate-check`` runs both workloads with it, and ``make
+lp-gate-check-fails`` runs them on a copy whose engine gates and prefetch
+gates have their enable tied to 1; both copies fail on the assertion
+(``pyr_bank.sv`` and ``pyr_prefetch_ram.sv``). The three-cycle read and
+one-cycle arbitration assertions stay in and pass. Coverage is 542 of 543
+lines and 198 of 199 branches in the engine and 1,109 of 1,110 and 446 of
+447 at the top; the default mutant draws catch 29 of 30 and 20 of 20 in
+the engine, and 27 of 30 and 19 of 20 at the top. The engine's survivor
+33 and the top's survivor 92, the reset term of one engine's macro gate,
+are listed in the part's run record; the top's 8, 16 and 27 are release
+1.3's sites. The gate-level runs pass on both synthesized netlists, and
+scan shift passes through all 58 chains of both final netlists.
+
+Equivalence. Both final netlists are equivalent to the part's RTL in
+functional mode. The broken netlist that ``make eqcheck-fails`` must see
+fail changes the first AND2 gate of its kind, which in the part's engine
+kept the search going past 360 s of its 1,500 s budget, so the part's
+copy changes a gate that a register's input takes (``BREAK_OPTIONS
+=--at-register``); the check found the difference in 34 s.
+
+CI. The part's placements and early checks stand in for the grade's, whose
+final layouts ``make signoff`` holds by their digests (``make
+release-1.4-identity``). The part's top bench runs with coverage and
+mutants in place of the grade's top, whose RTL is release 1.3's and whose
+bench stays in CI, and the part's lock, design and bench checks, the
+macro-gate assertion and its failing copies run too. On a clean clone
+of ``7db9bdd`` with an empty HOME, beside the release run, CI passed its
+33 steps in 1,462 s, over the aim of about 20 minutes by four; its
+longest step is the part's top bench with coverage and mutants (749 s,
+against 729 s for the grade's at release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Time
+   * - release 1.1's engine: lock, design, bench, coverage, mutants
+     - 125 s
+   * - lock and design of releases 1.1 and 1.2's tops, the 256x32 engine's bench, the sources
+     - 38 s
+   * - release 1.3's top: lock, design, bench
+     - 82 s
+   * - grade: engine lock and design, top lock, design and bench
+     - 100 s
+   * - part: engine lock, design and bench
+     - 21 s
+   * - part's top: lock, design, bench, coverage, mutants
+     - 749 s
+   * - macro-gate assertion and its failing copies, ``error_irq`` at three periods, withdrawn macro
+     - 18 s
+   * - part's engine placed; stage checks; equivalence and its failing copy
+     - 93 s
+   * - part's top placed on the placed engine's views
+     - 24 s
+   * - early checks of both levels of the part
+     - 133 s
+   * - utilization, channels, SLVT share, reset, scan shift, floorplan, withdrawn, feed points and their failing copies
+     - 73 s
+   * - model tests
+     - 2 s
