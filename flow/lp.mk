@@ -182,6 +182,20 @@ lp-power:
 	@$(call power_split,lp-top,$(BUILD)/signoff/pyr_top_lp,$(LP_TOP)/final/pyr_top.v,\
 		$(call LP_TOP_MACROS,$(BUILD)/signoff/pyr_engine_lp/report.json))
 
+# The cells alone of each level at least 10% below release 1.3's, from the splits of make lp-power
+.PHONY: lp-cells-power
+lp-cells-power: lp-power
+	@engine=0; top=0; \
+	$(PYTHON) flow/common/power_split.py --instances $(call lp_signoff_run,engine)/power/instances.tsv \
+		--netlist $(LP_ENGINE)/final/pyr_engine.v --macro-mw fakeram7_128x64=3 --name lp-engine \
+		--out $(LP_POWER)/lp-engine.tsv --against $(LP_POWER)/release-1.3-engine.tsv > $(LP_POWER)/lp-engine.log || engine=1; \
+	tail -1 $(LP_POWER)/lp-engine.log; \
+	$(PYTHON) flow/common/power_split.py --instances $(call lp_signoff_run,top)/power/instances.tsv \
+		--netlist $(LP_TOP)/final/pyr_top.v $(call LP_TOP_MACROS,$(call lp_signoff_run,engine)/report.json) --name lp-top \
+		--out $(LP_POWER)/lp-top.tsv --against $(LP_POWER)/release-1.3-top.tsv > $(LP_POWER)/lp-top.log || top=1; \
+	tail -1 $(LP_POWER)/lp-top.log; \
+	[ $$engine -eq 0 ] && [ $$top -eq 0 ]
+
 # Whole sign-off of both levels, the engine first, then the own checks and the power split on them
 .PHONY: lp-signoff-engine lp-signoff
 lp-signoff-engine: lp-engine

@@ -493,7 +493,7 @@ release 1.1's layouts, which it keeps but for its spares.
 Not checked
 -----------
 
-- The engine's cells are 3.1% below release 1.3's, against the aim of
+- The engine's cells are 3.0% below release 1.3's, against the aim of
   10%. Five well-founded trials (B to F above) gave at best 10.85 mW; what
   limits them is the clock network, 8.78 of the 10.85 mW, whose ungated
   registers are arithmetic stages that load every cycle. The miss is

@@ -114,6 +114,8 @@ def main():
     parser.add_argument("--unit-depth", type=int, default=1)
     parser.add_argument("--name", required=True)
     parser.add_argument("--out", required=True, help="TSV of the split")
+    parser.add_argument("--against", help="an earlier split of the same level, whose cells alone set the aim")
+    parser.add_argument("--aim-pct", type=float, default=10.0, help="how far below the earlier cells the cells must be")
     args = parser.parse_args()
 
     estimates = {item.split("=")[0]: float(item.split("=")[1]) for item in args.macro_mw}
@@ -221,6 +223,23 @@ def main():
         if entry and entry[4] > 0:
             print(f"  {kind:34s} {entry[0]:6d} {entry[4]:9.3f} mW")
 
+    # Hold the cells alone to the aim below an earlier split
+    if args.against:
+        earlier = None
+        for line in open(args.against):
+            words = line.rstrip("\n").split("\t")
+            if words[:2] == ["total", "cells alone"]:
+                earlier = float(words[-1])
+        if earlier is None:
+            sys.exit(f"power-split: no cells-alone total in {args.against}")
+        change = 100.0 * (cells_alone - earlier) / earlier
+        verdict = "PASS" if change <= -args.aim_pct else "FAIL"
+        print(f"power-split: {args.name}: cells alone {cells_alone:.3f} mW against {earlier:.3f} mW, {change:+.1f}% "
+              f"(limit -{args.aim_pct:g}%) {verdict}")
+        if verdict == "FAIL":
+            return 1
+    return 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

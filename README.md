@@ -41,7 +41,7 @@ the static IR drop at the engine nodes open, as its own `tool:` row
 against at most 66.4 mW, block 257.56 mW against at most 312.2 mW). Of
 the project's own checks on the part (`make lp-own-checks`), all 31 pass,
 the spare distance, the flat drop and the equivalence of both final
-netlists among them; the engine's cells stay 3.1% below release 1.3's
+netlists among them; the engine's cells stay 3.0% below release 1.3's
 against an aim of 10%, listed below.
 
 Release 1.4: the grade's engine is signed off (`SIGNOFF PASS`) and its
@@ -57,7 +57,7 @@ open.
 |---|---|---|---|---|---|
 | Clock | `clk` 943.4 ps, 869.6 ps for the grade | 1.06 GHz | 1.15 GHz | 1.06 GHz | constraints |
 | Power (typical, the macros' estimates unchanged) | part: engine at most 66.4 mW, block at most 312.2 mW | engine 52.89 mW; block 257.56 mW | 90.94; 427.57 mW | 83.04; 390.33 mW | sign-off |
-| Cells alone, every instance but the macros and engines | part: 10% below release 1.3's | engine 10.85 mW (-3.1%, **missed**); top 8.54 mW (-13.1%) | | 11.19; 9.83 mW | `make lp-power` |
+| Cells alone, every instance but the macros and engines | part: 10% below release 1.3's | engine 10.85 mW (-3.0%, **missed**); top 8.54 mW (-13.1%) | | 11.19; 9.83 mW | `make lp-cells-power` |
 | Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +55.6 ps; top +46.0 ps; flat +50.5 ps | +57.1; +22.5; +13.5 ps | +66.3; +59.8; +42.1 ps | sign-off of each level; `make flat-timing` |
 | Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +6.9 ps; top +5.7 ps; flat +3.9 ps | +6.8; +6.7; +4.8 ps | +7.2; +5.2; +4.5 ps | sign-off; `make flat-timing` |
 | Tile time per engine | at most 3,000 cycles | engine 1,861; top workload 2,051 | the same | the same | benches, `FIGURE tile_cycles` |
@@ -89,7 +89,7 @@ Open items:
   3.83% and 3.57% on release 1.3. The project's flat drop run (`make
   flat-drop`, `runs/flat-drop.rst`) stands in, with OpenROAD's solver
   beside it (`make flat-drop-solvers`).
-- **The part's engine cells are 3.1% below release 1.3's, not 10%.** Five
+- **The part's engine cells are 3.0% below release 1.3's, not 10%.** Five
   trials (register clock gates at 4 and at 8 bits, power recovery on the
   global routes, larger clock-tree leaves with a wider skew bound, and a
   tree without its largest buffer) gave at best 10.85 mW against 11.19 mW
