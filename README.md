@@ -170,7 +170,8 @@ DEF and GDS with the digests in `flow/release/release-1.3.toml` and
 release 1.3's (`make grade-pins`), signs off release 1.3 (`make
 signoff-release-1.3`) and the grade (`make grade-signoff`), and then lays
 out and signs off the part (`make lp-signoff`: both levels, `make
-lp-own-checks` and the power split of `make lp-power`). `make lp-engine`
+lp-own-checks` and the power split of `make lp-power`); `make
+lp-cells-power` holds the cells alone to their aim. `make lp-engine`
 and `make lp-top` build the part's levels alone, `make lp-handoff` writes
 its hand-off views into `build/handoff_lp` and reads each one back, `make
 lp-paths` follows its macro gates' enable paths stage by stage, `make
