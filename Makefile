@@ -417,7 +417,7 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory lp-sources" \
 	"signoff run signoff/pyr_engine_lp.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_lp" \
 	"signoff run signoff/pyr_top_lp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top_lp" \
-	"$(MAKE) --no-print-directory lp-gate-check lp-gate-check-fails" \
+	"$(MAKE) --no-print-directory lp-gate-check lp-gate-check-fails lp-gate-reset lp-gate-reset-fails" \
 	"$(MAKE) --no-print-directory bench-period bench-period-fails" \
 	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
 	"$(MAKE) --no-print-directory on-lp-place-engine" \

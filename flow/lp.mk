@@ -95,6 +95,31 @@ lp-gate-check-fails: lp-sources
 		else grep -m 3 -e ERROR -e "BENCH FAIL" $$log; echo "lp-gate-check-fails: the $$level copy failed for another reason"; status=1; fi; \
 	done; exit $$status
 
+# Every bank gate stands open while reset is held, which the workload cannot see: a bank alone in reset, and a copy
+# whose macro gates take no reset term, which must fail
+lp_reset_list = printf '`timescale 1ns/1ps\n' > $(LP_GATE_WORK)/reset_unit.sv && \
+	printf '%s\n' $(LP_GATE_WORK)/reset_unit.sv $(LP_SRC)/tb/cells/*.sv $(LP_SRC)/tb/macros/*.sv \
+	$(LP_SRC)/rtl/common/pyr_clock_gate.sv $(LP_SRC)/rtl/common/pyr_check_enable.sv $(1) tests/lp/pyr_bank_reset_tb.sv > $(2)
+.PHONY: lp-gate-reset lp-gate-reset-fails
+lp-gate-reset: lp-sources
+	@mkdir -p $(LP_GATE_WORK)
+	@$(call lp_reset_list,$(LP_SRC)/rtl/engine/pyr_bank.sv,$(LP_GATE_WORK)/reset.f)
+	@$(CHECK_SIMULATE) pyr_bank_reset_tb $(LP_GATE_WORK)/reset.f $(LP_GATE_WORK)/reset.log \
+		&& [ "$$(tail -1 $(LP_GATE_WORK)/reset.log)" = "BENCH PASS" ] && grep "^reset:" $(LP_GATE_WORK)/reset.log \
+		|| { grep -m 3 -e ERROR -e "BENCH FAIL" $(LP_GATE_WORK)/reset.log; echo "lp-gate-reset: a macro clock stopped in reset"; exit 1; }
+
+lp-gate-reset-fails: lp-sources
+	@rm -rf $(LP_GATE_WORK)/reset_open && mkdir -p $(LP_GATE_WORK)/reset_open
+	@sed '/u_macro_gate (/,/);/s/\.reset_active(reset),/.reset_active(1'"'"'b0),/' $(LP_SRC)/rtl/engine/pyr_bank.sv \
+		> $(LP_GATE_WORK)/reset_open/pyr_bank.sv
+	@grep -q "reset_active(1'b0)" $(LP_GATE_WORK)/reset_open/pyr_bank.sv || { echo "lp-gate-reset-fails: the copy keeps its reset term"; exit 1; }
+	@$(call lp_reset_list,$(LP_GATE_WORK)/reset_open/pyr_bank.sv,$(LP_GATE_WORK)/reset_open.f)
+	@if $(CHECK_SIMULATE) pyr_bank_reset_tb $(LP_GATE_WORK)/reset_open.f $(LP_GATE_WORK)/reset_open.log; then \
+		echo "lp-gate-reset-fails: the copy without the reset term passed"; exit 1; \
+	elif grep -q "clock rose .* times in .* reset cycles" $(LP_GATE_WORK)/reset_open.log; then \
+		grep -m 1 ERROR $(LP_GATE_WORK)/reset_open.log; echo "lp-gate-reset-fails: the copy without the reset term failed as it must"; \
+	else grep -m 3 -e ERROR -e error $(LP_GATE_WORK)/reset_open.log; echo "lp-gate-reset-fails: the copy failed for another reason"; exit 1; fi
+
 # Constraints and taps of both placed levels
 lp-early: lp-top
 	signoff run signoff/pyr_engine_lp.toml --early $(LP_ENGINE)/placed.def --out $(BUILD)/early/pyr_engine_lp

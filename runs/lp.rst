@@ -401,8 +401,13 @@ gate held shut in reset, one arbiter request masked, a drain count's low
 bit); its survivor 92 holds ``reset_active`` of one engine's macro gate
 at 0, so that the gate stays shut in reset unless the macro is enabled.
 The macro's chip enable is 0 through reset and nothing reads the macro
-then, so no output can change, and the wrapper's own check is off in
-reset; no test or proof was added for it, and it is listed.
+then, so no output of the block changes, and the wrapper's own check is
+off in reset, so the sign-off's bench cannot catch it. A bench of one
+bank in reset (``tests/lp/pyr_bank_reset_tb.sv``, ``make lp-gate-reset``)
+counts each macro's clock edges over 16 reset cycles and passes with 16;
+on a copy whose macro gates take no reset term, as the mutant does, it
+counts 1 and fails (``make lp-gate-reset-fails``). Both run in CI. The
+sign-off's own draw still counts the mutant as a survivor.
 
 The project's own checks (``make lp-own-checks``) gave 31 passed, 0 open
 and 0 failed.
@@ -501,8 +506,10 @@ Not checked
 - A compiled memory's idle power, which would set the saving on silicon,
   is not known here; the saving is counted at the kit's rate of one
   charge per clock edge.
-- Survivor 92 of the top's mutant draw (the macro gate's reset term) has
-  no proof and no test that catches it.
+- Survivor 92 of the top's mutant draw (the macro gate's reset term) is
+  caught by the bank bench in reset, which was added after the release
+  commit and is not part of the sign-off's bench, so the sign-off still
+  lists it.
 - Hold is thin in flat timing at FF (+3.9 ps, and +2.6 ps in the second
   run placed at a density of 0.61).
 - The scan-shift hold buffers (2,028 in the engine) were not removed by

@@ -638,7 +638,12 @@ lines and 198 of 199 branches in the engine and 1,109 of 1,110 and 446 of
 the engine, and 27 of 30 and 19 of 20 at the top. The engine's survivor
 33 and the top's survivor 92, the reset term of one engine's macro gate,
 are listed in the part's run record; the top's 8, 16 and 27 are release
-1.3's sites. The gate-level runs pass on both synthesized netlists, and
+1.3's sites. Survivor 92 changes no output, since a macro is neither
+enabled nor read in reset, so a bench of one bank in reset
+(``tests/lp/pyr_bank_reset_tb.sv``) counts each macro's clock edges over
+16 reset cycles: ``make lp-gate-reset`` passes with 16, and ``make
+lp-gate-reset-fails`` fails a copy whose macro gates take no reset term,
+as the mutant does, with 1. The gate-level runs pass on both synthesized netlists, and
 scan shift passes through all 58 chains of both final netlists.
 
 Equivalence. Both final netlists are equivalent to the part's RTL in
