@@ -198,11 +198,16 @@ final netlist, before the kept run. Engine trials:
      - Cells alone, mW
      - Final setup / hold, ps
      - Clock buffers, hold buffers
-   * - Macro gates from one tree level above the leaf, ``ICGx1``
+   * - The RTL's ``ICGx1`` as macro gate, on a buffer above the leaf, with register clock gates of 4 bits
      -
      -
-     - +36.3 / -17.2 (FF)
+     - clock stage: +54.5 / -152.8 (SS / FF hold -102.9)
      - macro clock at 493 ps, 192 ps through the gate
+   * - ``ICGx4`` from one level above the leaf, register clock gates of 4 bits
+     -
+     -
+     - +46.6 / -14.6 (FF)
+     - skew 120.6 ps at SS, the macro clocks 30 ps late
    * - A: macro gates, ``ICGx4``, two levels up
      - 53.06
      - 11.013
@@ -281,15 +286,15 @@ cells from the sign-off's power check:
      - Cells alone, mW
      - Final setup / hold, ps
      - Hold buffers, ``load_slew``
-   * - a: macro gates two levels up, noise cures on
+   * - a: macro gates two levels up, noise cures on (on trial B's engine views)
      - 9.274
      - +42.2 / +6.9
      - 2,491, 4,195
-   * - c: macro gates one level up, noise cures off
+   * - c: macro gates one level up, noise cures off (on trial A's engine views)
      - 8.910
      - +39.7 / +5.8
      - 7,024, 93
-   * - g: two levels up, noise cures off
+   * - g: two levels up, noise cures off (on the kept engine's views, as l3)
      -
      - +63.5 / +3.1
      - 7,274, 93
@@ -395,7 +400,10 @@ arbitration assertions, the gate-level runs (16 and 24), coverage (engine
 uncovered) and the mutants (engine 29 of 30 over all modules and 20 of 20
 in control logic, top 27 of 30 and 19 of 20) pass on the patched RTL.
 
-The engine's survivor 33 holds ``u_memory.coarse_tag_b[0]`` at 1. The
+The engine's survivor 33 holds ``u_memory.coarse_tag_b[0]`` at 1, so
+that the expand filter takes every coarse word as one to emit
+(``coarse_emit``); none of the engine's bench runs caught it, no test was
+added for it, and it stays listed. The
 top's survivors 8, 16 and 27 are release 1.3's sites (a beat register's
 gate held shut in reset, one arbiter request masked, a drain count's low
 bit); its survivor 92 holds ``reset_active`` of one engine's macro gate
@@ -510,6 +518,8 @@ Not checked
   caught by the bank bench in reset, which was added after the release
   commit and is not part of the sign-off's bench, so the sign-off still
   lists it.
+- The engine's mutant survivor 33 (``coarse_tag_b[0]`` stuck at 1, the
+  coarse emit flag) has no test that catches it.
 - Hold is thin in flat timing at FF (+3.9 ps, and +2.6 ps in the second
   run placed at a density of 0.61).
 - The scan-shift hold buffers (2,028 in the engine) were not removed by

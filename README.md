@@ -108,6 +108,13 @@ Open items:
   the bus rules forbid (`make mutant-proofs` fails and is listed,
   `runs/mutant-proofs.rst`). The default draws, which the sign-off runs,
   pass at every level.
+- **The part's mutant survivors.** The engine's survivor 33 (the coarse
+  read's emit flag held at 1 two stages before the filter) has no test
+  that catches it. The top's survivor 92 (one macro gate's reset term held
+  at 0) changes no output of the block; a bench of one bank in reset
+  catches it (`make lp-gate-reset`, `lp-gate-reset-fails`), outside the
+  sign-off's bench. Both draws pass their bars (engine 29 of 30, top 27 of
+  30).
 - The locked bench fails on the patched RTL without the test patches in
   two runs, each on `ID`'s new value (`test=registers`, `test=apb_reset`),
   and `test=registers` also on `CTRL` bit 2; the test patches set the
