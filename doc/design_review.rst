@@ -234,7 +234,7 @@ release 1.3's own verification.
      - CI was already over its aim (1,261 s against about 1,200 s), and the part adds lock, design, bench, early checks and placements.
      - low
      - The part's placements and early checks replace the grade's, its top bench runs with coverage and mutants in place of the grade's (whose RTL is release 1.3's), and the grade keeps its lock, design and bench.
-     - CI on a clean clone of ``7db9bdd`` with an empty HOME, beside the release run: 33 steps passed in 1,462 s, four minutes over the aim, the part's top bench with coverage and mutants taking 749 s; the choice and the step times are in the verification record. Passing, over the time aim.
+     - CI on a clean clone of ``7db9bdd`` with an empty HOME, beside the release run: 33 steps passed in 1,462 s, four minutes over the aim, the part's top bench with coverage and mutants taking 749 s, and on ``05baae2`` in 1,336 s; the choice and the step times are in the verification record. Passing, over the time aim.
    * - RV-4
      - The grade's top abstract holds the SLVT implant layers as obstructions over the whole die, which the integrator's tools may not map.
      - medium

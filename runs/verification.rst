@@ -662,7 +662,10 @@ macro-gate assertion and its failing copies run too. On a clean clone
 of ``7db9bdd`` with an empty HOME, beside the release run, CI passed its
 33 steps in 1,462 s, over the aim of about 20 minutes by four; its
 longest step is the part's top bench with coverage and mutants (749 s,
-against 729 s for the grade's at release 1.4).
+against 729 s for the grade's at release 1.4). On a clean clone of
+``05baae2``, which adds the bank bench in reset and its failing copy to
+the macro-gate step, CI passed its 33 steps in 1,336 s, again beside the
+release run. The times below are the first run's.
 
 .. list-table::
    :header-rows: 1
