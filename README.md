@@ -31,7 +31,7 @@ from a clean checkout rebuilds the layouts of releases 1.1 to 1.4, holds
 every final DEF and GDS to its recorded digest, signs off release 1.3 and
 the grade, and then lays out and signs off the part. The part's figures
 below are those of run `lp` of `runs/table.rst`, made by the flow and
-settings of commit `a9ece81`, which the release commit keeps; the grade's are those
+settings of commit `a9ece81`, which the release commit keeps and the release run repeated bit for bit (both DEFs by SHA-256, both GDS by content); the grade's are those
 of run `grade` and release 1.3's those of run `metal`.
 
 Release 1.5: the part's engine is signed off (`SIGNOFF PASS`) and its top
