@@ -229,7 +229,7 @@ release 1.3's own verification.
      - Holding releases 1.3 and 1.4 by digest alone would stop their sign-off, and the grade's full digests were not recorded.
      - high
      - The grade's final DEFs and GDS are recorded from the rebuild of the release 1.4 commit (``flow/release/release-1.4.toml``), and ``make signoff`` holds releases 1.1 to 1.4 to their digests, signs off release 1.3 and the grade, and then lays out and signs off the part.
-     - ``make release-1.4-identity`` on this build: 4 of 4 layouts as recorded; the release run is in "Release 1.5".
+     - The release run of ``7db9bdd`` from an empty build folder: 10 of 10 and 4 of 4 layouts as recorded, release 1.3 and the grade signed off as before (engines ``SIGNOFF PASS``, tops ``SIGNOFF OPEN`` on their ``tool:`` rows alone, own checks 30 passed with the listed spare distance open, and 29 passed), then the part laid out bit for bit as in run ``lp`` and signed off, exit 0 after 12,676 s (record "Release 1.5"), passing.
    * - PR-5
      - CI was already over its aim (1,261 s against about 1,200 s), and the part adds lock, design, bench, early checks and placements.
      - low

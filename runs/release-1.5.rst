@@ -8,7 +8,8 @@ which stay as they were. ``make signoff`` ran once from a fresh clone of
 on the same machine. It found 67 GB free under ``build/`` (``make
 disk-space``), rebuilt the layouts of releases 1.1 to 1.4 from the RTL,
 found all fourteen recorded layouts as recorded, signed off release 1.3
-and the grade, and then laid out and signed off the part. RUN_END
+and the grade, and then laid out and signed off the part. It ended with exit 0 after
+12,676 s.
 
 Layouts
 -------
@@ -57,12 +58,20 @@ Verdicts
    SIGNOFF OPEN pyr_top_1150 (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
    own-checks: 29 passed, 0 open, 0 failed
    SIGNOFF PASS pyr_engine_lp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-LP_VERDICTS
+   OPEN  ir           0 of 2 items passed, 1273 s
+           fail drop/VDD: 2.4394 % (at most 1.5), 17.1 mV at u_engine2 (284.844, 51.3) [open: tool: ...]
+           fail drop/VSS: 2.2734 % (at most 1.5), 15.9 mV at u_engine1 (64.02, 159.3) [open: tool: ...]
+   SIGNOFF OPEN pyr_top_lp (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+   own-checks: 31 passed, 0 open, 0 failed
+   power-split: lp-engine: level 52.89 mW, cells alone 10.849 mW
+   power-split: lp-top: level 257.56 mW, cells alone 8.535 mW
 
 The ``lock`` check has nothing to compare outside the project's own
 folder, as at every release. The ``record`` check compared each level's
 figures with its row in ``runs/signoff.csv`` and passed. The part's
-engine drew 52.893 mW, as in run ``lp``.
+engine drew 52.893 mW and the block 257.56 mW, as in run ``lp``, and the
+part's top is open on its engine-node drop's ``tool:`` row alone
+(``pyr_top_lp:ir``), with the same figures.
 
 Steps
 -----
@@ -89,4 +98,12 @@ that each step wrote.
      - 7,870 s
    * - The part's layouts, to the top's GDS
      - 8,693 s
-STEPS_LP
+   * - The part's engine signed off
+     - 9,064 s
+   * - The part's top signed off
+     - 11,915 s
+   * - The part's own checks and power split; the end
+     - 12,676 s
+
+The CI runs on clean clones of ``7db9bdd`` and ``05baae2`` beside it
+passed their 33 steps in 1,462 s and 1,336 s.
