@@ -1,11 +1,13 @@
-# Releases 1.1 to 1.4 held to their recorded layouts
+# Releases 1.1 to 1.5 held to their recorded layouts
 
 RELEASE_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 RELEASE_13_RECORD := flow/release/release-1.3.toml
 RELEASE_14_RECORD := flow/release/release-1.4.toml
+RELEASE_15_RECORD := flow/release/release-1.5.toml
 
-.PHONY: release-1.3-layouts release-1.3-identity release-1.3-identity-fails release-1.4-layouts release-1.4-identity
+.PHONY: release-1.3-layouts release-1.3-identity release-1.3-identity-fails release-1.4-layouts release-1.4-identity \
+	release-1.5-layouts release-1.5-identity
 
 # Every final layout of release 1.3, from release 1.1's stages through both ECOs
 release-1.3-layouts: gds-engine gds-top eco-engine-final eco-top-final metal-top-final
@@ -37,5 +39,11 @@ release-1.4-layouts: grade-top
 
 release-1.4-identity: release-1.4-layouts
 	$(PYTHON) flow/release/check_identity.py --record $(RELEASE_14_RECORD) --build $(BUILD)
+
+# Both final layouts of release 1.5, the low-power part
+release-1.5-layouts: lp-top
+
+release-1.5-identity: release-1.5-layouts
+	$(PYTHON) flow/release/check_identity.py --record $(RELEASE_15_RECORD) --build $(BUILD)
 
 .DEFAULT_GOAL := $(RELEASE_DEFAULT_GOAL)
