@@ -377,6 +377,10 @@ of the register map:
      - 1.3 on
      - 0x5059_5202
      - ``CTRL`` bit 2 is ``ERR_IRQ_EN``
+   * - 0x03
+     - 1.6, two-engine derivative (``pyr_top_dual``)
+     - 0x5059_5203
+     - revision 0x02's map, heights that are multiples of 16, and ``ENGINES`` at 0x2C
 
 A driver that reads revision 0x01 can tell release 1.2 from 1.0 and 1.1
 by probing ``ERR_IRQ_EN``, once after reset and before the first START,
@@ -388,6 +392,31 @@ running, the probe raises no interrupt and changes no other bit. Made at
 another time, it can raise an error interrupt for an old ``RD_ERR`` or
 ``WR_ERR``, or change ``IRQ_EN`` during a frame. On revision 0x02 no
 probe is needed.
+
+The two-engine derivative answers with revision 0x03. Its map is
+revision 0x02's with two changes. ``FRAME_H`` accepts any multiple of 16
+from 32 to 8192, and one read-only register is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Description
+   * - 0x2C
+     - ``ENGINES``
+     - RO
+     - 3:0
+     - 2
+     - number of tile engines; a write completes without error and has no effect
+
+With a height that is a multiple of 16 but not of 32, the last tile row
+reaches 16 rows below the picture. Those rows repeat row H-1, as the
+bottom halo does, and their records are written like any other. On a
+block of revision 0x02 offset 0x2C is unmapped.
 
 An access to an offset not in the table completes with PSLVERR at 1; a
 read of it returns 0 and a write has no effect. A write to an RO

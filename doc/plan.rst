@@ -1111,3 +1111,142 @@ The engine must give ``SIGNOFF PASS`` and the top ``SIGNOFF PASS``, or
 its own pending row. Every target of the requirements is measured on the
 part as for release 1.3, and the spare distance must be met at both
 levels.
+
+Two-engine derivative
+---------------------
+
+Release 1.6 adds a derivative for 4K60 capture on a mid-range SoC: the
+top's units and shared memories with two engines, in a slot of about
+1:1 that holds half the block. Its top level is ``pyr_top_dual``, with
+the engines ``u_engine0`` and ``u_engine1``. Each engine is the part's
+``pyr_engine_lp`` unchanged, read through the part's hand-off views
+(abstract, timing views, GDS and netlist) as an integrator reads them,
+and its sign-off is the part's. Releases 1.3 to 1.5 stay as they are
+and can still be rebuilt.
+
+The derivative keeps the part's top units and macro clock gates, its
+clocks (``clk`` at 943.4 ps, ``pclk`` at 5 ns, the shift clock at
+10 ns), modes, ports, port budgets and the six shared macros (four
+``fakeram_256x128`` holding two prefetched tiles and two
+``fakeram7_64x256`` for the staging write-back). It also keeps every
+cycle count that does not depend on the number of engines: the
+three-cycle tile-memory read, the one-cycle grant and priority update,
+the AXI and APB behaviour, reset, errors and interrupts. A frame's
+records and its memory image are those of the four-engine block, and
+only their order in time may differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative's files
+   * - RTL
+     - the part's RTL with ``eco/dual_rtl.patch``, applied to the derivative's copy alone
+   * - Testbench
+     - the part's bench with ``eco/dual_tb.patch``, and the frames of ``tests/dual/cases/``
+   * - Constraints
+     - release 1.3's, ``constraints/pyr_top/``
+   * - Flow settings
+     - ``flow/pyr_top_dual/``
+   * - Sign-off
+     - ``signoff/pyr_top_dual.toml``, which includes the locked ``signoff/pyr_top_dual.limits.toml``
+   * - Build
+     - ``make dual-top`` (``flow/dual.mk``)
+
+Tile dispatch and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile sequencer hands each prefetched tile to a free engine, and the
+record address of a tile follows from its place in the frame, so the
+order in which the engines finish does not change the memory image. The
+spine and the staging serve the two engines, and each shared macro's
+arbiter arbitrates over the requesters that remain. A grant and its
+priority update still take one cycle.
+
+Frame height
+~~~~~~~~~~~~
+
+A 4K frame has 2,160 rows, which is not a multiple of 32. The
+derivative accepts any height that is a multiple of 16 from 32 to 8192
+(widths stay multiples of 32 from 32 to 8192) and walks ceil(H/32) tile
+rows. Rows from H on repeat row H-1, exactly as the bottom halo does, so
+the records of the last tile row cover up to 16 rows below the picture.
+Every height that the four-engine block accepts gives its memory image
+unchanged. ``TILES_DONE`` counts (W/32) x ceil(H/32) records. ``ID``
+reads 0x5059_5203 and the read-only ``ENGINES`` register reads 2 (the
+interface, section "Registers").
+
+Throughput
+~~~~~~~~~~
+
+Each engine must finish a tile within 3,000 cycles (``FIGURE
+tile_cycles`` of the patched bench, also at the longest supported read
+latency), so the derivative sustains at least 2 x 1,024 / 3,000 = 0.683
+core pixels a cycle, 724 Mpixel/s at 1.06 GHz. A 4K60 frame walks 68
+tile rows, 3840 x 2176 x 60 = 501 Mpixel/s or 0.473 core pixels a cycle.
+The spine sends a tile every 512 cycles, against one every 930 cycles
+that two engines need, so the AXI read and the prefetch do not limit
+the rate.
+
+Scan
+~~~~
+
+Each engine keeps its ten chains through its pins, on chains 0 to 9 and
+10 to 19. The top's ``clk`` registers are cut into chains 20 to 46, and
+its ``pclk`` registers form chain 47, so every scan port of the block is
+used and no chain holds more than 1,000 registers.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is release 1.3's west half. ``u_engine0`` (R0) stands in
+the south-west corner and ``u_engine1`` (MX) above it across a channel
+of 9.18 um, both above a 2.7 um band where the core clock enters at the
+south-west corner. The strip with the shared macros, the sequencer, the
+spine and the AXI masters lies east of the engines, with each shared
+macro's pins turned towards the engines' port groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Die height
+     - 218.16 um
+     - the part's: the strip's stack of port group, staging and prefetch macros and AXI band
+   * - Die width
+     - 221.508 um
+     - engine 127.548 um, strip 92.88 um as release 1.3's, core margins 2 x 0.54 um, on the 0.054 um site
+   * - Die area
+     - 48,324 um2
+     - goal at most 50,000 um2
+   * - Aspect
+     - 1.015
+     - goal from 0.9 to 1.1
+
+AXI pins are on the north edge over the strip, APB and ``irq_done`` on
+the west edge in the channel between the engines, and scan on the south
+edge. Signals route on M1 to M7, and M8 and M9 carry power. The grid and
+the bumps keep release 1.3's pitches on the new outline
+(``flow/pyr_top_dual/bumps.toml``), and the spare groups are placed in
+the floorplan, as in the part.
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets are release 1.3's: setup at SS 0.63 V 100 C with 5% OCV and
+28 ps of uncertainty at the top and flat, hold at FF and SS with 8 ps,
+clock insertion at most 600 ps and skew at most 100 ps over every
+register and SRAM clock pin through the hierarchy, no SLVT cell, static
+drop at most 2% per rail flat and 1.5% for the top's own cells, 5 mW
+for each shared macro in the drop, and channels of at most 12 um. The
+derivative must draw at most 160 mW on the sign-off's workload with
+each engine at its own run's power: two engines at 52.89 mW, the shared
+macros' estimates of 30 mW, and 24 mW for the top's cells and the
+macros' own Liberty power, against the part's 16.0 mW. It is planned at
+about 2 x 23,300 cells in the engines, 15,000 of top logic and 30
+macros.
+
+The top must give ``SIGNOFF PASS``, or ``SIGNOFF OPEN`` on the
+``tool:`` row of the engine-node drop alone with its own pending row.
