@@ -19,6 +19,10 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/mutants.mk
 -include flow/grade.mk
 -include flow/lp.mk
+-include flow/survivor.mk
+-include flow/dual.mk
+-include flow/dual_bench.mk
+-include flow/xtalk.mk
 -include flow/hold.mk
 -include flow/tree.mk
 -include flow/release.mk
@@ -60,7 +64,8 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=$(TOP_SETTINGS) \
 	check-withdrawn-link check-stages-fail eqcheck-fails feed-points check-feed-points check-feed-points-fails \
 	log-excerpts early ci clean
 
-all: place-top pictures
+# Every final layout of the releases that stand, each held to its record by make signoff
+all: release-1.3-layouts release-1.4-layouts release-1.5-layouts dual-top
 
 # Kit copy without the withdrawn macro
 kit:
@@ -245,17 +250,34 @@ signoff-top: top-final signoff-engine
 signoff-release-1.1: signoff-engine signoff-top
 	@$(MAKE) --no-print-directory own-checks
 
-# Release 1.5: the free disk space, then the layouts of releases 1.1 to 1.4 rebuilt and held to their recorded
-# digests before any sign-off, then release 1.3's sign-off (release 1.2's engine and the top after the metal-only
-# fix), the 1.15 GHz grade's and the low-power part's; release 1.2's own sign-off is make signoff-release-1.2,
-# release 1.1's make signoff-release-1.1
+# Release 1.6: the free disk space, then the layouts of releases 1.1 to 1.5 rebuilt and held to their recorded
+# digests before any sign-off, the derivative laid out, and every level of releases 1.3 to 1.6 signed off side by
+# side, each in its own folder: the engines first, since a top's levels check reads its engine's report, then the
+# tops two at a time. The own checks of each release follow. Release 1.2's own sign-off is make
+# signoff-release-1.2, release 1.1's make signoff-release-1.1
+SIGNOFF_ENGINES := pyr_engine_eco pyr_engine_1150 pyr_engine_lp
+SIGNOFF_TOPS    := pyr_top_metal pyr_top_1150 pyr_top_lp pyr_top_dual
+SIGNOFF_TOPS_AT_ONCE ?= 2
+side_by_side = $(PYTHON) flow/release/side_by_side.py --jobs $(1) --logs $(BUILD)/signoff/logs \
+	$(foreach level,$(2),--name $(level) --command "signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(level)")
+.PHONY: signoff-levels
 signoff: disk-space
 	@$(MAKE) --no-print-directory release-1.3-identity
 	@$(MAKE) --no-print-directory release-1.4-identity
+	@$(MAKE) --no-print-directory release-1.5-identity
 	@$(MAKE) --no-print-directory grade-pins
-	@$(MAKE) --no-print-directory signoff-release-1.3
-	@$(MAKE) --no-print-directory grade-signoff
-	@$(MAKE) --no-print-directory lp-signoff
+	@$(MAKE) --no-print-directory dual-top
+	@$(MAKE) --no-print-directory signoff-levels
+	@$(MAKE) --no-print-directory metal-own-checks
+	@$(MAKE) --no-print-directory grade-own-checks
+	@$(MAKE) --no-print-directory lp-own-checks
+	@$(MAKE) --no-print-directory lp-power
+	@$(MAKE) --no-print-directory dual-own-checks
+
+# Sign-off of every level of releases 1.3 to 1.6 on the layouts as they stand
+signoff-levels:
+	@$(call side_by_side,3,$(SIGNOFF_ENGINES))
+	@$(call side_by_side,$(SIGNOFF_TOPS_AT_ONCE),$(SIGNOFF_TOPS))
 
 # A release run writes about 25 GB under build/ and stopped once on a full disk
 RELEASE_FREE_GB ?= 40
@@ -452,3 +474,5 @@ ci:
 
 clean:
 	rm -rf $(KIT) $(ENGINE) $(TOP) $(BUILD)/checks $(HANDOFF)
+
+.DEFAULT_GOAL := all

@@ -236,6 +236,9 @@ def top_plan(settings, design, engine_lef):
         sys.exit(f"floorplan: the engines reach {north + height + margin:.2f} um, over the die's {die_height:.2f} um")
     west = margin
     east = snap_down(die_width - margin - width, site)
+    # a single column of engines leaves the strip the die's east side
+    if engines.get("columns", 2) == 1:
+        east = snap_down(die_width - margin, site)
     if east - west - width < strip["least_width"] - 1e-6:
         sys.exit(f"floorplan: a strip of {east - west - width:.2f} um is narrower than {strip['least_width']} um")
     corners = [(west, south), (west, north), (east, south), (east, north)]

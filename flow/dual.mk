@@ -1,0 +1,50 @@
+# Release 1.6: the two-engine derivative, a top of its own on the part's engine
+
+DUAL_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+DUAL     := $(BUILD)/dual
+DUAL_SRC := $(DUAL)/src
+# the part's patches, then the derivative's RTL and its bench
+DUAL_PATCHES := $(LP_PATCHES) eco/dual_rtl.patch eco/dual_tb.patch
+DUAL_TOP := $(BUILD)/pyr_top_dual
+# the engine as its hand-off delivers it
+DUAL_ENGINE_VIEWS := $(BUILD)/handoff_lp/pyr_engine
+DUAL_TOP_RTL = $(call design_files,pyr_top_dual)
+DUAL_TOP_SETTINGS := flow/pyr_top_dual/floorplan.toml
+DUAL_TOP_STAGES   := flow/pyr_top_dual/stages.toml
+DUAL_HOOK ?= $(LP_HOOK)
+
+DUAL_VARS = ENGINE=$(LP_ENGINE) TOP=$(DUAL_TOP) ENGINE_VIEW_DIR=$(DUAL_ENGINE_VIEWS) \
+	"ENGINE_RTL=$(LP_ENGINE_RTL)" "ENGINE_INCLUDE=$(LP_SRC)/rtl/common $(LP_SRC)/rtl/engine" \
+	"TOP_RTL=$(DUAL_TOP_RTL)" "TOP_INCLUDE=$(DUAL_SRC)/rtl/common $(DUAL_SRC)/rtl/engine $(DUAL_SRC)/rtl/top" \
+	ENGINE_SETTINGS=flow/pyr_engine_lp/floorplan.toml ENGINE_STAGES=$(LP_ENGINE_STAGES) \
+	TOP_SETTINGS=$(DUAL_TOP_SETTINGS) TOP_STAGES=$(DUAL_TOP_STAGES) \
+	"LAYOUT_EXTRA_INPUTS=flow/common/spares.tcl flow/common/macro_gates.tcl $(DUAL_HOOK)" LAYOUT_EXTRA=LAYOUT_HOOK=$(DUAL_HOOK) \
+	BREAK_OPTIONS=--at-register "SYNTH_EXTRA=SYNTH_CLOCK_GATE_CELL=$(LP_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) \
+	SYNTH_CLOCK_GATE_OPTIONS='$(LP_GATE_OPTIONS)'"
+dual_make = $(MAKE) --no-print-directory $(1) $(DUAL_VARS)
+
+.PHONY: dual-sources dual-engine-views dual-place dual-top dual on-dual-%
+
+# Frozen sources with the part's patches and the derivative's, in a copy of their own
+dual-sources:
+	@$(STAGE) --name dual-sources --stamp $(DUAL_SRC)/.stamp --outputs $(DUAL_SRC)/rtl/top/pyr_top.sv \
+		--inputs flow/eco/sources.py $(DUAL_PATCHES) $(LP_FROZEN) -- $(PYTHON) flow/eco/sources.py --out $(DUAL_SRC) $(DUAL_PATCHES)
+
+# The part's hand-off, whose engine views the derivative's top reads
+dual-engine-views:
+	@$(MAKE) --no-print-directory lp-handoff
+
+dual-place: dual-sources dual-engine-views
+	@$(call dual_make,place-top)
+
+dual-top: dual-sources dual-engine-views
+	@$(call dual_make,top-final)
+
+dual: dual-top
+
+# Any of release 1.3's targets on the derivative's folders, settings and sources
+on-dual-%: dual-sources dual-engine-views
+	@$(call dual_make,$*)
+
+.DEFAULT_GOAL := $(DUAL_DEFAULT_GOAL)
