@@ -18,6 +18,8 @@ CORES = ((16, 32), (8, 16), (4, 8), (2, 4))
 BAND_MIN = -65535
 BAND_MAX = 65535
 PIXEL_MAX = 65535
+FRAME_MAX = 8192
+HEIGHT_STEP = 16
 
 
 class TilePyramid(NamedTuple):
@@ -148,12 +150,19 @@ def load_beats(tile):
 
 def check_frame(frame):
     height, width = np.shape(frame)
-    for side in (height, width):
-        if side % CORE or not CORE <= side <= 8192:
-            raise ValueError(f"frame {width}x{height} is not a multiple of 32 from 32 to 8192")
+    if width % CORE or not CORE <= width <= FRAME_MAX:
+        raise ValueError(f"frame width {width} is not a multiple of 32 from 32 to 8192")
+    if height % HEIGHT_STEP or not CORE <= height <= FRAME_MAX:
+        raise ValueError(f"frame height {height} is not a multiple of 16 from 32 to 8192")
     return height, width
 
 
+def tile_rows(height):
+    return -(-height // CORE)
+
+
+# Rows and columns outside the frame repeat its edge. Where H is an odd multiple of 16, the
+# last tile row takes row H-1 for the lower 16 rows of its core and for its bottom halo.
 def cut_tile(frame, tx, ty):
     frame = np.asarray(frame, dtype=np.int64)
     height, width = check_frame(frame)
@@ -164,7 +173,7 @@ def cut_tile(frame, tx, ty):
 
 def tile_grid(frame):
     height, width = check_frame(frame)
-    return [(tx, ty) for ty in range(height // CORE) for tx in range(width // CORE)]
+    return [(tx, ty) for ty in range(tile_rows(height)) for tx in range(width // CORE)]
 
 
 def frame_records(frame):

@@ -1,6 +1,7 @@
 # Reference model tests
 
 import filecmp
+import os
 import shutil
 import subprocess
 import sys
@@ -13,7 +14,8 @@ import pyr_model as pm
 
 ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
-SCRATCH = ROOT / "build" / "model"
+DUAL_CASES = ROOT / "tests" / "dual"
+SCRATCH = Path(os.environ.get("MODEL_SCRATCH", ROOT / "build" / "model"))
 
 
 def random_image(seed, height, width):
@@ -262,6 +264,68 @@ def test_frame_records_in_tile_index_order():
             assert records[ty * 3 + tx] == pm.tile_record(pm.cut_tile(frame, tx, ty))
 
 
+# frame heights with a 16-row remainder
+
+@pytest.mark.parametrize("height", [32, 48, 80, 2160, 8176, 8192])
+def test_height_rule_accepts(height):
+    assert pm.check_frame(np.zeros((height, 32))) == (height, 32)
+
+
+@pytest.mark.parametrize("height", [0, 16, 24, 40, 8200, 8208])
+def test_height_rule_rejects(height):
+    with pytest.raises(ValueError):
+        pm.check_frame(np.zeros((height, 32)))
+
+
+@pytest.mark.parametrize("width", [16, 48, 8224])
+def test_width_rule_unchanged(width):
+    with pytest.raises(ValueError):
+        pm.check_frame(np.zeros((48, width)))
+
+
+def test_tile_rows_round_up():
+    assert [pm.tile_rows(height) for height in (32, 48, 64, 80, 2160, 8192)] == [1, 2, 2, 3, 68, 256]
+
+
+def test_remainder_grid_in_tile_index_order():
+    frame = random_image(70, 80, 96)
+    assert pm.tile_grid(frame) == [(tx, ty) for ty in range(3) for tx in range(3)]
+    records = pm.frame_records(frame)
+    assert len(records) == 9
+    assert records[7] == pm.tile_record(pm.cut_tile(frame, 1, 2))
+
+
+def test_last_tile_row_repeats_row_h_minus_1():
+    frame = random_image(71, 48, 64)
+    tile = pm.cut_tile(frame, 0, 1)
+    # tile rows 0 to 31 are frame rows 16 to 47, every later one is row 47
+    assert np.array_equal(tile[:32, 16:], frame[16:48, :48])
+    for row in range(32, 64):
+        assert np.array_equal(tile[row], tile[31])
+
+
+@pytest.mark.parametrize("height", [48, 80, 112])
+def test_remainder_frame_matches_frame_padded_by_its_last_row(height):
+    # A frame of H rows gives the records of the frame that repeats row H-1 down to the next
+    # multiple of 32, a height that the four-engine block took
+    frame = random_image(72 + height, height, 64)
+    padded = np.pad(frame, ((0, 16), (0, 0)), mode="edge")
+    assert padded.shape[0] % 32 == 0
+    assert pm.frame_records(frame) == pm.frame_records(padded)
+
+
+def test_remainder_records_see_the_last_rows():
+    # row H-1 reaches the last tile row's records alone, and row 31 both tile rows' records
+    frame = random_image(73, 48, 64)
+    reference = pm.frame_records(frame)
+    for row, changed_rows in ((47, (1,)), (31, (0, 1))):
+        touched = frame.copy()
+        touched[row, :] = pm.PIXEL_MAX - touched[row, :]
+        records = pm.frame_records(touched)
+        for index, (tx, ty) in enumerate(pm.tile_grid(frame)):
+            assert (records[index] != reference[index]) == (ty in changed_rows), (row, tx, ty)
+
+
 # border dependence
 
 # Core rows that differ from a pyramid of the whole frame, for a tile that is
@@ -356,3 +420,15 @@ def test_cases_are_current():
         assert committed == generated, f"{folder}: file lists differ"
         match, mismatch, errors = filecmp.cmpfiles(CASES / folder, output / folder, committed, shallow=False)
         assert not mismatch and not errors, f"{folder}: stale {mismatch + errors}"
+
+
+def test_dual_cases_are_current():
+    output = SCRATCH / "dual_cases"
+    shutil.rmtree(output, ignore_errors=True)
+    subprocess.run([sys.executable, str(DUAL_CASES / "gen_cases.py"), str(output)],
+                   check=True, capture_output=True, text=True)
+    committed = sorted(path.name for path in (DUAL_CASES / "cases").iterdir())
+    generated = sorted(path.name for path in output.iterdir())
+    assert committed == generated, "dual cases: file lists differ"
+    match, mismatch, errors = filecmp.cmpfiles(DUAL_CASES / "cases", output, committed, shallow=False)
+    assert not mismatch and not errors, f"dual cases: stale {mismatch + errors}"
