@@ -215,11 +215,14 @@ finish-top: route-top
 		-- env $(TOP_STAGE_ENV) $(call layout,flow/common/finish.tcl)
 	@head -3 $(TOP)/reports/final_timing.rpt | tail -2
 
-gds-top: finish-top gds-engine
+# The engine's GDS as its own layout gives it; a top on delivered views takes the delivered GDS
+ENGINE_GDS ?= $(ENGINE)/final/pyr_engine.gds
+TOP_ENGINE_GDS_TARGET ?= gds-engine
+gds-top: finish-top $(TOP_ENGINE_GDS_TARGET)
 	@$(STAGE) --name gds-top --stamp $(TOP)/.gds.stamp --log $(TOP)/logs/gds.log \
-		--inputs $(TOP)/final/pyr_top.def $(ENGINE)/final/pyr_engine.gds $(ENGINE_VIEW_DIR)/pyr_engine.lef flow/common/gds.py \
+		--inputs $(TOP)/final/pyr_top.def $(ENGINE_GDS) $(ENGINE_VIEW_DIR)/pyr_engine.lef flow/common/gds.py \
 		$(KIT)/MANIFEST --outputs $(TOP)/final/pyr_top.gds \
-		-- $(call merge_gds,$(TOP)/final/pyr_top.def,$(TOP)/final/pyr_top.gds,$(ENGINE_GDS_FILES) $(ENGINE)/final/pyr_engine.gds,$(ENGINE_VIEW_DIR)/pyr_engine.lef)
+		-- $(call merge_gds,$(TOP)/final/pyr_top.def,$(TOP)/final/pyr_top.gds,$(ENGINE_GDS_FILES) $(ENGINE_GDS),$(ENGINE_VIEW_DIR)/pyr_engine.lef)
 
 TOP_FINAL_VIEWS := $(TOP)/final/views
 final-views-top: finish-top

@@ -12,9 +12,14 @@ DUAL_ENGINE_VIEWS := $(BUILD)/handoff_lp/pyr_engine
 DUAL_TOP_RTL = $(call design_files,pyr_top_dual)
 DUAL_TOP_SETTINGS := flow/pyr_top_dual/floorplan.toml
 DUAL_TOP_STAGES   := flow/pyr_top_dual/stages.toml
-DUAL_HOOK ?= $(LP_HOOK)
+# the router's noise cures stay on: with them release 1.3's top read -78.5 ps of coupled setup at SS, and the
+# part's top without them -111.9 ps (make xtalk)
+DUAL_HOOK ?=
 
-DUAL_VARS = ENGINE=$(LP_ENGINE) TOP=$(DUAL_TOP) ENGINE_VIEW_DIR=$(DUAL_ENGINE_VIEWS) \
+# The top's targets take the delivered views and GDS and build no engine stage, so that no setting of the
+# derivative reaches the released engine's layout
+DUAL_VARS = ENGINE=$(LP_ENGINE) TOP=$(DUAL_TOP) ENGINE_VIEW_DIR=$(DUAL_ENGINE_VIEWS) ENGINE_VIEW_TARGET=kit \
+	TOP_ENGINE_GDS_TARGET=kit ENGINE_GDS=$(DUAL_ENGINE_VIEWS)/pyr_engine.gds \
 	"ENGINE_RTL=$(LP_ENGINE_RTL)" "ENGINE_INCLUDE=$(LP_SRC)/rtl/common $(LP_SRC)/rtl/engine" \
 	"TOP_RTL=$(DUAL_TOP_RTL)" "TOP_INCLUDE=$(DUAL_SRC)/rtl/common $(DUAL_SRC)/rtl/engine $(DUAL_SRC)/rtl/top" \
 	ENGINE_SETTINGS=flow/pyr_engine_lp/floorplan.toml ENGINE_STAGES=$(LP_ENGINE_STAGES) \
