@@ -29,21 +29,25 @@ def wide_rows(source, target):
 
 
 def far_engines(source, target, lift):
-    # Lift the northern engines, widening both channels
+    # Lift every engine that stands above another, widening each channel
     text = open(source).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    moved = 0
+    pattern = r"(- (u_engine\d+) pyr_engine \+ (?:FIXED|PLACED) \( (-?\d+) )(-?\d+)( \))"
+    places = {found.group(2): (int(found.group(3)), int(found.group(4))) for found in re.finditer(pattern, text)}
+    northern = sorted((name for name, (x, y) in places.items()
+                       if any(abs(x - other_x) < units and other_y < y for other_x, other_y in places.values())),
+                      key=lambda name: int(name[len("u_engine"):]))
+    if not northern:
+        sys.exit(f"broken: found no engine above another in {source}")
 
     def move(found):
-        nonlocal moved
-        moved += 1
-        return f"{found.group(1)}{int(found.group(2)) + int(lift * units)}{found.group(3)}"
+        if found.group(2) not in northern:
+            return found.group(0)
+        return f"{found.group(1)}{int(found.group(4)) + int(lift * units)}{found.group(5)}"
 
-    text = re.sub(r"(- u_engine[13] pyr_engine \+ (?:FIXED|PLACED) \( -?\d+ )(-?\d+)( \))", move, text)
-    if moved != 2:
-        sys.exit(f"broken: found {moved} northern engines in {source}")
+    text = re.sub(pattern, move, text)
     open(target, "w").write(text)
-    print(f"broken: u_engine1 and u_engine3 of {source} lifted by {lift} um in {target}")
+    print(f"broken: {' and '.join(northern)} of {source} lifted by {lift} um in {target}")
 
 
 def ir_reports(folder, engine, top, volts=0.7, node=5.5):
@@ -128,10 +132,12 @@ def late_output(source, target):
 def late_engine(source, target, stages=24):
     # Delay the clock of the last engine through a chain of buffers
     text = open(source).read()
-    found = re.search(r"\bpyr_engine\s+u_engine3\s*\(.*?\);", text, re.S)
+    engines = sorted(re.findall(r"\bpyr_engine\s+u_engine(\d+)\s*\(", text), key=int)
+    last = f"u_engine{engines[-1]}" if engines else "an engine"
+    found = re.search(rf"\bpyr_engine\s+{last}\s*\(.*?\);", text, re.S) if engines else None
     pin = found and re.search(r"\.clk\(([^)]+)\)", found.group(0))
     if not pin:
-        sys.exit(f"broken: no clock pin of u_engine3 in {source}")
+        sys.exit(f"broken: no clock pin of {last} in {source}")
     net = pin.group(1).strip()
     instance = found.group(0).replace(pin.group(0), f".clk(late_clock_{stages})")
     chain = [f" wire late_clock_{stage};" for stage in range(1, stages + 1)]
@@ -140,7 +146,7 @@ def late_engine(source, target, stages=24):
         chain.append(f" BUFx2_ASAP7_75t_R late_clock_buffer_{stage} (.A({driver}), .Y(late_clock_{stage + 1}));")
     text = text[:found.start()] + "\n".join(chain).lstrip() + "\n " + instance + text[found.end():]
     open(target, "w").write(text)
-    print(f"broken: u_engine3's clock passes {stages} more buffers from {net} in {target}")
+    print(f"broken: {last}'s clock passes {stages} more buffers from {net} in {target}")
 
 
 def moved_pin(source, target, pin="band_out_valid"):
@@ -162,16 +168,27 @@ def moved_pin(source, target, pin="band_out_valid"):
     print(f"broken: moved pin {pin} by 0.048 um in {target}")
 
 
-def square_die(source, target):
-    # Make the die as high as it is wide
+def reshape_die(source, target, outline, label):
+    # Give the die a new outline from its lower left corner and its old width and height
     text = open(source).read()
     found = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if not found:
         sys.exit(f"broken: no DIEAREA in {source}")
-    left, bottom, right, _ = (int(value) for value in found.groups())
-    text = text[:found.start()] + f"DIEAREA ( {left} {bottom} ) ( {right} {bottom + right - left} )" + text[found.end():]
+    left, bottom, right, top = (int(value) for value in found.groups())
+    new_right, new_top = outline(left, bottom, right, top)
+    text = text[:found.start()] + f"DIEAREA ( {left} {bottom} ) ( {new_right} {new_top} )" + text[found.end():]
     open(target, "w").write(text)
-    print(f"broken: die of {source} made square in {target}")
+    print(f"broken: die of {source} made {label} in {target}")
+
+
+def square_die(source, target):
+    # Make the die as high as it is wide
+    reshape_die(source, target, lambda left, bottom, right, top: (right, bottom + right - left), "square")
+
+
+def wide_die(source, target):
+    # Make the die half as wide again as it is high
+    reshape_die(source, target, lambda left, bottom, right, top: (left + (top - bottom) * 3 // 2, top), "1.5:1")
 
 
 BREAKERS = {
@@ -184,6 +201,7 @@ BREAKERS = {
     "clock": late_engine,
     "ir": lambda source, target: ir_reports(target, 0.6, 1.6),
     "aspect": square_die,
+    "wide": wide_die,
     "abstract": moved_pin,
 }
 

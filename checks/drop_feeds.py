@@ -32,16 +32,34 @@ def outline(def_path, lef_path, instance, macro):
     sys.exit(f"drop_feeds: no placed {macro} {instance} in {def_path}")
 
 
+def later_half(def_path, macro):
+    """The later half of the engine instances that the DEF places, by their numbers"""
+    pattern = re.compile(rf"^\s*-\s+(\S+)\s+{re.escape(macro)}\s.*\b(?:FIXED|PLACED)\b")
+    names = []
+    for line in open_text(need(def_path, "DEF")):
+        found = pattern.match(line)
+        if found:
+            names.append(found.group(1))
+        if line.startswith("END COMPONENTS"):
+            break
+    if len(names) < 2:
+        sys.exit(f"drop_feeds: {def_path} places {len(names)} {macro}, too few to bare half of them")
+    names.sort(key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+    return names[len(names) // 2:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("feeds")
     parser.add_argument("out")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--instance", nargs="+", default=["u_engine3"])
+    parser.add_argument("--instance", nargs="+", help="default: the later half of the engines in the DEF")
     parser.add_argument("--macro", default="pyr_engine")
     args = parser.parse_args()
 
+    if not args.instance:
+        args.instance = later_half(args.def_path, args.macro)
     boxes = [outline(args.def_path, args.lef, instance, args.macro) for instance in args.instance]
     with open(need(args.feeds, "feed list"), "rb") as handle:
         sources = tomllib.load(handle)["power"]["sources"]

@@ -13,17 +13,29 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_models import generate  # noqa: E402
-from common import CheckError, module_ports, need, run, snapshot  # noqa: E402
+from common import RESULTS, CheckError, module_ports, need, netlist_modules, run, snapshot  # noqa: E402
 
 # Half periods in ps of the func clocks, and the minimum reset lengths of the interface
 CLOCK_HALF = {"clk": 472, "pclk": 2500}
 RESET_CYCLES = {"rst_n": ("clk", 32), "presetn": ("pclk", 4)}
 AFTER_CYCLES = 100
 ENGINE_OUTPUTS = ["tile_in_ready", "band_out_valid", "band_out_last"]
-ENGINES = ["u_engine0", "u_engine1", "u_engine2", "u_engine3"]
+ENGINE_MODULE = "pyr_engine"
 
 
-def watched(module, ports):
+def engine_instances(path, netlist):
+    """Engine instances of the top, as its RTL header or its netlist names them"""
+    if netlist:
+        found = [instance for master, instance in netlist_modules(path).get("pyr_top", []) if master == ENGINE_MODULE]
+    else:
+        text = re.sub(r"//[^\n]*", "", open(need(path, "RTL")).read())
+        found = re.findall(rf"^\s*{ENGINE_MODULE}\s+(\w+)\s*\(", text, re.M)
+    if not found:
+        raise CheckError(f"{path} instantiates no {ENGINE_MODULE}")
+    return sorted(found, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
+
+
+def watched(module, ports, engines):
     """Control outputs of a level, and those of the engines inside the top"""
     if module == "pyr_engine":
         names = ENGINE_OUTPUTS
@@ -31,7 +43,7 @@ def watched(module, ports):
         names = [name for name, (direction, _) in sorted(ports.items())
                  if direction == "output" and re.match(r"m_axi_\w*(valid|ready|last)$", name)]
         names += ["irq_done", "apb_pready", "apb_pslverr"]
-        names += [f"{engine}.{name}" for engine in ENGINES for name in ENGINE_OUTPUTS]
+        names += [f"{engine}.{name}" for engine in engines for name in ENGINE_OUTPUTS]
     missing = [name for name in names if "." not in name and name not in ports]
     if missing:
         raise CheckError(f"{module} has no output {', '.join(missing)}")
@@ -94,8 +106,12 @@ def simulate(verdict, label, module, sources, views_from, args):
     os.makedirs(work, exist_ok=True)
     if views_from:
         sources = views_from = snapshot(sources, os.path.join(work, "inputs"))
-    ports = module_ports(sources[-1] if views_from else need(args.header[module], "RTL"), module)
-    names = watched(module, ports)
+    header = sources[-1] if views_from else need(args.header[module], "RTL")
+    ports = module_ports(header, module)
+    engines = engine_instances(header, views_from) if module == "pyr_top" else []
+    if engines:
+        print(f"reset-x: {label}: engines {', '.join(engines)}", flush=True)
+    names = watched(module, ports, engines)
     bench = os.path.join(work, "reset_bench.sv")
     write_bench(bench, module, ports, names)
     files = list(sources)
@@ -154,7 +170,7 @@ def main():
                         help="own views of cells and macros that the RTL instantiates")
     parser.add_argument("--own", nargs="*", default=["tb/cells", "tb/macros"])
     parser.add_argument("--support", nargs="*", default=["tb/macros/sram_behaviour.sv"])
-    parser.add_argument("--work", default="build/checks/reset_x")
+    parser.add_argument("--work", default=os.path.join(RESULTS, "reset_x"))
     parser.add_argument("--simulate", default="tools/simulate.sh", help="command: TOP FILE_LIST LOG")
     parser.add_argument("--timeout", type=int, default=600, help="seconds a run")
     parser.add_argument("--name", default="reset-x")

@@ -13,7 +13,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_models import generate  # noqa: E402
-from common import CheckError, module_ports, need, netlist_modules, run, snapshot  # noqa: E402
+from common import RESULTS, CheckError, module_ports, need, netlist_modules, run, snapshot  # noqa: E402
 
 CLOCKS = ("clk", "pclk")
 RESETS = ("rst_n", "presetn")
@@ -261,7 +261,7 @@ def main():
     parser.add_argument("--engine-table", default="build/pyr_engine/scan_chains.tsv")
     parser.add_argument("--top-table", default="build/pyr_top/scan_chains.tsv")
     parser.add_argument("--levels", nargs="+", default=["engine", "top"], choices=["engine", "top"])
-    parser.add_argument("--work", default="build/checks/scan_shift")
+    parser.add_argument("--work", default=os.path.join(RESULTS, "scan_shift"))
     parser.add_argument("--simulate", default="tools/simulate.sh", help="command: TOP FILE_LIST LOG")
     parser.add_argument("--own", nargs="*", default=["tb/cells", "tb/macros"], help="folders of own simulation views")
     parser.add_argument("--support", nargs="*", default=["tb/macros/sram_behaviour.sv"])

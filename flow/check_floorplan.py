@@ -489,7 +489,19 @@ def check_engine(design, settings, plan, build, report, sizes, macros, signal_pi
                  f"y {um(clock['place'][1]):.2f}, middle {um(middle):.2f} um" if clock and clock["place"] else "no clock pin")
 
 
-def check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_of, engine_lef):
+def engine_columns(placed):
+    """Engines that share a column, each column from south to north, the columns from west to east"""
+    columns = []
+    for name in sorted(placed, key=lambda n: (placed[n][0], placed[n][1])):
+        column = next((c for c in columns if placed[c[0]][0] < placed[name][2] and placed[name][0] < placed[c[0]][2]), None)
+        if column is None:
+            columns.append([name])
+        else:
+            column.append(name)
+    return [sorted(column, key=lambda n: placed[n][1]) for column in columns]
+
+
+def check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_of, engine_lef, aspect=None):
     units, die = design["units"], design["die"]
     um = lambda v: v / units
     dbu = lambda v: round(v * units)
@@ -497,8 +509,11 @@ def check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_o
     pins = settings["pins"]
 
     ratio = (die[2] - die[0]) / (die[3] - die[1])
-    report.check(abs(ratio / TOP_ASPECT - 1) <= TOP_ASPECT_TOLERANCE,
-                 f"die at {TOP_ASPECT:.3f}:1 within {100 * TOP_ASPECT_TOLERANCE:.1f}%", f"{ratio:.4f}:1")
+    if aspect:
+        report.check(aspect[0] <= ratio <= aspect[1], f"die between {aspect[0]:.3f}:1 and {aspect[1]:.3f}:1", f"{ratio:.4f}:1")
+    else:
+        report.check(abs(ratio / TOP_ASPECT - 1) <= TOP_ASPECT_TOLERANCE,
+                     f"die at {TOP_ASPECT:.3f}:1 within {100 * TOP_ASPECT_TOLERANCE:.1f}%", f"{ratio:.4f}:1")
 
     for side, edge in (("north", "top"), ("west", "left"), ("south", "bottom")):
         names = [n for n in signal_pins if any(fnmatch.fnmatchcase(n, p) for p in pins[side])]
@@ -521,22 +536,30 @@ def check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_o
             want = planned.get(name)
             if want and (abs(component[1] - dbu(want[0])) > 1 or abs(component[2] - dbu(want[1])) > 1):
                 report.note(f"{name} at ({um(component[1]):.3f}, {um(component[2]):.3f}) um, planned ({want[0]:.3f}, {want[1]:.3f}) um")
-    if len(placed) != 4:
+    if len(placed) != len(engines["instances"]):
         return
-    west = placed["u_engine1"][1] - placed["u_engine0"][3]
-    east = placed["u_engine3"][1] - placed["u_engine2"][3]
+
+    # channels up each column of engines, named by the column's side of the die
+    columns = engine_columns(placed)
+    middle = (die[0] + die[2]) / 2
+    channels = [("west" if (placed[column[0]][0] + placed[column[0]][2]) / 2 < middle else "east",
+                 placed[upper][1] - placed[lower][3], lower, upper)
+                for column in columns for lower, upper in zip(column, column[1:])]
     limit = engines["max_channel"]
-    report.check(0 < um(west) <= limit and 0 < um(east) <= limit, f"channels between engines at most {limit} um",
-                 f"west {um(west):.2f}, east {um(east):.2f} um")
+    report.check(channels and all(0 < um(gap) <= limit for _, gap, _, _ in channels), f"channels between engines at most {limit} um",
+                 ", ".join(f"{side} {um(gap):.2f}" for side, gap, _, _ in channels) + " um" if channels else "no engine above another")
+    south_west = columns[0][0]
     clock = signal_pins.get(pins["clock"])
-    corner = clock and edge_of[pins["clock"]] in ("left", "bottom") and clock["place"][1] <= placed["u_engine0"][1] \
-        and clock["place"][0] <= placed["u_engine0"][2]
+    corner = clock and edge_of[pins["clock"]] in ("left", "bottom") and clock["place"][1] <= placed[south_west][1] \
+        and clock["place"][0] <= placed[south_west][2]
     report.check(bool(corner), "clock enters at the south-west corner, in the south band",
                  f"({um(clock['place'][0]):.2f}, {um(clock['place'][1]):.2f}) um" if clock else "no clock pin")
     west_pins = [n for n in signal_pins if any(fnmatch.fnmatchcase(n, p) for p in pins["west"])]
+    low, high = (placed[columns[0][0]][3], placed[columns[0][1]][1]) if len(columns[0]) > 1 else (None, None)
     outside = [n for n in west_pins if signal_pins[n]["place"] and not
-               (placed["u_engine0"][3] <= signal_pins[n]["place"][1] <= placed["u_engine1"][1])]
-    report.check(not outside, "west pins within the channel between the west engines", ", ".join(outside[:3]))
+               (low is not None and low <= signal_pins[n]["place"][1] <= high)]
+    report.check(low is not None and not outside, "west pins within the channel between the west engines",
+                 ", ".join(outside[:3]) if low is not None else "no channel in the west column")
 
     # the strip in front of each engine's port group, from the abstract's pins in the engine's placement
     pin_boxes = lef_pin_boxes(engine_lef, engines["master"], pins["engine_group"])
@@ -577,13 +600,13 @@ def check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_o
                      f"{group['count']} {kind} macros ({group['master']}) in a row at {', '.join(group['orientations'])}, "
                      f"{', '.join(str(g) for g in group['gaps'])} um apart",
                      f"{len(names)} found" + (f", {', '.join(wrong[:2])}" if wrong else "") + (f", gaps {', '.join(bad)} um" if bad else ""))
-    if len(spans) == 4 and rows["staging"] and rows["prefetch"]:
+    if len(spans) == len(placed) and rows["staging"] and rows["prefetch"]:
         south = [n for n in spans if placed[n][1] < (die[1] + die[3]) / 2]
         north = [n for n in spans if n not in south]
         below = max(spans[n][1] for n in south) if south else die[1]
         above = min(spans[n][0] for n in north) if north else die[3]
         low, high = min(b[1] for b in rows["staging"]), max(b[3] for b in rows["staging"])
-        report.check(len(south) == 2 and below <= low and high <= above, "staging macros between the south and north port groups",
+        report.check(len(south) == len(columns) and below <= low and high <= above, "staging macros between the south and north port groups",
                      f"y {um(low):.2f} to {um(high):.2f} um, groups end at {um(below):.2f} and begin at {um(above):.2f} um")
         bottom = min(b[1] for b in rows["prefetch"])
         report.check(bottom >= high, "prefetch macros north of the staging macros", f"from y {um(bottom):.2f} um")
@@ -631,7 +654,7 @@ def check_marks(design, path, report):
 
 
 def check_level(level, build, report, sizes, engine_build=None, engine_lef=None, def_path=None, table_path=None,
-                marks_path=None, settings_path=None):
+                marks_path=None, settings_path=None, aspect=None):
     settings = tomllib.load(open(settings_path or os.path.join("flow", level, "floorplan.toml"), "rb"))
     def_path = def_path or os.path.join(build, "placed.def")
     print(f"{level}: {def_path}")
@@ -715,7 +738,7 @@ def check_level(level, build, report, sizes, engine_build=None, engine_lef=None,
     if plan is not None and level == "pyr_engine":
         check_engine(design, settings, plan, build, report, sizes, macros, signal_pins, edge_of)
     if plan is not None and level == "pyr_top":
-        check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_of, engine_lef)
+        check_top(design, settings, plan, report, sizes, macros, signal_pins, edge_of, engine_lef, aspect)
     if marks_path:
         check_marks(design, marks_path, report)
 
@@ -787,6 +810,8 @@ def main():
     parser.add_argument("--top-marks", help="the spare cells' dont-touch marks of the routed top, from flow/common/spare_marks.tcl")
     parser.add_argument("--engine-settings", help="the engine's floorplan settings in place of flow/pyr_engine/floorplan.toml")
     parser.add_argument("--top-settings", help="the top's floorplan settings in place of flow/pyr_top/floorplan.toml")
+    parser.add_argument("--top-aspect", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help=f"the top die's width over height, in place of {TOP_ASPECT}:1 within {100 * TOP_ASPECT_TOLERANCE:.1f}%%")
     args = parser.parse_args()
 
     lefs = [path for vt in ("R", "L", "SL") for path in glob.glob(os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_*.lef"))]
@@ -801,7 +826,8 @@ def main():
               ("pyr_top", args.top, args.top_def, args.top_table, args.top_marks, args.top_settings))
     for level, build, def_path, table_path, marks_path, settings_path in levels:
         if build:
-            check_level(level, build, report, sizes, args.engine, engine_lef, def_path, table_path, marks_path, settings_path)
+            check_level(level, build, report, sizes, args.engine, engine_lef, def_path, table_path, marks_path, settings_path,
+                        args.top_aspect)
     print(f"check_floorplan: {report.checks - report.misses} passed, {report.misses} failed")
     return 1 if report.misses else 0
 

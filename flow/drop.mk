@@ -17,8 +17,9 @@ DROP_KIT          ?= $(KIT)
 DROP_WORK         ?= $(CHECKS)/flat_drop
 # A macro draws the estimate of the limits files added to its table figure, as the sign-off does, or with estimate that alone
 DROP_MACRO_POWER  ?= added
-# The twin takes the bumps off the two east engines
-DROP_BARE_ENGINE  ?= u_engine2 u_engine3
+# The twin takes the bumps off the engines named here, or else off the later half of the top's engines
+# (u_engine2 and u_engine3, the east column, of four)
+DROP_BARE_ENGINE  ?=
 
 DROP = $(CHECK)/flat_drop.py --top-def $(DROP_TOP_DEF) --engine-def $(DROP_ENGINE_DEF) --engine-lef $(DROP_ENGINE_LEF) \
 	--engine-power $(DROP_ENGINE_POWER) --top-power $(DROP_TOP_POWER) --kit $(DROP_KIT) --platform $(PLATFORM_DIR) \
@@ -35,7 +36,7 @@ flat-drop:
 
 flat-drop-fails:
 	@$(PYTHON) checks/drop_feeds.py $(DROP_FEEDS) $(FIXTURES)/bare_engine.feeds.toml --def $(DROP_TOP_DEF) \
-		--lef $(DROP_ENGINE_LEF) --instance $(DROP_BARE_ENGINE)
+		--lef $(DROP_ENGINE_LEF) $(if $(strip $(DROP_BARE_ENGINE)),--instance $(DROP_BARE_ENGINE))
 	@$(call expect_miss,flat-drop-fails,$(DROP) --feeds $(FIXTURES)/bare_engine.feeds.toml \
 		--work $(DROP_WORK)/fails --name flat-drop-fails)
 

@@ -67,14 +67,17 @@ open(path, "w").write(text)
 # Break the top
 path = os.path.join(target, "pyr_top", "placed.def")
 text = open(path).read()
-text = plant(text, r"(- u_engine1 pyr_engine \+ FIXED \( \d+ \d+ \) )FS", r"\1N", "u_engine1 at R0 instead of MX")
-corner = re.search(r"- u_engine1 pyr_engine \+ FIXED \( (\d+) \d+ \)", text)
+# Unmirror the first engine at MX and put a prefetch macro in front of its port group
+mirrored = re.search(r"- (u_engine\d+) pyr_engine \+ FIXED \( \d+ \d+ \) FS", text)
+engine_name = mirrored.group(1) if mirrored else "u_engine1"
+text = plant(text, rf"(- {engine_name} pyr_engine \+ FIXED \( \d+ \d+ \) )FS", r"\1N", f"{engine_name} at R0 instead of MX")
+corner = re.search(rf"- {engine_name} pyr_engine \+ FIXED \( (\d+) \d+ \)", text)
 if corner:
     front = int(corner.group(1)) + round(engine_width * 1000) + 2000
     text = plant(text, r"(- \S+ fakeram_256x128 \+ FIXED \( )\d+", lambda m: m.group(1) + str(front),
-                 f"prefetch macro moved to x {front / 1000:.3f} um, in front of u_engine1's port group")
+                 f"prefetch macro moved to x {front / 1000:.3f} um, in front of {engine_name}'s port group")
 else:
-    failed.append("a prefetch macro in front of u_engine1's port group")
+    failed.append(f"a prefetch macro in front of {engine_name}'s port group")
 open(path, "w").write(text)
 
 # Triple engine chain 0 in its table
