@@ -21,6 +21,8 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/lp.mk
 -include flow/survivor.mk
 -include flow/dual.mk
+-include flow/dual_checks.mk
+-include flow/dual_handoff.mk
 -include flow/dual_bench.mk
 -include flow/xtalk.mk
 -include flow/hold.mk
@@ -394,21 +396,22 @@ check-withdrawn-link: kit
 	fi
 
 # Feed points of the top's drop solve, generated from its bumps; the committed list must match
-FEED_POINTS := signoff/pyr_top.feeds.toml
+FEED_POINTS ?= signoff/pyr_top.feeds.toml
+FEED_BUMPS  ?= flow/pyr_top/bumps.toml
 feed-points:
-	$(PYTHON) flow/pyr_top/feed_points.py flow/pyr_top/bumps.toml --out $(FEED_POINTS)
+	$(PYTHON) flow/pyr_top/feed_points.py $(FEED_BUMPS) --out $(FEED_POINTS)
 
 check-feed-points:
 	@mkdir -p $(BUILD)/checks
-	@$(PYTHON) flow/pyr_top/feed_points.py flow/pyr_top/bumps.toml --out $(BUILD)/checks/feeds.toml
+	@$(PYTHON) flow/pyr_top/feed_points.py $(FEED_BUMPS) --out $(BUILD)/checks/feeds.toml
 	@if diff -q $(BUILD)/checks/feeds.toml $(FEED_POINTS) > /dev/null; then \
 		echo "check-feed-points: $(FEED_POINTS) matches its bumps"; \
-	else echo "check-feed-points: $(FEED_POINTS) differs from what flow/pyr_top/bumps.toml gives; run make feed-points"; exit 1; fi
+	else echo "check-feed-points: $(FEED_POINTS) differs from what $(FEED_BUMPS) gives; run make feed-points"; exit 1; fi
 
 # Bumps with the rails swapped must give another list
 check-feed-points-fails:
 	@mkdir -p $(BUILD)/checks
-	@sed 's/^rails = \["VDD", "VSS"\]/rails = ["VSS", "VDD"]/' flow/pyr_top/bumps.toml > $(BUILD)/checks/bumps_moved.toml
+	@sed 's/^rails = \["VDD", "VSS"\]/rails = ["VSS", "VDD"]/' $(FEED_BUMPS) > $(BUILD)/checks/bumps_moved.toml
 	@$(PYTHON) flow/pyr_top/feed_points.py $(BUILD)/checks/bumps_moved.toml --out $(BUILD)/checks/feeds_moved.toml
 	@if diff -q $(BUILD)/checks/feeds_moved.toml $(FEED_POINTS) > /dev/null; then \
 		echo "check-feed-points-fails: the moved bumps gave the committed list"; exit 1; \
@@ -423,11 +426,12 @@ early: place-engine place-top
 	signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def
 	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE_VIEW_DIR)
 
-# What CI runs, from an empty build folder; every step runs, and any failure fails the whole. The low-power part's
-# placements and early checks stand in for the grade's and release 1.1's, whose layouts make signoff holds by their
-# recorded digests; the part's top bench runs with coverage and mutants in place of the grade's, whose RTL is release
-# 1.3's, and the benches of releases 1.1 and 1.2's tops, which later patched copies supersede, are left out (their
-# lock and design checks stay)
+# What CI runs, from an empty build folder; every step runs, and any failure fails the whole. The derivative's
+# top takes the coverage, mutant and placement slots of the part's top, whose layout make signoff holds by its
+# digests; the part's top keeps its lock, design and bench, and an early check on its synthesized netlist. The
+# benches of release 1.3's top and the grade, whose RTL no later release changes, run in make signoff's whole
+# sign-offs; their lock and design checks stay here, as do those of releases 1.1 and 1.2
+CI_DUAL = DUAL_ENGINE_VIEWS=$(LP_ENGINE)/views
 CI_STEPS := \
 	"signoff run signoff/pyr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_engine" \
 	"signoff run signoff/pyr_top.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top" \
@@ -435,13 +439,17 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory eco-sources" \
 	"signoff run signoff/pyr_top_eco.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top_eco" \
 	"$(MAKE) --no-print-directory metal-sources" \
-	"signoff run signoff/pyr_top_metal.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_metal" \
+	"signoff run signoff/pyr_top_metal.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top_metal" \
 	"$(MAKE) --no-print-directory grade-sources" \
 	"signoff run signoff/pyr_engine_1150.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_engine_1150" \
-	"signoff run signoff/pyr_top_1150.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_1150" \
+	"signoff run signoff/pyr_top_1150.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top_1150" \
 	"$(MAKE) --no-print-directory lp-sources" \
 	"signoff run signoff/pyr_engine_lp.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_lp" \
-	"signoff run signoff/pyr_top_lp.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top_lp" \
+	"signoff run signoff/pyr_top_lp.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_lp" \
+	"$(MAKE) --no-print-directory dual-sources" \
+	"signoff run signoff/pyr_top_dual.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top_dual" \
+	"$(MAKE) --no-print-directory dual-cases dual-bench-locked dual-bench-locked-fails" \
+	"$(MAKE) --no-print-directory lp-survivor-33 lp-survivor-33-fails" \
 	"$(MAKE) --no-print-directory lp-gate-check lp-gate-check-fails lp-gate-reset lp-gate-reset-fails" \
 	"$(MAKE) --no-print-directory bench-period bench-period-fails" \
 	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
@@ -449,21 +457,25 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory on-lp-check-stages-fail" \
 	"$(MAKE) --no-print-directory on-lp-eqcheck" \
 	"$(MAKE) --no-print-directory on-lp-eqcheck-fails" \
-	"$(MAKE) --no-print-directory on-lp-place-top" \
+	"$(MAKE) --no-print-directory on-dual-place-top $(CI_DUAL)" \
 	"signoff run signoff/pyr_engine_lp.toml --early $(LP_ENGINE)/placed.def --out $(BUILD)/early/pyr_engine_lp" \
-	"signoff run signoff/pyr_top_lp.toml --early $(LP_TOP)/placed.def -D engine_views=$(LP_ENGINE)/views --out $(BUILD)/early/pyr_top_lp" \
-	"$(MAKE) --no-print-directory on-lp-utilization on-lp-utilization-fails" \
-	"$(MAKE) --no-print-directory on-lp-channels on-lp-channels-fails" \
-	"$(MAKE) --no-print-directory on-lp-slvt-share on-lp-slvt-share-fails" \
-	"$(MAKE) --no-print-directory on-lp-reset-x on-lp-reset-x-fails" \
-	"$(MAKE) --no-print-directory on-lp-scan-shift on-lp-scan-shift-fails" \
-	"$(MAKE) --no-print-directory on-lp-check-floorplan" \
-	"$(MAKE) --no-print-directory on-lp-check-floorplan-fails" \
+	"$(MAKE) --no-print-directory on-lp-synth-top" \
+	"signoff run signoff/pyr_top_lp.toml --early $(LP_TOP)/synth/pyr_top.v -D engine_views=$(LP_ENGINE)/views --out $(BUILD)/early/pyr_top_lp" \
+	"signoff run signoff/pyr_top_dual.toml --early $(DUAL_TOP)/placed.def -D engine_views=$(LP_ENGINE)/views --out $(BUILD)/early/pyr_top_dual" \
+	"$(MAKE) --no-print-directory dual-check-utilization dual-check-utilization-fails $(CI_DUAL)" \
+	"$(MAKE) --no-print-directory dual-check-channels dual-check-channels-fails $(CI_DUAL)" \
+	"$(MAKE) --no-print-directory dual-check-slvt-share dual-check-slvt-share-fails $(CI_DUAL)" \
+	"$(MAKE) --no-print-directory dual-check-dual-reset-x dual-check-dual-reset-x-fails $(CI_DUAL)" \
+	"$(MAKE) --no-print-directory dual-check-scan-shift dual-check-scan-shift-fails $(CI_DUAL)" \
+	"$(MAKE) --no-print-directory dual-check-dual-die-aspect dual-check-dual-die-aspect-fails $(CI_DUAL)" \
+	"$(MAKE) --no-print-directory check-floorplan-dual-placed $(CI_DUAL)" \
+	"$(MAKE) --no-print-directory check-floorplan-dual-fails $(CI_DUAL)" \
 	"$(MAKE) --no-print-directory on-lp-check-withdrawn" \
 	"$(MAKE) --no-print-directory check-feed-points check-feed-points-fails" \
+	"$(MAKE) --no-print-directory check-feed-points check-feed-points-fails FEED_POINTS=signoff/pyr_top_dual.feeds.toml FEED_BUMPS=flow/pyr_top_dual/bumps.toml" \
 	"$(PYTHON) -m pytest -q model"
 
-# CI lays out the part's top on the placed part engine's views, so that it needs no routed engine
+# CI lays out the derivative's top on the placed part engine's views, so that it needs no routed engine
 ci: export ENGINE_VIEW_DIR := $(LP_ENGINE)/views
 ci:
 	@passed=0; failed=0; \
