@@ -742,7 +742,7 @@ memory system's latency is a time, and the same time is more cycles at
      - 2,800 cycles (2.43 us) in the grade's run ``test=latency``
    * - 1.15 GHz, release 1.3's supported latency in ns
      - 369 cycles, 320.9 ns
-     - not run; release 1.3's bench gave 3,040 cycles a tile at 370 cycles
+     - 3,032 cycles (2.64 us) in a copy of the grade's run ``test=latency`` at 369 cycles (``make grade-latency-369``)
 
 The design counts latency in cycles, so a tile takes the same number of
 cycles at either clock for the same latency in cycles. With a memory that

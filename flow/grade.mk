@@ -200,4 +200,19 @@ grade-signoff-top: grade-top grade-signoff-engine
 grade-signoff: grade-signoff-top
 	@$(MAKE) --no-print-directory grade-own-checks
 
+# The grade's top bench once at 369 cycles of read latency, release 1.3's 321 ns at 1.15 GHz, in a copy of its
+# latency run; the run reports the tile time, which the bench fails above 3,000 cycles
+GRADE_LATENCY_WORK = $(GRADE)/latency_369
+.PHONY: grade-latency-369
+grade-latency-369: grade-sources
+	@rm -rf $(GRADE_LATENCY_WORK) && mkdir -p $(GRADE_LATENCY_WORK) && cp -r $(GRADE_SRC) $(GRADE_LATENCY_WORK)/src
+	@sed -i '/task automatic test_latency/,/endtask/s/u_memory.read_latency = 340;/u_memory.read_latency = 369;/' \
+		$(GRADE_LATENCY_WORK)/src/tb/pyr_top_tb.sv
+	@grep -q "read_latency = 369;" $(GRADE_LATENCY_WORK)/src/tb/pyr_top_tb.sv || { echo "grade-latency-369: the copy kept its latency"; exit 1; }
+	@$(call lp_bench_list,$(GRADE_LATENCY_WORK)/src,$(GRADE_LATENCY_WORK)/top.f,pyr_top)
+	@$(CHECK_SIMULATE) pyr_top_tb $(GRADE_LATENCY_WORK)/top.f $(GRADE_LATENCY_WORK)/latency.log +test=latency; \
+		grep -h "FIGURE tile_cycles\|BENCH" $(GRADE_LATENCY_WORK)/latency.log | head -3; \
+		grep -q "^FIGURE tile_cycles" $(GRADE_LATENCY_WORK)/latency.log \
+		|| { echo "grade-latency-369: the run gave no tile time"; exit 1; }
+
 .DEFAULT_GOAL := $(GRADE_DEFAULT_GOAL)
