@@ -41,6 +41,14 @@ proc clock_root {iterm} {
 
 # A flop whose data comes from another domain's flop, through buffers and inverters at most, is a synchronizer's first stage
 proc first_stage {inst domain domains} {
+    # Flops that the settings name as synchronizer first stages, whatever logic lies before them
+    if {[info exists ::cfg(scan.first_stages)]} {
+        foreach pattern $::cfg(scan.first_stages) {
+            if {[string match $pattern [plain_name $inst]]} {
+                return 1
+            }
+        }
+    }
     set net [[$inst findITerm D] getNet]
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set next "NULL"
