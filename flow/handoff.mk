@@ -30,6 +30,12 @@ handoff_env = $(LAYOUT_ENV) DESIGN=$(1) HANDOFF_DB=$(call handoff_layout,$(1))/f
 	BLOCK_LIBS=$(HANDOFF)/pyr_engine/pyr_engine_CORNER.lib)
 handoff_top_inputs = $(if $(filter pyr_top,$(1)),$(handoff_engine_views))
 
+# A top laid out on the engine of an earlier hand-off takes that engine's folder as it stands, so only the top is
+# timed and written afresh
+HANDOFF_ENGINE_FROM ?=
+HANDOFF_MADE := $(if $(HANDOFF_ENGINE_FROM),pyr_top,$(HANDOFF_LEVELS))
+HANDOFF_ENGINE_COPIES ?= 4
+
 # Everything a level delivers
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(notdir $(call handoff_sources,$(1))) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc)) \
@@ -44,7 +50,7 @@ read_back = $(2) > $(1) 2>&1 || { grep "^read_back:" $(1) || tail -5 $(1); exit 
 
 .PHONY: handoff-read-back handoff-fails $(foreach step,copy sdc slack insertion,$(HANDOFF_LEVELS:%=handoff-$(step)-%))
 
-handoff: $(HANDOFF_LEVELS:%=handoff-slack-%) $(HANDOFF_LEVELS:%=handoff-insertion-%) handoff-read-back
+handoff: $(HANDOFF_MADE:%=handoff-slack-%) $(HANDOFF_MADE:%=handoff-insertion-%) handoff-read-back
 	@for file in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))); do \
 		if [ ! -s $$file ]; then echo "handoff: MISSING $$file"; exit 1; fi; \
 	done
@@ -53,7 +59,7 @@ handoff: $(HANDOFF_LEVELS:%=handoff-slack-%) $(HANDOFF_LEVELS:%=handoff-insertio
 	@echo "handoff: $(words $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))) files in $(HANDOFF)/pyr_engine and $(HANDOFF)/pyr_top"
 
 # Copy the views that the flow wrote; a level's folder starts empty, so that nothing of an older hand-off stays
-$(HANDOFF_LEVELS:%=handoff-copy-%): handoff-copy-%: $(HANDOFF_BUILDS)
+$(HANDOFF_MADE:%=handoff-copy-%): handoff-copy-%: $(HANDOFF_BUILDS)
 	@for file in $(call handoff_sources,$*); do \
 		if [ ! -s $$file ]; then echo "handoff: MISSING $$file; make top-final writes it"; exit 1; fi; \
 	done
@@ -65,8 +71,23 @@ $(HANDOFF_LEVELS:%=handoff-copy-%): handoff-copy-%: $(HANDOFF_BUILDS)
 		--out $(HANDOFF)/$*/$*.lef,true)
 	@echo "handoff: copied the GDS, netlist, parasitics, LEF, Liberty and scan chains of $* from $(call handoff_layout,$*)"
 
+ifneq ($(HANDOFF_ENGINE_FROM),)
+# Copy the earlier hand-off's engine folder whole, and compare the copy with it
+handoff-copy-pyr_engine:
+	@$(if $(filter $(abspath $(HANDOFF)),$(abspath $(HANDOFF_ENGINE_FROM))),echo "handoff: $(HANDOFF) is the engine's own hand-off"; exit 1,true)
+	@for file in $(addprefix $(HANDOFF_ENGINE_FROM)/pyr_engine/,$(notdir $(call handoff_files,pyr_engine))); do \
+		if [ ! -s $$file ]; then echo "handoff: MISSING $$file"; exit 1; fi; \
+	done
+	@rm -rf $(HANDOFF)/pyr_engine
+	@mkdir -p $(HANDOFF)
+	@cp -r $(HANDOFF_ENGINE_FROM)/pyr_engine $(HANDOFF)/pyr_engine
+	@diff -r -q $(HANDOFF_ENGINE_FROM)/pyr_engine $(HANDOFF)/pyr_engine \
+		|| { echo "handoff: the copy of $(HANDOFF_ENGINE_FROM)/pyr_engine differs from it"; exit 1; }
+	@echo "handoff: copied the $$(ls $(HANDOFF)/pyr_engine | wc -l) files of $(HANDOFF_ENGINE_FROM)/pyr_engine as they stand"
+endif
+
 # Write constraints that stand alone for each mode and corner, from the project's constraints on the final layout
-$(HANDOFF_LEVELS:%=handoff-sdc-%): handoff-sdc-%: handoff-copy-% handoff-copy-pyr_engine
+$(HANDOFF_MADE:%=handoff-sdc-%): handoff-sdc-%: handoff-copy-% handoff-copy-pyr_engine
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		$(STAGE) --name handoff-sdc-$*-$$mode-$$corner --stamp $(HANDOFF_WORK)/$*/.sdc_$${mode}_$$corner.stamp \
 			--log $(HANDOFF_WORK)/$*/logs/sdc_$${mode}_$$corner.log \
@@ -80,7 +101,7 @@ $(HANDOFF_LEVELS:%=handoff-sdc-%): handoff-sdc-%: handoff-copy-% handoff-copy-py
 	done; done
 
 # Compare port slack under the delivered constraints with the project's, at the slow and fast corners
-$(HANDOFF_LEVELS:%=handoff-slack-%): handoff-slack-%: handoff-sdc-%
+$(HANDOFF_MADE:%=handoff-slack-%): handoff-slack-%: handoff-sdc-%
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_COMPARED); do \
 		$(STAGE) --name handoff-slack-$*-$$mode-$$corner --stamp $(HANDOFF_WORK)/$*/.slack_$${mode}_$$corner.stamp \
 			--log $(HANDOFF_WORK)/$*/logs/slack_$${mode}_$$corner.log \
@@ -98,7 +119,7 @@ $(HANDOFF_LEVELS:%=handoff-slack-%): handoff-slack-%: handoff-sdc-%
 	@grep -h "largest difference\|^Result" $(HANDOFF)/$*/port_slack.txt | sed "s/^/handoff: $* /"
 
 # Measure the clock insertion at the registers, SRAMs and engines at each corner, under the functional constraints
-$(HANDOFF_LEVELS:%=handoff-insertion-%): handoff-insertion-%: handoff-copy-% handoff-copy-pyr_engine
+$(HANDOFF_MADE:%=handoff-insertion-%): handoff-insertion-%: handoff-copy-% handoff-copy-pyr_engine
 	@for corner in $(HANDOFF_CORNERS); do \
 		$(STAGE) --name handoff-insertion-$*-$$corner --stamp $(HANDOFF_WORK)/$*/.insertion_$$corner.stamp \
 			--log $(HANDOFF_WORK)/$*/logs/insertion_$$corner.log \
@@ -134,50 +155,69 @@ handoff-read-back: $(HANDOFF_LEVELS:%=handoff-copy-%)
 		done; \
 	done
 	@$(call read_back,$(HANDOFF_WORK)/logs/read_gds.log,env HANDOFF_ENGINE_GDS=$(HANDOFF)/pyr_engine/pyr_engine.gds \
-		HANDOFF_TOP_GDS=$(HANDOFF)/pyr_top/pyr_top.gds $(KLAYOUT) -zz -r flow/handoff/read_gds.py)
+		HANDOFF_TOP_GDS=$(HANDOFF)/pyr_top/pyr_top.gds HANDOFF_ENGINE_COPIES=$(HANDOFF_ENGINE_COPIES) \
+		$(KLAYOUT) -zz -r flow/handoff/read_gds.py)
 	@for level in $(HANDOFF_LEVELS); do \
 		$(call read_back,$(HANDOFF_WORK)/logs/check_gds_$$level.log,env PLATFORM_DIR=$(PLATFORM_DIR) \
 			HANDOFF_GDS=$(HANDOFF)/$$level/$$level.gds HANDOFF_CELL=$$level HANDOFF_LEF=$(HANDOFF)/$$level/$$level.lef \
 			$(KLAYOUT) -zz -r flow/handoff/check_gds.py); \
 	done
 
-# Show that each read-back and the slack comparison fail on a broken copy: a truncated Liberty view, LEF and GDS,
-# a GDS with a shape on an unmapped layer, a GDS with a shape past the die, and a delivered SDC with one output
-# delay 2 ps off
+# Show that each read-back and the slack comparison fail on a broken copy of one level's views: a truncated
+# Liberty view, LEF and GDS, a GDS with a shape on an unmapped layer, a GDS with a shape past the die, and a
+# delivered SDC with one output delay 2 ps off
+HANDOFF_FAILS_LEVEL ?= pyr_engine
+# the output whose delay is moved, where the first one names only untimed ports
+HANDOFF_FAILS_PORT ?=
 HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
 expect_failure = $(2) > $(HANDOFF_BROKEN)/$(1).log 2>&1; status=$$?; \
 	if [ $$status -eq 0 ]; then echo "handoff-fails: $(1): the broken copy passed"; exit 1; \
 	elif grep -q "$(3)" $(HANDOFF_BROKEN)/$(1).log; then grep -h "$(3)" $(HANDOFF_BROKEN)/$(1).log | head -2; \
 		echo "handoff-fails: $(1): the broken copy failed as it must"; \
 	else tail -5 $(HANDOFF_BROKEN)/$(1).log; echo "handoff-fails: $(1): failed for another reason"; exit 1; fi
+# the truncated GDS of the level that is broken, and the delivered GDS of the other
+handoff_fails_gds = $(if $(filter $(1),$(HANDOFF_FAILS_LEVEL)),$(HANDOFF_BROKEN)/$(1).gds,$(HANDOFF)/$(1)/$(1).gds)
 
 handoff-fails:
-	@for file in $(call handoff_files,pyr_engine) $(HANDOFF)/pyr_top/pyr_top.gds $(HANDOFF_WORK)/pyr_engine/project_func_slow.tsv; do \
+	@$(if $(filter $(HANDOFF_FAILS_LEVEL),$(HANDOFF_LEVELS)),true,echo "handoff-fails: no level $(HANDOFF_FAILS_LEVEL)"; exit 1)
+	@for file in $(call handoff_files,$(HANDOFF_FAILS_LEVEL)) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).gds) \
+		$(call handoff_top_inputs,$(HANDOFF_FAILS_LEVEL)) $(HANDOFF_WORK)/$(HANDOFF_FAILS_LEVEL)/project_func_slow.tsv; do \
 		if [ ! -s $$file ]; then echo "handoff-fails: MISSING $$file; make handoff writes it"; exit 1; fi; \
 	done
 	@rm -rf $(HANDOFF_BROKEN)
 	@mkdir -p $(HANDOFF_BROKEN)/slack
-	@$(PYTHON) flow/handoff/break_views.py truncate $(HANDOFF)/pyr_engine/pyr_engine_slow.lib $(HANDOFF_BROKEN)/pyr_engine_slow.lib
-	@$(call expect_failure,liberty,env $(LAYOUT_ENV) DESIGN=pyr_engine HANDOFF_LIBERTY=$(HANDOFF_BROKEN)/pyr_engine_slow.lib \
-		HANDOFF_LEF=$(HANDOFF)/pyr_engine/pyr_engine.lef $(call layout,flow/handoff/read_liberty.tcl),read_back: FAIL .* does not load)
-	@$(PYTHON) flow/handoff/break_views.py truncate $(HANDOFF)/pyr_engine/pyr_engine.lef $(HANDOFF_BROKEN)/pyr_engine.lef
-	@$(call expect_failure,lef,env $(LAYOUT_ENV) HANDOFF_LEFS=$(HANDOFF_BROKEN)/pyr_engine.lef HANDOFF_DESIGNS=pyr_engine \
-		$(call layout,flow/handoff/read_lef.tcl),read_back: FAIL)
-	@$(PYTHON) flow/handoff/break_views.py truncate $(HANDOFF)/pyr_engine/pyr_engine.gds $(HANDOFF_BROKEN)/pyr_engine.gds
-	@$(call expect_failure,gds,env HANDOFF_ENGINE_GDS=$(HANDOFF_BROKEN)/pyr_engine.gds HANDOFF_TOP_GDS=$(HANDOFF)/pyr_top/pyr_top.gds \
+	@$(PYTHON) flow/handoff/break_views.py truncate $(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL)_slow.lib \
+		$(HANDOFF_BROKEN)/$(HANDOFF_FAILS_LEVEL)_slow.lib
+	@$(call expect_failure,liberty,env $(LAYOUT_ENV) DESIGN=$(HANDOFF_FAILS_LEVEL) \
+		HANDOFF_LIBERTY=$(HANDOFF_BROKEN)/$(HANDOFF_FAILS_LEVEL)_slow.lib \
+		HANDOFF_LEF=$(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL).lef \
+		$(call layout,flow/handoff/read_liberty.tcl),read_back: FAIL .* does not load)
+	@$(PYTHON) flow/handoff/break_views.py truncate $(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL).lef \
+		$(HANDOFF_BROKEN)/$(HANDOFF_FAILS_LEVEL).lef
+	@$(call expect_failure,lef,env $(LAYOUT_ENV) HANDOFF_LEFS=$(HANDOFF_BROKEN)/$(HANDOFF_FAILS_LEVEL).lef \
+		HANDOFF_DESIGNS=$(HANDOFF_FAILS_LEVEL) $(call layout,flow/handoff/read_lef.tcl),read_back: FAIL)
+	@$(PYTHON) flow/handoff/break_views.py truncate $(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL).gds \
+		$(HANDOFF_BROKEN)/$(HANDOFF_FAILS_LEVEL).gds
+	@$(call expect_failure,gds,env HANDOFF_ENGINE_GDS=$(call handoff_fails_gds,pyr_engine) \
+		HANDOFF_TOP_GDS=$(call handoff_fails_gds,pyr_top) HANDOFF_ENGINE_COPIES=$(HANDOFF_ENGINE_COPIES) \
 		$(KLAYOUT) -zz -r flow/handoff/read_gds.py,read_back: FAIL .* does not load)
-	@$(PYTHON) flow/handoff/break_views.py gds-layer $(HANDOFF)/pyr_engine/pyr_engine.gds $(HANDOFF_BROKEN)/layer/pyr_engine.gds
-	@$(call expect_failure,gds-layer,env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_GDS=$(HANDOFF_BROKEN)/layer/pyr_engine.gds \
-		HANDOFF_CELL=pyr_engine HANDOFF_LEF=$(HANDOFF)/pyr_engine/pyr_engine.lef \
+	@$(PYTHON) flow/handoff/break_views.py gds-layer $(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL).gds \
+		$(HANDOFF_BROKEN)/layer/$(HANDOFF_FAILS_LEVEL).gds
+	@$(call expect_failure,gds-layer,env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_GDS=$(HANDOFF_BROKEN)/layer/$(HANDOFF_FAILS_LEVEL).gds \
+		HANDOFF_CELL=$(HANDOFF_FAILS_LEVEL) HANDOFF_LEF=$(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL).lef \
 		$(KLAYOUT) -zz -r flow/handoff/check_gds.py,read_back: FAIL .* layers not in the layer map)
-	@$(PYTHON) flow/handoff/break_views.py gds-outside $(HANDOFF)/pyr_engine/pyr_engine.gds $(HANDOFF_BROKEN)/outside/pyr_engine.gds
-	@$(call expect_failure,gds-outside,env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_GDS=$(HANDOFF_BROKEN)/outside/pyr_engine.gds \
-		HANDOFF_CELL=pyr_engine HANDOFF_LEF=$(HANDOFF)/pyr_engine/pyr_engine.lef \
+	@$(PYTHON) flow/handoff/break_views.py gds-outside $(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL).gds \
+		$(HANDOFF_BROKEN)/outside/$(HANDOFF_FAILS_LEVEL).gds
+	@$(call expect_failure,gds-outside,env PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_GDS=$(HANDOFF_BROKEN)/outside/$(HANDOFF_FAILS_LEVEL).gds \
+		HANDOFF_CELL=$(HANDOFF_FAILS_LEVEL) HANDOFF_LEF=$(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL).lef \
 		$(KLAYOUT) -zz -r flow/handoff/check_gds.py,read_back: FAIL .* is not the die)
-	@$(PYTHON) flow/handoff/break_views.py shift-delay $(HANDOFF)/pyr_engine/pyr_engine_func_slow.sdc $(HANDOFF_BROKEN)/pyr_engine_func_slow.sdc
-	@cp $(HANDOFF_WORK)/pyr_engine/project_func_slow.tsv $(HANDOFF_BROKEN)/slack/
-	@env $(call handoff_env,pyr_engine) FLOW_CORNER=slow HANDOFF_SDC=$(HANDOFF_BROKEN)/pyr_engine_func_slow.sdc \
-		HANDOFF_SPEF=$(HANDOFF)/pyr_engine/pyr_engine_slow.spef HANDOFF_SLACKS=$(HANDOFF_BROKEN)/slack/delivered_func_slow.tsv \
+	@$(PYTHON) flow/handoff/break_views.py shift-delay $(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL)_func_slow.sdc \
+		$(HANDOFF_BROKEN)/$(HANDOFF_FAILS_LEVEL)_func_slow.sdc $(if $(HANDOFF_FAILS_PORT),--port '$(HANDOFF_FAILS_PORT)')
+	@cp $(HANDOFF_WORK)/$(HANDOFF_FAILS_LEVEL)/project_func_slow.tsv $(HANDOFF_BROKEN)/slack/
+	@env $(call handoff_env,$(HANDOFF_FAILS_LEVEL)) FLOW_CORNER=slow HANDOFF_SDC=$(HANDOFF_BROKEN)/$(HANDOFF_FAILS_LEVEL)_func_slow.sdc \
+		HANDOFF_SPEF=$(HANDOFF)/$(HANDOFF_FAILS_LEVEL)/$(HANDOFF_FAILS_LEVEL)_slow.spef \
+		HANDOFF_SLACKS=$(HANDOFF_BROKEN)/slack/delivered_func_slow.tsv \
 		$(call layout,flow/handoff/check_sdc.tcl) > $(HANDOFF_BROKEN)/check_sdc.log 2>&1 || { tail -5 $(HANDOFF_BROKEN)/check_sdc.log; exit 1; }
-	@$(call expect_failure,slack,$(PYTHON) flow/handoff/compare_slack.py --level pyr_engine --work $(HANDOFF_BROKEN)/slack \
-		--modes func --corners slow --limit $(HANDOFF_LIMIT_PS) --out $(HANDOFF_BROKEN)/port_slack.txt,differs by)
+	@$(call expect_failure,slack,$(PYTHON) flow/handoff/compare_slack.py --level $(HANDOFF_FAILS_LEVEL) \
+		--work $(HANDOFF_BROKEN)/slack --modes func --corners slow --limit $(HANDOFF_LIMIT_PS) \
+		--out $(HANDOFF_BROKEN)/port_slack.txt,differs by)

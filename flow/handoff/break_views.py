@@ -8,10 +8,12 @@ import struct
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("kind", choices=["truncate", "shift-delay", "gds-layer", "gds-outside"])
+parser.add_argument("kind", choices=["truncate", "shift-delay", "gds-layer", "gds-outside", "table-instance"])
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--ps", type=float, default=2.0, help="shift of the first output delay, for shift-delay")
+parser.add_argument("--port", help="port that the shifted output delay must name, for shift-delay; "
+                    "the first numbered setup output delay by default")
 parser.add_argument("--cell", help="top cell that takes the added shape, for gds-layer and gds-outside; "
                     "the file name without its extension by default")
 args = parser.parse_args()
@@ -24,6 +26,22 @@ if args.kind == "truncate":
     with open(args.target, "wb") as handle:
         handle.write(data[: len(data) // 2])
     print(f"break_views: wrote {args.target}, the first {len(data) // 2} of {len(data)} bytes of {args.source}")
+    sys.exit(0)
+
+# Rename the instance of the first row of a scan chain or spare table to one that no netlist holds
+if args.kind == "table-instance":
+    lines = open(args.source).read().split("\n")
+    rows = [number for number, line in enumerate(lines) if line.strip() and not line.startswith("#")]
+    header = lines[rows[0]].split("\t") if rows else []
+    column = next((header.index(name) for name in ("flop", "cell") if name in header), None)
+    if column is None or len(rows) < 2:
+        sys.exit(f"break_views: {args.source} has no flop or cell column, or no rows")
+    fields = lines[rows[1]].split("\t")
+    renamed = fields[column] + "_absent"
+    lines[rows[1]] = "\t".join(fields[:column] + [renamed] + fields[column + 1:])
+    with open(args.target, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"break_views: wrote {args.target}, line {rows[1] + 1} names {renamed}")
     sys.exit(0)
 
 # Add one rectangle to the top cell of a GDS: on layer 31/0, which the layer map does not name, inside the die,
@@ -68,17 +86,25 @@ if args.kind.startswith("gds-"):
           f"({corners[0]}, {corners[1]}) to ({corners[2]}, {corners[3]}) um in {cell}")
     sys.exit(0)
 
-# Move the first numbered setup output delay by a few ps
+# Move the first numbered setup output delay by a few ps, or the first that names the port. A command may go on
+# over lines that end in a backslash, which are searched for the port as well.
 pattern = re.compile(r"^(set_output_delay .*-max )(-?\d+\.\d+)( .*)$")
 lines = open(args.source).read().split("\n")
 for number, line in enumerate(lines):
     match = pattern.match(line)
-    if match:
-        moved = float(match.group(2)) + args.ps
-        lines[number] = f"{match.group(1)}{moved:.3f}{match.group(3)}"
-        break
+    if not match:
+        continue
+    last = number
+    while lines[last].endswith("\\") and last + 1 < len(lines):
+        last += 1
+    if args.port and args.port not in re.split(r"[\s{}\\]+", " ".join(lines[number:last + 1])):
+        continue
+    moved = float(match.group(2)) + args.ps
+    lines[number] = f"{match.group(1)}{moved:.3f}{match.group(3)}"
+    break
 else:
-    sys.exit(f"break_views: {args.source} has no numbered set_output_delay -max")
+    sys.exit(f"break_views: {args.source} has no numbered set_output_delay -max"
+             + (f" for the port {args.port}" if args.port else ""))
 with open(args.target, "w") as handle:
     handle.write("\n".join(lines))
 print(f"break_views: wrote {args.target}, line {number + 1} moved from {match.group(2)} to {moved:.3f} ps")
