@@ -278,6 +278,8 @@ signoff: disk-space
 	@$(MAKE) --no-print-directory lp-own-checks
 	@$(MAKE) --no-print-directory lp-power
 	@$(MAKE) --no-print-directory dual-own-checks
+	@$(MAKE) --no-print-directory dual-power
+	@$(MAKE) --no-print-directory dual-handoff dual-handoff-fails
 
 # Sign-off of every level of releases 1.3 to 1.6 on the layouts as they stand
 signoff-levels:
