@@ -11,7 +11,7 @@ XTALK_MODES  := func shift
 XTALK_THREADS := 3
 
 # Levels by their sign-off names: final database, constraints folder, sign-off report and timing settings
-XTALK_LEVELS := pyr_engine_eco pyr_top_metal pyr_engine_1150 pyr_top_1150 pyr_engine_lp pyr_top_lp
+XTALK_LEVELS := pyr_engine_eco pyr_top_metal pyr_engine_1150 pyr_top_1150 pyr_engine_lp pyr_top_lp pyr_top_dual
 xtalk_views = BLOCK_LEFS=$(1)/final/views/pyr_engine.lef BLOCK_LIBS=$(1)/final/views/pyr_engine_CORNER.lib
 XTALK_DB_pyr_engine_eco   := $(BUILD)/eco/pyr_engine/final/pyr_engine.odb
 XTALK_SDC_pyr_engine_eco  := constraints/pyr_engine
@@ -29,6 +29,9 @@ XTALK_SDC_pyr_engine_lp   := constraints/pyr_engine
 XTALK_DB_pyr_top_lp       := $(BUILD)/pyr_top_lp/final/pyr_top.odb
 XTALK_SDC_pyr_top_lp      := constraints/pyr_top
 XTALK_ENV_pyr_top_lp      := $(call xtalk_views,$(BUILD)/pyr_engine_lp) COUPLING_NETS=$(XTALK)/cured/part_nets.tsv
+XTALK_DB_pyr_top_dual     := $(BUILD)/pyr_top_dual/final/pyr_top.odb
+XTALK_SDC_pyr_top_dual    := constraints/pyr_top
+XTALK_ENV_pyr_top_dual    := BLOCK_LEFS=$(BUILD)/handoff_lp/pyr_engine/pyr_engine.lef BLOCK_LIBS=$(BUILD)/handoff_lp/pyr_engine/pyr_engine_CORNER.lib
 xtalk_signoff = $(BUILD)/signoff/$(1)/report.json
 
 # Nets of the part that lost a noise cure: the nets that release 1.3's route-stage load_slew buffers split, found
