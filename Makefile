@@ -23,6 +23,7 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/dual.mk
 -include flow/dual_checks.mk
 -include flow/dual_handoff.mk
+-include flow/dual_survivors.mk
 -include flow/dual_bench.mk
 -include flow/xtalk.mk
 -include flow/hold.mk
