@@ -1201,8 +1201,9 @@ Floorplan of the derivative
 
 The derivative is release 1.3's west half. ``u_engine0`` (R0) stands in
 the south-west corner and ``u_engine1`` (MX) above it across a channel
-of 9.18 um, both above a 2.7 um band where the core clock enters at the
-south-west corner. The strip with the shared macros, the sequencer, the
+of 9.72 um (9.18 um set, with the south engine moved onto its pins'
+tracks by 0.54 um), both above a band of rows where the core clock enters
+at the south-west corner. The strip with the shared macros, the sequencer, the
 spine and the AXI masters lies east of the engines, with each shared
 macro's pins turned towards the engines' port groups.
 

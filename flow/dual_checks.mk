@@ -13,7 +13,7 @@ DUAL_CHECK_VARIABLES = $(DUAL_VARS) CHECKS=$(DUAL_CHECKS) CHECK_THREADS=4 \
 	IR_SUM_ENGINE=$(DUAL_ENGINE_REPORT)/report.json IR_SUM_TOP=$(DUAL_TOP_REPORT) \
 	DROP_ENGINE_POWER=$(DUAL_ENGINE_REPORT)/power/instances.tsv DROP_TOP_POWER=$(DUAL_TOP_REPORT)/power/instances.tsv \
 	DROP_ENGINE_LIMITS=signoff/pyr_engine_lp.limits.toml DROP_TOP_LIMITS=signoff/pyr_top_dual.limits.toml \
-	DROP_FEEDS=signoff/pyr_top_dual.feeds.toml DROP_ENGINE_LEF=$(DUAL_ENGINE_LEF) \
+	DROP_FEEDS=signoff/pyr_top_dual.feeds.toml DROP_ENGINE_LEF=$(DUAL_ENGINE_LEF) "DROP_BARE_ENGINE=u_engine0 u_engine1" \
 	"SCAN_FINAL_SUMMARIES=--levels engine top $(call lp_chains,engine,$(LP_ENGINE)) $(call lp_chains,top,$(DUAL_TOP))" \
 	"SCAN_FINAL_MODELS=--own tb/cells tb/macros checks/cells"
 
@@ -109,11 +109,16 @@ eqcheck-dual-top-fails:
 	if [ $$status -eq 1 ]; then echo "eqcheck-dual-top-fails: the broken netlist failed as it must"; \
 	else echo "eqcheck-dual-top-fails: MISS, exit $$status"; exit 1; fi
 
+# The second solver's comparison under a name of its own, so that a miss here is listed for the derivative alone
+.PHONY: dual-flat-drop-solvers
+dual-flat-drop-solvers:
+	@$(MAKE) --no-print-directory flat-drop-solvers
+
 # Every own check and twin of release 1.5 on the derivative
 DUAL_OWN_CHECKS = slvt-share slvt-share-final slvt-share-fails utilization utilization-fails channels channels-fails \
 	scan-shift scan-shift-final scan-shift-fails dual-reset-x dual-reset-x-fails flat-timing flat-timing-fails \
 	flat-clock flat-clock-fails ir-sum ir-sum-fails flat-drop flat-drop-fails dual-die-aspect dual-die-aspect-fails \
-	flat-drop-solvers dual-spare-distance dual-spare-distance-fails check-floorplan-dual check-floorplan-dual-fails \
+	dual-flat-drop-solvers dual-spare-distance dual-spare-distance-fails check-floorplan-dual check-floorplan-dual-fails \
 	eqcheck-dual-top eqcheck-dual-top-fails
 dual-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(DUAL_CHECK_VARIABLES) "OWN_CHECKS=$(DUAL_OWN_CHECKS)"
