@@ -250,3 +250,38 @@ release 1.3's own verification.
      - medium
      - Every hold buffer is traced to its endpoint, startpoint, units, binding mode and corner and the stage that added it before any is removed.
      - ``make hold-trace-release-1.3``, ``hold-trace-grade`` and ``hold-trace-lp``: hold binds at FF alone; the causes are scan shift between chain flops on different clock leaves (1,881 and 1,575), the macros' 50 ps of hold (1,626 and 1,485, and 3,469 at the grade's top) and the engines' outputs at the top (941). The part's top holds 3,279 with its macro gates hung three levels up and the router's noise cures off; ``make hold-trace-fails`` fails on a renamed copy and a missing SPEF, passing.
+   * - DD-1
+     - A 4K frame could not be started: heights had to be multiples of 32, and 2,160 rows leave 16, so START with that height set ``DONE`` at once, while a height of 2,176 would read 16 rows past the buffer.
+     - high
+     - The derivative accepts heights in multiples of 16 from 32 to 8192, walks ceil(H/32) tile rows and repeats row H-1 below the picture; the model and the test cases carry the rule, and every height of the four-engine block keeps its image.
+     - The model's 53 tests pass and the locked cases regenerate byte for byte; the patched bench compares frames of 64 x 48, 96 x 80 and 32 x 48 with the model in run ``test=edges`` and rejects heights of 16, 24, 72 and 8208 in ``test=registers``; ``make dual-bench-uhd`` runs a 3840 x 2160 frame with 0 beats different; a copy with the old tile-row count reads 768 beats of f64x48 against 1,536, passing.
+   * - DD-2
+     - A new layout of the part's top for crosstalk would change release 1.5's recorded layout, so the release run would stop on its digest or ship an unsigned top.
+     - high
+     - A part's top laid out again is a level of release 1.6 of its own (``pyr_top_lp_si``) under the part's locked limits; release 1.5's layout stays as recorded.
+     - The crosstalk table called for no new layout of the part's top (record "The two-engine derivative"), so there is no ``pyr_top_lp_si``; release 1.5's layouts are recorded by digest (``flow/release/release-1.5.toml``) and held by ``make release-1.5-identity``, 4 of 4, passing.
+   * - DD-3
+     - ``ID`` could not take a value of its own under an unchanged map, since bits 7:0 name the map's revision.
+     - medium
+     - The derivative's map changes (the height rule and the read-only ``ENGINES`` at 0x2C), so it is revision 0x03 and ``ID`` reads 0x5059_5203.
+     - The patched bench's ``test=registers`` reads ``ID`` 0x5059_5203 and ``ENGINES`` 2 at reset, after writes and at byte offset 0x2F; the part's locked bench on the derivative fails exactly its runs ``workload``, ``latency``, ``apb_reset`` and ``registers``, on the tile time, ``ID`` or 0x2C alone (``make dual-bench-locked``), and ``make dual-bench-locked-fails`` fails that check on the four-engine RTL, passing.
+   * - DD-4
+     - CI was already over its aim, and the derivative would add about 840 s.
+     - medium
+     - The derivative's top takes the part's top's coverage, mutant and placement slots; the part's top keeps lock, design and bench with an early check on its synthesized netlist; the benches of release 1.3's top and the grade move into ``make signoff``'s whole sign-offs.
+     - CI on a clean clone of ``afd089f`` with an empty HOME: 41 steps passed in 1,420 s, the derivative's top bench with coverage and mutants taking 698 s; the step times are in the verification record. Passing, over the time aim.
+   * - DD-5
+     - The release run would keep earlier verdicts for release 1.3, the grade and the part, while the design is signed off only by one run at every level.
+     - high
+     - ``make signoff`` signs off every level of releases 1.3 to 1.6 in the one run, the engines three at a time and the tops two at a time, each with its own ``--out``, after the disk check and the rebuilds held to their digests.
+     - Record "Release 1.6".
+   * - RV-7
+     - The part's top was laid out with the router's noise cures off while nothing times crosstalk, and its flat hold was +3.9 ps.
+     - high
+     - The final databases of release 1.3, the grade and the part are timed with the router's coupling terms beside the plain timing, the nets that lost a cure are named, and the derivative takes the setting that the table supports.
+     - ``make xtalk``: with coupling on every level fails setup at SS in func, and every level but release 1.3's engine fails hold; the part's top is negative only where release 1.3's top is too, the part's engine alone where release 1.3's is not (hold -6.6 and -7.2 ps); of 2,038 part nets that lost a cure, 83 fail coupled setup and 4 coupled hold. The derivative keeps the cures on and reads -31.8 ps of coupled setup. The estimate is not a sign-off; the integration notes say so. Open as a risk, listed.
+   * - RV-8
+     - The part's engine survivor 33 (``coarse_tag_b[0]`` held at 1) had no test and no proof.
+     - medium
+     - A test in the project's own tests that catches it, or a completed proof that no output changes.
+     - ``make lp-survivor-33``: 3,000 random coarse reads of the bank memory return their valid, tag and word; ``make lp-survivor-33-fails``: the mutated copy fails on 1,482 tags alone. The engine-level proof from reset (``make lp-survivor-33-proof``) ended undecided after 851 s and stays listed, so the mutant is caught at the bank memory's ports and not at the engine's, passing at the unit.

@@ -1232,6 +1232,137 @@ engine's 52.89 mW, as for release 1.3, and reads 2.44% on VDD and 2.27%
 on VSS there, so the flat run is the measure of the drop over the
 engines.
 
+Two-engine derivative
+---------------------
+
+Release 1.6 adds ``pyr_top_dual``, a top with two engines for 4K60
+capture in a slot of about 1:1. Each engine is the part's
+``pyr_engine_lp``, and you take its views from the part's hand-off. The
+derivative keeps release 1.3's port names and widths, clocks, modes,
+port budgets and delivered constraints, so you connect it as the
+four-engine block. Its register map is revision 0x03 (``ID``
+0x5059_5203): ``FRAME_H`` takes multiples of 16, and ``ENGINES`` at 0x2C
+reads 2. With a height that leaves 16 rows, the last tile row's records
+cover 16 rows below the picture, which repeat row H-1, so the record area
+must hold (W/32) x ceil(H/32) records of 5,632 bytes. Scan chains 20 to
+46 hold the top's ``clk`` registers and chain 47 its ``pclk`` registers;
+chains 0 to 19 run through the engines.
+
+The block's timing is signed off without crosstalk analysis, since the
+sign-off times plain extracted parasitics. The router's coupled estimate
+(``make xtalk``, run record "The two-engine derivative") reads -31.8 ps
+of setup at SS and -16.5 ps of hold at FF on the derivative's top, the
+hold on scan inputs, and -5.2 ps of hold on its data inputs. It reads
+-78.5 ps and -5.7 ps on release 1.3's top. Treat these figures as a risk
+ranking, not as limits that the layouts meet.
+
+Derivative's views
+~~~~~~~~~~~~~~~~~~
+
+``make dual-handoff`` writes the derivative's top into
+``build/handoff_dual/pyr_top/``, 18 files as in section "Hand-off views"
+and the spare table, and copies the part's engine views into
+``build/handoff_dual/pyr_engine/``, compared file by file with the part's
+hand-off. It reads each view back, and ``make dual-handoff-fails`` shows
+each read-back failing on a broken copy of the top's own views. The
+abstract holds obstructions on routing and cut layers alone (552 signal
+pins, 9 shapes). The top reads the engine through the part's hand-off
+views (abstract, timing views, GDS). The flat checks read the part's
+routed engine netlist and parasitics, and the sign-off's ``levels`` check
+reads the part's engine sign-off.
+
+Derivative's clock insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured by ``make dual-handoff`` under the functional constraints at SS,
+in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Min / mean / max
+   * - ``pyr_top`` registers on ``clk``
+     - 3866
+     - 399.8 / 414.7 / 440.6
+   * - ``pyr_top`` registers on ``pclk``
+     - 89
+     - 126.4 / 129.8 / 130.5
+   * - ``pyr_top`` engine clock pins
+     - 2
+     - 162.9 / 163.4 / 164.0
+   * - ``pyr_top`` prefetch SRAM clock pins
+     - 4
+     - 409.8 / 414.2 / 416.9
+   * - ``pyr_top`` staging SRAM clock pins
+     - 2
+     - 386.3 / 402.3 / 418.3
+
+Through the hierarchy (``make flat-clock``) the insertion is at most
+473.0 ps and the skew 61.2 ps over all registers and SRAM clock pins.
+
+Derivative's power and drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid and the bumps keep release 1.3's pitches on the new outline
+(``flow/pyr_top_dual/bumps.toml``, 165 VDD and 150 VSS feed points). The
+sign-off's power is 146.93 mW, against a goal of 160 mW, with each engine
+at 52.89 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Derivative, mW
+     - Part's top, mW
+   * - Engines
+     - 105.79
+     - 211.57
+   * - Shared macros, Liberty power
+     - 4.78
+     - 7.45
+   * - Shared macros, estimates
+     - 30.00
+     - 30.00
+   * - Clock tree, gates and registers
+     - 3.80
+     - 4.95
+   * - Hold buffers
+     - 0.41
+     - 0.57
+   * - Other buffers and logic
+     - 2.16
+     - 3.01
+   * - Level
+     - 146.93
+     - 257.56
+
+.. list-table::
+   :header-rows: 1
+
+   * - Solve and nodes
+     - VDD
+     - VSS
+     - Limit
+   * - Flat, every cell
+     - 0.751%, at a clock buffer beside the staging macros
+     - 0.879%, at a clock leaf buffer in the north-east corner
+     - 2%
+   * - Flat, the top's own cells
+     - 0.751%
+     - 0.879%
+     - 1.5%
+   * - Flat, OpenROAD's solver, standard cells
+     - 0.634%
+     - 0.854%
+     - 2%
+
+The two solvers differ by 0.117% of the supply at the worst VDD cell,
+over the comparison's 0.1% (listed). The top's sign-off solve gives each
+engine one node and reads 2.32% on VDD and 2.21% on VSS there, so the
+flat run is the measure of the drop over the engines.
+
 Estimates
 ---------
 
