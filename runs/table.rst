@@ -39,8 +39,13 @@ grade", which also gives the trial tops that were not kept. Run ``lp`` is
 release 1.5, the low-power part at 943.4 ps: both levels laid out afresh
 with the macro clock gates, the spare cells placed in the floorplan and
 the router's noise cures off; its record is "The low-power 1.06 GHz part",
-which also gives the trials that were not kept. The sign-off figures are
-in ``runs/signoff.csv``.
+which also gives the trials that were not kept. Runs ``dual-trial`` and
+``dual`` are release 1.6's two-engine derivative at 943.4 ps, its top
+alone on the part's engine: trial 1 with the part's top settings, trial 2
+with the router's noise cures on, and run ``dual`` with the scan chains
+kept off the synchronizers' first stages as well; their record is "The
+two-engine derivative". The sign-off figures are in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -980,3 +985,80 @@ in ``runs/signoff.csv``.
      -
      - 0
      - 349.056 x 218.16
+   * - ``dual-trial`` 1
+     - ``pyr_top_dual``
+     - placed
+     - +59.7
+     - 0
+     - +38.3
+     -
+     -
+     -
+     -
+     - 221.508 x 218.16
+   * - ``dual-trial`` 1
+     - ``pyr_top_dual``
+     - final
+     - +57.3
+     - 0
+     - +4.4
+     - +271.7
+     - +0.1
+     -
+     - 0
+     - 221.508 x 218.16
+   * - ``dual-trial`` 2
+     - ``pyr_top_dual``
+     - final
+     - +50.0
+     - 0
+     - +23.6
+     - +268.5
+     - +6.3
+     -
+     -
+     - 221.508 x 218.16
+   * - ``dual``
+     - ``pyr_top_dual``
+     - placed
+     - +42.1
+     - 0
+     - +38.1
+     -
+     -
+     -
+     -
+     - 221.508 x 218.16
+   * - ``dual``
+     - ``pyr_top_dual``
+     - clock tree
+     - +7.6
+     - 0
+     - +27.3
+     - +242.7
+     - +8.2
+     -
+     -
+     - 221.508 x 218.16
+   * - ``dual``
+     - ``pyr_top_dual``
+     - global route, repaired
+     - +51.9
+     - 0
+     - +31.7
+     - +247.9
+     - +9.9
+     - 9
+     -
+     - 221.508 x 218.16
+   * - ``dual``
+     - ``pyr_top_dual``
+     - final
+     - +84.1
+     - 0
+     - +24.8
+     - +273.0
+     - +5.2
+     -
+     - 0
+     - 221.508 x 218.16
