@@ -432,11 +432,12 @@ early: place-engine place-top
 # What CI runs, from an empty build folder; every step runs, and any failure fails the whole. The derivative's
 # top takes the coverage, mutant and placement slots of the part's top, whose layout make signoff holds by its
 # digests; the part's top keeps its lock, design and bench, and an early check on its synthesized netlist. The
-# benches of release 1.3's top and the grade, whose RTL no later release changes, run in make signoff's whole
-# sign-offs; their lock and design checks stay here, as do those of releases 1.1 and 1.2
+# benches of release 1.3's top and the grade, and the engine's coverage and mutants, whose RTL no later release
+# changes (release 1.2's engine signs off the same RTL), run in make signoff's whole sign-offs; their lock and
+# design checks stay here, as do those of releases 1.1 and 1.2
 CI_DUAL = DUAL_ENGINE_VIEWS=$(LP_ENGINE)/views
 CI_STEPS := \
-	"signoff run signoff/pyr_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_engine" \
+	"signoff run signoff/pyr_engine.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine" \
 	"signoff run signoff/pyr_top.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top" \
 	"signoff run signoff/pyr_engine_256x32.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_256x32" \
 	"$(MAKE) --no-print-directory eco-sources" \
@@ -452,7 +453,7 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory dual-sources" \
 	"signoff run signoff/pyr_top_dual.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top_dual" \
 	"$(MAKE) --no-print-directory dual-cases dual-bench-locked dual-bench-locked-fails" \
-	"$(MAKE) --no-print-directory lp-survivor-33 lp-survivor-33-fails" \
+	"$(MAKE) --no-print-directory lp-survivor-33 lp-survivor-33-fails dual-survivors dual-survivors-fails" \
 	"$(MAKE) --no-print-directory lp-gate-check lp-gate-check-fails lp-gate-reset lp-gate-reset-fails" \
 	"$(MAKE) --no-print-directory bench-period bench-period-fails" \
 	"$(MAKE) --no-print-directory check-withdrawn-link check-withdrawn-fails" \
