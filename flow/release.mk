@@ -1,13 +1,14 @@
-# Releases 1.1 to 1.5 held to their recorded layouts
+# Releases 1.1 to 1.6 held to their recorded layouts
 
 RELEASE_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 RELEASE_13_RECORD := flow/release/release-1.3.toml
 RELEASE_14_RECORD := flow/release/release-1.4.toml
 RELEASE_15_RECORD := flow/release/release-1.5.toml
+RELEASE_16_RECORD := flow/release/release-1.6.toml
 
 .PHONY: release-1.3-layouts release-1.3-identity release-1.3-identity-fails release-1.4-layouts release-1.4-identity \
-	release-1.5-layouts release-1.5-identity
+	release-1.5-layouts release-1.5-identity release-1.6-layouts release-1.6-identity
 
 # Every final layout of release 1.3, from release 1.1's stages through both ECOs
 release-1.3-layouts: gds-engine gds-top eco-engine-final eco-top-final metal-top-final
@@ -45,5 +46,11 @@ release-1.5-layouts: lp-top
 
 release-1.5-identity: release-1.5-layouts
 	$(PYTHON) flow/release/check_identity.py --record $(RELEASE_15_RECORD) --build $(BUILD)
+
+# The derivative's final layout, for the releases after 1.6
+release-1.6-layouts: dual-top
+
+release-1.6-identity: release-1.6-layouts
+	$(PYTHON) flow/release/check_identity.py --record $(RELEASE_16_RECORD) --build $(BUILD)
 
 .DEFAULT_GOAL := $(RELEASE_DEFAULT_GOAL)

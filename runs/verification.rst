@@ -696,3 +696,90 @@ release run. The times below are the first run's.
      - 73 s
    * - model tests
      - 2 s
+
+Release 1.6
+-----------
+
+The derivative's bench is the part's top bench with ``eco/dual_tb.patch``
+on the derivative's RTL (``eco/dual_rtl.patch``), at a ``clk`` period of
+943.4 ps. The patch counts two engines in the tile time, expects ``ID``
+0x5059_5203 and ``ENGINES`` 2 at 0x2C, rejects heights that are no
+multiple of 16, and compares three frames with a 16-row remainder
+(64 x 48, 96 x 80, 32 x 48, from ``tests/dual/gen_cases.py`` and the
+model) with the model's records and memory image in run ``test=edges``,
+beside the locked cases. Under ``signoff/pyr_top_dual.toml`` (run
+``dual``) its twelve runs pass with every assertion in, the macro clock
+assertion, the three-cycle read and the one-cycle arbitration among them,
+and the tile time is 1,929 cycles in run ``workload`` and 1,916 at 340
+cycles of read latency. ``make dual-bench-uhd`` runs a 3840 x 2160
+frame, generated into the build folder, with no beat different.
+
+The part's locked bench on the derivative's RTL (``make
+dual-bench-locked``) passes eight runs and fails exactly ``workload`` and
+``latency`` on the tile time over four engines (3,860 and 3,832 cycles),
+``apb_reset`` on ``ID`` and ``registers`` on ``ID`` and offset 0x2C;
+``make dual-bench-locked-fails`` fails the same check on the part's
+four-engine RTL, where every run passes. The model's 53 tests pass and
+the locked cases regenerate from it byte for byte (``make dual-cases``
+compares the derivative's).
+
+Coverage and mutants. The sign-off's default draw catches 27 of 30 at
+the derivative's top. Survivor 5 (a line beat register's gate without
+its reset term), 16 (requester 0 dropped from one staging arbiter's
+priority term) and 26 (the low bit of engine 1's drain count held at 0)
+are release 1.3's kinds of site. Each gets a bench at its unit's ports
+(``tests/dual/``): the gated register is cleared in each of nine resets,
+the arbiter matches a round-robin reference from reset with both
+requesting in the first cycle, and the level control keeps its drain
+gaps of 17 and 11 cycles. ``make dual-survivors`` passes them, and
+``make dual-survivors-fails`` fails each on its mutated copy
+(``tests/mutants/dual5.patch``, ``dual16.patch``, ``dual26.patch``).
+No top bench run sees them. The part's engine survivor 33 is caught the
+same way, by a bench of 3,000 coarse reads of the bank memory (``make
+lp-survivor-33``, and ``lp-survivor-33-fails`` on the mutated copy with
+1,482 tag mismatches), and its engine-level proof from reset ended
+undecided (``make lp-survivor-33-proof``, listed).
+
+Equivalence. The derivative's final top netlist is equivalent to its RTL
+in functional mode, the engines compared at their pins (``make
+eqcheck-dual-top``), and ``make eqcheck-dual-top-fails`` sees a copy with
+one gate changed differ.
+
+CI. The derivative's top takes the part's top's coverage, mutant and
+placement slots, with the derivative's own bench checks, and the part's
+top keeps its lock, design and bench and an early check on its
+synthesized netlist. The benches of release 1.3's top and of the grade,
+and the engine's coverage and mutants, whose RTL no later release
+changes, moved into ``make signoff``, where the whole sign-offs of
+release 1.3's top, the grade and release 1.2's engine (the same engine
+RTL) run them. On a clean clone of ``afd089f`` with an empty HOME, CI
+passed its 41 steps in 1,420 s, the engine's coverage and mutants still
+in (144 s); they left CI after that run. @@CIFINAL@@
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Time
+   * - release 1.1's engine: lock, design, bench, coverage, mutants
+     - 144 s
+   * - lock and design of releases 1.1 to 1.4, the 256x32 engine's bench, the sources
+     - 71 s
+   * - part: engine lock, design and bench; top lock, design and bench
+     - 129 s
+   * - derivative's top: lock, design, bench, coverage, mutants
+     - 699 s
+   * - derivative's cases, the part's bench on its RTL and the failing copy, survivor 33's bench
+     - 23 s
+   * - macro-gate assertion and its failing copies, ``error_irq`` at three periods, withdrawn macro
+     - 11 s
+   * - part's engine placed; stage checks; equivalence and its failing copy
+     - 67 s
+   * - derivative's top placed on the placed engine's views
+     - 25 s
+   * - early checks of the part's engine (placed), the part's top (synthesized) and the derivative's top (placed)
+     - 172 s
+   * - utilization, channels, SLVT share, reset, scan shift, die aspect, floorplan, withdrawn, feed points and their failing copies
+     - 71 s
+   * - model tests
+     - 3 s
