@@ -79,6 +79,20 @@ pyr_top_1150,setup_slack_ns,0.022495
 pyr_top_1150,synth_cells,14640
 pyr_top_1150,timed_endpoints,24722
 pyr_top_1150,wire_length_um,332933
+pyr_top_dual,bench_tile_cycles,1929
+pyr_top_dual,cell_area_um2,3177.29
+pyr_top_dual,core_area_um2,47850.5
+pyr_top_dual,die_area_um2,48324.2
+pyr_top_dual,excepted_endpoints,596
+pyr_top_dual,exceptions,10
+pyr_top_dual,hold_slack_ns,0.004164
+pyr_top_dual,max_delays_ns,15.9434
+pyr_top_dual,period_ns,0.9434
+pyr_top_dual,power_mw,146.929
+pyr_top_dual,setup_slack_ns,0.091094
+pyr_top_dual,synth_cells,11573
+pyr_top_dual,timed_endpoints,19178
+pyr_top_dual,wire_length_um,244825
 pyr_top_eco,bench_tile_cycles,2051
 pyr_top_eco,cell_area_um2,4084.09
 pyr_top_eco,core_area_um2,75538.6
