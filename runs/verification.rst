@@ -734,7 +734,9 @@ requesting in the first cycle, and the level control keeps its drain
 gaps of 17 and 11 cycles. ``make dual-survivors`` passes them, and
 ``make dual-survivors-fails`` fails each on its mutated copy
 (``tests/mutants/dual5.patch``, ``dual16.patch``, ``dual26.patch``).
-No top bench run sees them. The part's engine survivor 33 is caught the
+No top bench run sees them. The three modules are the part's, byte for
+byte, so the same benches catch the part's top survivors 8, 16 and 27 of
+release 1.5's draw. The part's engine survivor 33 is caught the
 same way, by a bench of 3,000 coarse reads of the bank memory (``make
 lp-survivor-33``, and ``lp-survivor-33-fails`` on the mutated copy with
 1,482 tag mismatches), and its engine-level proof from reset ended
