@@ -756,32 +756,37 @@ changes, moved into ``make signoff``, where the whole sign-offs of
 release 1.3's top, the grade and release 1.2's engine (the same engine
 RTL) run them. On a clean clone of ``afd089f`` with an empty HOME, CI
 passed its 41 steps in 1,420 s, the engine's coverage and mutants still
-in (144 s); they left CI after that run. @@CIFINAL@@
+in (144 s). On a clean clone of ``2d5e42e``, without them and with the
+benches of the derivative's mutant survivors added, beside the release
+run, CI passed its 41 steps in 1,331 s, over the aim of about 20 minutes
+by two; its longest step is the derivative's top bench with coverage and
+mutants (700 s, against 749 s for the part's top at release 1.5). The
+times below are that run's.
 
 .. list-table::
    :header-rows: 1
 
    * - Steps
      - Time
-   * - release 1.1's engine: lock, design, bench, coverage, mutants
-     - 144 s
+   * - release 1.1's engine: lock, design, bench
+     - 24 s
    * - lock and design of releases 1.1 to 1.4, the 256x32 engine's bench, the sources
-     - 71 s
+     - 73 s
    * - part: engine lock, design and bench; top lock, design and bench
-     - 129 s
+     - 137 s
    * - derivative's top: lock, design, bench, coverage, mutants
-     - 699 s
-   * - derivative's cases, the part's bench on its RTL and the failing copy, survivor 33's bench
-     - 23 s
+     - 701 s
+   * - derivative's cases, the part's bench on its RTL and the failing copy, the survivors' benches
+     - 27 s
    * - macro-gate assertion and its failing copies, ``error_irq`` at three periods, withdrawn macro
-     - 11 s
+     - 12 s
    * - part's engine placed; stage checks; equivalence and its failing copy
-     - 67 s
+     - 72 s
    * - derivative's top placed on the placed engine's views
-     - 25 s
+     - 26 s
    * - early checks of the part's engine (placed), the part's top (synthesized) and the derivative's top (placed)
-     - 172 s
+     - 181 s
    * - utilization, channels, SLVT share, reset, scan shift, die aspect, floorplan, withdrawn, feed points and their failing copies
-     - 71 s
+     - 70 s
    * - model tests
      - 3 s

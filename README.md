@@ -150,7 +150,7 @@ Open items:
 - The top bench stops at its first cycles in four-state simulation, on
   unknown AXI outputs before reset; it runs two-state, as the sign-off
   runs it.
-- CI takes about 21 minutes, over its aim of 20 (`runs/verification.rst`).
+- CI takes 1,331 s, over its aim of about 20 minutes (`runs/verification.rst`).
 
 RTL freeze is declared at commit `db59522`; one change came after it, with
 its reason. Release 1.1 changed no RTL; release 1.2 changes the register
