@@ -129,7 +129,8 @@ Open items:
   ports; its proof from reset ended undecided (`make
   lp-survivor-33-proof` fails, listed). The derivative's top survivors 5,
   16 and 26 are caught by benches of their units (`make dual-survivors`,
-  `dual-survivors-fails`), not by the top bench. The top's six survivors
+  `dual-survivors-fails`), not by the top bench; their modules are the
+  part's, so the same benches catch the part's top survivors 8, 16 and 27. The top's six survivors
   of release 1.3's second draw stay unproved (`runs/mutant-proofs.rst`).
 - **Arbitration in the derivative.** With one line writer a staging macro,
   no arbiter meets two requesters in consecutive cycles in the bench, so
