@@ -274,6 +274,11 @@ signoff: disk-space
 	@$(MAKE) --no-print-directory grade-pins
 	@$(MAKE) --no-print-directory dual-top
 	@$(MAKE) --no-print-directory signoff-levels
+	@$(MAKE) --no-print-directory signoff-checks
+
+# The own checks of every release, the power splits and the derivative's hand-off, on the sign-offs as they stand
+.PHONY: signoff-checks
+signoff-checks:
 	@$(MAKE) --no-print-directory metal-own-checks
 	@$(MAKE) --no-print-directory grade-own-checks
 	@$(MAKE) --no-print-directory lp-own-checks
