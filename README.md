@@ -34,6 +34,11 @@ grade) and 1.3 (commit `6dadf9b`) stay as they were: one `make signoff`
 from a clean checkout rebuilds the layouts of releases 1.1 to 1.5, holds
 every final DEF and GDS to its recorded digest, lays out the derivative,
 and signs off every level of releases 1.3 to 1.6 side by side. The
+release run of `3daeef2` stopped on the derivative's `record` check, as
+that commit's `runs/signoff.csv` had no row for it; with the row
+(`a430edd`), the derivative's sign-off and the own checks then ran in the
+same build, so every level is signed off by one run of the release's
+layouts, though not by one `make signoff` from start to end. The
 derivative's figures below are those of run `dual` of `runs/table.rst`,
 made by the flow and settings of the release commit, which the release
 run repeated bit for bit (the top's DEF by SHA-256 and its GDS by content); the part's are those of run `lp`, the grade's
