@@ -441,22 +441,24 @@ early: place-engine place-top
 # changes (release 1.2's engine signs off the same RTL), run in make signoff's whole sign-offs; their lock and
 # design checks stay here, as do those of releases 1.1 and 1.2
 CI_DUAL = DUAL_ENGINE_VIEWS=$(LP_ENGINE)/views
+# Sign-off jobs of a CI step: the derivative top's coverage and mutants are most of CI's time, and run side by side
+CI_JOBS ?= 8
 CI_STEPS := \
-	"signoff run signoff/pyr_engine.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine" \
-	"signoff run signoff/pyr_top.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top" \
-	"signoff run signoff/pyr_engine_256x32.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_256x32" \
+	"signoff run signoff/pyr_engine.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/pyr_engine" \
+	"signoff run signoff/pyr_top.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top" \
+	"signoff run signoff/pyr_engine_256x32.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/pyr_engine_256x32" \
 	"$(MAKE) --no-print-directory eco-sources" \
-	"signoff run signoff/pyr_top_eco.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top_eco" \
+	"signoff run signoff/pyr_top_eco.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_eco" \
 	"$(MAKE) --no-print-directory metal-sources" \
-	"signoff run signoff/pyr_top_metal.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top_metal" \
+	"signoff run signoff/pyr_top_metal.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_metal" \
 	"$(MAKE) --no-print-directory grade-sources" \
-	"signoff run signoff/pyr_engine_1150.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_engine_1150" \
-	"signoff run signoff/pyr_top_1150.toml --only lock,design -j 4 --out $(BUILD)/ci/pyr_top_1150" \
+	"signoff run signoff/pyr_engine_1150.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_engine_1150" \
+	"signoff run signoff/pyr_top_1150.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_1150" \
 	"$(MAKE) --no-print-directory lp-sources" \
-	"signoff run signoff/pyr_engine_lp.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_engine_lp" \
-	"signoff run signoff/pyr_top_lp.toml --only lock,design,bench -j 4 --out $(BUILD)/ci/pyr_top_lp" \
+	"signoff run signoff/pyr_engine_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/pyr_engine_lp" \
+	"signoff run signoff/pyr_top_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_lp" \
 	"$(MAKE) --no-print-directory dual-sources" \
-	"signoff run signoff/pyr_top_dual.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/pyr_top_dual" \
+	"signoff run signoff/pyr_top_dual.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_dual" \
 	"$(MAKE) --no-print-directory dual-cases dual-bench-locked dual-bench-locked-fails" \
 	"$(MAKE) --no-print-directory lp-survivor-33 lp-survivor-33-fails dual-survivors dual-survivors-fails" \
 	"$(MAKE) --no-print-directory lp-gate-check lp-gate-check-fails lp-gate-reset lp-gate-reset-fails" \

@@ -269,7 +269,7 @@ release 1.3's own verification.
      - CI was already over its aim, and the derivative would add about 840 s.
      - medium
      - The derivative's top takes the part's top's coverage, mutant and placement slots; the part's top keeps lock, design and bench with an early check on its synthesized netlist; the benches of release 1.3's top and the grade move into ``make signoff``'s whole sign-offs.
-     - CI on clean clones with an empty HOME: 41 steps passed in 1,420 s on ``afd089f`` and, with the engine's coverage and mutants moved into ``make signoff``, in 1,331 s on ``2d5e42e`` beside the release run, the derivative's top bench with coverage and mutants taking 700 s; the step times are in the verification record. Passing, over the time aim by two minutes.
+     - CI on clean clones with an empty HOME: 41 steps passed in 1,420 s on ``afd089f`` and, with the engine's coverage and mutants moved into ``make signoff``, in 1,331 s on ``2d5e42e`` beside the release run, the derivative's top bench with coverage and mutants taking 700 s; with CI's sign-off steps at eight jobs, 41 steps passed in 1,014 s on a clean clone of ``a672949`` with that change, beside the release run, the derivative's top step taking 409 s; the step times are in the verification record. Passing, within the time aim.
    * - DD-5
      - The release run would keep earlier verdicts for release 1.3, the grade and the part, while the design is signed off only by one run at every level.
      - high

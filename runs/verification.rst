@@ -760,33 +760,54 @@ in (144 s). On a clean clone of ``2d5e42e``, without them and with the
 benches of the derivative's mutant survivors added, beside the release
 run, CI passed its 41 steps in 1,331 s, over the aim of about 20 minutes
 by two; its longest step is the derivative's top bench with coverage and
-mutants (700 s, against 749 s for the part's top at release 1.5). The
-times below are that run's.
+mutants (700 s, against 749 s for the part's top at release 1.5).
+
+CI's sign-off steps then took eight jobs in place of four (``CI_JOBS`` in
+the Makefile), since the derivative's coverage and mutant benches are
+independent simulations that the sign-off runs side by side. On a clean
+clone of ``a672949`` with that change applied and an empty HOME, beside
+the release run of ``a672949``, CI passed its 41 steps in 1,014 s, within
+the aim of about 20 minutes; the derivative's top step took 409 s with
+the same verdicts (16 of 16 bench items, 3 of 3 coverage items, mutants
+with survivors 5, 16 and 26 as before). The times below are that run's,
+with the run of ``2d5e42e`` at four jobs beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Steps
-     - Time
+     - Time, eight jobs
+     - Time, four jobs
    * - release 1.1's engine: lock, design, bench
+     - 19 s
      - 24 s
    * - lock and design of releases 1.1 to 1.4, the 256x32 engine's bench, the sources
+     - 65 s
      - 73 s
    * - part: engine lock, design and bench; top lock, design and bench
+     - 126 s
      - 137 s
    * - derivative's top: lock, design, bench, coverage, mutants
+     - 410 s
      - 701 s
    * - derivative's cases, the part's bench on its RTL and the failing copy, the survivors' benches
+     - 25 s
      - 27 s
    * - macro-gate assertion and its failing copies, ``error_irq`` at three periods, withdrawn macro
      - 12 s
+     - 12 s
    * - part's engine placed; stage checks; equivalence and its failing copy
+     - 73 s
      - 72 s
    * - derivative's top placed on the placed engine's views
      - 26 s
+     - 26 s
    * - early checks of the part's engine (placed), the part's top (synthesized) and the derivative's top (placed)
+     - 182 s
      - 181 s
    * - utilization, channels, SLVT share, reset, scan shift, die aspect, floorplan, withdrawn, feed points and their failing copies
+     - 68 s
      - 70 s
    * - model tests
+     - 3 s
      - 3 s

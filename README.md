@@ -156,7 +156,6 @@ Open items:
 - The top bench stops at its first cycles in four-state simulation, on
   unknown AXI outputs before reset; it runs two-state, as the sign-off
   runs it.
-- CI takes 1,331 s, over its aim of about 20 minutes (`runs/verification.rst`).
 
 RTL freeze is declared at commit `db59522`; one change came after it, with
 its reason. Release 1.1 changed no RTL; release 1.2 changes the register
@@ -192,7 +191,9 @@ installed OpenROAD flow scripts (`$FLOW_HOME`), and the sign-off command
 
     make ci
 
-`.ci/run` installs what CI needs and calls `make ci`. `make` with no
+`.ci/run` installs what CI needs and calls `make ci`, whose sign-off
+steps take eight jobs (`CI_JOBS`): 41 steps in 1,014 s on this machine
+(`runs/verification.rst`). `make` with no
 target builds every final layout of releases 1.3 to 1.6 (`make all`).
 `make signoff` checks the free disk space (`make disk-space`), rebuilds
 releases 1.1 to 1.5 from a clean checkout (release 1.1's layouts, the
