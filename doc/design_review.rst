@@ -274,7 +274,7 @@ release 1.3's own verification.
      - The release run would keep earlier verdicts for release 1.3, the grade and the part, while the design is signed off only by one run at every level.
      - high
      - ``make signoff`` signs off every level of releases 1.3 to 1.6 in the one run, the engines three at a time and the tops two at a time, each with its own ``--out``, after the disk check and the rebuilds held to their digests.
-     - The release run of ``3daeef2`` from an empty build folder held 18 of 18 recorded layouts, laid out the derivative bit for bit as in run ``dual`` and signed off the seven levels side by side in 7,572 s (12,676 s for release 1.5's whole run in series), the engines ``SIGNOFF PASS`` and the tops ``SIGNOFF OPEN`` on their ``tool:`` rows, but the derivative's ``record`` check failed, since that commit's ``runs/signoff.csv`` had no row for it, and the run stopped after 8,746 s. At ``a430edd``, with the row, the derivative's sign-off (``SIGNOFF OPEN`` on its ``tool:`` row alone) and ``make signoff-checks`` ran in the same build in 3,232 s (record "Release 1.6"). Open: no single ``make signoff`` ran from start to end.
+     - The release run of ``3daeef2`` from an empty build folder held 18 of 18 recorded layouts, laid out the derivative bit for bit as in run ``dual`` and signed off the seven levels side by side in 7,572 s (12,676 s for release 1.5's whole run in series), the engines ``SIGNOFF PASS`` and the tops ``SIGNOFF OPEN`` on their ``tool:`` rows, but the derivative's ``record`` check failed, since that commit's ``runs/signoff.csv`` had no row for it, and the run stopped after 8,746 s. At ``a430edd``, with the row, the derivative's sign-off (``SIGNOFF OPEN`` on its ``tool:`` row alone) and ``make signoff-checks`` ran in the same build in 3,232 s (record "Release 1.6"). Then one ``make signoff`` from a fresh clone of ``a672949`` (the same layout inputs) with an empty build folder ran from start to end in 11,222 s, exit 0: 18 of 18 layouts held, the derivative bit for bit, the seven sign-offs side by side in 6,990 s with the same verdicts, every own check passed or open as listed, power splits and the derivative's hand-off with its failing copies. Passing.
    * - RV-7
      - The part's top was laid out with the router's noise cures off while nothing times crosstalk, and its flat hold was +3.9 ps.
      - high
