@@ -770,7 +770,9 @@ the release run of ``a672949``, CI passed its 41 steps in 1,014 s, within
 the aim of about 20 minutes; the derivative's top step took 409 s with
 the same verdicts (16 of 16 bench items, 3 of 3 coverage items, mutants
 with survivors 5, 16 and 26 as before). The times below are that run's,
-with the run of ``2d5e42e`` at four jobs beside them.
+with the run of ``2d5e42e`` at four jobs beside them. On a clean clone of
+``943ec14`` (the same steps), alone on the machine, CI passed its 41
+steps in 997 s.
 
 .. list-table::
    :header-rows: 1
