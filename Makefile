@@ -26,6 +26,7 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/dual_survivors.mk
 -include flow/dual_bench.mk
 -include flow/xtalk.mk
+-include flow/si.mk
 -include flow/hold.mk
 -include flow/tree.mk
 -include flow/release.mk
@@ -39,6 +40,16 @@ ENGINE_SDC ?= constraints/pyr_engine/func.sdc
 TOP_SDC    ?= constraints/pyr_top/func.sdc
 # the constraints that the top's repair on global routes meets, which may add margins to the delivered ones
 TOP_REPAIR_SDC ?= $(TOP_SDC)
+
+# Stages that time under the router's aim get its hook, the finish stage one that ends it, and the views one
+# that sees it ended; a level with a repair on its routes finishes from that stage's database
+STAGE_AIM  ?=
+FINISH_AIM ?=
+VIEWS_AIM  ?=
+ENGINE_ROUTED       ?= $(ENGINE)/routed.odb
+ENGINE_ROUTED_STAGE ?= route-engine
+TOP_ROUTED          ?= $(TOP)/routed.odb
+TOP_ROUTED_STAGE    ?= route-top
 
 # Settings that every layout stage reads
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT) PNR_THREADS=$(PNR_THREADS) FLOW_DIR=flow $(LAYOUT_EXTRA)
@@ -99,7 +110,7 @@ place-engine: floorplan-engine
 		--inputs $(ENGINE)/floorplan.odb $(ENGINE_SDC) $(FLOW_COMMON) flow/common/place.tcl \
 		flow/common/scan_stitch.tcl flow/common/enable_tree.tcl flow/common/timing_report.tcl $(ENGINE_SETTINGS) \
 		--outputs $(ENGINE)/placed.odb $(ENGINE)/placed.def $(ENGINE)/scan_chains.tsv \
-		-- env $(ENGINE_ENV) $(call layout,flow/common/place.tcl)
+		-- env $(ENGINE_ENV) $(STAGE_AIM) $(call layout,flow/common/place.tcl)
 	@cat $(ENGINE)/reports/placed_timing.rpt | head -4
 
 
@@ -125,22 +136,22 @@ clock-engine: place-engine
 	@$(STAGE) --name clock-engine --stamp $(ENGINE)/.clock.stamp --log $(ENGINE)/logs/clock.log \
 		--inputs $(ENGINE)/placed.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/clock.tcl flow/common/clock_sinks.tcl \
 		$(ENGINE_STAGES) --outputs $(ENGINE)/clocked.odb \
-		-- env $(ENGINE_STAGE_ENV) $(call layout,flow/common/clock.tcl)
+		-- env $(ENGINE_STAGE_ENV) $(STAGE_AIM) $(call layout,flow/common/clock.tcl)
 	@head -3 $(ENGINE)/reports/clocked_timing.rpt | tail -2
 
 route-engine: clock-engine
 	@$(STAGE) --name route-engine --stamp $(ENGINE)/.route.stamp --log $(ENGINE)/logs/route.log \
 		--inputs $(ENGINE)/clocked.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/route.tcl $(ENGINE_STAGES) \
 		--outputs $(ENGINE)/routed.odb \
-		-- env $(ENGINE_STAGE_ENV) $(call layout,flow/common/route.tcl)
+		-- env $(ENGINE_STAGE_ENV) $(STAGE_AIM) $(call layout,flow/common/route.tcl)
 	@head -3 $(ENGINE)/reports/repaired_timing.rpt | tail -2
 
-finish-engine: route-engine
+finish-engine: $(ENGINE_ROUTED_STAGE)
 	@$(STAGE) --name finish-engine --stamp $(ENGINE)/.finish.stamp --log $(ENGINE)/logs/finish.log \
-		--inputs $(ENGINE)/routed.odb $(ENGINE_SDC) $(STAGE_COMMON) flow/common/finish.tcl $(ENGINE_STAGES) \
+		--inputs $(ENGINE_ROUTED) $(ENGINE_SDC) $(STAGE_COMMON) flow/common/finish.tcl $(ENGINE_STAGES) \
 		--outputs $(ENGINE)/final/pyr_engine.odb $(ENGINE)/final/pyr_engine.def $(ENGINE)/final/pyr_engine.v \
 		$(foreach corner,slow typical fast,$(ENGINE)/final/pyr_engine_$(corner).spef) \
-		-- env $(ENGINE_STAGE_ENV) $(call layout,flow/common/finish.tcl)
+		-- env $(ENGINE_STAGE_ENV) FINISH_DB=$(ENGINE_ROUTED) $(FINISH_AIM) $(call layout,flow/common/finish.tcl)
 	@head -3 $(ENGINE)/reports/final_timing.rpt | tail -2
 
 # GDS in KLayout with the platform's layer map: $(call merge_gds,DEF,GDS,CELL_GDS,BLOCK_LEFS)
@@ -166,7 +177,7 @@ final-views-engine: finish-engine
 			--inputs $(ENGINE)/final/pyr_engine.odb $(ENGINE)/final/pyr_engine_$$corner.spef \
 			$(ENGINE_FINAL_VIEWS)/func_views.sdc flow/common/setup.tcl flow/common/views.tcl \
 			--outputs $(ENGINE_FINAL_VIEWS)/pyr_engine_$$corner.lib \
-			-- env $(ENGINE_ENV) FLOW_CORNER=$$corner VIEW_SDC=$(ENGINE_FINAL_VIEWS)/func_views.sdc \
+			-- env $(ENGINE_ENV) $(VIEWS_AIM) FLOW_CORNER=$$corner VIEW_SDC=$(ENGINE_FINAL_VIEWS)/func_views.sdc \
 			VIEW_DB=$(ENGINE)/final/pyr_engine.odb VIEW_SPEF=$(ENGINE)/final/pyr_engine_$$corner.spef \
 			VIEW_DIR=$(ENGINE_FINAL_VIEWS) $(call layout,flow/common/views.tcl) || exit 1; \
 	done
@@ -187,7 +198,7 @@ place-top: floorplan-top
 		--inputs $(TOP)/floorplan.odb $(TOP_SDC) $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/enable_tree.tcl \
 		flow/common/timing_report.tcl $(TOP_SETTINGS) $(ENGINE_VIEW_DIR)/pyr_engine_slow.lib \
 		--outputs $(TOP)/placed.odb $(TOP)/placed.def $(TOP)/scan_chains.tsv \
-		-- env $(TOP_ENV) $(call layout,flow/common/place.tcl)
+		-- env $(TOP_ENV) $(STAGE_AIM) $(call layout,flow/common/place.tcl)
 	@cat $(TOP)/reports/placed_timing.rpt | head -4
 
 top: place-top
@@ -200,22 +211,22 @@ clock-top: place-top
 	@$(STAGE) --name clock-top --stamp $(TOP)/.clock.stamp --log $(TOP)/logs/clock.log \
 		--inputs $(TOP)/placed.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/clock.tcl flow/common/clock_sinks.tcl \
 		flow/pyr_top/trunk.tcl $(TOP_STAGES) $(TOP_VIEW_INPUTS) --outputs $(TOP)/clocked.odb \
-		-- env $(TOP_STAGE_ENV) $(call layout,flow/common/clock.tcl)
+		-- env $(TOP_STAGE_ENV) $(STAGE_AIM) $(call layout,flow/common/clock.tcl)
 	@head -3 $(TOP)/reports/clocked_timing.rpt | tail -2
 
 route-top: clock-top
 	@$(STAGE) --name route-top --stamp $(TOP)/.route.stamp --log $(TOP)/logs/route.log \
 		--inputs $(TOP)/clocked.odb $(TOP_SDC) $(TOP_REPAIR_SDC) $(STAGE_COMMON) flow/common/route.tcl $(TOP_STAGES) \
 		$(TOP_VIEW_INPUTS) --outputs $(TOP)/routed.odb \
-		-- env $(TOP_STAGE_ENV) REPAIR_SDC=$(TOP_REPAIR_SDC) $(call layout,flow/common/route.tcl)
+		-- env $(TOP_STAGE_ENV) REPAIR_SDC=$(TOP_REPAIR_SDC) $(STAGE_AIM) $(call layout,flow/common/route.tcl)
 	@head -3 $(TOP)/reports/repaired_timing.rpt | tail -2
 
-finish-top: route-top
+finish-top: $(TOP_ROUTED_STAGE)
 	@$(STAGE) --name finish-top --stamp $(TOP)/.finish.stamp --log $(TOP)/logs/finish.log \
-		--inputs $(TOP)/routed.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/finish.tcl $(TOP_STAGES) \
+		--inputs $(TOP_ROUTED) $(TOP_SDC) $(STAGE_COMMON) flow/common/finish.tcl $(TOP_STAGES) \
 		$(TOP_VIEW_INPUTS) --outputs $(TOP)/final/pyr_top.odb $(TOP)/final/pyr_top.def $(TOP)/final/pyr_top.v \
 		$(foreach corner,slow typical fast,$(TOP)/final/pyr_top_$(corner).spef) \
-		-- env $(TOP_STAGE_ENV) $(call layout,flow/common/finish.tcl)
+		-- env $(TOP_STAGE_ENV) FINISH_DB=$(TOP_ROUTED) $(FINISH_AIM) $(call layout,flow/common/finish.tcl)
 	@head -3 $(TOP)/reports/final_timing.rpt | tail -2
 
 # The engine's GDS as its own layout gives it; a top on delivered views takes the delivered GDS
@@ -237,7 +248,7 @@ final-views-top: finish-top
 			--inputs $(TOP)/final/pyr_top.odb $(TOP)/final/pyr_top_$$corner.spef $(ENGINE_VIEW_DIR)/pyr_engine_$$corner.lib \
 			$(TOP_FINAL_VIEWS)/func_views.sdc flow/common/setup.tcl flow/common/views.tcl \
 			--outputs $(TOP_FINAL_VIEWS)/pyr_top_$$corner.lib \
-			-- env $(TOP_ENV) FLOW_CORNER=$$corner VIEW_SDC=$(TOP_FINAL_VIEWS)/func_views.sdc \
+			-- env $(TOP_ENV) $(VIEWS_AIM) FLOW_CORNER=$$corner VIEW_SDC=$(TOP_FINAL_VIEWS)/func_views.sdc \
 			VIEW_DB=$(TOP)/final/pyr_top.odb VIEW_SPEF=$(TOP)/final/pyr_top_$$corner.spef \
 			VIEW_DIR=$(TOP_FINAL_VIEWS) $(call layout,flow/common/views.tcl) || exit 1; \
 	done

@@ -4,7 +4,10 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 set out $::env(LEVEL_BUILD)
 set design $::env(DESIGN)
-read_db $out/routed.odb
+read_db [expr {[info exists ::env(FINISH_DB)] ? $::env(FINISH_DB) : "$out/routed.odb"}]
+if {[info exists ::env(AIM_OFF_HOOK)] && $::env(AIM_OFF_HOOK) ne ""} {
+    source $::env(AIM_OFF_HOOK)
+}
 eval [exec python3 $::env(FLOW_DIR)/common/settings.py $::env(LEVEL_STAGES)]
 set block [ord::get_db_block]
 

@@ -19,6 +19,11 @@ if {[info exists ::env(VIEW_DB)]} {
     estimate_parasitics -placement
 }
 
+# A level laid out under the router's aim must have it off in the database that its views come from
+if {[info exists ::env(AIM_CHECK_HOOK)] && $::env(AIM_CHECK_HOOK) ne ""} {
+    source $::env(AIM_CHECK_HOOK)
+}
+
 file mkdir $views
 write_timing_model -library_name ${design}_${corner} $views/${design}_${corner}.lib
 puts "views: wrote $views/${design}_${corner}.lib"
