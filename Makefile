@@ -26,7 +26,9 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/dual_survivors.mk
 -include flow/dual_bench.mk
 -include flow/xtalk.mk
+-include flow/calibrate.mk
 -include flow/si.mk
+-include flow/merged.mk
 -include flow/hold.mk
 -include flow/tree.mk
 -include flow/release.mk
@@ -484,6 +486,12 @@ CI_STEPS := \
 	"$(MAKE) --no-print-directory on-lp-synth-top" \
 	"signoff run signoff/pyr_top_lp.toml --early $(LP_TOP)/synth/pyr_top.v -D engine_views=$(LP_ENGINE)/views --out $(BUILD)/early/pyr_top_lp" \
 	"signoff run signoff/pyr_top_dual.toml --early $(DUAL_TOP)/placed.def -D engine_views=$(LP_ENGINE)/views --out $(BUILD)/early/pyr_top_dual" \
+	"signoff run signoff/pyr_engine_si.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_engine_si" \
+	"signoff run signoff/pyr_top_si.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_si" \
+	"$(MAKE) --no-print-directory on-si-place-engine" \
+	"signoff run signoff/pyr_engine_si.toml --early $(SI_ENGINE)/placed.def --out $(BUILD)/early/pyr_engine_si" \
+	"$(MAKE) --no-print-directory on-si-synth-top" \
+	"signoff run signoff/pyr_top_si.toml --early $(SI_TOP)/synth/pyr_top.v -D engine_views=$(LP_ENGINE)/views --out $(BUILD)/early/pyr_top_si" \
 	"$(MAKE) --no-print-directory dual-check-utilization dual-check-utilization-fails $(CI_DUAL)" \
 	"$(MAKE) --no-print-directory dual-check-channels dual-check-channels-fails $(CI_DUAL)" \
 	"$(MAKE) --no-print-directory dual-check-slvt-share dual-check-slvt-share-fails $(CI_DUAL)" \

@@ -7,8 +7,9 @@ read_db $out/routed.odb
 eval [exec python3 $::env(FLOW_DIR)/common/settings.py $::env(LEVEL_STAGES)]
 set block [ord::get_db_block]
 
+# Repair to the level's repair constraints, which may add margins to the delivered ones
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+read_constraints [expr {[info exists ::env(REPAIR_SDC)] ? $::env(REPAIR_SDC) : $::env(SDC)}]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {DFFHQ* DFFLQ* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -21,6 +22,11 @@ check_supplies $block {VDD VSS} repair
 
 write_db $out/repaired.odb
 puts "routed_repair: wrote $out/repaired.odb"
+
+if {[info exists ::env(REPAIR_SDC)] && $::env(REPAIR_SDC) ne $::env(SDC)} {
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
 
 set stage routed_repair
 set parasitics extracted
