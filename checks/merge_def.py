@@ -177,11 +177,11 @@ def symmetric(rectangles):
     return shapes == flipped_x and shapes == flipped_y
 
 
-def parse_wiring(statement):
-    """Supply net statement: name, connections and wire segments (layer, width, shape, items)"""
+def net_tokens(statement, what):
+    """Tokens of a net statement, its name and connections, and the index of the token after them"""
     tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
     if tokens[0] != "-" or tokens[-1] != ";":
-        raise CheckError(f"unreadable special net: {statement[:120]}")
+        raise CheckError(f"unreadable {what}: {statement[:120]}")
     name = tokens[1]
     at = 2
     connections = []
@@ -189,6 +189,12 @@ def parse_wiring(statement):
         end = tokens.index(")", at)
         connections.append(tokens[at + 1:end])
         at = end + 1
+    return tokens, name, connections, at
+
+
+def parse_wiring(statement):
+    """Supply net statement: name, connections and wire segments (layer, width, shape, items)"""
+    tokens, name, connections, at = net_tokens(statement, "special net")
     use = None
     segments = []
     current = None
@@ -295,104 +301,154 @@ def lef_supply_pins(path, macro):
     return pins
 
 
+def wirings(lines):
+    """Parsed supply net statements of a SPECIALNETS section"""
+    for statement in statements(lines):
+        yield parse_wiring(statement)
+
+
+def via_definition(via, vias, tech, where):
+    """Rectangles of a via that a level's wiring uses, from its DEF or the LEF, and whether it is centred"""
+    if via in vias:
+        _, _, rectangles, centred = vias[via]
+        return rectangles, centred
+    if via in tech:
+        return tech[via][1], True
+    raise CheckError(f"{where} uses via {via}, which neither its DEF nor the LEF defines")
+
+
+def mirrors_safely(rectangles, centred):
+    return centred and (rectangles is None or symmetric(rectangles))
+
+
+class Levels:
+    """The top's and the engine's DEF sections, read for a merge, with the engines' placements"""
+
+    def __init__(self, args, top_sections, engine_sections, label):
+        self.args = args
+        self.label = label
+        self.sizes = lef_macros(args.lefs + [args.engine_lef])
+        if args.engine_macro not in self.sizes:
+            raise CheckError(f"{args.engine_lef} has no macro {args.engine_macro}")
+        self.tech = lef_vias(args.tech_lef)
+        self.empty = re.compile(args.empty_cells)
+
+        # Read both levels
+        print(f"{label}: reading {args.top_def}", flush=True)
+        self.top_header, self.top = read_sections(args.top_def, top_sections)
+        print(f"{label}: reading {args.engine_def}", flush=True)
+        self.engine_header, self.engine = read_sections(args.engine_def, engine_sections)
+        self.units = parse_units(self.top_header, args.top_def)
+        if parse_units(self.engine_header, args.engine_def) != self.units:
+            raise CheckError("the two DEFs differ in their units")
+        width, height = (round(value * self.units) for value in self.sizes[args.engine_macro][:2])
+        if parse_die(self.engine_header, args.engine_def) != (0, 0, width, height):
+            raise CheckError(f"the engine's die {parse_die(self.engine_header, args.engine_def)} is not its "
+                             f"abstract's outline (0, 0, {width}, {height})")
+        self.size = (width, height)
+        self.placements = {}
+        # Left-out cells by (level, master)
+        self.dropped = {}
+
+    def top_cells(self, turns=ORIENTATIONS, unplaced="engine {name} is not placed"):
+        """The top's own cells as (statement, name, master, place); places each engine by origin and orientation"""
+        for statement in statements(self.top["COMPONENTS"]):
+            name, master, place = parse_component(statement)
+            if master == self.args.engine_macro:
+                if place is None or place[3] not in turns:
+                    raise CheckError(unplaced.format(name=name, turn=place[3] if place else None))
+                self.placements[name] = Placement((place[1], place[2]), place[3], self.size)
+                continue
+            if self.empty.match(master):
+                self.dropped[("top", master)] = self.dropped.get(("top", master), 0) + 1
+                continue
+            yield statement, name, master, place
+        if not self.placements:
+            raise CheckError(f"no {self.args.engine_macro} instance in {self.args.top_def}")
+        print(f"{self.label}: {len(self.placements)} engines: " + ", ".join(
+            f"{name} at ({place.origin[0] / self.units:g}, {place.origin[1] / self.units:g}) {place.orientation}"
+            for name, place in sorted(self.placements.items())), flush=True)
+
+    def engine_cells(self):
+        """The engine's cells that hold logic, as (name, master, place)"""
+        cells = []
+        for statement in statements(self.engine["COMPONENTS"]):
+            name, master, place = parse_component(statement)
+            if self.empty.match(master):
+                self.dropped[("engine", master)] = self.dropped.get(("engine", master), 0) + 1
+                continue
+            if master not in self.sizes:
+                raise CheckError(f"no LEF size for {master} of engine cell {name}")
+            if place is None:
+                raise CheckError(f"engine cell {name} is not placed")
+            cells.append((name, master, place))
+        return cells
+
+    def copies(self, cells):
+        """Each engine cell in each engine: prefix, name, master, box in the parent, whether the box lies inside the
+        engine's outline, and its component line"""
+        for prefix, placement in sorted(self.placements.items()):
+            for name, master, (status, x, y, orientation) in cells:
+                cell_width, cell_height = (round(value * self.units) for value in self.sizes[master][:2])
+                if ORIENTATIONS[orientation][0] == 0:
+                    cell_width, cell_height = cell_height, cell_width
+                box = placement.box(x, y, x + cell_width, y + cell_height)
+                turned = BY_MATRIX[compose(placement.matrix, ORIENTATIONS[orientation])]
+                line = f"    - {prefix}/{name} {master} + {status} ( {box[0]} {box[1]} ) {turned} ;"
+                yield prefix, name, master, box, inside(box, placement.outline), line
+
+    def join_vias(self):
+        """Both levels' via definitions and the VIAS lines of the merge, with the engine's renamed vias"""
+        # A name that both use for different vias is renamed in the engine's wiring
+        top_vias = parse_vias(self.top["VIAS"])
+        engine_vias = parse_vias(self.engine["VIAS"])
+        rename = {}
+        via_lines = [f"    {statement}" for statement in statements(self.top["VIAS"])]
+        for statement in statements(self.engine["VIAS"]):
+            name = statement.split()[1]
+            if name in top_vias and top_vias[name][0] == engine_vias[name][0]:
+                continue
+            if name in top_vias:
+                rename[name] = f"{self.args.engine_macro}_{name}"
+                statement = statement.replace(f"- {name} ", f"- {rename[name]} ", 1)
+            via_lines.append(f"    {statement}")
+        return top_vias, engine_vias, via_lines, rename
+
+
 def merge(args):
     """Write the flat DEF and return the instance list and the figures of the merge"""
-    sizes = lef_macros(args.lefs + [args.engine_lef])
-    if args.engine_macro not in sizes:
-        raise CheckError(f"{args.engine_lef} has no macro {args.engine_macro}")
-    tech = lef_vias(args.tech_lef)
-    empty = re.compile(args.empty_cells)
+    levels = Levels(args, ("VIAS", "COMPONENTS", "SPECIALNETS"), ("VIAS", "COMPONENTS", "SPECIALNETS"), "merge")
+    tech, units = levels.tech, levels.units
+    top, engine = levels.top, levels.engine
 
-    # Read both levels
-    print(f"merge: reading {args.top_def}", flush=True)
-    top_header, top = read_sections(args.top_def, ("VIAS", "COMPONENTS", "SPECIALNETS"))
-    print(f"merge: reading {args.engine_def}", flush=True)
-    engine_header, engine = read_sections(args.engine_def, ("VIAS", "COMPONENTS", "SPECIALNETS"))
-    units = parse_units(top_header, args.top_def)
-    if parse_units(engine_header, args.engine_def) != units:
-        raise CheckError("the two DEFs differ in their units")
-    width, height = (round(value * units) for value in sizes[args.engine_macro][:2])
-    if parse_die(engine_header, args.engine_def) != (0, 0, width, height):
-        raise CheckError(f"the engine's die {parse_die(engine_header, args.engine_def)} is not its abstract's "
-                         f"outline (0, 0, {width}, {height})")
-
-    # Place every engine copy by its origin and orientation
-    placements = {}
+    # Keep the top's own cells, placing every engine copy by its origin and orientation
     top_lines = []
     instances = []
-    dropped = {}
-    for statement in statements(top["COMPONENTS"]):
-        name, master, place = parse_component(statement)
-        if master == args.engine_macro:
-            if place is None or place[3] not in ORIENTATIONS:
-                raise CheckError(f"engine {name} is not placed")
-            placements[name] = Placement((place[1], place[2]), place[3], (width, height))
-            continue
-        if empty.match(master):
-            dropped[("top", master)] = dropped.get(("top", master), 0) + 1
-            continue
+    for statement, name, master, place in levels.top_cells():
         if place is None:
             raise CheckError(f"top cell {name} is not placed")
         top_lines.append(f"    {statement}")
         instances.append((name.replace("\\", ""), "top", name.replace("\\", ""), master, place[1], place[2]))
-    if not placements:
-        raise CheckError(f"no {args.engine_macro} instance in {args.top_def}")
-    print(f"merge: {len(placements)} engines: " + ", ".join(
-        f"{name} at ({place.origin[0] / units:g}, {place.origin[1] / units:g}) {place.orientation}"
-        for name, place in sorted(placements.items())), flush=True)
+    placements = levels.placements
 
     # Copy the engine's cells into each engine
-    engine_cells = []
-    for statement in statements(engine["COMPONENTS"]):
-        name, master, place = parse_component(statement)
-        if empty.match(master):
-            dropped[("engine", master)] = dropped.get(("engine", master), 0) + 1
-            continue
-        if master not in sizes:
-            raise CheckError(f"no LEF size for {master} of engine cell {name}")
-        if place is None:
-            raise CheckError(f"engine cell {name} is not placed")
-        engine_cells.append((name, master, place))
+    engine_cells = levels.engine_cells()
     outside = []
     engine_lines = []
-    for prefix, placement in sorted(placements.items()):
-        for name, master, (status, x, y, orientation) in engine_cells:
-            cell_width, cell_height = (round(value * units) for value in sizes[master][:2])
-            if ORIENTATIONS[orientation][0] == 0:
-                cell_width, cell_height = cell_height, cell_width
-            box = placement.box(x, y, x + cell_width, y + cell_height)
-            if not inside(box, placement.outline):
-                outside.append(f"{prefix}/{name}")
-            turned = BY_MATRIX[compose(placement.matrix, ORIENTATIONS[orientation])]
-            merged = f"{prefix}/{name}"
-            engine_lines.append(f"    - {merged} {master} + {status} ( {box[0]} {box[1]} ) {turned} ;")
-            instances.append((merged.replace("\\", ""), prefix, name.replace("\\", ""), master, box[0], box[1]))
+    for prefix, name, master, box, within, line in levels.copies(engine_cells):
+        if not within:
+            outside.append(f"{prefix}/{name}")
+        engine_lines.append(line)
+        instances.append((f"{prefix}/{name}".replace("\\", ""), prefix, name.replace("\\", ""), master, box[0], box[1]))
 
-    # Join the via definitions; a name that both use for different vias is renamed in the engine's wiring
-    top_vias = parse_vias(top["VIAS"])
-    engine_vias = parse_vias(engine["VIAS"])
-    rename = {}
-    via_lines = [f"    {statement}" for statement in statements(top["VIAS"])]
-    for statement in statements(engine["VIAS"]):
-        name = statement.split()[1]
-        if name in top_vias and top_vias[name][0] == engine_vias[name][0]:
-            continue
-        if name in top_vias:
-            rename[name] = f"{args.engine_macro}_{name}"
-            statement = statement.replace(f"- {name} ", f"- {rename[name]} ", 1)
-        via_lines.append(f"    {statement}")
+    # Join the via definitions
+    top_vias, engine_vias, via_lines, rename = levels.join_vias()
     via_layers = {name: definition[1] for name, definition in {**top_vias, **engine_vias}.items()}
     via_layers.update({name: layers for name, (layers, _) in tech.items()})
 
     # Read the supply wiring of both levels
-    top_nets = {}
-    for statement in statements(top["SPECIALNETS"]):
-        name, connections, use, segments = parse_wiring(statement)
-        top_nets[name] = (connections, use, segments)
-    engine_nets = {}
-    for statement in statements(engine["SPECIALNETS"]):
-        name, _, _, segments = parse_wiring(statement)
-        engine_nets[name] = segments
+    top_nets = {name: (connections, use, segments) for name, connections, use, segments in wirings(top["SPECIALNETS"])}
+    engine_nets = {name: segments for name, _, _, segments in wirings(engine["SPECIALNETS"])}
     for net in SUPPLIES:
         if net not in top_nets or net not in engine_nets:
             raise CheckError(f"supply net {net} is missing from a level's special nets")
@@ -405,13 +461,8 @@ def merge(args):
     for net in SUPPLIES:
         for segment in engine_nets[net]:
             for via, _ in via_places(segment):
-                if via in engine_vias:
-                    _, _, rectangles, centred = engine_vias[via]
-                elif via in tech:
-                    rectangles, centred = tech[via][1], True
-                else:
-                    raise CheckError(f"engine wiring uses via {via}, which neither its DEF nor the LEF defines")
-                if mirrored and not (centred and (rectangles is None or symmetric(rectangles))):
+                rectangles, centred = via_definition(via, engine_vias, tech, "engine wiring")
+                if mirrored and not mirrors_safely(rectangles, centred):
                     raise CheckError(f"via {via} is not symmetric, so a mirrored engine would misplace it")
 
     figures = {"engines": {}, "units": units}
@@ -481,7 +532,7 @@ def merge(args):
     figures["cells_outside"] = outside
     figures["cells"] = {"top": sum(1 for item in instances if item[1] == "top"),
                         "engine": len(engine_cells), "merged": len(instances)}
-    figures["dropped"] = {f"{level} {master}": count for (level, master), count in sorted(dropped.items())}
+    figures["dropped"] = {f"{level} {master}": count for (level, master), count in sorted(levels.dropped.items())}
     figures["renamed_vias"] = rename
 
     # Supply straps of the top's highest layer, where the feed points must lie
@@ -491,7 +542,7 @@ def merge(args):
     # Write the flat DEF
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as handle:
-        for line in top_header:
+        for line in levels.top_header:
             handle.write(line + "\n")
         handle.write(f"VIAS {len(via_lines)} ;\n" + "\n".join(via_lines) + "\nEND VIAS\n")
         handle.write(f"COMPONENTS {len(top_lines) + len(engine_lines)} ;\n")
@@ -519,12 +570,33 @@ def merge(args):
     return figures
 
 
-def arguments(parser):
+def write_figures(merging, args, label):
+    """Run a merge and write its figures to the summary; 1 where the merge cannot be made"""
+    try:
+        figures = merging(args)
+    except CheckError as error:
+        print(f"{label}: {error}", file=sys.stderr)
+        return 1
+    with open(args.summary, "w") as handle:
+        json.dump(figures, handle, indent=1)
+    return 0
+
+
+def level_arguments(parser):
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--engine-def", required=True)
     parser.add_argument("--engine-lef", required=True)
     parser.add_argument("--engine-macro", default="pyr_engine")
     parser.add_argument("--empty-cells", default=EMPTY_CELLS, help="masters left out, as a regular expression")
+
+
+def lef_arguments(parser):
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True, help="cell and macro LEFs, for the cells' sizes")
+
+
+def arguments(parser):
+    level_arguments(parser)
     parser.add_argument("--pin-layer", default="M5", help="layer of the engine's supply pins")
     parser.add_argument("--cut-layer", default="V5", help="cut layer of the top's vias onto those pins")
     parser.add_argument("--feed-layer", default="M9")
@@ -533,20 +605,12 @@ def arguments(parser):
 def main():
     parser = argparse.ArgumentParser()
     arguments(parser)
-    parser.add_argument("--tech-lef", required=True)
-    parser.add_argument("--lefs", nargs="+", required=True, help="cell and macro LEFs, for the cells' sizes")
+    lef_arguments(parser)
     parser.add_argument("--out", required=True)
     parser.add_argument("--instances", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
-    try:
-        figures = merge(args)
-    except CheckError as error:
-        print(f"merge: {error}", file=sys.stderr)
-        return 1
-    with open(args.summary, "w") as handle:
-        json.dump(figures, handle, indent=1)
-    return 0
+    return write_figures(merge, args, "merge")
 
 
 if __name__ == "__main__":

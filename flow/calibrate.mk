@@ -43,7 +43,7 @@ xtalk-calibrate-$(1)-$(2)-$(3):
 		--log $(CALIBRATE)/$(1)/$(2)/$(3).log \
 		--inputs $(call CALIBRATE_DB_$(3),$(1)) $(CALIBRATE_SDC_$(1))/$(2).sdc $(CALIBRATE_SDC_$(1))/func.sdc \
 		$(CALIBRATE_BUILD_$(1))/floorplan/plan.tcl $(CALIBRATE_STAGES_$(1)) $(CALIBRATE_SCRIPT) $(CALIBRATE_HOOKS) \
-		flow/common/setup.tcl flow/common/checks.tcl flow/common/threshold.tcl flow/common/settings.py \
+		flow/common/setup.tcl flow/common/checks.tcl flow/common/threshold.tcl flow/common/settings.py flow/common/coupling_report.tcl \
 		$(CALIBRATE_INPUTS_$(1)) --outputs $(CALIBRATE)/$(1)/$(2)/$(3)/summary.tsv \
 		-- env $$(LAYOUT_ENV) "FLOW_CORNERS=slow fast" $(CALIBRATE_ENV_$(1)) COUPLING_STAGE=$(3) COUPLING_MODE=$(2) \
 		COUPLING_DB=$(call CALIBRATE_DB_$(3),$(1)) COUPLING_SDC=$(CALIBRATE_SDC_$(1))/$(2).sdc \

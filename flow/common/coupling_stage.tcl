@@ -2,15 +2,12 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/coupling_report.tcl
 set out $::env(COUPLING_OUT)
 set mode $::env(COUPLING_MODE)
 set stage $::env(COUPLING_STAGE)
 file mkdir $out
-foreach name {COUPLING_DB COUPLING_SDC COUPLING_PLAN LEVEL_STAGES COUPLING_PLAIN COUPLING_OFF COUPLING_ON} {
-    if {![file exists $::env($name)]} {
-        error "calibrate: no file $::env($name) ($name)"
-    }
-}
+require_inputs calibrate {COUPLING_DB COUPLING_SDC COUPLING_PLAN LEVEL_STAGES COUPLING_PLAIN COUPLING_OFF COUPLING_ON}
 if {$stage ni {placed clocked global_route}} {
     error "calibrate: unknown stage $stage, expected placed, clocked or global_route"
 }
@@ -67,56 +64,7 @@ read_constraints $::env(COUPLING_SDC)
 if {$stage ne "placed"} {
     set_propagated_clock [all_clocks]
 }
+require_block_views calibrate $block
 
-# Stop where a block has no timing view, which would leave its paths untimed
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] && ![llength [get_lib_cells -quiet */$master]]} {
-        error "calibrate: no Liberty view of $master, the master of [$inst getName]"
-    }
-}
-
-set near_ps [expr {[info exists ::env(COUPLING_NEAR_PS)] ? $::env(COUPLING_NEAR_PS) : 100.0}]
-set worst_paths [expr {[info exists ::env(COUPLING_PATHS)] ? $::env(COUPLING_PATHS) : 10}]
-
-set summary [open $out/summary.tsv w]
-puts $summary "setting\tmode\tcorner\tsetup_wns_ps\thold_wns_ps\tsetup_tns_ps\thold_tns_ps"
-
-# Time without the router's aim, then with the coupling terms off and on
-foreach {setting hook} [list plain $::env(COUPLING_PLAIN) off $::env(COUPLING_OFF) on $::env(COUPLING_ON)] {
-    source $hook
-    foreach corner $corners {
-        set scene [list -scene $corner]
-        set setup [worst_slack -max {*}$scene]
-        set hold [worst_slack -min {*}$scene]
-        set setup_tns [total_negative_slack -max {*}$scene]
-        set hold_tns [total_negative_slack -min {*}$scene]
-        puts $summary [format "%s\t%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f" $setting $mode $corner $setup $hold $setup_tns $hold_tns]
-        puts [format "calibrate: %s, %s, %s mode, %s: setup wns %.1f ps, hold wns %.1f ps" \
-            $stage $setting $mode $corner $setup $hold]
-
-        # List the endpoints near zero on each side
-        foreach side {max min} {
-            set handle [open $out/ends_${setting}_${corner}_$side.tsv w]
-            puts $handle "endpoint\tslack_ps"
-            set paths [find_timing_paths -path_delay $side {*}$scene -group_path_count 1000000 -endpoint_path_count 1 \
-                -slack_max $near_ps]
-            foreach path $paths {
-                puts $handle [format "%s\t%.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-            }
-            puts $handle "end\t[llength $paths]"
-            close $handle
-        }
-
-        # Report the worst paths with their nets
-        set report $out/paths_${setting}_$corner.rpt
-        set handle [open $report w]
-        puts $handle "stage $stage, setting $setting, $mode mode, corner $corner"
-        close $handle
-        report_checks -path_delay max {*}$scene -group_path_count $worst_paths -fields {nets cap slew fanout} -digits 1 >> $report
-        report_checks -path_delay min {*}$scene -group_path_count $worst_paths -fields {nets cap slew fanout} -digits 1 >> $report
-    }
-}
-puts $summary "end\t[expr {[clock seconds] - $begin}]"
-close $summary
+time_settings "calibrate: $stage, " "stage $stage, "
 puts "calibrate: $::env(COUPLING_DB) as $stage in $mode mode took [expr {[clock seconds] - $begin}] s"
