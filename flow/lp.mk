@@ -141,11 +141,15 @@ eqcheck-lp-top: lp-top
 # Spare groups within reach of every logic cell of both levels; the engine with one group left must fail
 LP_CELL_LEFS = $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(wildcard $(KIT)/lef/*.lef)
 lp_spares = $(CHECK)/spare_distance.py --reach $(SPARE_REACH) --lef $(LP_CELL_LEFS) $(1)
+# the results' suffix; a later release that checks its own levels with these targets gives its own
+LP_NAME ?= lp
 .PHONY: lp-spare-distance lp-spare-distance-fails
 lp-spare-distance:
-	@$(call lp_spares,) --def $(LP_ENGINE)/final/pyr_engine.def --name spare-distance-engine-lp; engine=$$?; \
-	$(call lp_spares,$(LP_ENGINE)/final/views/pyr_engine.lef) --def $(LP_TOP)/final/pyr_top.def --name spare-distance-top-lp; top=$$?; \
-	cat $(CHECKS)/spare-distance-engine-lp.txt $(CHECKS)/spare-distance-top-lp.txt > $(CHECKS)/lp-spare-distance.txt; \
+	@$(call lp_spares,) --def $(LP_ENGINE)/final/pyr_engine.def --name spare-distance-engine-$(LP_NAME); engine=$$?; \
+	$(call lp_spares,$(LP_ENGINE)/final/views/pyr_engine.lef) --def $(LP_TOP)/final/pyr_top.def \
+		--name spare-distance-top-$(LP_NAME); top=$$?; \
+	cat $(CHECKS)/spare-distance-engine-$(LP_NAME).txt $(CHECKS)/spare-distance-top-$(LP_NAME).txt \
+		> $(CHECKS)/$(LP_NAME)-spare-distance.txt; \
 	[ $$engine -eq 0 ] && [ $$top -eq 0 ]
 
 lp-spare-distance-fails:

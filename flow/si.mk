@@ -17,7 +17,8 @@ SI_AIM_ON    := tools/hooks/aim_on.tcl
 SI_AIM_OFF   := tools/hooks/aim_off.tcl
 SI_AIM_CHECK := tools/hooks/aim_check.tcl
 SI_REPAIR    := tools/hooks/routed_repair.tcl
-SI_HOOKS := $(SI_AIM_ON) $(SI_AIM_OFF) $(SI_AIM_CHECK) $(SI_REPAIR)
+SI_EXTRACT   := tools/hooks/routed_extract.tcl
+SI_HOOKS := $(SI_AIM_ON) $(SI_AIM_OFF) $(SI_AIM_CHECK) $(SI_REPAIR) $(SI_EXTRACT)
 
 # The part's sources, floorplans, pins, grid and bumps, with the stages of release 1.7; each level finishes from
 # its repair on the routes, and the top takes the engine's delivered views and GDS and builds no engine stage
@@ -32,7 +33,7 @@ SI_VARS = ENGINE=$(SI_ENGINE) TOP=$(SI_TOP) \
 	flow/pyr_top_1150/pins.tcl flow/common/macro_gates.tcl $(SI_HOOKS)" LAYOUT_EXTRA= \
 	STAGE_AIM=AIM_HOOK=$(SI_AIM_ON) FINISH_AIM=AIM_OFF_HOOK=$(SI_AIM_OFF) VIEWS_AIM=AIM_CHECK_HOOK=$(SI_AIM_CHECK) \
 	ENGINE_ROUTED=$(SI_ENGINE)/repaired.odb ENGINE_ROUTED_STAGE=repair-engine \
-	TOP_ROUTED=$(SI_TOP)/repaired.odb TOP_ROUTED_STAGE=repair-top ENGINE_REPAIR_SDC=constraints/pyr_engine/repair_si.sdc \
+	TOP_ROUTED=$(SI_TOP)/eco.odb TOP_ROUTED_STAGE=route-eco-top ENGINE_REPAIR_SDC=constraints/pyr_engine/repair_si.sdc \
 	BREAK_OPTIONS=--at-register "SYNTH_EXTRA=SYNTH_CLOCK_GATE_CELL=$(LP_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) \
 	SYNTH_CLOCK_GATE_OPTIONS='$(LP_GATE_OPTIONS)'"
 si_make = $(MAKE) --no-print-directory $(1) $(SI_VARS)
@@ -54,7 +55,15 @@ repair-top: route-top
 		-- env $(TOP_STAGE_ENV) $(STAGE_AIM) ROUTED_REPAIR=$(SI_REPAIR) $(call layout,flow/common/routed_repair.tcl)
 	@head -3 $(TOP)/reports/routed_repair_timing.rpt | tail -2
 
-.PHONY: si-engine si-engine-handoff si-top si on-si-%
+# ECO on the top's repaired routes for the limits that the repairs could not see
+route-eco-top: repair-top
+	@$(STAGE) --name route-eco-top --stamp $(TOP)/.eco.stamp --log $(TOP)/logs/eco.log \
+		--inputs $(TOP)/repaired.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/routed_eco.tcl $(SI_EXTRACT) $(TOP_STAGES) \
+		$(TOP_VIEW_INPUTS) --outputs $(TOP)/eco.odb \
+		-- env $(TOP_STAGE_ENV) $(STAGE_AIM) ECO_EXTRACT=$(SI_EXTRACT) $(call layout,flow/common/routed_eco.tcl)
+	@head -3 $(TOP)/reports/routed_eco_timing.rpt | tail -2
+
+.PHONY: si-engine si-engine-handoff si-top si on-si-% route-eco-top
 
 si-engine: lp-sources
 	@$(call si_make,engine-final)
@@ -82,6 +91,45 @@ $(foreach level,pyr_engine_si pyr_top_si,$(foreach mode,$(XTALK_MODES),$(eval $(
 .PHONY: si-xtalk-engine si-xtalk-top
 si-xtalk-engine: $(foreach mode,$(XTALK_MODES),xtalk-pyr_engine_si-$(mode))
 si-xtalk-top: $(foreach mode,$(XTALK_MODES),xtalk-pyr_top_si-$(mode))
+
+# Hand-off of both new levels, read back, with the spare tables, and each read-back failing on a broken copy
+SI_HANDOFF_VARS = $(SI_VARS) HANDOFF=$(SI_HANDOFF) HANDOFF_ROUTING_OBSTRUCTIONS=1
+.PHONY: si-handoff si-handoff-fails si-views-aim-fails
+si-handoff: si-top
+	@$(MAKE) --no-print-directory handoff $(SI_HANDOFF_VARS)
+	@for level in engine top; do folder=$$([ $$level = engine ] && echo $(SI_ENGINE) || echo $(SI_TOP)); \
+		cp $$folder/spares.tsv $(SI_HANDOFF)/pyr_$$level/pyr_$${level}_spares.tsv || exit 1; \
+		echo "handoff: the spare cells' places of pyr_$$level are in $(SI_HANDOFF)/pyr_$$level/pyr_$${level}_spares.tsv"; \
+	done
+	@grep -h "^aim: " $(SI_ENGINE)/logs/final_views_*.log $(SI_TOP)/logs/final_views_*.log | sort | uniq -c
+
+si-handoff-fails:
+	@$(MAKE) --no-print-directory handoff-fails $(SI_HANDOFF_VARS)
+
+# A view session must stop on a database that still holds the router's aim: the engine's repaired database
+SI_AIM_WORK := $(SI)/views_aim
+si-views-aim-fails:
+	@mkdir -p $(SI_AIM_WORK)
+	@if env $(LAYOUT_ENV) LEVEL_BUILD=$(SI_ENGINE) DESIGN=pyr_engine FLOW_CORNER=slow VIEW_DB=$(SI_ENGINE)/repaired.odb \
+		VIEW_SDC=$(SI_ENGINE)/final/views/func_views.sdc VIEW_SPEF=$(SI_ENGINE)/final/pyr_engine_slow.spef \
+		VIEW_DIR=$(SI_AIM_WORK) AIM_CHECK_HOOK=$(SI_AIM_CHECK) $(call layout,flow/common/views.tcl) > $(SI_AIM_WORK)/views.log 2>&1; then \
+		echo "si-views-aim-fails: views were written from a database under the aim"; exit 1; \
+	elif grep -q "aim: the database holds the aim" $(SI_AIM_WORK)/views.log; then \
+		grep -m 1 "aim: the database holds the aim" $(SI_AIM_WORK)/views.log; \
+		echo "si-views-aim-fails: the view session stopped on the database under the aim, as it must"; \
+	else tail -3 $(SI_AIM_WORK)/views.log; echo "si-views-aim-fails: the session failed for another reason"; exit 1; fi
+
+# Pictures of the routed new levels: the macro clock gates marked in one colour and the spare cells in another
+.PHONY: si-pictures
+si-pictures: si-top
+	@for run in pyr_engine:$(SI_ENGINE):640: pyr_top:$(SI_TOP):800:$(SI_ENGINE_VIEWS)/pyr_engine.lef; do \
+		IFS=: read level folder width block <<< "$$run"; \
+		$(STAGE) --name picture-$$level-si --stamp $$folder/.picture_routed.stamp --log $$folder/logs/picture_routed.log \
+			--inputs $$folder/final/$$level.def $$block flow/common/picture.tcl --outputs doc/images/$${level}_si_routed.png \
+			-- env $(PICTURE_ENV) PICTURE_DEF=$$folder/final/$$level.def PICTURE=doc/images/$${level}_si_routed.png \
+			BLOCK_LEFS="$$block" PICTURE_WIDTH=$$width "PICTURE_HIGHLIGHT=spare_*" "PICTURE_MARKED=*u_macro_gate*" \
+			openroad -no_init -exit flow/common/picture.tcl || exit 1; \
+	done
 
 # The block as one routed database, timed plain and coupled in both modes, and its clock at every sink
 SI_MERGED_VARS = MERGED_ENGINE=$(SI_ENGINE) MERGED_TOP=$(SI_TOP)
@@ -117,6 +165,47 @@ si-cells-power: lp-power
 		--against $(LP_POWER)/release-1.3-top.tsv > $(SI_POWER)/si-top-cells.log || top=1; \
 	tail -1 $(SI_POWER)/si-top-cells.log; \
 	[ $$engine -eq 0 ] && [ $$top -eq 0 ]
+
+# Equivalence of each final netlist with the part's RTL in functional mode
+.PHONY: eqcheck-si-engine eqcheck-si-top si-own-checks
+eqcheck-si-engine:
+	@$(call lp_equivalence,pyr_engine,$(SI_ENGINE),$(LP_ENGINE_RTL),)
+
+eqcheck-si-top:
+	@$(call lp_equivalence,pyr_top,$(SI_TOP),$(LP_TOP_RTL),--clock pclk --constant test_mode=0 --blackbox pyr_engine \
+		--several-clocks --allow-x --budget 1800)
+
+# The part's own checks on the new levels, their sign-offs and power runs; the part's spare and floorplan targets
+# take the new folders
+SI_CHECK_VARIABLES = $(SI_VARS) CHECKS=$(BUILD)/checks/si IR_SUM_ENGINE=$(call si_signoff_run,engine)/report.json \
+	IR_SUM_TOP=$(call si_signoff_run,top) DROP_ENGINE_POWER=$(call si_signoff_run,engine)/power/instances.tsv \
+	DROP_TOP_POWER=$(call si_signoff_run,top)/power/instances.tsv \
+	DROP_ENGINE_LIMITS=signoff/pyr_engine_lp.limits.toml DROP_TOP_LIMITS=signoff/pyr_top_lp.limits.toml \
+	"SCAN_FINAL_SUMMARIES=--levels engine top $(call lp_chains,engine,$(SI_ENGINE)) $(call lp_chains,top,$(SI_TOP))" \
+	"SCAN_FINAL_MODELS=--own tb/cells tb/macros checks/cells" LP_ENGINE=$(SI_ENGINE) LP_TOP=$(SI_TOP) \
+	LP_MARKS=$(SI)/marks LP_NAME=si $(SI_MERGED_VARS)
+SI_OWN_CHECKS = $(OWN_CHECKS) flat-drop-solvers lp-spare-distance lp-spare-distance-fails check-floorplan-lp \
+	check-floorplan-lp-fails eqcheck-si-engine eqcheck-si-top si-xtalk-engine si-xtalk-top xtalk-check-pyr_engine_si \
+	xtalk-check-pyr_top_si xtalk-check-fails xtalk-check-part-fails noise-screen-pyr_engine_si noise-screen-pyr_top_si \
+	noise-screen-fails noise-screen-part-fails merged-timing-func merged-timing-shift merged-clock merged-timing-fails \
+	xtalk-calibrate xtalk-calibrate-fails
+si-own-checks:
+	@$(MAKE) --no-print-directory own-checks $(SI_CHECK_VARIABLES) "OWN_CHECKS=$(SI_OWN_CHECKS)"
+
+# The coupled check and the noise screen must fail on the part's final databases, whose coupled slack is negative
+# at both levels and whose top lost its noise cures: $(call si_expect_fail,NAME,TARGET,MESSAGE)
+si_expect_fail = mkdir -p $(SI); if $(MAKE) --no-print-directory $(2) > $(SI)/$(1).log 2>&1; then \
+		tail -2 $(SI)/$(1).log; echo "$(1): $(2) passed on the part"; exit 1; \
+	elif grep -q "$(3)" $(SI)/$(1).log; then grep -m 1 "$(3)" $(SI)/$(1).log | cut -c1-200; \
+		echo "$(1): $(2) failed on the part, as it must"; \
+	else tail -3 $(SI)/$(1).log; echo "$(1): $(2) failed for another reason"; exit 1; fi
+.PHONY: xtalk-check-part-fails noise-screen-part-fails
+xtalk-check-part-fails: $(foreach level,pyr_engine_lp pyr_top_lp,$(foreach mode,$(XTALK_MODES),xtalk-$(level)-$(mode)))
+	@$(call si_expect_fail,xtalk-check-part-fails-engine,xtalk-check-pyr_engine_lp,FAIL: coupled slack .* missed: func setup)
+	@$(call si_expect_fail,xtalk-check-part-fails-top,xtalk-check-pyr_top_lp,FAIL: coupled slack .* missed: func setup)
+
+noise-screen-part-fails:
+	@$(call si_expect_fail,noise-screen-part-fails,noise-screen-pyr_top_lp,nets over)
 
 # Any of release 1.3's targets on the new levels' folders, settings and sources
 on-si-%: lp-sources
