@@ -49,6 +49,12 @@ xtalk-cured:
 	@$(XTALK_TABLE) cured --release $(XTALK_NETS)/release_1.3.tsv --before $(XTALK_NETS)/release_1.1_clocked.tsv \
 		--part $(XTALK_NETS)/part.tsv --out $(XTALK)/cured/part_nets.tsv --detail $(XTALK)/cured/release_nets.tsv
 
+# The timing script on one level and mode into a folder: $(call xtalk_timing,LEVEL,MODE,FOLDER,SETTINGS)
+xtalk_timing = env $(LAYOUT_ENV) "FLOW_CORNERS=slow fast" $(4) COUPLING_MODE=$(2) COUPLING_DB=$(XTALK_DB_$(1)) \
+	COUPLING_SDC=$(XTALK_SDC_$(1))/$(2).sdc COUPLING_OUT=$(3) COUPLING_EXTRACT=tools/hooks/coupling_extract.tcl \
+	COUPLING_PLAIN=tools/hooks/coupling_plain.tcl COUPLING_OFF=tools/hooks/coupling_off.tcl \
+	COUPLING_ON=tools/hooks/coupling_on.tcl $(call layout,$(XTALK_SCRIPT))
+
 # One level in one mode: extraction, then plain timing and the router's with coupling off and on at SS and FF
 define xtalk_run
 .PHONY: xtalk-$(1)-$(2)
@@ -56,16 +62,32 @@ xtalk-$(1)-$(2): PNR_THREADS := $(XTALK_THREADS)
 xtalk-$(1)-$(2): $(if $(filter pyr_top_lp,$(1)),xtalk-cured)
 	@mkdir -p $(XTALK)/$(1)/$(2)
 	@$$(STAGE) --name xtalk-$(1)-$(2) --stamp $(XTALK)/$(1)/$(2)/.stamp --log $(XTALK)/$(1)/$(2).log \
-		--inputs $(XTALK_DB_$(1)) $(XTALK_SDC_$(1))/$(2).sdc $(XTALK_SCRIPT) $(XTALK_HOOKS) flow/common/setup.tcl \
+		--inputs $(XTALK_DB_$(1)) $(XTALK_SDC_$(1))/$(2).sdc $(XTALK_SCRIPT) $(XTALK_HOOKS) flow/common/coupling_report.tcl flow/common/setup.tcl \
 		$(if $(filter pyr_top_lp,$(1)),$(XTALK)/cured/part_nets.tsv) --outputs $(XTALK)/$(1)/$(2)/summary.tsv \
-		-- env $$(LAYOUT_ENV) "FLOW_CORNERS=slow fast" $(XTALK_ENV_$(1)) COUPLING_MODE=$(2) COUPLING_DB=$(XTALK_DB_$(1)) \
-		COUPLING_SDC=$(XTALK_SDC_$(1))/$(2).sdc COUPLING_OUT=$(XTALK)/$(1)/$(2) COUPLING_EXTRACT=tools/hooks/coupling_extract.tcl \
-		COUPLING_PLAIN=tools/hooks/coupling_plain.tcl COUPLING_OFF=tools/hooks/coupling_off.tcl \
-		COUPLING_ON=tools/hooks/coupling_on.tcl $$(call layout,$(XTALK_SCRIPT))
+		-- $$(call xtalk_timing,$(1),$(2),$(XTALK)/$(1)/$(2),$(XTALK_ENV_$(1)))
 	@grep -h '^coupling: .* wns' $(XTALK)/$(1)/$(2).log
 endef
 $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(eval $(call xtalk_run,$(level),$(mode)))))
 XTALK_RUNS := $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),xtalk-$(level)-$(mode)))
+
+# The same run in func mode for each level that the noise screen reads, into the screen's folder, so that the
+# runs above stay as they are. It also writes the coupling capacitors of every net, and follows no nets.
+XTALK_SPEF_LEVELS := pyr_engine_lp pyr_top_lp
+XTALK_SPEF_RUNS   := $(BUILD)/noise/runs
+xtalk_spef = $(XTALK_SPEF_RUNS)/$(1)/func/couplings.spef
+define xtalk_spef_run
+.PHONY: xtalk-spef-$(1)
+xtalk-spef-$(1): PNR_THREADS := $(XTALK_THREADS)
+xtalk-spef-$(1):
+	@mkdir -p $(XTALK_SPEF_RUNS)/$(1)/func
+	@$$(STAGE) --name xtalk-spef-$(1) --stamp $(XTALK_SPEF_RUNS)/$(1)/func/.stamp --log $(XTALK_SPEF_RUNS)/$(1)/func.log \
+		--inputs $(XTALK_DB_$(1)) $(XTALK_SDC_$(1))/func.sdc $(XTALK_SCRIPT) $(XTALK_HOOKS) flow/common/coupling_report.tcl tools/hooks/coupling_spef.tcl \
+		flow/common/setup.tcl --outputs $(XTALK_SPEF_RUNS)/$(1)/func/summary.tsv $(call xtalk_spef,$(1)) \
+		-- $$(call xtalk_timing,$(1),func,$(XTALK_SPEF_RUNS)/$(1)/func,$(filter-out COUPLING_NETS=%,$(XTALK_ENV_$(1))) \
+		COUPLING_SPEF=$(call xtalk_spef,$(1)) COUPLING_SPEF_EXTRACT=tools/hooks/coupling_spef.tcl)
+	@grep -h '^coupling: .* wns\|^coupling: wrote' $(XTALK_SPEF_RUNS)/$(1)/func.log
+endef
+$(foreach level,$(XTALK_SPEF_LEVELS),$(eval $(call xtalk_spef_run,$(level))))
 
 XTALK_TABLE_LEVELS = $(foreach level,$(XTALK_LEVELS),--level $(level)=$(1)/$(level),$(call xtalk_signoff,$(level)))
 XTALK_TABLE_NETS = --nets pyr_top_lp=$(1)/pyr_top_lp --cured $(XTALK)/cured/part_nets.tsv
@@ -93,3 +115,5 @@ xtalk-table-fails:
 	fi
 
 .DEFAULT_GOAL := $(XTALK_DEFAULT_GOAL)
+
+include flow/noise.mk
