@@ -81,7 +81,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=$(TOP_SETTINGS) \
 	log-excerpts early ci clean
 
 # Every final layout of the releases that stand, each held to its record by make signoff
-all: release-1.3-layouts release-1.4-layouts release-1.5-layouts dual-top
+all: release-1.3-layouts release-1.4-layouts release-1.5-layouts dual-top si-top
 
 # Kit copy without the withdrawn macro
 kit:
@@ -269,13 +269,15 @@ signoff-top: top-final signoff-engine
 signoff-release-1.1: signoff-engine signoff-top
 	@$(MAKE) --no-print-directory own-checks
 
-# Release 1.6: the free disk space, then the layouts of releases 1.1 to 1.5 rebuilt and held to their recorded
-# digests before any sign-off, the derivative laid out, and every level of releases 1.3 to 1.6 signed off side by
-# side, each in its own folder: the engines first, since a top's levels check reads its engine's report, then the
-# tops two at a time. The own checks of each release follow. Release 1.2's own sign-off is make
-# signoff-release-1.2, release 1.1's make signoff-release-1.1
-SIGNOFF_ENGINES := pyr_engine_eco pyr_engine_1150 pyr_engine_lp
-SIGNOFF_TOPS    := pyr_top_metal pyr_top_1150 pyr_top_lp pyr_top_dual
+# Release 1.7: the free disk space, then the layouts of releases 1.1 to 1.6 rebuilt and held to their recorded
+# digests before any sign-off, the new levels laid out and handed off, and every level of releases 1.3 to 1.7
+# signed off side by side, each in its own folder: the engines first, since a top's levels check reads its
+# engine's report, then the tops two at a time. The own checks of each release follow, with the new levels'
+# coupled estimate, noise screen and merged block. Release 1.2's own sign-off is make signoff-release-1.2,
+# release 1.1's make signoff-release-1.1
+SIGNOFF_ENGINES := pyr_engine_eco pyr_engine_1150 pyr_engine_lp pyr_engine_si
+SIGNOFF_TOPS    := pyr_top_metal pyr_top_1150 pyr_top_lp pyr_top_dual pyr_top_si
+SIGNOFF_ENGINES_AT_ONCE ?= 4
 SIGNOFF_TOPS_AT_ONCE ?= 2
 side_by_side = $(PYTHON) flow/release/side_by_side.py --jobs $(1) --logs $(BUILD)/signoff/logs \
 	$(foreach level,$(2),--name $(level) --command "signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(level)")
@@ -285,7 +287,8 @@ signoff: disk-space
 	@$(MAKE) --no-print-directory release-1.4-identity
 	@$(MAKE) --no-print-directory release-1.5-identity
 	@$(MAKE) --no-print-directory grade-pins
-	@$(MAKE) --no-print-directory dual-top
+	@$(MAKE) --no-print-directory release-1.6-identity
+	@$(MAKE) --no-print-directory si-handoff
 	@$(MAKE) --no-print-directory signoff-levels
 	@$(MAKE) --no-print-directory signoff-checks
 
@@ -299,10 +302,13 @@ signoff-checks:
 	@$(MAKE) --no-print-directory dual-own-checks
 	@$(MAKE) --no-print-directory dual-power
 	@$(MAKE) --no-print-directory dual-handoff dual-handoff-fails
+	@$(MAKE) --no-print-directory si-own-checks
+	@$(MAKE) --no-print-directory si-power
+	@$(MAKE) --no-print-directory si-handoff-fails si-views-aim-fails
 
-# Sign-off of every level of releases 1.3 to 1.6 on the layouts as they stand
+# Sign-off of every level of releases 1.3 to 1.7 on the layouts as they stand
 signoff-levels:
-	@$(call side_by_side,3,$(SIGNOFF_ENGINES))
+	@$(call side_by_side,$(SIGNOFF_ENGINES_AT_ONCE),$(SIGNOFF_ENGINES))
 	@$(call side_by_side,$(SIGNOFF_TOPS_AT_ONCE),$(SIGNOFF_TOPS))
 
 # A release run writes about 25 GB under build/ and stopped once on a full disk

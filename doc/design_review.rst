@@ -14,7 +14,8 @@ and the review of the metal-only ECO of release 1.3 (the revision in
 1.4 added DV-1 to DV-4 for a derivative on the 256x32 bank shape, which
 was set aside on them, SG-1 to SG-5 for the 1.15 GHz speed grade, which
 carries their fixes and those of DV-3 and DV-4, and RV-2 and RV-3 on
-release 1.3's own verification.
+release 1.3's own verification. The review of the plan for release 1.7,
+the crosstalk closure of the part, added XT-1 to XT-5.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +286,28 @@ release 1.3's own verification.
      - medium
      - A test in the project's own tests that catches it, or a completed proof that no output changes.
      - ``make lp-survivor-33``: 3,000 random coarse reads of the bank memory return their valid, tag and word; ``make lp-survivor-33-fails``: the mutated copy fails on 1,482 tags alone. The engine-level proof from reset (``make lp-survivor-33-proof``) ended undecided after 851 s and stays listed, so the mutant is caught at the bank memory's ports and not at the engine's, passing at the unit.
+   * - XT-1
+     - Coupled slack was to be judged at placement and global route, where the router has only estimates and no couplings by net pair, so the part's worst net (``_05081_``, +140.1 ps plain and -111.9 ps coupled) would read near its plain slack wherever ideas were judged.
+     - high
+     - The coupled slack is closed in a repair on the detailed routes whose extraction lists couplings by pair and prices every net exactly, as the coupled estimate extracts; the earlier stages' coupled figures are calibrated against the final one on release 1.5's layouts first.
+     - ``make xtalk-calibrate`` on release 1.5's layouts (held to their digests): from the tree stage on, coupled hold came within 4.5 ps of the final; coupled setup at SS missed it by 26 to 78 ps at every stage before routing, so setup was judged on the routed repair. Release 1.7's levels read +17.0 ps (engine) and +6.0 ps (top) of coupled setup at SS, where the part reads -21.5 and -111.9 ps (``make xtalk-check-pyr_engine_si``, ``xtalk-check-pyr_top_si``; ``xtalk-check-part-fails`` fails on the part). Passing.
+   * - XT-2
+     - Coupling across the boundary was seen by neither level, since the top routes on M6 and M7 over the engines and the engine's views are written from plain timing.
+     - high
+     - The block is timed coupled as one merged routed database, extracted once with pairs, in both modes at SS and FF.
+     - ``make si-merged``: 170,469 cells and 163,847 nets in one database. The first layout failed there by 6.0 ps of setup in ``u_decimate`` and, with a larger engine margin, by 3.5 ps of hold at scan chain heads behind the top's scan inputs, which neither level showed alone; the engine's margins were raised from those paths. The kept layout reads +1.4 ps of coupled setup and +19.6 / +7.9 ps of coupled hold, the clock 513.6 ps of insertion and 59.2 ps of skew; ``make merged-timing-fails`` stops on broken copies. Passing, with a thin setup margin listed.
+   * - XT-3
+     - A repair aim below the measured level-to-flat loss would drop the 25 ps that release 1.5's stages hold, and the router's foretold spread belongs to its whole aim, not to the coupled setting.
+     - medium
+     - Each repair keeps at least release 1.5's setup margin, read in coupled slack and measured again on the new layouts; the hold margin stays at 7 ps with nothing added for crosstalk.
+     - The tree and route stages keep 25 ps of coupled setup and 7 ps of hold; measured on the first layout, the engine lost 38.7 ps of coupled setup to the merged block, so its routed repair keeps 50 ps, and its chain heads lost up to 17.8 ps of coupled hold, so the scan inputs arrive 25 ps earlier in that repair alone (``constraints/pyr_engine/repair_si.sdc``). A fourth layout with those constraints in the repair on global routes too lost 51 ps and failed the merged block, so the loss varies with the layout. Passing on the kept layout, with the variation listed.
+   * - XT-4
+     - Turning every noise cure on at the top would break the part's cells-alone aim of the top (at most 8.84 mW).
+     - medium
+     - The cells-alone aims stay targets; cures go on only where a coupled path or the noise screen asks.
+     - No stage turns the router's cures on. The top's cells alone draw 8.710 mW on attempt 3 (at most 8.84 mW) and the engine's 11.059 mW (at most 10.07 mW, missed as the part's 10.849 mW is, listed); hold buffers rose from 0.571 to 0.847 mW at the top (``make si-power``). The noise screen's nets over the bar are not cured yet, listed. Open.
+   * - XT-5
+     - Under the aim every part that is not set follows it, and the aim is kept in the database, so the hand-off views would be timed under it.
+     - medium
+     - Each stage states every part of the aim, port growth and layout parts off, and the finish stage turns the aim off before it writes the final database.
+     - Every stage log prints the aim and its parts list (``tools/hooks/aim_on.tcl``); every view session prints that its database holds no aim (``make si-handoff``), and ``make si-views-aim-fails`` shows a view session stopping on the repaired database, which holds it. Passing.

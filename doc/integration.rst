@@ -1363,6 +1363,76 @@ over the comparison's 0.1% (listed). The top's sign-off solve gives each
 engine one node and reads 2.32% on VDD and 2.21% on VSS there, so the
 flat run is the measure of the drop over the engines.
 
+Crosstalk closure of the part
+-----------------------------
+
+Release 1.7 is the 1.06 GHz part laid out again with the router's
+coupling terms in every timing step, as the levels ``pyr_engine_si`` and
+``pyr_top_si``. You connect, program and test it exactly as the part:
+the ports, registers (``ID`` 0x5059_5202), cycle behaviour, scan chains,
+modes, clocks, port budgets, delivered constraints, outlines, macro
+places, grid, supply pins, bumps and pin shapes are the part's, so its
+views replace the part's in your floorplan without change.
+
+The block is signed off on plain extracted parasitics, as every release
+is. The coupled figures below are the router's estimate (the
+specification's section "Crosstalk closure of the part"), not a
+sign-off, and no tool on this machine reports glitches. Slack in ps at
+SS in mode ``func`` unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sign-off setup / hold
+     - Coupled setup SS
+     - Coupled hold SS / FF
+     - Coupled hold in ``shift``, SS / FF
+   * - ``pyr_engine_si``
+     - +61.5 / +8.4
+     - +17.0
+     - +21.1 / +8.1
+     - +21.1 / +8.1
+   * - ``pyr_top_si``
+     - +46.7 / +11.2
+     - +6.0
+     - +33.1 / +9.8
+     - +27.7 / +8.2
+   * - block, merged
+     - flat +70.0 / +8.8
+     - +1.4
+     - +19.6 / +7.9
+     - +19.6 / +7.9
+   * - part's ``pyr_engine_lp``
+     - +55.6 / +6.9
+     - -21.5
+     - -6.6 / -7.2
+     - -6.6 / -7.2
+   * - part's ``pyr_top_lp``
+     - +46.0 / +5.7
+     - -111.9
+     - -3.7 / -6.6
+     - -5.3 / -8.5
+
+The merged block's coupled setup margin is thin (+1.4 ps at
+``u_engine0/u_decimate.v1_outer[1][20]``). When you place the engine
+under wiring of your own, or time it in a top of your own, leave at least
+the 50 ps of coupled setup that the engine's layout keeps for that loss,
+and note that the engine's chain heads behind ``scan_in`` lost up to
+17.8 ps of coupled hold when the top's wires reached them (run record
+"Crosstalk closure of the part").
+
+New views
+~~~~~~~~~
+
+``make si-handoff`` writes both levels into ``build/handoff_si/``, 18
+files a level as in section "Hand-off views" and the spare tables, reads
+each one back, and lists the aim that each view session found in its
+database: none. ``make si-handoff-fails`` shows each read-back failing on
+a broken copy, and ``make si-views-aim-fails`` shows a view session
+stopping on a database that still holds the router's aim. The top is laid
+out on the engine's delivered views, as you would lay out yours.
+
 Estimates
 ---------
 

@@ -1251,3 +1251,168 @@ macros.
 
 The top must give ``SIGNOFF PASS``, or ``SIGNOFF OPEN`` on the
 ``tool:`` row of the engine-node drop alone with its own pending row.
+
+Crosstalk closure of the part
+-----------------------------
+
+Release 1.7 lays the part out again so that the router's coupled
+estimate closes at both levels and across the hierarchy. Its levels are
+``pyr_engine_si`` and ``pyr_top_si``. They keep release 1.5's RTL
+(``ID`` reads 0x5059_5202), ports, clocks (``clk`` at 943.4 ps,
+``pclk`` at 5 ns, the shift clock at 10 ns), modes, outline, macro
+places, pins, power grid, bumps, spare groups placed in the floorplan,
+macro clock gates and tree settings, and they read no SLVT library. The
+top reads the new engine through its hand-off views, as an integrator
+would, and its ``levels`` check reads the new engine's sign-off.
+Releases 1.1 to 1.6 stay as they are and can still be rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Files
+   * - RTL and testbench
+     - the part's, unchanged
+   * - Constraints
+     - release 1.3's, ``constraints/pyr_engine/`` and ``constraints/pyr_top/``
+   * - Floorplans
+     - the part's, ``flow/pyr_engine_lp/floorplan.toml`` and ``flow/pyr_top_lp/floorplan.toml``
+   * - Flow settings
+     - ``flow/pyr_engine_si/`` and ``flow/pyr_top_si/``, and the router hooks in ``tools/hooks/``
+   * - Sign-off
+     - ``signoff/pyr_engine_si.toml`` and ``signoff/pyr_top_si.toml``, which include the locked ``signoff/pyr_engine_lp.limits.toml`` and ``signoff/pyr_top_lp.limits.toml``
+   * - Build
+     - ``make si-engine``, ``make si-engine-handoff`` and ``make si-top`` (``flow/si.mk``)
+
+Coupled estimate
+~~~~~~~~~~~~~~~~
+
+No tool on this machine signs off crosstalk. The router can time a
+routed layout with what switching neighbours do to each edge, from the
+couplings that its extraction lists by net pair: a late edge is put off
+by the net's coupled share of its wire and by the neighbours whose
+timing windows meet it, and an early edge is hastened by that share,
+its input slew and its gate. That coupled estimate is its aim with the
+coupling terms on and its fitted terms off (``make xtalk``). It is an
+estimate of one router, calibrated against nothing on silicon and read
+on one extraction for every corner, and it is no sign-off. It does not
+move clock arrival (record "Crosstalk closure of the part"), and it
+reports no glitch.
+
+Timing with the coupling terms off equals plain timing exactly, so the
+terms alone make the difference. On release 1.5's final databases the
+estimate fails both levels (engine setup -21.5 ps at SS and hold
+-7.2 ps at FF, top setup -111.9 ps).
+
+Flow under the aim
+~~~~~~~~~~~~~~~~~~
+
+The aim comes on once the constraints are read in every stage that
+times or repairs: placement, the tree, the route stage's repair on
+global routes and a repair on the detailed routes. Each stage states
+every part of the aim. The layout parts are off, port growth is off
+because the port budgets are absolute, the fitted terms are off and the
+coupling terms on, as in the coupled estimate, and the noise cures stay
+off, as in the part. The repair on the detailed routes extracts with the
+coupled estimate's arguments (pairs, every net priced exactly), so it
+closes the coupled slack that the estimate measures. The finish stage
+turns the aim off before it writes the final database, so the sign-off
+and the hand-off views read plain timing, and the view sessions stop
+on a database that still holds it.
+
+Coupled figures before routing are estimates without pairs. On release
+1.5's databases, coupled hold from the tree stage on came within 4.5 ps
+of the final figure, and coupled setup at SS missed it by 26 to 78 ps
+at every stage before routing (``make xtalk-calibrate``). Setup ideas
+are therefore judged on the routed repair, and hold from the tree on.
+
+Margins
+~~~~~~~
+
+The repairs keep release 1.5's margins, read in coupled slack: 25 ps of
+setup in the tree and route stages and 7 ps of hold, with nothing added
+for crosstalk, since the aim pays that already. The repair on the
+engine's detailed routes keeps 50 ps of coupled setup. The first layout
+lost 38.7 ps of coupled setup from the engine alone to the merged block
+at the worst endpoint (a carry chain in ``u_decimate``), where the
+top's paths into the engine set the neighbours' timing windows that the
+engine's own constraints place elsewhere. The top's routed repair keeps
+25 ps.
+
+Merged block
+~~~~~~~~~~~~
+
+Neither level's extraction sees the other's wires, and the engine's
+views are written from plain timing. The block is therefore also timed
+as one routed database (``make si-merged``): each engine's cells and
+wiring are placed into the top by its origin and orientation and renamed
+under its instance, each engine port's net is joined to the top's net
+on that pin, and the supplies are merged as for the flat drop. Fill
+cells are left out. The merged database is extracted once with pairs
+and timed plain and coupled in both modes at SS and FF under the top's
+constraints.
+
+Noise screen
+~~~~~~~~~~~~
+
+Nothing on this machine reports glitches, so the project screens every
+net of a routed level itself (``checks/noise_screen.py``, ``make
+noise-screen-LEVEL``). The coupling capacitors come from an extraction
+by net pair with no coupling threshold, written as SPEF beside the
+coupled estimate's run. A quiet victim net is held by its driver through
+the driver's holding resistance R, taken from the SS Liberty as the
+growth of the driver's delay with load over ln 2 (about 9.2 kohm for an
+INVx1 and 4.6 kohm for a BUFx2), and has the total capacitance C of its
+wire, couplings and receiver pins. Each aggressor j couples Cj and ramps
+through the supply in Tj, its own fastest edge at SS at its own load.
+Every aggressor is taken to switch at once, in the same direction, so
+with tau = R C the glitch peaks at
+
+    V = (VDD / C) x sum over j of Cj (tau / Tj) (1 - exp(-Tj / tau)),
+
+plain charge sharing (VDD Cc / C) for a weakly held net and VDD R Cc / T
+for a strongly held one. The glitch's width is the time during which the
+summed waveform stays above half its peak.
+
+A glitch fails only where it is high enough, for its width, to pass
+through a receiver. The receivers' noise immunity is swept in ngspice
+with the kit's SS models at 100 C on the cells' own netlists
+(``checks/noise/``, ``make noise-curves``, which regenerates the
+committed table ``checks/noise/curves.tsv``, and ``make
+noise-curves-check``, which compares it). The input glitch rises in 2 ps
+and decays exponentially, on a quiet low input and on a quiet high one,
+with the side inputs at their non-controlling levels and two loads of
+the receiver's own kind. It fails where the watched node (the gate's
+output, or a flop's or clock gate's latch node with its clock low) moves
+by the next stage's DC noise margin. That margin is the lowest of the
+unity-gain margins of the kit's smallest inverter, NAND and NOR inputs,
+197 mV at the LVT NAND2xp5's A input, rounded down to 190 mV (30% of
+the 0.63 V supply). Each receiver takes the curve of its cell, pin and
+threshold; an unswept pin takes the lowest curve of all (372 mV at
+40 ps, 312 mV at 300 ps). Clock nets and clock pins keep the DC margin
+of 190 mV, because a glitch there is a false edge.
+
+A net over its bar is cured, by a stronger driver, a cure buffer beside
+its receivers or spacing, or listed with its reason. ``make
+noise-cures-LEVEL`` proposes a cure for each net from the screen and the
+coupled slack through it.
+
+Coupled targets
+~~~~~~~~~~~~~~~
+
+In the coupled estimate's setting, on each level's final database and on
+the merged block:
+
+- setup slack at least 0 at SS, and hold slack at least 0 at SS and FF,
+  in ``func`` and ``shift`` (``make xtalk-check-LEVEL``, which stops on
+  any slack below 0);
+- clock arrival at every register and macro clock pin of the merged
+  block, coupled against plain, with insertion at most 600 ps and skew
+  at most 100 ps in both;
+- the noise screen met, or each net over it listed with its reason.
+
+Every target of the part holds as well: plain sign-off, flat timing,
+clock and drop, the own checks, spare distance, equivalence, the
+hand-off views with their failing copies, the power goals (engine at
+most 66.4 mW, block at most 312.2 mW) and the cells-alone aims (engine
+at most 10.07 mW, top at most 8.84 mW).

@@ -51,6 +51,19 @@ pyr_engine_lp,setup_slack_ns,0.055637
 pyr_engine_lp,synth_cells,25112
 pyr_engine_lp,timed_endpoints,39546
 pyr_engine_lp,wire_length_um,232294
+pyr_engine_si,bench_tile_cycles,1861
+pyr_engine_si,cell_area_um2,5606.32
+pyr_engine_si,core_area_um2,12292.7
+pyr_engine_si,die_area_um2,12535.4
+pyr_engine_si,excepted_endpoints,0
+pyr_engine_si,exceptions,2
+pyr_engine_si,hold_slack_ns,0.008444
+pyr_engine_si,period_ns,0.9434
+pyr_engine_si,power_mw,53.1025
+pyr_engine_si,setup_slack_ns,0.061477
+pyr_engine_si,synth_cells,25112
+pyr_engine_si,timed_endpoints,39546
+pyr_engine_si,wire_length_um,240116
 pyr_top,bench_tile_cycles,2051
 pyr_top,cell_area_um2,4042.86
 pyr_top,core_area_um2,75538.6
@@ -135,3 +148,17 @@ pyr_top_metal,setup_slack_ns,0.059838
 pyr_top_metal,synth_cells,14641
 pyr_top_metal,timed_endpoints,24722
 pyr_top_metal,wire_length_um,314365
+pyr_top_si,bench_tile_cycles,2051
+pyr_top_si,cell_area_um2,3731.15
+pyr_top_si,core_area_um2,75538.6
+pyr_top_si,die_area_um2,76150.1
+pyr_top_si,excepted_endpoints,602
+pyr_top_si,exceptions,10
+pyr_top_si,hold_slack_ns,0.011181
+pyr_top_si,max_delays_ns,15.9434
+pyr_top_si,period_ns,0.9434
+pyr_top_si,power_mw,258.573
+pyr_top_si,setup_slack_ns,0.046685
+pyr_top_si,synth_cells,14732
+pyr_top_si,timed_endpoints,24734
+pyr_top_si,wire_length_um,301966

@@ -44,7 +44,11 @@ which also gives the trials that were not kept. Runs ``dual-trial`` and
 alone on the part's engine: trial 1 with the part's top settings, trial 2
 with the router's noise cures on, and run ``dual`` with the scan chains
 kept off the synchronizers' first stages as well; their record is "The
-two-engine derivative". The sign-off figures are in
+two-engine derivative". Run ``si`` 3 is release 1.7, the part laid out
+again with the router's aim and its coupling terms on, at 943.4 ps; its
+rows before the final one are the router's coupled figures under the aim,
+and its final rows are plain. Its record is "Crosstalk closure of the
+part", which also gives attempts 1, 2 and 4. The sign-off figures are in
 ``runs/signoff.csv``.
 
 .. list-table::
@@ -1062,3 +1066,124 @@ two-engine derivative". The sign-off figures are in
      -
      - 0
      - 221.508 x 218.16
+   * - ``si`` 3
+     - ``pyr_engine_si``
+     - placed
+     - +57.5
+     - 0
+     - +14.8
+     -
+     -
+     -
+     -
+     - 127.548 x 98.28
+   * - ``si`` 3
+     - ``pyr_engine_si``
+     - clock tree
+     - +3.9
+     - 0
+     - +27.2
+     - +165.5
+     - +7.3
+     -
+     -
+     - 127.548 x 98.28
+   * - ``si`` 3
+     - ``pyr_engine_si``
+     - global route, repaired
+     - +26.9
+     - 0
+     - +22.6
+     - +160.4
+     - +9.1
+     - 2
+     -
+     - 127.548 x 98.28
+   * - ``si`` 3
+     - ``pyr_engine_si``
+     - routed repair
+     - +17.0
+     - 0
+     - +21.1
+     - +180.4
+     - +8.1
+     -
+     -
+     - 127.548 x 98.28
+   * - ``si`` 3
+     - ``pyr_engine_si``
+     - final
+     - +73.0
+     - 0
+     - +27.2
+     - +211.0
+     - +8.8
+     -
+     - 0
+     - 127.548 x 98.28
+   * - ``si`` 3
+     - ``pyr_top_si``
+     - placed
+     - +26.7
+     - 0
+     - +17.5
+     -
+     -
+     -
+     -
+     - 349.056 x 218.16
+   * - ``si`` 3
+     - ``pyr_top_si``
+     - clock tree
+     - -96.6
+     - -228.7
+     - +22.1
+     - +127.3
+     - +7.1
+     -
+     -
+     - 349.056 x 218.16
+   * - ``si`` 3
+     - ``pyr_top_si``
+     - global route, repaired
+     - -36.0
+     - -69.4
+     - +22.9
+     - +187.4
+     - +7.6
+     - 18
+     -
+     - 349.056 x 218.16
+   * - ``si`` 3
+     - ``pyr_top_si``
+     - routed repair
+     - -10.5
+     - -16.7
+     - +32.8
+     - +203.4
+     - +9.8
+     -
+     -
+     - 349.056 x 218.16
+   * - ``si`` 3
+     - ``pyr_top_si``
+     - ECO on routes
+     - +6.0
+     - 0
+     - +33.1
+     - +210.7
+     - +9.8
+     -
+     -
+     - 349.056 x 218.16
+   * - ``si`` 3
+     - ``pyr_top_si``
+     - final
+     - +34.6
+     - 0
+     - +40.7
+     - +235.8
+     - +11.1
+     -
+     - 0
+     - 349.056 x 218.16

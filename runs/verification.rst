@@ -813,3 +813,29 @@ steps in 997 s.
    * - model tests
      - 3 s
      - 3 s
+
+Crosstalk closure of the part
+-----------------------------
+
+The new levels' RTL and benches are the part's, so CI gives them their
+lock and design checks, one placement of the engine with the router's
+aim on (``make on-si-place-engine``), an early check of the placed
+engine and one of the top's synthesized netlist on the part's placed
+engine views. On a clean clone of ``ed26ee3`` with an empty HOME, beside
+the new top's whole sign-off and the new levels' own checks, CI passed
+its 47 steps in 1,224 s; the six new steps took 160 s (lock and design
+8 s each, the placement 21 s, the early checks 84 s and 34 s, the
+synthesis 5 s).
+
+The new levels' own checks (``make si-own-checks``) passed 43 and left
+two open as ``signoff/pending`` lists them, the noise screens of both
+levels. They hold the part's own checks on the new layouts (flat timing
++70.0 ps of setup and +8.8 ps of hold, flat clock 513.5 ps of insertion
+and 61.7 ps of skew, flat drop 0.900% and 0.861% with OpenROAD's solver
+within the comparison's bounds, spare distance 19.09 and 20.36 um, scan
+shift through every chain, both final netlists equivalent to the part's
+RTL), the coupled check of each level and the check's failure on the
+part's levels, the noise screen's failures on a cut SPEF and on the
+part's top, the merged block in both modes and its clock with the
+failing copies, and release 1.5's stage calibration with its failing
+copy.

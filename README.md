@@ -12,7 +12,12 @@ SystemVerilog RTL and its ASAP7 implementation at 1.06 GHz (943.4 ps), as a lowe
 closed hierarchically, with 54 SRAM macros on the current memory release:
 the withdrawn 256x64 tile memory is rebanked onto two 128x64 macros a bank.
 A derivative with two of the low-power part's engines (`pyr_top_dual`)
-serves 4K60 capture on a die of half the area.
+serves 4K60 capture on a die of half the area. The part is being laid
+out again with the router's crosstalk estimate closed at both levels
+and across the hierarchy (`pyr_engine_si`, `pyr_top_si`, release 1.7,
+not yet released).
+
+![Routed top level of release 1.7's crosstalk closure: the part's floorplan, the macro clock gates at the macros' clock pins](doc/images/pyr_top_si_routed.png)
 
 ![Routed top level of the two-engine derivative: the engines on the west, the strip with the shared macros on the east, the spare groups in green](doc/images/pyr_top_dual_routed.png)
 
@@ -20,7 +25,26 @@ serves 4K60 capture on a die of half the area.
 
 ## Status
 
-This is release 1.6, commit `a672949` (`runs/release-1.6.rst`,
+Release 1.7 is in progress at this commit (`runs/si.rst`): the part is
+laid out again as `pyr_engine_si` and `pyr_top_si`, with the router's
+aim and its coupling terms on in every stage that times or repairs, a
+repair on the detailed routes extracted with couplings by net pair, an
+ECO on the top's routes for the scan enable's slews, and the aim off in
+the final databases and views. Figures are from run `si` 3 of
+`runs/table.rst`, made by the flow of this commit. The engine is signed
+off (`SIGNOFF PASS`, 28 passed); the top is **not signed off**:
+its whole sign-off ends `SIGNOFF OPEN` with only the static IR drop at the engine nodes open, as its own `tool:` row (28 passed, DRC, LVS, slack, electrical, equivalence, gate-level runs, coverage, mutants, levels and the goals among them). The router's coupled estimate, which is no sign-off,
+meets every coupled target: coupled setup at SS +17.0 ps (engine),
++6.0 ps (top) and +1.4 ps on the merged block, coupled hold at SS and FF
++21.1 / +8.1, +33.1 / +9.8 and +19.6 / +7.9 ps, in both modes, where the
+part reads -21.5 ps and -111.9 ps of setup. Open: the noise screen leaves
+20 engine nets and 12 top nets over their receivers' immunity, each with
+a proposed cure not yet laid out; the engine's cells alone draw
+11.059 mW against the aim of 10.07 mW; one `make signoff` from a fresh
+clone has not run for release 1.7. The table below gives the part's,
+the grade's and release 1.3's figures, and the new levels' beside them.
+
+The released state is release 1.6, commit `a672949` (`runs/release-1.6.rst`,
 `runs/dual.rst`): a two-engine derivative of the 1.06 GHz part for 4K60
 capture, the top level `pyr_top_dual` with the engines `u_engine0` and
 `u_engine1`, each the released `pyr_engine_lp`, read through the part's
@@ -72,44 +96,75 @@ signed off**: `SIGNOFF OPEN` on its engine-node drop's `tool:` row alone,
 and of the own checks on its levels one, the spare distance, is listed as
 open.
 
-| Target (requirements) | Limit | Derivative (run `dual`) | Part (run `lp`) | Grade (run `grade`) | Release 1.3 (run `metal`) | Run |
-|---|---|---|---|---|---|---|
-| Clock | `clk` 943.4 ps, 869.6 ps for the grade | 1.06 GHz | 1.06 GHz | 1.15 GHz | 1.06 GHz | constraints |
-| Power (typical, the macros' estimates unchanged) | part: engine at most 66.4 mW, block at most 312.2 mW | derivative: at most 160 mW; 146.93 mW | engine 52.89 mW; block 257.56 mW | 90.94; 427.57 mW | 83.04; 390.33 mW | sign-off |
-| Cells alone, every instance but the macros and engines | part: 10% below release 1.3's | top 6.37 mW | engine 10.85 mW (-3.0%, **missed**); top 8.54 mW (-13.1%) |  | 11.19; 9.83 mW | `make lp-cells-power` |
-| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | top +91.1 ps; flat +50.5 ps | engine +55.6 ps; top +46.0 ps; flat +50.5 ps | +57.1; +22.5; +13.5 ps | +66.3; +59.8; +42.1 ps | sign-off of each level; `make flat-timing` |
-| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | top +4.2 ps; flat +3.4 ps | engine +6.9 ps; top +5.7 ps; flat +3.9 ps | +6.8; +6.7; +4.8 ps | +7.2; +5.2; +4.5 ps | sign-off; `make flat-timing` |
-| Tile time per engine | at most 3,000 cycles | top workload 1,929; at 340 cycles of latency 1,916 | engine 1,861; top workload 2,051 | the same | the same | benches, `FIGURE tile_cycles` |
-| Tile-memory read latency | at most 3 cycles | the part's engine | 3 cycles, by assertion | the same | the same | engine bench, bank unit bench |
-| Bank arbitration | grant and priority in one cycle | one cycle, by assertion; no two requesters meet in the bench | one cycle, by assertion | the same | the same | top bench |
-| Macro clock follows its chip enable | every enabled cycle, no other outside reset and shift | by assertion | by assertion; fails with the gates held open |  |  | `make lp-gate-check`, `lp-gate-check-fails` |
-| Clock insertion through the hierarchy | at most 600 ps | 473.0 ps | 529.9 ps | 534.1 ps | 561.0 ps | `make flat-clock` |
-| Core clock skew over all registers and SRAM clock pins | at most 100 ps | 61.2 ps | 68.9 ps | 80.4 ps | 75.8 ps | `make flat-clock` |
-| SLVT share | at most 32% of cells | 0 | 0 | engine 0; top 22 cells (0.1%) | 0% | `make slvt-share-final` |
-| Engine starting utilization | 52% | the part's engine, 52.69% | 52.69%, spares included | 52.99%, spares included | 52.2% | `make utilization` |
-| Channels between partitions | at most 12 um | 9.72 um | 9.72 um | 9.72 um | 9.72 um | `make channels` |
-| Die aspect ratio | about 1.6:1 | about 1:1, between 0.9 and 1.1: 221.508 x 218.16 um, 1.015:1 | 349.056 x 218.16 um, 1.600:1 | the same | the same | `make die-aspect` |
-| Outlines (locked limits) | engine 12,560 um2, die 80,000 um2 | die at most 50,000 um2: 48,324 um2 | engine 12,535 um2; die 76,150 um2 | the same | the same | sign-off goals |
-| Static IR drop per rail | 2% (1.5% for the top's own cells, 0.5% for the engine) | flat 0.751% VDD, 0.879% VSS; top's own 0.751% and 0.879%; OpenROAD's solver 0.634% and 0.854% | flat 0.901% VDD, 0.862% VSS; top's own 0.703% and 0.741%; engine alone 0.204% and 0.222% | flat 1.637% VDD, 1.568% VSS; top's own 1.062% and 1.238%; engine 0.377% and 0.376% | flat 1.461% and 1.389%; top's own 0.930% and 1.079%; engine 0.345% | `make flat-drop`; engine and top sign-off |
-| AXI, APB and interrupt port budgets | 425 ps, 2.0 ns, 470 ps | met | met in the sign-off's slack and sdc checks | met | met | top sign-off |
-| Slew, capacitance and fanout | Liberty's and the SDC's limits | met | met | met | met | sign-off (electrical) |
-| Scan chains | full scan, at most 1,000 flops a chain | 58 chains, longest 936 (an engine's); top chains 20 to 47; shifted through in simulation | 58 chains, longest 936; shifted through in simulation | the same | the same | `make scan-shift-final` |
-| Cells and macros | about 115,000 and 54 | 61,721 and 30; spares 435 at the top | 115,102 and 54; spares 210 an engine and 540 at the top | 116,314 and 54 | 114,363 and 54 | top sign-off (`all_levels_cells`) |
-| A spare group within 25 um of every logic cell | 25 um | top 20.08 um | engine 19.04 um; top 20.21 um | 19.02 um; 20.30 um | **missed**: 26.37 um and 38.53 um | `make lp-spare-distance`, `grade-spare-distance`, `spare-distance` |
-| Equivalence of the final netlists with the RTL | equivalent | top EQUIVALENT | engine and top EQUIVALENT | engine and top EQUIVALENT | top EQUIVALENT | `make eqcheck-lp-engine eqcheck-lp-top` |
+| Target (requirements) | Limit | Release 1.7 (run `si` 3) | Derivative (run `dual`) | Part (run `lp`) | Grade (run `grade`) | Release 1.3 (run `metal`) | Run |
+|---|---|---|---|---|---|---|---|
+| Clock | `clk` 943.4 ps, 869.6 ps for the grade | 1.06 GHz | 1.06 GHz | 1.06 GHz | 1.15 GHz | 1.06 GHz | constraints |
+| Power (typical, the macros' estimates unchanged) | part: engine at most 66.4 mW, block at most 312.2 mW | engine 53.10 mW; block 258.57 mW | derivative: at most 160 mW; 146.93 mW | engine 52.89 mW; block 257.56 mW | 90.94; 427.57 mW | 83.04; 390.33 mW | sign-off |
+| Cells alone, every instance but the macros and engines | part: 10% below release 1.3's | engine 11.059 mW (-1.2%, **missed**); top 8.710 mW (-11.3%) | top 6.37 mW | engine 10.85 mW (-3.0%, **missed**); top 8.54 mW (-13.1%) |  | 11.19; 9.83 mW | `make lp-cells-power` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +61.5 ps; top +46.7 ps; flat +70.0 ps | top +91.1 ps; flat +50.5 ps | engine +55.6 ps; top +46.0 ps; flat +50.5 ps | +57.1; +22.5; +13.5 ps | +66.3; +59.8; +42.1 ps | sign-off of each level; `make flat-timing` |
+| Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +8.4 ps; top +11.2 ps; flat +8.8 ps | top +4.2 ps; flat +3.4 ps | engine +6.9 ps; top +5.7 ps; flat +3.9 ps | +6.8; +6.7; +4.8 ps | +7.2; +5.2; +4.5 ps | sign-off; `make flat-timing` |
+| Coupled setup at SS, func and shift (the router's estimate, no sign-off) | slack >= 0, each level and merged | engine +17.0 ps; top +6.0 ps; merged +1.4 ps | top -31.8 ps | engine -21.5 ps; top -111.9 ps; merged -120.2 ps | -66.3; -137.4 ps | -32.8; -78.5 ps | `make xtalk-check-LEVEL`, `si-merged` |
+| Coupled hold at SS and FF, func and shift | slack >= 0, each level and merged | engine +21.1 / +8.1 ps; top +27.7 / +8.2 ps; merged +19.6 / +7.9 ps | top -16.5 ps at FF | engine -6.6 / -7.2 ps; top -5.3 / -8.5 ps |  | engine +10.9 / +3.7 ps; top -0.2 / -5.7 ps | `make xtalk-check-LEVEL`, `si-merged` |
+| Noise screen: glitch against the receivers' immunity | no net over, or each listed with its reason | **open**: engine 20 nets, top 12 nets over, each with a proposed cure | | engine 33, top 14 nets over | | | `make noise-screen-LEVEL`, `noise-cures-LEVEL` |
+| Tile time per engine | at most 3,000 cycles | engine 1,861; top workload 2,051 | top workload 1,929; at 340 cycles of latency 1,916 | engine 1,861; top workload 2,051 | the same | the same | benches, `FIGURE tile_cycles` |
+| Tile-memory read latency | at most 3 cycles | the part's RTL | the part's engine | 3 cycles, by assertion | the same | the same | engine bench, bank unit bench |
+| Bank arbitration | grant and priority in one cycle | the part's RTL | one cycle, by assertion; no two requesters meet in the bench | one cycle, by assertion | the same | the same | top bench |
+| Macro clock follows its chip enable | every enabled cycle, no other outside reset and shift | the part's RTL | by assertion | by assertion; fails with the gates held open |  |  | `make lp-gate-check`, `lp-gate-check-fails` |
+| Clock insertion through the hierarchy | at most 600 ps | 1.06 GHz | 473.0 ps | 529.9 ps | 534.1 ps | 561.0 ps | `make flat-clock` |
+| Core clock skew over all registers and SRAM clock pins | at most 100 ps | 61.7 ps (coupled the same) | 61.2 ps | 68.9 ps | 80.4 ps | 75.8 ps | `make flat-clock` |
+| SLVT share | at most 32% of cells | 0 | 0 | 0 | engine 0; top 22 cells (0.1%) | 0% | `make slvt-share-final` |
+| Engine starting utilization | 52% | 52.69%, spares included | the part's engine, 52.69% | 52.69%, spares included | 52.99%, spares included | 52.2% | `make utilization` |
+| Channels between partitions | at most 12 um | 9.72 um | 9.72 um | 9.72 um | 9.72 um | 9.72 um | `make channels` |
+| Die aspect ratio | about 1.6:1 | 349.056 x 218.16 um, 1.600:1 | about 1:1, between 0.9 and 1.1: 221.508 x 218.16 um, 1.015:1 | 349.056 x 218.16 um, 1.600:1 | the same | the same | `make die-aspect` |
+| Outlines (locked limits) | engine 12,560 um2, die 80,000 um2 | engine 12,535 um2; die 76,150 um2 | die at most 50,000 um2: 48,324 um2 | engine 12,535 um2; die 76,150 um2 | the same | the same | sign-off goals |
+| Static IR drop per rail | 2% (1.5% for the top's own cells, 0.5% for the engine) | flat 0.900% VDD, 0.861% VSS; top's own 0.736% and 0.784%; engine alone 0.204% and 0.207%; OpenROAD's solver 0.953% and 0.946% | flat 0.751% VDD, 0.879% VSS; top's own 0.751% and 0.879%; OpenROAD's solver 0.634% and 0.854% | flat 0.901% VDD, 0.862% VSS; top's own 0.703% and 0.741%; engine alone 0.204% and 0.222% | flat 1.637% VDD, 1.568% VSS; top's own 1.062% and 1.238%; engine 0.377% and 0.376% | flat 1.461% and 1.389%; top's own 0.930% and 1.079%; engine 0.345% | `make flat-drop`; engine and top sign-off |
+| AXI, APB and interrupt port budgets | 425 ps, 2.0 ns, 470 ps | met in the sign-off's slack and sdc checks | met | met in the sign-off's slack and sdc checks | met | met | top sign-off |
+| Slew, capacitance and fanout | Liberty's and the SDC's limits | met (after the ECO on the top's routes) | met | met | met | met | sign-off (electrical) |
+| Scan chains | full scan, at most 1,000 flops a chain | 58 chains, longest 936; shifted through in simulation | 58 chains, longest 936 (an engine's); top chains 20 to 47; shifted through in simulation | 58 chains, longest 936; shifted through in simulation | the same | the same | `make scan-shift-final` |
+| Cells and macros | about 115,000 and 54 | 115,102 and 54; spares 210 an engine and 540 at the top | 61,721 and 30; spares 435 at the top | 115,102 and 54; spares 210 an engine and 540 at the top | 116,314 and 54 | 114,363 and 54 | top sign-off (`all_levels_cells`) |
+| A spare group within 25 um of every logic cell | 25 um | engine 19.09 um; top 20.36 um | top 20.08 um | engine 19.04 um; top 20.21 um | 19.02 um; 20.30 um | **missed**: 26.37 um and 38.53 um | `make lp-spare-distance`, `grade-spare-distance`, `spare-distance` |
+| Equivalence of the final netlists with the RTL | equivalent | engine and top EQUIVALENT | top EQUIVALENT | engine and top EQUIVALENT | engine and top EQUIVALENT | top EQUIVALENT | `make eqcheck-lp-engine eqcheck-lp-top` |
 
 Open items:
 
-- **Top IR drop at the engine nodes (`tool:` row), all four tops.**
+- **Release 1.7 is not released.** Its levels are laid out and signed
+  off as above, but no `make signoff` from a fresh clone has run with
+  them; it now also holds release 1.6's derivative to its digests
+  (`make release-1.6-identity`), lays out and hands off the new levels,
+  signs off five engines and tops side by side and runs the new levels'
+  own checks, coupled checks, noise screens and merged block
+  (`make si-own-checks`).
+- **Noise screen of release 1.7.** With every aggressor aligned and the
+  receivers' immunity curves (the specification's section "Noise
+  screen"), 20 engine nets and 12 top nets are over their bar (the
+  engine's 8 clock-gate outputs on the DC margin among them); `make
+  noise-cures-pyr_engine_si` and `noise-cures-pyr_top_si` propose a
+  stronger driver for 13 and 11 of them and a cure buffer for the rest,
+  none laid out yet (`noise-screen-pyr_engine_si` and
+  `noise-screen-pyr_top_si` in `signoff/pending`). The part's levels
+  leave 33 and 14 nets over.
+- **Thin coupled margins of release 1.7.** The merged block's coupled
+  setup is +1.4 ps and the top's +6.0 ps. The engine lost 38 to 51 ps
+  of coupled setup from alone to merged on the layouts tried
+  (`runs/si.rst`), so the engine's 50 ps margin does not always cover
+  it. The router's coupled setting moves no clock arrival, so the
+  coupled clock figures equal the plain ones and say nothing of
+  crosstalk on the clock.
+- **Release 1.7's engine cells** draw 11.059 mW, 1.2% below release
+  1.3's 11.191 mW against the aim of 10%, as the part's 10.849 mW missed
+  it (`si-cells-power` in `signoff/pending`).
+- **Top IR drop at the engine nodes (`tool:` row), all five tops.**
   The sign-off's drop solve gives each engine one node on M1 and draws its
   current there from the middle of each of its M5 pin straps, which the
-  top's grid reaches through its M5-to-M6 vias. That node reads 2.32% on
-  VDD and 2.21% on VSS on the derivative, 2.44% and 2.27% on the part,
+  top's grid reaches through its M5-to-M6 vias. That node reads 2.45% on
+  VDD and 2.28% on VSS on release 1.7's top, 2.32% and 2.21% on the
+  derivative, 2.44% and 2.27% on the part,
   4.19% and 3.91% on the grade and 3.83% and 3.57% on release 1.3. The
   project's flat drop run (`make flat-drop`, `runs/flat-drop.rst`) stands
   in, with OpenROAD's solver beside it (`make flat-drop-solvers`).
 - **Crosstalk is not signed off.** The sign-off times plain extracted
-  parasitics. The router's coupled estimate (`make xtalk`,
+  parasitics. Release 1.7 closes the router's estimate (above); on the
+  released levels it fails. The router's coupled estimate (`make xtalk`,
   `runs/dual.rst`) fails setup at SS on every level (derivative -31.8 ps,
   part's top -111.9 ps, release 1.3's top -78.5 ps) and hold on every
   level but release 1.3's engine (derivative -16.5 ps at FF on scan
@@ -191,9 +246,25 @@ installed OpenROAD flow scripts (`$FLOW_HOME`), and the sign-off command
     make ci
 
 `.ci/run` installs what CI needs and calls `make ci`, whose sign-off
-steps take eight jobs (`CI_JOBS`): 41 steps in 1,014 s on this machine
-(`runs/verification.rst`). `make` with no
-target builds every final layout of releases 1.3 to 1.6 (`make all`).
+steps take eight jobs (`CI_JOBS`): 47 steps in 1,224 s on this machine
+beside other runs (`runs/verification.rst`), the new levels' lock,
+design and early checks and one placement of the engine under the aim
+among them. `make` with no target builds every final layout of
+releases 1.3 to 1.7 (`make all`).
+
+Release 1.7's levels: `make si-top` lays out both (the engine, its
+hand-off views, then the top on them), `make si-handoff` writes and reads
+back their views, `make si-xtalk-engine` and `si-xtalk-top` give the
+router's coupled estimate, `make xtalk-check-pyr_engine_si` and
+`xtalk-check-pyr_top_si` stop on any coupled slack below 0, `make
+si-merged` times the block as one merged routed database, `make
+noise-screen-pyr_engine_si` and `noise-screen-pyr_top_si` screen every
+net for glitches, `make xtalk-calibrate` sets release 1.5's stage
+figures beside its final ones, `make si-own-checks` runs all of these
+with the part's own checks on the new levels, and `make si-power` and
+`si-cells-power` split their power. `make signoff` now also holds the
+derivative to its digests (`make release-1.6-identity`), lays out and
+hands off release 1.7's levels and signs them off with the others.
 `make signoff` checks the free disk space (`make disk-space`), rebuilds
 releases 1.1 to 1.5 from a clean checkout (release 1.1's layouts, the
 ECOs of release 1.2, the metal-only ECO of release 1.3, the grade and the
