@@ -80,7 +80,8 @@ Attempts
 
 Each attempt was laid out through scan, tree, routing, the routed repair,
 fill and GDS, the engine first, its hand-off views written, and the top on
-those views. Figures in ps, coupled estimate at SS in func unless named.
+those views. Figures in ps at SS in func, coupled unless named plain
+(the plain setting of the same estimate run).
 
 .. list-table::
    :header-rows: 1
@@ -90,26 +91,31 @@ those views. Figures in ps, coupled estimate at SS in func unless named.
      - Engine setup / hold SS / hold FF
      - Top setup / hold SS / hold FF
      - Merged setup / hold SS / hold FF
+     - Plain setup SS, engine / top
    * - 1
      - aim on in every stage, routed repair at 25 ps
      - +27.9 / +21.1 / +8.1
      - +62.2 / +36.1 / +10.8
      - -6.0 / +19.6 / +1.2
+     - +55.6 / +97.3
    * - 2
      - engine's routed repair at 50 ps
      - +43.6 / +21.1 / +8.1
      - +67.6 / +24.1 / +6.5
      - +4.2 / +16.1 / -3.5
+     - +66.7 / +107.6
    * - 3
      - scan inputs 25 ps earlier in the engine's routed repair
      - +17.0 / +21.1 / +8.1
      - +6.0 / +33.1 / +9.8
      - +1.4 / +19.6 / +7.9
+     - +66.5 / +51.1
    * - 4 (not kept)
      - the same constraints in the engine's repair on global routes
      - +34.9 / +27.2 / +8.2
      - +28.8 / +32.2 / +7.5
      - -16.1 / +26.6 / +7.6
+     - +67.3 / +74.7
 
 Attempt 1. Every level met the coupled estimate alone, where release 1.5
 reads -21.5 ps (engine) and -111.9 ps (top). The merged block failed
