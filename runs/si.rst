@@ -302,3 +302,21 @@ more logic, less 0.33 mW of other buffers and 0.10 mW of tree. The
 top's cells meet the aim of 8.84 mW; the engine's miss 10.07 mW, as the
 part's do. The top's figures are those of attempt 3 before its ECO, which
 changed two cells.
+
+Repeatability
+-------------
+
+A fresh clone of ``416a05a`` with ``build/`` empty laid both levels out
+again with ``make si-top`` in 302 s (four threads a stage), from the
+part's sources through synthesis, the engine, its hand-off and the top.
+Every final DEF and netlist came out identical by SHA-256 (engine DEF
+``345724b0``, top DEF ``9da7450c``) and both GDS files by content
+(``532c5b16`` and ``97e7d7fc``, ``flow/release/layout_digest.py``). No
+``make signoff`` has run with the new levels yet.
+
+The stage scripts that release 1.7 changed (the constraints' reader, the
+finish stage, the view sessions and the finish targets) act only when a
+level names the aim's hooks or another database to finish from. A fresh
+clone of ``416a05a`` with ``build/`` empty rebuilt the part with ``make
+lp-top`` and held all four of its final layouts to release 1.5's recorded
+digests (``flow/release/check_identity.py``, 4 of 4).

@@ -825,7 +825,8 @@ engine views. On a clean clone of ``ed26ee3`` with an empty HOME, beside
 the new top's whole sign-off and the new levels' own checks, CI passed
 its 47 steps in 1,224 s; the six new steps took 160 s (lock and design
 8 s each, the placement 21 s, the early checks 84 s and 34 s, the
-synthesis 5 s).
+synthesis 5 s). On a clean clone of ``e1b47b8``, beside two rebuilds of
+the new levels and of the part, it passed its 47 steps in 1,130 s.
 
 The new levels' own checks (``make si-own-checks``) passed 43 and left
 two open as ``signoff/pending`` lists them, the noise screens of both

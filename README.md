@@ -246,7 +246,7 @@ installed OpenROAD flow scripts (`$FLOW_HOME`), and the sign-off command
     make ci
 
 `.ci/run` installs what CI needs and calls `make ci`, whose sign-off
-steps take eight jobs (`CI_JOBS`): 47 steps in 1,224 s on this machine
+steps take eight jobs (`CI_JOBS`): 47 steps in 1,130 s on this machine
 beside other runs (`runs/verification.rst`), the new levels' lock,
 design and early checks and one placement of the engine under the aim
 among them. `make` with no target builds every final layout of
