@@ -33,7 +33,7 @@ SI_VARS = ENGINE=$(SI_ENGINE) TOP=$(SI_TOP) \
 	flow/pyr_top_1150/pins.tcl flow/common/macro_gates.tcl $(SI_HOOKS)" LAYOUT_EXTRA= \
 	STAGE_AIM=AIM_HOOK=$(SI_AIM_ON) FINISH_AIM=AIM_OFF_HOOK=$(SI_AIM_OFF) VIEWS_AIM=AIM_CHECK_HOOK=$(SI_AIM_CHECK) \
 	ENGINE_ROUTED=$(SI_ENGINE)/repaired.odb ENGINE_ROUTED_STAGE=repair-engine \
-	TOP_ROUTED=$(SI_TOP)/eco.odb TOP_ROUTED_STAGE=route-eco-top ENGINE_REPAIR_SDC=constraints/pyr_engine/repair_si.sdc \
+	TOP_ROUTED=$(SI_TOP)/eco.odb TOP_ROUTED_STAGE=route-eco-top TOP_NOISE_CURES=flow/pyr_top_si/noise_cures.tsv ENGINE_REPAIR_SDC=constraints/pyr_engine/repair_si.sdc \
 	BREAK_OPTIONS=--at-register "SYNTH_EXTRA=SYNTH_CLOCK_GATE_CELL=$(LP_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) \
 	SYNTH_CLOCK_GATE_OPTIONS='$(LP_GATE_OPTIONS)'"
 si_make = $(MAKE) --no-print-directory $(1) $(SI_VARS)
@@ -55,12 +55,16 @@ repair-top: route-top
 		-- env $(TOP_STAGE_ENV) $(STAGE_AIM) ROUTED_REPAIR=$(SI_REPAIR) $(call layout,flow/common/routed_repair.tcl)
 	@head -3 $(TOP)/reports/routed_repair_timing.rpt | tail -2
 
-# ECO on the top's repaired routes for the limits that the repairs could not see
+# ECO on the top's repaired routes for the limits that the repairs could not see, and for the nets that the noise
+# screens of the earlier final layouts put over their receivers' immunity (the cure table, made by make
+# noise-cures-pyr_top_si on each and added by make si-top-cures)
+TOP_NOISE_CURES ?=
 route-eco-top: repair-top
 	@$(STAGE) --name route-eco-top --stamp $(TOP)/.eco.stamp --log $(TOP)/logs/eco.log \
 		--inputs $(TOP)/repaired.odb $(TOP_SDC) $(STAGE_COMMON) flow/common/routed_eco.tcl $(SI_EXTRACT) $(TOP_STAGES) \
-		$(TOP_VIEW_INPUTS) --outputs $(TOP)/eco.odb \
-		-- env $(TOP_STAGE_ENV) $(STAGE_AIM) ECO_EXTRACT=$(SI_EXTRACT) $(call layout,flow/common/routed_eco.tcl)
+		$(TOP_VIEW_INPUTS) $(TOP_NOISE_CURES) --outputs $(TOP)/eco.odb \
+		-- env $(TOP_STAGE_ENV) $(STAGE_AIM) ECO_EXTRACT=$(SI_EXTRACT) ECO_CURES=$(TOP_NOISE_CURES) \
+		$(call layout,flow/common/routed_eco.tcl)
 	@head -3 $(TOP)/reports/routed_eco_timing.rpt | tail -2
 
 .PHONY: si-engine si-engine-handoff si-top si on-si-% route-eco-top
@@ -206,6 +210,13 @@ xtalk-check-part-fails: $(foreach level,pyr_engine_lp pyr_top_lp,$(foreach mode,
 
 noise-screen-part-fails:
 	@$(call si_expect_fail,noise-screen-part-fails,noise-screen-pyr_top_lp,nets over)
+
+# The top's cure table from the noise screen of its final layout as it stands
+.PHONY: si-top-cures
+si-top-cures: noise-cures-pyr_top_si
+	@$(PYTHON) flow/common/merge_cures.py --kept flow/pyr_top_si/noise_cures.tsv --new $(NOISE)/cures/pyr_top_si.tsv \
+		--out $(SI)/noise_cures.tsv && cp $(SI)/noise_cures.tsv flow/pyr_top_si/noise_cures.tsv
+	@echo "si-top-cures: wrote flow/pyr_top_si/noise_cures.tsv; the next layout of the top applies it"
 
 # Any of release 1.3's targets on the new levels' folders, settings and sources
 on-si-%: lp-sources

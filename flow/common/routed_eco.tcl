@@ -16,6 +16,53 @@ set_routing_layers -signal $cfg(route.min_layer)-$cfg(route.max_layer) -clock [j
 source $::env(ECO_EXTRACT)
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
+# Apply the noise screen's cures, where a level names them: a stronger driver, or a cure buffer before the
+# receivers, for each net over its receivers' noise immunity
+proc apply_noise_cures {path} {
+    set handle [open $path]
+    set rows {}
+    set closed 0
+    while {[gets $handle line] >= 0} {
+        if {[string match "#*" $line] || [string match "net	*" $line]} continue
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "end"} {
+            if {[lindex $fields 1] != [llength $rows]} {
+                error "routed_eco: $path closes on [lindex $fields 1] cures, but holds [llength $rows]"
+            }
+            set closed 1
+            break
+        }
+        lappend rows $fields
+    }
+    close $handle
+    if {!$closed} {
+        error "routed_eco: $path has no closing line"
+    }
+    set count 0
+    foreach fields $rows {
+        lassign $fields net kind driver
+        set cure [lindex $fields end-2]
+        if {[regexp {^stronger driver (\S+)$} $cure -> cell]} {
+            set inst [lindex [split $driver /] 0]
+            if {![replace_cell [get_cells $inst] [get_lib_cells */$cell]]} {
+                error "routed_eco: $inst of net $net did not take $cell"
+            }
+        } elseif {[regexp {^cure buffer (\S+)$} $cure -> cell]} {
+            set pins [lmap receiver [regexp -all -inline {\S+ \([^)]*\)} [lindex $fields end]] {
+                get_pins [lindex $receiver 0]
+            }]
+            insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins $pins -buffer_name noise_cure -net_name noise_cure
+        } else {
+            error "routed_eco: no cure that this stage can lay for net $net: $cure"
+        }
+        incr count
+    }
+    puts "routed_eco: $count noise cures from $path"
+}
+if {[info exists ::env(ECO_CURES)] && $::env(ECO_CURES) ne ""} {
+    apply_noise_cures $::env(ECO_CURES)
+}
+
 # Size or buffer the drivers near the limits, then route the changed nets again. The scan enable switches between
 # shift and capture, and the sign-off judges its slews, so its case analysis is lifted for this repair; the
 # repairs of the earlier stages, which saw it constant, left weak drivers in its tree.
