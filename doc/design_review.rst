@@ -305,7 +305,7 @@ the crosstalk closure of the part, added XT-1 to XT-5.
      - Turning every noise cure on at the top would break the part's cells-alone aim of the top (at most 8.84 mW).
      - medium
      - The cells-alone aims stay targets; cures go on only where a coupled path or the noise screen asks.
-     - No stage turns the router's cures on. The top's cells alone draw 8.710 mW on attempt 3 (at most 8.84 mW) and the engine's 11.059 mW (at most 10.07 mW, missed as the part's 10.849 mW is, listed); hold buffers rose from 0.571 to 0.847 mW at the top (``make si-power``). The noise screen's nets over the bar are not cured yet, listed. Open.
+     - No stage turns the router's cures on. The top's cells alone draw 8.712 mW on attempt 3 (at most 8.84 mW) and the engine's 11.059 mW (at most 10.07 mW, missed as the part's 10.849 mW is, listed); hold buffers rose from 0.571 to 0.847 mW at the top (``make si-power``). The top's ECO lays 14 cures (13 stronger drivers, 1 cure buffer) and its noise screen passes; the engine's 20 nets over the bar have proposed cures that no layout has taken yet, listed. Open.
    * - XT-5
      - Under the aim every part that is not set follows it, and the aim is kept in the database, so the hand-off views would be timed under it.
      - medium

@@ -238,13 +238,25 @@ nets and 12 top nets over (after the top's ECO), of 34,692 and 25,997.
      - 13 stronger drivers, 7 cure buffers
    * - ``pyr_top_si``
      - 2,139
-     - 12
+     - 12, then 2, then 0
      - ``_08607_``, 366 mV over 131 ps against 325 mV
-     - 11 stronger drivers, 1 cure buffer
+     - 13 stronger drivers, 1 cure buffer, laid by the ECO
 
 ``make noise-cures-LEVEL`` proposes each cure from the screen and the
-coupled slack through the net (``build/noise/cures/LEVEL.tsv``). No
-layout has taken them yet, so the screen stays open (``signoff/pending``).
+coupled slack through the net (``build/noise/cures/LEVEL.tsv``). The
+top's ECO on its repaired routes lays its table
+(``flow/pyr_top_si/noise_cures.tsv``): the 12 cures of attempt 3's
+screen (11 stronger drivers, 1 ``BUFx3`` cure buffer before an AO32x1
+behind a full adder), after which 2 nets into the engines' pins read
+328.1 and 325.0 mV against 325 mV, and 2 more stronger drivers for them
+(``make si-top-cures`` adds them). With the 14 cures the top's screen
+passes, 0 of 25,998 nets over (least headroom ``_12438_``, 359 mV
+against 359 mV), and the coupled figures are as before (top +6.0 ps of
+setup, +9.8 ps of hold at FF; merged +1.4 and +7.9 ps). The engine's
+cures would change its views, on which the top is laid out again, so
+the top's table, whose nets the new top renames, would have to be made
+again; they stay proposed, and the engine's screen open
+(``signoff/pending``).
 The stronger drivers of the engine's clock gates (``ICGx1`` to
 ``ICGx2``) would bring their banks' clocks 16 to 24 ps earlier, which
 has not been timed.
@@ -288,20 +300,19 @@ si-power``), in mW, against the part:
      - 1.290 / 1.620
    * - logic
      - 1.275 / 1.188
-     - 1.687 / 1.391
+     - 1.688 / 1.391
    * - cells alone
      - 11.059 / 10.849
-     - 8.710 / 8.535
+     - 8.712 / 8.535
    * - level
      - 53.102 / 52.893
-     - 258.573 / 257.559
+     - 258.574 / 257.559
 
 Closing crosstalk cost the engine 0.21 mW of cells, mostly hold buffers
 and logic, and the top 0.18 mW: 0.28 mW more hold buffers and 0.30 mW
-more logic, less 0.33 mW of other buffers and 0.10 mW of tree. The
-top's cells meet the aim of 8.84 mW; the engine's miss 10.07 mW, as the
-part's do. The top's figures are those of attempt 3 before its ECO, which
-changed two cells.
+more logic, less 0.33 mW of other buffers and 0.10 mW of tree; its 14
+noise cures and the scan-enable repair added 0.002 mW. The top's cells
+meet the aim of 8.84 mW; the engine's miss 10.07 mW, as the part's do.
 
 Repeatability
 -------------

@@ -149,16 +149,16 @@ pyr_top_metal,synth_cells,14641
 pyr_top_metal,timed_endpoints,24722
 pyr_top_metal,wire_length_um,314365
 pyr_top_si,bench_tile_cycles,2051
-pyr_top_si,cell_area_um2,3731.15
+pyr_top_si,cell_area_um2,3731.47
 pyr_top_si,core_area_um2,75538.6
 pyr_top_si,die_area_um2,76150.1
 pyr_top_si,excepted_endpoints,602
 pyr_top_si,exceptions,10
-pyr_top_si,hold_slack_ns,0.011181
+pyr_top_si,hold_slack_ns,0.011182
 pyr_top_si,max_delays_ns,15.9434
 pyr_top_si,period_ns,0.9434
-pyr_top_si,power_mw,258.573
+pyr_top_si,power_mw,258.574
 pyr_top_si,setup_slack_ns,0.046685
 pyr_top_si,synth_cells,14732
 pyr_top_si,timed_endpoints,24734
-pyr_top_si,wire_length_um,301966
+pyr_top_si,wire_length_um,301974

@@ -828,9 +828,10 @@ its 47 steps in 1,224 s; the six new steps took 160 s (lock and design
 synthesis 5 s). On a clean clone of ``e1b47b8``, beside two rebuilds of
 the new levels and of the part, it passed its 47 steps in 1,130 s.
 
-The new levels' own checks (``make si-own-checks``) passed 43 and left
-two open as ``signoff/pending`` lists them, the noise screens of both
-levels. They hold the part's own checks on the new layouts (flat timing
+The new levels' own checks (``make si-own-checks``) passed 44 and left
+one open as ``signoff/pending`` lists it, the engine's noise screen (the
+top's passed once its ECO laid the screen's cures; before that, 43 passed
+and both screens were open). They hold the part's own checks on the new layouts (flat timing
 +70.0 ps of setup and +8.8 ps of hold, flat clock 513.5 ps of insertion
 and 61.7 ps of skew, flat drop 0.900% and 0.861% with OpenROAD's solver
 within the comparison's bounds, spare distance 19.09 and 20.36 um, scan

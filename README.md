@@ -29,7 +29,8 @@ Release 1.7 is in progress at this commit (`runs/si.rst`): the part is
 laid out again as `pyr_engine_si` and `pyr_top_si`, with the router's
 aim and its coupling terms on in every stage that times or repairs, a
 repair on the detailed routes extracted with couplings by net pair, an
-ECO on the top's routes for the scan enable's slews, and the aim off in
+ECO on the top's routes for the scan enable's slews and the noise
+screen's cures, and the aim off in
 the final databases and views. Figures are from run `si` 3 of
 `runs/table.rst`, made by the flow of this commit. The engine is signed
 off (`SIGNOFF PASS`, 28 passed); the top is **not signed off**:
@@ -37,9 +38,10 @@ its whole sign-off ends `SIGNOFF OPEN` with only the static IR drop at the engin
 meets every coupled target: coupled setup at SS +17.0 ps (engine),
 +6.0 ps (top) and +1.4 ps on the merged block, coupled hold at SS and FF
 +21.1 / +8.1, +33.1 / +9.8 and +19.6 / +7.9 ps, in both modes, where the
-part reads -21.5 ps and -111.9 ps of setup. Open: the noise screen leaves
-20 engine nets and 12 top nets over their receivers' immunity, each with
-a proposed cure not yet laid out; the engine's cells alone draw
+part reads -21.5 ps and -111.9 ps of setup. The noise screen passes at
+the top, whose ECO lays 14 cures, and leaves 20 engine nets over their
+receivers' immunity, each with a proposed cure not yet laid out. Open
+besides: the engine's cells alone draw
 11.059 mW against the aim of 10.07 mW; one `make signoff` from a fresh
 clone has not run for release 1.7. The table below gives the part's,
 the grade's and release 1.3's figures, and the new levels' beside them.
@@ -100,12 +102,12 @@ open.
 |---|---|---|---|---|---|---|---|
 | Clock | `clk` 943.4 ps, 869.6 ps for the grade | 1.06 GHz | 1.06 GHz | 1.06 GHz | 1.15 GHz | 1.06 GHz | constraints |
 | Power (typical, the macros' estimates unchanged) | part: engine at most 66.4 mW, block at most 312.2 mW | engine 53.10 mW; block 258.57 mW | derivative: at most 160 mW; 146.93 mW | engine 52.89 mW; block 257.56 mW | 90.94; 427.57 mW | 83.04; 390.33 mW | sign-off |
-| Cells alone, every instance but the macros and engines | part: 10% below release 1.3's | engine 11.059 mW (-1.2%, **missed**); top 8.710 mW (-11.3%) | top 6.37 mW | engine 10.85 mW (-3.0%, **missed**); top 8.54 mW (-13.1%) |  | 11.19; 9.83 mW | `make lp-cells-power` |
+| Cells alone, every instance but the macros and engines | part: 10% below release 1.3's | engine 11.059 mW (-1.2%, **missed**); top 8.712 mW (-11.3%) | top 6.37 mW | engine 10.85 mW (-3.0%, **missed**); top 8.54 mW (-13.1%) |  | 11.19; 9.83 mW | `make lp-cells-power` |
 | Setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | engine +61.5 ps; top +46.7 ps; flat +70.0 ps | top +91.1 ps; flat +50.5 ps | engine +55.6 ps; top +46.0 ps; flat +50.5 ps | +57.1; +22.5; +13.5 ps | +66.3; +59.8; +42.1 ps | sign-off of each level; `make flat-timing` |
 | Hold at FF and SS, 8 ps uncertainty | slack >= 0 | engine +8.4 ps; top +11.2 ps; flat +8.8 ps | top +4.2 ps; flat +3.4 ps | engine +6.9 ps; top +5.7 ps; flat +3.9 ps | +6.8; +6.7; +4.8 ps | +7.2; +5.2; +4.5 ps | sign-off; `make flat-timing` |
 | Coupled setup at SS, func and shift (the router's estimate, no sign-off) | slack >= 0, each level and merged | engine +17.0 ps; top +6.0 ps; merged +1.4 ps | top -31.8 ps | engine -21.5 ps; top -111.9 ps; merged -120.2 ps | -66.3; -137.4 ps | -32.8; -78.5 ps | `make xtalk-check-LEVEL`, `si-merged` |
 | Coupled hold at SS and FF, func and shift | slack >= 0, each level and merged | engine +21.1 / +8.1 ps; top +27.7 / +8.2 ps; merged +19.6 / +7.9 ps | top -16.5 ps at FF | engine -6.6 / -7.2 ps; top -5.3 / -8.5 ps |  | engine +10.9 / +3.7 ps; top -0.2 / -5.7 ps | `make xtalk-check-LEVEL`, `si-merged` |
-| Noise screen: glitch against the receivers' immunity | no net over, or each listed with its reason | **open**: engine 20 nets, top 12 nets over, each with a proposed cure | | engine 33, top 14 nets over | | | `make noise-screen-LEVEL`, `noise-cures-LEVEL` |
+| Noise screen: glitch against the receivers' immunity | no net over, or each listed with its reason | engine **open**, 20 nets over with proposed cures; top met, 14 cures laid | | engine 33, top 14 nets over | | | `make noise-screen-LEVEL`, `noise-cures-LEVEL` |
 | Tile time per engine | at most 3,000 cycles | engine 1,861; top workload 2,051 | top workload 1,929; at 340 cycles of latency 1,916 | engine 1,861; top workload 2,051 | the same | the same | benches, `FIGURE tile_cycles` |
 | Tile-memory read latency | at most 3 cycles | the part's RTL | the part's engine | 3 cycles, by assertion | the same | the same | engine bench, bank unit bench |
 | Bank arbitration | grant and priority in one cycle | the part's RTL | one cycle, by assertion; no two requesters meet in the bench | one cycle, by assertion | the same | the same | top bench |
@@ -134,15 +136,15 @@ Open items:
   signs off five engines and tops side by side and runs the new levels'
   own checks, coupled checks, noise screens and merged block
   (`make si-own-checks`).
-- **Noise screen of release 1.7.** With every aggressor aligned and the
-  receivers' immunity curves (the specification's section "Noise
-  screen"), 20 engine nets and 12 top nets are over their bar (the
-  engine's 8 clock-gate outputs on the DC margin among them); `make
-  noise-cures-pyr_engine_si` and `noise-cures-pyr_top_si` propose a
-  stronger driver for 13 and 11 of them and a cure buffer for the rest,
-  none laid out yet (`noise-screen-pyr_engine_si` and
-  `noise-screen-pyr_top_si` in `signoff/pending`). The part's levels
-  leave 33 and 14 nets over.
+- **Noise screen of release 1.7's engine.** With every aggressor aligned
+  and the receivers' immunity curves (the specification's section "Noise
+  screen"), 20 engine nets are over their bar, the 8 clock-gate outputs
+  on the DC margin among them; `make noise-cures-pyr_engine_si` proposes
+  a stronger driver for 13 and a cure buffer for 7, not laid out, since
+  they change the engine's views and so the top's layout and its own
+  cures (`noise-screen-pyr_engine_si` in `signoff/pending`). The top's
+  ECO lays its 14 cures, and its screen passes. The part's levels leave
+  33 and 14 nets over.
 - **Thin coupled margins of release 1.7.** The merged block's coupled
   setup is +1.4 ps and the top's +6.0 ps. The engine lost 38 to 51 ps
   of coupled setup from alone to merged on the layouts tried
