@@ -30,21 +30,24 @@ laid out again as `pyr_engine_si` and `pyr_top_si`, with the router's
 aim and its coupling terms on in every stage that times or repairs, a
 repair on the detailed routes extracted with couplings by net pair, an
 ECO on the top's routes for the scan enable's slews and the noise
-screen's cures, and the aim off in
-the final databases and views. Figures are from run `si` 3 of
-`runs/table.rst`, made by the flow of this commit. The engine is signed
-off (`SIGNOFF PASS`, 28 passed); the top is **not signed off**:
-its whole sign-off ends `SIGNOFF OPEN` with only the static IR drop at the engine nodes open, as its own `tool:` row (28 passed, DRC, LVS, slack, electrical, equivalence, gate-level runs, coverage, mutants, levels and the goals among them). The router's coupled estimate, which is no sign-off,
-meets every coupled target: coupled setup at SS +17.0 ps (engine),
-+6.0 ps (top) and +1.4 ps on the merged block, coupled hold at SS and FF
-+21.1 / +8.1, +33.1 / +9.8 and +19.6 / +7.9 ps, in both modes, where the
-part reads -21.5 ps and -111.9 ps of setup. The noise screen passes at
-the top, whose ECO lays 14 cures, and leaves 20 engine nets over their
-receivers' immunity, each with a proposed cure not yet laid out. Open
-besides: the engine's cells alone draw
-11.059 mW against the aim of 10.07 mW; one `make signoff` from a fresh
-clone has not run for release 1.7. The table below gives the part's,
-the grade's and release 1.3's figures, and the new levels' beside them.
+screen's cures, and the aim off in the final databases and views.
+Figures are from run `si` 3 of `runs/table.rst`, made by the flow of
+this commit. The engine is signed off (`SIGNOFF PASS`, 28 passed). The
+top is **not signed off**: its whole sign-off ends `SIGNOFF OPEN` with
+only the static IR drop at the engine nodes open, as its own `tool:` row
+(28 passed, DRC, LVS, slack, electrical, equivalence, gate-level runs,
+coverage, mutants, levels and the goals among them). The router's
+coupled estimate, which is no sign-off, meets every coupled target:
+coupled setup at SS +17.0 ps (engine), +6.0 ps (top) and +1.4 ps on the
+merged block, and coupled hold at SS and FF +21.1 / +8.1 ps, +27.7 /
++8.2 ps and +19.6 / +7.9 ps over both modes, where the part reads
+-21.5 ps and -111.9 ps of setup. The noise screen passes at the top,
+whose ECO lays 14 cures, and leaves 20 engine nets over their receivers'
+immunity, each with a proposed cure not yet laid out. Also open: the
+engine's cells alone draw 11.059 mW against the aim of 10.07 mW, and no
+`make signoff` from a fresh clone has run for release 1.7. The table
+below gives the new levels' figures beside the derivative's, the
+part's, the grade's and release 1.3's.
 
 The released state is release 1.6, commit `a672949` (`runs/release-1.6.rst`,
 `runs/dual.rst`): a two-engine derivative of the 1.06 GHz part for 4K60
