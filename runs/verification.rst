@@ -826,7 +826,9 @@ the new top's whole sign-off and the new levels' own checks, CI passed
 its 47 steps in 1,224 s; the six new steps took 160 s (lock and design
 8 s each, the placement 21 s, the early checks 84 s and 34 s, the
 synthesis 5 s). On a clean clone of ``e1b47b8``, beside two rebuilds of
-the new levels and of the part, it passed its 47 steps in 1,130 s.
+the new levels and of the part, it passed its 47 steps in 1,130 s, and
+on a clean clone of ``94d8f4b`` (the top with its noise cures), with only
+a short trial beside it, in 731 s.
 
 The new levels' own checks (``make si-own-checks``) passed 44 and left
 one open as ``signoff/pending`` lists it, the engine's noise screen (the

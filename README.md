@@ -251,8 +251,8 @@ installed OpenROAD flow scripts (`$FLOW_HOME`), and the sign-off command
     make ci
 
 `.ci/run` installs what CI needs and calls `make ci`, whose sign-off
-steps take eight jobs (`CI_JOBS`): 47 steps in 1,130 s on this machine
-beside other runs (`runs/verification.rst`), the new levels' lock,
+steps take eight jobs (`CI_JOBS`): 47 steps in 731 s on this machine
+(`runs/verification.rst`), the new levels' lock,
 design and early checks and one placement of the engine under the aim
 among them. `make` with no target builds every final layout of
 releases 1.3 to 1.7 (`make all`).
