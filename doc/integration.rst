@@ -21,7 +21,7 @@ Connecting the block
      - the clock enters at the south-west corner; ``rst_n`` also resets the AXI interface, so hold the interconnect port in reset with it
    * - ``m_axi_*``
      - a 128-bit AXI4 slave port
-     - tie ARSIZE and AWSIZE to 4, ARBURST and AWBURST to INCR, the IDs to 0 and WSTRB to all ones
+     - tie ARSIZE and AWSIZE to 4, ARBURST and AWBURST to INCR, the IDs to 0, WSTRB to all ones, ARLOCK and AWLOCK to 0 (normal access) and the QOS and REGION signals to 0; the block has no USER signals
    * - ``pclk``, ``presetn``, ``apb_*``
      - the APB3 bus at 200 MHz
      - asynchronous to ``clk``
@@ -91,7 +91,8 @@ Resets
 
 Both resets are asynchronous at the pins and are synchronized inside the
 block, so you can assert them at any time. Keep both clocks running while
-you do.
+you do. ``pclk`` may stop between APB accesses; a frame runs to its end
+and raises ``irq_done`` without it.
 
 .. list-table::
    :header-rows: 1
@@ -715,8 +716,9 @@ Read latency
 ~~~~~~~~~~~~
 
 The read master keeps at most 32 bursts in flight and issues at most 32
-row reads in each read-latency period (the interface specification,
-section "Bus behaviour"). The supported latency is a number of ``clk``
+row reads in each read-latency period, counted from the AR handshake to
+the burst's first R beat (the interface specification, section "Bus
+behaviour"). The supported latency is a number of ``clk``
 cycles, and the grade's RTL is release 1.3's, so the grade is specified
 as release 1.3 for 3,000 cycles a tile up to 340 cycles of latency. Your
 memory system's latency is a time, and the same time is more cycles at
@@ -861,10 +863,10 @@ cycles or edges, or in ``clk`` cycles that no ``pclk`` figure depends on:
   lasts up to three ``pclk`` edges after ``rst_n`` rises, and the two
   ``clk`` edges of the core synchronizer's release inside it now take
   1.74 ns instead of 1.89 ns;
-- PREADY rises at the earliest on the fourth ``pclk`` edge after the
-  setup phase, and a transfer's effect in the core domain still comes
-  before its PREADY, since the core side's part of the handshake only
-  gets shorter;
+- an access completes, with PREADY sampled at 1, at the earliest on the
+  fourth ``pclk`` edge after the edge that samples its setup phase, and a
+  transfer's effect in the core domain still comes before its PREADY,
+  since the core side's part of the handshake only gets shorter;
 - an engine's ``tile_in_ready`` and ``band_out_valid`` fall from the
   second cycle after its ``rst_n`` pin is sampled low, and an AXI
   handshake can complete from the third ``clk`` edge after ``rst_n``

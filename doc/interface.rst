@@ -112,7 +112,7 @@ Top-level ports
      - in
      - 2
      - clk
-     - write response
+     - write response; anything but OKAY (0) or EXOKAY (1) is an error
    * - ``m_axi_bvalid``, ``m_axi_bready``
      - in, out
      - 1
@@ -161,8 +161,10 @@ Top-level ports
 
 The AXI signals that the block does not drive take fixed values at
 integration: ARSIZE and AWSIZE 4 (16 bytes), ARBURST and AWBURST INCR, all
-IDs 0, WSTRB all ones, and ARCACHE, ARPROT, AWCACHE and AWPROT as the
-system needs. The block has no ports for them because they never change.
+IDs 0, WSTRB all ones, ARLOCK and AWLOCK 0 (normal access), the QOS and
+REGION signals 0, and no USER signals. ARCACHE, ARPROT, AWCACHE and
+AWPROT are set as the system needs. The block has no ports for them
+because they never change.
 
 Engine ports
 ------------
@@ -185,7 +187,7 @@ an output changes one cycle after the internal event.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, from a register of the top
+     - synchronous reset, active low, at least 4 ``clk`` cycles long, from a register of the top (the top holds it low for at least 32)
    * - ``tile_in_ready``
      - out
      - 1
@@ -311,7 +313,7 @@ read 0 and ignore writes.
      - RW
      - 19:6 (5:0 read 0)
      - 0
-     - bytes between frame rows, a multiple of 64
+     - bytes between frame rows, any multiple of 64; frame row r starts at SRC + r x ``SRC_STRIDE``
    * - 0x20
      - ``DST_LO``
      - RW
@@ -339,7 +341,15 @@ nor the error flags, so software clears them before it starts a frame; a
 valid START sets ``TILES_DONE`` to 0, and an invalid one leaves it
 unchanged. ``DONE`` sets when the last
 record's last write response has arrived; ``BUSY`` falls in the same
-cycle.
+cycle. ``DONE``, ``BUSY`` and ``TILES_DONE`` change one ``clk`` cycle
+after the handshake of that response. ``WR_ERR`` sets one cycle after the
+handshake of an error response, and ``RD_ERR`` once the error beat is
+written into its prefetch slot, at most 21 cycles after its handshake.
+The 21 cycles are the bound of the read path: the beat can wait behind
+one beat in the read-data slice, the prefetch writer can owe up to four
+edge-fill writes before each of the two beats, every write can wait one
+cycle for the spine's read of the same macro, and the event and the
+flag are each one register.
 
 ``irq_done`` comes from a register and follows its inputs by one cycle:
 
@@ -425,9 +435,10 @@ register completes without error and has no effect.
 APB transfers
 -------------
 
-The bridge completes every transfer with wait states: PREADY rises at
-the earliest on the fourth ``pclk`` edge after the setup phase and lasts
-one cycle. A transfer's effect in the core domain (a write, or the
+The bridge completes every transfer with wait states: an access
+completes, with PREADY sampled at 1, at the earliest on the fourth
+``pclk`` edge after the edge that samples its setup phase, and PREADY
+lasts one cycle. A transfer's effect in the core domain (a write, or the
 clearing of W1C bits) happens before its PREADY. The register block
 serves one APB access at a time, and an APB write meets core updates of
 the same register as follows.
@@ -444,7 +455,9 @@ the same register as follows.
    * - APB writes 1 to ``RD_ERR`` or ``WR_ERR`` in the cycle a new error response of the same kind arrives, with ``ERR_IRQ_EN`` set
      - the set wins; the flag stays 1 and ``irq_done`` stays high
    * - START while ``BUSY``
-     - ignored; no error
+     - START is ignored, ``IRQ_EN`` and ``ERR_IRQ_EN`` are written; no error
+   * - START in the cycle in which ``DONE`` sets
+     - ignored, as while ``BUSY``
    * - an APB read of ``STATUS`` or ``TILES_DONE`` while the core updates it
      - returns the value before or after the update, never a mix, because the core side samples the register once into the bridge's data register
 
@@ -453,23 +466,30 @@ Bus behaviour
 
 Reads. The read master issues one burst for each tile row, of the row's
 in-frame beats (at most 8), and splits a burst that would cross a 4 KB
-boundary into two. It keeps at most 32 bursts outstanding on ID 0 and
-takes read data in order. Rows above or below the frame read frame row 0
-or H-1; beats left or right of the frame are not read. With 32
-outstanding bursts, the master issues at most 32 row reads in each
-read-latency period. A tile needs 64 row reads, so four engines at 3,000
-cycles a tile need 256 row reads in 3,000 cycles, which 32 outstanding
-bursts give up to 375 cycles of latency before the cycles that 4 KB
-splits, write traffic and pass changes take. The design is specified
-for read latencies up to 340 cycles at 3,000 cycles a tile; it works at
-any latency, and above 340 cycles the tile time can exceed 3,000 cycles
-(the 24-tile frame of the top bench takes 2,800 cycles a tile at 340
-cycles of latency in run ``test=latency``, and 3,040 at 370).
+boundary into two. Read latency is counted in ``clk`` cycles from the AR
+handshake to the burst's first R beat, with its other beats one a cycle.
+It keeps at most 32 bursts outstanding on ID 0 and takes read data in
+order. Rows above or below the frame read frame row 0 or H-1; beats left
+or right of the frame are not read. With 32 outstanding bursts, the
+master issues at most 32 row reads in each read-latency period. A tile
+needs 64 row reads, so four engines at 3,000 cycles a tile need 256 row
+reads in 3,000 cycles, which 32 outstanding bursts give up to 375 cycles
+of latency before the cycles that 4 KB splits, write traffic and pass
+changes take. A tile time is the number of cycles between one engine's
+successive records once every engine has finished its first tile; a
+frame from START to ``DONE`` adds its fill and drain. The design is
+specified for read latencies up to 340 cycles at 3,000 cycles a tile. It
+works at any latency, and above 340 cycles the tile time can exceed
+3,000 cycles (the 24-tile frame of the top bench runs at 2,800 cycles a
+tile at 340 cycles of latency in run ``test=latency``, and at 3,040 at
+370).
 
-Writes. The write master sends AW before or with the burst's first W
-beat, at most 4 bursts outstanding, and keeps W beats in AW order. It
-takes any number of wait states on every channel, and
-``m_axi_bready`` is 1 whenever it is out of reset.
+Writes. AWVALID of a burst rises no later than its first WVALID, and
+the master never waits for AWREADY or WREADY before it raises AWVALID or
+WVALID. It keeps at most 4 write bursts between AWVALID and the
+handshake of their response, and W beats in AW order. It takes any
+number of wait states on every channel, and ``m_axi_bready`` is 1
+whenever it is out of reset.
 
 Error responses. A read beat with an error response is used as if its
 data were valid, and sets ``RD_ERR``. A write response with an error sets
@@ -497,10 +517,10 @@ Resets
      - Effect of this reset alone
    * - ``rst_n``
      - 32 ``clk`` cycles, with ``clk`` and ``pclk`` running
-     - stops the engines, the sequencer and both AXI masters at once; outstanding AXI transfers are abandoned, because ``rst_n`` is also the AXI interface's reset; all core registers, the register block included, are cleared; the APB side stays out of reset and completes every access during the core reset with PSLVERR at 1 and PRDATA at 0
+     - stops the engines, the sequencer and both AXI masters at once; outstanding AXI transfers are abandoned, because ``rst_n`` is also the AXI interface's reset; all core registers, the register block included, are cleared, and the registers and ``irq_done`` keep their values for about the first 25 ``clk`` cycles of the reset, until the register block enters reset; the APB side stays out of reset and completes every access during the core reset with PSLVERR at 1 and PRDATA at 0
    * - ``presetn``
      - 4 ``pclk`` cycles, with ``clk`` running
-     - clears the APB side of the bridge; an APB transfer in progress is abandoned with PREADY at 0; the core registers and any frame in progress are unaffected
+     - clears the APB side of the bridge; an access whose PREADY has not risen is abandoned, and an abandoned write takes effect once or not at all; the core registers and any frame in progress are unaffected
 
 Why these lengths. The core synchronizer releases after two ``clk``
 edges, the register block enters reset 24 ``clk`` cycles after assertion
@@ -518,7 +538,8 @@ No port accepts a transfer while the logic behind it is in reset:
   rises (``m_axi_bready`` rises at that edge, from a register of the
   synchronizer's output);
 - the bridge answers APB accesses with an error while the core is in
-  reset, and holds PREADY at 0 while ``presetn`` is asserted;
+  reset, and holds PREADY at 0 from the first ``pclk`` edge after
+  ``presetn`` falls until it rises;
 - an engine sets ``tile_in_ready`` and ``band_out_valid`` to 0 from the
   second cycle after its ``rst_n`` pin is sampled low until after it
   rises, because the pin is registered once before it resets the

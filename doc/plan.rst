@@ -176,7 +176,9 @@ sign-extended from 17 bits and a residual value is zero-extended from 16.
      - residual G3 core
      - one beat a row
 
-The 32-bit lanes cost 47% more write traffic than a dense 17-bit packing.
+The 32-bit lanes cost 88% more write traffic than a dense 17-bit packing
+(340 beats of 128 bits, 43,520 bits, against 23,104 bits for 1,344 band
+values of 17 bits and 16 residuals of 16 bits).
 They were chosen because the packer then needs no shifter, and the write
 channel still has room: four engines write 1,360 beats in the 3,000-cycle
 tile time, 45% of one beat a cycle.
@@ -356,10 +358,12 @@ Banks 0 to 3 are free once band 0 is done, so the next tile's load
 steady state an engine finishes a tile every 1,861 cycles when the spine
 keeps up (``FIGURE tile_cycles`` of the engine bench), against the 3,000
 that the requirements allow. The 256x32 bank shape takes 1,876 cycles, the
-1,861 and its 15 stall cycles. A tile loaded on an idle engine then sends
-its first record beat 1,091 cycles after its 512th load beat and its last
-beat 1,875 cycles after it, and a tile loaded behind a busy engine sends
-both 15 cycles later, because its decimate 0 waits for the stalled passes. The top level sets the pace in practice:
+1,861 and its 15 stall cycles. With 256x32, a tile loaded on an idle
+engine sends its first record beat 1,091 cycles after its 512th load beat
+and its last beat 1,875 cycles after it, and a tile loaded behind a busy
+engine sends both 15 cycles later, because its decimate 0 waits for the
+stalled passes. With the implemented 128x64 shape, the first beat comes
+1,091 cycles and the last 1,860 cycles after the 512th load beat. The top level sets the pace in practice:
 four engines need 2,048 beats in each round of tiles and the AXI read
 master delivers at most one beat a cycle, so the block's steady state is
 at least 2,048 cycles a tile per engine, and stays under 3,000 while the

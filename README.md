@@ -111,11 +111,11 @@ open.
 | Coupled setup at SS, func and shift (the router's estimate, no sign-off) | slack >= 0, each level and merged | engine +17.0 ps; top +6.0 ps; merged +1.4 ps | top -31.8 ps | engine -21.5 ps; top -111.9 ps; merged -120.2 ps | -66.3; -137.4 ps | -32.8; -78.5 ps | `make xtalk-check-LEVEL`, `si-merged` |
 | Coupled hold at SS and FF, func and shift | slack >= 0, each level and merged | engine +21.1 / +8.1 ps; top +27.7 / +8.2 ps; merged +19.6 / +7.9 ps | top -16.5 ps at FF | engine -6.6 / -7.2 ps; top -5.3 / -8.5 ps |  | engine +10.9 / +3.7 ps; top -0.2 / -5.7 ps | `make xtalk-check-LEVEL`, `si-merged` |
 | Noise screen: glitch against the receivers' immunity | no net over, or each listed with its reason | engine **open**, 20 nets over with proposed cures; top met, 14 cures laid | | engine 33, top 14 nets over | | | `make noise-screen-LEVEL`, `noise-cures-LEVEL` |
-| Tile time per engine | at most 3,000 cycles | engine 1,861; top workload 2,051 | top workload 1,929; at 340 cycles of latency 1,916 | engine 1,861; top workload 2,051 | the same | the same | benches, `FIGURE tile_cycles` |
+| Tile time per engine, in steady state (interface specification, section "Bus behaviour") | at most 3,000 cycles | engine 1,861; top workload 2,051 | top workload 1,929; at 340 cycles of latency 1,916 | engine 1,861; top workload 2,051 | the same | the same | benches, `FIGURE tile_cycles` |
 | Tile-memory read latency | at most 3 cycles | the part's RTL | the part's engine | 3 cycles, by assertion | the same | the same | engine bench, bank unit bench |
 | Bank arbitration | grant and priority in one cycle | the part's RTL | one cycle, by assertion; no two requesters meet in the bench | one cycle, by assertion | the same | the same | top bench |
 | Macro clock follows its chip enable | every enabled cycle, no other outside reset and shift | the part's RTL | by assertion | by assertion; fails with the gates held open |  |  | `make lp-gate-check`, `lp-gate-check-fails` |
-| Clock insertion through the hierarchy | at most 600 ps | 1.06 GHz | 473.0 ps | 529.9 ps | 534.1 ps | 561.0 ps | `make flat-clock` |
+| Clock insertion through the hierarchy | at most 600 ps | 513.5 ps | 473.0 ps | 529.9 ps | 534.1 ps | 561.0 ps | `make flat-clock` |
 | Core clock skew over all registers and SRAM clock pins | at most 100 ps | 61.7 ps (coupled the same) | 61.2 ps | 68.9 ps | 80.4 ps | 75.8 ps | `make flat-clock` |
 | SLVT share | at most 32% of cells | 0 | 0 | 0 | engine 0; top 22 cells (0.1%) | 0% | `make slvt-share-final` |
 | Engine starting utilization | 52% | 52.69%, spares included | the part's engine, 52.69% | 52.69%, spares included | 52.99%, spares included | 52.2% | `make utilization` |
