@@ -25,6 +25,7 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/dual_handoff.mk
 -include flow/dual_survivors.mk
 -include flow/dual_bench.mk
+-include flow/write_bench.mk
 -include flow/xtalk.mk
 -include flow/calibrate.mk
 -include flow/si.mk
