@@ -1,6 +1,16 @@
 --- a/tb/pyr_top_tb.sv
 +++ b/tb/pyr_top_tb.sv
-@@ -1110,6 +1110,67 @@
+@@ -27,6 +27,9 @@
+   localparam int RECORD_BEATS = 340;
+   localparam int STRIDE_BEATS = 352;
+   localparam longint unsigned RECORD_STRIDE = 5632;
++  // Keep a shut write channel shut this long after the count awaited, about two chunks of one engine (a
++  // record of 22 chunks takes about 2,000 cycles), so that the master has the next bursts staged
++  localparam int WRITE_HOLD_CYCLES = 200;
+   localparam int ENGINE_COUNT = 2;
+ 
+   // clocks and resets
+@@ -1110,6 +1113,110 @@
      check_frame(DONE);
    endtask
  
@@ -26,14 +36,18 @@
 +      fail($sformatf("irq_done %0d edges after the last write response", delay));
 +  endtask
 +
-+  // Run a frame and check that the slave saw the address and the data of every burst
-+  task automatic write_after_data_frame(string name, longint unsigned source, longint unsigned stride,
-+                                        longint unsigned destination, int max_cycles);
-+    int bursts;
++  // Start a frame with every flag clear
++  task automatic start_written_frame(string name, longint unsigned source, longint unsigned stride,
++                                     longint unsigned destination);
 +    prepare_frame(name, source, stride, destination);
 +    write_register(STATUS, DONE | RD_ERR | WR_ERR);
 +    expect_register(STATUS, 32'd0, "STATUS before the frame");
 +    launch_frame(1'b1);
++  endtask
++
++  // Finish a frame and check that the slave saw the address and the data of every burst
++  task automatic finish_written_frame(int max_cycles);
++    int bursts;
 +    wait_frame_written(max_cycles);
 +    check_frame(DONE);
 +    bursts = frame_tiles * u_memory.RECORD_BURSTS;
@@ -47,43 +61,96 @@
 +    expect_irq(1'b0, "irq_done high after DONE cleared");
 +  endtask
 +
++  // Wait in mid-cycle until the memory has seen the WLAST of count bursts, or with open, until count
++  // bursts are between AWVALID and their response
++  task automatic wait_write_count(bit open, int count, int max_cycles);
++    int waited;
++    waited = 0;
++    @(negedge clk);
++    while ((open ? u_memory.writes_open : u_memory.data_bursts_sent) < count) begin
++      @(negedge clk);
++      waited++;
++      if (waited > max_cycles)
++        fatal($sformatf("frame %s: %0d write bursts %s after %0d cycles, %0d awaited", frame_name,
++                        open ? u_memory.writes_open : u_memory.data_bursts_sent, open ? "open" : "sent",
++                        max_cycles, count));
++    end
++  endtask
++
 +  // Run frames on a slave whose AWREADY waits for the burst's first WVALID
 +  task automatic test_write_waits_address();
++    set_back_pressure(100, 0, 0);
 +    u_memory.address_waits_data = 1'b1;
 +    u_memory.read_latency = 8;
 +    u_memory.read_limit = 1000;
-+    write_after_data_frame("f32x32", 40'h00_0004_0000, 64, 40'h00_0010_0000, 10000);
++    start_written_frame("f32x32", 40'h00_0004_0000, 64, 40'h00_0010_0000);
++    finish_written_frame(10000);
 +
-+    // Hold every channel back at random and the responses most, so that addresses and data of several
-+    // bursts wait on each other and the master reaches its bound of 4 bursts
++    // Shut AW until the first burst's data has gone out. Once AW is open the slave takes each address with
++    // its burst's first beat, so only here can the data of a later burst run ahead of its AWVALID.
 +    u_memory.read_latency = 30;
 +    set_back_pressure(70, 0, 0);
++    u_memory.ready_percent[u_memory.CHANNEL_AW] = 0;
++    u_memory.ready_percent[u_memory.CHANNEL_B] = 0;
++    start_written_frame("f64x64", 40'h00_0020_0000, 256, 40'h00_0030_0000);
++    wait_write_count(1'b0, 1, 5000);
++    wait_clk(WRITE_HOLD_CYCLES);
++    $display("frame %s with AW shut: write addresses shown %0d, W bursts begun %0d, W bursts sent %0d",
++             frame_name, u_memory.addresses_shown, u_memory.data_bursts_begun, u_memory.data_bursts_sent);
++    u_memory.ready_percent[u_memory.CHANNEL_AW] = 70;
++
++    // Keep B shut until the master holds its bound of 4 bursts open, and then long enough for a fifth to
++    // show. A fifth stops the test, since the records behind a broken bound would only repeat the failure.
++    wait_write_count(1'b1, u_memory.WRITE_LIMIT, 5000);
++    wait_clk(WRITE_HOLD_CYCLES);
++    $display("frame %s with B shut: %0d write bursts between AWVALID and response", frame_name,
++             u_memory.writes_open);
++    if (u_memory.most_writes_open > u_memory.WRITE_LIMIT)
++      fatal($sformatf("frame %s: %0d write bursts open with B shut, above the bound of %0d", frame_name,
++                      u_memory.most_writes_open, u_memory.WRITE_LIMIT));
 +    u_memory.ready_percent[u_memory.CHANNEL_B] = 20;
-+    write_after_data_frame("f64x64", 40'h00_0020_0000, 256, 40'h00_0030_0000, 20000);
-+    if (u_memory.most_writes_open < u_memory.WRITE_LIMIT)
-+      fail($sformatf("frame %s: at most %0d write bursts open, so the bound of %0d went untried", frame_name,
-+                     u_memory.most_writes_open, u_memory.WRITE_LIMIT));
++    finish_written_frame(20000);
++
++    // restore the memory's defaults
++    u_memory.address_waits_data = 1'b0;
++    u_memory.read_latency = 20;
++    u_memory.read_limit = 32;
++    set_back_pressure(100, 0, 0);
 +  endtask
 +
    // Wait, in mid-cycle, for a read beat (write, a write response) that a held channel can send
    task automatic wait_held(bit write, int max_cycles);
      int waited;
-@@ -1573,6 +1634,7 @@
+@@ -1571,8 +1678,9 @@
+       "workload": watchdog_ns = 40000;
+       "latency": watchdog_ns = 60000;
        "errors": watchdog_ns = 120000;
-       "full": watchdog_ns = 100000;
+-      "full": watchdog_ns = 100000;
++      "full": watchdog_ns = 120000;
        "error_irq": watchdog_ns = 100000;
 +      "write_waits_address": watchdog_ns = 40000;
        "frame": watchdog_ns = 12_000_000;
        default: watchdog_ns = 60000;
      endcase
-@@ -1597,6 +1659,7 @@
+@@ -1591,13 +1699,17 @@
+       "apb_reset": test_apb_reset();
+       "reset_min": test_reset_min();
+       "registers": test_registers();
+-      "full": test_full();
++      "full": begin
++        test_full();
++        test_write_waits_address();
++      end
+       "error_irq": begin
+         test_error_irq();
          test_error_handler();
        end
        "error_handler": test_error_handler();
-+      "write_waits_address": test_write_waits_address();
        "frame": test_frame();
++      "write_waits_address": test_write_waits_address();
        default: fatal({"unknown test ", test});
      endcase
+     wait_clk(10);
 --- a/tb/top_axi_memory.sv
 +++ b/tb/top_axi_memory.sv
 @@ -74,6 +74,9 @@
@@ -96,19 +163,20 @@
  
    // regions
    longint unsigned frame_base = 0;
-@@ -106,6 +109,11 @@
+@@ -106,6 +109,12 @@
    longint write_error_cycle = -1;
    int     write_gap = 0;
    int     longest_write_gap = 0;
 +  int     addresses_shown = 0;
 +  int     data_bursts_begun = 0;
++  int     data_bursts_sent = 0;
 +  int     most_writes_open = 0;
 +  logic [39:0] first_awaddr = 'x;
 +  logic [7:0]  first_awlen = 'x;
  
    // bus state
    read_burst_t     read_queue [$];
-@@ -121,6 +129,14 @@
+@@ -121,6 +130,14 @@
    int              read_beat_serial = 0;
    int              write_burst_serial = 0;
  
@@ -123,19 +191,20 @@
    // previous cycle, for the stability checks
    bit              previous_in_reset = 1'b1;
    logic            previous_arvalid;
-@@ -223,6 +239,11 @@
+@@ -223,6 +240,12 @@
      write_error_cycle = -1;
      write_gap = 0;
      longest_write_gap = 0;
 +    addresses_shown = 0;
 +    data_bursts_begun = 0;
++    data_bursts_sent = 0;
 +    most_writes_open = 0;
 +    first_awaddr = 'x;
 +    first_awlen = 'x;
    endfunction
  
    function automatic logic [127:0] peek(longint unsigned address);
-@@ -377,6 +398,34 @@
+@@ -377,6 +400,37 @@
      end
    endfunction
  
@@ -161,16 +230,19 @@
 +      data_bursts_begun++;
 +      data_pending = 1'b1;
 +      if (begun_serial > shown_serial)
-+        fail($sformatf("WVALID of write burst %0d before its AWVALID, with %0d addresses shown",
-+                       begun_serial, shown_serial));
++        fail($sformatf("WVALID of write burst %0d of the frame before its AWVALID (write addresses shown %0d)",
++                       data_bursts_begun, addresses_shown));
 +    end
-+    if (wvalid && wready && wlast === 1'b1) data_pending = 1'b0;
++    if (wvalid && wready && wlast === 1'b1 && data_pending) begin
++      data_bursts_sent++;
++      data_pending = 1'b0;
++    end
 +  endfunction
 +
    function automatic void flush();
      read_queue.delete();
      write_queue.delete();
-@@ -384,6 +433,12 @@
+@@ -384,6 +438,12 @@
      response_queue.delete();
      read_beat = 0;
      write_outstanding = 0;
@@ -183,7 +255,7 @@
    endfunction
  
    // accept handshakes
-@@ -422,6 +477,7 @@
+@@ -422,6 +482,7 @@
      burst.tile = check_write(burst.address, burst.beats);
      write_bursts++;
      write_outstanding++;
@@ -191,7 +263,7 @@
      if (write_outstanding > WRITE_LIMIT) fail($sformatf("%0d write bursts outstanding", write_outstanding));
      write_queue.push_back(burst);
      while (early_beats.size() > 0 && write_queue.size() > 0) begin
-@@ -442,6 +498,7 @@
+@@ -442,6 +503,7 @@
      write_response_t response;
      response = response_queue.pop_front();
      write_outstanding--;
@@ -199,7 +271,7 @@
      if (presented_response_error) begin
        write_error_bursts++;
        write_error_cycle = cycle;
-@@ -480,7 +537,7 @@
+@@ -480,7 +542,7 @@
          rresp <= 2'(random_below(4));
        end
      end
@@ -208,7 +280,7 @@
      wready <= open[CHANNEL_W];
      if (!(bvalid && !bready)) begin
        if (response_queue.size() > 0 && cycle + 1 >= response_queue[0].due_cycle && open[CHANNEL_B]
-@@ -510,6 +567,7 @@
+@@ -510,6 +572,7 @@
      end else begin
        check_stability();
        measure_write_gap();
@@ -216,10 +288,3 @@
        if (arvalid && arready) accept_read();
        if (rvalid && rready) retire_read_beat();
        if (awvalid && awready) accept_write();
---- a/tb/top_runs.txt
-+++ b/tb/top_runs.txt
-@@ -10,3 +10,4 @@
- +test=registers
- +test=full
- +test=error_irq
-++test=write_waits_address
