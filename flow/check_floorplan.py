@@ -246,6 +246,11 @@ def derived_channel(path, members, settings):
     return width, most
 
 
+# single-input cells that a chain may pass between flops: buffers, inverters, hold buffers and the kit's clock
+# inverters, which a repair can take for a data net
+REPEATERS = ("BUF", "INV", "HB", "CKINV")
+
+
 def trace_chains(design, inputs, outputs):
     """Follow each scan input through SI and QN, buffers and inverters, to a scan output."""
     loads = defaultdict(list)
@@ -255,7 +260,7 @@ def trace_chains(design, inputs, outputs):
             if component == "PIN":
                 continue
             master = design["components"].get(component, ("",))[0]
-            if pin in ("QN", "Y") and (master.startswith("SDF") or master.startswith(("BUF", "INV", "HB"))):
+            if pin in ("QN", "Y") and (master.startswith("SDF") or master.startswith(REPEATERS)):
                 drives[component] = net
             loads[net].append((component, pin))
     port_of_net = {}
@@ -282,7 +287,7 @@ def trace_chains(design, inputs, outputs):
                     if pin == "SI" and master.startswith("SDF"):
                         step = component
                         break
-                    if pin == "A" and master.startswith(("BUF", "INV", "HB")) and component in drives:
+                    if pin == "A" and master.startswith(REPEATERS) and component in drives:
                         frontier.append(drives[component])
                     if master == design.get("engine_master") and pin.startswith(inputs):
                         step = (component, pin)
@@ -774,7 +779,7 @@ def check_level(level, build, report, sizes, engine_build=None, engine_lef=None,
         for net, pins in design["nets"].items():
             for component, pin in pins:
                 master = design["components"].get(component, ("",))[0]
-                if pin == "QN" and component in domain_of or pin == "Y" and master.startswith(("BUF", "INV", "HB")):
+                if pin == "QN" and component in domain_of or pin == "Y" and master.startswith(REPEATERS):
                     driver_of[net] = component
                 net_of[(component, pin)] = net
         first_stages = []
