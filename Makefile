@@ -18,6 +18,7 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/metal.mk
 -include flow/mutants.mk
 -include flow/grade.mk
+-include flow/grade_wr.mk
 -include flow/lp.mk
 -include flow/survivor.mk
 -include flow/dual.mk
@@ -25,6 +26,7 @@ STAGE  := $(PYTHON) flow/common/stamp.py
 -include flow/dual_handoff.mk
 -include flow/dual_survivors.mk
 -include flow/dual_bench.mk
+-include flow/dual_wr.mk
 -include flow/write_bench.mk
 -include flow/xtalk.mk
 -include flow/calibrate.mk
@@ -82,7 +84,7 @@ TOP_ENV = $(LAYOUT_ENV) LEVEL_BUILD=$(TOP) LEVEL_SETTINGS=$(TOP_SETTINGS) \
 	log-excerpts early ci clean
 
 # Every final layout of the releases that stand, each held to its record by make signoff
-all: release-1.3-layouts release-1.4-layouts release-1.5-layouts dual-top si-top
+all: release-1.3-layouts release-1.4-layouts release-1.5-layouts dual-top si-top dual-wr-top grade-wr-top
 
 # Kit copy without the withdrawn macro
 kit:
@@ -273,13 +275,13 @@ signoff-release-1.1: signoff-engine signoff-top
 # Release 1.7: the free disk space, then the layouts of releases 1.1 to 1.6 rebuilt and held to their recorded
 # digests before any sign-off, the new levels laid out and handed off, and every level of releases 1.3 to 1.7
 # signed off side by side, each in its own folder: the engines first, since a top's levels check reads its
-# engine's report, then the tops two at a time. The own checks of each release follow, with the new levels'
-# coupled estimate, noise screen and merged block. Release 1.2's own sign-off is make signoff-release-1.2,
-# release 1.1's make signoff-release-1.1
+# engine's report, then the tops three at a time. The own checks of each release follow, with the new levels'
+# coupled estimate, noise screen and merged block, and the write channel bench. Release 1.2's own sign-off is
+# make signoff-release-1.2, release 1.1's make signoff-release-1.1
 SIGNOFF_ENGINES := pyr_engine_eco pyr_engine_1150 pyr_engine_lp pyr_engine_si
-SIGNOFF_TOPS    := pyr_top_metal pyr_top_1150 pyr_top_lp pyr_top_dual pyr_top_si
+SIGNOFF_TOPS    := pyr_top_metal pyr_top_1150 pyr_top_lp pyr_top_dual pyr_top_si pyr_top_dual_wr pyr_top_1150_wr
 SIGNOFF_ENGINES_AT_ONCE ?= 4
-SIGNOFF_TOPS_AT_ONCE ?= 2
+SIGNOFF_TOPS_AT_ONCE ?= 3
 side_by_side = $(PYTHON) flow/release/side_by_side.py --jobs $(1) --logs $(BUILD)/signoff/logs \
 	$(foreach level,$(2),--name $(level) --command "signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(level)")
 .PHONY: signoff-levels
@@ -290,6 +292,7 @@ signoff: disk-space
 	@$(MAKE) --no-print-directory grade-pins
 	@$(MAKE) --no-print-directory release-1.6-identity
 	@$(MAKE) --no-print-directory si-handoff
+	@$(MAKE) --no-print-directory dual-wr-top grade-wr-top
 	@$(MAKE) --no-print-directory signoff-levels
 	@$(MAKE) --no-print-directory signoff-checks
 
@@ -306,6 +309,12 @@ signoff-checks:
 	@$(MAKE) --no-print-directory si-own-checks
 	@$(MAKE) --no-print-directory si-power
 	@$(MAKE) --no-print-directory si-handoff-fails si-views-aim-fails
+	@$(MAKE) --no-print-directory write-bench write-bench-fails write-bench-all write-bench-grade
+	@$(MAKE) --no-print-directory dual-wr-own-checks
+	@$(MAKE) --no-print-directory dual-wr-power
+	@$(MAKE) --no-print-directory dual-wr-handoff
+	@$(MAKE) --no-print-directory grade-wr-own-checks
+	@$(MAKE) --no-print-directory grade-wr-handoff
 
 # Sign-off of every level of releases 1.3 to 1.7 on the layouts as they stand
 signoff-levels:
@@ -454,12 +463,12 @@ early: place-engine place-top
 	signoff run signoff/pyr_engine.toml --early $(ENGINE)/placed.def
 	signoff run signoff/pyr_top.toml --early $(TOP)/placed.def -D engine_views=$(ENGINE_VIEW_DIR)
 
-# What CI runs, from an empty build folder; every step runs, and any failure fails the whole. The derivative's
-# top takes the coverage, mutant and placement slots of the part's top, whose layout make signoff holds by its
-# digests; the part's top keeps its lock, design and bench, and an early check on its synthesized netlist. The
-# benches of release 1.3's top and the grade, and the engine's coverage and mutants, whose RTL no later release
-# changes (release 1.2's engine signs off the same RTL), run in make signoff's whole sign-offs; their lock and
-# design checks stay here, as do those of releases 1.1 and 1.2
+# What CI runs, from an empty build folder; every step runs, and any failure fails the whole. The derivative's top
+# with the write master's mend takes the coverage and mutant slots of the part's top, whose layout make signoff holds
+# by its digests, and the released derivative keeps the placement slot; the part's top keeps its lock, design and
+# bench, and an early check on its synthesized netlist. The benches of release 1.3's top and the grade, and the
+# engine's coverage and mutants, whose RTL no later release changes (release 1.2's engine signs off the same RTL),
+# run in make signoff's whole sign-offs; their lock and design checks stay here, as do those of releases 1.1 and 1.2
 CI_DUAL = DUAL_ENGINE_VIEWS=$(LP_ENGINE)/views
 # Sign-off jobs of a CI step: the derivative top's coverage and mutants are most of CI's time, and run side by side
 CI_JOBS ?= 8
@@ -478,7 +487,12 @@ CI_STEPS := \
 	"signoff run signoff/pyr_engine_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/pyr_engine_lp" \
 	"signoff run signoff/pyr_top_lp.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_lp" \
 	"$(MAKE) --no-print-directory dual-sources" \
-	"signoff run signoff/pyr_top_dual.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_dual" \
+	"signoff run signoff/pyr_top_dual.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_dual" \
+	"$(MAKE) --no-print-directory dual-wr-on-dual-sources" \
+	"signoff run signoff/pyr_top_dual_wr.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_dual_wr" \
+	"$(MAKE) --no-print-directory write-bench write-bench-fails write-bench-grade" \
+	"$(MAKE) --no-print-directory grade-wr-on-grade-sources" \
+	"signoff run signoff/pyr_top_1150_wr.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_1150_wr" \
 	"$(MAKE) --no-print-directory dual-cases dual-bench-locked dual-bench-locked-fails" \
 	"$(MAKE) --no-print-directory lp-survivor-33 lp-survivor-33-fails dual-survivors dual-survivors-fails" \
 	"$(MAKE) --no-print-directory lp-gate-check lp-gate-check-fails lp-gate-reset lp-gate-reset-fails" \
@@ -494,7 +508,8 @@ CI_STEPS := \
 	"signoff run signoff/pyr_top_lp.toml --early $(LP_TOP)/synth/pyr_top.v -D engine_views=$(LP_ENGINE)/views --out $(BUILD)/early/pyr_top_lp" \
 	"signoff run signoff/pyr_top_dual.toml --early $(DUAL_TOP)/placed.def -D engine_views=$(LP_ENGINE)/views --out $(BUILD)/early/pyr_top_dual" \
 	"signoff run signoff/pyr_engine_si.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_engine_si" \
-	"signoff run signoff/pyr_top_si.toml --only lock,design -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_si" \
+	"$(MAKE) --no-print-directory si-sources" \
+	"signoff run signoff/pyr_top_si.toml --only lock,design,bench -j $(CI_JOBS) --out $(BUILD)/ci/pyr_top_si" \
 	"$(MAKE) --no-print-directory on-si-place-engine" \
 	"signoff run signoff/pyr_engine_si.toml --early $(SI_ENGINE)/placed.def --out $(BUILD)/early/pyr_engine_si" \
 	"$(MAKE) --no-print-directory on-si-synth-top" \

@@ -32,6 +32,15 @@ Connecting the block
      - the test controller
      - 48 chains; hold ``scan_en`` and ``test_mode`` at 0 in functional mode
 
+The write master of the tops ``pyr_top_si``, ``pyr_top_dual_wr`` and
+``pyr_top_1150_wr`` raises WVALID without waiting for AWREADY, so any
+AXI4 slave port serves. The released tops of releases 1.0 to 1.6
+(``pyr_top``, ``pyr_top_eco``, ``pyr_top_metal``, ``pyr_top_1150``,
+``pyr_top_lp`` and ``pyr_top_dual``) hold a burst's data until its AW
+handshake. A slave whose AWREADY waits for WVALID then never takes the
+address and the frame never ends, so connect those tops only to a port
+that raises AWREADY without waiting for WVALID.
+
 Programming a frame
 -------------------
 

@@ -70,11 +70,12 @@ dual-signoff: dual-top
 	@$(MAKE) --no-print-directory dual-power
 
 # Picture of the routed top, the macro gates and the spare cells marked
+DUAL_PICTURE ?= doc/images/pyr_top_dual_routed.png
 dual-pictures: dual-top
 	@$(STAGE) --name picture-pyr_top-dual --stamp $(DUAL_TOP)/.picture_routed.stamp --log $(DUAL_TOP)/logs/picture_routed.log \
 		--inputs $(DUAL_TOP)/final/pyr_top.def $(DUAL_ENGINE_VIEWS)/pyr_engine.lef flow/common/picture.tcl \
-		--outputs doc/images/pyr_top_dual_routed.png \
-		-- env $(PICTURE_ENV) PICTURE_DEF=$(DUAL_TOP)/final/pyr_top.def PICTURE=doc/images/pyr_top_dual_routed.png \
+		--outputs $(DUAL_PICTURE) \
+		-- env $(PICTURE_ENV) PICTURE_DEF=$(DUAL_TOP)/final/pyr_top.def PICTURE=$(DUAL_PICTURE) \
 		BLOCK_LEFS="$(DUAL_ENGINE_VIEWS)/pyr_engine.lef" PICTURE_WIDTH=640 "PICTURE_HIGHLIGHT=spare_*" \
 		"PICTURE_MARKED=*u_macro_gate*" openroad -no_init -exit flow/common/picture.tcl
 

@@ -8,6 +8,7 @@ GRADE_PATCHES := $(METAL_PATCHES) $(wildcard eco/grade_rtl.patch eco/grade_tb.pa
 GRADE_ENGINE := $(BUILD)/pyr_engine_1150
 GRADE_TOP    := $(BUILD)/pyr_top_1150
 GRADE_TOP_RTL = $(addprefix $(GRADE_SRC)/,$(call design_files,pyr_top))
+GRADE_TOP_STAGES ?= flow/pyr_top_1150/stages.toml
 
 # The release's make rules on the grade's build folders, constraints, settings and sources; SLVT, its cell
 # layouts and the spare cells reach the grade's stages alone
@@ -15,7 +16,7 @@ GRADE_VARS = ENGINE=$(GRADE_ENGINE) TOP=$(GRADE_TOP) \
 	ENGINE_SDC=constraints/pyr_engine_1150/func.sdc TOP_SDC=constraints/pyr_top_1150/func.sdc \
 	TOP_REPAIR_SDC=constraints/pyr_top_1150/repair.sdc \
 	ENGINE_SETTINGS=flow/pyr_engine_1150/floorplan.toml ENGINE_STAGES=flow/pyr_engine_1150/stages.toml \
-	TOP_SETTINGS=flow/pyr_top_1150/floorplan.toml TOP_STAGES=flow/pyr_top_1150/stages.toml \
+	TOP_SETTINGS=flow/pyr_top_1150/floorplan.toml TOP_STAGES=$(GRADE_TOP_STAGES) \
 	"TOP_RTL=$(GRADE_TOP_RTL)" "TOP_INCLUDE=$(GRADE_SRC)/rtl/common $(GRADE_SRC)/rtl/engine $(GRADE_SRC)/rtl/top" \
 	LAYOUT_EXTRA=FLOW_THRESHOLDS=RVT,LVT,SLVT \
 	"LAYOUT_EXTRA_INPUTS=flow/common/spares.tcl flow/common/pins_from_def.py flow/pyr_engine_1150/pins.tcl flow/pyr_top_1150/pins.tcl" \
@@ -121,7 +122,7 @@ grade-spare-distance-fails:
 
 # Floorplan and scan targets of both routed grade levels, with the spare cells' dont-touch marks read from their
 # routed databases
-GRADE_MARKS = $(GRADE)/marks
+GRADE_MARKS ?= $(GRADE)/marks
 grade_marks = env SPARE_DB=$(1) SPARE_MARKS=$(2) $(call layout,flow/common/spare_marks.tcl) > $(2).log 2>&1 \
 	|| { tail -5 $(2).log; exit 1; }
 GRADE_FLOORPLAN_CHECK = $(PYTHON) flow/check_floorplan.py --engine $(GRADE_ENGINE) --top $(GRADE_TOP) \
@@ -148,10 +149,12 @@ check-floorplan-grade-fails:
 	fi
 
 # The grade's own checks: release 1.3's checks on the grade's layouts and power runs, and the grade's own
-GRADE_CHECK_VARIABLES = $(GRADE_VARS) CHECKS=$(BUILD)/checks/grade FLAT_SDC_DIR=constraints/pyr_top_1150 FLAT_PERIOD=869.6 \
-	IR_SUM_ENGINE=$(BUILD)/signoff/pyr_engine_1150/report.json IR_SUM_TOP=$(BUILD)/signoff/pyr_top_1150 \
+GRADE_CHECKS      ?= $(BUILD)/checks/grade
+GRADE_TOP_SIGNOFF ?= $(BUILD)/signoff/pyr_top_1150
+GRADE_CHECK_VARIABLES = $(GRADE_VARS) CHECKS=$(GRADE_CHECKS) FLAT_SDC_DIR=constraints/pyr_top_1150 FLAT_PERIOD=869.6 \
+	IR_SUM_ENGINE=$(BUILD)/signoff/pyr_engine_1150/report.json IR_SUM_TOP=$(GRADE_TOP_SIGNOFF) \
 	DROP_ENGINE_POWER=$(BUILD)/signoff/pyr_engine_1150/power/instances.tsv \
-	DROP_TOP_POWER=$(BUILD)/signoff/pyr_top_1150/power/instances.tsv \
+	DROP_TOP_POWER=$(GRADE_TOP_SIGNOFF)/power/instances.tsv \
 	DROP_ENGINE_LIMITS=signoff/pyr_engine_1150.limits.toml DROP_TOP_LIMITS=signoff/pyr_top_1150.limits.toml \
 	"SCAN_FINAL_SUMMARIES=--levels engine top --engine-summary $(GRADE_ENGINE)/scan_chains_summary.tsv \
 	--engine-table $(GRADE_ENGINE)/scan_chains.tsv --top-summary $(GRADE_TOP)/scan_chains_summary.tsv \
@@ -165,19 +168,21 @@ grade-own-checks:
 # Hand-off views of the grade, with the places of its spare cells
 # The abstracts keep routing and cut obstructions alone, a correction of release 1.4's first hand-off, whose
 # abstracts held the implant layers over the whole die
-GRADE_HANDOFF = $(GRADE_VARS) HANDOFF=$(BUILD)/handoff_1150 HANDOFF_ENGINE_SDC_DIR=constraints/pyr_engine_1150 \
+GRADE_HANDOFF_DIR ?= $(BUILD)/handoff_1150
+GRADE_HANDOFF = $(GRADE_VARS) HANDOFF=$(GRADE_HANDOFF_DIR) HANDOFF_ENGINE_SDC_DIR=constraints/pyr_engine_1150 \
 	HANDOFF_TOP_SDC_DIR=constraints/pyr_top_1150 HANDOFF_ROUTING_OBSTRUCTIONS=1
 grade-handoff: grade-top
 	@$(MAKE) --no-print-directory handoff $(GRADE_HANDOFF)
-	@cp $(GRADE_ENGINE)/spares.tsv $(BUILD)/handoff_1150/pyr_engine/pyr_engine_spares.tsv
-	@cp $(GRADE_TOP)/spares.tsv $(BUILD)/handoff_1150/pyr_top/pyr_top_spares.tsv
-	@echo "handoff: the spare cells' places are in $(BUILD)/handoff_1150/pyr_engine/pyr_engine_spares.tsv and $(BUILD)/handoff_1150/pyr_top/pyr_top_spares.tsv"
+	@cp $(GRADE_ENGINE)/spares.tsv $(GRADE_HANDOFF_DIR)/pyr_engine/pyr_engine_spares.tsv
+	@cp $(GRADE_TOP)/spares.tsv $(GRADE_HANDOFF_DIR)/pyr_top/pyr_top_spares.tsv
+	@echo "handoff: the spare cells' places are in $(GRADE_HANDOFF_DIR)/pyr_engine/pyr_engine_spares.tsv and $(GRADE_HANDOFF_DIR)/pyr_top/pyr_top_spares.tsv"
 
 grade-handoff-fails:
 	@$(MAKE) --no-print-directory handoff-fails $(GRADE_HANDOFF)
 
 # Pictures of the routed grade levels, the spare cells highlighted
 GRADE_SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GRADE_TOP_PICTURE ?= doc/images/pyr_top_1150_routed.png
 grade-pictures: grade-top
 	@$(STAGE) --name picture-engine-1150 --stamp $(GRADE_ENGINE)/.picture_routed.stamp --log $(GRADE_ENGINE)/logs/picture_routed.log \
 		--inputs $(GRADE_ENGINE)/final/pyr_engine.def flow/common/picture.tcl --outputs doc/images/pyr_engine_1150_routed.png \
@@ -185,8 +190,8 @@ grade-pictures: grade-top
 		BLOCK_LEFS=$(GRADE_SLVT_LEF) PICTURE_WIDTH=640 "PICTURE_HIGHLIGHT=spare_*" openroad -no_init -exit flow/common/picture.tcl
 	@$(STAGE) --name picture-top-1150 --stamp $(GRADE_TOP)/.picture_routed.stamp --log $(GRADE_TOP)/logs/picture_routed.log \
 		--inputs $(GRADE_TOP)/final/pyr_top.def $(GRADE_ENGINE)/final/views/pyr_engine.lef flow/common/picture.tcl \
-		--outputs doc/images/pyr_top_1150_routed.png \
-		-- env $(PICTURE_ENV) PICTURE_DEF=$(GRADE_TOP)/final/pyr_top.def PICTURE=doc/images/pyr_top_1150_routed.png \
+		--outputs $(GRADE_TOP_PICTURE) \
+		-- env $(PICTURE_ENV) PICTURE_DEF=$(GRADE_TOP)/final/pyr_top.def PICTURE=$(GRADE_TOP_PICTURE) \
 		"BLOCK_LEFS=$(GRADE_SLVT_LEF) $(GRADE_ENGINE)/final/views/pyr_engine.lef" PICTURE_WIDTH=800 "PICTURE_HIGHLIGHT=spare_*" \
 		openroad -no_init -exit flow/common/picture.tcl
 

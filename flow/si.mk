@@ -10,6 +10,10 @@ SI_HANDOFF := $(BUILD)/handoff_si
 SI_ENGINE_VIEWS ?= $(SI_HANDOFF)/pyr_engine
 SI_ENGINE_STAGES := flow/pyr_engine_si/stages.toml
 SI_TOP_STAGES    := flow/pyr_top_si/stages.toml
+# the part's sources with the write master's mend and its test; the engine's files are the part's
+SI_SRC     := $(SI)/src
+SI_PATCHES := $(LP_PATCHES) eco/write_rtl.patch eco/write_tb.patch
+SI_TOP_RTL  = $(addprefix $(SI_SRC)/,$(call design_files,pyr_top))
 
 # The router's aim comes on with the constraints of every stage that times or repairs, and goes off before the
 # final database; the views stop if a database still holds it
@@ -24,7 +28,7 @@ SI_HOOKS := $(SI_AIM_ON) $(SI_AIM_OFF) $(SI_AIM_CHECK) $(SI_REPAIR) $(SI_EXTRACT
 # its repair on the routes, and the top takes the engine's delivered views and GDS and builds no engine stage
 SI_VARS = ENGINE=$(SI_ENGINE) TOP=$(SI_TOP) \
 	"ENGINE_RTL=$(LP_ENGINE_RTL)" "ENGINE_INCLUDE=$(LP_SRC)/rtl/common $(LP_SRC)/rtl/engine" \
-	"TOP_RTL=$(LP_TOP_RTL)" "TOP_INCLUDE=$(LP_SRC)/rtl/common $(LP_SRC)/rtl/engine $(LP_SRC)/rtl/top" \
+	"TOP_RTL=$(SI_TOP_RTL)" "TOP_INCLUDE=$(SI_SRC)/rtl/common $(SI_SRC)/rtl/engine $(SI_SRC)/rtl/top" \
 	ENGINE_SETTINGS=flow/pyr_engine_lp/floorplan.toml ENGINE_STAGES=$(SI_ENGINE_STAGES) \
 	TOP_SETTINGS=$(LP_TOP_SETTINGS) TOP_STAGES=$(SI_TOP_STAGES) \
 	ENGINE_VIEW_DIR=$(SI_ENGINE_VIEWS) ENGINE_VIEW_TARGET=kit \
@@ -67,7 +71,12 @@ route-eco-top: repair-top
 		$(call layout,flow/common/routed_eco.tcl)
 	@head -3 $(TOP)/reports/routed_eco_timing.rpt | tail -2
 
-.PHONY: si-engine si-engine-handoff si-top si on-si-% route-eco-top
+.PHONY: si-sources si-engine si-engine-handoff si-top si on-si-% route-eco-top
+
+# Frozen sources with the part's patches and the write master's, in a copy of their own
+si-sources:
+	@$(STAGE) --name si-sources --stamp $(SI_SRC)/.stamp --outputs $(SI_SRC)/rtl/top/pyr_axi_write.sv \
+		--inputs flow/eco/sources.py $(SI_PATCHES) $(LP_FROZEN) -- $(PYTHON) flow/eco/sources.py --out $(SI_SRC) $(SI_PATCHES)
 
 si-engine: lp-sources
 	@$(call si_make,engine-final)
@@ -80,7 +89,7 @@ si-engine-handoff: si-engine
 	@cp $(SI_ENGINE)/spares.tsv $(SI_ENGINE_VIEWS)/pyr_engine_spares.tsv
 	@echo "handoff: the spare cells' places of pyr_engine are in $(SI_ENGINE_VIEWS)/pyr_engine_spares.tsv"
 
-si-top: lp-sources si-engine-handoff
+si-top: lp-sources si-sources si-engine-handoff
 	@$(call si_make,top-final)
 
 si: si-top
@@ -170,13 +179,14 @@ si-cells-power: lp-power
 	tail -1 $(SI_POWER)/si-top-cells.log; \
 	[ $$engine -eq 0 ] && [ $$top -eq 0 ]
 
-# Equivalence of each final netlist with the part's RTL in functional mode
+# Equivalence of each final netlist with its RTL in functional mode: the part's engine, the top with the write
+# master's mend
 .PHONY: eqcheck-si-engine eqcheck-si-top si-own-checks
 eqcheck-si-engine:
 	@$(call lp_equivalence,pyr_engine,$(SI_ENGINE),$(LP_ENGINE_RTL),)
 
 eqcheck-si-top:
-	@$(call lp_equivalence,pyr_top,$(SI_TOP),$(LP_TOP_RTL),--clock pclk --constant test_mode=0 --blackbox pyr_engine \
+	@$(call lp_equivalence,pyr_top,$(SI_TOP),$(SI_TOP_RTL),--clock pclk --constant test_mode=0 --blackbox pyr_engine \
 		--several-clocks --allow-x --budget 1800)
 
 # The part's own checks on the new levels, their sign-offs and power runs; the part's spare and floorplan targets
@@ -195,6 +205,10 @@ SI_OWN_CHECKS = $(OWN_CHECKS) flat-drop-solvers lp-spare-distance lp-spare-dista
 	xtalk-calibrate xtalk-calibrate-fails
 si-own-checks:
 	@$(MAKE) --no-print-directory own-checks $(SI_CHECK_VARIABLES) "OWN_CHECKS=$(SI_OWN_CHECKS)"
+
+# Any check rule with the new levels' check settings
+si-check-%:
+	@$(MAKE) --no-print-directory $* $(SI_CHECK_VARIABLES)
 
 # The coupled check and the noise screen must fail on the part's final databases, whose coupled slack is negative
 # at both levels and whose top lost its noise cures: $(call si_expect_fail,NAME,TARGET,MESSAGE)
@@ -219,7 +233,7 @@ si-top-cures: noise-cures-pyr_top_si
 	@echo "si-top-cures: wrote flow/pyr_top_si/noise_cures.tsv; the next layout of the top applies it"
 
 # Any of release 1.3's targets on the new levels' folders, settings and sources
-on-si-%: lp-sources
+on-si-%: lp-sources si-sources
 	@$(call si_make,$*)
 
 .DEFAULT_GOAL := $(SI_DEFAULT_GOAL)

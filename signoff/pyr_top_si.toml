@@ -1,7 +1,7 @@
 # Top level, crosstalk closure of the 1.06 GHz part on its new engine, release 1.3's constraints
 # the feed points that flow/pyr_top/feed_points.py derives from the bumps, which the part keeps
 include = ["signoff/pyr_top_lp.limits.toml", "signoff/pyr_top.feeds.toml"]
-design = "designs/pyr_top_lp.json"
+design = "designs/pyr_top_si.json"
 # four engines and six shared macros; every tool's time-out is doubled
 patience = 2
 
@@ -13,7 +13,7 @@ engine_views = "build/handoff_si/pyr_engine"
 top = "build/pyr_top_si"
 
 [files]
-# release 1.3's RTL with the macro clock gates, synthesized at release 1.3's period
+# release 1.3's RTL with the macro clock gates and the write master's mend, synthesized at release 1.3's period
 synth = "$top/synth/pyr_top.v"
 def = "$top/final/pyr_top.def"
 gds = "$top/final/pyr_top.gds"

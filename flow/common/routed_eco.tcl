@@ -47,11 +47,21 @@ proc apply_noise_cures {path} {
             if {![replace_cell [get_cells $inst] [get_lib_cells */$cell]]} {
                 error "routed_eco: $inst of net $net did not take $cell"
             }
-        } elseif {[regexp {^cure buffer (\S+)$} $cure -> cell]} {
-            set pins [lmap receiver [regexp -all -inline {\S+ \([^)]*\)} [lindex $fields end]] {
-                get_pins [lindex $receiver 0]
-            }]
-            insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins $pins -buffer_name noise_cure -net_name noise_cure
+        } elseif {[regexp {^cure buffer (\S+)(?: at each of (\d+) receivers)?$} $cure -> cell each]} {
+            # one buffer before all receivers, or one before each receiver cell where they lie apart
+            set groups [dict create]
+            foreach receiver [regexp -all -inline {\S+ \([^)]*\)} [lindex $fields end]] {
+                set pin [lindex $receiver 0]
+                set owner [expr {$each eq "" ? "all" : [string range $pin 0 [string last / $pin]-1]}]
+                dict lappend groups $owner [get_pins $pin]
+            }
+            if {$each ne "" && [dict size $groups] != $each} {
+                error "routed_eco: net $net names [dict size $groups] receiver cells for $each cure buffers"
+            }
+            dict for {owner pins} $groups {
+                insert_buffer -buffer_cell [get_lib_cells */$cell] -load_pins $pins -buffer_name noise_cure \
+                    -net_name noise_cure
+            }
         } else {
             error "routed_eco: no cure that this stage can lay for net $net: $cure"
         }
