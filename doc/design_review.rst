@@ -15,7 +15,8 @@ and the review of the metal-only ECO of release 1.3 (the revision in
 was set aside on them, SG-1 to SG-5 for the 1.15 GHz speed grade, which
 carries their fixes and those of DV-3 and DV-4, and RV-2 and RV-3 on
 release 1.3's own verification. The review of the plan for release 1.7,
-the crosstalk closure of the part, added XT-1 to XT-5.
+the crosstalk closure of the part, added XT-1 to XT-5, and a fault of the
+write master found after release 1.6 added WR-1.
 
 .. list-table::
    :header-rows: 1
@@ -311,3 +312,8 @@ the crosstalk closure of the part, added XT-1 to XT-5.
      - medium
      - Each stage states every part of the aim, port growth and layout parts off, and the finish stage turns the aim off before it writes the final database.
      - Every stage log prints the aim and its parts list (``tools/hooks/aim_on.tcl``); every view session prints that its database holds no aim (``make si-handoff``), and ``make si-views-aim-fails`` shows a view session stopping on the repaired database, which holds it. Passing.
+   * - WR-1
+     - The write master entered a burst into the queue that drives its staging reads only at the AW handshake, so WVALID waited for AWREADY. A slave that takes an address only after its data, as the AMBA AXI protocol specification, section A3.3.1, allows, never saw WVALID, and the 32x32 frame hung after one AW with no W beat.
+     - high
+     - A burst enters that queue in the first cycle that shows its AWVALID (``eco/write_rtl.patch``, ``eco/dual_write_rtl.patch``, ``eco/grade_write_rtl.patch``), so its data follows AWVALID and never waits for AWREADY; the tops of release 1.7 are laid out with it, and the released tops keep the fault.
+     - Test ``write_waits_address`` (run ``test=full``), on a memory whose AWREADY waits for the burst's first WVALID, with AW shut until a burst's data has gone and B shut until 4 bursts are open: ``make write-bench`` passes on the mended part and derivative, ``make write-bench-fails`` sees the released RTL of both hang and three mutants of the mended master caught, ``make write-bench-grade`` passes at 869.6 ps, and the whole sign-offs of ``pyr_top_si``, ``pyr_top_dual_wr`` and ``pyr_top_1150_wr`` run it in their benches and gate-level runs (``runs/write.rst``). Passing.

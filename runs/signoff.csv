@@ -92,6 +92,20 @@ pyr_top_1150,setup_slack_ns,0.022495
 pyr_top_1150,synth_cells,14640
 pyr_top_1150,timed_endpoints,24722
 pyr_top_1150,wire_length_um,332933
+pyr_top_1150_wr,bench_tile_cycles,2051
+pyr_top_1150_wr,cell_area_um2,4074.5
+pyr_top_1150_wr,core_area_um2,75538.6
+pyr_top_1150_wr,die_area_um2,76150.1
+pyr_top_1150_wr,excepted_endpoints,604
+pyr_top_1150_wr,exceptions,10
+pyr_top_1150_wr,hold_slack_ns,0.006632
+pyr_top_1150_wr,max_delays_ns,15.8696
+pyr_top_1150_wr,period_ns,0.8696
+pyr_top_1150_wr,power_mw,427.368
+pyr_top_1150_wr,setup_slack_ns,0.032102
+pyr_top_1150_wr,synth_cells,14781
+pyr_top_1150_wr,timed_endpoints,24726
+pyr_top_1150_wr,wire_length_um,344267
 pyr_top_dual,bench_tile_cycles,1929
 pyr_top_dual,cell_area_um2,3177.29
 pyr_top_dual,core_area_um2,47850.5
@@ -106,6 +120,20 @@ pyr_top_dual,setup_slack_ns,0.091094
 pyr_top_dual,synth_cells,11573
 pyr_top_dual,timed_endpoints,19178
 pyr_top_dual,wire_length_um,244825
+pyr_top_dual_wr,bench_tile_cycles,1929
+pyr_top_dual_wr,cell_area_um2,3176.81
+pyr_top_dual_wr,core_area_um2,47850.5
+pyr_top_dual_wr,die_area_um2,48324.2
+pyr_top_dual_wr,excepted_endpoints,598
+pyr_top_dual_wr,exceptions,10
+pyr_top_dual_wr,hold_slack_ns,0.006765
+pyr_top_dual_wr,max_delays_ns,15.9434
+pyr_top_dual_wr,period_ns,0.9434
+pyr_top_dual_wr,power_mw,146.879
+pyr_top_dual_wr,setup_slack_ns,0.061945
+pyr_top_dual_wr,synth_cells,11627
+pyr_top_dual_wr,timed_endpoints,19182
+pyr_top_dual_wr,wire_length_um,245298
 pyr_top_eco,bench_tile_cycles,2051
 pyr_top_eco,cell_area_um2,4084.09
 pyr_top_eco,core_area_um2,75538.6
@@ -149,16 +177,16 @@ pyr_top_metal,synth_cells,14641
 pyr_top_metal,timed_endpoints,24722
 pyr_top_metal,wire_length_um,314365
 pyr_top_si,bench_tile_cycles,2051
-pyr_top_si,cell_area_um2,3731.47
+pyr_top_si,cell_area_um2,3763.3
 pyr_top_si,core_area_um2,75538.6
 pyr_top_si,die_area_um2,76150.1
-pyr_top_si,excepted_endpoints,602
+pyr_top_si,excepted_endpoints,604
 pyr_top_si,exceptions,10
-pyr_top_si,hold_slack_ns,0.011182
+pyr_top_si,hold_slack_ns,0.009394
 pyr_top_si,max_delays_ns,15.9434
 pyr_top_si,period_ns,0.9434
-pyr_top_si,power_mw,258.574
-pyr_top_si,setup_slack_ns,0.046685
-pyr_top_si,synth_cells,14732
-pyr_top_si,timed_endpoints,24734
-pyr_top_si,wire_length_um,301974
+pyr_top_si,power_mw,258.802
+pyr_top_si,setup_slack_ns,0.079933
+pyr_top_si,synth_cells,14895
+pyr_top_si,timed_endpoints,24738
+pyr_top_si,wire_length_um,303336

@@ -48,8 +48,13 @@ two-engine derivative". Run ``si`` 3 is release 1.7, the part laid out
 again with the router's aim and its coupling terms on, at 943.4 ps; its
 rows before the final one are the router's coupled figures under the aim,
 and its final rows are plain. Its record is "Crosstalk closure of the
-part", which also gives attempts 1, 2 and 4. The sign-off figures are in
-``runs/signoff.csv``.
+part", which also gives attempts 1, 2 and 4. Run ``write`` is release
+1.7's three tops with the write master's mend: the part's top on the
+engine of run ``si`` 3, whose rows before the final one are again the
+router's coupled figures under the aim, the derivative's top on the part's
+engine and the grade's on its engine, with the tree's skew limit at 70 ps;
+each row is its stage's own report, and the record is "Write master mend".
+The sign-off figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -1184,6 +1189,193 @@ part", which also gives attempts 1, 2 and 4. The sign-off figures are in
      - +40.7
      - +235.8
      - +11.1
+     -
+     - 0
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_si``
+     - placed
+     - +40.3
+     - 0
+     - +12.3
+     -
+     -
+     -
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_si``
+     - clock tree
+     - -27.3
+     - -39.9
+     - +29.1
+     - +190.8
+     - +7.2
+     -
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_si``
+     - global route
+     - -39.3
+     - -746.2
+     - +5.9
+     - +212.9
+     - -9.0
+     -
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_si``
+     - global route, repaired
+     - +10.6
+     - 0
+     - +28.0
+     - +225.4
+     - +9.6
+     - 16
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_si``
+     - routed repair
+     - +38.3
+     - 0
+     - +25.3
+     - +243.3
+     - +7.3
+     -
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_si``
+     - ECO on routes
+     - +36.0
+     - 0
+     - +25.3
+     - +242.6
+     - +7.6
+     -
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_si``
+     - final
+     - +80.2
+     - 0
+     - +36.9
+     - +266.0
+     - +9.8
+     -
+     - 0
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_dual_wr``
+     - placed
+     - +80.2
+     - 0
+     - +38.4
+     -
+     -
+     -
+     -
+     - 221.508 x 218.16
+   * - ``write``
+     - ``pyr_top_dual_wr``
+     - clock tree
+     - +25.3
+     - 0
+     - +26.7
+     - +250.6
+     - +7.5
+     -
+     -
+     - 221.508 x 218.16
+   * - ``write``
+     - ``pyr_top_dual_wr``
+     - global route
+     - +35.3
+     - 0
+     - -14.0
+     - +260.5
+     - -14.9
+     -
+     -
+     - 221.508 x 218.16
+   * - ``write``
+     - ``pyr_top_dual_wr``
+     - global route, repaired
+     - +51.8
+     - 0
+     - +29.3
+     - +264.9
+     - +11.2
+     - 18
+     -
+     - 221.508 x 218.16
+   * - ``write``
+     - ``pyr_top_dual_wr``
+     - final
+     - +70.6
+     - 0
+     - +19.8
+     - +274.1
+     - +5.3
+     -
+     - 0
+     - 221.508 x 218.16
+   * - ``write``
+     - ``pyr_top_1150_wr``
+     - placed
+     - +64.1
+     - 0
+     - +27.9
+     -
+     -
+     -
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_1150_wr``
+     - clock tree
+     - -12.7
+     - -88.2
+     - +16.5
+     - +179.5
+     - +6.1
+     -
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_1150_wr``
+     - global route
+     - -52.6
+     - -2118.5
+     - +7.9
+     - +189.8
+     - -2.3
+     -
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_1150_wr``
+     - global route, repaired
+     - +7.8
+     - 0
+     - +27.6
+     - +194.7
+     - +7.9
+     - 2
+     -
+     - 349.056 x 218.16
+   * - ``write``
+     - ``pyr_top_1150_wr``
+     - final
+     - +14.2
+     - 0
+     - +21.1
+     - +197.9
+     - +4.6
      -
      - 0
      - 349.056 x 218.16
