@@ -291,12 +291,12 @@ write master found after release 1.6 added WR-1.
      - Coupled slack was to be judged at placement and global route, where the router has only estimates and no couplings by net pair, so the part's worst net (``_05081_``, +140.1 ps plain and -111.9 ps coupled) would read near its plain slack wherever ideas were judged.
      - high
      - The coupled slack is closed in a repair on the detailed routes whose extraction lists couplings by pair and prices every net exactly, as the coupled estimate extracts; the earlier stages' coupled figures are calibrated against the final one on release 1.5's layouts first.
-     - ``make xtalk-calibrate`` on release 1.5's layouts (held to their digests): from the tree stage on, coupled hold came within 4.5 ps of the final; coupled setup at SS missed it by 26 to 78 ps at every stage before routing, so setup was judged on the routed repair. Release 1.7's levels read +17.0 ps (engine) and +6.0 ps (top) of coupled setup at SS, where the part reads -21.5 and -111.9 ps (``make xtalk-check-pyr_engine_si``, ``xtalk-check-pyr_top_si``; ``xtalk-check-part-fails`` fails on the part). Passing.
+     - ``make xtalk-calibrate`` on release 1.5's layouts (held to their digests): from the tree stage on, coupled hold came within 4.5 ps of the final; coupled setup at SS missed it by 26 to 78 ps at every stage before routing, so setup was judged on the routed repair. Release 1.7's levels read +17.0 ps (engine, run ``si`` 3) and +36.0 ps (top, run ``write``) of coupled setup at SS, where the part reads -21.5 and -111.9 ps (``make xtalk-check-pyr_engine_si``, ``xtalk-check-pyr_top_si``; ``xtalk-check-part-fails`` fails on the part). Passing.
    * - XT-2
      - Coupling across the boundary was seen by neither level, since the top routes on M6 and M7 over the engines and the engine's views are written from plain timing.
      - high
      - The block is timed coupled as one merged routed database, extracted once with pairs, in both modes at SS and FF.
-     - ``make si-merged``: 170,469 cells and 163,847 nets in one database. The first layout failed there by 6.0 ps of setup in ``u_decimate`` and, with a larger engine margin, by 3.5 ps of hold at scan chain heads behind the top's scan inputs, which neither level showed alone; the engine's margins were raised from those paths. The kept layout reads +1.4 ps of coupled setup and +19.6 / +7.9 ps of coupled hold, the clock 513.6 ps of insertion and 59.2 ps of skew; ``make merged-timing-fails`` stops on broken copies. Passing, with a thin setup margin listed.
+     - ``make si-merged``: 170,469 cells and 163,847 nets in one database. The first layout failed there by 6.0 ps of setup in ``u_decimate`` and, with a larger engine margin, by 3.5 ps of hold at scan chain heads behind the top's scan inputs, which neither level showed alone; the engine's margins were raised from those paths. Run ``si`` 3 read +1.4 ps of coupled setup and +19.6 / +7.9 ps of coupled hold, the clock 513.6 ps of insertion and 59.2 ps of skew; the top of run ``write`` reads +8.0 ps and +19.6 / +5.4 ps, the clock 522.0 ps and 66.5 ps; ``make merged-timing-fails`` stops on broken copies. Passing, with a thin setup margin listed.
    * - XT-3
      - A repair aim below the measured level-to-flat loss would drop the 25 ps that release 1.5's stages hold, and the router's foretold spread belongs to its whole aim, not to the coupled setting.
      - medium
@@ -306,7 +306,7 @@ write master found after release 1.6 added WR-1.
      - Turning every noise cure on at the top would break the part's cells-alone aim of the top (at most 8.84 mW).
      - medium
      - The cells-alone aims stay targets; cures go on only where a coupled path or the noise screen asks.
-     - No stage turns the router's cures on. The top's cells alone draw 8.712 mW on attempt 3 (at most 8.84 mW) and the engine's 11.059 mW (at most 10.07 mW, missed as the part's 10.849 mW is, listed); hold buffers rose from 0.571 to 0.847 mW at the top (``make si-power``). The top's ECO lays 14 cures (13 stronger drivers, 1 cure buffer) and its noise screen passes; the engine's 20 nets over the bar have proposed cures that no layout has taken yet, listed. Open.
+     - No stage turns the router's cures on. The top's cells alone draw 8.712 mW on attempt 3 (at most 8.84 mW) and the engine's 11.059 mW (at most 10.07 mW, missed as the part's 10.849 mW is, listed); hold buffers rose from 0.571 to 0.847 mW at the top (``make si-power``). The top's ECO lays 14 cures on run ``si`` 3 and 27 on run ``write`` (22 stronger drivers, 5 cure buffers), and its noise screen passes; the top of run ``write`` draws 8.934 mW in its cells alone, over the 8.84 mW aim, listed; the engine's 20 nets over the bar have proposed cures that no layout has taken yet, listed. Open.
    * - XT-5
      - Under the aim every part that is not set follows it, and the aim is kept in the database, so the hand-off views would be timed under it.
      - medium

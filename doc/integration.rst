@@ -1379,11 +1379,13 @@ Crosstalk closure of the part
 
 Release 1.7 is the 1.06 GHz part laid out again with the router's
 coupling terms in every timing step, as the levels ``pyr_engine_si`` and
-``pyr_top_si``. You connect, program and test it exactly as the part:
-the ports, registers (``ID`` 0x5059_5202), cycle behaviour, scan chains,
-modes, clocks, port budgets, delivered constraints, outlines, macro
-places, grid, supply pins, bumps and pin shapes are the part's, so its
-views replace the part's in your floorplan without change.
+``pyr_top_si``. You connect, program and test it exactly as the part,
+except that its write master never waits for AWREADY (section
+"Connecting the block"): the ports, registers (``ID`` 0x5059_5202),
+other cycle behaviour, scan chains, modes, clocks, port budgets,
+delivered constraints, outlines, macro places, grid, supply pins, bumps
+and pin shapes are the part's, so its views replace the part's in your
+floorplan without change.
 
 The block is signed off on plain extracted parasitics, as every release
 is. The coupled figures below are the router's estimate (the
@@ -1405,15 +1407,15 @@ SS in mode ``func`` unless named:
      - +21.1 / +8.1
      - +21.1 / +8.1
    * - ``pyr_top_si``
-     - +46.7 / +11.2
-     - +6.0
-     - +33.1 / +9.8
-     - +27.7 / +8.2
+     - +79.9 / +9.4
+     - +36.0
+     - +25.3 / +7.6
+     - +21.8 / +5.4
    * - block, merged
-     - flat +70.0 / +8.8
-     - +1.4
-     - +19.6 / +7.9
-     - +19.6 / +7.9
+     - flat +77.4 / +8.8
+     - +8.0
+     - +19.6 / +7.6
+     - +19.6 / +5.4
    * - part's ``pyr_engine_lp``
      - +55.6 / +6.9
      - -21.5
@@ -1425,8 +1427,9 @@ SS in mode ``func`` unless named:
      - -3.7 / -6.6
      - -5.3 / -8.5
 
-The merged block's coupled setup margin is thin (+1.4 ps at
-``u_engine0/u_decimate.v1_outer[1][20]``). When you place the engine
+The merged block's coupled setup margin is thin (+8.0 ps at
+``u_engine0/u_decimate.v1_outer[1][20]``), and so is its coupled hold at
+FF in mode ``shift`` (+5.4 ps). When you place the engine
 under wiring of your own, or time it in a top of your own, leave at least
 the 50 ps of coupled setup that the engine's layout keeps for that loss,
 and note that the engine's chain heads behind ``scan_in`` lost up to

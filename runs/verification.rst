@@ -843,3 +843,32 @@ part's levels, the noise screen's failures on a cut SPEF and on the
 part's top, the merged block in both modes and its clock with the
 failing copies, and release 1.5's stage calibration with its failing
 copy.
+
+Write master mend
+-----------------
+
+CI runs the write channel test on the mended part and derivative
+(``make write-bench``), on their released RTL and on three mutants of
+the mended master, each of which must fail on its own line (``make
+write-bench-fails``), and at the grade's period (``make
+write-bench-grade``); the mended derivative's top takes the bench,
+coverage and mutant slots of the released one, which keeps its lock and
+design checks, and the new tops get their lock and design checks, the
+part's top its bench too. On a clean clone of ``67def9b`` with an empty
+HOME, beside two whole top sign-offs and the own checks of the new
+levels, CI passed its 53 steps in 897 s.
+
+The own checks of the new tops on the final layouts of run ``write``
+(``runs/write.rst``): ``make si-own-checks`` 44 passed and 1 open (the
+engine's noise screen, as before), ``make dual-wr-own-checks`` 29 passed
+(the solver comparison too, which the released derivative leaves open),
+``make grade-wr-own-checks`` 29 passed. Their first runs on the first
+layouts had missed the derivative's flat skew (119.5 ps) and the grade's
+flat hold (-0.1 ps) and top's own VSS drop (1.501%), which the tree's
+wider skew limit closed, and the chain trace of ``check-floorplan-lp``
+on the part's top, which now passes the kit's clock inverters. In a
+fresh build, ``make si-own-checks`` first failed ``ir-sum`` (run before
+the top's sign-off had written its report) and the coupled checks of the
+part, its calibration and their failing copies, whose released layouts
+that build had not yet made; after ``make release-1.3-identity`` to
+``release-1.6-identity`` all of them passed.
