@@ -217,8 +217,9 @@ Not run
 -------
 
 No ``make signoff`` ran from a fresh clone with these tops, so release
-1.7 is not released. The hand-offs of the new tops (``make si-handoff``,
-``dual-wr-handoff``, ``grade-wr-handoff``) were not written here. The
-simulator of the sign-off was not run outside its whole sign-offs on the
-revised test; its bench and gate-level runs of the three tops are those
-of the sign-offs above.
+1.7 is not released. The hand-offs of the new tops were written and read
+back (``make si-handoff si-handoff-fails``, ``dual-wr-handoff``,
+``grade-wr-handoff``: 36 files each with the engine's, every read-back
+failing on its broken copies). The sign-off's own simulator ran the
+revised test only inside the whole sign-offs above, in their benches and
+gate-level runs.

@@ -185,8 +185,10 @@ Open items:
   time, and runs the new levels' own checks, coupled checks, noise
   screens and merged block (`make si-own-checks`), the write channel
   bench and the new derivative's and grade's own checks and hand-offs.
-  The hand-offs of the three new tops were not written in this commit's
-  runs.
+  Each new top's hand-off was written and read back, 36 files with
+  its engine's, and each read-back failed on its broken
+  copies (`make si-handoff si-handoff-fails`, `dual-wr-handoff`,
+  `grade-wr-handoff`).
 - **Released tops keep the write master's fault** (above): releases 1.0
   to 1.6, whose tops are not laid out again.
 - **Noise screen of release 1.7's engine.** With every aggressor aligned
