@@ -856,7 +856,8 @@ coverage and mutant slots of the released one, which keeps its lock and
 design checks, and the new tops get their lock and design checks, the
 part's top its bench too. On a clean clone of ``67def9b`` with an empty
 HOME, beside two whole top sign-offs and the own checks of the new
-levels, CI passed its 53 steps in 897 s.
+levels, CI passed its 53 steps in 897 s, and on a clean clone of
+``d11be4d``, beside one whole sign-off, in 955 s.
 
 The own checks of the new tops on the final layouts of run ``write``
 (``runs/write.rst``): ``make si-own-checks`` 44 passed and 1 open (the
